@@ -3,7 +3,7 @@ Interface
 
 This note gives what is seen at the ports and registers of ``tpf_top`` and of the
 ``tpf_slice`` partition, cycle by cycle where it matters. The testbench and the reference
-model are written from it. Sizes and the floorplan are in the plan (``doc/plan.rst``).
+model are written from it. Sizes and the floorplan are in the plan.
 
 All engine logic runs on ``clk_core``. Only the AHB-Lite slave runs on ``hclk``. Every link
 is valid/ready: a beat moves in a cycle where both are high, and a source holds its beat
@@ -160,7 +160,10 @@ Observation and feedback are accepted at one per cycle. ``obs_ready`` and ``fb_r
 low while ``rst_core_n`` is low (they fall in the same cycle, without a clock edge), during
 initialization, while the core waits for its configuration, and from a BIST start until
 re-initialization after BIST has ended. Otherwise they are high, and the engine never
-back-pressures. A prefetch beat on ``pf_*`` is held until ``pf_ready``.
+back-pressures. A prefetch beat on ``pf_*`` is held until ``pf_ready``. ``pf_valid`` also falls
+at once with ``rst_core_n``, so no beat is handed over at the edge where the core reset
+asserts. After ``hresetn`` falls, ``obs_ready`` and ``fb_ready`` fall within two ``clk_core``
+cycles. A beat taken in between is processed normally, because the core is not in reset.
 
 Normal operation
 ----------------
@@ -286,9 +289,9 @@ budget of 0, the trigger is dropped and counted.
 
 The walker rebuilds the 16-bit position *P* from the 12-bit one as ``{C[15:12], p12}``, less
 4,096 if that is not below ``C``. Until ``C`` has first reached 8,192, a *P* below 4,096 is
-dropped as never written. The walker then reads positions *P* and *P*+1 (one from each bank,
+dropped as never written. The walker then reads positions *P* and *P* + 1 (one from each bank,
 in one cycle) and checks that the word at *P* is current and holds the trigger's page. If not,
-the walk ends. From *P*+1 on it takes one position *q* a cycle, while the bank is free:
+the walk ends. From *P* + 1 on it takes one position *q* a cycle, while the bank is free:
 
 * it ends when *q* has reached ``C``, when ``C - q`` is 4,096 or more, or once it has sent
   the walk budget's number of pages (``WALK_BUDGET``, default 4);
@@ -352,7 +355,7 @@ page. A row names what is written at the end of that cycle.
      - sequencer trigger register
    * - 6
      - first line into the ``rpl_`` flop
-     - walker allocated, ring read of *P* and *P*+1
+     - walker allocated, ring read of *P* and *P* + 1
    * - 7
      - issue input register
      - trigger check, hash, ``fine_`` flop
@@ -469,8 +472,8 @@ that domain's end of every crossing.
        values and are sent to the core again before ``obs_ready`` rises
    * - ``hresetn``
      - 4 ``hclk`` cycles with ``hclk`` running
-     - returns the AHB-Lite registers to their reset values; ``hreadyout`` is high while
-       ``hresetn`` is low; the core drops ``obs_ready`` and ``fb_ready`` until the
+     - returns the AHB-Lite registers to their reset values; ``hreadyout`` is high and
+       ``hresp`` low while ``hresetn`` is low; the core drops ``obs_ready`` and ``fb_ready`` until the
        register values have been sent again, and keeps its pages, index and ring
 
 After ``rst_core_n`` rises, the slices clear their index valid bits in 256 cycles and the
@@ -577,8 +580,9 @@ Memory BIST
 A write of 1 to ``BIST_CTRL`` starts BIST in the core. A start while BIST is busy gets ERROR.
 From the start:
 
-1. ``obs_ready`` and ``fb_ready`` fall. Walkers, stream slots, page tables and queues are
-   discarded. The issue stage discards its merge stage and every arriving ``rpl_`` beat, and
+1. ``obs_ready`` and ``fb_ready`` fall. Beats already in the intake registers, walkers,
+   stream slots, page tables and queues are discarded, and the slices hold their ``obs_`` and
+   ``fb_`` ready low until they are initialized again. The issue stage discards its merge stage and every arriving ``rpl_`` beat, and
    keeps only the prefetch register, so a ``pf_ready`` held low does not delay BIST.
 2. After 16 cycles every SRAM collar switches to its BIST port, and all 18 SRAMs run March
    C- at once: write 0 up; read 0, write 1 up; read 1, write 0 up; read 0, write 1 down;
@@ -594,7 +598,9 @@ Test mode
 With ``test_mode`` 1 every collar holds its SRAM disabled and returns read data from a
 register that captures its inputs, so the logic on both sides of every SRAM is controllable
 and observable in scan. With ``scan_en`` 1 the scan flops shift. Chains never mix clocks,
-and the top's ``hclk`` flops have chains of their own.
+and the top's ``hclk`` flops have chains of their own. In capture (``test_mode`` 1,
+``scan_en`` 0) the tester pulses ``clk_core`` and ``hclk`` in separate cycles, so no path
+between the two clocks is captured.
 
 Where requests meet
 -------------------

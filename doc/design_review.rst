@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed by working concrete cases through it, and every fault that could be
+shown is listed below with its fix and the test or run that covers it. Rows R1 to R14 come
+from the review of the first plan, and rows S1 to S5 from the review of the plan with those
+fixes in place. Each fix is part of the plan or the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A loop over five pages walked three deep. The prefetched pages then hit, a hit opened
+       nothing, and they dropped out of the history.
+     - critical
+     - Every training observation opens its page. Only a miss makes a trigger candidate.
+     - ``+test=loop``
+   * - R2
+     - Slices evicting at different rates appended pages in eviction order, so a replay ran
+       many misses ahead of the real order.
+     - major
+     - The ring position is reserved at open, in open order, and written at close with a
+       lap bit.
+     - ``make model``, ``+test=contention``
+   * - R3
+     - The walk depth followed the trigger's confidence while feedback trained the
+       prefetched page, so useless later pages were walked deeper.
+     - major
+     - Confidence gates only its own page's replay. The walk budget is a register.
+     - ``+test=feedback``
+   * - R4
+     - A trigger whose record holds only its own line got its first prefetch from the next
+       page in cycle 17.
+     - major
+     - The fine lookup addresses the index from the slice's pins, the first record line goes
+       straight into the ``rpl_`` flop, and merge and duplicate filter share a stage, giving
+       14 cycles.
+     - ``+test=latency``
+   * - R5
+     - A page's close crossed its next coarse lookup at full rate, and the page was written
+       into both ways with different positions.
+     - major
+     - A close reads both ways, then writes its way and the other way's recently used bit,
+       with the set locked in between.
+     - ``make model``, ``+test=contention``
+   * - R6
+     - A core reset in the middle of a counter read left ``hreadyout`` low, or ended the
+       read with OKAY and stale data.
+     - major
+     - A transfer waiting on the core when its reset asserts ends with ERROR.
+     - ``+test=resets``, ``+test=ahb``
+   * - R7
+     - A core reset alone returned the core's copy of the source mask to its reset value
+       while AHB-Lite read back the written one.
+     - major
+     - The whole configuration is sent again before ``obs_ready`` rises.
+     - ``+test=resets``
+   * - R8
+     - At the first edge after a reset asserted, ``obs_ready`` was still high and the beat
+       taken was lost. ``hreadyout`` stayed low into ``hresetn``.
+     - major
+     - Ready outputs are gated by the asynchronously asserted synchronizer output.
+       ``hreadyout`` is high in reset.
+     - ``+test=resets``
+   * - R9
+     - With the ring full and a slow walker, the writer lapped the walker, which then
+       replayed unrelated pages.
+     - major
+     - Counts are 16 bits, and a walker stops once the count is 4,096 ahead of it.
+     - ``+test=ring_wrap``
+   * - R10
+     - BIST waited for ``pf_valid`` to be taken, so a cache holding ``pf_ready`` low delayed
+       it without bound.
+     - minor
+     - BIST discards walkers and stream slots, leaves the port registers alone and waits
+       only for internal links.
+     - ``+test=bist``
+   * - R11
+     - At 100 x 94 um and 54%, the 2,921 um\ :sup:`2` left after the macros could not hold
+       4,300 scan flops and 20,000 other cells.
+     - major
+     - The outline follows the sizing rule in the plan (a core of about 104 x 98 um), and
+       the die grows with it. Both are recomputed from the first synthesis.
+     - synthesis run of the slice, placement run of the slice
+   * - R12
+     - Top cells outside the column (the feedback register, the corridor's repeaters) were
+       fed only by M1 and M2 rails, about 2.6% drop at the feedback register.
+     - major
+     - M5 and M6 straps run over every top-level row.
+     - drop analysis of the top
+   * - R13
+     - The macros' Liberty already charges about 2.4 mW each, so adding the stated 3, 2 and
+       5 mW counted most of it twice.
+     - minor
+     - Adders of 0.6 mW on each 256x64 and 2.6 mW on each 2048x39. The 256x34 stays at its
+       Liberty figure.
+     - drop analysis of the slice, drop analysis of the top
+   * - R14
+     - After reset the ring held unknown words, and a walker reaching the position of a
+       page still open sent an unknown page.
+     - major
+     - A 2,048-cycle zero sweep of the ring after reset and BIST, with the count starting at
+       4,096 so that zero words read as not written.
+     - four-state reset simulation, ``+test=ring_wrap``
+   * - S1
+     - With the cache holding ``pf_ready`` low, replay beats could leave only through the
+       issue stage, which the full prefetch register blocked, so BIST never started.
+       Feedback could also keep the slice links busy.
+     - major
+     - From a BIST start the issue stage discards its merge stage and every arriving
+       ``rpl_`` beat and keeps only the prefetch register. Feedback stops at the port, ahead
+       of the slice links, until re-initialization ends.
+     - ``+test=bist``
+   * - S2
+     - An ``hresetn`` alone left the core with the old configuration, which was resent
+       only after a core reset. An ``hresetn`` during a configuration transfer lost the
+       sender's place and left ``obs_ready`` low for good.
+     - major
+     - The whole configuration is sent after either reset ends, and restarts if a reset
+       interrupts it. ``obs_ready`` is low from ``hresetn`` until that transfer completes.
+     - ``+test=resets``, ``+test=ahb``
+   * - S3
+     - Ring slots not yet written in the current lap passed the one-bit lap check and
+       returned stale pages. This happened for a page open over 4,096 opens, a close whose
+       write was skipped or dropped, and the 16-bit distance wrapping after 65,536 opens.
+     - major
+     - The reservation count goes to every slice (``pos_count``), a page 3,840 positions
+       behind is closed by force, every close writes the ring even when its index update is
+       dropped, and positions below 4,096 are dropped until the count first reaches 8,192.
+     - ``+test=ring_wrap``, ``make model``
+   * - S4
+     - An AHB-Lite write whose address phase came just after ``hresetn`` rose was accepted
+       and lost.
+     - major
+     - The address phase is held in a register that only ``hresetn`` clears, and
+       ``hreadyout`` stays low in its data phase until the internal reset ends. The access
+       is then made.
+     - ``+test=ahb``, ``+test=resets``
+   * - S5
+     - Scan capture through the SRAM collars (``test_mode`` 1, ``scan_en`` 0) was timed in no
+       mode, so hold on those paths was never checked or repaired.
+     - major
+     - A ``capture`` mode (``test_mode`` 1, ``scan_en`` 0, 10 ns clocks) is used for hold
+       repair and for the project's flat timing at both corners. ``clk_core`` and ``hclk``
+       are pulsed separately in capture. The locked limits name only ``func``, ``bist`` and
+       ``shift``, so sign-off itself does not time this mode.
+     - hold repair of each level, flat timing of both levels in capture
+
+The review also asked for each reset's minimum length. The interface specification states
+it, and ``+test=resets`` applies every reset at that length.
+
+Rows from the project's own model checking are added to this table as they are found.

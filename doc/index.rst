@@ -1,0 +1,14 @@
+Okra-TPF
+========
+
+Okra-TPF is a temporal-correlation prefetch engine for a memory-side cache, in ASAP7 at
+850 MHz, built as a top level over four copies of one hardened slice.
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   verification
+   design_review

@@ -1,0 +1,543 @@
+Okra-TPF plan
+=============
+
+Okra-TPF is a temporal-correlation prefetch engine for one memory channel's cache, built in
+ASAP7 for 850 MHz. It watches the cache's demand stream, records the order in which 4 KB
+pages miss and the order of the first-touched lines in each page, and replays both ahead of
+demand as prefetch requests. The top level holds the intake, the history sequencer and the
+issue stage. Four copies of one hardened partition, the slice, hold the open pages, the index
+and the replay streams.
+
+What is seen at the ports and registers, cycle by cycle, is specified in the interface
+specification, and this plan does not repeat it.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``tpf_top``
+   * - partition module and sign-off level
+     - ``tpf_slice``, instances ``u_slice0`` to ``u_slice3``
+   * - clocks (SDC names equal the ports)
+     - ``clk_core`` (850 MHz), ``hclk`` (500 MHz)
+   * - resets
+     - ``rst_core_n``, ``hresetn`` (asynchronous, active low)
+   * - modes
+     - ``func``, ``bist``, ``shift``, and the project's own ``capture``
+   * - sizing parameter
+     - ``REPLAY_STREAMS``, default 8, range 4 to 12
+
+The locked limits are ``signoff/tpf_top.limits.toml`` and ``signoff/tpf_slice.limits.toml``.
+
+Data flow
+---------
+
+An observation enters on the notch's east-facing edge and is registered by the intake.
+Observations that do not train are dropped there. A training observation is hashed to its
+home slice, which looks it up among its 12 open pages. A page that is not open opens, and the
+sequencer reserves the next ring position for it in the order of the opens. When the page
+closes, the slice writes its index entry and its offset record, and sends the page, position
+and line count to the sequencer, which writes the ring word.
+
+A page that opens on a cache miss is a trigger candidate and makes a coarse lookup in the
+index. On a hit the slice loads the page's own record into a replay stream and sends a
+trigger to the sequencer. A walker then reads the ring positions that follow the trigger's
+and sends each page to its home slice as a fine lookup, which loads that page's record.
+Replay streams emit their lines one a cycle for each slice. The issue stage merges the four
+slices' lines, drops recent duplicates and drives the prefetch port.
+
+Feedback enters on the west edge, is hashed to its home slice and moves the confidence of the
+page whose record gave the line. A page at confidence 0 is not replayed.
+
+Top units, all on ``clk_core`` except the AHB-Lite slave:
+
+- ``tpf_intake`` registers observations and feedback, filters, hashes and sends them to the
+  home slice.
+- ``tpf_history`` keeps the 16-bit reservation count, the ring in two 2048x39 banks (even and
+  odd positions) and ``REPLAY_STREAMS`` walkers.
+- ``tpf_issue`` merges replay lines round robin, filters against the last 32 issued lines and
+  holds the prefetch register.
+- ``tpf_core_regs`` holds the core end of the register crossings, the counters and the
+  configuration outputs.
+- ``tpf_ahb_regs`` (on ``hclk``) is the AHB-Lite slave with the configuration, status and
+  BIST registers.
+- ``tpf_bist_top`` tests the ring banks and starts and collects the slice controllers.
+
+Slice units:
+
+- ``tpf_page_table`` holds the 12 open pages in flops and makes opens, closes and forced
+  closes.
+- ``tpf_index`` owns the two 256x34 index banks (one a way) and the arbiter that serves
+  coarse lookups, close updates, fine lookups and feedback updates.
+- ``tpf_record`` owns the two 256x64 record banks (one a way).
+- ``tpf_replay`` holds ``REPLAY_STREAMS`` stream slots and the ``rpl_`` flop.
+- ``tpf_close`` reads both ways of a set and writes the closing page's entry and record.
+- ``tpf_bist_slice`` runs March C- on the slice's four SRAMs.
+
+The order of every pair of requests that can meet on one set, way, bank or ring position is
+stated in the interface specification, section Where requests meet.
+
+Pipeline
+--------
+
+The interface specification gives the cycle of every step from a trigger to its first
+prefetch (9 cycles for the trigger's own record, 14 for the next page's). Here we place the
+registers of that pipeline against wire length. Following Physical Planning with Retiming
+(sections Impact of Floorplanning in Physical Planning and FF Placement), a register on a
+global link is positioned by placed wire delay rather than by a count of gates, and it stands
+where the cycles on its two sides both fit.
+
+- Slice outputs come straight from flops, and slice inputs go straight into flops, except
+  ``fine_`` (which addresses the index banks) and ``pos_count`` (which feeds the forced-close
+  compare).
+- No top input port reaches a slice pin in the same cycle. ``pf_ready`` stops at the issue
+  stage's input registers.
+- The fine lookup flops stay in the sequencer, beside the ring banks. Cycle 7 already holds a
+  ring read, the trigger check and the hash, so the long wire to the slice goes into cycle 8,
+  which has room for it.
+- The trigger registers stay in the sequencer for the same reason, because cycle 6 allocates
+  a walker and addresses the ring.
+
+The cycle available at the slow corner is 1,176 ps less 35 ps of setup uncertainty, which is
+1,141 ps. We plan with 70 ps for a flop and its output buffer, 40 ps for a flop's setup
+(50 ps with an input buffer), and 130 ps for 230 um of M4 and M5 wire with one repeater
+(about 0.57 ps/um). The SRAM figures come from the macros' typical-only Liberty (218 ps
+access, 50 ps setup) with the 10% derate that sign-off applies to a typical-only view. The
+cycle numbers follow the latency table of the interface specification. Every figure in this
+table is an estimate, to be replaced by the placement runs.
+
+.. list-table:: Single-cycle paths that carry an SRAM or a long wire (estimates)
+   :header-rows: 1
+
+   * - path
+     - cycle
+     - contents
+     - estimate
+   * - intake link flop to slice 3's input register
+     - 2
+     - 270 um of wire
+     - 275 ps
+   * - slice 3's ``trig_`` flop to the sequencer's trigger register
+     - 5
+     - 230 um of wire
+     - 250 ps
+   * - index read, tag compare of both ways, way select, record address
+     - 4
+     - two collars, two SRAMs
+     - 640 ps
+   * - ring read, trigger check, hash, ``fine_`` flop
+     - 7
+     - one collar, 80 um of wire over a ring bank
+     - 655 ps
+   * - sequencer's ``fine_`` flop to slice 3's index banks
+     - 8
+     - 230 um of wire, 100 um inside the slice, one collar
+     - 410 ps
+   * - slice 3's ``rpl_`` flop to the issue input register
+     - 12
+     - 180 um of wire
+     - 225 ps
+
+Every path into and out of an SRAM must keep at least 60 ps of setup slack at the slow corner
+with collars and scan logic in place. The later-page path has no spare cycle, and it is placed
+and timed first at every floorplan change.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - size (um)
+     - count
+     - level
+   * - ring, even and odd positions
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 2
+     - top
+   * - index, way 0 and way 1
+     - ``fakeram7_256x34``
+     - 8.93 x 42
+     - 2 a slice
+     - slice
+   * - record, way 0 and way 1
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 2 a slice
+     - slice
+
+Every macro sits in ``tpf_sram_collar``, which muxes the BIST port onto the macro's inputs. In
+test mode the collar turns the macro off and returns read data from a register that captures
+the macro's inputs, so the logic on both sides stays controllable and observable in scan. The
+collar's output mux is on the index compare path, so the index banks are placed with their
+pins facing the compare logic. The macros have no write mask, and every write is a whole
+word. The project writes its own simulation model of each macro, with a plusarg that plants a
+stuck bit at an instance, address and bit.
+
+After reset and after BIST each slice clears its index valid bits in 256 cycles, and the
+sequencer writes zero words over the ring in 2,048 cycles, both banks at once.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` clocks all engine logic, the collars, the SRAMs and BIST. ``hclk`` clocks only
+``tpf_ahb_regs``. The two are asynchronous. Every crossing is a request and acknowledge
+handshake through ``tpf_sync``, and each crossing is bounded by ``set_max_delay`` in the
+constraints, never by a clock group.
+
+Resets are built as follows.
+
+- Each reset enters ``tpf_reset_sync`` in its own domain (asynchronous assert, two-flop
+  release) and in the other domain, where it clears that domain's end of every crossing.
+- Logic behind the synchronizers uses synchronous resets, because no ASAP7 scan flop has an
+  asynchronous one.
+- ``obs_ready`` and ``fb_ready`` are gated by the asynchronously asserted synchronizer
+  output, so no beat is taken at the edge where the reset asserts.
+- The top sends the core reset to the slices through two register stages, the second beside
+  each slice's pins, so all four slices leave reset in the same cycle.
+- In test mode each reset synchronizer passes its input straight through.
+
+What each reset does alone, its minimum length and the ready timing after it are stated in
+the interface specification, section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - checked by
+   * - ``func``
+     - ``clk_core`` 1.176 ns, ``hclk`` 2.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, collars on the functional port
+     - sign-off and flat timing
+   * - ``bist``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, collars on the BIST port
+     - sign-off and flat timing
+   * - ``shift``
+     - both 10 ns, from the tester
+     - ``test_mode`` 1, ``scan_en`` 1
+     - sign-off and flat timing
+   * - ``capture``
+     - both 10 ns, from the tester, pulsed separately
+     - ``test_mode`` 1, ``scan_en`` 0
+     - hold repair and flat timing at both corners
+
+There is no separate scan clock. Chains never mix the two clocks, so no lockup latch is
+needed. The capture mode exists because no other mode times the paths through the collars'
+test registers with ``scan_en`` low. The locked limits name only ``func``, ``bist`` and
+``shift``, and the capture mode is covered instead by the flow's hold repair and by the
+project's own flat timing of both levels at the slow and fast corners. In capture the tester
+pulses ``clk_core`` and ``hclk`` in separate cycles, so no capture launches on one clock and
+is caught by the other.
+
+Port budgets
+------------
+
+Top ports are budgeted against the mean arrival of ``clk_core`` (or ``hclk``) at the top's
+registers. Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs
+drive 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - external delay (ps)
+   * - ``obs_valid``, ``obs_line``, ``obs_hit``, ``obs_demand``, ``obs_source``
+     - in
+     - 470
+   * - ``obs_ready``
+     - out
+     - 530
+   * - ``pf_valid``, ``pf_line``, ``pf_confidence``, ``pf_depth``
+     - out
+     - 530
+   * - ``pf_ready``
+     - in
+     - 470
+   * - ``fb_valid``, ``fb_line``, ``fb_kind``
+     - in
+     - 590
+   * - ``fb_ready``
+     - out
+     - 590
+   * - AHB-Lite inputs and outputs
+     - in, out
+     - 1,000
+
+A handshake return takes the budget of its interface's far end. The observation port
+registers stand beside their pins at the notch's east-facing edge, the prefetch register at
+the notch corner, and the feedback input register at the west edge, at the mouth of the
+channel between slices 0 and 1. With 590 ps gone outside, the feedback register keeps 551 ps,
+which is enough only because it stands a few micrometres from its pins.
+
+The slice's budgets follow from the top's wire lengths. All four instances share one
+abstract, and each link is budgeted for slice 3, about 230 um of wire from the sequencer.
+For each kind of link we estimate the delay outside the slice and inside it with the
+planning figures above, and each side gets its estimate plus half of what is left of the
+1,141 ps. Budgets are measured from the mean arrival of ``clk_core`` at the slice's
+registers, which the top's clock tree matches to its own, and minimum delays are 0.
+
+.. list-table:: Slice port budgets (first numbers, from planned routes)
+   :header-rows: 1
+
+   * - kind of link
+     - ports
+     - outside (ps)
+     - inside (ps)
+     - slice SDC delay (ps)
+   * - input into a flop
+     - ``obs_*``, ``fb_*``, ``pos_valid``, ``pos_entry``, ``pos_position``, the ready inputs,
+       ``cfg_own_replay``, ``bist_start``, ``rst_n``
+     - 200
+     - 50
+     - input 650
+   * - output from a flop
+     - every output but the scan chains
+     - 180
+     - 70
+     - output 630
+   * - input into logic
+     - ``fine_*``, ``pos_count``
+     - 200
+     - 290
+     - input 520
+
+- An input into a flop has 70 ps of launch and 130 ps of wire outside, and an input buffer
+  and setup inside. Half of the remaining 891 ps goes to each side, which gives 645 ps,
+  rounded to 650.
+- An output has a flop and its buffer inside, and the wire, an input buffer and setup
+  outside, which gives 625 ps, rounded to 630.
+- ``fine_*`` addresses the index banks through the arbiter and collar muxes, about 100 um
+  from the pins, with 50 ps of macro setup. ``pos_count`` feeds the age compare of all 12
+  open pages. Both need about 290 ps inside, which gives 525 ps, rounded to 520.
+- The longer routes fit the top's share. The intake's links reach slice 3 over about 270 um
+  (about 225 ps), and a ready return that goes out to the top's arbiter and back takes about
+  430 ps, both within 650 ps.
+- Scan ports take a fifth of the period each way.
+
+The wire figure and the routes are estimates. The placement run of the top replaces them with
+routed lengths, and the table is then recomputed by the same rule.
+
+Floorplan
+---------
+
+The die is an L, the bounding box with its northeast quarter cut away for the cache's tag
+pipeline. Partitions keep orientations N and FN, macros N, FN, FS and S, and nothing turns by
+90 degrees.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice outline is one rectangle for all four instances, sized for 54% starting
+utilization. The figure is counted as sign-off counts it, as standard cells (every flop as
+its scan replacement), taps and macros over the core area. Our first estimate is 24,000
+cells, of which about 4,300 are flops.
+
+- 4,300 flops at 0.3645 um\ :sup:`2` each (``SDFHx1_ASAP7_75t_R``) take 1,567 um\ :sup:`2`.
+- 19,700 other cells at about 0.09 um\ :sup:`2` each (a ``NAND2xp5`` is 0.058, an ``AO22x1``
+  0.131) take 1,773 um\ :sup:`2`.
+- The four macros take 2 x 8.93 x 42 + 2 x 16.72 x 42 = 2,155 um\ :sup:`2`.
+- The total, 5,495 um\ :sup:`2`, over 0.54 gives a core of 10,176 um\ :sup:`2`.
+
+The four SRAMs stand in two pairs along the slice's west edge, the index pair at the top of
+the core and the record pair at the bottom. The core's height holds both pairs (2 x 42 um),
+their 2 um halos towards each other and about 10 um of rows between them, which is 98 um.
+The width is then 10,176 / 98 = 104 um, so the core is about 104 x 98 um. A margin of
+1.08 um (four rows) on each side, for the pins and the closing rails, makes the outline about
+106 x 100 um.
+
+Each further 1,000 flops in place of other cells adds about 510 um\ :sup:`2` of core, or
+5 um of width. At 12 streams (about 25,500 cells) the core is about 109 x 98 um. These are
+first numbers, to be recomputed from the cell counts of the first synthesis.
+
+Inside the slice, with the pins on the east edge:
+
+- Index way 0 (FN) and way 1 (N) face each other with their pins towards the compare logic
+  between them, and record way 0 (FN) and way 1 (N) likewise around the load logic.
+- The two macros of a pair stand at least 18 um apart. With their 2 um halos that leaves
+  14 um of rows between them, because the tap insertion leaves shorter rows beside a macro
+  without well taps.
+- The slice has 428 signal pins on M4 on its east edge. Three tracks (0.144 um) apart they
+  would need 62 um, and they are spread over the whole edge, each interface in a span in
+  proportion to its pin count. From north to south they follow the data flow (``obs_``,
+  ``fb_``, ``open_`` and ``pos_``, ``close_``, ``trig_``, ``fine_``, ``rpl_``), then
+  ``cfg_``, ``bist_``, ``stat_`` and ``init_done``, with clock, reset and test pins at the
+  south end.
+
+Die
+~~~
+
+.. list-table:: Placement, from the die's southwest corner (um)
+   :header-rows: 1
+
+   * - object
+     - orientation
+     - lower left
+     - size
+   * - slice 1
+     - N
+     - (11, 11)
+     - 106 x 100
+   * - slice 0
+     - N
+     - (11, 121)
+     - 106 x 100
+   * - top column
+     -
+     - (120, 0)
+     - 110 x 232
+   * - slice 2
+     - FN
+     - (233, 11)
+     - 106 x 100
+   * - slice 3
+     - FN
+     - (349, 11)
+     - 106 x 100
+   * - corridor
+     -
+     - (230, 111)
+     - 236 x 12
+   * - notch (cut away)
+     -
+     - (230, 123)
+     - 236 x 109
+
+The sizes are derived as follows.
+
+- Height: two slice outlines, the 10 um channel between slices 0 and 1 and two 11 um edge
+  margins, 2 x 100 + 10 + 2 x 11 = 232 um.
+- Width: three slice outlines (slice 0 or 1, then slices 2 and 3), the 10 um channel between
+  slices 2 and 3, the 110 um top column, a 3 um keep-out on each side of the column and two
+  11 um margins, 3 x 106 + 10 + 110 + 2 x 3 + 2 x 11 = 466 um.
+- The notch runs from x = 230 um (the column's east edge) and y = 123 um (the corridor's
+  north edge), 236 x 109 um, close to a quarter of the bounding box.
+
+The die bounding box is therefore about 466 x 232 um, and about 481 x 232 um at 12 streams.
+Like the slice outline, these are first numbers to be recomputed from the first synthesis.
+
+- The channels between partitions are 10 um, under the 12 um limit. The 3 um keep-out along a
+  slice's pin edge is free of top cells, which leaves room for the top's wires to step up
+  from the M4 pins.
+- The 11 um margins are top-level rows for the routes and repeaters along the edges (test and
+  control along the south edge, feedback along the west edge) and for the pins' escape.
+- The corridor carries slice 3's data-flow links, about 357 wires, west to the column. Its
+  horizontal tracks (20.8 a micrometre on M4, 15.6 on M6 and about 11 usable on M2) give
+  about 33 a micrometre at 70% use, which needs 11 um. We make the corridor 12 um wide. Slice
+  3's configuration, BIST, reset and scan links take the south margin instead.
+- The column is 110 um wide. It holds the two ring banks (2 x 20.33 um), 40 um between them
+  for the sequencer and the clock spine, and a 27 um strip on the notch side for the intake,
+  the issue stage and the port registers. That width also makes the part of the die west of
+  the notch about as wide as the two slices below it.
+
+Top column
+~~~~~~~~~~
+
+- The ring banks (the 166.6 um strips) stand upright from y = 36 um, the even bank (FN) at
+  x = 122 um and the odd bank (N) at x = 182.3 um, with their pins facing the sequencer
+  between them. Both stay inside the column, clear of every channel. Their obstruction ends
+  at M4, so the top's wires pass over them on M5 to M7.
+- The intake stands at the column's northeast, above the odd bank, beside the observation
+  pins on the notch's east-facing edge.
+- The issue stage stands at the notch corner, beside the prefetch pins on the notch's
+  north-facing edge.
+- The AHB-Lite slave, the register file, ``tpf_bist_top``, the reset synchronizers and the
+  clock roots stand below the banks at the column's south end, above the AHB-Lite, clock,
+  reset and test pins.
+- Slices 0 and 1 face the column with their pin edges. Slices 2 and 3 are mirrored (FN) so
+  that their pins face west, slice 2's towards the column and slice 3's into the channel
+  between them, from which its links run north into the corridor.
+
+Rows beside a macro at the top are either blocked or at least 14 um long, as in the slice.
+Slice 3, the farthest instance, is about 230 um of wire from the sequencer, which is one
+registered hop.
+
+Power grid and IR drop
+----------------------
+
+- Slice: M1 and M2 rails, M5 straps that cross the SRAMs' M4 supply pins, and M6 straps that
+  are the slice's supply pins. Signals use M1 to M6.
+- Top: M1 and M2 rails, with M5 and M6 straps over every top-level row (the column, the
+  channels, the corridor and the margins, where repeaters, clock buffers and port registers
+  stand). M7 straps run over everything and meet the slices' M6 pins. M8 and M9 carry power
+  only. Signals use M1 to M7.
+
+The static drop limit of 2% per rail is shared between the levels, because their drops add.
+The top may drop 1.4% from its feed points to the slices' pins and its own cells, and the
+slice 0.6% from its M6 pins to its cells (9.8 mV and 4.2 mV at the typical corner's 0.7 V).
+
+For the top's drop analysis the chip's bump array is represented by feed points on the M9
+straps, one for each net every 100 um in both directions. VDD points are at
+(50 + 100 *i*, 50 + 100 *j*) um and VSS points at (100 + 100 *i*, 50 + 100 *j*) um from the
+die's southwest corner, each on the nearest M9 strap of its net, wherever the point falls
+inside the L. That gives seven VDD and six VSS points. The slice's analysis feeds it over its
+M6 pins.
+
+Macro power in the drop analysis is the Liberty figure (about 2.4 mW at 850 MHz for each of
+the three macros) plus an adder up to the stated figure, 0.6 mW on each 256x64 and 2.6 mW on
+each 2048x39. The 256x34 stays at its Liberty figure, which is above the stated 2 mW. These
+figures rest on the macros' typical-only Liberty and are estimates.
+
+Clock tree
+----------
+
+``clk_core`` enters on the south edge under the column. A spine runs up the column between
+the ring banks and taps the four slice clock pins and the top's own tree. Slice 3's tap runs
+along the south margin and up the channel between slices 2 and 3. The top's tree is balanced
+against the slices' internal insertion delay taken from their timing views, and flat timing
+is the judge. ``hclk`` has its own small tree at the column's south end.
+
+Cells and layers
+----------------
+
+Synthesis maps to RVT cells, and repair may use LVT and SLVT cells. SLVT cells stay under
+25% of each level's placed standard cells (fill, decap and taps excluded), counted for
+``tpf_slice`` and ``tpf_top`` separately. The slice routes on M1 to M6, the top on M1 to M7.
+
+Test
+----
+
+- Scan: 12 chains in each slice and 12 at the top, none longer than 500 flops. At about 4,300
+  flops a slice's chains hold about 360 each. Chains 0 to 10 at the top hold its ``clk_core``
+  flops and chain 11 its ``hclk`` flops. Flops are swapped to scan flops after the floorplan
+  and stitched by location after the first global placement.
+- Scan routes leave the south edge. They reach slices 0 and 1 up the column, and slices 2
+  and 3 along the south margin and up the channel between them. No test route crosses the
+  notch.
+- ``scan_en`` gets a buffer tree of its own. Clock gates are transparent while ``scan_en`` is 1.
+- Memory BIST runs March C- (10 operations a word) on all 18 SRAMs at once, with a
+  controller in each slice and one at the top. The 2048-word banks take 20,480 cycles plus a
+  few, under the 25,000-cycle limit. BIST is started and read over AHB-Lite, and the
+  sequence from the start is in the interface specification, section Memory BIST.
+
+Verification
+------------
+
+The protocol between the slices and ``tpf_history`` (open and position, close, trigger, fine
+lookup, replay) and the slice's bank pipeline are model-checked in Murphi at their smallest
+colliding size (``make model``), before their RTL. The testbench is written from the
+interface specification, independently of the RTL, with a reference model as its scoreboard.
+Its runs are described in the verification notes.
+
+Risks
+-----
+
+- Polygon die support across synthesis, placement, routing and sign-off is untried here. The
+  fallback is a rectangular die of the bounding box, with hard placement and routing
+  blockages over the notch, and pins on the notch edges.
+- The index compare path crosses two collars and the first-prefetch paths cross four. Both
+  are placed first and timed at every floorplan change.
+- The SRAM timing and power figures come from typical-only views. Every margin on an SRAM
+  path is therefore an estimate until a slow-corner model exists.
+- A flop count well above 4,300 widens the slice and the die, as given above.
