@@ -78,4 +78,336 @@ module tpf_slice #(
   output        init_done
 );
 
+  // BIST START AND RE-INITIALIZATION
+  // A start discards every open page, queue, stream slot and the trigger flop. The
+  // index sweep waits until the controller has handed the collars back.
+  reg  bist_start_q;
+  reg  bist_busy_q;
+  reg  bist_seen_q;
+  wire bist_sel;
+  wire flush = bist_start_q;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      bist_start_q <= 1'b0;
+      bist_busy_q <= 1'b0;
+      bist_seen_q <= 1'b0;
+    end else begin
+      bist_start_q <= bist_start;
+      if (bist_start_q) begin
+        bist_busy_q <= 1'b1;
+        bist_seen_q <= 1'b0;
+      end else if (bist_busy_q && bist_sel) begin
+        bist_seen_q <= 1'b1;
+      end else if (bist_busy_q && bist_seen_q) begin
+        bist_busy_q <= 1'b0;
+      end
+    end
+  end
+
+  // LINK READY
+  wire initialized;
+  reg  pos_ready_q;
+
+  always @(posedge clk_core) begin
+    pos_ready_q <= rst_n;
+  end
+
+  assign obs_ready = initialized;
+  assign fb_ready = initialized;
+  assign fine_ready = initialized;
+  assign pos_ready = pos_ready_q;
+  assign init_done = initialized;
+
+  // PAGE TABLE
+  wire        coarse_valid;
+  wire [33:0] coarse_page;
+  wire [7:0]  coarse_set;
+  wire [17:0] coarse_tag;
+  wire [5:0]  coarse_offset;
+  wire        close_room;
+  wire        event_valid;
+  wire [33:0] event_page;
+  wire [15:0] event_position;
+  wire [63:0] event_record;
+
+  tpf_page_table u_page_table (
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .flush          (flush),
+    .scan_en        (scan_en),
+    .link_ready     (initialized),
+    .obs_valid      (obs_valid),
+    .obs_page       (obs_page),
+    .obs_offset     (obs_offset),
+    .obs_set        (obs_set),
+    .obs_tag        (obs_tag),
+    .obs_miss       (obs_miss),
+    .open_valid     (open_valid),
+    .open_ready     (open_ready),
+    .open_entry     (open_entry),
+    .pos_valid      (pos_valid),
+    .pos_ready      (pos_ready_q),
+    .pos_entry      (pos_entry),
+    .pos_position   (pos_position),
+    .pos_count      (pos_count),
+    .coarse_valid   (coarse_valid),
+    .coarse_page    (coarse_page),
+    .coarse_set     (coarse_set),
+    .coarse_tag     (coarse_tag),
+    .coarse_offset  (coarse_offset),
+    .close_room     (close_room),
+    .close_valid    (event_valid),
+    .close_page     (event_page),
+    .close_position (event_position),
+    .close_record   (event_record)
+  );
+
+  // CLOSE
+  wire        update_valid;
+  wire [7:0]  update_set;
+  wire [17:0] update_tag;
+  wire        update_start;
+  wire [17:0] compare_tag;
+  wire [1:0]  compare_hit;
+  wire [1:0]  compare_free;
+  wire        compare_recent0;
+  wire [1:0]  compare_confidence0;
+  wire [1:0]  compare_confidence1;
+  wire        close_write_valid;
+  wire        close_write_way;
+  wire [33:0] close_write_entry;
+  wire [63:0] close_write_record;
+  wire        close_drop;
+
+  tpf_close u_close (
+    .clk                 (clk_core),
+    .rst_n               (rst_n),
+    .flush               (flush),
+    .event_valid         (event_valid),
+    .event_page          (event_page),
+    .event_position      (event_position),
+    .event_record        (event_record),
+    .close_room          (close_room),
+    .close_valid         (close_valid),
+    .close_ready         (close_ready),
+    .close_page          (close_page),
+    .close_position      (close_position),
+    .close_count         (close_count),
+    .update_valid        (update_valid),
+    .update_set          (update_set),
+    .update_tag          (update_tag),
+    .update_start        (update_start),
+    .compare_tag         (compare_tag),
+    .compare_hit         (compare_hit),
+    .compare_free        (compare_free),
+    .compare_recent0     (compare_recent0),
+    .compare_confidence0 (compare_confidence0),
+    .compare_confidence1 (compare_confidence1),
+    .write_valid         (close_write_valid),
+    .write_way           (close_write_way),
+    .write_entry         (close_write_entry),
+    .write_record        (close_write_record),
+    .drop                (close_drop)
+  );
+
+  // INDEX
+  wire        read_valid;
+  wire        read_way;
+  wire [7:0]  access_set;
+  wire        load_valid;
+  wire [33:0] load_page;
+  wire        load_skip;
+  wire [5:0]  load_skip_offset;
+  wire [1:0]  load_confidence;
+  wire [1:0]  load_depth;
+  wire        coarse_drop;
+  wire        fine_drop;
+  wire        feedback_drop;
+  wire        trig_drop;
+  wire        idx0_ce;
+  wire        idx0_we;
+  wire [7:0]  idx0_addr;
+  wire [33:0] idx0_wdata;
+  wire [33:0] idx0_rdata;
+  wire        idx1_ce;
+  wire        idx1_we;
+  wire [7:0]  idx1_addr;
+  wire [33:0] idx1_wdata;
+  wire [33:0] idx1_rdata;
+
+  tpf_index u_index (
+    .clk                 (clk_core),
+    .rst_n               (rst_n),
+    .flush               (flush),
+    .bist_busy           (bist_busy_q),
+    .test_mode           (test_mode),
+    .bist_sel            (bist_sel),
+    .cfg_own_replay      (cfg_own_replay),
+    .init_done           (initialized),
+    .coarse_valid        (coarse_valid),
+    .coarse_page         (coarse_page),
+    .coarse_set          (coarse_set),
+    .coarse_tag          (coarse_tag),
+    .coarse_offset       (coarse_offset),
+    .fb_valid            (fb_valid),
+    .fb_set              (fb_set),
+    .fb_tag              (fb_tag),
+    .fb_kind             (fb_kind),
+    .fine_valid          (fine_valid),
+    .fine_page           (fine_page),
+    .fine_set            (fine_set),
+    .fine_tag            (fine_tag),
+    .fine_depth          (fine_depth),
+    .update_valid        (update_valid),
+    .update_set          (update_set),
+    .update_tag          (update_tag),
+    .update_start        (update_start),
+    .compare_tag         (compare_tag),
+    .compare_hit         (compare_hit),
+    .compare_free        (compare_free),
+    .compare_recent0     (compare_recent0),
+    .compare_confidence0 (compare_confidence0),
+    .compare_confidence1 (compare_confidence1),
+    .close_write_valid   (close_write_valid),
+    .close_write_way     (close_write_way),
+    .close_write_entry   (close_write_entry),
+    .read_valid          (read_valid),
+    .read_way            (read_way),
+    .access_set          (access_set),
+    .load_valid          (load_valid),
+    .load_page           (load_page),
+    .load_skip           (load_skip),
+    .load_skip_offset    (load_skip_offset),
+    .load_confidence     (load_confidence),
+    .load_depth          (load_depth),
+    .trig_valid          (trig_valid),
+    .trig_ready          (trig_ready),
+    .trig_page           (trig_page),
+    .trig_position       (trig_position),
+    .bist_way0_ce        (idx0_ce),
+    .bist_way0_we        (idx0_we),
+    .bist_way0_addr      (idx0_addr),
+    .bist_way0_wdata     (idx0_wdata),
+    .bist_way0_rdata     (idx0_rdata),
+    .bist_way1_ce        (idx1_ce),
+    .bist_way1_we        (idx1_we),
+    .bist_way1_addr      (idx1_addr),
+    .bist_way1_wdata     (idx1_wdata),
+    .bist_way1_rdata     (idx1_rdata),
+    .coarse_drop         (coarse_drop),
+    .fine_drop           (fine_drop),
+    .feedback_drop       (feedback_drop),
+    .trig_drop           (trig_drop)
+  );
+
+  // RECORD
+  wire [63:0] record;
+  wire        rec0_ce;
+  wire        rec0_we;
+  wire [7:0]  rec0_addr;
+  wire [63:0] rec0_wdata;
+  wire [63:0] rec0_rdata;
+  wire        rec1_ce;
+  wire        rec1_we;
+  wire [7:0]  rec1_addr;
+  wire [63:0] rec1_wdata;
+  wire [63:0] rec1_rdata;
+
+  tpf_record u_record (
+    .clk             (clk_core),
+    .test_mode       (test_mode),
+    .bist_sel        (bist_sel),
+    .access_set      (access_set),
+    .read_valid      (read_valid),
+    .read_way        (read_way),
+    .write_valid     (close_write_valid),
+    .write_way       (close_write_way),
+    .write_record    (close_write_record),
+    .record          (record),
+    .bist_way0_ce    (rec0_ce),
+    .bist_way0_we    (rec0_we),
+    .bist_way0_addr  (rec0_addr),
+    .bist_way0_wdata (rec0_wdata),
+    .bist_way0_rdata (rec0_rdata),
+    .bist_way1_ce    (rec1_ce),
+    .bist_way1_we    (rec1_we),
+    .bist_way1_addr  (rec1_addr),
+    .bist_way1_wdata (rec1_wdata),
+    .bist_way1_rdata (rec1_rdata)
+  );
+
+  // REPLAY
+  wire replay_drop;
+
+  tpf_replay #(
+    .REPLAY_STREAMS (REPLAY_STREAMS)
+  ) u_replay (
+    .clk              (clk_core),
+    .rst_n            (rst_n),
+    .flush            (flush),
+    .scan_en          (scan_en),
+    .load_valid       (load_valid),
+    .load_page        (load_page),
+    .load_skip        (load_skip),
+    .load_skip_offset (load_skip_offset),
+    .load_confidence  (load_confidence),
+    .load_depth       (load_depth),
+    .record           (record),
+    .rpl_valid        (rpl_valid),
+    .rpl_ready        (rpl_ready),
+    .rpl_line         (rpl_line),
+    .rpl_confidence   (rpl_confidence),
+    .rpl_depth        (rpl_depth),
+    .drop             (replay_drop)
+  );
+
+  // MEMORY BIST
+  tpf_bist_slice u_bist (
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .bist_start     (bist_start_q),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail),
+    .bist_fail_addr (bist_fail_addr),
+    .bist_sel       (bist_sel),
+    .idx0_ce        (idx0_ce),
+    .idx0_we        (idx0_we),
+    .idx0_addr      (idx0_addr),
+    .idx0_wdata     (idx0_wdata),
+    .idx0_rdata     (idx0_rdata),
+    .idx1_ce        (idx1_ce),
+    .idx1_we        (idx1_we),
+    .idx1_addr      (idx1_addr),
+    .idx1_wdata     (idx1_wdata),
+    .idx1_rdata     (idx1_rdata),
+    .rec0_ce        (rec0_ce),
+    .rec0_we        (rec0_we),
+    .rec0_addr      (rec0_addr),
+    .rec0_wdata     (rec0_wdata),
+    .rec0_rdata     (rec0_rdata),
+    .rec1_ce        (rec1_ce),
+    .rec1_we        (rec1_we),
+    .rec1_addr      (rec1_addr),
+    .rec1_wdata     (rec1_wdata),
+    .rec1_rdata     (rec1_rdata)
+  );
+
+  // DROP COUNT
+  reg [2:0] drops_q;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      drops_q <= 3'd0;
+    else
+      drops_q <= {2'd0, coarse_drop} + {2'd0, close_drop} + {2'd0, fine_drop} +
+                 {2'd0, feedback_drop} + {2'd0, trig_drop} + {2'd0, replay_drop};
+  end
+
+  assign stat_drops = drops_q;
+
+  // SCAN
+  // The chains are stitched after placement, and the outputs stay low until then.
+  assign scan_out = 12'd0;
+
 endmodule

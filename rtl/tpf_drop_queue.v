@@ -1,0 +1,75 @@
+// Shift-register queue whose head is a flop, dropping its oldest entry when full.
+module tpf_drop_queue #(
+  parameter DEPTH = 4,
+  parameter WIDTH = 8
+) (
+  input              clk,
+  input              clear,          // synchronous, empties the queue
+  input              push,
+  input  [WIDTH-1:0] push_data,
+  input              pop,            // only with head_valid
+  output             head_valid,
+  output [WIDTH-1:0] head_data,
+  output [DEPTH-1:0] occupied,       // thermometer code, entry 0 first
+  output             drop            // the oldest entry was pushed out this cycle
+);
+
+  reg  [WIDTH-1:0] entry_q [0:DEPTH-1];
+  reg  [DEPTH-1:0] valid_q;
+
+  // NEXT STATE WITH AND WITHOUT A POP
+  // Both are formed from the registers and push, and pop selects between them last,
+  // because pop can come late (a port's ready or the arbiter's grant).
+  wire             full = valid_q[DEPTH-1];
+  wire [DEPTH-1:0] top = valid_q & ~{1'b0, valid_q[DEPTH-1:1]};
+  wire [DEPTH-1:0] above_top = {valid_q[DEPTH-2:0], 1'b1} & ~valid_q;
+  wire [DEPTH-1:0] valid_popped = push ? valid_q : {1'b0, valid_q[DEPTH-1:1]};
+  wire [DEPTH-1:0] valid_kept = push ? {valid_q[DEPTH-2:0], 1'b1} : valid_q;
+  wire [DEPTH-1:0] write_popped = push ? top : {DEPTH{1'b0}};
+  wire [DEPTH-1:0] write_kept = !push ? {DEPTH{1'b0}} :
+                                full ? {1'b1, {(DEPTH-1){1'b0}}} :
+                                above_top;
+
+  assign drop = push && full && !pop;
+
+  always @(posedge clk) begin
+    if (clear)
+      valid_q <= {DEPTH{1'b0}};
+    else
+      valid_q <= pop ? valid_popped : valid_kept;
+  end
+
+  // ENTRIES
+  // A full queue that is pushed without a pop moves down by one like a pop, and takes the
+  // new entry at the top.
+  wire shift_kept = push && full;
+
+  genvar i;
+  generate
+    for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+      wire [WIDTH-1:0] above;
+      wire [WIDTH-1:0] popped;
+      wire [WIDTH-1:0] kept;
+
+      if (i < DEPTH - 1) begin : g_inner
+        assign above = entry_q[i + 1];
+      end else begin : g_last
+        assign above = entry_q[i];
+      end
+
+      assign popped = write_popped[i] ? push_data : above;
+      assign kept = write_kept[i] ? push_data :
+                    shift_kept ? above :
+                    entry_q[i];
+
+      always @(posedge clk) begin
+        entry_q[i] <= pop ? popped : kept;
+      end
+    end
+  endgenerate
+
+  assign head_valid = valid_q[0];
+  assign head_data = entry_q[0];
+  assign occupied = valid_q;
+
+endmodule
