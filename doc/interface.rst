@@ -180,12 +180,11 @@ and ``obs_miss`` = ``!obs_hit``. Accepted feedback is sent to the home slice of
 Page table
 ~~~~~~~~~~
 
-Each slice tracks 12 open pages. An entry holds the page, its set and tag, its 16-bit ring
-position, a 64-bit map of touched lines, up to ten offsets in first-touch order and the line
-count (1 to 10).
+Each slice tracks 12 open pages. An entry holds the page, its 16-bit ring position, up to ten
+offsets in first-touch order and the line count (1 to 10).
 
-* A training observation to an open page sets the line's bit. If the line is new and fewer
-  than ten offsets are held, the offset is appended and the count goes up. The entry becomes
+* A training observation to an open page whose line is not among the held offsets appends
+  the offset if fewer than ten are held, and the count goes up. The entry becomes
   the most recently used.
 * A training observation to a page that is not open opens it, hit or miss. It takes a free
   entry, or else evicts the least recently used one, which closes. The new entry holds the
@@ -193,8 +192,9 @@ count (1 to 10).
   entry's ring position two cycles later.
 * A page that opens with ``obs_miss`` 1 is a trigger candidate and makes a coarse lookup.
 * A page whose position is 3,840 or more behind the reservation count (``pos_count`` minus
-  position, modulo 2^16) is closed by force, at most one a cycle and only in a cycle with no
-  eviction. This bounds how long a position can stay unwritten.
+  position, modulo 2^16) is closed by force, at most one a cycle, only in a cycle with no
+  eviction, not if the observation of that cycle touches it, and only while the close buffer
+  holds fewer than three closes. This bounds how long a position can stay unwritten.
 
 Closing a page sends its page, position and line count to the sequencer on ``close_``, and
 queues a close update for the index and record banks. The ring write is never dropped. The
@@ -273,7 +273,8 @@ of the chosen way is written with the page's offsets and count.
 
 Feedback update. On a hit, ``useful`` and ``late`` add one to the confidence (saturating at
 3), ``useless`` takes one off (saturating at 0), and ``dropped`` changes nothing. A miss
-writes nothing. The recently used bits are not changed.
+writes nothing. A hit writes its entry back, changed or not. The recently used bits are not
+changed.
 
 Triggers and walkers
 ~~~~~~~~~~~~~~~~~~~~
@@ -445,7 +446,7 @@ Every slice output comes from a flop. Every slice input goes into a flop, except
    * - ``stat_``
      - out
      - ``drops[2:0]``
-     - drops in this cycle
+     - drops of the previous cycle
    * - ``init_done``
      - out
      - 
@@ -581,7 +582,8 @@ A write of 1 to ``BIST_CTRL`` starts BIST in the core. A start while BIST is bus
 From the start:
 
 1. ``obs_ready`` and ``fb_ready`` fall. Beats already in the intake registers, walkers,
-   stream slots, page tables and queues are discarded, and the slices hold their ``obs_`` and
+   stream slots, page tables, queues and closes not yet written to the ring are discarded
+   (the ring is cleared again after BIST), and the slices hold their ``obs_`` and
    ``fb_`` ready low until they are initialized again. The issue stage discards its merge stage and every arriving ``rpl_`` beat, and
    keeps only the prefetch register, so a ``pf_ready`` held low does not delay BIST.
 2. After 16 cycles every SRAM collar switches to its BIST port, and all 18 SRAMs run March
@@ -616,6 +618,10 @@ Where requests meet
      - positions follow slice order
    * - a lookup and an update on one set
      - the lookup sees the set as before the write-back
+   * - an update's write-back between a lookup's index read and its record read (the update
+       started one cycle before the lookup, on its set)
+     - the lookup loads the new record if its way still holds the same tag, and loads nothing
+       if the way now holds another page
    * - a close update and a feedback update on one set
      - they run one after the other; with both waiting, the close goes first
    * - two close updates on one set
