@@ -1,0 +1,135 @@
+# PLACEMENT FLOW
+# Both levels run the stock flow with the hooks in flow/scripts, from the
+# synthesized netlist through detailed placement. PNR names the place and route
+# tool (tools/tools.mk).
+FLOW_DIR      := $(abspath flow)
+FLOW_SCRIPTS  := $(FLOW_DIR)/scripts
+FLOW_BUILD    := $(abspath build/flow)
+FLOW_THREADS  ?= 4
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+OPENROAD_VIEWER ?= openroad
+
+SLICE_NETLIST ?= build/synth/tpf_slice/synth.v
+SLICE_SDC     ?= constraints/tpf_slice_flow.sdc
+TOP_NETLIST   ?= build/synth/tpf_top/synth.v
+TOP_SDC       ?= constraints/tpf_top_flow.sdc
+PNR_EXE        = $(shell command -v $(PNR))
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_logs    = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+
+# $(1) level, $(2) netlist, $(3) SDC. The netlist and SDC are copied in by
+# the rules below, so the stock synthesis step is marked as done (-o).
+flow_make = test -n "$(PNR_EXE)" || { echo "no place and route tool: set PNR"; exit 1; }; \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+    FLOW_SCRIPTS=$(FLOW_SCRIPTS) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
+    DONT_USE_CELLS='$(FLOW_DONT_USE)' DONT_BUFFER_PORTS=1 SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
+    -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+
+ASAP7_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+SLICE_LEFS := $(ASAP7_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x34.lef fakeram_256x64.lef)
+
+SLICE_RESULTS  := $(call flow_results,tpf_slice)
+SLICE_ABSTRACT := $(FLOW_BUILD)/tpf_slice/abstract
+TOP_RESULTS    := $(call flow_results,tpf_top)
+
+# INPUTS
+# A netlist or SDC that differs from the flow's copy restarts the flow at its
+# first stage. The flow's SDC sources the level's common SDC from its own
+# folder, so that is copied beside it.
+refresh = mkdir -p $(dir $(2)) && (cmp -s $(1) $(2) || { cp $(1) $(2) && rm -f $(dir $(2))1_synth.odb; })
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) FORCE
+	$(call refresh,$<,$@)
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_SDC) FORCE
+	$(call refresh,constraints/tpf_slice.sdc,$(@D)/tpf_slice.sdc)
+	$(call refresh,$<,$@)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) FORCE
+	$(call refresh,$<,$@)
+$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC) FORCE
+	$(call refresh,constraints/tpf_top.sdc,$(@D)/tpf_top.sdc)
+	$(call refresh,$<,$@)
+
+.PHONY: FORCE
+FORCE:
+
+SLICE_INPUTS := $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+TOP_INPUTS   := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+
+# SLICE
+.PHONY: gpl-slice place-slice abstract-slice picture-slice congestion-slice
+gpl-slice: $(SLICE_INPUTS)
+	$(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) $(SLICE_RESULTS)/3_3_place_gp.odb
+	cp $(SLICE_RESULTS)/3_3_place_gp.def $(FLOW_BUILD)/tpf_slice/global_placed.def
+	cp $(call flow_reports,tpf_slice)/scan_chains.txt $(FLOW_BUILD)/tpf_slice/scan_chains.txt
+
+place-slice: gpl-slice
+	$(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc
+	cp $(SLICE_RESULTS)/3_5_place_dp.def $(FLOW_BUILD)/tpf_slice/placed.def
+	cp $(call flow_reports,tpf_slice)/3_place_timing.rpt $(call flow_reports,tpf_slice)/3_place_sram_paths.rpt $(FLOW_BUILD)/tpf_slice/
+	@cd $(call flow_logs,tpf_slice) && grep -H "^Elapsed time" [123]_*.log | sed 's/\.log:Elapsed time://; s/\[h:\]min:sec\..*//'
+
+# Views of the placed slice for the top, one corner a session.
+abstract-slice: place-slice
+	for corner in slow fast; do \
+	  $(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) FLOW_CORNER=$$corner \
+	    FLOW_CORNERS="slow fast" RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+$(SLICE_ABSTRACT)/tpf_slice.lef:
+	$(MAKE) --no-print-directory abstract-slice
+
+congestion-slice: place-slice
+	$(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/congestion.tcl run
+
+picture-slice: place-slice
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/tpf_slice/placed.def \
+	  PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_PNG=$(FLOW_BUILD)/tpf_slice/placed.png \
+	  $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
+
+# TOP
+# The top reads the slice's views as abstract-slice last wrote them.
+.PHONY: gpl-top place-top
+gpl-top: $(TOP_INPUTS) $(SLICE_ABSTRACT)/tpf_slice.lef
+	$(call flow_make,tpf_top,$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/3_3_place_gp.odb
+	cp $(TOP_RESULTS)/3_3_place_gp.def $(FLOW_BUILD)/tpf_top/global_placed.def
+
+place-top: gpl-top
+	$(call flow_make,tpf_top,$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
+	cp $(TOP_RESULTS)/3_5_place_dp.def $(FLOW_BUILD)/tpf_top/placed.def
+
+TOP_LEFS := $(ASAP7_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(SLICE_ABSTRACT)/tpf_slice.lef
+
+.PHONY: picture-top
+picture-top: place-top
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/tpf_top/placed.def \
+	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_PNG=$(FLOW_BUILD)/tpf_top/placed.png \
+	  $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
+
+# FLOORPLAN CHECK
+# The check is run once on a bad input as well, which it must reject.
+CHECK_SLICE_DEF ?= $(FLOW_BUILD)/tpf_slice/global_placed.def
+CHECK_TOP_DEF   ?= $(FLOW_BUILD)/tpf_top/global_placed.def
+FLOORPLAN_CASE  := tests/cases/floorplan_pin_side
+
+.PHONY: check-floorplan check-floorplan-top
+check-floorplan:
+	CHECK_DEF=$(CHECK_SLICE_DEF) CHECK_CONFIG=$(FLOW_DIR)/tpf_slice/config.mk CHECK_LEFS="$(SLICE_LEFS)" \
+	  $(OPENROAD_VIEWER) -no_splash -exit scripts/check_floorplan.tcl
+	@mkdir -p $(FLOW_BUILD)
+	@if CHECK_DEF=$(FLOORPLAN_CASE)/placed.def CHECK_CONFIG=$(FLOORPLAN_CASE)/config.mk CHECK_LEFS="$(SLICE_LEFS)" \
+	  $(OPENROAD_VIEWER) -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/floorplan_case.log 2>&1; then \
+	  echo "check_floorplan accepted the bad case $(FLOORPLAN_CASE)"; exit 1; fi
+	@grep "^FAIL pin edges: scan_out\[11\] is on north" $(FLOW_BUILD)/floorplan_case.log \
+	  || { echo "check_floorplan failed the bad case for another reason"; tail $(FLOW_BUILD)/floorplan_case.log; exit 1; }
+	@echo "check_floorplan rejected the bad case $(FLOORPLAN_CASE), as it must"
+
+check-floorplan-top:
+	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_CONFIG=$(FLOW_DIR)/tpf_top/config.mk CHECK_LEFS="$(TOP_LEFS)" \
+	  $(OPENROAD_VIEWER) -no_splash -exit scripts/check_floorplan.tcl

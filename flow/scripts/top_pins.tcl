@@ -1,0 +1,38 @@
+# TOP PINS
+# Observation pins line the notch's east-facing edge beside the intake, and
+# prefetch pins its north-facing edge from the corner, where the issue stage
+# stands. Both edges lie inside the rectangular die, so these pins are placed
+# one by one, on tracks. Feedback enters on the west edge at the mouth of the
+# channel between slices 0 and 1, and AHB-Lite, the core clock and reset and
+# the test pins on the south edge under the top column.
+source $::env(FLOW_SCRIPTS)/top_plan.tcl
+
+proc on_track { value offset pitch } {
+  return [expr { $offset + $pitch * round(($value - $offset) / $pitch) }]
+}
+
+proc pin_line { pattern layer start end fixed } {
+  set ports [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+  set count [llength $ports]
+  set step [expr { ($end - $start) / max(1, $count - 1) }]
+  set position $start
+  foreach port $ports {
+    if { $layer == "M4" } {
+      set y [on_track $position 0.012 0.048]
+      place_pin -pin_name $port -layer M4 -location [list [expr { $fixed - 0.042 }] $y] -pin_size {0.084 0.024}
+    } else {
+      set x [on_track $position 0.012 0.048]
+      place_pin -pin_name $port -layer M5 -location [list $x [expr { $fixed - 0.042 }]] -pin_size {0.024 0.084}
+    }
+    set position [expr { $position + $step }]
+  }
+  puts [format "PINS %-8s %3d pins on %s from %.2f to %.2f" $pattern $count $layer $start $end]
+}
+
+pin_line obs_* M4 [expr { $notch_y + 2.0 }] [expr { $die_height - 2.0 }] $notch_x
+pin_line pf_* M5 [expr { $notch_x + 1.0 }] [expr { $notch_x + 1.0 + 0.384 * [llength [get_ports pf_*]] }] $notch_y
+
+set fb_bottom [expr { $slice_y(1) + $slice_height }]
+set_io_pin_constraint -pin_names {fb_*} -region [format "left:%.3f-%.3f" $fb_bottom [expr { $fb_bottom + $gap }]]
+set south [get_ports {clk_core rst_core_n h* test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" [expr { $column_x - $channel }] [expr { $notch_x + $channel }]]

@@ -1,0 +1,63 @@
+export DESIGN_NAME     = tpf_slice
+export DESIGN_NICKNAME = tpf_slice
+export PLATFORM        = asap7
+
+# SYNTH_NETLIST_FILES and SDC_FILE are given by flow/flow.mk
+
+# LIBRARIES
+export ASAP7_USE_VT ?= RVT LVT
+export CORNER        = WC
+export CORNERS       = slow fast
+export SRAM_LEFS     = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# FLOORPLAN
+# Starting utilization counts standard cells, with every flop as its scan
+# replacement, and macros over the core.
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.94
+export CORE_MARGIN       = 1.08
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/slice_outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_FLOP_CELLS   = DFFHQNx*
+export SCAN_CELL         = SDFHx1
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export MACRO_HALO          = 2.0
+export SRAM_CHANNEL        = 16.0
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
+
+# POWER
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
+export SCAN_CHAINS     = 12
+export SCAN_MAX_LENGTH = 500
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# STAGE INPUTS
+# Hooks that the stock rules do not list restart their own stage.
+STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
