@@ -1,0 +1,130 @@
+# Sourced by tpf_slice_<mode>.sdc, which sets sdc_mode to func, bist, shift, capture or flow.
+# Times in ps, capacitances in fF.
+
+# CLOCK
+if {$sdc_mode in {shift capture}} {
+    set core_period 10000
+} else {
+    set core_period 1176
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# TEST CONTROLS
+# Scan and test mode are static within a mode, so each mode holds them by case analysis.
+# The flow's own mode leaves them free so that repair sees the paths of every mode.
+switch $sdc_mode {
+    func - bist {
+        # Functional operation: collars pass the macros through and the scan muxes take D.
+        set_case_analysis 0 [get_ports test_mode]
+        # Functional operation: scan flops capture their functional input.
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        # Scan shift: collars hold the macros off and the chains shift.
+        set_case_analysis 1 [get_ports test_mode]
+        # Scan shift: every scan flop takes its scan input.
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        # Scan capture: collars feed read data from their bypass registers.
+        set_case_analysis 1 [get_ports test_mode]
+        # Scan capture: scan flops take their functional input, which times the bypass
+        # register through the collar's read mux into the logic behind it.
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# MEMORY BIST SELECT
+# The collars' port select comes from one register in the BIST controller, held from
+# start to done. Case analysis on its output puts every collar on the functional port in
+# func and on the BIST port in bist, so each mode times only the paths that it uses.
+# The register stores the select itself, so a cell with an inverted output gets the
+# complement.
+if {$sdc_mode in {func bist}} {
+    set bist_select [get_cells u_bist/bist_sel_q*]
+    set bist_value [expr {$sdc_mode eq "bist"}]
+    set bist_pin [get_pins -of_objects $bist_select -filter "direction == output"]
+    if {[get_name $bist_pin] eq "QN"} {
+        set bist_value [expr {!$bist_value}]
+    }
+    # Collar port select, held by mode as above.
+    set_case_analysis $bist_value $bist_pin
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The fakeram macros have only a typical view, so they take twice the cells' derate.
+set typical_only [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# LINK BUDGETS
+# Derived from the top's wire lengths, with slice 3 about 230 um from the history
+# sequencer. Estimates at the slow corner with derates: 70 ps for a flop and its port
+# buffer, 130 ps for 230 um of M4 and M5 with one repeater, 50 ps for an input buffer and
+# setup. Control inputs reach their flops through logic inside the slice, 600 ps at most
+# in the first synthesis (pos_count into the age compare of all 12 open pages). Each side
+# gets its estimate and half of what is left of 1141 ps (the period less setup
+# uncertainty).
+#
+#   link kind                          outside  inside  input or output delay
+#   data input into a flop                 200      50      650
+#   output from a flop                     180      70      630
+#   control input into logic               200     600      370
+#
+# Control inputs are the valids, the readies, rst_n, fine_* (which addresses the index
+# banks from the pins) and pos_count.
+set data_inputs [get_ports {obs_page* obs_offset* obs_set* obs_tag* obs_miss fb_set* fb_tag*
+                            fb_kind* pos_entry* pos_position* cfg_* bist_start}]
+set control_inputs [get_ports {rst_n obs_valid fb_valid pos_valid open_ready close_ready
+                               trig_ready rpl_ready fine_valid fine_page* fine_set* fine_tag*
+                               fine_depth* pos_count*}]
+set link_outputs [get_ports {obs_ready fb_ready open_valid open_entry* pos_ready close_valid
+                             close_page* close_position* close_count* trig_valid trig_page*
+                             trig_position* fine_ready rpl_valid rpl_line* rpl_confidence*
+                             rpl_depth* bist_done bist_fail* stat_* init_done}]
+
+set_input_delay {*}$core -max 650 $data_inputs
+set_input_delay {*}$core -min 0 $data_inputs
+set_input_delay {*}$core -max 370 $control_inputs
+set_input_delay {*}$core -min 0 $control_inputs
+set_output_delay {*}$core -max 630 $link_outputs
+set_output_delay {*}$core -min 0 $link_outputs
+
+# TEST PORTS
+# test_mode and scan_en come from the top's test pins. Scan ports take a fifth of the
+# period each way.
+set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
+set scan_budget [expr {$core_period / 5}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# FLOW MODE
+# The flow's mode times every mode's paths at the functional clocks, for synthesis and
+# repair.
+if {$sdc_mode eq "flow"} {
+    # test_mode and scan_en change only between test phases, with the clocks stopped,
+    # so their own arrival is not timed.
+    set_false_path -from [get_ports {test_mode scan_en}]
+    # The collars' bypass registers load only in test mode, where the clocks run at 10 ns,
+    # so here they get a second cycle. The capture mode times them at 10 ns.
+    set bypass [get_cells -hierarchical *bypass_q*]
+    set_multicycle_path 2 -setup -to $bypass
+    # Hold stays at the capturing edge, as without the multicycle.
+    set_multicycle_path 1 -hold -to $bypass
+}

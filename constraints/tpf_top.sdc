@@ -1,0 +1,168 @@
+# Sourced by tpf_top_<mode>.sdc, which sets sdc_mode to func, bist, shift, capture or flow.
+# Times in ps, capacitances in fF.
+
+# CLOCKS
+# In scan both clocks come from the tester at 10 ns.
+if {$sdc_mode in {shift capture}} {
+    set core_period 10000
+    set ahb_period 10000
+} else {
+    set core_period 1176
+    set ahb_period 2000
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name hclk -period $ahb_period [get_ports hclk]
+set_clock_uncertainty -setup 35 [get_clocks {clk_core hclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core hclk}]
+
+# TEST CONTROLS
+# Scan and test mode are static within a mode, so each mode holds them by case analysis.
+# The flow's own mode leaves them free so that repair sees the paths of every mode.
+switch $sdc_mode {
+    func - bist {
+        # Functional operation: collars pass the macros through and resets are synchronized.
+        set_case_analysis 0 [get_ports test_mode]
+        # Functional operation: scan flops capture their functional input.
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    shift {
+        # Scan shift: collars hold the macros off and the tester drives the resets.
+        set_case_analysis 1 [get_ports test_mode]
+        # Scan shift: every scan flop takes its scan input.
+        set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        # Scan capture: collars feed read data from their bypass registers.
+        set_case_analysis 1 [get_ports test_mode]
+        # Scan capture: scan flops take their functional input, which times the bypass
+        # register through the collar's read mux into the logic behind it.
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# MEMORY BIST SELECT
+# The ring collars' port select comes from one register in the top BIST controller, held
+# from start to done. Case analysis on its output puts both collars on the functional port
+# in func and on the BIST port in bist, so each mode times only the paths that it uses.
+# The register stores the select itself, so a cell with an inverted output gets the
+# complement.
+if {$sdc_mode in {func bist}} {
+    set bist_select [get_cells u_bist/bist_sel_q*]
+    set bist_value [expr {$sdc_mode eq "bist"}]
+    set bist_pin [get_pins -of_objects $bist_select -filter "direction == output"]
+    if {[get_name $bist_pin] eq "QN"} {
+        set bist_value [expr {!$bist_value}]
+    }
+    # Ring collar port select, held by mode as above.
+    set_case_analysis $bist_value $bist_pin
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The ring macros have only a typical view, so they take twice the cells' derate.
+set typical_only [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set ahb [at_mean_arrival hclk]
+
+# OBSERVATION
+set_input_delay {*}$core -max 470 [get_ports {obs_valid obs_line* obs_hit obs_demand obs_source*}]
+set_input_delay {*}$core -min 0 [get_ports {obs_valid obs_line* obs_hit obs_demand obs_source*}]
+set_output_delay {*}$core -max 530 [get_ports obs_ready]
+set_output_delay {*}$core -min 0 [get_ports obs_ready]
+
+# PREFETCH REQUEST
+set_output_delay {*}$core -max 530 [get_ports {pf_valid pf_line* pf_confidence* pf_depth*}]
+set_output_delay {*}$core -min 0 [get_ports {pf_valid pf_line* pf_confidence* pf_depth*}]
+set_input_delay {*}$core -max 470 [get_ports pf_ready]
+set_input_delay {*}$core -min 0 [get_ports pf_ready]
+
+# FEEDBACK
+set_input_delay {*}$core -max 590 [get_ports {fb_valid fb_line* fb_kind*}]
+set_input_delay {*}$core -min 0 [get_ports {fb_valid fb_line* fb_kind*}]
+set_output_delay {*}$core -max 590 [get_ports fb_ready]
+set_output_delay {*}$core -min 0 [get_ports fb_ready]
+
+# AHB-LITE
+set ahb_inputs [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+set ahb_outputs [get_ports {hrdata* hreadyout hresp}]
+set_input_delay {*}$ahb -max 1000 $ahb_inputs
+set_input_delay {*}$ahb -min 0 $ahb_inputs
+set_output_delay {*}$ahb -max 1000 $ahb_outputs
+set_output_delay {*}$ahb -min 0 $ahb_outputs
+
+# RESETS
+# Both resets are asynchronous. They reach the reset synchronizers of both clocks, and in
+# test mode the synchronous resets behind them. hresetn also clears the AHB-Lite
+# early-transfer flag and forces hreadyout and hresp. A bound of one AHB-Lite period
+# keeps their trees short.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_core_n]
+# Asynchronous core reset: no launching clock, so no hold check.
+set_false_path -hold -from [get_ports rst_core_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
+# Asynchronous AHB-Lite reset: no launching clock, so no hold check.
+set_false_path -hold -from [get_ports hresetn]
+
+# REGISTER CROSSINGS
+# Configuration and core accesses cross by request and acknowledge, each through a
+# two-flop synchronizer, with address and data held stable until the acknowledge
+# returns. Status crosses as synchronized levels. Each path from a crossing's source
+# register is bounded by one core period, without clock latency, so that the held data
+# settle well before the synchronized request that qualifies them.
+set from_ahb [get_cells {u_ahb/cfg_req_q* u_ahb/cfg_data_q* u_ahb/access_req_q*
+                         u_ahb/access_addr_q* u_ahb/access_write_q* u_ahb/access_wdata_q*}]
+set from_core [get_cells {u_core_regs/cfg_ack_q* u_core_regs/access_ack_q*
+                          u_core_regs/access_rdata_q* u_core_regs/access_error_q*
+                          u_core_regs/status_q*}]
+set_max_delay 1176 -ignore_clock_latency -from $from_ahb -to [get_clocks clk_core]
+# Crossing into clk_core: the receiving flops sample asynchronously, so no hold check.
+set_false_path -hold -from $from_ahb -to [get_clocks clk_core]
+set_max_delay 1176 -ignore_clock_latency -from $from_core -to [get_clocks hclk]
+# Crossing into hclk: the receiving flops sample asynchronously, so no hold check.
+set_false_path -hold -from $from_core -to [get_clocks hclk]
+
+# TEST PORTS
+# test_mode and scan_en come from the tester. Chains 0 to 11 are the top's own, and the
+# hclk flops stand on the chains listed in hclk_chains. The other 48 chains pass straight
+# through to the slices. Scan ports take a fifth of their clock's period each way.
+set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
+set hclk_chains {11}
+foreach chain [lsort -integer [lmap port [get_ports scan_in*] {regsub {.*\[(\d+)\]} [get_name $port] {\1}}]] {
+    if {$chain in $hclk_chains} {
+        set reference $ahb
+        set budget [expr {$ahb_period / 5}]
+    } else {
+        set reference $core
+        set budget [expr {$core_period / 5}]
+    }
+    set_input_delay {*}$reference -max $budget [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$reference -min 0 [get_ports scan_in\[$chain\]]
+    set_output_delay {*}$reference -max $budget [get_ports scan_out\[$chain\]]
+    set_output_delay {*}$reference -min 0 [get_ports scan_out\[$chain\]]
+}
+
+# FLOW MODE
+# The flow's mode times every mode's paths at the functional clocks, for synthesis and
+# repair.
+if {$sdc_mode eq "flow"} {
+    # test_mode and scan_en change only between test phases, with the clocks stopped,
+    # so their own arrival is not timed.
+    set_false_path -from [get_ports {test_mode scan_en}]
+    # The collars' bypass registers load only in test mode, where the clocks run at 10 ns,
+    # so here they get a second cycle. The capture mode times them at 10 ns.
+    set bypass [get_cells -hierarchical *bypass_q*]
+    set_multicycle_path 2 -setup -to $bypass
+    # Hold stays at the capturing edge, as without the multicycle.
+    set_multicycle_path 1 -hold -to $bypass
+}

@@ -1,0 +1,85 @@
+include = "signoff/tpf_slice.limits.toml"
+design = "designs/tpf_slice.json"
+
+[files]
+synth = "build/synth/tpf_slice/synth.v"
+def = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.def"
+gds = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"
+
+# PORT BUDGETS
+# Derived from the top's wire lengths, as tabled in the slice's constraints.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["obs_page", "obs_offset", "obs_set", "obs_tag", "obs_miss", "fb_set", "fb_tag", "fb_kind",
+        "pos_entry", "pos_position", "cfg_own_replay", "bist_start"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["rst_n", "obs_valid", "fb_valid", "pos_valid", "open_ready", "close_ready", "trig_ready",
+        "rpl_ready", "fine_valid", "fine_page", "fine_set", "fine_tag", "fine_depth", "pos_count"]
+input_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = ["obs_ready", "fb_ready", "open_valid", "open_entry", "pos_ready", "close_valid",
+        "close_page", "close_position", "close_count", "trig_valid", "trig_page", "trig_position",
+        "fine_ready", "rpl_valid", "rpl_line", "rpl_confidence", "rpl_depth", "bist_done",
+        "bist_fail", "bist_fail_addr", "stat_drops", "init_done"]
+output_ns = [0.0, 0.63]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.235]
+output_ns = [0.0, 0.235]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# CAPTURE CLOCKS
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tpf_slice_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tpf_slice_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpf_slice_shift.sdc"]
+
+# Scan capture is no mode of the specification. It times the collars' bypass registers
+# through their read muxes into the logic behind them, which no other mode reaches.
+[[mode]]
+name = "capture"
+sdc = ["constraints/tpf_slice_capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/sram/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,123 @@
+include = "signoff/tpf_top.limits.toml"
+design = "designs/tpf_top.json"
+
+[files]
+synth = "build/synth/tpf_top/synth.v"
+def = "build/flow/tpf_top/results/asap7/tpf_top/base/6_final.def"
+gds = "build/flow/tpf_top/results/asap7/tpf_top/base/6_final.gds"
+
+# PORT BUDGETS IN SHIFT
+# The specification's budgets hold in func and bist. Shift keeps them, and every mode
+# gives the scan ports a fifth of their clock's period.
+[[timing.port]]
+name = ["obs_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["pf_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["fb_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["h*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.235]
+output_ns = [0.0, 0.235]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# CAPTURE CLOCKS
+[[timing.clock]]
+name = ["clk_core", "hclk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tpf_top_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tpf_top_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpf_top_shift.sdc"]
+
+# Scan capture is no mode of the specification. It times the collars' bypass registers
+# through their read muxes into the logic behind them, which no other mode reaches.
+[[mode]]
+name = "capture"
+sdc = ["constraints/tpf_top_capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/sram/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/sram/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.v"]
+
+# HARDENED SLICE
+# Views come from the slice's own layout run, one corner a session.
+[[macro]]
+name = "tpf_slice"
+lef = "build/flow/tpf_slice/abstract/tpf_slice.lef"
+gds = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"
+lib = { slow = "build/flow/tpf_slice/abstract/tpf_slice_slow.lib", typical = "build/flow/tpf_slice/abstract/tpf_slice_typical.lib", fast = "build/flow/tpf_slice/abstract/tpf_slice_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "hresetn"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "in test mode the tester drives both resets straight to the synchronous resets, bypassing the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb/cfg_req_q", "u_ahb/access_req_q", "u_core_regs/cfg_ack_q", "u_core_regs/access_ack_q", "u_core_regs/status_q"]
+reason = "request and acknowledge levels of the register handshakes, and the core's status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb/cfg_data_q", "u_ahb/access_addr_q", "u_ahb/access_write_q", "u_ahb/access_wdata_q", "u_core_regs/access_rdata_q", "u_core_regs/access_error_q"]
+reason = "configuration, address and read data held stable from the request until the acknowledge, and sampled only once the synchronized request or acknowledge arrives"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
