@@ -284,7 +284,9 @@ entry's confidence is above 0 and ``CTRL.OWN_REPLAY`` is 1, it also loads a repl
 with the record, skipping the trigger's own offset, at depth 0.
 
 The slice's trigger flop holds one trigger. A new trigger while it is full replaces the old
-one, which is dropped and counted. The sequencer takes at most one trigger a cycle, round
+one, which is dropped and counted. The sequencer's trigger register for each slice takes a
+trigger when it is empty, so a slice hands over at most one trigger every other cycle. The
+sequencer takes at most one trigger a cycle from these registers, round
 robin over the slices, into one of ``REPLAY_STREAMS`` walkers. With no walker free, or a walk
 budget of 0, the trigger is dropped and counted.
 
@@ -318,9 +320,10 @@ cycle for the whole slice, into the slice's ``rpl_`` flop. A newly loaded record
 goes into the flop first, then slots take turns round robin. A record whose only line is
 skipped loads nothing.
 
-The issue stage takes the four slices' lines round robin. A line equal to one of the last 32
-lines loaded into the prefetch register is dropped and counted as a duplicate. Others wait
-for the prefetch register, which drives ``pf_*``. ``pf_confidence`` is the confidence of the
+The issue stage takes the four slices' lines round robin. Its output stage is two registers
+deep: the prefetch register, which drives ``pf_*``, and one spare register behind it, so
+that ``pf_ready`` never reaches the merge. A line equal to one of the last 32 lines that
+entered the output stage is dropped and counted as a duplicate. ``pf_confidence`` is the confidence of the
 entry that gave the record, and ``pf_depth`` the lookup's depth.
 
 Latency
@@ -386,9 +389,11 @@ Counters
 ~~~~~~~~
 
 The core counts, in 32-bit wrapping counters cleared by a core reset: accepted observations,
-training observations, pages opened, triggers received by the sequencer, fine lookups sent,
-prefetches issued, duplicates dropped, drops (the sum of every queue, flop, walker and slot
-drop above) and accepted feedback.
+training observations, pages opened, triggers taken by the sequencer, fine lookups handed to
+a slice, prefetch handshakes on ``pf_*``, duplicates dropped, drops (the sum of every queue,
+flop, walker and slot drop above; a trigger dropped as never written is not a drop) and
+accepted feedback. A close is skipped by the rule of ``C - q`` with the count of the cycle
+in which the close reaches the sequencer.
 
 Slice links
 -----------

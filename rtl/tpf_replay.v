@@ -1,6 +1,6 @@
 // Replay stream slots emitting one line a cycle into the slice's rpl_ flop.
 module tpf_replay #(
-  parameter REPLAY_STREAMS = 8
+  parameter REPLAY_STREAMS = 12
 ) (
   input         clk,
   input         rst_n,

@@ -1,6 +1,6 @@
 // One slice of the prefetch engine: open pages, index, records and replay streams.
 module tpf_slice #(
-  parameter REPLAY_STREAMS = 8
+  parameter REPLAY_STREAMS = 12
 ) (
   input         clk_core,
   input         rst_n,              // synchronous, registered at the top

@@ -1,0 +1,101 @@
+{
+  "top": "tpf_top",
+  "files": [
+    "rtl/tpf_sync.v",
+    "rtl/tpf_reset_sync.v",
+    "rtl/tpf_async_flag.v",
+    "rtl/tpf_clock_gate.v",
+    "rtl/tpf_sram.v",
+    "rtl/tpf_sram_collar.v",
+    "rtl/tpf_bist_engine.v",
+    "rtl/tpf_bist_slice.v",
+    "rtl/tpf_page_hash.v",
+    "rtl/tpf_drop_queue.v",
+    "rtl/tpf_round_robin.v",
+    "rtl/tpf_link_buffer.v",
+    "rtl/tpf_page_table.v",
+    "rtl/tpf_index.v",
+    "rtl/tpf_record.v",
+    "rtl/tpf_replay.v",
+    "rtl/tpf_close.v",
+    "rtl/tpf_slice.v",
+    "rtl/tpf_bist_top.v",
+    "rtl/tpf_ahb_regs.v",
+    "rtl/tpf_core_regs.v",
+    "rtl/tpf_intake.v",
+    "rtl/tpf_walker.v",
+    "rtl/tpf_history.v",
+    "rtl/tpf_issue.v",
+    "rtl/tpf_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tpf_tb",
+    "files": [
+      "tb/tpf_model.sv",
+      "tb/tpf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=bist",
+      "+test=bist_fault",
+      "+test=resets",
+      "+test=ahb",
+      "+test=feedback",
+      "+test=contention",
+      "+test=ring_wrap",
+      "+test=loop"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/tpf_model.sv",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x34",
+    "fakeram_256x64",
+    "tpf_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tpf_top/config.mk",
+    "sdc": [
+      "constraints/tpf_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_obs_accepted_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
