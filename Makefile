@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-REPLAY_STREAMS ?= 8
+REPLAY_STREAMS ?= 12
 SYNTH_DIR      ?= build/synth
 EQ_DIR         ?= build/eq
 
@@ -31,11 +31,15 @@ equiv-slice: $(SYNTH_DIR)/tpf_slice/synth.v
 	$(call prove,tpf_slice,$(SYNTH_DIR)/tpf_slice,$(EQ_DIR)/tpf_slice)
 
 # EARLY SIGN-OFF
-# Constraints of every mode on the synthesized netlist, before placement.
+# Constraints of every mode before routing, on the synthesized netlist unless a placed
+# DEF is given (make early-slice EARLY_SLICE=build/flow/tpf_slice/global_placed.def).
+EARLY_SLICE ?= $(SYNTH_DIR)/tpf_slice/synth.v
+EARLY_TOP   ?= $(SYNTH_DIR)/tpf_top/synth.v
+
 .PHONY: early-slice early-top
-early-slice: $(SYNTH_DIR)/tpf_slice/synth.v
+early-slice: $(EARLY_SLICE)
 	signoff run signoff/tpf_slice.toml -j $(THREADS) --early $<
-early-top: $(SYNTH_DIR)/tpf_top/synth.v
+early-top: $(EARLY_TOP)
 	signoff run signoff/tpf_top.toml -j $(THREADS) --early $<
 
 # PLACEMENT AND ROUTING

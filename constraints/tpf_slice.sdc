@@ -38,19 +38,24 @@ switch $sdc_mode {
 
 # MEMORY BIST SELECT
 # The collars' port select comes from one register in the BIST controller, held from
-# start to done. Case analysis on its output puts every collar on the functional port in
-# func and on the BIST port in bist, so each mode times only the paths that it uses.
-# The register stores the select itself, so a cell with an inverted output gets the
-# complement.
+# start to done. Case analysis on that register's output pin puts every collar on the
+# functional port in func and on the BIST port in bist, so each mode times only the paths
+# that it uses. Synthesis keeps every register's polarity, and the flop and its scan
+# replacement have QN only, so the value is taken from the pin's library name: a QN pin
+# gets the complement of the select.
 if {$sdc_mode in {func bist}} {
-    set bist_select [get_cells u_bist/bist_sel_q*]
+    set bist_select [get_pins -of_objects [get_cells u_bist/bist_sel_q*] -filter "direction == output"]
+    if {[llength $bist_select] != 1} {
+        error "expected one output pin on the collar select register, found [llength $bist_select]"
+    }
     set bist_value [expr {$sdc_mode eq "bist"}]
-    set bist_pin [get_pins -of_objects $bist_select -filter "direction == output"]
-    if {[get_name $bist_pin] eq "QN"} {
-        set bist_value [expr {!$bist_value}]
+    switch [get_property $bist_select lib_pin_name] {
+        Q {}
+        QN { set bist_value [expr {!$bist_value}] }
+        default { error "collar select register drives [get_full_name $bist_select], neither Q nor QN" }
     }
     # Collar port select, held by mode as above.
-    set_case_analysis $bist_value $bist_pin
+    set_case_analysis $bist_value $bist_select
 }
 
 # DERATES
@@ -64,33 +69,35 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # DRIVERS AND LOADS
+# Outputs drive the top's wires. The longest link, about 270 um from slice 3 to the intake,
+# has one repeater midway, so a slice pin drives about 135 um of M4 and M5 at 0.17 to
+# 0.19 fF/um plus the repeater's input, 25 fF. The transition limit makes the resizer put a
+# buffer of that strength at every output, so the top's wire starts from a sharp edge.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 25 [all_outputs]
+set_max_transition 80 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 # LINK BUDGETS
-# Derived from the top's wire lengths, with slice 3 about 230 um from the history
-# sequencer. Estimates at the slow corner with derates: 70 ps for a flop and its port
-# buffer, 130 ps for 230 um of M4 and M5 with one repeater, 50 ps for an input buffer and
-# setup. Control inputs reach their flops through logic inside the slice, 600 ps at most
-# in the first synthesis (pos_count into the age compare of all 12 open pages). Each side
-# gets its estimate and half of what is left of 1141 ps (the period less setup
-# uncertainty).
+# Derived from the top's wire lengths, for slice 3, about 230 um from the history sequencer
+# and 270 um from the intake. Estimates at the slow corner with derates: 70 ps for a flop
+# and its port buffer, 130 ps for 230 um of M4 and M5 with one repeater, 50 ps for an input
+# buffer and setup, and 600 ps for an input into logic. Each side gets its estimate and half
+# of what is left of 1141 ps (the period less setup uncertainty), rounded to 10 ps. The last
+# column is the worst inside delay after synthesis at 12 streams, with ideal wires
+# and the outputs loaded as above (fine_valid 550 and rst_n 600 among the inputs into logic).
 #
-#   link kind                          outside  inside  input or output delay
-#   data input into a flop                 200      50      650
-#   output from a flop                     180      70      630
-#   control input into logic               200     600      370
-#
-# Control inputs are the valids, the readies, rst_n, fine_* (which addresses the index
-# banks from the pins) and pos_count.
-set data_inputs [get_ports {obs_page* obs_offset* obs_set* obs_tag* obs_miss fb_set* fb_tag*
-                            fb_kind* pos_entry* pos_position* cfg_* bist_start}]
-set control_inputs [get_ports {rst_n obs_valid fb_valid pos_valid open_ready close_ready
-                               trig_ready rpl_ready fine_valid fine_page* fine_set* fine_tag*
-                               fine_depth* pos_count*}]
+#   link kind            ports                                outside  inside  delay  synthesis
+#   input into a flop    obs_*, fb_*, pos_*, cfg_*, bist_start    200      50    650         40
+#   input into logic     rst_n, the ready inputs, fine_*          200     600    370        600
+#   output from a flop   every output but scan_out                180      70    630        350
+set data_inputs [get_ports {obs_valid obs_page* obs_offset* obs_set* obs_tag* obs_miss
+                            fb_valid fb_set* fb_tag* fb_kind* pos_valid pos_entry* pos_position*
+                            pos_count* cfg_* bist_start}]
+set control_inputs [get_ports {rst_n open_ready close_ready trig_ready rpl_ready fine_valid
+                               fine_page* fine_set* fine_tag* fine_depth*}]
 set link_outputs [get_ports {obs_ready fb_ready open_valid open_entry* pos_ready close_valid
                              close_page* close_position* close_count* trig_valid trig_page*
                              trig_position* fine_ready rpl_valid rpl_line* rpl_confidence*

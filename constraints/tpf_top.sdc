@@ -42,19 +42,24 @@ switch $sdc_mode {
 
 # MEMORY BIST SELECT
 # The ring collars' port select comes from one register in the top BIST controller, held
-# from start to done. Case analysis on its output puts both collars on the functional port
-# in func and on the BIST port in bist, so each mode times only the paths that it uses.
-# The register stores the select itself, so a cell with an inverted output gets the
-# complement.
+# from start to done. Case analysis on that register's output pin puts both collars on the
+# functional port in func and on the BIST port in bist, so each mode times only the paths
+# that it uses. Synthesis keeps every register's polarity, and the flop and its scan
+# replacement have QN only, so the value is taken from the pin's library name: a QN pin
+# gets the complement of the select.
 if {$sdc_mode in {func bist}} {
-    set bist_select [get_cells u_bist/bist_sel_q*]
+    set bist_select [get_pins -of_objects [get_cells u_bist/bist_sel_q*] -filter "direction == output"]
+    if {[llength $bist_select] != 1} {
+        error "expected one output pin on the ring collar select register, found [llength $bist_select]"
+    }
     set bist_value [expr {$sdc_mode eq "bist"}]
-    set bist_pin [get_pins -of_objects $bist_select -filter "direction == output"]
-    if {[get_name $bist_pin] eq "QN"} {
-        set bist_value [expr {!$bist_value}]
+    switch [get_property $bist_select lib_pin_name] {
+        Q {}
+        QN { set bist_value [expr {!$bist_value}] }
+        default { error "ring collar select register drives [get_full_name $bist_select], neither Q nor QN" }
     }
     # Ring collar port select, held by mode as above.
-    set_case_analysis $bist_value $bist_pin
+    set_case_analysis $bist_value $bist_select
 }
 
 # DERATES
@@ -102,13 +107,26 @@ set_output_delay {*}$ahb -max 1000 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # RESETS
-# Both resets are asynchronous. They reach the reset synchronizers of both clocks, and in
-# test mode the synchronous resets behind them. hresetn also clears the AHB-Lite
-# early-transfer flag and forces hreadyout and hresp. A bound of one AHB-Lite period
-# keeps their trees short.
+# Both resets are asynchronous and have no input delay. Every path from them is bounded by
+# one hclk period, the longer of the two, without clock latency, and none has a hold check,
+# since no clock launches them.
+#
+# rst_core_n clears the core's reset synchronizers, and while it is low obs_ready and
+# fb_ready are low at once, which also holds the intake's input valids. After their output
+# budgets the ready outputs keep 1470 and 1410 ps. A core period would leave 646 and 586 ps,
+# but synthesis then counts the path from a late start and misses the clock by 105 ps.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_core_n]
 # Asynchronous core reset: no launching clock, so no hold check.
 set_false_path -hold -from [get_ports rst_core_n]
+
+# hresetn clears the AHB-Lite reset synchronizers and the early-transfer flag, and drives
+# hreadyout and hresp through logic, so that hreadyout is high and hresp low while it is low.
+# In test mode it also reaches the synchronous resets behind the synchronizers. Its bound
+# makes a release seen at one hclk edge reach the flag before the next, where the first
+# transfer after reset can set it. The flag needs no recovery check against hclk: it is 0
+# when hresetn rises, and the master drives IDLE in that cycle, so nothing sets it at the
+# release edge. On hreadyout and hresp the bound includes their AHB-Lite output budget,
+# which leaves 1000 ps for the logic.
 set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn]
 # Asynchronous AHB-Lite reset: no launching clock, so no hold check.
 set_false_path -hold -from [get_ports hresetn]

@@ -7,20 +7,22 @@ def = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.def"
 gds = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"
 
 # PORT BUDGETS
-# Derived from the top's wire lengths, as tabled in the slice's constraints.
+# Derived from the top's wire lengths, as tabled in the slice's constraints. Outputs load
+# the top's wire to its first repeater.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 25.0
 
 [[timing.port]]
-name = ["obs_page", "obs_offset", "obs_set", "obs_tag", "obs_miss", "fb_set", "fb_tag", "fb_kind",
-        "pos_entry", "pos_position", "cfg_own_replay", "bist_start"]
+name = ["obs_valid", "obs_page", "obs_offset", "obs_set", "obs_tag", "obs_miss", "fb_valid", "fb_set",
+        "fb_tag", "fb_kind", "pos_valid", "pos_entry", "pos_position", "pos_count", "cfg_own_replay",
+        "bist_start"]
 input_ns = [0.0, 0.65]
 
 [[timing.port]]
-name = ["rst_n", "obs_valid", "fb_valid", "pos_valid", "open_ready", "close_ready", "trig_ready",
-        "rpl_ready", "fine_valid", "fine_page", "fine_set", "fine_tag", "fine_depth", "pos_count"]
+name = ["rst_n", "open_ready", "close_ready", "trig_ready", "rpl_ready", "fine_valid", "fine_page",
+        "fine_set", "fine_tag", "fine_depth"]
 input_ns = [0.0, 0.37]
 
 [[timing.port]]
@@ -76,6 +78,12 @@ model = ["tb/sram/fakeram7_256x34.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/sram/fakeram_256x64.v"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["open_ready"]
+reason = "the sequencer takes every open in the cycle it is offered, so open_ready is only checked by an assertion"
 
 # SCAN
 [[inserted]]

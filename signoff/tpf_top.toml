@@ -1,6 +1,11 @@
 include = "signoff/tpf_top.limits.toml"
 design = "designs/tpf_top.json"
 
+# The slice's views, as its layout run writes them.
+[vars]
+slice_views = "build/flow/tpf_slice/abstract"
+slice_gds = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"
+
 [files]
 synth = "build/synth/tpf_top/synth.v"
 def = "build/flow/tpf_top/results/asap7/tpf_top/base/6_final.def"
@@ -88,11 +93,25 @@ model = ["tb/sram/fakeram_256x64.v"]
 # Views come from the slice's own layout run, one corner a session.
 [[macro]]
 name = "tpf_slice"
-lef = "build/flow/tpf_slice/abstract/tpf_slice.lef"
-gds = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"
-lib = { slow = "build/flow/tpf_slice/abstract/tpf_slice_slow.lib", typical = "build/flow/tpf_slice/abstract/tpf_slice_typical.lib", fast = "build/flow/tpf_slice/abstract/tpf_slice_fast.lib" }
+lef = "$slice_views/tpf_slice.lef"
+gds = "$slice_gds"
+lib = { slow = "$slice_views/tpf_slice_slow.lib", typical = "$slice_views/tpf_slice_typical.lib", fast = "$slice_views/tpf_slice_fast.lib" }
 
 # CROSSINGS
+# The raw resets also reach a few registers outside the synchronizers on purpose. These
+# entries come first, so that they take those crossings.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb/u_early/flag_q*"]
+reason = "hresetn clears the early-transfer flag asynchronously; the flag is 0 when hresetn rises and the master drives IDLE in that cycle, so its release cannot disturb it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_intake/obs_in_valid*", "u_intake/fb_in_valid*"]
+reason = "rst_core_n takes obs_ready and fb_ready low at once, and the intake takes a beat only when its ready is high; a beat cut short by the assertion is cleared by the registered core reset within two cycles"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "hresetn"]
