@@ -44,3 +44,47 @@ early-top: $(EARLY_TOP)
 
 # PLACEMENT AND ROUTING
 -include flow/flow.mk
+
+# PLACEMENT GATE
+# The globally placed slice, once for each mode's SDC. It fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin.
+GATE_MODES ?= func bist shift capture
+GATE_SDCS  ?= constraints
+GATE_LOG    = build/flow/tpf_slice/logs/asap7/tpf_slice/base/placement_gate.log
+GATE_MISSES = STA-036[0-9]\].*not found|STA-0471|unconstrained endpoints|GATE FAIL
+
+.PHONY: gate-slice
+gate-slice:
+	@for mode in $(GATE_MODES); do \
+	  GATE_MODE=$$mode GATE_SDC=$(abspath $(GATE_SDCS))/tpf_slice_$$mode.sdc \
+	    $(MAKE) --no-print-directory script-slice SCRIPT=flow/scripts/placement_gate.tcl > /dev/null 2>&1; \
+	  status=$$?; \
+	  grep -E "$(GATE_MISSES)" $(GATE_LOG) | head -20; \
+	  if [ $$status -ne 0 ] || grep -qE "$(GATE_MISSES)" $(GATE_LOG) || ! grep -q "^GATE macros" $(GATE_LOG); then \
+	    echo "placement gate failed in mode $$mode"; exit 1; \
+	  fi; \
+	  grep "^GATE macros" $(GATE_LOG) | sed "s/^/$$mode: /"; \
+	done
+
+# The gate must reject a constraint on a register that does not exist.
+.PHONY: gate-slice-case
+gate-slice-case:
+	@if $(MAKE) --no-print-directory gate-slice GATE_MODES=func GATE_SDCS=tests/cases/placement_gate_unmatched \
+	  > build/flow/gate_case.log 2>&1; then \
+	  echo "the placement gate accepted tests/cases/placement_gate_unmatched"; exit 1; fi
+	@grep -q "no_such_register/D' not found" build/flow/gate_case.log \
+	  || { echo "the placement gate failed the bad case for another reason"; tail build/flow/gate_case.log; exit 1; }
+	@echo "the placement gate rejected tests/cases/placement_gate_unmatched, as it must"
+
+# OWN CHECKS
+-include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The checks of every landing, as .ci/run calls them.
+.PHONY: ci model
+ci:
+	bash scripts/ci.sh
+
+# Protocol models, outside CI.
+model:
+	$(MAKE) -C model
