@@ -30,6 +30,38 @@ $(SYNTH_DIR)/%/synth.v:
 equiv-slice: $(SYNTH_DIR)/tpf_slice/synth.v
 	$(call prove,tpf_slice,$(SYNTH_DIR)/tpf_slice,$(EQ_DIR)/tpf_slice)
 
+# The globally placed slice, with its chains stitched, as make gpl-slice left it. The
+# netlist is written again on every call, without taps and other physical-only cells.
+PLACED_STAGE    ?= 3_3_place_gp
+PLACED_NETLIST  := $(EQ_DIR)/netlists/tpf_slice_placed.v
+PLACED_PROVEN   ?= $(PLACED_NETLIST)
+PLACED_EQ_DIR   ?= $(EQ_DIR)/tpf_slice_placed
+PLACED_CASE     := tests/cases/equiv_placed_gate
+
+.PHONY: netlist-slice-placed equiv-slice-placed equiv-slice-placed-case
+netlist-slice-placed:
+	@test -f $(SLICE_RESULTS)/$(PLACED_STAGE).odb || { echo "no $(PLACED_STAGE).odb: run make gpl-slice"; exit 1; }
+	mkdir -p $(dir $(PLACED_NETLIST))
+	NETLIST_STAGE=$(PLACED_STAGE) NETLIST_FILE=$(abspath $(PLACED_NETLIST)) \
+	  $(MAKE) --no-print-directory script-slice SCRIPT=flow/scripts/write_netlist.tcl \
+	  > $(dir $(PLACED_NETLIST))write_netlist.log 2>&1 || { tail -20 $(dir $(PLACED_NETLIST))write_netlist.log; exit 1; }
+	@grep "^NETLIST" $(dir $(PLACED_NETLIST))write_netlist.log
+
+equiv-slice-placed: netlist-slice-placed $(SYNTH_DIR)/tpf_slice/synth.v
+	$(call prove_placed,tpf_slice,$(PLACED_PROVEN),$(SYNTH_DIR)/tpf_slice,$(PLACED_EQ_DIR))
+
+# The proof must reject the placed netlist with one gate changed, and say so as a
+# difference, not as a refusal or a run out of time.
+equiv-slice-placed-case: netlist-slice-placed
+	sed -f $(PLACED_CASE)/mutate.sed $(PLACED_NETLIST) > $(EQ_DIR)/netlists/tpf_slice_placed_case.v
+	@! cmp -s $(PLACED_NETLIST) $(EQ_DIR)/netlists/tpf_slice_placed_case.v \
+	  || { echo "$(PLACED_CASE)/mutate.sed changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv-slice-placed PLACED_PROVEN=$(EQ_DIR)/netlists/tpf_slice_placed_case.v \
+	  PLACED_EQ_DIR=$(EQ_DIR)/tpf_slice_placed_case > $(EQ_DIR)/placed_case.log 2>&1; then \
+	  echo "the equivalence check accepted $(PLACED_CASE)"; exit 1; fi
+	$(call expect_difference,$(EQ_DIR)/tpf_slice_placed_case,$(EQ_DIR)/placed_case.log)
+	@echo "the equivalence check rejected $(PLACED_CASE), as it must"
+
 # EARLY SIGN-OFF
 # Constraints of every mode before routing, on the synthesized netlist unless a placed
 # DEF is given (make early-slice EARLY_SLICE=build/flow/tpf_slice/global_placed.def).

@@ -32,7 +32,8 @@ step synth_slice make synth-slice
 step gpl_slice   make gpl-slice
 step gate_slice  make gate-slice
 step gate_case   make gate-slice-case
-step equiv_slice make equiv-slice
+step equiv_placed make equiv-slice-placed
+step equiv_case  make equiv-slice-placed-case
 step floorplan   make check-floorplan
 
 # CONSTRAINTS OF EVERY LEVEL
