@@ -1,0 +1,176 @@
+# PROJECT CHECKS
+# Each check is also run on a bad input from tests/cases, which it must reject with the
+# message named in its rule, so that a check that has stopped judging is seen at once.
+CHECKS_DIR    := build/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_PNR      = timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) -threads $(THREADS)
+
+ASAP7_DIR   = $(FLOW_HOME)/platforms/asap7
+CELL_MODELS = $(ASAP7_DIR)/verilog/stdcell
+CHECK_LEFS  = $(addprefix $(ASAP7_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+                fakeram7_256x34.lef fakeram_256x64.lef fakeram7_2048x39.lef)
+SRAM_LIBS   = $(addprefix $(ASAP7_DIR)/lib/NLDM/,fakeram7_256x34.lib fakeram_256x64.lib fakeram7_2048x39.lib)
+RC_SCRIPT   = $(ASAP7_DIR)/setRC.tcl
+results_of  = build/flow/$(1)/results/asap7/$(1)/base
+
+# Cell libraries of every threshold voltage at a corner (SS or FF), with the SRAMs.
+corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_, \
+                AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+                SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(SRAM_LIBS)
+corner_name = $(if $(filter slow,$(1)),SS,FF)
+
+# $(1) a check's command, $(2) its log. Prints the figures and verdicts and keeps its status.
+logged = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
+  grep -E "^(FIGURE|PASS|FAIL|sram|slvt|channels|utilization|flat_timing)|Error" $(2) || tail -5 $(2); \
+  exit $$status
+
+# $(1) the command on a bad input, $(2) the line it must print, $(3) its log.
+reject = mkdir -p $(dir $(3)); \
+  if $(1) > $(3) 2>&1; then echo "the check passed its bad case, log $(3)"; exit 1; fi; \
+  grep -E "$(strip $(2))" $(3) || { echo "the check failed its bad case for another reason:"; tail -15 $(3); exit 1; }; \
+  echo "bad case rejected, as it must be"
+
+.PHONY: checks-slice checks-top scan-shift-slice scan-shift-top xcheck flat-timing-slice flat-timing \
+        targets-slice targets-top
+checks-slice: scan-shift-slice xcheck flat-timing-slice targets-slice
+checks-top: scan-shift-top flat-timing targets-top
+
+# SCAN SHIFT
+# A netlist is written from the level's database unless one is given, such as the final
+# one (SCAN_SLICE_NETLIST=build/signoff/tpf_slice/layout/final.v).
+SCAN_SLICE_DB      ?= $(call results_of,tpf_slice)/3_place.odb
+SCAN_SLICE_NETLIST ?=
+SCAN_SLICE_CHAINS  ?= build/flow/tpf_slice/scan_chains.txt
+SCAN_TOP_DB        ?= $(call results_of,tpf_top)/3_place.odb
+SCAN_TOP_NETLIST   ?=
+SCAN_TOP_CHAINS    ?= build/flow/tpf_top/reports/asap7/tpf_top/base/scan_chains.txt
+SCAN_TOP_SLICES    ?= u_slice0:12 u_slice1:24 u_slice2:36 u_slice3:48
+SCAN_SRAM_MODELS    = tb/sram/fakeram7_256x34.v tb/sram/fakeram_256x64.v tb/sram/fakeram7_2048x39.v
+SCAN_CASE          := tests/cases/scan_swapped_flops
+
+scan_shift = python3 scripts/scan_shift.py --models $(CELL_MODELS) $(addprefix --model ,$(SCAN_SRAM_MODELS)) \
+  --sim "$(SIM) $(SIM_FLAGS)" --timeout $(CHECK_TIMEOUT)
+scan_netlist = $(or $(SCAN_$(1)_NETLIST),$(CHECKS_DIR)/scan/$(2).v)
+write_scan_netlist = mkdir -p $(CHECKS_DIR)/scan; \
+  $(if $(SCAN_$(1)_NETLIST),true,SCAN_DB=$(SCAN_$(1)_DB) SCAN_NETLIST=$(CHECKS_DIR)/scan/$(2).v \
+    $(CHECK_PNR) scripts/scan_shift.tcl > $(CHECKS_DIR)/scan/$(2)_netlist.log 2>&1 \
+    || { tail $(CHECKS_DIR)/scan/$(2)_netlist.log; exit 1; })
+
+scan-shift-slice:
+	@$(call write_scan_netlist,SLICE,tpf_slice)
+	$(scan_shift) --netlist $(call scan_netlist,SLICE,tpf_slice) --top tpf_slice \
+	  --chains $(SCAN_SLICE_CHAINS) --clock clk_core --chain-count 12 --work $(CHECKS_DIR)/scan/tpf_slice
+	@python3 $(SCAN_CASE)/swap_flops.py $(call scan_netlist,SLICE,tpf_slice) $(SCAN_SLICE_CHAINS) \
+	  $(CHECKS_DIR)/scan/swapped.v
+	@$(call reject,$(scan_shift) --netlist $(CHECKS_DIR)/scan/swapped.v --top tpf_slice \
+	  --chains $(SCAN_SLICE_CHAINS) --clock clk_core --chain-count 12 --work $(CHECKS_DIR)/scan/case, \
+	  ^FAIL scan_shift: chains 5 do not shift,$(CHECKS_DIR)/scan/case.log)
+
+# The slices' chains are found on their own netlist, behind the top's scan ports 12 to 59.
+scan-shift-top:
+	@$(call write_scan_netlist,TOP,tpf_top)
+	@$(call write_scan_netlist,SLICE,tpf_slice)
+	$(scan_shift) --netlist $(call scan_netlist,TOP,tpf_top) --netlist $(call scan_netlist,SLICE,tpf_slice) \
+	  --top tpf_top --chains $(SCAN_TOP_CHAINS) \
+	  $(foreach slice,$(SCAN_TOP_SLICES),--chains $(SCAN_SLICE_CHAINS):$(slice)) \
+	  --clock clk_core --clock hclk --chain-count 60 --work $(CHECKS_DIR)/scan/tpf_top
+
+# FOUR-STATE RESET CHECK
+XCHECK_SOURCES = $(call design_files,tpf_top) tb/sram/fakeram7_2048x39.v tb/sram/fakeram7_256x34.v \
+  tb/sram/fakeram_256x64.v $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) scripts/xcheck_tb.sv
+XCHECK_CASE := tests/cases/xcheck_hresp_reset
+
+xcheck:
+	SIM="$(SIM) $(SIM_FLAGS)" XCHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/xcheck.sh $(CHECKS_DIR)/xcheck/rtl \
+	  -- $(XCHECK_SOURCES)
+	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/case \
+	  $(XCHECK_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
+	  ^XCHECK .* hresp x,$(CHECKS_DIR)/xcheck/case.log)
+
+# FLAT TIMING
+# Every mode at both corners, one session each, from the netlists and SPEF files that
+# sign-off wrote for each level. @CORNER@ stands for its corner (SS or FF). The slice
+# alone can be timed before routing, from its placed DEF with estimated parasitics.
+FLAT_MODES         ?= func bist shift capture
+FLAT_CORNERS       ?= slow fast
+FLAT_SLICES        ?= u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_TOP_NETLIST   ?= build/signoff/tpf_top/layout/final.v
+FLAT_SLICE_NETLIST ?= build/signoff/tpf_slice/layout/final.v
+FLAT_TOP_SPEF      ?= build/signoff/tpf_top/parasitics/@CORNER@.spef
+FLAT_SLICE_SPEF    ?= build/signoff/tpf_slice/parasitics/@CORNER@.spef
+FLAT_SLICE_DEF     ?= build/flow/tpf_slice/placed.def
+SETUP_CASE         := tests/cases/slice_setup_uncertainty
+
+# The place and route tool's timer read 17 ps less setup slack than sign-off's on one
+# path of the routed slice (hold agreed). FLAT_TIMER="timeout 1800 openroad -exit -no_init"
+# gives sign-off's figures, about 30 times slower.
+FLAT_TIMER ?= $(CHECK_PNR)
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) the level's inputs as variables
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LEFS="$(CHECK_LEFS)" \
+  FLAT_LIBS="$(call corner_libs,$(call corner_name,$(2)))" $(4) $(FLAT_TIMER) scripts/flat_timing.tcl
+
+flat_top_inputs = FLAT_TOP=tpf_top FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" \
+  FLAT_SPEFS=". $(subst @CORNER@,$(call corner_name,$(1)),$(FLAT_TOP_SPEF)) \
+  $(foreach slice,$(FLAT_SLICES),$(slice) $(subst @CORNER@,$(call corner_name,$(1)),$(FLAT_SLICE_SPEF)))"
+flat_slice_inputs = FLAT_DEF=$(FLAT_SLICE_DEF) FLAT_ESTIMATE=$(RC_SCRIPT) FLAT_IDEAL_CLOCKS=1
+
+flat-timing:
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  ( $(call logged,$(call flat_run,$(mode),$(corner),constraints/tpf_top_$(mode).sdc, \
+	    $(call flat_top_inputs,$(corner))),$(CHECKS_DIR)/flat/top_$(mode)_$(corner).log) ) || failed=1;)) \
+	exit $$failed
+
+flat-timing-slice:
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  ( $(call logged,$(call flat_run,$(mode),$(corner),constraints/tpf_slice_$(mode).sdc, \
+	    $(flat_slice_inputs)),$(CHECKS_DIR)/flat/slice_$(mode)_$(corner).log) ) || failed=1;)) \
+	exit $$failed
+	@$(call reject,$(call flat_run,func,slow,$(SETUP_CASE)/tpf_slice_func.sdc,$(flat_slice_inputs)), \
+	  ^FAIL flat_timing func slow: setup -,$(CHECKS_DIR)/flat/case.log)
+
+# TARGETS
+# The starting utilization is read from the floorplan step's database, the rest from the
+# placed database, or from a later one given as TARGET_*_DB with its SPEF.
+TARGET_SLICE_START ?= $(call results_of,tpf_slice)/2_1_floorplan.odb
+TARGET_SLICE_DB    ?= $(call results_of,tpf_slice)/3_place.odb
+TARGET_TOP_DB      ?= $(call results_of,tpf_top)/3_place.odb
+TARGET_TOP_DEF     ?= build/flow/tpf_top/global_placed.def
+TARGET_SLICE_LEF   ?= build/flow/tpf_slice/abstract/tpf_slice.lef
+TARGET_SLICE_LIB   ?= build/flow/tpf_slice/abstract/tpf_slice_slow.lib
+
+# Without a SPEF the clocks are ideal and parasitics are estimated from the placement.
+target_timing = TARGET_LIBS="$(call corner_libs,SS) $(2)" TARGET_SDC=$(1) TARGET_SRAMS="fakeram*" \
+  $(if $(3),TARGET_SPEF=$(3),TARGET_ESTIMATE=$(RC_SCRIPT) TARGET_IDEAL_CLOCKS=1)
+TARGET_SLICE_SPEF ?=
+TARGET_TOP_SPEF   ?=
+
+targets-slice:
+	@$(call logged,TARGET_LEVEL=tpf_slice TARGET_CHECKS=utilization TARGET_DB=$(TARGET_SLICE_START) \
+	  $(CHECK_PNR) scripts/targets.tcl,$(CHECKS_DIR)/targets/slice_start.log)
+	@$(call logged,TARGET_LEVEL=tpf_slice TARGET_CHECKS="slvt sram_slack" TARGET_DB=$(TARGET_SLICE_DB) \
+	  $(call target_timing,constraints/tpf_slice_func.sdc,,$(TARGET_SLICE_SPEF)) \
+	  $(CHECK_PNR) scripts/targets.tcl,$(CHECKS_DIR)/targets/slice.log)
+	@$(call reject,TARGET_LEVEL=tpf_slice TARGET_CHECKS=sram_slack TARGET_DB=$(TARGET_SLICE_DB) \
+	  $(call target_timing,$(SETUP_CASE)/tpf_slice_func.sdc,,) $(CHECK_PNR) scripts/targets.tcl, \
+	  ^FAIL SRAM path slack,$(CHECKS_DIR)/targets/sram_case.log)
+
+# The bad case (20 um between slices 0 and 1) runs whether the top passes or not, so the
+# channel check is seen to reject it while the top is still open.
+targets-top:
+	@failed=0; \
+	( $(call logged,TARGET_LEVEL=tpf_top TARGET_CHECKS=channels TARGET_PARTITION=tpf_slice \
+	  TARGET_LEFS="$(CHECK_LEFS) $(TARGET_SLICE_LEF)" TARGET_DEF=$(TARGET_TOP_DEF) \
+	  $(CHECK_PNR) scripts/targets.tcl,$(CHECKS_DIR)/targets/top_channels.log) ) || failed=1; \
+	( $(call logged,TARGET_LEVEL=tpf_top TARGET_CHECKS="slvt sram_slack" TARGET_DB=$(TARGET_TOP_DB) \
+	  $(call target_timing,constraints/tpf_top_func.sdc,$(TARGET_SLICE_LIB),$(TARGET_TOP_SPEF)) \
+	  $(CHECK_PNR) scripts/targets.tcl,$(CHECKS_DIR)/targets/top.log) ) || failed=1; \
+	( $(call reject,TARGET_LEVEL=tpf_top TARGET_CHECKS=channels TARGET_PARTITION=tpf_slice \
+	  TARGET_LEFS="$(CHECK_LEFS) tests/cases/channel_wide/tpf_slice.lef" \
+	  TARGET_DEF=tests/cases/channel_wide/global_placed.def $(CHECK_PNR) scripts/targets.tcl, \
+	  ^FAIL channel width,$(CHECKS_DIR)/targets/channel_case.log) ) || failed=1; \
+	exit $$failed

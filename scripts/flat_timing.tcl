@@ -1,0 +1,119 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+
+proc fail { message } {
+  puts "FAIL flat_timing $::mode $::corner: $message"
+  exit 1
+}
+
+proc need { path } {
+  if { ![file readable $path] } {
+    fail "no file $path"
+  }
+  return $path
+}
+
+# LIBRARIES
+foreach lef $::env(FLAT_LEFS) {
+  read_lef [need $lef]
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty [need $lib]
+}
+
+# NETLISTS
+# Every level's netlist is read and the top is linked, so the partitions are timed
+# through their own cells. A single placed level can be read from its DEF instead.
+if { [info exists ::env(FLAT_DEF)] } {
+  read_def [need $::env(FLAT_DEF)]
+} else {
+  foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog [need $netlist]
+  }
+  link_design -hier $::env(FLAT_TOP)
+}
+
+# PARASITICS
+# FLAT_SPEFS holds pairs of an instance and its level's SPEF, with "." for the top. They
+# are read again after the SDC, whose port loads are otherwise not seen by the timer.
+proc read_parasitics {} {
+  if { [info exists ::env(FLAT_SPEFS)] } {
+    foreach { instance spef } $::env(FLAT_SPEFS) {
+      if { $instance == "." } {
+        read_spef [need $spef]
+      } else {
+        read_spef -path $instance [need $spef]
+      }
+    }
+  } elseif { [info exists ::env(FLAT_ESTIMATE)] } {
+    source [need $::env(FLAT_ESTIMATE)]
+    estimate_parasitics -placement
+  } else {
+    fail "neither FLAT_SPEFS nor FLAT_ESTIMATE is given"
+  }
+}
+read_parasitics
+
+# CONSTRAINTS
+# Port budgets follow the built tree, as in sign-off, unless the level is still placed
+# only and its clocks are ideal.
+set ::clock_tree_built [expr { [info exists ::env(FLAT_IDEAL_CLOCKS)] ? 0 : 1 }]
+read_sdc [need $::env(FLAT_SDC)]
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+read_parasitics
+
+# ANNOTATION
+# A driver without parasitics from the SPEF fails the run, unless its net has no load.
+# Estimates leave out nets whose pins touch, so they are only counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if { ![regexp {Found (\d+) partially unannotated} $annotation -> partial] } {
+  fail "unread parasitic annotation report: $annotation"
+}
+set unannotated {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if { $name == "" || [string match "Found *" $name] } {
+    continue
+  }
+  # A port's net has the port's name.
+  set driver [get_pins -quiet $name]
+  if { $driver != "" } {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if { $net == "" } {
+    continue
+  }
+  set loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if { [string first "/" [get_full_name $pin]] >= 0 } {
+      incr loads
+    }
+  }
+  if { $loads > 0 } {
+    lappend unannotated $name
+  }
+}
+puts "flat_timing $mode $corner: [llength $unannotated] loaded drivers without parasitics\
+  ([join [lrange $unannotated 0 4] {, }]), $partial with only a part"
+if { [info exists ::env(FLAT_SPEFS)] && ([llength $unannotated] > 0 || $partial > 0) } {
+  fail "the SPEF files leave drivers without parasitics"
+}
+
+# SLACK
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if { abs($setup) > 1e6 || abs($hold) > 1e6 } {
+  fail "nothing is timed (setup $setup, hold $hold)"
+}
+report_checks -path_delay max -format end -group_path_count 3
+report_checks -path_delay min -format end -group_path_count 3
+puts [format "FIGURE flat_setup_wns_%s_%s_ps %.1f" $mode $corner $setup]
+puts [format "FIGURE flat_hold_wns_%s_%s_ps %.1f" $mode $corner $hold]
+if { $setup < 0 || $hold < 0 } {
+  fail [format "setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+puts "PASS flat_timing $mode $corner"

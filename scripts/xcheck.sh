@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -uo pipefail
+if [ $# -lt 3 ] || [ -z "${SIM:-}" ]; then
+  echo "usage: SIM=SIMULATOR xcheck.sh WORK_DIR [PATCH] -- SOURCES..."
+  exit 1
+fi
+work=$1
+shift
+patch_file=""
+if [ "$1" != "--" ]; then
+  patch_file=$1
+  shift
+fi
+shift
+sources=("$@")
+timeout_s=${XCHECK_TIMEOUT:-900}
+
+fail() {
+  echo "FAIL xcheck: $*"
+  exit 1
+}
+
+rm -rf "$work"
+mkdir -p "$work"
+for source in "${sources[@]}"; do
+  [ -f "$source" ] || fail "no file $source"
+done
+
+# PATCHED COPY
+# A bad case patches a copy of the RTL, never rtl/ itself.
+if [ -n "$patch_file" ]; then
+  [ -f "$patch_file" ] || fail "no patch $patch_file"
+  mkdir -p "$work/copy"
+  for index in "${!sources[@]}"; do
+    source=${sources[$index]}
+    case $source in
+      rtl/*)
+        mkdir -p "$work/copy/$(dirname "$source")"
+        cp "$source" "$work/copy/$source"
+        sources[$index]=$work/copy/$source
+        ;;
+    esac
+  done
+  patch -p1 -F0 --forward --no-backup-if-mismatch -d "$work/copy" < "$patch_file" \
+    || fail "$patch_file does not apply to the RTL"
+fi
+
+# SIMULATION
+timeout "$timeout_s" $SIM "${sources[@]}" --top xcheck_tb > "$work/sim.log" 2>&1
+status=$?
+grep "^XCHECK" "$work/sim.log"
+[ $status -eq 124 ] && fail "simulation ran past $timeout_s s"
+figure=$(grep "^FIGURE xcheck_unknown_samples" "$work/sim.log")
+[ -n "$figure" ] || { tail -15 "$work/sim.log"; fail "simulation ended early (exit $status), log $work/sim.log"; }
+echo "$figure"
+[ $status -eq 0 ] && grep -q "^XCHECK PASS" "$work/sim.log" \
+  || fail "a control output was unknown after reset (exit $status), log $work/sim.log"
+echo "PASS xcheck: no control output unknown after reset and initialization"
