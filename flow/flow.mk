@@ -1,19 +1,24 @@
-# PLACEMENT FLOW
+# LAYOUT FLOW
 # Both levels run the stock flow with the hooks in flow/scripts, from the
-# synthesized netlist through detailed placement. PNR names the place and route
-# tool (tools/tools.mk).
+# synthesized netlist on. PNR names the place and route tool (tools/tools.mk).
 FLOW_DIR      := $(abspath flow)
 FLOW_SCRIPTS  := $(FLOW_DIR)/scripts
 FLOW_BUILD    := $(abspath build/flow)
-FLOW_THREADS  ?= 4
+FLOW_THREADS  ?= 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OPENROAD_VIEWER ?= openroad
+KLAYOUT         ?= klayout
 
 SLICE_NETLIST ?= build/synth/tpf_slice/synth.v
 SLICE_SDC     ?= constraints/tpf_slice_flow.sdc
 TOP_NETLIST   ?= build/synth/tpf_top/synth.v
 TOP_SDC       ?= constraints/tpf_top_flow.sdc
 PNR_EXE        = $(shell command -v $(PNR))
+
+# The slice is filled with plain fillers only, because decap cells placed
+# after routing can break spacing to the wires. Given on the command line,
+# since the platform adds its decap cells to any list set in a configuration.
+FILL_tpf_slice := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_logs    = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
@@ -27,6 +32,7 @@ flow_make = test -n "$(PNR_EXE)" || { echo "no place and route tool: set PNR"; e
     FLOW_SCRIPTS=$(FLOW_SCRIPTS) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
     SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)' DONT_BUFFER_PORTS=1 SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
+    $(if $(FILL_$(1)),FILL_CELLS='$(FILL_$(1))') \
     -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
 
 ASAP7_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -73,29 +79,87 @@ place-slice: gpl-slice
 	cp $(call flow_reports,tpf_slice)/3_place_timing.rpt $(call flow_reports,tpf_slice)/3_place_sram_paths.rpt $(FLOW_BUILD)/tpf_slice/
 	@cd $(call flow_logs,tpf_slice) && grep -H "^Elapsed time" [123]_*.log | sed 's/\.log:Elapsed time://; s/\[h:\]min:sec\..*//'
 
-# Views of the placed slice for the top, one corner a session.
+# Early views of the placed slice, so that the top can start before the
+# slice is routed. views-slice replaces them.
 abstract-slice: place-slice
-	for corner in slow fast; do \
-	  $(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) FLOW_CORNER=$$corner \
-	    FLOW_CORNERS="slow fast" RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	for corner in slow fast typical; do \
+	  $(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) VIEW_CORNER=$$corner VIEW_STAGE=3_place \
+	    RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
-
-$(SLICE_ABSTRACT)/tpf_slice.lef:
-	$(MAKE) --no-print-directory abstract-slice
 
 congestion-slice: place-slice
 	$(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/congestion.tcl run
+
+# Any script in a session of the slice's flow, on its results as they stand:
+# make script-slice SCRIPT=file.tcl
+.PHONY: script-slice
+script-slice:
+	$(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) \
+	  RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT))) run
 
 picture-slice: place-slice
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/tpf_slice/placed.def \
 	  PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_PNG=$(FLOW_BUILD)/tpf_slice/placed.png \
 	  $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
 
+# SLICE LAYOUT
+# Clock tree, global and detailed route, fill, the final database, DEF and
+# GDS, each stage saved, so that make restarts from the one whose input
+# changed. Each stage's summary of slack, clock and area is copied beside the
+# layout.
+SLICE_REPORTS := $(call flow_reports,tpf_slice)
+SLICE_LOGS    := $(call flow_logs,tpf_slice)
+
+.PHONY: cts-slice grt-slice route-slice views-slice
+cts-slice: place-slice
+	$(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc
+	cp $(SLICE_REPORTS)/4_cts_summary.rpt $(FLOW_BUILD)/tpf_slice/
+
+grt-slice: cts-slice
+	$(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) $(SLICE_RESULTS)/5_1_grt.odb
+	cp $(SLICE_REPORTS)/5_1_grt_summary.rpt $(FLOW_BUILD)/tpf_slice/
+
+route-slice: grt-slice
+	$(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) $(SLICE_LOGS)/6_report.log \
+	  $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory $(SLICE_RESULTS)/6_final_pins.done $(FLOW_BUILD)/tpf_slice/routed.png
+	cp $(SLICE_REPORTS)/6_final_summary.rpt $(FLOW_BUILD)/tpf_slice/
+	@cd $(SLICE_LOGS) && grep -H "^Elapsed time" [3456]_*.log | sed 's/\.log:Elapsed time://; s/\[h:\]min:sec\..*//'
+
+# The final GDS is the merged stream with its pin shapes on the drawn layers.
+# It is streamed only when the final DEF is new, since the stock rule for the
+# stream always runs.
+$(SLICE_RESULTS)/6_final_pins.done: $(SLICE_RESULTS)/6_final.def $(FLOW_SCRIPTS)/gds_pins.py
+	$(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) do-gds
+	$(KLAYOUT) -zz -rd source=$(SLICE_RESULTS)/6_1_merged.gds -rd target=$(SLICE_RESULTS)/6_final.gds \
+	  -rd pin_datatype=251 -r $(FLOW_SCRIPTS)/gds_pins.py
+	touch $@
+
+$(FLOW_BUILD)/tpf_slice/routed.png: $(SLICE_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_PNG=$@ \
+	  $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
+
+# Views of the routed slice for the top, one corner a session.
+views-slice: route-slice
+	for corner in slow fast typical; do \
+	  $(call flow_make,tpf_slice,$(SLICE_NETLIST),$(SLICE_SDC)) VIEW_CORNER=$$corner VIEW_STAGE=6_final \
+	    RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	ls -l $(SLICE_ABSTRACT)
+
+$(SLICE_ABSTRACT)/tpf_slice.lef:
+	$(MAKE) --no-print-directory views-slice
+
 # TOP
-# The top reads the slice's views as abstract-slice last wrote them.
-.PHONY: gpl-top place-top
+# The top reads the slice's views as abstract-slice or views-slice last wrote
+# them, and merges the slice's routed GDS into its own. Each stage's summary
+# of slack, clock arrival and area is copied beside the layout.
+TOP_REPORTS  := $(call flow_reports,tpf_top)
+TOP_LOGS     := $(call flow_logs,tpf_top)
+FILL_tpf_top := $(FILL_tpf_slice)
+
+.PHONY: gpl-top place-top cts-top grt-top route-top
 gpl-top: $(TOP_INPUTS) $(SLICE_ABSTRACT)/tpf_slice.lef
 	$(call flow_make,tpf_top,$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/3_3_place_gp.odb
 	cp $(TOP_RESULTS)/3_3_place_gp.def $(FLOW_BUILD)/tpf_top/global_placed.def
@@ -103,14 +167,39 @@ gpl-top: $(TOP_INPUTS) $(SLICE_ABSTRACT)/tpf_slice.lef
 place-top: gpl-top
 	$(call flow_make,tpf_top,$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
 	cp $(TOP_RESULTS)/3_5_place_dp.def $(FLOW_BUILD)/tpf_top/placed.def
+	cp $(TOP_REPORTS)/3_place_timing.rpt $(TOP_REPORTS)/3_place_sram_paths.rpt $(FLOW_BUILD)/tpf_top/
 
+cts-top: place-top
+	$(call flow_make,tpf_top,$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
+	cp $(TOP_REPORTS)/4_cts_summary.rpt $(FLOW_BUILD)/tpf_top/
+
+grt-top: cts-top
+	$(call flow_make,tpf_top,$(TOP_NETLIST),$(TOP_SDC)) $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_REPORTS)/5_1_grt_summary.rpt $(FLOW_BUILD)/tpf_top/
+
+route-top: grt-top $(SLICE_RESULTS)/6_final.gds
+	$(call flow_make,tpf_top,$(TOP_NETLIST),$(TOP_SDC)) finish
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final_pins.done $(FLOW_BUILD)/tpf_top/routed.png
+	cp $(TOP_REPORTS)/6_final_summary.rpt $(FLOW_BUILD)/tpf_top/
+	@cd $(TOP_LOGS) && grep -H "^Elapsed time" [3456]_*.log | sed 's/\.log:Elapsed time://; s/\[h:\]min:sec\..*//'
+
+$(TOP_RESULTS)/6_final_pins.done: $(TOP_RESULTS)/6_1_merged.gds
+	$(KLAYOUT) -zz -rd source=$< -rd target=$(TOP_RESULTS)/6_final.gds \
+	  -rd pin_datatype=251 -r $(FLOW_SCRIPTS)/gds_pins.py
+	touch $@
+
+# Pictures with the supply straps hidden, so that cells, macros and signal
+# wires show.
 TOP_LEFS := $(ASAP7_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(SLICE_ABSTRACT)/tpf_slice.lef
+top_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(TOP_LEFS)" PICTURE_PNG=$(2) \
+  $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_SCRIPTS)/top_picture.tcl
 
 .PHONY: picture-top
 picture-top: place-top
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/tpf_top/placed.def \
-	  PICTURE_LEFS="$(TOP_LEFS)" PICTURE_PNG=$(FLOW_BUILD)/tpf_top/placed.png \
-	  $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
+	$(call top_picture,$(FLOW_BUILD)/tpf_top/placed.def,$(FLOW_BUILD)/tpf_top/placed.png)
+
+$(FLOW_BUILD)/tpf_top/routed.png: $(TOP_RESULTS)/6_final.def
+	$(call top_picture,$<,$@)
 
 # FLOORPLAN CHECK
 # The check is run once on a bad input as well, which it must reject.

@@ -49,10 +49,39 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
 export SCAN_CHAINS     = 12
 export SCAN_MAX_LENGTH = 500
+export PRE_RESIZE_TCL     = $(FLOW_SCRIPTS)/slice_port_buffers.tcl
+export OUTPUT_PORT_BUFFER = BUFx4f_ASAP7_75t_R
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, once the SRAMs are on the tree and the
+# port budgets have been read again against its mean arrival. The skew bound
+# keeps the registers at the ports near that mean, and the slew aim keeps the
+# clock pins under their typical-corner limit.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/slice_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS        = -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R -max_skew 40 -max_slew 50
+export SRAM_CELLS      = fakeram*
+export SRAM_CLOCK_PIN  = clk
+export CONSTRAINTS_SDC = $(STAGE_RESULTS)/1_2_yosys.sdc
+
+# REPAIR
+# In ps. The hold margin covers the few picoseconds that flat timing of the
+# top loses inside the slice.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 12
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
+
+# FINAL
+# Fill cells are given in flow/flow.mk.
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+
+# VIEWS
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # STAGE INPUTS
 # Hooks that the stock rules do not list restart their own stage.
@@ -60,4 +89,8 @@ STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SCRIPTS)/clock_report.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(POST_FINAL_REPORT_TCL)
