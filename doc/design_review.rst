@@ -27,7 +27,7 @@ fixes in place. Each fix is part of the plan or the interface specification.
      - major
      - The ring position is reserved at open, in open order, and written at close with a
        lap bit.
-     - ``make model``, ``+test=contention``
+     - ``make model``, ``+test=loop``
    * - R3
      - The walk depth followed the trigger's confidence while feedback trained the
        prefetched page, so useless later pages were walked deeper.
@@ -48,7 +48,7 @@ fixes in place. Each fix is part of the plan or the interface specification.
      - major
      - A close reads both ways, then writes its way and the other way's recently used bit,
        with the set locked in between.
-     - ``make model``, ``+test=contention``
+     - ``make model``, ``+test=loop``
    * - R6
      - A core reset in the middle of a counter read left ``hreadyout`` low, or ended the
        read with OKAY and stale data.

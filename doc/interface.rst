@@ -392,7 +392,7 @@ The core counts, in 32-bit wrapping counters cleared by a core reset: accepted o
 training observations, pages opened, triggers taken by the sequencer, fine lookups handed to
 a slice, prefetch handshakes on ``pf_*``, duplicates dropped, drops (the sum of every queue,
 flop, walker and slot drop above; a trigger dropped as never written is not a drop) and
-accepted feedback. A close is skipped by the rule of ``C - q`` with the count of the cycle
+accepted feedback. BIST leaves the counters as they were and empties the duplicate filter. A close is skipped by the rule of ``C - q`` with the count of the cycle
 in which the close reaches the sequencer.
 
 Slice links
@@ -497,9 +497,12 @@ AHB-Lite registers
 
 Only 32-bit accesses (``hsize`` = 2) to the addresses below are supported. Any other access,
 and a write to a read-only register, gets an ERROR response (two cycles, ``hresp`` high).
-Registers marked *core* need the core: the transfer waits (``hreadyout`` low) until the core
-answers, and ends with ERROR if ``rst_core_n`` is low when it starts or falls before the
-answer.
+Every transfer has one wait state. Registers marked *core* need the core: the transfer waits
+(``hreadyout`` low) until the core answers, and ends with ERROR if the core is in reset when
+it starts or enters reset before the answer. The AHB-Lite side sees the core in reset from
+``rst_core_n`` falling until two ``hclk`` edges after it rises, through its reset
+synchronizer, so an access in those first two cycles also ends with ERROR. Reserved bits
+read as 0.
 
 .. list-table::
    :header-rows: 1
