@@ -9,4 +9,8 @@ set hidden {}
 foreach layer {M1 M2 M3 V1 V2 V3 V4 V5} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(PICTURE_PNG)

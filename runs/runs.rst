@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Slack is the worst at the stated stage, in ps,
+setup at the slow corner and hold at the fast one. Records beside this file give the cause
+and fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial synthesis, 4 to 12 streams
+     - both
+     - synthesis
+     - +8 (estimate)
+     - 0
+     -
+     -
+     -
+     -
+     - ``trial_synthesis.rst``
+   * - first slice placement, 8 streams
+     - slice
+     - detailed placement
+     - +101.3
+     - 0
+     - -8.4 (before the tree)
+     - 0 (trial route)
+     -
+     -
+     - ``trial_synthesis.rst``
+   * - first routed slice, 12 streams
+     - slice
+     - GDS, whole sign-off
+     - +178.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 3,570.2
+     - ``slice_first_route.rst``
