@@ -149,10 +149,39 @@ fixes in place. Each fix is part of the plan or the interface specification.
      - A ``capture`` mode (``test_mode`` 1, ``scan_en`` 0, 10 ns clocks) is used for hold
        repair and for the project's flat timing at both corners. ``clk_core`` and ``hclk``
        are pulsed separately in capture. The locked limits name only ``func``, ``bist`` and
-       ``shift``, so sign-off itself does not time this mode.
-     - hold repair of each level, flat timing of both levels in capture
+       ``shift``, so ``capture`` is a fourth mode of each level's sign-off configuration.
+     - hold repair of each level, flat timing of both levels in capture, sign-off's
+       ``capture`` mode
+   * - M1
+     - A page touched in every even cycle while the same slice opens a page in every odd
+       cycle was never forced closed nor evicted, so after 8,192 opens its close would be
+       skipped and a stale word would read as current.
+     - major
+     - A forced close may go in a cycle whose observation touches the page, carrying the
+       record with the touch applied.
+     - ``make model`` (history), ``+test=ring_wrap``
+   * - M2
+     - With forced closes of other slices on one ring bank, a slice evicting every cycle
+       could fill its close buffer of four.
+     - major
+     - A forced close goes only while the slice's close buffer is empty; the RTL asserts
+       that the buffer never overflows.
+     - ``+test=contention``, the RTL assertion in every run
+   * - M3
+     - A lookup that starts one cycle after a close update on its set reads the old index
+       entry and then the new record, and replayed another page's lines.
+     - major
+     - The lookup loads nothing when its way now holds another page, and the new record when
+       it holds the same page.
+     - ``make model`` (bank), ``+test=loop``
+   * - M4
+     - Walkers had no order among themselves on the ring banks.
+     - minor
+     - Each bank serves the zero sweep, a close's write, a new trigger's read, then walkers,
+       lowest first.
+     - ``+test=contention``
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.
 
-Rows from the project's own model checking are added to this table as they are found.
+Rows M1 to M4 come from the project's own model checking (see Protocol models).

@@ -12,3 +12,4 @@ Okra-TPF is a temporal-correlation prefetch engine for a memory-side cache, in A
    integration
    verification
    design_review
+   model_checking

@@ -193,8 +193,10 @@ offsets in first-touch order and the line count (1 to 10).
 * A page that opens with ``obs_miss`` 1 is a trigger candidate and makes a coarse lookup.
 * A page whose position is 3,840 or more behind the reservation count (``pos_count`` minus
   position, modulo 2^16) is closed by force, at most one a cycle, only in a cycle with no
-  eviction, not if the observation of that cycle touches it, and only while the close buffer
-  holds fewer than three closes. This bounds how long a position can stay unwritten.
+  eviction and only while the close buffer is empty. An observation that touches the page in
+  that cycle does not hold the close back: the close carries the record with the touch
+  applied, and the page's next observation opens it again. This bounds how long a position
+  can stay unwritten, and no close is ever skipped at the ring.
 
 Closing a page sends its page, position and line count to the sequencer on ``close_``, and
 queues a close update for the index and record banks. The ring write is never dropped. The
@@ -254,11 +256,15 @@ Each slice holds two index banks (way 0, way 1, 256 x 34) and two record banks (
      - write the hit way's index entry
 
 At most one operation starts (cycle A) each cycle. No operation starts in a cycle whose banks
-are written by an update that started two cycles before. Otherwise the order is: coarse
-lookups, close updates, fine lookups, feedback updates. A close or feedback update locks its
+are written by an update that started two cycles before. A feedback update that misses
+writes nothing, and its cycle A+2 is free. Otherwise the order is: coarse lookups, close
+updates, fine lookups, feedback updates. A coarse lookup that wins starts in the cycle it
+arrives. A request that starts leaves its queue before the same cycle's arrival joins it,
+so a full queue whose head starts drops nothing. A close or feedback update locks its
 set from its cycle A to its cycle A+2; an update whose set is locked waits at the head of its
-queue while other kinds may go. A fine lookup that finds the banks free and its queue empty
-starts in the cycle it arrives, with the set taken straight from the slice's pins. When a
+queue while other kinds may go. A fine lookup that finds the banks free (no write-back, no coarse lookup and no close
+update starting) and its queue empty starts in the cycle it arrives, with the set taken
+straight from the slice's pins. When a
 queue is full, a new entry pushes out the oldest, which is dropped and counted.
 
 A lookup hits in a way whose entry is valid and whose tag matches. If both ways match, way
@@ -305,8 +311,9 @@ the walk ends. From *P* + 1 on it takes one position *q* a cycle, while the bank
 Each slice has one fine lookup flop in the sequencer. Walkers that want the same flop take
 turns, lowest walker number first, and a waiting walker reads no further positions.
 
-Ring writes take a bank before walker reads. Closes that want the same bank in one cycle take
-turns round robin by slice.
+On each ring bank the order is: the zero sweep, a close's write, a new trigger's read of *P*
+and *P* + 1, then walker reads, lowest walker first. Closes that want the same bank in one
+cycle take turns round robin by slice.
 
 A fine lookup that hits an entry with confidence above 0 loads a replay stream with that
 page's record at the lookup's depth, skipping nothing.
