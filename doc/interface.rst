@@ -192,9 +192,11 @@ offsets in first-touch order and the line count (1 to 10).
   entry's ring position two cycles later.
 * A page that opens with ``obs_miss`` 1 is a trigger candidate and makes a coarse lookup.
 * A page whose position is 3,840 or more behind the reservation count (``pos_count`` minus
-  position, modulo 2^16) is closed by force, at most one a cycle, only in a cycle with no
-  eviction and only while the close buffer is empty. An observation that touches the page in
-  that cycle does not hold the close back: the close carries the record with the touch
+  position, modulo 2^16) is closed by force, at most one every two cycles, in a cycle with
+  no eviction. The close is decided in one cycle, which frees the entry, and joins the close
+  buffer in the next, so it is decided only when the buffer will then be empty (it holds at
+  most one close, and that one is leaving). An observation that touches the page in the
+  deciding cycle does not hold the close back: the close carries the record with the touch
   applied, and the page's next observation opens it again. This bounds how long a position
   can stay unwritten, and no close is ever skipped at the ring.
 

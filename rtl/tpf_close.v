@@ -65,8 +65,9 @@ module tpf_close (
   assign close_position = buffer_head[19:4];
   assign close_count = buffer_head[3:0];
 
-  // Forced closes wait while three closes are held, which keeps room for an eviction.
-  assign close_room = !buffer_occupied[2];
+  // A forced close joins the buffer the cycle after it is decided, and only an empty
+  // one. Room therefore means one close held at most, and that one leaving now.
+  assign close_room = !buffer_occupied[1] && (!buffer_occupied[0] || close_ready);
 
   // The ring write of a close is never dropped.
   always @(posedge clk) begin

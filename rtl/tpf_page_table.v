@@ -32,7 +32,7 @@ module tpf_page_table (
   output     [5:0]  coarse_offset,
 
   // CLOSE
-  input             close_room,         // the close buffer can take a forced close
+  input             close_room,         // the close buffer will be empty next cycle
   output            close_valid,
   output reg [33:0] close_page,
   output reg [15:0] close_position,
@@ -68,8 +68,8 @@ module tpf_page_table (
   end
 
   // POSITION INPUT REGISTER
-  // The reservation count is registered too. A forced close then comes a cycle later,
-  // well inside the 256 positions left before the sequencer would skip the ring write.
+  // The reservation count is registered too. A forced close then comes a few cycles
+  // later, well inside the 256 positions left before the sequencer would skip the ring write.
   reg        pos_valid_q;
   reg [3:0]  pos_entry_q;
   reg [15:0] pos_position_q;
@@ -135,13 +135,31 @@ module tpf_page_table (
   wire [ENTRIES-1:0] target = full ? victim : free_first;
   wire [ENTRIES-1:0] stale_ready = stale_q & valid_q & known_q;
   wire [ENTRIES-1:0] stale_first = stale_ready & ~(stale_ready - 1'b1);
-  wire               force_close = (|stale_ready) && !evict && close_room && !(|(stale_first & match));
-  wire [ENTRIES-1:0] close_select = evict ? victim : stale_first;
-  wire [ENTRIES-1:0] forced = force_close ? stale_first : {ENTRIES{1'b0}};
   wire [ENTRIES-1:0] opened = open ? target : {ENTRIES{1'b0}};
   wire [ENTRIES-1:0] touched = page_hit ? match : target;
 
-  assign close_valid = evict || force_close;
+  // A forced close frees its entry at once and sends the entry a cycle later. A touch in
+  // the deciding cycle is then in the record, and the close select comes from flops
+  // only. The freed entry keeps the table short of full, so no eviction meets the send.
+  reg  [ENTRIES-1:0] sending_q;         // forced entry, sent this cycle
+  wire               sending = |sending_q;
+  wire               force_close = (|stale_ready) && !evict && !sending && close_room;
+  wire [ENTRIES-1:0] forced = force_close ? stale_first : {ENTRIES{1'b0}};
+  wire [ENTRIES-1:0] close_select = sending ? sending_q : victim;
+
+  always @(posedge clk) begin
+    if (!rst_n || flush)
+      sending_q <= {ENTRIES{1'b0}};
+    else
+      sending_q <= forced;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !flush)
+      assert (!(evict && sending));
+  end
+
+  assign close_valid = evict || sending;
 
   // LRU AGE OF THE TOUCHED ENTRY
   reg [3:0] touched_age;
