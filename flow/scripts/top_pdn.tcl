@@ -14,9 +14,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 0.5 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.44 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 # SLICE GRID
 # Only M7 straps over each slice, joined to its M6 supply pins.
 define_pdn_grid -name slice -macro -cells {tpf_slice} -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid slice -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch {0.08 0.08}
 

@@ -1,10 +1,11 @@
 # TOP PINS
 # Observation pins line the notch's east-facing edge beside the intake, and
 # prefetch pins its north-facing edge from the corner, where the issue stage
-# stands. Both edges lie inside the rectangular die, so these pins are placed
-# one by one, on tracks. Feedback enters on the west edge at the mouth of the
-# channel between slices 0 and 1, and AHB-Lite, the core clock and reset and
-# the test pins on the south edge under the top column.
+# stands. These pins are placed one by one, on tracks, and so is the core
+# clock, which enters under the spine between the ring banks. Feedback enters
+# on the west edge at the mouth of the channel between slices 0 and 1, and
+# AHB-Lite, the core reset and the test pins on the south edge under the top
+# column.
 source $::env(FLOW_SCRIPTS)/top_plan.tcl
 
 proc on_track { value offset pitch } {
@@ -32,7 +33,11 @@ proc pin_line { pattern layer start end fixed } {
 pin_line obs_* M4 [expr { $notch_y + 2.0 }] [expr { $die_height - 2.0 }] $notch_x
 pin_line pf_* M5 [expr { $notch_x + 1.0 }] [expr { $notch_x + 1.0 + 0.384 * [llength [get_ports pf_*]] }] $notch_y
 
+set clock_x [on_track $spine_x 0.012 0.048]
+place_pin -pin_name clk_core -layer M5 -location [list $clock_x 0.042] -pin_size {0.024 0.084}
+puts [format "PINS clk_core on M5 at x %.3f" $clock_x]
+
 set fb_bottom [expr { $slice_y(1) + $slice_height }]
 set_io_pin_constraint -pin_names {fb_*} -region [format "left:%.3f-%.3f" $fb_bottom [expr { $fb_bottom + $gap }]]
-set south [get_ports {clk_core rst_core_n h* test_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" [expr { $column_x - $channel }] [expr { $notch_x + $channel }]]
+set south [get_ports {rst_core_n h* test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" $column_x $notch_x]

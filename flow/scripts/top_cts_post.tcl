@@ -1,0 +1,87 @@
+# RING BANK CLOCK BUFFERS
+# Each ring bank gets a buffer of its own beside its clock pin, driven from
+# the input of the nearest leaf buffer of the register tree and of the same
+# size, so that the bank is clocked at about the registers' time.
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![string match $::env(SCAN_CELL)_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+if { [dict size $leaves] == 0 } {
+  utl::error FLW 762 "No leaf buffers of the register tree."
+}
+
+set offset [ord::microns_to_dbu [expr { $::env(MACRO_HALO) + 1.0 }]]
+set index 0
+foreach ring_name $::ring_clock_pins {
+  set ring [$block findInst $ring_name]
+  set clock_pin [$ring findITerm $::env(SRAM_CLOCK_PIN)]
+  set pin_box [$clock_pin getBBox]
+  set ring_box [$ring getBBox]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  if { [$pin_box xMin] - [$ring_box xMin] < [$ring_box xMax] - [$pin_box xMax] } {
+    set x [expr { [$ring_box xMin] - $offset }]
+  } else {
+    set x [expr { [$ring_box xMax] + $offset }]
+  }
+
+  set nearest "NULL"
+  set nearest_distance -1
+  dict for {name leaf} $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $pin_y) }]
+    if { $nearest_distance < 0 || $distance < $nearest_distance } {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "ring_clock_buffer_$index"]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "ring_clock_$index"]
+  $net setSigType CLOCK
+  foreach iterm [$nearest getITerms] {
+    if { [$iterm isInputSignal] } {
+      [$buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  puts [format "CTS %s clocked by %s beside leaf %s (%.1f um away)" $ring_name [$buffer getName] \
+    [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS AGAIN
+# Port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "CTS before repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(FLOW_SCRIPTS)/top_stage_report.tcl
+report_top_stage 4_cts
