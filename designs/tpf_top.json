@@ -66,13 +66,14 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
-      "+test=bist_fault +fault0_path=u_history.u_ring_odd.u_sram.u_macro +fault0_addr=1000 +fault0_bit=7 +fault0_value=1 +fault1_path=u_slice2.u_index.u_way1.u_sram.u_macro +fault1_addr=200 +fault1_bit=20 +fault1_value=1 +fault2_path=u_slice1.u_record.u_way0.u_sram.u_macro +fault2_addr=77 +fault2_bit=63 +fault2_value=0 +fault3_path=u_slice2.u_index.u_way1.u_sram.u_macro +fault3_addr=100 +fault3_bit=3 +fault3_value=0",
+      "+test=bist_fault +fault0_path=u_sram.u_macro +fault0_addr=255 +fault0_bit=13 +fault0_value=0 +fault1_path=u_history.u_ring_odd.u_sram.u_macro +fault1_addr=1000 +fault1_bit=7 +fault1_value=1 +fault2_path=u_record.u_way1.u_sram.u_macro +fault2_addr=170 +fault2_bit=45 +fault2_value=1 +fault3_path=u_index.u_way0.u_sram.u_macro +fault3_addr=85 +fault3_bit=30 +fault3_value=1",
       "+test=resets",
       "+test=ahb",
       "+test=feedback",
       "+test=contention",
       "+test=ring_wrap",
-      "+test=loop"
+      "+test=loop",
+      "+test=collisions"
     ],
     "timescale": "1ns/1ps"
   },
