@@ -48,3 +48,23 @@ and fix.
      - 0
      - 3,570.2
      - ``slice_first_route.rst``
+   * - first top placement, old slice views
+     - top
+     - detailed placement
+     - -832
+     -
+     -
+     -
+     -
+     -
+     - ``top_first_route.rst``
+   * - first routed top
+     - top
+     - routed, sign-off timing and layout checks
+     - +121.1
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 3,952.6
+     - ``top_first_route.rst``

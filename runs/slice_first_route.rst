@@ -67,3 +67,8 @@ typical only, so SRAM path figures are estimates too.
 
 Hold at the fast corner is 11.1 ps, which leaves about 5 ps once flat timing takes the 4 to
 6 ps that a block loses inside the top.
+
+After the forced-close change in the page table, the same flow on the new netlist gave
+21,878 cells, setup +180.0 ps at the slow corner and hold +8.7 ps at the fast one by the
+flow's own timer. That layout has not been signed off, and the top still uses the views of
+the first routed slice.

@@ -11,4 +11,8 @@ foreach option {Nets/Power Nets/Ground Layers/M1 Layers/V1 Layers/M2 Layers/V2 {
   lappend options -display_option [list $option false]
 }
 lappend options -display_option [list "Misc/Detailed view" true]
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE_PNG)

@@ -7,14 +7,16 @@ lines within each page, and replays both ahead of demand as prefetch requests. T
 issue stage. Four copies of one hardened partition, `tpf_slice`, hold the open pages, the
 two-way index, the offset records and the replay streams, each with four SRAMs.
 
-The design is **not signed off yet**. The slice is routed and passes every layout and timing
-check of sign-off; the top is being placed and routed. Open items are listed in
-`signoff/pending` and below.
+The design is **not signed off yet**. Both levels are routed. The slice passes every layout
+and timing check of sign-off, and the top passes sign-off's timing and layout checks run on
+their own; the whole runs, flat timing and the top's drop analysis are open. Open items are
+listed in `signoff/pending` and below.
 
-![Routed slice](runs/tpf_slice_routed.png)
+![Routed top](runs/tpf_top_routed.png)
 
-*The routed slice (run: first routed slice, `runs/slice_first_route.rst`). Index SRAMs at the
-top left, record SRAMs at the bottom left, pins on the east edge.*
+*The routed top (run: first routed top, `runs/top_first_route.rst`): slices 0 and 1 on the
+west edge, the ring banks in the top column, slices 2 and 3 in the southeast quarter, the
+notch blocked. The routed slice is in `runs/tpf_slice_routed.png`.*
 
 ## Targets
 
@@ -22,7 +24,9 @@ top left, record SRAMs at the bottom left, pins on the east edge.*
 |---|---|---|---|---|
 | setup at SS, slice, 1.176 ns | >= 0 | +178.6 ps | first routed slice, sign-off | 8a5c899 |
 | hold at FF, slice | >= 0 | +11.1 ps | first routed slice, sign-off | 8a5c899 |
-| setup and hold, top and flat | >= 0 | not measured yet | | |
+| setup at SS, top (slices by their views) | >= 0 | +121.1 ps | first routed top, sign-off timing | 2b0694d |
+| hold at FF, top (slices by their views) | >= 0 | +7.1 ps | first routed top, sign-off timing | 2b0694d |
+| flat timing across both levels | >= 0 | not run yet | | |
 | observations accepted per 1,000 cycles | >= 1000 | 1000 | bench `+test=workload` | b905be1 |
 | first prefetch after a trigger | <= 14 cycles | 14 (own page 9) | bench `+test=latency` | b905be1 |
 | BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | bench `+test=bist` | b905be1 |
@@ -33,7 +37,7 @@ top left, record SRAMs at the bottom left, pins on the east edge.*
 | scan chains, slice | 12, <= 500 flops | 12 x 419 | `make scan-shift-slice` | d2e315d |
 | SRAM path setup slack, slice | >= 60 ps | 174.1 ps | `make targets-slice` on the routed slice | d2e315d |
 | channels between partitions | <= 12 um | 8.38 um (placed top) | `make targets-top` | d2e315d |
-| placed cells, whole engine | about 111,000 | 22,205 a slice; top open | | |
+| placed cells, whole engine | about 111,000 | 116,591 (4 x 22,205 + 27,771) | first routed top | 2b0694d |
 | sign-off | SIGNOFF PASS at both levels | not yet | | |
 
 ## Building and testing
