@@ -30,8 +30,15 @@ Sign-off's timing and layout checks on the routed top, run with ``--only``:
    * - placement, macros, grid, routing
      - pass: 27,771 placed cells (3,952.6 um2), 50.1% utilized, 0 router violations
 
+DRC and LVS of the merged GDS also passed, run the same way; the KLayout deck left about
+118,000 markers in rules that stock blocks break, which the deck check does not count. The
+project's flat timing script, with the slice netlist and SPEF read into each instance, gave
+func setup +120.5 ps at SS and +328.0 ps at FF, and hold +19.3 and +7.1 ps. The flow's own
+drop estimate at the top was 10.6 mV (1.7%) with M5 straps at a 5.4 um pitch, and 7.0 mV on
+VDD and 7.6 mV on VSS after halving it. Sign-off's drop check has not been run at the top,
+because its configuration does not give the M9 feed points yet.
+
 With four slices of 22,205 placed cells the engine holds 116,591 placed cells and 18 SRAMs.
 The top is timed by the slice's Liberty views as given, so its slack leaves out the paths
 inside the slices, and paths through the ring banks rest on their typical-only views and are
-estimates. Flat timing across both levels, the top's drop analysis, DRC, LVS and a whole
-sign-off run of the top were not run yet.
+estimates. A whole sign-off run of the top and sign-off's drop check were not run yet.

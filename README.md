@@ -9,7 +9,7 @@ two-way index, the offset records and the replay streams, each with four SRAMs.
 
 The design is **not signed off yet**. Both levels are routed. The slice passes every layout
 and timing check of sign-off, and the top passes sign-off's timing and layout checks run on
-their own; the whole runs, flat timing and the top's drop analysis are open. Open items are
+their own, with DRC and LVS; the whole runs and sign-off's drop check at the top are open. Open items are
 listed in `signoff/pending` and below.
 
 ![Routed top](runs/tpf_top_routed.png)
@@ -26,12 +26,12 @@ notch blocked. The routed slice is in `runs/tpf_slice_routed.png`.*
 | hold at FF, slice | >= 0 | +11.1 ps | first routed slice, sign-off | 8a5c899 |
 | setup at SS, top (slices by their views) | >= 0 | +121.1 ps | first routed top, sign-off timing | 2b0694d |
 | hold at FF, top (slices by their views) | >= 0 | +7.1 ps | first routed top, sign-off timing | 2b0694d |
-| flat timing across both levels | >= 0 | not run yet | | |
+| flat timing across both levels, func | >= 0 | setup +120.5 ps, hold +7.1 ps | first routed top, `make flat-timing` | 2b0694d |
 | observations accepted per 1,000 cycles | >= 1000 | 1000 | bench `+test=workload` | b905be1 |
 | first prefetch after a trigger | <= 14 cycles | 14 (own page 9) | bench `+test=latency` | b905be1 |
 | BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | bench `+test=bist` | b905be1 |
 | IR drop, slice share | <= 0.6% | 0.336% (estimate) | scratch run of power and ir | 8a5c899 |
-| IR drop, top share | <= 1.4% | not measured yet | | |
+| IR drop, top share | <= 1.4% | 1.2% (flow's estimate, not sign-off's) | first routed top | 2b0694d |
 | starting utilization of the slice | 54% | 53.99% | `make targets-slice` | d2e315d |
 | SLVT share per level | <= 25% | 0% (slice) | `make targets-slice` | d2e315d |
 | scan chains, slice | 12, <= 500 flops | 12 x 419 | `make scan-shift-slice` | d2e315d |
