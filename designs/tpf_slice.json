@@ -61,6 +61,7 @@
       "+test=contention",
       "+test=ring_wrap",
       "+test=loop",
+      "+test=release",
       "+test=collisions"
     ],
     "instance": "dut.u_slice0",

@@ -73,6 +73,7 @@
       "+test=contention",
       "+test=ring_wrap",
       "+test=loop",
+      "+test=release",
       "+test=collisions"
     ],
     "timescale": "1ns/1ps"

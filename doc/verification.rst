@@ -44,13 +44,32 @@ closely a trigger is checked.
 - Otherwise a prefetch must be *legal*: a line that some record has held since the last
   index sweep, confidence 1 to 3, and depth 0 only for a page that opened on a miss.
 
-Always checked: a prefetch never repeats one of the 32 before it, a held ``pf_*`` beat does
-not change before ``pf_ready``, ``obs_ready`` and ``fb_ready`` fall with ``rst_core_n`` and
-stay low through it and in the first cycle after, ``pf_valid`` is low from the third edge of
-a core reset, ``hreadyout`` is high while ``hresetn`` is low, ERROR responses take exactly
-two cycles, and control outputs are never unknown after reset. Counters are read back and
-compared with the bench's own counts (accepted, trained, opened, issued, feedback), and in
-line-exact runs also with the model's triggers, fine lookups, duplicates and drops.
+Some directed cases send several observations within a few cycles on purpose. Such a
+*batch* is checked line by line as a whole: every trigger in it must give exactly the
+model's lines, in any interleaving across pages, and the latency limits are not applied.
+Batches are built so that no ring write or close update of one observation can reach
+another one's walk or sets, and so that no queue, walker or stream slot can overflow.
+
+Always checked:
+
+- a prefetch never repeats one of the 32 before it, a held ``pf_*`` beat does not change
+  before ``pf_ready``, and ``pf_valid`` is low from the third edge of a core reset;
+- ``obs_ready`` and ``fb_ready`` fall with ``rst_core_n``, stay low through it and in the
+  first cycle after;
+- ``hreadyout`` is high while ``hresetn`` is low, and control outputs are never unknown
+  after reset;
+- every AHB-Lite transfer that needs no core has exactly one wait state, an OKAY cycle
+  with ``hreadyout`` low, and ends OKAY or with the two-cycle ERROR response after it;
+- a core access whose address phase is taken while ``rst_core_n`` is low, or at the first
+  or second ``hclk`` edge after it rises, ends with ERROR after one wait state;
+- reserved bits of ``CTRL``, ``WALK_BUDGET``, ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR``
+  read as 0.
+
+Transfers taken in the first three ``hclk`` edges after ``hresetn`` rises are exempt from
+the wait-state count, since the specification lets them wait for the internal reset.
+Counters are read back and compared with the bench's own counts (accepted, trained,
+opened, issued, feedback), and in line-exact runs also with the model's triggers, fine
+lookups, duplicates and drops.
 
 Runs
 ----
@@ -71,7 +90,10 @@ Runs
    * - ``latency``
      - Eight line-exact triggers, one of each kind from every slice: a page with its own
        lines, and a page whose record holds only its trigger line. Each walks its own four
-       pages. Prints ``first_prefetch_cycles`` (worst case), fails above 14.
+       pages. Prints ``first_prefetch_cycles`` (worst case), fails above 14. Then four
+       triggers with ``pf_ready`` random, so that replay lines back up behind record loads,
+       and ten-line records in all 12 page-table entries of every slice, trained with
+       repeated lines, ten triggers covering all 48 pages.
      - R4
    * - ``feedback``
      - A trigger page and four later pages over seven passes. Useful and late feedback
@@ -79,21 +101,27 @@ Runs
        change nothing, feedback is ignored with ``FB_ENABLE`` 0. The useless page stops
        while the trigger page's own lines go on, and a trigger page at 0 still walks.
        ``WALK_BUDGET`` 1 and 0 (drop counted), ``OWN_REPLAY`` 0, ``ENABLE`` 0, source mask
-       and non-demand observations.
+       and non-demand observations. One later page shares the trigger page's set, so that
+       its entry is trained in way 1. Before every checking pass 41 fresh lines go
+       through the duplicate filter, so that the pass's lines are issued and checked rather
+       than excused as duplicates.
      - R3
    * - ``loop``
      - Twenty pages in one slice, three passes with prefetch hits: coverage of the third
        pass at least that of the second. Pages from two slices interleaved, one slice
        evicting twice as fast: walk depths follow the miss order. A page reopened 1 to 6
        cycles after the observation that evicts it, then a second page in its set: later
-       triggers use its newest position only. Feedback 3 cycles before to 4 after its
-       page's close: no update lost. Two closes on one set in consecutive cycles.
+       triggers use its newest position only. Feedback at every distance from 3 cycles
+       before to 4 after its page's close, in every slice: no update lost. Two closes on one
+       set in consecutive cycles.
      - R1, R2, R5
    * - ``ring_wrap``
      - Over 8,200 opens. A page held open from position 8,192 is closed by force and its
        walk replays the pages after it. A walk passes position 12,288, still open, whose
        slot holds that page's word from the previous lap. Triggers whose entries point two
-       laps back end at the lap check.
+       laps back end at the lap check. A page closed at 8,190 and triggered again as it
+       reopens at 12,286, so that its entry's 12-bit position is one behind the count and
+       the rebuilt *P* is its own unwritten position.
      - R9, R14, forced close
    * - ``contention``
      - 64 recorded pages, then 1,500 cycles of back-to-back misses and feedback with
@@ -105,40 +133,65 @@ Runs
        register, pipelined write then read, ERROR on writes to read-only registers, reads
        of ``BIST_CTRL``, unmapped addresses, byte, halfword, doubleword and unaligned
        accesses, IDLE and unselected transfers, ``STATUS`` bits, counters, core accesses
-       during a core reset.
+       during a core reset. All-ones writes to ``CTRL`` and ``WALK_BUDGET`` read back with
+       reserved bits 0.
      - R6, S2, S4
    * - ``resets``
-     - Core reset alone at 8 cycles in mid-traffic, configuration kept and resent
+     - One entry in every set of every slice, then a core reset: none is replayed. Core
+       reset alone at 8 cycles in mid-traffic, configuration kept and resent
        (source mask), a write during a core reset and a core reset during a configuration
        transfer. ``hresetn`` alone at 4 cycles in mid-traffic, the engine keeping its pages,
        index and ring, a write in the first ``hclk`` cycle after. Both resets together.
        Each reset in each cycle of a counter read, and a read in the first cycle after
-       each reset.
+       each reset (ERROR after a core reset). Test mode with ``scan_en`` 0 between two
+       pairs of resets: registers, handshakes and page-table counters as in functional
+       mode, prefetch contents unchecked because the SRAMs are bypassed.
      - R6, R7, R8, S2, S4, reset lengths
    * - ``bist``
      - BIST started with ``pf_ready`` held low, a prefetch waiting, feedback and
        observations held valid. All 18 SRAMs pass, ``BIST_CYCLES`` is printed as
        ``bist_cycles`` (20,480 to 25,000), the waiting beat is delivered unchanged and
-       nothing else, and the engine trains again.
+       nothing else, and the engine trains again. The counters keep their values across
+       BIST, and the pages replayed before BIST replay again in full, since BIST empties
+       the duplicate filter.
      - R10, S1
    * - ``bist_fault``
-     - Stuck bits planted in one ring bank, one index way and one record way, with a second
-       fault in the index way so that the first failing read in time is not the lowest
-       address. ``BIST_FAIL`` and every ``BIST_ADDR`` are read back.
+     - Stuck bits planted in all 18 SRAMs, with second faults in the odd ring bank, every
+       index way 0 and every record way 1, so that the first failing read in time is not
+       always the lowest address. ``BIST_FAIL`` and every ``BIST_ADDR`` are read back.
      - memory BIST
+   * - ``release``
+     - Counter reads taken at the first, second and third ``hclk`` edge after
+       ``rst_core_n`` rises, with the release at three phases of ``hclk``: ERROR, ERROR,
+       then the cleared value. After ``hresetn``, a write and two reads starting at each of
+       its first three edges are held and then made.
+     - S2, reset release
+   * - ``collisions``
+     - Batches: twelve triggers in twelve cycles whose walks all send pages to slice 0, so
+       that every walker is busy and they take turns at one fine lookup flop; fine lookups
+       behind close updates at eight distances; a coarse lookup behind a close update of
+       its own slice, in every slice at four distances; four evictions behind four coarse
+       lookups, which fill a close update queue exactly. Then a close that takes over a
+       way 0 to 4 cycles before a trigger on the way's old page, checked as legal.
+     - walker, queue and set arbitration
 
 The fault run takes the SRAM models' own plusargs, ``+fault<N>_path``, ``_addr``, ``_bit``
-and ``_value`` for *N* = 0 to 3, and works out the expected ``BIST_FAIL`` bits and first
-failing addresses from them (March C- over stuck read bits: a stuck 1 first fails in the
-second element going up, a stuck 0 in the third). Its entry is:
+and ``_value`` for *N* = 0 to 3. A path names every SRAM whose instance path ends with it
+at a name boundary, as the models match it, so one fault can be planted in many SRAMs.
+The bench works out the expected ``BIST_FAIL`` bits and first failing addresses from them
+(March C- over stuck read bits: a stuck 1 first fails in the second element going up, a
+stuck 0 in the third). Its entry is:
 
 .. code-block:: text
 
    +test=bist_fault
-   +fault0_path=u_history.u_ring_odd.u_sram.u_macro +fault0_addr=1000 +fault0_bit=7 +fault0_value=1
-   +fault1_path=u_slice2.u_index.u_way1.u_sram.u_macro +fault1_addr=200 +fault1_bit=20 +fault1_value=1
-   +fault2_path=u_slice1.u_record.u_way0.u_sram.u_macro +fault2_addr=77 +fault2_bit=63 +fault2_value=0
-   +fault3_path=u_slice2.u_index.u_way1.u_sram.u_macro +fault3_addr=100 +fault3_bit=3 +fault3_value=0
+   +fault0_path=u_sram.u_macro +fault0_addr=255 +fault0_bit=13 +fault0_value=0
+   +fault1_path=u_history.u_ring_odd.u_sram.u_macro +fault1_addr=1000 +fault1_bit=7 +fault1_value=1
+   +fault2_path=u_record.u_way1.u_sram.u_macro +fault2_addr=170 +fault2_bit=45 +fault2_value=1
+   +fault3_path=u_index.u_way0.u_sram.u_macro +fault3_addr=85 +fault3_bit=30 +fault3_value=1
+
+The first failing addresses are then 1,000 for the odd ring bank, 85 for every index
+way 0, 170 for every record way 1 and 255 for the rest.
 
 A run of ``bist_fault`` without any fault fails, as does one whose fault the SRAM model
 cannot plant.
@@ -148,8 +201,7 @@ Results on the RTL
 
 All runs were built once in Verilator (``--binary --timing``), as sign-off builds the
 bench, and run from the project root with ``+period_ns=1.176``. Times are wall-clock
-seconds of the run alone on a loaded machine. The same runs pass and fail the same way in
-the four-state simulator.
+seconds of the run alone on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -163,73 +215,134 @@ the four-state simulator.
    * - ``workload``
      - pass
      - 6,515
-     - 0.5
+     - 0.4
      - ``obs_accepted_per_kcycle`` 1000, 1,265 prefetches issued
    * - ``latency``
      - pass
-     - 3,004
-     - 0.2
-     - ``first_prefetch_cycles`` 14 (own page 9, next page 14), 8 triggers line-exact
+     - 5,319
+     - 0.3
+     - ``first_prefetch_cycles`` 14 (own page 9, next page 14), 22 triggers line-exact
    * - ``feedback``
      - pass
-     - 7,083
-     - 0.3
-     - 26 triggers line-exact
+     - 8,108
+     - 0.4
+     - 22 triggers line-exact
    * - ``loop``
      - pass
-     - 17,683
-     - 0.8
-     - 52 then 56 of 60 lines covered on passes two and three, 39 triggers line-exact
+     - 27,011
+     - 1.4
+     - 65 triggers line-exact
    * - ``ring_wrap``
      - pass
-     - 10,782
-     - 0.5
+     - 10,862
+     - 0.6
      - 8,224 opens
    * - ``contention``
      - pass
      - 5,002
-     - 0.2
+     - 0.3
      - 684 drops and 146 duplicates counted
    * - ``ahb``
      - pass
-     - 5,557
-     - 0.3
+     - 5,613
+     - 0.4
      -
    * - ``resets``
-     - fail
-     - 20,413
-     - 0.9
-     - see below
+     - pass
+     - 30,890
+     - 1.5
+     -
    * - ``bist``
      - pass
-     - 25,668
+     - 26,212
      - 1.3
      - ``bist_cycles`` 20,502
    * - ``bist_fault``
      - pass
      - 24,639
-     - 1.1
-     - SRAMs 1, 8 and 11 reported at 1000, 77 and 200
+     - 1.2
+     - 27 stuck bits in 18 SRAMs, all reported
+   * - ``release``
+     - fail
+     - 5,159
+     - 0.3
+     - see below
+   * - ``collisions``
+     - pass
+     - 28,032
+     - 1.8
+     - 44 triggers line-exact
 
-The ten runs take about 6 seconds together, well inside the 40 seconds allowed.
+The twelve runs take 10 to 13 seconds together, and sign-off's own build measured about
+10 seconds of simulation, well inside the 40 seconds allowed.
 
-``resets`` fails on one check. A counter read whose address phase falls in the first
-``hclk`` cycle after ``rst_core_n`` rises ends with ERROR (in cycle 17,689). The
-specification gives ERROR only when ``rst_core_n`` is low as the transfer starts or falls
-before the answer, so the read must wait and return the cleared counter. A read one
-``hclk`` cycle later is answered.
+``release`` fails on one check. A counter read whose address phase is taken at the
+second ``hclk`` edge after ``rst_core_n`` rises is answered (OKAY after six wait states,
+first in cycle 2,384), at each of the three release phases. The AHB-Lite registers section
+of the interface specification makes an access in the first two ``hclk`` cycles after the
+rise end with ERROR. The read at the first edge does end with ERROR, and the read at the
+third edge is answered.
+
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks need every run to pass, so we measured them with
+``release`` left out of the list. Figures are for the design's own lines and branches,
+and for the mutant draw of sign-off's default seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ``tpf_top``
+     - 100 %
+     - 99.8 % (559 of 560)
+     - 28 of 30
+     - 18 of 20
+   * - ``tpf_slice``
+     - 100 %
+     - 100 %
+     - 28 of 30
+     - 16 of 20
+
+The one branch not reached is the hold of the fine lookup flop's data in the sequencer
+when the flop is full. A slice's fine lookup ready is low only while it initializes, and
+both a core reset and BIST clear the flop first, so no input reaches it.
+
+The surviving mutants change nothing that the ports show within the specification:
+
+- bit 29 of the training counter stuck at 0, which takes 2^29 observations to reach;
+- a slice BIST controller's done flag toggling when held, and a ring BIST engine's running
+  flag inverted, which left ``BIST_FAIL``, every ``BIST_ADDR`` and ``BIST_CYCLES`` as they
+  were, because the top waits for the ring banks;
+- the index set lock in cycle A+2, which only matters after a feedback update that missed
+  and wrote nothing;
+- in the slice, a BIST engine that ends its down elements early or takes two operations
+  for its first element (stuck-at faults are all found going up, and the slice engines end
+  long before the ring's), the coarse queue not cleared by reset (its lookups find an empty
+  index after the sweep), the free test of index way 1 (a set with way 0 valid and not
+  recently used and way 1 invalid cannot be reached), the stream slots' round-robin pointer
+  (slot order is not specified), and the close buffer room test for forced closes.
 
 Random start states
 -------------------
 
-Sign-off runs the netlists from random starts. On the RTL we ran the four-state simulator
-with every flop and memory of ``tpf_top`` started from random two-state values (four seeds)
-on ``latency``, ``ahb``, ``resets`` and ``bist``, and a Verilator build with random initial
-values (``--x-initial unique``, three seeds) on ``latency``, ``loop`` and ``bist``. The
-bench's own checks gave the same results as from a zero start in every run. With two seeds
-in each simulator, an immediate assertion in the close unit fails at the first clock edge,
-before reset has acted. The four-state simulator reports it and goes on, and Verilator stops
-there.
+Sign-off runs the netlists from random starts. On the RTL we ran every run in the
+four-state simulator from an unknown start, and a Verilator build with random initial values
+(``--x-initial unique``) on every run, with all ones and with random seeds. The bench's own
+checks gave the same results as from a zero start in every run, ``release`` failing on the
+same check in each. In test mode the four-state simulator holds ``pf_valid`` unknown,
+because the bypassed SRAMs read from capture registers, so the bench checks ``pf_valid``
+for unknown values in functional mode only.
+
+An immediate assertion in the close unit can fail at the first clock edge from a random
+start, before reset has acted. The bench therefore turns assertions off at time 0 and on
+again after 16 core edges with both resets low (``$assertoff`` and ``$asserton``, without a
+scope). Without this, three of four random seeds stopped at that assertion.
 
 Limits
 ------
@@ -244,7 +357,12 @@ Limits
 - ``pf_valid`` may stay high for two edges into a core reset, which the design does from a
   random start. The specification does not say when it falls, and the bench ignores beats
   taken in those edges.
-- The reserved bits of ``CTRL`` and ``WALK_BUDGET`` are not read back, because their read
-  value is not specified.
-- Every AHB-Lite transfer takes at least one wait state. A configuration write that "ends
-  without waiting" is taken to mean one that does not wait for the core, and may take one.
+- We read "one wait state" as one cycle with ``hreadyout`` low and ``hresp`` low, and an
+  ERROR response as the two cycles with ``hresp`` high that follow it. A configuration
+  write that "ends without waiting" is taken to mean one that does not wait for the core.
+- A core access is taken to start at the edge that takes its address phase, so a core
+  access taken at the second ``hclk`` edge after ``rst_core_n`` rises must end with ERROR.
+- Under BIST the trained and opened counters are checked only within bounds, because
+  observations discarded from the intake registers may or may not have been counted.
+- Stream slot order within a slice is not checked, since the specification does not say
+  which free slot a record takes.

@@ -140,3 +140,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[coverage.exclude]]
+module = "tpf_history"
+text = ["if (flop_free) begin"]
+reason = "a slice's fine_ready is low only while it initializes, and a core reset or BIST clears the fine flop first, so no input leaves it full and not free"
