@@ -80,17 +80,20 @@ module tpf_ahb_regs (
   reg  [11:0] phase_addr_q;
   reg         phase_write_q;
   reg  [2:0]  phase_size_q;
+  reg         phase_core_reset_q;  // the core was in reset at the address phase
   wire        early_q;
 
   wire address_valid = hsel && hready && (htrans == 2'b10 || htrans == 2'b11);
 
   // The address phase registers have no reset, so a transfer that arrives while the
-  // internal reset still holds is kept.
+  // internal reset still holds is kept. The core's reset state is taken with the address
+  // phase, since a transfer that starts while the core is in reset ends with ERROR.
   always @(posedge hclk) begin
     if (address_valid) begin
       phase_addr_q <= haddr;
       phase_write_q <= hwrite;
       phase_size_q <= hsize;
+      phase_core_reset_q <= !core_rst_n;
     end
   end
 
@@ -194,7 +197,7 @@ module tpf_ahb_regs (
           end
         end
         DECODE: begin
-          if (bad || (needs_core && !core_rst_n)) begin
+          if (bad || (needs_core && (phase_core_reset_q || !core_rst_n))) begin
             state_q <= ERROR;
             hresp_q <= 1'b1;
             hrdata_q <= 32'd0;
