@@ -71,7 +71,8 @@
   "model": "tb/tpf_model.sv",
   "macros": [
     "fakeram7_256x34",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram7_2048x39"
   ],
   "platform": "asap7",
   "flow": {
