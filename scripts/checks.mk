@@ -33,9 +33,9 @@ reject = mkdir -p $(dir $(3)); \
   echo "bad case rejected, as it must be"
 
 .PHONY: checks-slice checks-top scan-shift-slice scan-shift-top xcheck flat-timing-slice flat-timing \
-        targets-slice targets-top
+        targets-slice targets-top feed-points-top
 checks-slice: scan-shift-slice xcheck flat-timing-slice targets-slice
-checks-top: scan-shift-top flat-timing targets-top
+checks-top: scan-shift-top flat-timing targets-top feed-points-top
 
 # SCAN SHIFT
 # A netlist is written from the level's database unless one is given, such as the final
@@ -174,3 +174,16 @@ targets-top:
 	  TARGET_DEF=tests/cases/channel_wide/global_placed.def $(CHECK_PNR) scripts/targets.tcl, \
 	  ^FAIL channel width,$(CHECKS_DIR)/targets/channel_case.log) ) || failed=1; \
 	exit $$failed
+
+# FEED POINTS
+# The drop analysis's sources in the top's sign-off configuration must be the plan's
+# points on the routed DEF's M9 straps. The bad case moves one VDD point to a strap that
+# is not the nearest.
+comma   := ,
+FEED_DEF ?= $(call results_of,tpf_top)/6_final.def
+feed-points-top:
+	@$(call logged,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=7$(comma)VSS=6 \
+	  --config signoff/tpf_top.toml,$(CHECKS_DIR)/feed_points/top.log)
+	@$(call reject,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=7$(comma)VSS=6 \
+	  --config tests/cases/feed_points_moved/sources.toml,^FAIL feed points: feed points differ, \
+	  $(CHECKS_DIR)/feed_points/moved_case.log)
