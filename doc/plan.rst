@@ -471,18 +471,24 @@ Power grid and IR drop
 - Top: M1 and M2 rails, with M5 and M6 straps over every top-level row (the column, the
   channels, the corridor and the margins, where repeaters, clock buffers and port registers
   stand). M7 straps run over everything and meet the slices' M6 pins. M8 and M9 carry power
-  only. Signals use M1 to M7.
+  only, in 1.6 um straps every 5.4 um (each net every 5.4 um, the nets 2.7 um apart), so
+  that a bump's current spreads in the top metals before it goes down. Signals use M1 to
+  M7.
 
 The static drop limit of 2% per rail is shared between the levels, because their drops add.
 The top may drop 1.4% from its feed points to the slices' pins and its own cells, and the
 slice 0.6% from its M6 pins to its cells (9.8 mV and 4.2 mV at the typical corner's 0.7 V).
 
-For the top's drop analysis the chip's bump array is represented by feed points on the M9
-straps, one for each net every 100 um in both directions. VDD points are at
-(50 + 100 *i*, 50 + 100 *j*) um and VSS points at (100 + 100 *i*, 50 + 100 *j*) um from the
-die's southwest corner, each on the nearest M9 strap of its net, wherever the point falls
-inside the L. That gives seven VDD and six VSS points. The slice's analysis feeds it over its
-M6 pins.
+For the top's drop analysis the chip's bump array is represented by the bumps' landing
+pads on M9, one bump for each net every 100 um in both directions. VDD bumps are at
+(50 + 100 *i*, 50 + 100 *j*) um and VSS bumps at (100 + 100 *i*, 50 + 100 *j*) um from the
+die's southwest corner, each with a 20 um square pad, wherever the pad falls inside the L.
+That gives seven VDD and six VSS bumps. A pad feeds every M9 strap of its net that lies
+wholly under it, at five feed points 4 um apart along the strap and centred on the bump.
+An earlier form of this plan fed each bump at one point on the nearest strap; with the top
+metals at sign-off's 0.4 ohm a square, one 1.6 um point reads mostly the spreading
+resistance around itself, which a real pad does not have. The slice's analysis feeds it over
+its M6 pins.
 
 Macro power in the drop analysis is the Liberty figure (about 2.4 mW at 850 MHz for each of
 the three macros) plus an adder up to the stated figure, 0.6 mW on each 256x64 and 2.6 mW on

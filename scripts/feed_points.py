@@ -2,11 +2,13 @@
 """Feed points of the top's drop analysis, from its routed DEF.
 
 The plan (Power grid and IR drop) stands the chip's bump array in for the top's supply:
-VDD points at (50 + 100 i, 50 + 100 j) um and VSS points at (100 + 100 i, 50 + 100 j) um
-from the die's southwest corner, each moved onto the nearest M9 strap of its net, for
-every point that falls inside the die's outline. This prints the [power] sources lines
-for the sign-off configuration and fails if a net has no M9 strap, if a point lands
-beyond a strap's ends, or if the counts differ from the ones given (--expect VDD=7,VSS=6).
+VDD bumps at (50 + 100 i, 50 + 100 j) um and VSS bumps at (100 + 100 i, 50 + 100 j) um
+from the die's southwest corner, for every bump whose 20 um square pad lies inside the
+die's outline. A pad feeds every M9 strap of its net that lies wholly under it, at five
+points 4 um apart along the strap, centred on the bump. This prints the [power] sources
+lines for the sign-off configuration and fails if a net has no M9 strap, if a pad covers
+no strap of its net or reaches beyond a strap's ends, or if the bump counts differ from
+the ones given (--expect VDD=7,VSS=6).
 
 With --config, the sources lines of that sign-off configuration must equal the printed
 ones, else it fails with "FAIL feed points differ".
@@ -17,6 +19,9 @@ import re
 import sys
 
 PITCH = 100.0
+PAD = 20.0
+STEP = 4.0
+ALONG = (-2, -1, 0, 1, 2)
 FIRST = {"VDD": (50.0, 50.0), "VSS": (100.0, 50.0)}
 LAYER = "M9"
 
@@ -52,7 +57,7 @@ def read_def(path):
             width, xa, ya, xb, yb = (int(v) / scale for v in wire.groups())
             if xa != xb:
                 fail(f"{net} has a {LAYER} strap that is not vertical at y {ya}")
-            straps.setdefault(net, []).append((xa, min(ya, yb), max(ya, yb)))
+            straps.setdefault(net, []).append((xa, min(ya, yb), max(ya, yb), width))
     return corners, straps
 
 
@@ -85,19 +90,26 @@ def main():
         if net not in straps:
             fail(f"{net} has no {LAYER} strap")
         points = []
+        bumps = 0
         y = y0
         while y < height:
             x = x0
             while x < width:
-                if inside((x, y), corners):
-                    strap = min(straps[net], key=lambda s: (abs(s[0] - x), s[0]))
-                    if not strap[1] <= y <= strap[2]:
-                        fail(f"{net} point ({x}, {y}) falls beyond the ends of the strap at x {strap[0]}")
-                    points.append((strap[0], y))
+                half = PAD / 2
+                pad = [(x - half, y - half), (x - half, y + half), (x + half, y + half), (x + half, y - half)]
+                if all(inside(corner, corners) for corner in pad):
+                    bumps += 1
+                    under = sorted(s for s in straps[net] if x - half <= s[0] - s[3] / 2 and s[0] + s[3] / 2 <= x + half)
+                    if not under:
+                        fail(f"the {net} pad at ({x}, {y}) covers no {LAYER} strap of its net")
+                    for strap in under:
+                        if not (strap[1] <= y - half and y + half <= strap[2]):
+                            fail(f"the {net} pad at ({x}, {y}) reaches beyond the ends of the strap at x {strap[0]}")
+                        points.extend((strap[0], y + k * STEP) for k in ALONG)
                 x += PITCH
             y += PITCH
-        if net in expect and len(points) != expect[net]:
-            fail(f"{net} has {len(points)} feed points, expected {expect[net]}")
+        if net in expect and bumps != expect[net]:
+            fail(f"{net} has {bumps} bumps, expected {expect[net]}")
         text = ", ".join(f'["{LAYER}", {px:.2f}, {py:.1f}]' for px, py in points)
         lines.append(f"sources.{net} = [{text}]")
         print(lines[-1])
@@ -105,8 +117,8 @@ def main():
         config = sys.argv[sys.argv.index("--config") + 1]
         given = [line.strip() for line in open(config) if line.strip().startswith("sources.")]
         if given != lines:
-            fail(f"feed points differ from {config}: it gives " + " | ".join(given or ["no sources"]))
-        print(f"PASS feed points: {config} gives the {sum(len(re.findall('M9', l)) for l in lines)} points of the plan")
+            fail(f"feed points differ from {config}: it gives " + " | ".join(given or ["no sources"])[:300])
+        print(f"PASS feed points: {config} gives the {sum(len(re.findall('M9', l)) for l in lines)} points of the plan's bumps")
 
 
 if __name__ == "__main__":

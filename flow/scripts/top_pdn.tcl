@@ -7,16 +7,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # M5 and M6 straps cover every top-level row: the top column, the channels,
 # the corridor and the margins. M7 runs over everything and meets the slices'
-# M6 supply pins. M8 and M9 carry power only. Vias above M6 take an explicit
-# cut pitch, since the default arrays break the kit's via spacing.
+# M6 supply pins. M8 and M9 carry power only, as dense as their spacing
+# allows: each bump feeds the grid through M9 alone, and sign-off reads M7 to
+# M9 at about 0.4 ohm a square, so 1.6 um straps every 21.6 um dropped 1.8%
+# on VDD and 3.2% on VSS with the slices unpowered. Vias above M6 take an
+# explicit cut pitch, since the default arrays break the kit's via spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
