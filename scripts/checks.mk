@@ -33,9 +33,9 @@ reject = mkdir -p $(dir $(3)); \
   echo "bad case rejected, as it must be"
 
 .PHONY: checks-slice checks-top scan-shift-slice scan-shift-top xcheck flat-timing-slice flat-timing \
-        targets-slice targets-top feed-points-top
+        targets-slice targets-top feed-points-top drop-report-top
 checks-slice: scan-shift-slice xcheck flat-timing-slice targets-slice
-checks-top: scan-shift-top flat-timing targets-top feed-points-top
+checks-top: scan-shift-top flat-timing targets-top feed-points-top drop-report-top
 
 # SCAN SHIFT
 # A netlist is written from the level's database unless one is given, such as the final
@@ -187,3 +187,13 @@ feed-points-top:
 	@$(call reject,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=7$(comma)VSS=6 \
 	  --config tests/cases/feed_points_moved/sources.toml,^FAIL feed points: feed points differ, \
 	  $(CHECKS_DIR)/feed_points/moved_case.log)
+
+# DROP OUTSIDE THE TOP COLUMN
+# The worst pin of each net inside and outside the top column, from sign-off's drop
+# analysis of the top. The bad case has a line cut short.
+DROP_IR  ?= build/signoff/tpf_top/ir
+DROP_LOG ?= $(FLOW_BUILD)/tpf_top/logs/asap7/tpf_top/base/2_1_floorplan.log
+drop-report-top:
+	@$(call logged,python3 scripts/drop_report.py $(DROP_IR) $(DROP_LOG),$(CHECKS_DIR)/drop/top.log)
+	@$(call reject,python3 scripts/drop_report.py tests/cases/drop_report_unread $(DROP_LOG), \
+	  ^FAIL drop_report: unread line,$(CHECKS_DIR)/drop/unread_case.log)
