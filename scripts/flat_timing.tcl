@@ -111,6 +111,26 @@ if { abs($setup) > 1e6 || abs($hold) > 1e6 } {
 }
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
+
+# CLOCK ARRIVAL
+# The earliest and latest rising clock arrival over every register of both levels, with
+# their spread, for each clock that reaches a register in this mode.
+if { $::clock_tree_built } {
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    with_output_to_variable latency { report_clock_latency -clock $clock -digits 1 }
+    if { [regexp {Clock \S+\s+rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\s*\n\s*([-0-9.]+) skew} \
+            $latency -> early late spread] } {
+      puts [format "FIGURE flat_clock_arrival_%s_%s_%s_ps %.1f to %.1f, spread %.1f" \
+        $name $mode $corner $early $late $spread]
+    } elseif { [string trim $latency] == "" } {
+      puts "flat_timing $mode $corner: clock $name reaches no register"
+    } else {
+      fail "unread clock latency report for $name: $latency"
+    }
+  }
+}
+
 puts [format "FIGURE flat_setup_wns_%s_%s_ps %.1f" $mode $corner $setup]
 puts [format "FIGURE flat_hold_wns_%s_%s_ps %.1f" $mode $corner $hold]
 if { $setup < 0 || $hold < 0 } {
