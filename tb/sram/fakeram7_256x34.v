@@ -35,13 +35,16 @@ module fakeram7_256x34 (
   reg [31:0]             plusarg_value;
 
   // Netlists print escaped names such as \u_index/u_way1/u_sram/g_macro.u_macro , so the
-  // path loses its escapes and spaces, '/' becomes '.', and the wrapper's generate scope
-  // g_macro is dropped. The same plusarg then names the macro in RTL and in netlists.
+  // path loses its escapes and spaces, '/' becomes '.', the wrapper's generate scope
+  // g_macro is dropped, and a flattener's u_ prefix is taken off. The same plusarg then
+  // names the macro in RTL and in netlists.
   function [8*NAME_CHARS-1:0] normalized;
     input [8*NAME_CHARS-1:0] text;
     reg   [7:0]              char;
     integer                  i;
     integer                  j;
+    reg                      done;
+    reg   [8*NAME_CHARS-1:0] low;
     begin
       normalized = {8*NAME_CHARS{1'b0}};
       j = 0;
@@ -56,6 +59,16 @@ module fakeram7_256x34 (
       end
       if (normalized[8*16-1:0] == ".g_macro.u_macro")
         normalized = ((normalized >> (8*16)) << (8*8)) | {{(8*NAME_CHARS-8*8){1'b0}}, normalized[8*8-1:0]};
+      // A flattened netlist can name the macro u_ and its path inside the level
+      // (u_u_index.u_way0.u_sram.g_macro.u_macro), so a first ".u_u_" becomes ".u_".
+      done = 1'b0;
+      for (i = 0; i + 5 <= NAME_CHARS; i = i + 1) begin
+        if (!done && normalized[8*i +: 40] == ".u_u_") begin
+          low = normalized & ~({8*NAME_CHARS{1'b1}} << (8*i));
+          normalized = ((normalized >> (8*(i+5))) << (8*(i+3))) | ({{(8*NAME_CHARS-24){1'b0}}, ".u_"} << (8*i)) | low;
+          done = 1'b1;
+        end
+      end
     end
   endfunction
 
