@@ -110,10 +110,12 @@ and while its configuration is sent again after a reset.
 Power
 -----
 
-``VDD`` and ``VSS`` are reached on the macro's M9 straps. The macro meets its share of the
-static drop budget only if the chip feeds each net at least as densely as the feed points of
-the drop analysis in the plan (section Power grid and IR drop). A sparser feed must be
-rechecked. The drop in the chip's own grid above M9 is outside the macro's budget.
+``VDD`` and ``VSS`` are reached on the macro's M9 straps, in 1.6 um straps every 5.4 um.
+The macro meets its share of the static drop budget only if the chip feeds it from a bump
+array at least as dense as the one in the plan (section Power grid and IR drop): bumps on a
+50 um grid in a VDD and VSS checkerboard, each on a pad of at least 20 um that covers the
+straps of its net. With bumps 100 um apart on each net the drop at the top was 1.8% on VSS
+against its 1.4% share. A sparser feed must be rechecked. The drop in the chip's own grid above M9 is outside the macro's budget.
 
 Test
 ----

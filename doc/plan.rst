@@ -480,15 +480,19 @@ The top may drop 1.4% from its feed points to the slices' pins and its own cells
 slice 0.6% from its M6 pins to its cells (9.8 mV and 4.2 mV at the typical corner's 0.7 V).
 
 For the top's drop analysis the chip's bump array is represented by the bumps' landing
-pads on M9, one bump for each net every 100 um in both directions. VDD bumps are at
-(50 + 100 *i*, 50 + 100 *j*) um and VSS bumps at (100 + 100 *i*, 50 + 100 *j*) um from the
-die's southwest corner, each with a 20 um square pad, wherever the pad falls inside the L.
-That gives seven VDD and six VSS bumps. A pad feeds every M9 strap of its net that lies
-wholly under it, at five feed points 4 um apart along the strap and centred on the bump.
-An earlier form of this plan fed each bump at one point on the nearest strap; with the top
-metals at sign-off's 0.4 ohm a square, one 1.6 um point reads mostly the spreading
-resistance around itself, which a real pad does not have. The slice's analysis feeds it over
-its M6 pins.
+pads on M9. The bumps stand on a 50 um grid, at (25 + 50 *i*, 25 + 50 *j*) um from the die's
+southwest corner, VDD where *i* + *j* is even and VSS where it is odd, so each net has a bump
+every 70.7 um along the diagonals. Each has a 20 um square pad, and a bump counts wherever its
+pad falls inside the L. That gives 13 VDD and 13 VSS bumps. A pad feeds every M9 strap of its
+net that lies wholly under it, at five feed points 4 um apart along the strap and centred on
+the bump. The slice's analysis feeds it over its M6 pins.
+
+The top metals are thin (sign-off reads M7 to M9 at about 0.4 ohm a square), and the engine
+draws about 1 W/mm2 (81 mW on 0.081 mm2 at the typical corner). With bumps 100 um apart on
+each net (VDD at (50 + 100 *i*, 50 + 100 *j*) um, VSS 50 um east of them) the top dropped
+1.24% on VDD and 1.80% on VSS, the worst VSS pins at the west edge, 100 um from the nearest
+VSS bump. The 50 um array gave 0.76% and 0.80%. The engine therefore needs a fine-pitch bump
+array over it, which the integration notes state.
 
 Macro power in the drop analysis is the Liberty figure (about 2.4 mW at 850 MHz for each of
 the three macros) plus an adder up to the stated figure, 0.6 mW on each 256x64 and 2.6 mW on

@@ -182,9 +182,9 @@ targets-top:
 comma   := ,
 FEED_DEF ?= $(call results_of,tpf_top)/6_final.def
 feed-points-top:
-	@$(call logged,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=7$(comma)VSS=6 \
+	@$(call logged,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=13$(comma)VSS=13 \
 	  --config signoff/tpf_top.toml,$(CHECKS_DIR)/feed_points/top.log)
-	@$(call reject,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=7$(comma)VSS=6 \
+	@$(call reject,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=13$(comma)VSS=13 \
 	  --config tests/cases/feed_points_moved/sources.toml,^FAIL feed points: feed points differ, \
 	  $(CHECKS_DIR)/feed_points/moved_case.log)
 

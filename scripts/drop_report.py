@@ -5,14 +5,19 @@ Sign-off's drop check judges the worst pin of each net. The plan also asks for t
 instance outside the top column, where repeaters, clock buffers and port registers stand
 in the channels, the corridor and the margins. This reads sign-off's per-pin voltages
 (ir/NET.voltage.csv) and the column's place from the top's floorplan log, and prints the
-worst pin of each net inside and outside the column. It fails on a missing file, an
-unread line, or a net with no pin on either side.
+worst pin of each net inside and outside the column, and outside it the worst pin of a
+standard cell too (slices and SRAMs left out). It fails on a missing file, an unread
+line, or a net with no pin on either side.
 
 usage: drop_report.py IR_DIR FLOORPLAN_LOG [--volts 0.7]
 """
 import csv
+import fnmatch
 import re
 import sys
+
+
+MACROS = ("u_slice*", "*u_macro")
 
 
 def fail(message):
@@ -37,7 +42,7 @@ def main():
     print(f"top column from x {left:.3f} to {right:.3f} um")
     for net, supply in (("VDD", True), ("VSS", False)):
         path = f"{ir_dir}/{net}.voltage.csv"
-        worst = {"inside": None, "outside": None}
+        worst = {"inside": None, "outside": None, "outside_cells": None}
         count = 0
         try:
             rows = csv.reader(open(path))
@@ -58,7 +63,10 @@ def main():
             side = "inside" if left <= x <= right else "outside"
             if worst[side] is None or drop > worst[side][0]:
                 worst[side] = (drop, row[0], x, y)
-        for side in ("inside", "outside"):
+            cell = not any(fnmatch.fnmatch(row[0], pattern) for pattern in MACROS)
+            if side == "outside" and cell and (worst["outside_cells"] is None or drop > worst["outside_cells"][0]):
+                worst["outside_cells"] = (drop, row[0], x, y)
+        for side in ("inside", "outside", "outside_cells"):
             if worst[side] is None:
                 fail(f"{net} has no pin {side} the column")
             drop, name, x, y = worst[side]

@@ -28,9 +28,13 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # SLICE GRID
-# Only M7 straps over each slice, joined to its M6 supply pins.
+# Only M7 straps over each slice, joined to its M6 supply pins, a net every
+# 5.4 um. The drop analysis draws a slice's current from the middle of each M6
+# pin, which then runs along the 0.288 um pin to the nearest M7 strap: at 10.8
+# um that took about a third of the top's drop. The offset puts a VDD and a
+# VSS strap 0.52 um either side of the slice's middle (52.353 um).
 define_pdn_grid -name slice -macro -cells {tpf_slice} -voltage_domains CORE -halo 0.5
-add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.959
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch {0.08 0.08}
 
