@@ -263,7 +263,7 @@ seconds of the run alone on a loaded machine.
      - 1.2
      - 27 stuck bits in 18 SRAMs, all reported
    * - ``release``
-     - fail
+     - pass
      - 5,159
      - 0.3
      - see below
@@ -276,19 +276,19 @@ seconds of the run alone on a loaded machine.
 The twelve runs take 10 to 13 seconds together, and sign-off's own build measured about
 10 seconds of simulation, well inside the 40 seconds allowed.
 
-``release`` fails on one check. A counter read whose address phase is taken at the
-second ``hclk`` edge after ``rst_core_n`` rises is answered (OKAY after six wait states,
-first in cycle 2,384), at each of the three release phases. The AHB-Lite registers section
-of the interface specification makes an access in the first two ``hclk`` cycles after the
-rise end with ERROR. The read at the first edge does end with ERROR, and the read at the
-third edge is answered.
+``release`` first failed on one check. A counter read whose address phase was taken at the
+second ``hclk`` edge after ``rst_core_n`` rose was answered (OKAY after six wait states), at
+each of the three release phases, where the AHB-Lite registers section of the interface
+specification asks for ERROR in the first two ``hclk`` cycles. The register slave looked at
+the synchronized core reset one edge after the address phase. It now registers that state
+with the address phase, and the run passes.
 
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks need every run to pass, so we measured them with
-``release`` left out of the list. Figures are for the design's own lines and branches,
-and for the mutant draw of sign-off's default seed.
+Sign-off's coverage and mutant checks run all twelve runs. Figures are for the design's own
+lines and branches, and for the mutant draw of sign-off's default seed, from the whole
+sign-off runs of each level.
 
 .. list-table::
    :header-rows: 1
@@ -299,18 +299,18 @@ and for the mutant draw of sign-off's default seed.
      - mutants, all
      - mutants, control
    * - ``tpf_top``
-     - 100 %
-     - 99.8 % (559 of 560)
-     - 28 of 30
+     - 100 % (1,006 of 1,006)
+     - 100 % (558 of 558, 2 points excluded)
+     - 28 of 30 (two more proved equivalent)
      - 18 of 20
    * - ``tpf_slice``
-     - 100 %
-     - 100 %
-     - 28 of 30
+     - 100 % (468 of 468)
+     - 100 % (289 of 289)
+     - 28 of 30 (one more proved equivalent)
      - 16 of 20
 
-The one branch not reached is the hold of the fine lookup flop's data in the sequencer
-when the flop is full. A slice's fine lookup ready is low only while it initializes, and
+The two points excluded at the top are the hold of the fine lookup flop's data in the
+sequencer when the flop is full. A slice's fine lookup ready is low only while it initializes, and
 both a core reset and BIST clear the flop first, so no input reaches it.
 
 The surviving mutants change nothing that the ports show within the specification:
@@ -334,8 +334,10 @@ Random start states
 Sign-off runs the netlists from random starts. On the RTL we ran every run in the
 four-state simulator from an unknown start, and a Verilator build with random initial values
 (``--x-initial unique``) on every run, with all ones and with random seeds. The bench's own
-checks gave the same results as from a zero start in every run, ``release`` failing on the
-same check in each. In test mode the four-state simulator holds ``pf_valid`` unknown,
+checks gave the same results as from a zero start in every run (at the time ``release``
+still failed on the same check in each; these runs were not repeated after the fix).
+Sign-off's gatesim runs every run on both netlists of each level from three random starts
+and from all ones. In test mode the four-state simulator holds ``pf_valid`` unknown,
 because the bypassed SRAMs read from capture registers, so the bench checks ``pf_valid``
 for unknown values in functional mode only.
 

@@ -68,3 +68,53 @@ and fix.
      - 0
      - 3,952.6
      - ``top_first_route.rst``
+   * - slice rebuilt from the forced-close RTL
+     - slice
+     - GDS, whole sign-off (design check: ring SRAM not listed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``slice_signoff.rst``
+   * - slice, second whole run
+     - slice
+     - GDS, whole sign-off (gatesim: fault paths in flattened netlists)
+     - +199.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,544.5
+     - ``slice_signoff.rst``
+   * - slice sign-off
+     - slice
+     - GDS, SIGNOFF PASS
+     - +199.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,544.5
+     - ``slice_signoff.rst``
+   * - top drop runs 1 to 4
+     - top
+     - routed, sign-off drop check
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_drop.rst``
+   * - top sign-off
+     - top
+     - GDS, SIGNOFF PASS
+     - +112.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,001.6
+     - ``top_signoff.rst``

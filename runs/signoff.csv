@@ -16,3 +16,21 @@ tpf_slice,setup_slack_ns,0.199893
 tpf_slice,synth_cells,18290
 tpf_slice,timed_endpoints,42274
 tpf_slice,wire_length_um,120088
+tpf_top,bench_bist_cycles,20502
+tpf_top,bench_first_prefetch_cycles,14
+tpf_top,bench_obs_accepted_per_kcycle,1000
+tpf_top,bench_workload_end_ns,7139
+tpf_top,bench_workload_start_ns,2435
+tpf_top,cell_area_um2,4001.6
+tpf_top,core_area_um2,104061
+tpf_top,die_area_um2,105622
+tpf_top,excepted_endpoints,2128
+tpf_top,exceptions,15
+tpf_top,hold_slack_ns,0.009564
+tpf_top,max_delays_ns,3.176
+tpf_top,period_ns,1.176
+tpf_top,power_mw,81.2391
+tpf_top,setup_slack_ns,0.112433
+tpf_top,synth_cells,18206
+tpf_top,timed_endpoints,41560
+tpf_top,wire_length_um,328525

@@ -7,38 +7,60 @@ lines within each page, and replays both ahead of demand as prefetch requests. T
 issue stage. Four copies of one hardened partition, `tpf_slice`, hold the open pages, the
 two-way index, the offset records and the replay streams, each with four SRAMs.
 
-The design is **not signed off yet**. Both levels are routed. The slice passes every layout
-and timing check of sign-off, and the top passes sign-off's timing and layout checks run on
-their own, with DRC and LVS; the whole runs and sign-off's drop check at the top are open. Open items are
-listed in `signoff/pending` and below.
+The design is **signed off**: `signoff run` passes whole on the slice (`SIGNOFF PASS
+tpf_slice`) and then on the top with its four slice instances (`SIGNOFF PASS tpf_top`). The
+project's own checks (flat timing across both levels in every mode at both corners, scan
+shift through all 60 chains, the four-state reset check, the drop outside the top column and
+the targets below) pass on the same netlists. `signoff/pending` is empty. The top's drop
+share is met on the assumption of a 50 um bump array over the engine, which
+`doc/integration.rst` states as a requirement on the package.
 
 ![Routed top](runs/tpf_top_routed.png)
 
-*The routed top (run: first routed top, `runs/top_first_route.rst`): slices 0 and 1 on the
-west edge, the ring banks in the top column, slices 2 and 3 in the southeast quarter, the
-notch blocked. The routed slice is in `runs/tpf_slice_routed.png`.*
+*The routed top (run: top sign-off, `runs/top_signoff.rst`): slices 0 and 1 on the west
+edge, the ring banks in the top column, slices 2 and 3 in the southeast quarter, the notch
+blocked. The routed slice (run: slice sign-off, `runs/slice_signoff.rst`) is in
+`runs/tpf_slice_routed.png`.*
+
+## RTL freeze
+
+The RTL is frozen at commit a1dfadb, the AHB-Lite address-phase fix, which was the last
+change the sign-off runs called for. Later RTL changes need a reason from a report, a review
+or a failing test. At the freeze the floorplan is:
+
+| item | size |
+|---|---|
+| die (bounding box of the L) | 462.118 x 228.560 um, the notch from (228.706, 121.280) um to the northeast corner |
+| slice outline, from 54% starting utilization | 104.706 x 98.280 um (core 102.546 x 96.120 um, 54.01%) |
+| slice gap, top column | 10.0 um between slices, column 110.0 um wide at x = 118.706 um |
 
 ## Targets
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, slice, 1.176 ns | >= 0 | +178.6 ps | first routed slice, sign-off | 8a5c899 |
-| hold at FF, slice | >= 0 | +11.1 ps | first routed slice, sign-off | 8a5c899 |
-| setup at SS, top (slices by their views) | >= 0 | +121.1 ps | first routed top, sign-off timing | 2b0694d |
-| hold at FF, top (slices by their views) | >= 0 | +7.1 ps | first routed top, sign-off timing | 2b0694d |
-| flat timing across both levels, func | >= 0 | setup +120.5 ps, hold +7.1 ps | first routed top, `make flat-timing` | 2b0694d |
-| observations accepted per 1,000 cycles | >= 1000 | 1000 | bench `+test=workload` | b905be1 |
-| first prefetch after a trigger | <= 14 cycles | 14 (own page 9) | bench `+test=latency` | b905be1 |
-| BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | bench `+test=bist` | b905be1 |
-| IR drop, slice share | <= 0.6% | 0.336% (estimate) | scratch run of power and ir | 8a5c899 |
-| IR drop, top share | <= 1.4% | 1.2% (flow's estimate, not sign-off's) | first routed top | 2b0694d |
-| starting utilization of the slice | 54% | 53.99% | `make targets-slice` | d2e315d |
-| SLVT share per level | <= 25% | 0% (slice) | `make targets-slice` | d2e315d |
-| scan chains, slice | 12, <= 500 flops | 12 x 419 | `make scan-shift-slice` | d2e315d |
-| SRAM path setup slack, slice | >= 60 ps | 174.1 ps | `make targets-slice` on the routed slice | d2e315d |
-| channels between partitions | <= 12 um | 8.38 um (placed top) | `make targets-top` | d2e315d |
-| placed cells, whole engine | about 111,000 | 116,591 (4 x 22,205 + 27,771) | first routed top | 2b0694d |
-| sign-off | SIGNOFF PASS at both levels | not yet | | |
+| setup at SS, slice, 1.176 ns | >= 0 | +199.9 ps | slice sign-off | 07406c6 |
+| hold at FF, slice | >= 0 | +8.6 ps | slice sign-off | 07406c6 |
+| setup at SS, top (slices by their views) | >= 0 | +112.4 ps | top sign-off | 187f486 |
+| hold at FF, top (slices by their views) | >= 0 | +9.6 ps | top sign-off | 187f486 |
+| flat timing across both levels, 4 modes, SS and FF | >= 0 | setup +111.8 ps (func SS), hold +8.6 ps (FF, inside a slice) | `make flat-timing` on the sign-off netlists and SPEF | 187f486 |
+| clock arrival over both levels, clk_core | | 300.7 to 394.3 ps at SS, 164.7 to 234.7 ps at FF | `make flat-timing` | 187f486 |
+| observations accepted per 1,000 cycles | >= 1000 | 1000 | sign-off bench, `+test=workload` | 07406c6 |
+| first prefetch after a trigger | <= 14 cycles | 14 (own page 9) | sign-off bench, `+test=latency` | 07406c6 |
+| BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | sign-off bench, `+test=bist` | 07406c6 |
+| IR drop, slice share | <= 0.6% | VDD 0.379%, VSS 0.319% | slice sign-off | 07406c6 |
+| IR drop, top share | <= 1.4% | VDD 0.758%, VSS 0.797% (50 um bump array) | top sign-off | 187f486 |
+| worst drop outside the top column, standard cells | within the top share | VDD 0.430%, VSS 0.417% | `make drop-report-top` on the top sign-off | 187f486 |
+| power at TT, workload | | slice 16.2 mW, top 81.2 mW with the four slices | sign-off power | 187f486 |
+| starting utilization of the slice | 54% | 54.01% | `make targets-slice` | 07406c6 |
+| SLVT share per level | <= 25% | 0% (slice, 0 of 21,878), 0% (top, 0 of 27,956) | `make targets-slice`, `make targets-top` | 187f486 |
+| SRAM path setup slack | >= 60 ps | slice 211.1 ps, top 148.7 ps | `make targets-slice`, `make targets-top` on the routed databases | 187f486 |
+| channels between partitions | <= 12 um | 10.0 um | `make targets-top` | 187f486 |
+| scan chains | 12 a level, <= 500 flops | slice 12 x 420, top 11 x 400 on clk_core and 1 x 220 on hclk; 60 chains shift | `make scan-shift-slice`, `make scan-shift-top` on the sign-off netlists | 187f486 |
+| no control output unknown after reset | four-state simulation | pass | `make xcheck` | 07406c6 |
+| coverage, lines and branches | >= 90% | slice 100% / 100%, top 100% / 100% (2 points excluded) | sign-off coverage | 187f486 |
+| mutants | 26 of 30, 14 of 20 | slice 28 of 30, 16 of 20, top 28 of 30, 18 of 20 | sign-off mutants | 187f486 |
+| placed cells, whole engine | about 111,000 | 115,468 (4 x 21,878 + 27,956) | slice and top layouts | 187f486 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, tpf_slice and tpf_top | whole sign-off runs | 187f486 |
 
 ## Building and testing
 
@@ -58,9 +80,9 @@ Other targets:
 | `make synth-slice`, `make synth-top` | synthesis of one level into `build/synth/` |
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, to GDS, and its abstract and timing views |
 | `make place-top`, `make route-top` | the top with four slice instances |
-| `make checks-slice`, `make checks-top` | the project's own checks: scan shift, four-state reset, flat timing, SLVT share, utilization, channels, SRAM path slack |
+| `make checks-slice`, `make checks-top` | the project's own checks: scan shift, four-state reset, flat timing with clock arrival, SLVT share, utilization, channels, SRAM path slack, the top's feed points and its drop outside the column |
 | `make model` | the Murphi protocol models (outside CI) |
-| `signoff run signoff/tpf_slice.toml`, then `signoff/tpf_top.toml` | sign-off of each level |
+| `signoff run signoff/tpf_slice.toml`, then `signoff/tpf_top.toml` | sign-off of each level; the top's levels check needs the slice's whole run in `build/signoff/tpf_slice` |
 
 `build/` may be a link to a folder outside the checkout. Everything rebuilds from committed
 files.
