@@ -40,7 +40,10 @@ closely a trigger is checked.
   else may appear. A line may be missing only when the same line was issued within the 32
   beats before the trigger or during it, and such lines must match the duplicates counter.
   The own page's first line must come by cycle 9 and, for a trigger with no own lines, the
-  next page's first line by cycle 14 (cycle 0 being the observation's handshake).
+  next page's first line by cycle 14 (cycle 0 being the observation's handshake). Streams
+  of one slice must take turns: between two lines of a stream, another stream of the same
+  slice may give at most two lines (its first line and its turn), and two more for each
+  line of the first stream that the duplicate filter removed.
 - Otherwise a prefetch must be *legal*: a line that some record has held since the last
   index sweep, confidence 1 to 3, and depth 0 only for a page that opened on a miss.
 
@@ -104,7 +107,11 @@ Runs
        and non-demand observations. One later page shares the trigger page's set, so that
        its entry is trained in way 1. Before every checking pass 41 fresh lines go
        through the duplicate filter, so that the pass's lines are issued and checked rather
-       than excused as duplicates.
+       than excused as duplicates. Then, in every slice, feedback for a page not in the
+       index, useless feedback for a page at confidence 1 in the next cycle, and a trigger on
+       that page 1 to 8 cycles after the first feedback: the trigger's own lines must stop
+       exactly two cycles later when the first feedback is on the page's set than when it is
+       on another set, because the set stays locked to its cycle A+2.
      - R3
    * - ``loop``
      - Twenty pages in one slice, three passes with prefetch hits: coverage of the third
@@ -153,7 +160,8 @@ Runs
        ``bist_cycles`` (20,480 to 25,000), the waiting beat is delivered unchanged and
        nothing else, and the engine trains again. The counters keep their values across
        BIST, and the pages replayed before BIST replay again in full, since BIST empties
-       the duplicate filter.
+       the duplicate filter. ``BIST_FAIL``, every ``BIST_ADDR`` and ``BIST_CYCLES`` read
+       the same after that traffic.
      - R10, S1
    * - ``bist_fault``
      - Stuck bits planted in all 18 SRAMs, with second faults in the odd ring bank, every
@@ -224,9 +232,9 @@ seconds of the run alone on a loaded machine.
      - ``first_prefetch_cycles`` 14 (own page 9, next page 14), 22 triggers line-exact
    * - ``feedback``
      - pass
-     - 8,108
-     - 0.4
-     - 22 triggers line-exact
+     - 12,088
+     - 0.7
+     - 22 triggers line-exact, 64 lock cases
    * - ``loop``
      - pass
      - 27,011
@@ -254,8 +262,8 @@ seconds of the run alone on a loaded machine.
      -
    * - ``bist``
      - pass
-     - 26,212
-     - 1.3
+     - 26,550
+     - 1.4
      - ``bist_cycles`` 20,502
    * - ``bist_fault``
      - pass
@@ -306,27 +314,50 @@ sign-off runs of each level.
    * - ``tpf_slice``
      - 100 % (468 of 468)
      - 100 % (289 of 289)
-     - 28 of 30 (one more proved equivalent)
+     - 29 of 30 (one more proved equivalent)
      - 16 of 20
 
 The two points excluded at the top are the hold of the fine lookup flop's data in the
 sequencer when the flop is full. A slice's fine lookup ready is low only while it initializes, and
 both a core reset and BIST clear the flop first, so no input reaches it.
 
-The surviving mutants change nothing that the ports show within the specification:
+Three checks were written for mutants that had survived, and each was seen to fail on a
+copy of the RTL carrying its mutant:
 
-- bit 29 of the training counter stuck at 0, which takes 2^29 observations to reach;
-- a slice BIST controller's done flag toggling when held, and a ring BIST engine's running
-  flag inverted, which left ``BIST_FAIL``, every ``BIST_ADDR`` and ``BIST_CYCLES`` as they
-  were, because the top waits for the ring banks;
-- the index set lock in cycle A+2, which only matters after a feedback update that missed
-  and wrote nothing;
-- in the slice, a BIST engine that ends its down elements early or takes two operations
-  for its first element (stuck-at faults are all found going up, and the slice engines end
-  long before the ring's), the coarse queue not cleared by reset (its lookups find an empty
-  index after the sweep), the free test of index way 1 (a set with way 0 valid and not
-  recently used and way 1 invalid cannot be reached), the stream slots' round-robin pointer
-  (slot order is not specified), and the close buffer room test for forced closes.
+- the stream slots' round-robin pointer with bit 1 stuck at 0, which keeps serving two
+  streams while a third waits, fails the turn-taking check in ``loop``;
+- a ring BIST engine whose running flag is inverted reports done soon after the start and
+  marches on at half speed, so it records a failure from functional read data once BIST
+  has ended. The results read again at the end of ``bist`` show it in ``BIST_FAIL`` and
+  ``BIST_ADDR``;
+- the index set lock without its cycle A+2 term lets a feedback update start right after
+  a missing one on its set, one cycle too early, which the lock cases of ``feedback`` see.
+
+The mutants that still survive change nothing that the ports show within the
+specification, or need more traffic than a run can give:
+
+- bit 29 of the training counter stuck at 0, which takes 2^29 training observations to
+  reach;
+- a slice BIST controller's done flag toggling while held. The top samples the slice done
+  flags only once both ring engines are done, long after the slices' marches end, so at
+  most the cycle in which BIST ends moves by one, and the specification does not fix
+  ``BIST_CYCLES`` to the cycle;
+- in the slice, a BIST engine that ends its down elements after one word, or writes every
+  word twice in its first element. The SRAM models plant stuck bits only, which are all
+  found going up, and the slice engines end long before the ring's. A coupling fault with
+  its aggressor above its victim would show the first, but it needs plusargs of a run of
+  its own, and the bench already has the twelve runs that sign-off allows;
+- the slice's coarse lookup queue not cleared by reset. The lookups it keeps start as soon
+  as the index sweep ends, against an index with no valid entry, so they miss and are not
+  counted, well before ``obs_ready`` rises;
+- the free test of index way 1. A set with way 0 valid and not recently used and way 1
+  invalid cannot be reached, because only the sweep invalidates entries, in both ways, and
+  the first close of a set takes way 0 and sets its recently used bit;
+- the close buffer's room test for forced closes. The mutant lets a forced close be
+  decided while the slice's one buffered close waits for a ring bank, a cycle earlier than
+  the design does. The bench can neither see the buffer nor cause ring bank contention in
+  a chosen cycle, and the specification does not fix the cycle in which a page becomes
+  stale, so the earlier close looks like a count that arrived a cycle sooner.
 
 Random start states
 -------------------
