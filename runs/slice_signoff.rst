@@ -3,7 +3,8 @@ Slice sign-off
 
 The slice was rebuilt from the RTL with the forced-close change (synthesis, layout and its
 three timing views, one corner a session) and signed off whole with
-``signoff run signoff/tpf_slice.toml -j 8 --record``. The third whole run passed:
+``signoff run signoff/tpf_slice.toml -j 8 --record``. The third whole run passed, and a
+fourth, with the bench's added checks for surviving mutants, passed with the same figures:
 
 ::
 
@@ -54,7 +55,7 @@ Excerpts
    * - coverage
      - 468 of 468 lines, 289 of 289 branches
    * - mutants
-     - 28 of 30 (one more proved equivalent), control 16 of 20
+     - 29 of 30 (one more proved equivalent), control 16 of 20 (third run: 28 of 30)
    * - equivalence
      - 5,040 of 5,040 registers and 197 outputs, with ``scan_en`` = 0
    * - LVS
@@ -68,6 +69,6 @@ Open
 
 - Hold inside the slice is +8.6 ps at FF. Flat timing of the top loses a few picoseconds
   inside a block, so this is watched in the project's flat runs.
-- The surviving mutants are listed in the verification notes. Each still needs a test or a
-  reason.
+- The surviving mutants are listed in the verification notes with the reason no port shows
+  them.
 - The SRAM timing views are typical only, so paths through them are estimates.
