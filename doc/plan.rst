@@ -470,10 +470,10 @@ Power grid and IR drop
   are the slice's supply pins. Signals use M1 to M6.
 - Top: M1 and M2 rails, with M5 and M6 straps over every top-level row (the column, the
   channels, the corridor and the margins, where repeaters, clock buffers and port registers
-  stand). M7 straps run over everything and meet the slices' M6 pins. M8 and M9 carry power
-  only, in 1.6 um straps every 5.4 um (each net every 5.4 um, the nets 2.7 um apart), so
-  that a bump's current spreads in the top metals before it goes down. Signals use M1 to
-  M7.
+  stand). M7 straps run over everything and meet the slices' M6 pins. Over the slices they
+  repeat every 5.4 um a net, with a strap of each net beside the slice's middle. M8 and M9
+  carry power only, in 1.6 um straps every 5.4 um a net (the nets 2.7 um apart), so that a
+  bump's current spreads in the top metals before it goes down. Signals use M1 to M7.
 
 The static drop limit of 2% per rail is shared between the levels, because their drops add.
 The top may drop 1.4% from its feed points to the slices' pins and its own cells, and the
