@@ -310,7 +310,7 @@ sign-off runs of each level.
      - 100 % (1,006 of 1,006)
      - 100 % (558 of 558, 2 points excluded)
      - 28 of 30 (two more proved equivalent)
-     - 18 of 20
+     - 20 of 20
    * - ``tpf_slice``
      - 100 % (468 of 468)
      - 100 % (289 of 289)

@@ -14,7 +14,9 @@ straps over the slices of ``runs/top_drop.rst``, and signed off whole with
              setup_slack_ns=0.11243 hold_slack_ns=0.009564 timed_endpoints=41560
              exceptions=15 excepted_endpoints=2128 max_delays_ns=3.176
 
-The run took 56 minutes on 8 threads, 6 of them in DRC. An earlier start stopped at the
+The run took 56 minutes on 8 threads, 6 of them in DRC. A second whole run at commit
+a7b37c9, with the bench's added checks for surviving mutants and the slice signed off again
+with them, passed with the same figures and 20 of 20 control mutants. An earlier start stopped at the
 structure check on seven unread inputs, ``fb_line[5:0]`` (feedback acts on the page) and
 ``htrans[0]`` (NONSEQ and SEQ are taken alike). Both are now listed with their reasons.
 
@@ -45,7 +47,7 @@ Excerpts
    * - coverage
      - 1,006 of 1,006 lines, 558 of 558 branches (2 points excluded in the sequencer)
    * - mutants
-     - 28 of 30 (2 more proved equivalent), control 18 of 20
+     - 28 of 30 (2 more proved equivalent), control 18 of 20 (second run: 20 of 20)
    * - levels
      - the slice's own run says PASS on the same GDS and RTL
    * - LVS

@@ -58,9 +58,9 @@ or a failing test. At the freeze the floorplan is:
 | scan chains | 12 a level, <= 500 flops | slice 12 x 420, top 11 x 400 on clk_core and 1 x 220 on hclk; 60 chains shift | `make scan-shift-slice`, `make scan-shift-top` on the sign-off netlists | 187f486 |
 | no control output unknown after reset | four-state simulation | pass | `make xcheck` | 07406c6 |
 | coverage, lines and branches | >= 90% | slice 100% / 100%, top 100% / 100% (2 points excluded) | sign-off coverage | 187f486 |
-| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 16 of 20, top 28 of 30, 18 of 20 | sign-off mutants | 2c7fe7e (slice), 187f486 (top) |
+| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 16 of 20, top 28 of 30, 20 of 20 | sign-off mutants, whole runs with the stronger bench | a7b37c9 |
 | placed cells, whole engine | about 111,000 | 115,468 (4 x 21,878 + 27,956) | slice and top layouts | 187f486 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, tpf_slice and tpf_top | whole sign-off runs | 187f486 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, tpf_slice and tpf_top | whole sign-off runs | 187f486, again at a7b37c9 |
 
 ## Building and testing
 
