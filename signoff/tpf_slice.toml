@@ -79,11 +79,6 @@ model = ["tb/sram/fakeram7_256x34.v"]
 name = "fakeram_256x64"
 model = ["tb/sram/fakeram_256x64.v"]
 
-# The ring banks stand in the top's RTL, which the bench simulates around the slice.
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["tb/sram/fakeram7_2048x39.v"]
-
 # The slice is tested inside the top's bench, which also holds the ring banks.
 [[macro]]
 name = "fakeram7_2048x39"
