@@ -12,8 +12,9 @@ set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # TEST CONTROLS
-# Scan and test mode are static within a mode, so each mode holds them by case analysis.
-# The flow's own mode leaves them free so that repair sees the paths of every mode.
+# test_mode is static within a mode, and scan_en within func and bist, so those modes hold
+# them by case analysis. The flow's own mode leaves them free so that repair sees the
+# paths of every mode.
 switch $sdc_mode {
     func - bist {
         # Functional operation: collars pass the macros through and the scan muxes take D.
@@ -21,18 +22,12 @@ switch $sdc_mode {
         # Functional operation: scan flops capture their functional input.
         set_case_analysis 0 [get_ports scan_en]
     }
-    shift {
-        # Scan shift: collars hold the macros off and the chains shift.
+    shift - capture {
+        # Scan test: collars hold the macros off and feed read data from their bypass
+        # registers. scan_en switches between shift and capture with the clocks running,
+        # so it stays free and both modes time it from its port. The capture mode also
+        # times the bypass registers through the collars' read muxes into the logic.
         set_case_analysis 1 [get_ports test_mode]
-        # Scan shift: every scan flop takes its scan input.
-        set_case_analysis 1 [get_ports scan_en]
-    }
-    capture {
-        # Scan capture: collars feed read data from their bypass registers.
-        set_case_analysis 1 [get_ports test_mode]
-        # Scan capture: scan flops take their functional input, which times the bypass
-        # register through the collar's read mux into the logic behind it.
-        set_case_analysis 0 [get_ports scan_en]
     }
 }
 
@@ -113,9 +108,19 @@ set_output_delay {*}$core -min 0 $link_outputs
 # TEST PORTS
 # test_mode and scan_en come from the top's test pins. Scan ports take a fifth of the
 # period each way.
-set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max 0 [get_ports test_mode]
+set_input_delay {*}$core -min 0 [get_ports test_mode]
 set scan_budget [expr {$core_period / 5}]
+
+# The tester changes scan_en at the falling edge of the test clock, within a fifth of the
+# period, and the top's tree takes up to a tenth more.
+if {$sdc_mode in {shift capture}} {
+    set_input_delay {*}$core -clock_fall -max [expr {$scan_budget + $core_period / 10}] [get_ports scan_en]
+    set_input_delay {*}$core -clock_fall -min 0 [get_ports scan_en]
+} else {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]

@@ -16,8 +16,9 @@ set_clock_uncertainty -setup 35 [get_clocks {clk_core hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core hclk}]
 
 # TEST CONTROLS
-# Scan and test mode are static within a mode, so each mode holds them by case analysis.
-# The flow's own mode leaves them free so that repair sees the paths of every mode.
+# test_mode is static within a mode, and scan_en within func and bist, so those modes hold
+# them by case analysis. The flow's own mode leaves them free so that repair sees the
+# paths of every mode.
 switch $sdc_mode {
     func - bist {
         # Functional operation: collars pass the macros through and resets are synchronized.
@@ -25,18 +26,13 @@ switch $sdc_mode {
         # Functional operation: scan flops capture their functional input.
         set_case_analysis 0 [get_ports scan_en]
     }
-    shift {
-        # Scan shift: collars hold the macros off and the tester drives the resets.
+    shift - capture {
+        # Scan test: collars hold the macros off and feed read data from their bypass
+        # registers, and the tester drives the resets. scan_en switches between shift and
+        # capture with the clocks running, so it stays free and both modes time it from
+        # its port. The capture mode also times the bypass registers through the collars'
+        # read muxes into the logic.
         set_case_analysis 1 [get_ports test_mode]
-        # Scan shift: every scan flop takes its scan input.
-        set_case_analysis 1 [get_ports scan_en]
-    }
-    capture {
-        # Scan capture: collars feed read data from their bypass registers.
-        set_case_analysis 1 [get_ports test_mode]
-        # Scan capture: scan flops take their functional input, which times the bypass
-        # register through the collar's read mux into the logic behind it.
-        set_case_analysis 0 [get_ports scan_en]
     }
 }
 
@@ -153,8 +149,22 @@ set_false_path -hold -from $from_core -to [get_clocks hclk]
 # test_mode and scan_en come from the tester. Chains 0 to 11 are the top's own, and the
 # hclk flops stand on the chains listed in hclk_chains. The other 48 chains pass straight
 # through to the slices. Scan ports take a fifth of their clock's period each way.
-set_input_delay {*}$core -max 0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max 0 [get_ports test_mode]
+set_input_delay {*}$core -min 0 [get_ports test_mode]
+
+# The tester changes scan_en at the falling edge of the test clocks, within a fifth of the
+# period, so that it settles half a cycle from every capture edge. Launched at the rising
+# edge, its tree would need about 250 ps of hold delay to the slices' registers, whose
+# clock arrives late. It reaches registers of both clocks.
+if {$sdc_mode in {shift capture}} {
+    set_input_delay {*}$core -clock_fall -max [expr {$core_period / 5}] [get_ports scan_en]
+    set_input_delay {*}$core -clock_fall -min 0 [get_ports scan_en]
+    set_input_delay {*}$ahb -clock_fall -max [expr {$ahb_period / 5}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$ahb -clock_fall -min 0 -add_delay [get_ports scan_en]
+} else {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 set hclk_chains {11}
 foreach chain [lsort -integer [lmap port [get_ports scan_in*] {regsub {.*\[(\d+)\]} [get_name $port] {\1}}]] {
     if {$chain in $hclk_chains} {

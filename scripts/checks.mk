@@ -102,6 +102,7 @@ FLAT_TOP_SPEF      ?= build/signoff/tpf_top/parasitics/@CORNER@.spef
 FLAT_SLICE_SPEF    ?= build/signoff/tpf_slice/parasitics/@CORNER@.spef
 FLAT_SLICE_DEF     ?= build/flow/tpf_slice/placed.def
 SETUP_CASE         := tests/cases/slice_setup_uncertainty
+SCAN_EN_CASE       := tests/cases/scan_en_held
 
 # The place and route tool's timer read 17 ps less setup slack than sign-off's on one
 # path of the routed slice (hold agreed). FLAT_TIMER="timeout 1800 openroad -exit -no_init"
@@ -132,6 +133,8 @@ flat-timing-slice:
 	exit $$failed
 	@$(call reject,$(call flat_run,func,slow,$(SETUP_CASE)/tpf_slice_func.sdc,$(flat_slice_inputs)), \
 	  ^FAIL flat_timing func slow: setup -,$(CHECKS_DIR)/flat/case.log)
+	@$(call reject,$(call flat_run,shift,fast,$(SCAN_EN_CASE)/tpf_slice_shift.sdc,$(flat_slice_inputs)), \
+	  ^FAIL flat_timing shift fast: scan_en reaches no timing check,$(CHECKS_DIR)/flat/scan_en_case.log)
 
 # TARGETS
 # The starting utilization is read from the floorplan step's database, the rest from the

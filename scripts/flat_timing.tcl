@@ -131,6 +131,21 @@ if { $::clock_tree_built } {
   }
 }
 
+# SCAN ENABLE
+# scan_en switches with the clocks running in scan test, so its worst paths from the port
+# are given on their own.
+if { $mode in {shift capture} } {
+  foreach { delay check } { max setup min hold } {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay]
+    if { [llength $paths] == 0 } {
+      fail "scan_en reaches no timing check"
+    }
+    report_checks -from [get_ports scan_en] -path_delay $delay -fields {slew cap fanout}
+    puts [format "FIGURE flat_scan_en_%s_%s_%s_ps %.1f" $check $mode $corner \
+      [get_property [lindex $paths 0] slack]]
+  }
+}
+
 puts [format "FIGURE flat_setup_wns_%s_%s_ps %.1f" $mode $corner $setup]
 puts [format "FIGURE flat_hold_wns_%s_%s_ps %.1f" $mode $corner $hold]
 if { $setup < 0 || $hold < 0 } {

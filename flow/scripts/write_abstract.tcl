@@ -1,7 +1,9 @@
 # PARTITION VIEWS
 # One corner a session, so that each view keeps its own corner's delays. With
 # several corners loaded, every view gets the slow clock-to-output. The SDC
-# has no driving cells, which would add the port driver's delay to every arc.
+# has no driving cells, which would add the port driver's delay to every arc,
+# and no false path from the test ports, so that the top can time scan_en into
+# the partition in its scan modes.
 source $::env(SCRIPTS_DIR)/load.tcl
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
@@ -9,10 +11,19 @@ set ::env(CORNERS) $corner
 
 set source_sdc [open $::env(RESULTS_DIR)/$stage.sdc]
 set view_sdc [open $::env(RESULTS_DIR)/${stage}_views.sdc w]
+set statement ""
 foreach line [split [read $source_sdc] "\n"] {
-  if { ![string match "set_driving_cell*" $line] } {
-    puts $view_sdc $line
+  append statement $line "\n"
+  if { [string index $line end] eq "\\" } {
+    continue
   }
+  set test_ports [regexp {get_ports \{(scan_en|test_mode)\}} $statement]
+  if { [string match "set_false_path*" $statement] && $test_ports } {
+    puts "VIEWS dropped [string map {"\\\n" ""} [string trim $statement]]"
+  } elseif { ![string match "set_driving_cell*" $statement] } {
+    puts -nonewline $view_sdc $statement
+  }
+  set statement ""
 }
 close $source_sdc
 close $view_sdc
