@@ -111,6 +111,13 @@ gate-slice-case:
 # OWN CHECKS
 -include scripts/checks.mk
 
+# SIGN-OFF
+# Both levels from synthesis to GDS, sign-off on each, then the project's own checks on
+# the sign-off netlists. SIGNOFF_FLAGS=--release runs the release bars.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # CONTINUOUS INTEGRATION
 # The checks of every landing, as .ci/run calls them.
 .PHONY: ci model

@@ -1,46 +1,75 @@
 #!/usr/bin/env bash
-# Runs each landing check in turn and prints one line of totals.
+# Runs the landing checks in three lanes side by side and prints one line of totals.
+# Each lane keeps its steps in order, at a pinned thread count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.steps
+
+FUNCTION_THREADS=${FUNCTION_THREADS:-6}
+LANE_THREADS=${LANE_THREADS:-4}
+
+# $1 lane, $2 step, then the command. A lane stops at its first failure.
+step() {
+  lane=$1
+  name=$2
+  shift 2
+  [ -e "build/ci/$lane.stopped" ] && { echo "SKIP $name" >> "build/ci/$lane.steps"; return; }
+  start=$(date +%s)
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "PASS $name $(( $(date +%s) - start )) s" >> "build/ci/$lane.steps"
+  else
+    echo "FAIL $name $(( $(date +%s) - start )) s" >> "build/ci/$lane.steps"
+    touch "build/ci/$lane.stopped"
+  fi
+}
+rm -f build/ci/*.stopped
+
+# FUNCTION
+function_lane() {
+  step function lock     signoff lock
+  step function function signoff run signoff/tpf_top.toml --only lock,design,bench,coverage,mutants \
+    -j "$FUNCTION_THREADS" --out build/ci/function
+}
+
+# SLICE THROUGH GLOBAL PLACEMENT
+slice_lane() {
+  step slice synth_slice  make synth-slice THREADS="$LANE_THREADS"
+  step slice gpl_slice    make gpl-slice FLOW_THREADS="$LANE_THREADS"
+  step slice gate_slice   make gate-slice FLOW_THREADS="$LANE_THREADS"
+  step slice gate_case    make gate-slice-case FLOW_THREADS="$LANE_THREADS"
+  step slice equiv_placed make equiv-slice-placed THREADS="$LANE_THREADS" FLOW_THREADS="$LANE_THREADS"
+  step slice equiv_case   make equiv-slice-placed-case THREADS="$LANE_THREADS" FLOW_THREADS="$LANE_THREADS"
+  step slice floorplan    make check-floorplan
+  step slice early_slice  make early-slice THREADS="$LANE_THREADS" EARLY_SLICE=build/flow/tpf_slice/global_placed.def
+}
+
+# TOP CONSTRAINTS
+top_lane() {
+  step top synth_top make synth-top THREADS="$LANE_THREADS"
+  step top early_top make early-top THREADS="$LANE_THREADS"
+}
+
+start=$(date +%s)
+function_lane &
+slice_lane &
+top_lane &
+wait
+
 passed=0
 failed=0
 failures=""
-
-step() {
-  name=$1
-  shift
-  start=$(date +%s)
-  echo "=== $name: $*"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $(( $(date +%s) - start )) s"
-  else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "--- $name FAILED in $(( $(date +%s) - start )) s; last lines:"
-    tail -25 "build/ci/$name.log"
-  fi
-}
-
-# FUNCTION
-step lock        signoff lock
-step function    signoff run signoff/tpf_top.toml --only lock,design,bench,mutants --out build/ci/function
-
-# SLICE THROUGH GLOBAL PLACEMENT
-step synth_slice make synth-slice
-step gpl_slice   make gpl-slice
-step gate_slice  make gate-slice
-step gate_case   make gate-slice-case
-step equiv_placed make equiv-slice-placed
-step equiv_case  make equiv-slice-placed-case
-step floorplan   make check-floorplan
-
-# CONSTRAINTS OF EVERY LEVEL
-step synth_top   make synth-top
-step early_slice make early-slice EARLY_SLICE=build/flow/tpf_slice/global_placed.def
-step early_top   make early-top
-
+for lane in function slice top; do
+  echo "=== lane $lane"
+  while read -r verdict name seconds unit; do
+    echo "$verdict $name${seconds:+ in $seconds $unit}"
+    case $verdict in
+      PASS) passed=$((passed + 1)) ;;
+      *)    failed=$((failed + 1)); failures="$failures $name"
+            [ -e "build/ci/$name.log" ] && [ "$verdict" = FAIL ] && tail -25 "build/ci/$name.log" ;;
+    esac
+  done < "build/ci/$lane.steps"
+done
 echo "failed steps:${failures:- none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(( $(date +%s) - start )) s"
 [ "$failed" -eq 0 ]
