@@ -33,9 +33,9 @@ reject = mkdir -p $(dir $(3)); \
   echo "bad case rejected, as it must be"
 
 .PHONY: checks-slice checks-top scan-shift-slice scan-shift-top xcheck flat-timing-slice flat-timing \
-        targets-slice targets-top feed-points-top drop-report-top
+        targets-slice targets-top feed-points-top drop-report-top bist-netlist
 checks-slice: scan-shift-slice xcheck flat-timing-slice targets-slice
-checks-top: scan-shift-top flat-timing targets-top feed-points-top drop-report-top
+checks-top: scan-shift-top flat-timing targets-top feed-points-top drop-report-top bist-netlist
 
 # SCAN SHIFT
 # A netlist is written from the level's database unless one is given, such as the final
@@ -76,6 +76,27 @@ scan-shift-top:
 	  --top tpf_top --chains $(SCAN_TOP_CHAINS) \
 	  $(foreach slice,$(SCAN_TOP_SLICES),--chains $(SCAN_SLICE_CHAINS):$(slice)) \
 	  --clock clk_core --clock hclk --chain-count 60 --work $(CHECKS_DIR)/scan/tpf_top
+
+# BIST ON THE ASSEMBLED NETLIST
+# The bench's BIST and planted-fault runs, with their plusargs from the run list, on the
+# top's routed netlist with the slice's in all four instances. The bad case ties one
+# slice's record way 1 fail flag high in a copy of the top's netlist.
+BIST_TOP_NETLIST   ?= build/signoff/tpf_top/layout/final.v
+BIST_SLICE_NETLIST ?= build/signoff/tpf_slice/layout/final.v
+BIST_RUNS          ?= bist bist_fault
+BIST_DIR           := $(CHECKS_DIR)/bist_netlist
+BIST_CASE          := tests/cases/bist_netlist_tied_fail
+
+bist_netlist = python3 scripts/bist_netlist.py --design designs/tpf_top.json --models $(CELL_MODELS) \
+  $(addprefix --model ,$(SCAN_SRAM_MODELS)) --sim "$(SIM) $(SIM_FLAGS)" --timeout $(CHECK_TIMEOUT) \
+  --slice-netlist $(BIST_SLICE_NETLIST)
+
+bist-netlist:
+	$(bist_netlist) --top-netlist $(BIST_TOP_NETLIST) $(addprefix --run ,$(BIST_RUNS)) --work $(BIST_DIR)/final
+	@mkdir -p $(BIST_DIR)
+	@python3 $(BIST_CASE)/tie_fail.py $(BIST_TOP_NETLIST) $(BIST_DIR)/tied_top.v
+	@$(call reject,$(bist_netlist) --top-netlist $(BIST_DIR)/tied_top.v --run bist --work $(BIST_DIR)/case, \
+	  ERROR cycle [0-9]+ .*read of 020 gave 00002000,$(BIST_DIR)/case.log)
 
 # FOUR-STATE RESET CHECK
 XCHECK_SOURCES = $(call design_files,tpf_top) tb/sram/fakeram7_2048x39.v tb/sram/fakeram7_256x34.v \

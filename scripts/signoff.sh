@@ -72,6 +72,7 @@ step signoff_top  signoff_level tpf_top
 step scan_shift_slice make "${make_args[@]}" scan-shift-slice SCAN_SLICE_NETLIST=$slice_signoff/layout/final.v
 step scan_shift_top   make "${make_args[@]}" scan-shift-top SCAN_TOP_NETLIST=$top_signoff/layout/final.v \
   SCAN_SLICE_NETLIST=$slice_signoff/layout/final.v
+step bist_netlist     make "${make_args[@]}" bist-netlist
 step reset_xcheck     make "${make_args[@]}" xcheck
 step flat_timing      make "${make_args[@]}" flat-timing
 step targets_slice    make "${make_args[@]}" targets-slice TARGET_SLICE_DB=$slice_results/6_final.odb \
