@@ -111,6 +111,9 @@ gate-slice-case:
 # OWN CHECKS
 -include scripts/checks.mk
 
+# HAND-OFF
+-include flow/handoff.mk
+
 # SIGN-OFF
 # Both levels from synthesis to GDS, sign-off on each, then the project's own checks on
 # the sign-off netlists. SIGNOFF_FLAGS=--release runs the release bars.

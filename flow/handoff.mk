@@ -1,0 +1,257 @@
+# HAND-OFF
+# The views for chip integration, from the signed-off layouts of both levels.
+# HANDOFF_FROM names the build folder that holds them, which make fills through
+# route-slice, views-slice and route-top where it is the project's own.
+HANDOFF_FROM ?= build
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_WORK  = $(HANDOFF_DIR)/work
+HANDOFF_PNR   = timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) -threads $(THREADS)
+
+handoff_root     := $(abspath $(HANDOFF_FROM))
+HANDOFF_TOP       = $(handoff_root)/flow/tpf_top/results/asap7/tpf_top/base
+HANDOFF_SLICE     = $(handoff_root)/flow/tpf_slice/results/asap7/tpf_slice/base
+HANDOFF_VIEWS     = $(handoff_root)/flow/tpf_slice/abstract
+HANDOFF_SIGNOFF   = $(handoff_root)/signoff
+
+HANDOFF_CORNERS  := slow typical fast
+HANDOFF_MODES    := func bist shift capture
+HANDOFF_SPEFS    := SS FF
+HANDOFF_LEVELS   := tpf_top tpf_slice
+spef_corner       = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# Routing layers, all obstructed over the L. The supply pins are the M9 straps.
+HANDOFF_OBS_LAYERS ?= M1 M2 M3 M4 M5 M6 M7 M8 M9
+HANDOFF_TECH_LEF    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+
+HANDOFF_FILES := tpf_top.gds tpf_top.lef tpf_slice.lef \
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(level).v $(foreach spef,$(HANDOFF_SPEFS),$(level)_$(spef).spef)) \
+  $(foreach mode,$(HANDOFF_MODES),tpf_top_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/MANIFEST.rst
+
+# LAYOUT
+# The top's final stream already holds the four slices, merged by the flow. The
+# kit has no layout for its SRAMs, so their 18 instances stay empty cells by name.
+$(HANDOFF_DIR)/tpf_top.gds: $(HANDOFF_TOP)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tpf_top.lef: $(HANDOFF_TOP)/6_final.def flow/scripts/handoff_lef.py
+	mkdir -p $(@D)
+	python3 flow/scripts/handoff_lef.py $< $@ --macro tpf_top --obstruct $(HANDOFF_OBS_LAYERS) --supply-layer M9
+
+$(HANDOFF_DIR)/tpf_slice.lef: $(HANDOFF_VIEWS)/tpf_slice.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tpf_slice_%.lib: $(HANDOFF_VIEWS)/tpf_slice_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# TIMING MODEL OF THE TOP
+# One corner a session, with the slice's view of the same corner, from the func
+# mode's constraints without their driving cells.
+define handoff_model
+$(HANDOFF_DIR)/tpf_top_$(1).lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_VIEWS)/tpf_slice_$(1).lib \
+  $(HANDOFF_SIGNOFF)/tpf_top/parasitics/$(call spef_corner,$(1)).spef constraints/tpf_top_func.sdc \
+  constraints/tpf_top.sdc flow/scripts/handoff_model.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	@HANDOFF_CORNER=$(1) HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SDC=constraints/tpf_top_func.sdc \
+	  HANDOFF_LIBS="$$(call corner_libs,$(call spef_corner,$(1))) $(HANDOFF_VIEWS)/tpf_slice_$(1).lib" \
+	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/tpf_top/parasitics/$(call spef_corner,$(1)).spef \
+	  HANDOFF_WORK=$(HANDOFF_WORK)/model_$(1) HANDOFF_OUT=$$@ \
+	  $$(HANDOFF_PNR) flow/scripts/handoff_model.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/model_$(1).log; rm -f $$@; exit 1; }
+	@grep "^HANDOFF" $(HANDOFF_WORK)/model_$(1).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
+
+# CONSTRAINTS
+# Each mode's SDC, read on the routed top at the slow corner and written out whole,
+# so that it sources nothing and its port delays are numbers.
+$(HANDOFF_DIR)/tpf_top_%.sdc: constraints/tpf_top_%.sdc constraints/tpf_top.sdc $(HANDOFF_TOP)/6_final.odb \
+  $(HANDOFF_VIEWS)/tpf_slice_slow.lib $(HANDOFF_SIGNOFF)/tpf_top/parasitics/SS.spef flow/scripts/handoff_sdc.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SDC=$< \
+	  HANDOFF_LIBS="$(call corner_libs,SS) $(HANDOFF_VIEWS)/tpf_slice_slow.lib" \
+	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/tpf_top/parasitics/SS.spef HANDOFF_OUT=$@ \
+	  $(HANDOFF_PNR) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
+	@grep "^HANDOFF" $(HANDOFF_WORK)/sdc_$*.log
+
+# NETLISTS AND PARASITICS
+# Sign-off's netlists of the routed layouts, with the scan chains stitched, and the
+# parasitics that it timed them with.
+$(HANDOFF_DIR)/%.v: $(HANDOFF_SIGNOFF)/%/layout/final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+define handoff_spef
+$(HANDOFF_DIR)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach spef,$(HANDOFF_SPEFS),$(eval $(call handoff_spef,$(level),$(spef)))))
+
+# MANIFEST
+# Written on every call, since it records the commit and whether the tree is clean.
+$(HANDOFF_DIR)/MANIFEST.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/scripts/handoff_manifest.py \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/report.json) FORCE
+	python3 flow/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --from $(handoff_root) \
+	  --report tpf_top=$(HANDOFF_SIGNOFF)/tpf_top/report.json \
+	  --report tpf_slice=$(HANDOFF_SIGNOFF)/tpf_slice/report.json \
+	  --outline $(HANDOFF_TOP)/6_final.def \
+	  --source tpf_top.gds=$(HANDOFF_TOP)/6_final.gds --source tpf_top.lef=$(HANDOFF_TOP)/6_final.def \
+	  $(foreach file,tpf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),tpf_slice_$(corner).lib), \
+	    --source $(file)=$(HANDOFF_VIEWS)/$(file))
+
+# INPUTS
+# What the project's own build lacks is made by the flow's targets, the slice's views
+# before the top's route, so that a parallel make does not route the slice twice.
+# Sign-off's netlists and parasitics come only from a sign-off run.
+ifeq ($(handoff_root),$(abspath build))
+$(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb &: \
+  | $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_ABSTRACT)/tpf_slice_$(corner).lib)
+	$(MAKE) --no-print-directory route-top
+
+$(SLICE_ABSTRACT)/tpf_slice_%.lib:
+	$(MAKE) --no-print-directory views-slice
+endif
+
+$(HANDOFF_SIGNOFF)/%:
+	@echo "no $@: run sign-off of its level (signoff run signoff/<level>.toml)"; exit 1
+
+# HAND-OFF CHECKS
+# Each view is loaded in the tool that will read it, and each check is run once more
+# on a bad input from tests/cases, which it must reject with the message named here.
+HANDOFF_CHECK         = $(HANDOFF_WORK)/check
+HANDOFF_ARC_PORTS    ?= obs_valid clk_core pf_valid clk_core fb_valid clk_core hsel hclk hrdata[0] hclk
+HANDOFF_ARC_TOLERANCE ?= 2
+HANDOFF_SRAMS        ?= fakeram7_2048x39=2,fakeram7_256x34=8,fakeram_256x64=8
+HANDOFF_CELL_LEFS     = $(filter-out $(HANDOFF_TECH_LEF),$(CHECK_LEFS)) $(HANDOFF_DIR)/tpf_slice.lef
+handoff_views         = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+
+# $(1) a check's command, $(2) its log. Prints the figures and verdicts and keeps its status.
+handoff_logged = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
+  grep -E "^(handoff |FIGURE|PASS|FAIL|  )|Error" $(2) || tail -5 $(2); exit $$status
+
+.PHONY: handoff-check handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
+        handoff-check-sdc handoff-check-arcs
+handoff-check: handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
+  handoff-check-sdc handoff-check-arcs
+
+# SIGN-OFF
+# Every level passed sign-off, and every source of the views is the file it read.
+handoff_manifest = python3 flow/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --from $(handoff_root) \
+  --outline $(HANDOFF_TOP)/6_final.def --out $(HANDOFF_CHECK)/MANIFEST.rst --strict \
+  --source tpf_top.gds=$(HANDOFF_TOP)/6_final.gds --source tpf_top.lef=$(HANDOFF_TOP)/6_final.def \
+  $(foreach file,tpf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),tpf_slice_$(corner).lib), \
+    --source $(file)=$(HANDOFF_VIEWS)/$(file))
+
+handoff-check-manifest: $(handoff_views)
+	@$(call handoff_logged,$(handoff_manifest) --report tpf_top=$(HANDOFF_SIGNOFF)/tpf_top/report.json \
+	  --report tpf_slice=$(HANDOFF_SIGNOFF)/tpf_slice/report.json,$(HANDOFF_CHECK)/manifest.log)
+	@$(call reject,$(handoff_manifest) --report tpf_top=tests/cases/handoff_changed_source/report.json, \
+	  ^FAIL handoff manifest: changed since sign-off read them: tpf_top.gds,$(HANDOFF_CHECK)/manifest_case.log)
+
+# LEF IN THE ROUTER
+# Size, obstructions and pins against the routed DEF. The bad cases put an obstruction
+# over the notch and move a pin to another edge.
+handoff_lef = CHECK_MACRO=tpf_top CHECK_SUPPLY_LAYER=M9 CHECK_TECH_LEF=$(HANDOFF_TECH_LEF) CHECK_LEF=$(1) \
+  CHECK_CELL_LEFS="$(HANDOFF_CELL_LEFS)" CHECK_DEF=$(HANDOFF_TOP)/6_final.def \
+  $(HANDOFF_PNR) scripts/handoff_check_lef.tcl
+
+handoff-check-lef: $(handoff_views)
+	@$(call handoff_logged,$(call handoff_lef,$(HANDOFF_DIR)/tpf_top.lef),$(HANDOFF_CHECK)/lef.log)
+	@sed -f tests/cases/handoff_lef_notch/notch.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_CHECK)/notch.lef
+	@$(call reject,$(call handoff_lef,$(HANDOFF_CHECK)/notch.lef), \
+	  ^FAIL handoff lef: obstruction on M5 over the notch,$(HANDOFF_CHECK)/lef_notch_case.log)
+	@sed -f tests/cases/handoff_lef_pin_edge/pin_edge.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_CHECK)/pin_edge.lef
+	@$(call reject,$(call handoff_lef,$(HANDOFF_CHECK)/pin_edge.lef), \
+	  ^FAIL handoff lef: pin pf_valid is on the west edge in the LEF,$(HANDOFF_CHECK)/lef_pin_case.log)
+
+# GDS AND LEF IN KLAYOUT
+# The stream's top, its partitions against their own stream, its SRAMs, nothing in the
+# notch, and the LEF's obstructions. The bad case is the stream with its partition
+# cell emptied, as before the merge.
+handoff_gds = $(KLAYOUT) -zz -rd gds=$(1) -rd lef=$(HANDOFF_DIR)/tpf_top.lef -rd def_file=$(HANDOFF_TOP)/6_final.def \
+  -rd partition_gds=$(HANDOFF_SLICE)/6_final.gds -rd top_name=tpf_top -rd partition=tpf_slice -rd partitions=4 \
+  -rd srams=$(HANDOFF_SRAMS) -r scripts/handoff_check_gds.py
+
+handoff-check-gds: $(handoff_views) $(HANDOFF_SLICE)/6_final.gds
+	@$(call handoff_logged,$(call handoff_gds,$(HANDOFF_DIR)/tpf_top.gds),$(HANDOFF_CHECK)/gds.log)
+	@$(KLAYOUT) -zz -rd source=$(HANDOFF_DIR)/tpf_top.gds -rd target=$(HANDOFF_CHECK)/unmerged.gds \
+	  -rd partition=tpf_slice -r tests/cases/handoff_gds_unmerged/unmerge.py
+	@$(call reject,$(call handoff_gds,$(HANDOFF_CHECK)/unmerged.gds), \
+	  ^FAIL handoff gds: tpf_slice is empty,$(HANDOFF_CHECK)/gds_case.log)
+	@rm -f $(HANDOFF_CHECK)/unmerged.gds
+
+# LIBERTY IN STATIC TIMING
+# One model a session, its cell and pins against its level's LEF. The bad case renames
+# a pin.
+handoff_liberty = CHECK_TECH_LEF=$(HANDOFF_TECH_LEF) CHECK_LEFS="$(HANDOFF_DIR)/tpf_top.lef $(HANDOFF_DIR)/tpf_slice.lef" \
+  CHECK_LIB=$(1) $(HANDOFF_PNR) scripts/handoff_check_liberty.tcl
+
+handoff-check-liberty: $(handoff_views)
+	@failed=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+	  ( $(call handoff_logged,$(call handoff_liberty,$(HANDOFF_DIR)/$(level)_$(corner).lib), \
+	    $(HANDOFF_CHECK)/liberty_$(level)_$(corner).log) ) || failed=1;)) \
+	exit $$failed
+	@sed -f tests/cases/handoff_liberty_pin/rename.sed $(HANDOFF_DIR)/tpf_top_slow.lib > $(HANDOFF_CHECK)/renamed.lib
+	@$(call reject,$(call handoff_liberty,$(HANDOFF_CHECK)/renamed.lib), \
+	  ^FAIL handoff liberty: tpf_top_slow lacks pin pf_valid,$(HANDOFF_CHECK)/liberty_case.log)
+
+# SDC IN STATIC TIMING
+# Each mode's file must stand alone and time the routed top at the slow corner as the
+# mode's own constraints do. The bad case sources a file.
+handoff_sdc = CHECK_MODE=$(1) CHECK_SIDE=$(2) CHECK_SDC=$(3) \
+  CHECK_LEFS="$(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEFS)" \
+  CHECK_LIBS="$(call corner_libs,SS) $(HANDOFF_DIR)/tpf_slice_slow.lib" CHECK_NETLIST=$(HANDOFF_DIR)/tpf_top.v \
+  CHECK_SPEF=$(HANDOFF_DIR)/tpf_top_SS.spef CHECK_FIGURES=$(HANDOFF_CHECK)/sdc_$(1).txt \
+  $(HANDOFF_PNR) scripts/handoff_check_sdc.tcl
+
+handoff-check-sdc: $(handoff_views)
+	@failed=0; \
+	$(foreach mode,$(HANDOFF_MODES), \
+	  ( ( $(call handoff_logged,$(call handoff_sdc,$(mode),source,constraints/tpf_top_$(mode).sdc), \
+	    $(HANDOFF_CHECK)/sdc_$(mode)_source.log) ) \
+	  && ( $(call handoff_logged,$(call handoff_sdc,$(mode),handoff,$(HANDOFF_DIR)/tpf_top_$(mode).sdc), \
+	    $(HANDOFF_CHECK)/sdc_$(mode).log) ) ) || failed=1;) \
+	exit $$failed
+	@sed -f tests/cases/handoff_sdc_source/source.sed $(HANDOFF_DIR)/tpf_top_func.sdc > $(HANDOFF_CHECK)/sourcing.sdc
+	@$(call reject,$(call handoff_sdc,func,handoff,$(HANDOFF_CHECK)/sourcing.sdc), \
+	  ^FAIL handoff sdc func: line 1 sources a file,$(HANDOFF_CHECK)/sdc_case.log)
+
+# ARCS AGAINST FLAT TIMING
+# The top's model at each corner against both routed netlists timed flat with their
+# parasitics, for a port of each interface. The typical corner takes sign-off's own
+# typical parasitics, which the hand-off leaves out. The bad case raises one setup arc.
+handoff_spef = $(if $(filter TT,$(2)),$(HANDOFF_SIGNOFF)/$(1)/parasitics/TT.spef,$(HANDOFF_DIR)/$(1)_$(2).spef)
+handoff_arcs_flat = CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_WORK=$(HANDOFF_CHECK)/arcs CHECK_LEFS="$(CHECK_LEFS)" \
+  CHECK_LIBS="$(call corner_libs,$(call spef_corner,$(1)))" \
+  CHECK_NETLISTS="$(HANDOFF_DIR)/tpf_top.v $(HANDOFF_DIR)/tpf_slice.v" \
+  CHECK_SPEFS=". $(call handoff_spef,tpf_top,$(call spef_corner,$(1))) \
+    $(foreach slice,$(FLAT_SLICES),$(slice) $(call handoff_spef,tpf_slice,$(call spef_corner,$(1))))" \
+  CHECK_SDC=$(HANDOFF_DIR)/tpf_top_func.sdc CHECK_PORTS="$(HANDOFF_ARC_PORTS)" \
+  CHECK_FLAT=$(HANDOFF_CHECK)/arcs/flat_$(1).txt $(HANDOFF_PNR) scripts/handoff_check_arcs.tcl
+handoff_arcs_model = CHECK_SIDE=model CHECK_CORNER=$(1) CHECK_WORK=$(HANDOFF_CHECK)/arcs \
+  CHECK_LEFS="$(HANDOFF_TECH_LEF) $(HANDOFF_DIR)/tpf_top.lef" CHECK_LIBS=$(2) \
+  CHECK_TOP_NETLIST=$(HANDOFF_DIR)/tpf_top.v CHECK_SDC=$(HANDOFF_DIR)/tpf_top_func.sdc \
+  CHECK_PORTS="$(HANDOFF_ARC_PORTS)" CHECK_FLAT=$(HANDOFF_CHECK)/arcs/flat_$(1).txt \
+  CHECK_TOLERANCE=$(HANDOFF_ARC_TOLERANCE) $(HANDOFF_PNR) scripts/handoff_check_arcs.tcl
+
+handoff-check-arcs: $(handoff_views) $(HANDOFF_SIGNOFF)/tpf_top/parasitics/TT.spef \
+  $(HANDOFF_SIGNOFF)/tpf_slice/parasitics/TT.spef
+	@failed=0; \
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  ( ( $(call handoff_logged,$(call handoff_arcs_flat,$(corner)),$(HANDOFF_CHECK)/arcs_flat_$(corner).log) ) \
+	  && ( $(call handoff_logged,$(call handoff_arcs_model,$(corner),$(HANDOFF_DIR)/tpf_top_$(corner).lib), \
+	    $(HANDOFF_CHECK)/arcs_$(corner).log) ) ) || failed=1;) \
+	exit $$failed
+	@python3 tests/cases/handoff_arc_shifted/shift_arc.py $(HANDOFF_DIR)/tpf_top_slow.lib \
+	  $(HANDOFF_CHECK)/shifted.lib obs_valid
+	@$(call reject,$(call handoff_arcs_model,slow,$(HANDOFF_CHECK)/shifted.lib), \
+	  ^FAIL handoff arcs slow: Liberty arcs differ from flat timing,$(HANDOFF_CHECK)/arcs_case.log)

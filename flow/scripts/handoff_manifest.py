@@ -1,0 +1,181 @@
+import argparse
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+CONTENTS = [
+    (r"tpf_top\.gds", "GDS of tpf_top with the four slices merged"),
+    (r"tpf_top\.lef", "abstract of tpf_top: edge pins, VDD and VSS on the M9 straps, obstructions over the L"),
+    (r"tpf_slice\.lef", "abstract of the slice partition"),
+    (r"tpf_top_(slow|typical|fast)\.lib", "timing model of tpf_top at the {0} corner, with sign-off's parasitics"),
+    (r"tpf_slice_(slow|typical|fast)\.lib", "timing model of tpf_slice at the {0} corner"),
+    (r"(tpf_top|tpf_slice)\.v", "routed netlist of {0} with scan stitched"),
+    (r"(tpf_top|tpf_slice)_(SS|FF)\.spef", "parasitics of {0} at {1}"),
+    (r"tpf_top_(func|bist|shift|capture)\.sdc", "constraints of tpf_top in mode {0}"),
+]
+SOURCES = [
+    (r"(tpf_top|tpf_slice)\.v", "signoff/{0}/layout/final.v"),
+    (r"(tpf_top|tpf_slice)_(SS|FF)\.spef", "signoff/{0}/parasitics/{1}.spef"),
+    (r"tpf_top_(slow|typical|fast)\.lib", "flow/tpf_top/results/asap7/tpf_top/base/6_final.odb"),
+    (r"tpf_top_(func|bist|shift|capture)\.sdc", "flow/tpf_top/results/asap7/tpf_top/base/6_final.odb"),
+]
+
+
+def fail(message):
+    print(f"FAIL handoff manifest: {message}")
+    sys.exit(1)
+
+
+def describe(name, table):
+    for pattern, text in table:
+        match = re.fullmatch(pattern, name)
+        if match:
+            return text.format(*match.groups())
+    return None
+
+
+def digest(path):
+    checksum = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 22), b""):
+            checksum.update(block)
+    return checksum.hexdigest()
+
+
+def git(*words):
+    return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--from", dest="root", required=True, help="build folder of the layouts")
+    parser.add_argument("--report", action="append", default=[], help="LEVEL=report.json of its sign-off")
+    parser.add_argument("--outline", required=True, help="the top's routed DEF")
+    parser.add_argument("--source", action="append", default=[], help="FILE=the file it was copied or written from")
+    parser.add_argument("--out", help="the manifest, MANIFEST.rst in --dir unless given")
+    parser.add_argument("--strict", action="store_true", help="fail unless every level passed sign-off "
+                        "and every source is as sign-off read it")
+    args = parser.parse_args()
+
+    # SIGN-OFF RUNS
+    # Each report lists the files it read with their digests. A source of the hand-off
+    # that sign-off read must still be that file.
+    runs = []
+    read = {}
+    for entry in args.report:
+        level, path = entry.split("=", 1)
+        try:
+            report = json.load(open(path))
+        except (OSError, ValueError) as error:
+            fail(f"unreadable sign-off report {path}: {error}")
+        shown = "build/" + os.path.relpath(path, args.root)
+        runs.append([level, report["verdict"], "yes" if report["release"] else "no", report["version"], f"``{shown}``"])
+        read.update(report["inputs"])
+
+    sources = dict(entry.split("=", 1) for entry in args.source)
+    for name in os.listdir(args.dir):
+        origin = describe(name, SOURCES)
+        if origin and name not in sources:
+            sources[name] = os.path.join(args.root, origin)
+
+    # FILES
+    rows = []
+    changed = []
+    kinds = [pattern for pattern, _ in CONTENTS]
+    order = lambda name: ([index for index, pattern in enumerate(kinds) if re.fullmatch(pattern, name)] + [0])[0]
+    for name in sorted(os.listdir(args.dir), key=lambda name: (order(name), name)):
+        contents = describe(name, CONTENTS)
+        if contents is None:
+            continue
+        source = sources.get(name, "")
+        key = "build/" + os.path.relpath(source, args.root) if source else ""
+        if key in read:
+            if digest(source) != read[key]:
+                changed.append(name)
+                state = "changed since sign-off read it"
+            else:
+                state = "as sign-off read it"
+        elif key.startswith("build/signoff/"):
+            state = "written by sign-off"
+        else:
+            state = "not read by sign-off"
+        rows.append([f"``{name}``", contents, f"``{key}`` ({state})" if key else ""])
+
+    # COMMIT
+    commit = git("rev-parse", "HEAD")
+    dirty = git("status", "--porcelain")
+    tree = f"tree dirty: {len(dirty.splitlines())} files changed or new" if dirty else "tree clean"
+
+    # OUTLINE
+    with open(args.outline) as stream:
+        for line in stream:
+            if line.startswith("DIEAREA"):
+                corners = [(int(x) / 1000, int(y) / 1000) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+                break
+        else:
+            fail(f"no DIEAREA in {args.outline}")
+    width = max(x for x, _ in corners)
+    height = max(y for _, y in corners)
+
+    lines = ["Okra-TPF hand-off", "=================", "",
+             "These are the views of ``tpf_top``, the temporal-correlation prefetch engine, and of its",
+             "partition ``tpf_slice`` (instances ``u_slice0`` to ``u_slice3``), in ASAP7 at 850 MHz.",
+             f"They come from commit ``{commit}`` ({tree}). The logs of the steps that wrote",
+             "them are in ``work/``.", "",
+             "Sign-off", "--------", ""]
+    lines += table(["level", "verdict", "release", "version", "report"], runs)
+    if changed:
+        lines += [f"The layout has changed since sign-off read it: {', '.join(changed)}.", ""]
+    lines += ["Files", "-----", ""]
+    lines += table(["file", "contents", "from"], rows)
+    lines += ["Outline", "-------", "",
+              "The die is an L, the bounding box with its northeast quarter cut away. Its corners are, in um:", ""]
+    lines += table(["x", "y"], [[f"{x:.3f}", f"{y:.3f}"] for x, y in corners])
+    lines += [f"The kit's technology LEF has no overlap layer, so the LEF gives the bounding box",
+              f"({width:.3f} x {height:.3f} um) as its size. Its obstructions cover the L alone on every",
+              "routing layer, so the notch stays free for routing.", "",
+              "Notes", "-----", "",
+              "- The kit has no layout for its SRAMs, so their 18 instances (two ``fakeram7_2048x39`` at the",
+              "  top, two ``fakeram7_256x34`` and two ``fakeram_256x64`` in each slice) are empty cells in the",
+              "  GDS, named as in the LEF.",
+              "- The merge adds the kit's and the slice's copies of a standard cell together, so most",
+              "  standard cells in the GDS hold each shape twice, one copy over the other.",
+              "- Each port delay in the SDC refers to the clock pin of the register nearest the mean clock",
+              "  arrival (``-reference_pin``), as sign-off timed them, so the SDC goes with ``tpf_top.v``.",
+              "- The timing models of the top come from the func mode. They leave out path exceptions given",
+              "  with ``-through`` or ``-to`` and can be tighter than the layout there.",
+              ""]
+    same = [level for level in ("tpf_top", "tpf_slice")
+            if all(os.path.exists(os.path.join(args.dir, f"{level}_{spef}.spef")) for spef in ("SS", "FF"))
+            and digest(os.path.join(args.dir, f"{level}_SS.spef")) == digest(os.path.join(args.dir, f"{level}_FF.spef"))]
+    if same:
+        lines[-1:-1] = ["- The kit gives one set of wire values, so the SS and FF parasitics of "
+                        + " and ".join(f"``{level}``" for level in same) + " are the same file."]
+
+    with open(args.out or os.path.join(args.dir, "MANIFEST.rst"), "w") as stream:
+        stream.write("\n".join(lines))
+    print(f"HANDOFF manifest: {len(rows)} files, commit {commit[:12]} ({tree}), sign-off "
+          + ", ".join(f"{run[0]} {run[1]}" for run in runs)
+          + (f", changed since sign-off: {' '.join(changed)}" if changed else ""))
+    if args.strict:
+        for run in runs:
+            if run[1] != "PASS":
+                fail(f"{run[0]} has sign-off verdict {run[1]}")
+        if changed:
+            fail(f"changed since sign-off read them: {', '.join(changed)}")
+        print("PASS handoff manifest")
+
+
+main()
