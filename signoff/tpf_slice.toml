@@ -44,6 +44,13 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# scan_en switches in scan test and is timed there, launched at the test clock's falling
+# edge, with a tenth of the period for the top's tree.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+
 # CAPTURE CLOCKS
 [[timing.clock]]
 name = ["clk_core"]
