@@ -7,13 +7,12 @@ lines within each page, and replays both ahead of demand as prefetch requests. T
 issue stage. Four copies of one hardened partition, `tpf_slice`, hold the open pages, the
 two-way index, the offset records and the replay streams, each with four SRAMs.
 
-The design is **signed off**: `signoff run` passes whole on the slice (`SIGNOFF PASS
-tpf_slice`) and then on the top with its four slice instances (`SIGNOFF PASS tpf_top`). The
-project's own checks (flat timing across both levels in every mode at both corners, scan
-shift through all 60 chains, the four-state reset check, the drop outside the top column and
-the targets below) pass on the same netlists. `signoff/pending` is empty. The top's drop
-share is met on the assumption of a 50 um bump array over the engine, which
-`doc/integration.rst` states as a requirement on the package.
+Both levels have passed whole sign-off runs (`SIGNOFF PASS tpf_slice`, then `SIGNOFF PASS
+tpf_top`, at 187f486 and again at a7b37c9), but on databases built stage by stage. The design
+is **not yet signed off from a clean checkout**: that needs `make signoff` in a fresh clone to
+pass at both levels with every own check. The top's drop share is met on the assumption of a
+50 um bump array over the engine, which `doc/integration.rst` states as a requirement on the
+package.
 
 ![Routed top](runs/tpf_top_routed.png)
 
