@@ -8,13 +8,13 @@ tpf_slice,cell_area_um2,3544.49
 tpf_slice,core_area_um2,9856.72
 tpf_slice,die_area_um2,10290.5
 tpf_slice,excepted_endpoints,0
-tpf_slice,exceptions,7
+tpf_slice,exceptions,4
 tpf_slice,hold_slack_ns,0.008619
 tpf_slice,period_ns,1.176
 tpf_slice,power_mw,16.1964
 tpf_slice,setup_slack_ns,0.199893
 tpf_slice,synth_cells,18290
-tpf_slice,timed_endpoints,42274
+tpf_slice,timed_endpoints,52450
 tpf_slice,wire_length_um,120088
 tpf_top,bench_bist_cycles,20502
 tpf_top,bench_first_prefetch_cycles,14
@@ -25,12 +25,12 @@ tpf_top,cell_area_um2,4001.6
 tpf_top,core_area_um2,104061
 tpf_top,die_area_um2,105622
 tpf_top,excepted_endpoints,2128
-tpf_top,exceptions,15
+tpf_top,exceptions,12
 tpf_top,hold_slack_ns,0.009564
 tpf_top,max_delays_ns,3.176
 tpf_top,period_ns,1.176
 tpf_top,power_mw,81.2391
 tpf_top,setup_slack_ns,0.112433
 tpf_top,synth_cells,18206
-tpf_top,timed_endpoints,41560
+tpf_top,timed_endpoints,50872
 tpf_top,wire_length_um,328525
