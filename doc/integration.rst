@@ -4,15 +4,50 @@ Integration notes
 ``tpf_top`` is one temporal-correlation prefetch engine, hardened as a single macro for
 placement beside one memory channel's cache. It takes the cache's observation stream, drives
 prefetch requests, takes feedback from the far side of the cache and is configured over
-AHB-Lite. The chip carries eight copies, one for each channel.
+AHB-Lite. The chip carries eight copies, one for each channel. These notes describe the
+macro as ``make signoff`` builds it and ``make handoff`` delivers it.
 
-Outline and pins
-----------------
+Outline
+-------
 
-The macro is an L, its bounding box with the northeast quarter cut away. The notch is left
-for the cache's tag pipeline and holds no cell, wire or power strap of the macro. The plan
-(section Floorplan) gives the sizes, which are first numbers until the first synthesis, and
-their derivation.
+The macro is an L. Its bounding box is 462.118 x 228.560 um, and the northeast quarter is
+cut away for the cache's tag pipeline. The corners of the L, in um from the southwest
+corner, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - x
+     - y
+   * - southwest
+     - 0.000
+     - 0.000
+   * - southeast
+     - 462.118
+     - 0.000
+   * - notch, east edge
+     - 462.118
+     - 121.280
+   * - notch, inner corner
+     - 228.706
+     - 121.280
+   * - notch, north edge
+     - 228.706
+     - 228.560
+   * - northwest
+     - 0.000
+     - 228.560
+
+The notch, from (228.706, 121.280) to (462.118, 228.560) um, holds no cell, wire or supply
+strap of the macro. The technology LEF defines no overlap layer, so the macro's LEF gives
+the bounding box as its size and covers only the L with obstructions on M1 to M9. The top's
+DEF carries the L as its die area. Inside the L, four slice partitions of 104.706 x 98.280
+um stand two on the west edge and two in the southeast quarter, with the engine column
+(intake, history sequencer with its two ring banks, issue stage) between them.
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +65,11 @@ their derivation.
      - ``pf_valid``, ``pf_ready``, ``pf_line[39:0]``, ``pf_confidence[1:0]``,
        ``pf_depth[1:0]``
      - 46
-     - notch, north-facing edge near the corner, M5
+     - notch, north-facing edge near the inner corner, M5
    * - feedback
      - ``fb_valid``, ``fb_ready``, ``fb_line[39:0]``, ``fb_kind[1:0]``
      - 44
-     - west edge, at the mouth of the channel between slices 0 and 1, M4
+     - west edge, at the mouth of the channel between slices 0 and 1, 25 on M4 and 19 on M6
    * - AHB-Lite
      - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
        ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``, ``hrdata[31:0]``, ``hreadyout``,
@@ -51,8 +86,8 @@ their derivation.
      - south edge, M5
    * - supply
      - ``VDD``, ``VSS``
-     -
-     - M9 straps over the whole L
+     - 85 straps each
+     - M9, 1.6 um straps every 5.4 um over the whole L
 
 The meaning of every port, the register map and the behaviour in each mode are in the
 interface specification.
@@ -64,110 +99,270 @@ Clocks
    :header-rows: 1
 
    * - clock
+     - period
      - clocks
      - in scan test
    * - ``clk_core``
+     - 1.176 ns (850 MHz)
      - the whole engine, its SRAMs and memory BIST
-     - driven by the tester
+     - 10 ns from the tester
    * - ``hclk``
+     - 2.0 ns (500 MHz)
      - the AHB-Lite slave only
-     - driven by the tester
-
-The periods in each mode are in the plan (section Clocks, resets and modes).
+     - 10 ns from the tester
 
 - The two clocks may come from unrelated sources. Every crossing between them is inside the
   macro, synchronized and bounded, so the chip needs no constraint between them.
-- In scan capture, ``clk_core`` and ``hclk`` must be pulsed in separate cycles.
+- The clock trees are inside the macro. The chip delivers each clock to its pin, and the
+  macro's Liberty carries the insertion delay in its arcs.
 - Both clocks must run while their resets are asserted, because the minimum reset lengths are
   counted in cycles of a running clock.
+
+Clock arrival at the macro's port registers, mean over the registers, from the top's
+sign-off (func mode), and over every register of both levels from flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers, SS / TT / FF
+     - every register, SS
+     - every register, FF
+   * - ``clk_core``
+     - 342.2 / 241.1 / 185.7 ps
+     - 300.7 to 394.3 ps
+     - 164.7 to 234.7 ps
+   * - ``hclk``
+     - 79.2 / 55.8 / 43.1 ps
+     - 73.5 to 91.0 ps
+     - 38.3 to 48.6 ps
+
+The port registers of ``clk_core`` are spread by 6.0 ps at SS.
+
+Port budgets
+------------
+
+The budgets are the external delays assumed at the pins, against the mean arrival of the
+clock at the macro's port registers. The chip's logic on the other side must fit in the rest
+of the cycle. Every input is timed with a BUFx4 driving it, and every output with 5 fF of
+load. A stronger load or a weaker driver must be rechecked against the macro's Liberty.
+
+.. list-table:: Macro budgets, func and bist
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - external delay, max
+     - min
+   * - ``obs_valid``, ``obs_line``, ``obs_hit``, ``obs_demand``, ``obs_source``, ``pf_ready``
+     - in
+     - ``clk_core``
+     - 470 ps
+     - 0
+   * - ``obs_ready``, ``pf_valid``, ``pf_line``, ``pf_confidence``, ``pf_depth``
+     - out
+     - ``clk_core``
+     - 530 ps
+     - 0
+   * - ``fb_valid``, ``fb_line``, ``fb_kind``
+     - in
+     - ``clk_core``
+     - 590 ps
+     - 0
+   * - ``fb_ready``
+     - out
+     - ``clk_core``
+     - 590 ps
+     - 0
+   * - AHB-Lite inputs
+     - in
+     - ``hclk``
+     - 1,000 ps
+     - 0
+   * - AHB-Lite outputs
+     - out
+     - ``hclk``
+     - 1,000 ps
+     - 0
+   * - ``rst_core_n``, ``hresetn``
+     - in
+     - none
+     - 2,000 ps to every register, no hold check
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - their chain's clock
+     - a fifth of the period
+     - 0
+
+In shift and capture the functional budgets stay as above, with 10 ns clocks. ``scan_en``
+is launched by the tester at the test clocks' falling edge and may settle up to 2.0 ns
+later. ``test_mode`` is static within every mode and is not timed.
+
+The partition's own budgets, from the top's wire lengths, are below. They hold for every
+slice instance, and the top's flow and sign-off time the slices against them through the
+slice's Liberty.
+
+.. list-table:: Partition budgets (``tpf_slice``), func and bist
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - external delay, max
+   * - ``obs_*``, ``fb_*``, ``pos_*``, ``cfg_*``, ``bist_start``
+     - in
+     - 650 ps
+   * - ``rst_n``, ``open_ready``, ``close_ready``, ``trig_ready``, ``rpl_ready``, ``fine_*``
+     - in
+     - 370 ps
+   * - every output except ``scan_out``
+     - out
+     - 630 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - a fifth of the period
+   * - ``scan_en`` (shift and capture)
+     - in
+     - 3.0 ns after the falling edge
+
+Partition inputs are timed with a BUFx4 driving them and outputs with 25 fF, the top's wire
+to its first repeater. Every minimum delay is 0.
 
 Resets
 ------
 
 ``rst_core_n`` and ``hresetn`` are asynchronous and active low, and may be asserted alone
-or together, in any order. Their minimum lengths, what each does alone and when the ready
-outputs rise afterwards are given in the interface specification, section Clocks and resets.
-After ``rst_core_n`` the engine clears its index and ring before it accepts observations, so
-``obs_ready`` stays low for some time after the reset ends.
-
-In scan test the reset synchronizers pass their inputs straight through, so the tester
-controls both resets like any other input.
-
-Timing at the pins
-------------------
-
-The port budgets in the plan (section Port budgets) are the external delays assumed at the
-pins, against the mean arrival of the clock at the macro's port registers. The chip's logic
-on the other side must fit in the rest of the cycle. The macro is timed with the driving
-cell, load and minimum delays stated there, and a stronger load or a weaker driver must be
-rechecked against the macro's Liberty.
-
-``pf_ready`` may be held low for as long as the cache needs, including during memory BIST.
-Observations and feedback are accepted at one a cycle whenever ``obs_ready`` and
-``fb_ready`` are high, and the engine holds them low only in reset, initialization, BIST
-and while its configuration is sent again after a reset.
-
-Power
------
-
-``VDD`` and ``VSS`` are reached on the macro's M9 straps, in 1.6 um straps every 5.4 um.
-The macro meets its share of the static drop budget only if the chip feeds it from a bump
-array at least as dense as the one in the plan (section Power grid and IR drop): bumps on a
-50 um grid in a VDD and VSS checkerboard, each on a pad of at least 20 um that covers the
-straps of its net. With bumps 100 um apart on each net the drop at the top was 1.8% on VSS
-against its 1.4% share. A sparser feed must be rechecked. The drop in the chip's own grid above M9 is outside the macro's budget.
-
-Test
-----
-
-- Scan has 60 chains, numbered as in the interface specification. ``test_mode`` and
-  ``scan_en`` are static within each test mode.
-- Shift runs with ``test_mode`` 1 and ``scan_en`` 1. Capture runs with ``test_mode`` 1 and
-  ``scan_en`` 0.
-- With ``test_mode`` 1 every SRAM is off and bypassed, so the logic around it is covered by
-  scan. The SRAMs themselves are covered by memory BIST.
-- Memory BIST is started and read over AHB-Lite, as the interface specification describes
-  (section Memory BIST). Observations and feedback are refused while it runs.
-
-Hand-off views
---------------
-
-The Makefile builds every view from a clean checkout.
+or together, in any order.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the assembled macro, with the four slices and all SRAMs merged
-   * - LEF
-     - the L outline, signal pins, supply pins on M9, and obstructions
-   * - Liberty
-     - timing models of ``tpf_top`` at the slow and fast corners
-   * - netlist
-     - the routed Verilog netlist with scan stitched, and the slices' netlists
-   * - SPEF
-     - parasitics of the top and of each slice, at both corners
-   * - SDC
-     - constraints for ``func``, ``bist``, ``shift`` and ``capture``
-   * - partition abstracts
-     - LEF and Liberty of ``tpf_slice``
+   * - reset
+     - minimum length
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles with ``clk_core`` running
+   * - ``hresetn``
+     - 4 ``hclk`` cycles with ``hclk`` running
 
-Arcs through the SRAMs rest on the macros' typical-only timing views, so their figures are
-estimates. The run records under ``runs/`` give the final figures and what was left
-unchecked.
+What each does alone, and when the ready outputs rise afterwards, is given in the interface
+specification (section Clocks and resets). After ``rst_core_n`` the engine clears its index
+and ring before it accepts observations, so ``obs_ready`` rises within 2,100 cycles of the
+reset's end. In scan test the reset synchronizers pass their inputs straight through, so
+the tester controls both resets like any other input.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are reached on the macro's M9 straps. The macro meets its share of the
+static drop budget (1.4% at the top, 0.6% inside a slice) only if the chip feeds it from a
+bump array at least as dense as the one that the drop analysis assumed: bumps on a 50 um
+grid in a VDD and VSS checkerboard, each on a pad of at least 20 um that covers the straps
+of its net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - feed
+     - VDD drop
+     - VSS drop
+   * - 50 um checkerboard, 20 um pads (the delivered analysis)
+     - 0.758%
+     - 0.797%
+   * - 100 um between bumps of each net, 20 um pads
+     - 1.24%
+     - 1.80%
+
+Power at TT with the workload is 81.2 mW for the whole engine, of which 16.2 mW is each
+slice. A sparser feed must be rechecked. The drop in the chip's own grid above M9 is outside
+the macro's budget.
+
+Test
+----
+
+- Scan has 60 chains: 11 of the top's on ``clk_core`` (up to 400 flops), one on ``hclk``
+  (220 flops), and 12 in each slice (up to 420 flops). They are numbered as in the
+  interface specification, and all 60 must be connected.
+- Shift runs with ``test_mode`` 1 and ``scan_en`` 1, capture with ``test_mode`` 1 and
+  ``scan_en`` 0. ``clk_core`` and ``hclk`` must be pulsed in separate cycles in capture.
+- ``scan_en`` must change at the falling edge of the test clocks and settle within 2.0 ns.
+  Its fan-out inside the macro is a buffer chain of about 2.2 ns at SS, which the flow
+  sized for transition only. Flat timing of both levels gives it +663.6 ps of setup and
+  +4,760.9 ps of hold at SS, and +1,860.1 ps and +4,863.6 ps at FF. Launched at the rising
+  edge it would miss hold into the slices by up to 242 ps.
+- With ``test_mode`` 1 every SRAM is off and bypassed, so the logic around it is covered by
+  scan. The SRAMs themselves are covered by memory BIST.
+
+Memory BIST
+-----------
+
+BIST is run over AHB-Lite with the registers of the interface specification (sections
+AHB-Lite registers and Memory BIST):
+
+1. Write 1 to ``BIST_CTRL`` (0x018). ``obs_ready`` and ``fb_ready`` fall, and every SRAM
+   runs March C- on its BIST port.
+2. Poll ``STATUS`` (0x014) until ``BIST_DONE`` is set; this takes 20,502 ``clk_core``
+   cycles. ``BIST_CYCLES`` (0x01C) gives the count.
+3. ``BIST_FAIL`` in ``STATUS`` is set if any SRAM failed. ``BIST_FAIL`` (0x020) has one bit
+   for each of the 18 SRAMs, and ``BIST_ADDR`` *n* (0x040 + 4 *n*) gives SRAM *n*'s first
+   failing address.
+
+The engine then initializes as after reset and raises ``obs_ready``. The testbench runs this
+sequence with all SRAMs passing and with stuck bits and coupling faults planted, on RTL and
+on the assembled final netlist (``make bist-netlist``).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/handoff/``, from the layouts that
+``make signoff`` signs off, and ``make handoff-check`` loads each in the tool that reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tpf_top.gds``
+     - the assembled macro, with the four slices merged and the 18 SRAMs placed as cells by
+       name (the kit has no layout for its SRAMs)
+   * - ``tpf_top.lef``
+     - bounding box, signal pins from the routed DEF, ``VDD`` and ``VSS`` on the M9
+       straps, and obstructions on M1 to M9 over the L only
+   * - ``tpf_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models of the macro, written from the routed database and sign-off's
+       parasitics, one corner a session, with the func mode's constraints and no driving cell
+   * - ``tpf_top.v``, ``tpf_slice.v``
+     - the routed netlists with scan stitched
+   * - ``tpf_top_SS.spef``, ``_FF.spef``, ``tpf_slice_SS.spef``, ``_FF.spef``
+     - parasitics of the top and of the slice
+   * - ``tpf_top_func.sdc``, ``_bist.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - self-contained constraints of each mode, with the port delays as numbers
+   * - ``tpf_slice.lef``, ``tpf_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the partition's abstract and timing views
+   * - ``MANIFEST.rst``
+     - each file, what it is, and the sign-off run and commit it came from
+
+The macro's Liberty leaves out exceptions given with ``-through`` or ``-to``, so it can be
+tighter than the layout on those paths. Its arcs for an observation input, a prefetch output,
+feedback and AHB-Lite agree with flat timing of the same paths within 0.7 ps.
+
+What rests on estimates
+-----------------------
+
+- The SRAMs have typical-only timing and power views. Every path into or out of an SRAM is
+  timed with twice the cells' derate, and its figures, the power and the drop are estimates.
+- The kit gives one set of wire values, so the SPEF files of all corners are the same.
+- DRC runs on sign-off's sampled windows of the top.
 
 What the integrator does
 ------------------------
 
-- Keep the notch for the tag pipeline. If the rectangular fallback outline named in the plan's
-  risks is delivered, its LEF covers the notch with blockages, and the chip's cells can go
-  there only once that LEF is cut back to the L.
+- Keep the notch for the tag pipeline.
 - Bring the observation and prefetch wires in at the notch edges and the feedback wires at
   the west edge, within the port budgets.
 - Feed ``VDD`` and ``VSS`` on M9 at least as densely as the drop analysis assumed.
 - Hold each reset for at least its minimum length with its clock running.
-- Pulse ``clk_core`` and ``hclk`` separately in scan capture, and connect all 60 chains.
+- Change ``scan_en`` at the test clocks' falling edge, pulse ``clk_core`` and ``hclk``
+  separately in scan capture, and connect all 60 chains.
 - Configure the engine over AHB-Lite after reset where the reset values do not suit. With
   its reset values every source trains.
