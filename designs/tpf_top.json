@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
-      "+test=bist_fault +fault0_path=u_sram.u_macro +fault0_addr=255 +fault0_bit=13 +fault0_value=0 +fault1_path=u_history.u_ring_odd.u_sram.u_macro +fault1_addr=1000 +fault1_bit=7 +fault1_value=1 +fault2_path=u_record.u_way1.u_sram.u_macro +fault2_addr=170 +fault2_bit=45 +fault2_value=1 +fault3_path=u_index.u_way0.u_sram.u_macro +fault3_addr=85 +fault3_bit=30 +fault3_value=1",
+      "+test=bist_fault +fault0_path=u_history.u_ring_odd.u_sram.u_macro +fault0_addr=255 +fault0_bit=13 +fault0_value=0 +fault1_path=u_history.u_ring_odd.u_sram.u_macro +fault1_addr=1000 +fault1_bit=7 +fault1_value=1 +fault2_path=u_record.u_way1.u_sram.u_macro +fault2_addr=170 +fault2_bit=45 +fault2_value=1 +fault3_path=u_index.u_way0.u_sram.u_macro +fault3_addr=85 +fault3_bit=30 +fault3_value=1 +coupling0_path=u_index.u_way1.u_sram.u_macro +coupling0_aggressor_addr=200 +coupling0_aggressor_bit=5 +coupling0_victim_addr=60 +coupling0_victim_bit=20 +coupling0_value=1 +coupling1_path=u_record.u_way0.u_sram.u_macro +coupling1_aggressor_addr=190 +coupling1_aggressor_bit=58 +coupling1_victim_addr=33 +coupling1_victim_bit=9 +coupling1_value=1 +coupling2_path=u_history.u_ring_even.u_sram.u_macro +coupling2_aggressor_addr=1500 +coupling2_aggressor_bit=36 +coupling2_victim_addr=700 +coupling2_victim_bit=2 +coupling2_value=1",
       "+test=resets",
       "+test=ahb",
       "+test=feedback",

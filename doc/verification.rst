@@ -164,9 +164,11 @@ Runs
        the same after that traffic.
      - R10, S1
    * - ``bist_fault``
-     - Stuck bits planted in all 18 SRAMs, with second faults in the odd ring bank, every
-       index way 0 and every record way 1, so that the first failing read in time is not
-       always the lowest address. ``BIST_FAIL`` and every ``BIST_ADDR`` are read back.
+     - A fault planted in every one of the 18 SRAMs: stuck bits in the odd ring bank (two,
+       so that the first failing read in time is not the lowest address), every index way 0
+       and every record way 1, and coupling faults in the even ring bank, every index way 1
+       and every record way 0, which only a down element finds. ``BIST_FAIL`` and every
+       ``BIST_ADDR`` are read back.
      - memory BIST
    * - ``release``
      - Counter reads taken at the first, second and third ``hclk`` edge after
@@ -183,23 +185,67 @@ Runs
        way 0 to 4 cycles before a trigger on the way's old page, checked as legal.
      - walker, queue and set arbitration
 
-The fault run takes the SRAM models' own plusargs, ``+fault<N>_path``, ``_addr``, ``_bit``
-and ``_value`` for *N* = 0 to 3. A path names every SRAM whose instance path ends with it
-at a name boundary, as the models match it, so one fault can be planted in many SRAMs.
-The bench works out the expected ``BIST_FAIL`` bits and first failing addresses from them
-(March C- over stuck read bits: a stuck 1 first fails in the second element going up, a
-stuck 0 in the third). Its entry is:
+The fault run takes the SRAM models' own plusargs for *N* = 0 to 3:
+
+- a stuck read bit, ``+fault<N>_path``, ``_addr``, ``_bit`` and ``_value``;
+- an idempotent coupling fault, ``+coupling<N>_path``, ``_aggressor_addr``, ``_aggressor_bit``,
+  ``_victim_addr``, ``_victim_bit`` and ``_value``. A write that takes the aggressor cell
+  from 0 to 1 sets the victim cell to the value. The aggressor must lie above the victim in
+  the same SRAM, and the model refuses any other placement.
+
+A path names every SRAM whose instance path ends with it at a name boundary, as the models
+match it, so one fault can be planted in many SRAMs. The bench works out the expected
+``BIST_FAIL`` bits and first failing addresses by walking the six March C- elements of the
+interface specification, in their order, over the cells that the faults name. A stuck 1
+first fails in the second element and a stuck 0 in the third, both going up. A coupling
+fault of value 1 whose aggressor is above its victim changes nothing until the fourth
+element, the first going down, writes the aggressor and then reads the victim. Its
+aggressor is kept below the top address, so that a down element that stops after one
+word never reaches it. Its entry is:
 
 .. code-block:: text
 
    +test=bist_fault
-   +fault0_path=u_sram.u_macro +fault0_addr=255 +fault0_bit=13 +fault0_value=0
+   +fault0_path=u_history.u_ring_odd.u_sram.u_macro +fault0_addr=255 +fault0_bit=13 +fault0_value=0
    +fault1_path=u_history.u_ring_odd.u_sram.u_macro +fault1_addr=1000 +fault1_bit=7 +fault1_value=1
    +fault2_path=u_record.u_way1.u_sram.u_macro +fault2_addr=170 +fault2_bit=45 +fault2_value=1
    +fault3_path=u_index.u_way0.u_sram.u_macro +fault3_addr=85 +fault3_bit=30 +fault3_value=1
+   +coupling0_path=u_index.u_way1.u_sram.u_macro +coupling0_aggressor_addr=200
+     +coupling0_aggressor_bit=5 +coupling0_victim_addr=60 +coupling0_victim_bit=20 +coupling0_value=1
+   +coupling1_path=u_record.u_way0.u_sram.u_macro +coupling1_aggressor_addr=190
+     +coupling1_aggressor_bit=58 +coupling1_victim_addr=33 +coupling1_victim_bit=9 +coupling1_value=1
+   +coupling2_path=u_history.u_ring_even.u_sram.u_macro +coupling2_aggressor_addr=1500
+     +coupling2_aggressor_bit=36 +coupling2_victim_addr=700 +coupling2_victim_bit=2 +coupling2_value=1
 
-The first failing addresses are then 1,000 for the odd ring bank, 85 for every index
-way 0, 170 for every record way 1 and 255 for the rest.
+Every SRAM then fails, at its first failing address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - faults
+     - first failing address
+   * - odd ring bank
+     - stuck 0 at 255, stuck 1 at 1,000
+     - 1,000
+   * - even ring bank
+     - coupling from 1,500 to 700
+     - 700
+   * - every index way 0
+     - stuck 1 at 85
+     - 85
+   * - every index way 1
+     - coupling from 200 to 60
+     - 60
+   * - every record way 0
+     - coupling from 190 to 33
+     - 33
+   * - every record way 1
+     - stuck 1 at 170
+     - 170
+
+No SRAM holds both kinds of fault, because a stuck bit always fails before a coupling
+fault and would hide it.
 
 A run of ``bist_fault`` without any fault fails, as does one whose fault the SRAM model
 cannot plant.
@@ -268,8 +314,8 @@ seconds of the run alone on a loaded machine.
    * - ``bist_fault``
      - pass
      - 24,639
-     - 1.2
-     - 27 stuck bits in 18 SRAMs, all reported
+     - 1.3
+     - 10 stuck bits and 9 coupling faults in 18 SRAMs, all reported
    * - ``release``
      - pass
      - 5,159
@@ -296,7 +342,10 @@ Coverage and mutants
 
 Sign-off's coverage and mutant checks run all twelve runs. Figures are for the design's own
 lines and branches, and for the mutant draw of sign-off's default seed, from the whole
-sign-off runs of each level.
+sign-off runs of each level. The slice's control mutants were counted again after the
+coupling faults were added, by ``signoff run signoff/tpf_slice.toml --only
+lock,design,bench,mutants``. The same run for the top gave its figures below again, since
+its draw holds no mutant of a down element. Coverage was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -315,13 +364,13 @@ sign-off runs of each level.
      - 100 % (468 of 468)
      - 100 % (289 of 289)
      - 29 of 30 (one more proved equivalent)
-     - 16 of 20
+     - 17 of 20 (16 before the coupling faults)
 
 The two points excluded at the top are the hold of the fine lookup flop's data in the
 sequencer when the flop is full. A slice's fine lookup ready is low only while it initializes, and
 both a core reset and BIST clear the flop first, so no input reaches it.
 
-Three checks were written for mutants that had survived, and each was seen to fail on a
+Four checks were written for mutants that had survived, and each was seen to fail on a
 copy of the RTL carrying its mutant:
 
 - the stream slots' round-robin pointer with bit 1 stuck at 0, which keeps serving two
@@ -331,7 +380,12 @@ copy of the RTL carrying its mutant:
   has ended. The results read again at the end of ``bist`` show it in ``BIST_FAIL`` and
   ``BIST_ADDR``;
 - the index set lock without its cycle A+2 term lets a feedback update start right after
-  a missing one on its set, one cycle too early, which the lock cases of ``feedback`` see.
+  a missing one on its set, one cycle too early, which the lock cases of ``feedback`` see;
+- a slice BIST engine whose down elements stop after one word (the test ``addr_q == 0``
+  of ``last_word`` inverted in index way 1's engine) passes ``bist``, but in
+  ``bist_fault`` it never writes the index way 1 aggressors going down. Every index way 1
+  then reads as passing, with ``BIST_ADDR`` 0 where 60 is expected. The same change in the even ring bank's
+  engine and in record way 0's engine fails on the even ring bank and every record way 0.
 
 The mutants that still survive change nothing that the ports show within the
 specification, or need more traffic than a run can give:
@@ -342,11 +396,9 @@ specification, or need more traffic than a run can give:
   flags only once both ring engines are done, long after the slices' marches end, so at
   most the cycle in which BIST ends moves by one, and the specification does not fix
   ``BIST_CYCLES`` to the cycle;
-- in the slice, a BIST engine that ends its down elements after one word, or writes every
-  word twice in its first element. The SRAM models plant stuck bits only, which are all
-  found going up, and the slice engines end long before the ring's. A coupling fault with
-  its aggressor above its victim would show the first, but it needs plusargs of a run of
-  its own, and the bench already has the twelve runs that sign-off allows;
+- in the slice, a BIST engine that writes every word twice in its first element. The
+  second write of 0 leaves the SRAM as the first did, and the slice engines end long
+  before the ring's, so the extra cycles do not reach ``BIST_CYCLES``;
 - the slice's coarse lookup queue not cleared by reset. The lookups it keeps start as soon
   as the index sweep ends, against an index with no valid entry, so they miss and are not
   counted, well before ``obs_ready`` rises;

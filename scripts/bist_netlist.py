@@ -173,9 +173,11 @@ def main():
         cycles = f"{summary[2]} core cycles" if summary else "no cycle count"
         figure = re.search(r"^FIGURE bist_cycles (\d+)$", output, flags=re.M)
         bist_cycles = f"BIST {figure[1]} cycles" if figure else "no BIST cycle count"
-        planted = re.findall(r"^(\S+): fault(\d) planted", output, flags=re.M)
-        faults = (f", {len(planted)} stuck bits in {len({path for path, _ in planted})} SRAMs"
-                  if planted else "")
+        stuck = re.findall(r"^(\S+): fault(\d) planted", output, flags=re.M)
+        coupled = re.findall(r"^(\S+): coupling(\d) planted", output, flags=re.M)
+        planted = stuck + coupled
+        faults = (f", {len(stuck)} stuck bits and {len(coupled)} coupling faults in "
+                  f"{len({path for path, _ in planted})} SRAMs" if planted else "")
         passed = (status == 0 and not problem and "BENCH PASS" in output.splitlines()
                   and "BENCH FAIL" not in output and summary is not None and figure is not None)
         faulted = any(word.startswith("+fault") for word in plusargs[name])
