@@ -4,7 +4,8 @@ Design review
 The plan was reviewed by working concrete cases through it, and every fault that could be
 shown is listed below with its fix and the test or run that covers it. Rows R1 to R14 come
 from the review of the first plan, and rows S1 to S5 from the review of the plan with those
-fixes in place. Each fix is part of the plan or the interface specification.
+fixes in place. Each fix is part of the plan or the interface specification. Rows H1 to H4
+come from a review of the signed-off design before hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +181,38 @@ fixes in place. Each fix is part of the plan or the interface specification.
      - Each bank serves the zero sweep, a close's write, a new trigger's read, then walkers,
        lowest first.
      - ``+test=contention``
+   * - H1
+     - ``scan_en`` was held by case analysis in every mode, so its transition into the scan
+       flops' SE pins was timed nowhere, and its fan-out got no hold check in a mode where
+       it switches.
+     - major
+     - ``scan_en`` is free in shift and capture and timed from its port, launched at the
+       test clocks' falling edge (2.0 ns budget at the top, 3.0 ns at the slice). The
+       slice's views keep its arcs. Launched at the rising edge it missed hold by 242 ps
+       into the slices.
+     - flat timing of both levels in shift and capture, sign-off's ``shift`` and
+       ``capture`` modes, ``tests/cases/scan_en_held``
+   * - H2
+     - A slice BIST engine whose down elements stopped after one word passed every run,
+       because the SRAM models planted only stuck bits, which an up element always finds.
+     - major
+     - The models also plant coupling faults with the aggressor above the victim, and
+       ``bist_fault`` puts one in the even ring bank, every index way 1 and every record
+       way 0.
+     - ``+test=bist_fault``, sign-off's mutants (the down-element mutant is caught),
+       ``make bist-netlist``
+   * - H3
+     - The routed top's picture hid the column and both ring banks under M7 wiring, so the
+       floorplan could not be judged from it.
+     - minor
+     - Pictures of both levels with the macros outlined and named and the signal wiring
+       hidden.
+     - ``runs/tpf_top_floorplan.png``, ``runs/tpf_slice_floorplan.png``
+   * - H4
+     - The slice's sign-off configuration listed the ring SRAM's model twice.
+     - minor
+     - One entry is kept.
+     - ``signoff validate``, the slice's sign-off
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.

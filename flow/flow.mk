@@ -201,6 +201,27 @@ picture-top: place-top
 $(FLOW_BUILD)/tpf_top/routed.png: $(TOP_RESULTS)/6_final.def
 	$(call top_picture,$<,$@)
 
+# FLOORPLAN PICTURES
+# Macros named over the dimmed rows, without wiring, from each level's routed
+# DEF. The DEFs can be taken from another build folder, with SLICE_ABSTRACT
+# set to match.
+FLOORPLAN_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
+FLOORPLAN_TOP_DEF   ?= $(TOP_RESULTS)/6_final.def
+# $(1) DEF, $(2) LEFs, $(3) width in pixels, $(4) picture, $(5) notch label.
+floorplan_picture = mkdir -p $(dir $(4)) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(2)" \
+  PICTURE_WIDTH=$(3) PICTURE_PNG=$(4) $(if $(5),PICTURE_NOTCH_LABEL=$(5)) \
+  $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_SCRIPTS)/floorplan_picture.tcl
+
+.PHONY: floorplan-picture-slice floorplan-picture-top
+floorplan-picture-slice: $(FLOW_BUILD)/tpf_slice/floorplan.png
+floorplan-picture-top: $(FLOW_BUILD)/tpf_top/floorplan.png
+
+$(FLOW_BUILD)/tpf_slice/floorplan.png: $(FLOORPLAN_SLICE_DEF) $(FLOW_SCRIPTS)/floorplan_picture.tcl
+	$(call floorplan_picture,$<,$(SLICE_LEFS),1000,$@)
+
+$(FLOW_BUILD)/tpf_top/floorplan.png: $(FLOORPLAN_TOP_DEF) $(FLOW_SCRIPTS)/floorplan_picture.tcl
+	$(call floorplan_picture,$<,$(TOP_LEFS),2600,$@,notch)
+
 # FLOORPLAN CHECK
 # The check is run once on a bad input as well, which it must reject.
 CHECK_SLICE_DEF ?= $(FLOW_BUILD)/tpf_slice/global_placed.def
