@@ -33,7 +33,8 @@ step() {
   if "$@" > "$LOGS/$name.log" 2>&1; then
     seconds=$(( $(date +%s) - start ))
     echo "--- $name passed in $seconds s"
-    grep -hE "^(SIGNOFF|FIGURE|PASS|FAIL)|^(sram|slvt|channels|utilization)" "$LOGS/$name.log" | tail -40
+    grep -hE "^(SIGNOFF|FIGURE|PASS|FAIL)|^(sram|slvt|channels|utilization)|bad case rejected" "$LOGS/$name.log" \
+      | cut -c1-200 | tail -40
     verdicts+=("PASS $name ($seconds s)")
   else
     seconds=$(( $(date +%s) - start ))
