@@ -118,3 +118,23 @@ and fix.
      - 0
      - 4,001.6
      - ``top_signoff.rst``
+   * - make signoff, fresh clone, 93fa33a
+     - slice
+     - GDS, SIGNOFF PASS
+     - +199.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,544.5
+     - ``make_signoff.rst``
+   * - make signoff, fresh clone, 93fa33a
+     - top
+     - GDS, SIGNOFF PASS, own checks pass
+     - +112.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 4,001.6
+     - ``make_signoff.rst``

@@ -7,19 +7,22 @@ lines within each page, and replays both ahead of demand as prefetch requests. T
 issue stage. Four copies of one hardened partition, `tpf_slice`, hold the open pages, the
 two-way index, the offset records and the replay streams, each with four SRAMs.
 
-Both levels have passed whole sign-off runs (`SIGNOFF PASS tpf_slice`, then `SIGNOFF PASS
-tpf_top`, at 187f486 and again at a7b37c9), but on databases built stage by stage. The design
-is **not yet signed off from a clean checkout**: that needs `make signoff` in a fresh clone to
-pass at both levels with every own check. The top's drop share is met on the assumption of a
-50 um bump array over the engine, which `doc/integration.rst` states as a requirement on the
-package.
+The design is **signed off**: `make signoff`, run once in a fresh clone of commit 93fa33a,
+rebuilt both levels to GDS, gave `SIGNOFF PASS tpf_slice` and then `SIGNOFF PASS tpf_top`,
+and passed every own check on the sign-off netlists (flat timing in every mode at both
+corners, scan shift through all 60 chains, BIST on the assembled netlist, the four-state
+reset check, the targets, the feed points and the drop outside the top column). The run is
+recorded in `runs/make_signoff.rst`. `signoff/pending` is empty. The top's drop share is met
+on the assumption of a 50 um bump array over the engine, which `doc/integration.rst` states
+as a requirement on the package.
 
-![Routed top](runs/tpf_top_routed.png)
+<img src="runs/tpf_top_floorplan.png" alt="Top floorplan" width="640">
 
-*The routed top (run: top sign-off, `runs/top_signoff.rst`): slices 0 and 1 on the west
-edge, the ring banks in the top column, slices 2 and 3 in the southeast quarter, the notch
-blocked. The routed slice (run: slice sign-off, `runs/slice_signoff.rst`) is in
-`runs/tpf_slice_routed.png`.*
+*The routed top with its macros named (run: make signoff at 93fa33a, whose layouts equal
+those of the stage-by-stage build the picture was drawn from): slices 0 and 1 on the west
+edge, the two ring banks in the top column, slices 2 and 3 in the southeast quarter, and
+the notch. The slice is in `runs/tpf_slice_floorplan.png`, and the routed pictures with
+their wiring are `runs/tpf_top_routed.png` and `runs/tpf_slice_routed.png`.*
 
 ## RTL freeze
 
@@ -37,29 +40,33 @@ or a failing test. At the freeze the floorplan is:
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, slice, 1.176 ns | >= 0 | +199.9 ps | slice sign-off | 07406c6 |
-| hold at FF, slice | >= 0 | +8.6 ps | slice sign-off | 07406c6 |
-| setup at SS, top (slices by their views) | >= 0 | +112.4 ps | top sign-off | 187f486 |
-| hold at FF, top (slices by their views) | >= 0 | +9.6 ps | top sign-off | 187f486 |
-| flat timing across both levels, 4 modes, SS and FF | >= 0 | setup +111.8 ps (func SS), hold +8.6 ps (FF, inside a slice) | `make flat-timing` on the sign-off netlists and SPEF | 187f486 |
-| clock arrival over both levels, clk_core | | 300.7 to 394.3 ps at SS, 164.7 to 234.7 ps at FF | `make flat-timing` | 187f486 |
-| observations accepted per 1,000 cycles | >= 1000 | 1000 | sign-off bench, `+test=workload` | 07406c6 |
-| first prefetch after a trigger | <= 14 cycles | 14 (own page 9) | sign-off bench, `+test=latency` | 07406c6 |
-| BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | sign-off bench, `+test=bist` | 07406c6 |
-| IR drop, slice share | <= 0.6% | VDD 0.379%, VSS 0.319% | slice sign-off | 07406c6 |
-| IR drop, top share | <= 1.4% | VDD 0.758%, VSS 0.797% (50 um bump array) | top sign-off | 187f486 |
-| worst drop outside the top column, standard cells | within the top share | VDD 0.430%, VSS 0.417% | `make drop-report-top` on the top sign-off | 187f486 |
-| power at TT, workload | | slice 16.2 mW, top 81.2 mW with the four slices | sign-off power | 187f486 |
-| starting utilization of the slice | 54% | 54.01% | `make targets-slice` | 07406c6 |
-| SLVT share per level | <= 25% | 0% (slice, 0 of 21,878), 0% (top, 0 of 27,956) | `make targets-slice`, `make targets-top` | 187f486 |
-| SRAM path setup slack | >= 60 ps | slice 211.1 ps, top 148.7 ps | `make targets-slice`, `make targets-top` on the routed databases | 187f486 |
-| channels between partitions | <= 12 um | 10.0 um | `make targets-top` | 187f486 |
-| scan chains | 12 a level, <= 500 flops | slice 12 x 420, top 11 x 400 on clk_core and 1 x 220 on hclk; 60 chains shift | `make scan-shift-slice`, `make scan-shift-top` on the sign-off netlists | 187f486 |
-| no control output unknown after reset | four-state simulation | pass | `make xcheck` | 07406c6 |
-| coverage, lines and branches | >= 90% | slice 100% / 100%, top 100% / 100% (2 points excluded) | sign-off coverage | 187f486 |
-| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 16 of 20, top 28 of 30, 20 of 20 | sign-off mutants, whole runs with the stronger bench | a7b37c9 |
-| placed cells, whole engine | about 111,000 | 115,468 (4 x 21,878 + 27,956) | slice and top layouts | 187f486 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, tpf_slice and tpf_top | whole sign-off runs | 187f486, again at a7b37c9 |
+| setup at SS, slice, 1.176 ns | >= 0 | +199.9 ps | make signoff, slice sign-off | 93fa33a |
+| hold at FF, slice | >= 0 | +8.6 ps | make signoff, slice sign-off | 93fa33a |
+| setup at SS, top (slices by their views) | >= 0 | +112.4 ps | make signoff, top sign-off | 93fa33a |
+| hold at FF, top (slices by their views) | >= 0 | +9.6 ps | make signoff, top sign-off | 93fa33a |
+| flat timing across both levels, 4 modes, SS and FF | >= 0 | setup +111.8 ps (func SS), hold +8.6 ps (FF, inside a slice) | make signoff, `make flat-timing` on the sign-off netlists and SPEF | 93fa33a |
+| `scan_en` from its port, shift and capture, flat | >= 0 | setup +663.6 ps, hold +4,760.9 ps at SS; +1,860.1 ps, +4,863.6 ps at FF | make signoff, `make flat-timing` | 93fa33a |
+| clock arrival over both levels, clk_core | | 300.7 to 394.3 ps at SS, 164.7 to 234.7 ps at FF | make signoff, `make flat-timing` | 93fa33a |
+| observations accepted per 1,000 cycles | >= 1000 | 1000 | make signoff, sign-off bench, `+test=workload` | 93fa33a |
+| first prefetch after a trigger | <= 14 cycles | 14 (own page 9) | make signoff, sign-off bench, `+test=latency` | 93fa33a |
+| BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | make signoff, sign-off bench, `+test=bist` | 93fa33a |
+| BIST on the final netlist | every SRAM passes | 18 of 18 pass; 10 stuck bits and 9 coupling faults read back | make signoff, `make bist-netlist` on the assembled sign-off netlists | 93fa33a |
+| IR drop, slice share | <= 0.6% | VDD 0.379%, VSS 0.319% | make signoff, slice sign-off | 93fa33a |
+| IR drop, top share | <= 1.4% | VDD 0.758%, VSS 0.797% (50 um bump array) | make signoff, top sign-off | 93fa33a |
+| worst drop outside the top column, standard cells | within the top share | VDD 0.430%, VSS 0.417% | make signoff, `make drop-report-top` | 93fa33a |
+| power at TT, workload | | slice 16.2 mW, top 81.2 mW with the four slices | make signoff, sign-off power | 93fa33a |
+| starting utilization of the slice | 54% | 54.01% | make signoff, `make targets-slice` | 93fa33a |
+| SLVT share per level | <= 25% | 0% (slice, 0 of 21,878), 0% (top, 0 of 27,956) | make signoff, `make targets-slice`, `make targets-top` | 93fa33a |
+| SRAM path setup slack | >= 60 ps | slice 214.7 ps, top 155.3 ps | make signoff, targets on the routed databases with sign-off's SS SPEF | 93fa33a |
+| channels between partitions | <= 12 um | 10.0 um | make signoff, `make targets-top` | 93fa33a |
+| scan chains | 12 a level, <= 500 flops | slice 12 x 420, top 11 x 400 on clk_core and 1 x 220 on hclk; 60 chains shift | make signoff, `make scan-shift-slice`, `make scan-shift-top` on the sign-off netlists | 93fa33a |
+| no control output unknown after reset | four-state simulation | pass | make signoff, `make xcheck` | 93fa33a |
+| coverage, lines and branches | >= 90% | slice 100% / 100%, top 100% / 100% (2 points excluded) | make signoff, sign-off coverage | 93fa33a |
+| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 17 of 20, top 28 of 30, 20 of 20 | make signoff, sign-off mutants | 93fa33a |
+| placed cells, whole engine | about 111,000 | 115,468 (4 x 21,878 + 27,956) | make signoff, slice and top layouts | 93fa33a |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, tpf_slice and tpf_top, from a clean checkout | make signoff | 93fa33a |
+
+SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
 
 ## Building and testing
 
@@ -67,10 +74,20 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks, synthesizes the slice and carries it
-through global placement, holds that placement to its constraints and floorplan, proves its
-netlist equal to the RTL, and runs sign-off's early check on both levels. It prints one line
-of totals.
+It runs three lanes side by side at pinned thread counts: sign-off's lock, design, bench,
+coverage and mutant checks; the slice's synthesis and global placement, held to its
+constraints in every mode and to its floorplan, its netlist proved equal to the RTL, and
+sign-off's early check on it; and the top's synthesis with its early check. It prints each
+step's time and one line of totals, and took 12.5 minutes on a clean checkout.
+
+The sign-off of the design, outside CI, is:
+
+    make signoff
+
+It rebuilds both levels from synthesis to GDS, runs `signoff run` whole on the slice and
+then on the top, and runs the own checks on the sign-off netlists and parasitics. It stops
+at the first failure, ends with one line for each step, and took 81 minutes on 8 threads.
+`make signoff SIGNOFF_FLAGS=--release` runs sign-off's release bars instead.
 
 Other targets:
 
@@ -79,7 +96,9 @@ Other targets:
 | `make synth-slice`, `make synth-top` | synthesis of one level into `build/synth/` |
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, to GDS, and its abstract and timing views |
 | `make place-top`, `make route-top` | the top with four slice instances |
-| `make checks-slice`, `make checks-top` | the project's own checks: scan shift, four-state reset, flat timing with clock arrival, SLVT share, utilization, channels, SRAM path slack, the top's feed points and its drop outside the column |
+| `make checks-slice`, `make checks-top` | the project's own checks: scan shift, four-state reset, flat timing with clock arrival and `scan_en`, SLVT share, utilization, channels, SRAM path slack, the top's feed points, its drop outside the column, and BIST on the assembled netlist |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/`, and their checks in the tools that read them |
+| `make floorplan-picture-top`, `make floorplan-picture-slice` | pictures of the routed levels with the macros named |
 | `make model` | the Murphi protocol models (outside CI) |
 | `signoff run signoff/tpf_slice.toml`, then `signoff/tpf_top.toml` | sign-off of each level; the top's levels check needs the slice's whole run in `build/signoff/tpf_slice` |
 
