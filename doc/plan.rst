@@ -225,18 +225,23 @@ the interface specification, section Clocks and resets.
      - sign-off and flat timing
    * - ``shift``
      - both 10 ns, from the tester
-     - ``test_mode`` 1, ``scan_en`` 1
+     - ``test_mode`` 1, ``scan_en`` timed from its port
      - sign-off and flat timing
    * - ``capture``
      - both 10 ns, from the tester, pulsed separately
-     - ``test_mode`` 1, ``scan_en`` 0
-     - hold repair and flat timing at both corners
+     - ``test_mode`` 1, ``scan_en`` timed from its port
+     - sign-off, hold repair and flat timing at both corners
 
 There is no separate scan clock. Chains never mix the two clocks, so no lockup latch is
-needed. The capture mode exists because no other mode times the paths through the collars'
-test registers with ``scan_en`` low. The locked limits name only ``func``, ``bist`` and
-``shift``, and the capture mode is covered instead by the flow's hold repair and by the
-project's own flat timing of both levels at the slow and fast corners. In capture the tester
+needed. ``scan_en`` switches between shift and capture with the clocks running, so both
+scan modes time it from its port. The tester changes it at the test clocks' falling edge,
+within 2 ns, which leaves half a cycle of hold to registers whose clock arrives late.
+
+The capture mode exists because no other mode times the paths through the collars' test
+registers with ``scan_en`` low. The locked limits name only ``func``, ``bist`` and
+``shift``, so the capture mode is a fourth mode of each level's sign-off configuration,
+beside the flow's hold repair and the project's own flat timing of both levels at the slow
+and fast corners. In capture the tester
 pulses ``clk_core`` and ``hclk`` in separate cycles, so no capture launches on one clock and
 is caught by the other.
 
@@ -526,6 +531,8 @@ Test
   and 3 along the south margin and up the channel between them. No test route crosses the
   notch.
 - ``scan_en`` gets a buffer tree of its own. Clock gates are transparent while ``scan_en`` is 1.
+  The flow sizes that tree for transition only, and in the built design it is a chain of
+  buffers of about 2.2 ns at SS, which the falling-edge launch covers.
 - Memory BIST runs March C- (10 operations a word) on all 18 SRAMs at once, with a
   controller in each slice and one at the top. The 2048-word banks take 20,480 cycles plus a
   few, under the 25,000-cycle limit. BIST is started and read over AHB-Lite, and the
