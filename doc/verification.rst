@@ -429,6 +429,17 @@ start, before reset has acted. The bench therefore turns assertions off at time 
 again after 16 core edges with both resets low (``$assertoff`` and ``$asserton``, without a
 scope). Without this, three of four random seeds stopped at that assertion.
 
+BIST on the final netlist
+-------------------------
+
+Sign-off simulates each level's netlist with the other level as RTL. ``make bist-netlist``
+runs the bench's ``bist`` and ``bist_fault`` runs, with their plusargs from the run list,
+on the assembled final design: the top's sign-off netlist with the slice's in all four
+instances, the cell models and the SRAM models. In the ``make signoff`` run at 93fa33a all
+18 SRAMs passed in 20,502 BIST cycles, and the 10 stuck bits and 9 coupling faults were read
+back with every SRAM's first failing address. A copy of the top's netlist with one slice's
+fail flag tied high is rejected. Each run starts from the simulator's unknown state only.
+
 Limits
 ------
 
