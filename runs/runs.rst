@@ -138,3 +138,13 @@ and fix.
      - 0
      - 4,001.6
      - ``make_signoff.rst``
+   * - release 1.0, make signoff --release, ede74b4
+     - both
+     - GDS, SIGNOFF PASS with release bars, own checks pass
+     - +112.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 
+     - ``release.rst``

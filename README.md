@@ -24,6 +24,17 @@ edge, the two ring banks in the top column, slices 2 and 3 in the southeast quar
 the notch. The slice is in `runs/tpf_slice_floorplan.png`, and the routed pictures with
 their wiring are `runs/tpf_top_routed.png` and `runs/tpf_slice_routed.png`.*
 
+## Release 1.0
+
+Release 1.0 is commit ede74b4. `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+passed sign-off's release bars at both levels (`SIGNOFF PASS tpf_slice`, `SIGNOFF PASS
+tpf_top`, lock and record compared, nothing pending) and every own check; the target table
+below holds for it. `make handoff` builds the hand-off views into `build/handoff/` (the
+assembled GDS, the top's L-shaped LEF, its Liberty at three corners, both routed netlists,
+SPEF at SS and FF, an SDC per mode, the slice's LEF and Liberty, and a manifest), and
+`make handoff-check` loads each in the tool that reads it. `runs/release.rst` has the
+record and what stays open; `doc/integration.rst` has the notes for chip integration.
+
 ## RTL freeze
 
 The RTL is frozen at commit a1dfadb, the AHB-Lite address-phase fix, which was the last
