@@ -364,5 +364,8 @@ What the integrator does
 - Hold each reset for at least its minimum length with its clock running.
 - Change ``scan_en`` at the test clocks' falling edge, pulse ``clk_core`` and ``hclk``
   separately in scan capture, and connect all 60 chains.
-- Configure the engine over AHB-Lite after reset where the reset values do not suit. With
-  its reset values every source trains.
+- Write 0x7 to ``CTRL`` (0x004) when training should start, once the memory channel has
+  ended its own training, or read ``CTRL``, set bit 0 and write it back to keep the other
+  bits. ``CTRL`` resets to 0x6, so the engine accepts observations without training until
+  then. After ``hresetn`` the write must be made again. After ``rst_core_n`` alone it need not.
+- Write the other registers after reset where their reset values do not suit.

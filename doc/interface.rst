@@ -529,7 +529,7 @@ read as 0.
    * - 0x004
      - ``CTRL``
      - RW
-     - 0x7
+     - 0x6
      - ``[0]`` ENABLE, ``[1]`` FB_ENABLE, ``[2]`` OWN_REPLAY
    * - 0x008
      - ``SRC_MASK_LO``
@@ -591,6 +591,44 @@ configuration is then sent to the core by a request/acknowledge handshake. A wri
 a transfer is in flight is sent by the next one. The full configuration is also sent after
 each reset ends, restarting from the start if a reset interrupts it. The core applies a
 transfer in one cycle.
+
+Training after reset
+~~~~~~~~~~~~~~~~~~~~
+
+``CTRL`` resets to 0x6, so the engine does not train until firmware sets ENABLE. Until then
+``obs_ready`` rises as usual, observations are accepted at the full rate and dropped, no page
+opens, no prefetch is issued, and the trained and opened counters stay at 0. Feedback
+follows FB_ENABLE as in normal operation. A write of 0x7 starts training with feedback and
+own-page replay on. A write replaces all three bits, so a write of 0x1 starts training with
+feedback and own-page replay off.
+
+A write to ``CTRL`` takes effect at the ``clk_core`` edge at which the core applies the
+transfer that carries it. An observation is judged by the configuration in force after the
+edge at which it is taken, so one taken at that edge or later trains when it meets the
+training conditions, and none taken before it does. The edge lies after the write's data
+phase and before ``STATUS.CFG_PENDING`` next reads 0.
+
+- ``rst_core_n`` alone does not change ``CTRL``. The configuration sent after the reset
+  carries the value last written, so an engine that was training trains again as soon as
+  ``obs_ready`` rises, without a write.
+- ``hresetn`` alone returns ``CTRL`` to 0x6. The core drops ``obs_ready`` until the reset's
+  configuration transfer has been applied, then accepts observations without training until
+  ENABLE is written again.
+- A write to ``CTRL`` whose address phase comes in the first ``hclk`` cycle after
+  ``hresetn`` rises is held until the internal reset has ended. In the first ``hclk`` cycle
+  after that, the reset's own transfer is loaded with the reset values (``CTRL`` 0x6). The
+  held write is made in the next cycle, so it is carried by the following transfer.
+  ``obs_ready`` can therefore rise with ENABLE 0, and training starts when the second
+  transfer is applied.
+- A write made while a transfer is in flight is carried by the next transfer, and training
+  starts when that one is applied.
+
+The core's own copy of the configuration is loaded by each transfer. It is not seen at the
+ports before the first transfer after a reset has arrived, because ``obs_ready`` and
+``fb_ready`` stay low until then, so its reset value is not specified.
+
+Release 1.0 reset ``CTRL`` to 0x7, so every source trained from the first observation after
+reset. Release 1.1 changes only this reset value.
 
 Memory BIST
 -----------
