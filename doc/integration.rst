@@ -307,9 +307,10 @@ AHB-Lite registers and Memory BIST):
    for each of the 18 SRAMs, and ``BIST_ADDR`` *n* (0x040 + 4 *n*) gives SRAM *n*'s first
    failing address.
 
-The engine then initializes as after reset and raises ``obs_ready``. The testbench runs this
-sequence with all SRAMs passing and with stuck bits and coupling faults planted, on RTL and
-on the assembled final netlist (``make bist-netlist``).
+The engine then initializes as after reset and raises ``obs_ready``. ``CTRL`` keeps its
+value through BIST, so an engine that was training trains again without a write. The
+testbench runs this sequence with all SRAMs passing and with stuck bits and coupling faults
+planted, on RTL and on the assembled final netlist (``make bist-netlist``).
 
 Hand-off views
 --------------

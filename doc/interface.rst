@@ -595,33 +595,46 @@ transfer in one cycle.
 Training after reset
 ~~~~~~~~~~~~~~~~~~~~
 
-``CTRL`` resets to 0x6, so the engine does not train until firmware sets ENABLE. Until then
-``obs_ready`` rises as usual, observations are accepted at the full rate and dropped, no page
-opens, no prefetch is issued, and the trained and opened counters stay at 0. Feedback
-follows FB_ENABLE as in normal operation. A write of 0x7 starts training with feedback and
-own-page replay on. A write replaces all three bits, so a write of 0x1 starts training with
-feedback and own-page replay off.
+``CTRL`` resets to 0x6, so the engine does not train until firmware sets ENABLE. After a
+core reset (``rst_core_n`` alone or with ``hresetn``), ``obs_ready`` rises as usual,
+observations are accepted at the full rate and dropped, no page opens, no prefetch is
+issued, and the trained and opened counters stay at 0. Feedback follows FB_ENABLE as in
+normal operation. A write of 0x7 starts training with feedback and own-page replay on. A
+write replaces all three bits, so a write of 0x1 starts training with feedback and own-page
+replay off.
 
 A write to ``CTRL`` takes effect at the ``clk_core`` edge at which the core applies the
-transfer that carries it. An observation is judged by the configuration in force after the
-edge at which it is taken, so one taken at that edge or later trains when it meets the
-training conditions, and none taken before it does. The edge lies after the write's data
-phase and before ``STATUS.CFG_PENDING`` next reads 0.
+transfer that carries it. An observation is judged by ENABLE and the source mask in force
+after the edge at which it is taken, so one taken at that edge or later trains when it meets
+the training conditions, and none taken before it does. The edge lies after the write's data
+phase and before ``STATUS.CFG_PENDING`` next reads 0. OWN_REPLAY and ``WALK_BUDGET`` are read
+later, when a coarse lookup compares tags and when a walker starts, so a trigger taken in the
+two cycles before the edge can meet the old ENABLE and the new OWN_REPLAY or budget.
 
 - ``rst_core_n`` alone does not change ``CTRL``. The configuration sent after the reset
   carries the value last written, so an engine that was training trains again as soon as
   ``obs_ready`` rises, without a write.
 - ``hresetn`` alone returns ``CTRL`` to 0x6. The core drops ``obs_ready`` until the reset's
   configuration transfer has been applied, then accepts observations without training until
-  ENABLE is written again.
+  ENABLE is written again. The core is not reset, so its counters keep their values, open
+  pages stay open, and walkers, replay streams and the prefetch register finish the work they
+  hold. Prefetches can therefore still be issued after ``obs_ready`` rises with ENABLE 0, but
+  no new page opens.
 - A write to ``CTRL`` whose address phase comes in the first ``hclk`` cycle after
-  ``hresetn`` rises is held until the internal reset has ended. In the first ``hclk`` cycle
-  after that, the reset's own transfer is loaded with the reset values (``CTRL`` 0x6). The
-  held write is made in the next cycle, so it is carried by the following transfer.
-  ``obs_ready`` can therefore rise with ENABLE 0, and training starts when the second
-  transfer is applied.
+  ``hresetn`` rises is held until the internal reset has ended. With the core out of reset
+  (``STATUS.CORE_RESET`` 0), the reset's own transfer is loaded with the reset values
+  (``CTRL`` 0x6) in the first ``hclk`` cycle after that. The held write is made in the next
+  cycle, so it is carried by the following transfer. ``obs_ready`` can therefore rise with
+  ENABLE 0, and training starts when the second transfer is applied.
+- When ``rst_core_n`` is still low at that point, or rose less than two ``hclk`` edges before
+  (``STATUS.CORE_RESET`` 1), no transfer is sent until the core reset has ended. The held
+  write is then made first, and the single transfer after the resets carries it, so
+  training starts when that transfer is applied.
 - A write made while a transfer is in flight is carried by the next transfer, and training
   starts when that one is applied.
+- A transfer that ``hresetn`` interrupts can still be applied by the core at the edge at
+  which the reset reaches it. The beats that the core can take in the two cycles after
+  ``hresetn`` falls are then judged by that transfer, although ``CTRL`` reads 0x6.
 
 The core's own copy of the configuration is loaded by each transfer. It is not seen at the
 ports before the first transfer after a reset has arrived, because ``obs_ready`` and
@@ -647,7 +660,9 @@ From the start:
 3. BIST is done when every SRAM has finished (the 2048-word banks take 20,480 cycles and a
    few more). Each SRAM reports fail and its first failing address (the first read, in time,
    that did not match).
-4. The engine then initializes as after reset, and raises ``obs_ready``.
+4. The engine then initializes as after reset, and raises ``obs_ready``. BIST leaves the
+   AHB-Lite registers and the core's copy of the configuration as they were, so an engine
+   that was training trains again without a write.
 
 Test mode
 ---------
