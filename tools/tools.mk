@@ -13,15 +13,16 @@ SYNTH_VT ?= RVT LVT
 NLDM_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # SYNTHESIS
-# $(1) level, $(2) output folder. The level's SDC, macros and black boxes come from
-# SDC_<level>, MACROS_<level> and BOXES_<level>.
+# $(1) level, $(2) output folder, $(3) RTL files in place of the level's own (a patched
+# copy). The level's SDC, macros and black boxes come from SDC_<level>, MACROS_<level> and
+# BOXES_<level>.
 define synthesize
 	mkdir -p $(2)
 	$(SYNTH) $(SYNTH_FLAGS) tools/synth.tcl top=$(1) out=$(2) sdc=$(SDC_$(1)) \
 	  threads=$(THREADS) vt="$(SYNTH_VT)" param=REPLAY_STREAMS=$(REPLAY_STREAMS) \
 	  $(foreach macro,$(MACROS_$(1)),macro_lib=$(NLDM_DIR)/$(macro).lib) \
 	  $(foreach box,$(BOXES_$(1)),blackbox=$(box)) \
-	  -- $(call design_files,$(1)) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	  -- $(or $(3),$(call design_files,$(1))) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	grep -h "^Note: \[FLOW-040\]" $(2)/synth.log
 	cat $(2)/cells.txt
 endef
@@ -33,14 +34,15 @@ EQ_LIBS = $(foreach vt,$(SYNTH_VT),$(foreach group,AO_$(vt)_SS_nldm_211120.lib.g
             INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
             SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(NLDM_DIR)/asap7sc7p5t_$(group)))
 
-# $(1) level, $(2) work folder, $(3) outputs that the netlist lacks
+# $(1) level, $(2) work folder, $(3) outputs that the netlist lacks, $(4) RTL files in place
+# of the level's own
 define eq_reference
 	rm -rf $(2)
 	mkdir -p $(2)/in
 	$(SYNTH) ref --top $(1) --threads $(THREADS) -G REPLAY_STREAMS=$(REPLAY_STREAMS) \
 	  $(foreach lib,$(EQ_LIBS) $(foreach macro,$(MACROS_$(1)),$(NLDM_DIR)/$(macro).lib),--lib $(lib)) \
 	  $(foreach box,$(BOXES_$(1)),--blackbox $(box)) $(foreach port,$(3),--remove-port $(port)) \
-	  -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(call design_files,$(1)) > $(2)/ref.log 2>&1 \
+	  -o $(2)/in/ref.v --findings $(2)/in/ref.findings $(or $(4),$(call design_files,$(1))) > $(2)/ref.log 2>&1 \
 	  || { tail -20 $(2)/ref.log; exit 1; }
 endef
 
@@ -61,18 +63,19 @@ define prove
 endef
 
 # Netlist after scan stitching. $(1) level, $(2) netlist, $(3) synthesis folder, $(4) work
-# folder. The chains end on the scan outputs, which the RTL ties low, so those ports
+# folder, $(5) RTL files in place of the level's own, $(6) job in place of <level>_placed. The chains end on the scan outputs, which the RTL ties low, so those ports
 # are taken off the reference and turned into wires in a copy of the netlist. The job
 # holds scan_en low.
 SCAN_OUT_PORT ?= scan_out
 
 define prove_placed
-	$(call eq_reference,$(1),$(4),$(SCAN_OUT_PORT))
+	$(call eq_reference,$(1),$(4),$(SCAN_OUT_PORT),$(5))
 	sed -e '1,/);/{/^ *$(SCAN_OUT_PORT),$$/d}' \
 	  -e 's/^ *output \(\[[0-9]*:[0-9]*\] \)\{0,1\}$(SCAN_OUT_PORT);/ wire \1$(SCAN_OUT_PORT);/' $(2) > $(4)/in/net.v
+	perl -0pi -e 's/,\s*$(SCAN_OUT_PORT)\);/);/' $(4)/in/net.v
 	! grep -q "^ *output .*\b$(SCAN_OUT_PORT);" $(4)/in/net.v
 	cp -r $(3)/stages $(4)/in/stages
-	$(call eq_run,$(1),$(4),$(1)_placed)
+	$(call eq_run,$(1),$(4),$(or $(6),$(1)_placed))
 endef
 
 # $(1) work folder of a proof that had to fail, $(2) its make log. Only a difference
