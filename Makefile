@@ -76,6 +76,7 @@ early-top: $(EARLY_TOP)
 
 # PLACEMENT AND ROUTING
 -include flow/flow.mk
+-include flow/eco.mk
 
 # PLACEMENT GATE
 # The globally placed slice, once for each mode's SDC. It fails on an unconstrained
