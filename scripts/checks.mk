@@ -87,7 +87,9 @@ BIST_RUNS          ?= bist bist_fault
 BIST_DIR           := $(CHECKS_DIR)/bist_netlist
 BIST_CASE          := tests/cases/bist_netlist_tied_fail
 
-bist_netlist = python3 scripts/bist_netlist.py --design designs/tpf_top.json --models $(CELL_MODELS) \
+BIST_DESIGN        ?= designs/tpf_top.json
+
+bist_netlist = python3 scripts/bist_netlist.py --design $(BIST_DESIGN) --models $(CELL_MODELS) \
   $(addprefix --model ,$(SCAN_SRAM_MODELS)) --sim "$(SIM) $(SIM_FLAGS)" --timeout $(CHECK_TIMEOUT) \
   --slice-netlist $(BIST_SLICE_NETLIST)
 
@@ -99,9 +101,15 @@ bist-netlist:
 	  ERROR cycle [0-9]+ .*read of 020 gave 00002000,$(BIST_DIR)/case.log)
 
 # FOUR-STATE RESET CHECK
-XCHECK_SOURCES = $(call design_files,tpf_top) tb/sram/fakeram7_2048x39.v tb/sram/fakeram7_256x34.v \
-  tb/sram/fakeram_256x64.v $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) scripts/xcheck_tb.sv
+# Release 1.1's check runs the patched copy of the RTL and of the check's stimulus, which
+# starts training with a write of CTRL. Its second bad case ignores that write, so no
+# prefetch comes.
+xcheck_sources = $(1) tb/sram/fakeram7_2048x39.v tb/sram/fakeram7_256x34.v tb/sram/fakeram_256x64.v \
+  $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) $(2)
+XCHECK_SOURCES = $(call xcheck_sources,$(call design_files,tpf_top),scripts/xcheck_tb.sv)
+XCHECK_ECO_SOURCES = $(call xcheck_sources,$(eco_files),$(ECO_SRC)/scripts/xcheck_tb.sv)
 XCHECK_CASE := tests/cases/xcheck_hresp_reset
+XCHECK_TRAINING_CASE := tests/cases/xcheck_no_training
 
 xcheck:
 	SIM="$(SIM) $(SIM_FLAGS)" XCHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/xcheck.sh $(CHECKS_DIR)/xcheck/rtl \
@@ -109,6 +117,17 @@ xcheck:
 	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/case \
 	  $(XCHECK_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
 	  ^XCHECK .* hresp x,$(CHECKS_DIR)/xcheck/case.log)
+
+.PHONY: xcheck-eco
+xcheck-eco: $(ECO_DESIGN)
+	SIM="$(SIM) $(SIM_FLAGS)" XCHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/xcheck.sh $(CHECKS_DIR)/xcheck/eco \
+	  -- $(XCHECK_ECO_SOURCES)
+	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/eco_case \
+	  $(XCHECK_CASE)/tpf_ahb_regs.patch -- $(XCHECK_ECO_SOURCES), \
+	  ^XCHECK .* hresp x,$(CHECKS_DIR)/xcheck/eco_case.log)
+	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/eco_training_case \
+	  $(XCHECK_TRAINING_CASE)/tpf_ahb_regs.patch -- $(XCHECK_ECO_SOURCES), \
+	  ^XCHECK no prefetch came,$(CHECKS_DIR)/xcheck/eco_training_case.log)
 
 # FLAT TIMING
 # Every mode at both corners, one session each, from the netlists and SPEF files that
@@ -207,7 +226,7 @@ comma   := ,
 FEED_DEF ?= $(call results_of,tpf_top)/6_final.def
 feed-points-top:
 	@$(call logged,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=13$(comma)VSS=13 \
-	  --config signoff/tpf_top.toml,$(CHECKS_DIR)/feed_points/top.log)
+	  --config signoff/tpf_top.common.toml,$(CHECKS_DIR)/feed_points/top.log)
 	@$(call reject,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=13$(comma)VSS=13 \
 	  --config tests/cases/feed_points_moved/sources.toml,^FAIL feed points: feed points differ, \
 	  $(CHECKS_DIR)/feed_points/moved_case.log)

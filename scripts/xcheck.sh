@@ -34,10 +34,10 @@ if [ -n "$patch_file" ]; then
   for index in "${!sources[@]}"; do
     source=${sources[$index]}
     case $source in
-      rtl/*)
-        mkdir -p "$work/copy/$(dirname "$source")"
-        cp "$source" "$work/copy/$source"
-        sources[$index]=$work/copy/$source
+      rtl/*|*/rtl/*)
+        mkdir -p "$work/copy/rtl"
+        cp "$source" "$work/copy/rtl/$(basename "$source")"
+        sources[$index]=$work/copy/rtl/$(basename "$source")
         ;;
     esac
   done
