@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Runs the landing checks in three lanes side by side and prints one line of totals.
+# Runs the landing checks in four lanes side by side and prints one line of totals.
 # Each lane keeps its steps in order, at a pinned thread count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.steps
 
-FUNCTION_THREADS=${FUNCTION_THREADS:-6}
+FUNCTION_THREADS=${FUNCTION_THREADS:-4}
 LANE_THREADS=${LANE_THREADS:-4}
 
 # $1 lane, $2 step, then the command. A lane stops at its first failure.
@@ -32,6 +32,14 @@ function_lane() {
     -j "$FUNCTION_THREADS" --out build/ci/function
 }
 
+# RELEASE 1.1 FUNCTION
+# The same checks on the ECO's configuration, with the patched RTL, bench and model.
+eco_lane() {
+  step eco eco_src      make eco-src
+  step eco eco_function signoff run signoff/tpf_top_eco.toml --only lock,design,bench,coverage,mutants \
+    -j "$FUNCTION_THREADS" --out build/ci/eco_function
+}
+
 # SLICE THROUGH GLOBAL PLACEMENT
 slice_lane() {
   step slice synth_slice  make synth-slice THREADS="$LANE_THREADS"
@@ -52,6 +60,7 @@ top_lane() {
 
 start=$(date +%s)
 function_lane &
+eco_lane &
 slice_lane &
 top_lane &
 wait
@@ -59,7 +68,7 @@ wait
 passed=0
 failed=0
 failures=""
-for lane in function slice top; do
+for lane in function eco slice top; do
   echo "=== lane $lane"
   while read -r verdict name seconds unit; do
     echo "$verdict $name${seconds:+ in $seconds $unit}"
