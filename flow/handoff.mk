@@ -1,14 +1,18 @@
 # HAND-OFF
 # The views for chip integration, from the signed-off layouts of both levels.
 # HANDOFF_FROM names the build folder that holds them, which make fills through
-# route-slice, views-slice and route-top where it is the project's own.
-HANDOFF_FROM ?= build
-HANDOFF_DIR  ?= build/handoff
-HANDOFF_WORK  = $(HANDOFF_DIR)/work
+# route-slice, views-slice and eco-top where it is the project's own. Release 1.1's top
+# is the ECO's variant of the layout, signed off as tpf_top_eco. Release 1.0's views
+# come from HANDOFF_VARIANT=base HANDOFF_TOP_RUN=tpf_top.
+HANDOFF_FROM    ?= build
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_VARIANT ?= eco
+HANDOFF_TOP_RUN ?= tpf_top_eco
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_PNR   = timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) -threads $(THREADS)
 
 handoff_root     := $(abspath $(HANDOFF_FROM))
-HANDOFF_TOP       = $(handoff_root)/flow/tpf_top/results/asap7/tpf_top/base
+HANDOFF_TOP       = $(handoff_root)/flow/tpf_top/results/asap7/tpf_top/$(HANDOFF_VARIANT)
 HANDOFF_SLICE     = $(handoff_root)/flow/tpf_slice/results/asap7/tpf_slice/base
 HANDOFF_VIEWS     = $(handoff_root)/flow/tpf_slice/abstract
 HANDOFF_SIGNOFF   = $(handoff_root)/signoff
@@ -18,6 +22,7 @@ HANDOFF_MODES    := func bist shift capture
 HANDOFF_SPEFS    := SS FF
 HANDOFF_LEVELS   := tpf_top tpf_slice
 spef_corner       = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+signoff_run       = $(HANDOFF_SIGNOFF)/$(if $(filter tpf_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
 
 # Routing layers, all obstructed over the L. The supply pins are the M9 straps.
 HANDOFF_OBS_LAYERS ?= M1 M2 M3 M4 M5 M6 M7 M8 M9
@@ -55,12 +60,12 @@ $(HANDOFF_DIR)/tpf_slice_%.lib: $(HANDOFF_VIEWS)/tpf_slice_%.lib
 # mode's constraints without their driving cells.
 define handoff_model
 $(HANDOFF_DIR)/tpf_top_$(1).lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_VIEWS)/tpf_slice_$(1).lib \
-  $(HANDOFF_SIGNOFF)/tpf_top/parasitics/$(call spef_corner,$(1)).spef constraints/tpf_top_func.sdc \
+  $(call signoff_run,tpf_top)/parasitics/$(call spef_corner,$(1)).spef constraints/tpf_top_func.sdc \
   constraints/tpf_top.sdc flow/scripts/handoff_model.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@HANDOFF_CORNER=$(1) HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SDC=constraints/tpf_top_func.sdc \
 	  HANDOFF_LIBS="$$(call corner_libs,$(call spef_corner,$(1))) $(HANDOFF_VIEWS)/tpf_slice_$(1).lib" \
-	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/tpf_top/parasitics/$(call spef_corner,$(1)).spef \
+	  HANDOFF_SPEF=$(call signoff_run,tpf_top)/parasitics/$(call spef_corner,$(1)).spef \
 	  HANDOFF_WORK=$(HANDOFF_WORK)/model_$(1) HANDOFF_OUT=$$@ \
 	  $$(HANDOFF_PNR) flow/scripts/handoff_model.tcl > $(HANDOFF_WORK)/model_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/model_$(1).log; rm -f $$@; exit 1; }
@@ -72,11 +77,11 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 # Each mode's SDC, read on the routed top at the slow corner and written out whole,
 # so that it sources nothing and its port delays are numbers.
 $(HANDOFF_DIR)/tpf_top_%.sdc: constraints/tpf_top_%.sdc constraints/tpf_top.sdc $(HANDOFF_TOP)/6_final.odb \
-  $(HANDOFF_VIEWS)/tpf_slice_slow.lib $(HANDOFF_SIGNOFF)/tpf_top/parasitics/SS.spef flow/scripts/handoff_sdc.tcl
+  $(HANDOFF_VIEWS)/tpf_slice_slow.lib $(call signoff_run,tpf_top)/parasitics/SS.spef flow/scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SDC=$< \
 	  HANDOFF_LIBS="$(call corner_libs,SS) $(HANDOFF_VIEWS)/tpf_slice_slow.lib" \
-	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/tpf_top/parasitics/SS.spef HANDOFF_OUT=$@ \
+	  HANDOFF_SPEF=$(call signoff_run,tpf_top)/parasitics/SS.spef HANDOFF_OUT=$@ \
 	  $(HANDOFF_PNR) flow/scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; rm -f $@; exit 1; }
 	@grep "^HANDOFF" $(HANDOFF_WORK)/sdc_$*.log
@@ -84,12 +89,15 @@ $(HANDOFF_DIR)/tpf_top_%.sdc: constraints/tpf_top_%.sdc constraints/tpf_top.sdc 
 # NETLISTS AND PARASITICS
 # Sign-off's netlists of the routed layouts, with the scan chains stitched, and the
 # parasitics that it timed them with.
-$(HANDOFF_DIR)/%.v: $(HANDOFF_SIGNOFF)/%/layout/final.v
-	mkdir -p $(@D)
-	cp $< $@
+define handoff_netlist
+$(HANDOFF_DIR)/$(1).v: $(call signoff_run,$(1))/layout/final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlist,$(level))))
 
 define handoff_spef
-$(HANDOFF_DIR)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
+$(HANDOFF_DIR)/$(1)_$(2).spef: $(call signoff_run,$(1))/parasitics/$(2).spef
 	mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -98,9 +106,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach spef,$(HANDOFF_SPEFS),$(eval $(call 
 # MANIFEST
 # Written on every call, since it records the commit and whether the tree is clean.
 $(HANDOFF_DIR)/MANIFEST.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/scripts/handoff_manifest.py \
-  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/report.json) FORCE
+  $(foreach level,$(HANDOFF_LEVELS),$(call signoff_run,$(level))/report.json) FORCE
 	python3 flow/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --from $(handoff_root) \
-	  --report tpf_top=$(HANDOFF_SIGNOFF)/tpf_top/report.json \
+	  --report tpf_top=$(call signoff_run,tpf_top)/report.json \
 	  --report tpf_slice=$(HANDOFF_SIGNOFF)/tpf_slice/report.json \
 	  --outline $(HANDOFF_TOP)/6_final.def \
 	  --source tpf_top.gds=$(HANDOFF_TOP)/6_final.gds --source tpf_top.lef=$(HANDOFF_TOP)/6_final.def \
@@ -112,6 +120,8 @@ $(HANDOFF_DIR)/MANIFEST.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/
 # before the top's route, so that a parallel make does not route the slice twice.
 # Sign-off's netlists and parasitics come only from a sign-off run.
 ifeq ($(handoff_root),$(abspath build))
+$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final_pins.done
+
 $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb &: \
   | $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_ABSTRACT)/tpf_slice_$(corner).lib)
 	$(MAKE) --no-print-directory route-top
@@ -140,7 +150,7 @@ handoff_logged = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 .PHONY: handoff-check handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
         handoff-check-sdc handoff-check-arcs
 handoff-check: handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
-  handoff-check-sdc handoff-check-arcs
+  handoff-check-sdc handoff-check-arcs $(if $(filter eco,$(HANDOFF_VARIANT)),handoff-check-release)
 
 # SIGN-OFF
 # Every level passed sign-off, and every source of the views is the file it read.
@@ -151,7 +161,7 @@ handoff_manifest = python3 flow/scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
     --source $(file)=$(HANDOFF_VIEWS)/$(file))
 
 handoff-check-manifest: $(handoff_views)
-	@$(call handoff_logged,$(handoff_manifest) --report tpf_top=$(HANDOFF_SIGNOFF)/tpf_top/report.json \
+	@$(call handoff_logged,$(handoff_manifest) --report tpf_top=$(call signoff_run,tpf_top)/report.json \
 	  --report tpf_slice=$(HANDOFF_SIGNOFF)/tpf_slice/report.json,$(HANDOFF_CHECK)/manifest.log)
 	@$(call reject,$(handoff_manifest) --report tpf_top=tests/cases/handoff_changed_source/report.json, \
 	  ^FAIL handoff manifest: changed since sign-off read them: tpf_top.gds,$(HANDOFF_CHECK)/manifest_case.log)
@@ -229,7 +239,7 @@ handoff-check-sdc: $(handoff_views)
 # The top's model at each corner against both routed netlists timed flat with their
 # parasitics, for a port of each interface. The typical corner takes sign-off's own
 # typical parasitics, which the hand-off leaves out. The bad case raises one setup arc.
-handoff_spef = $(if $(filter TT,$(2)),$(HANDOFF_SIGNOFF)/$(1)/parasitics/TT.spef,$(HANDOFF_DIR)/$(1)_$(2).spef)
+handoff_spef = $(if $(filter TT,$(2)),$(call signoff_run,$(1))/parasitics/TT.spef,$(HANDOFF_DIR)/$(1)_$(2).spef)
 handoff_arcs_flat = CHECK_SIDE=flat CHECK_CORNER=$(1) CHECK_WORK=$(HANDOFF_CHECK)/arcs CHECK_LEFS="$(CHECK_LEFS)" \
   CHECK_LIBS="$(call corner_libs,$(call spef_corner,$(1)))" \
   CHECK_NETLISTS="$(HANDOFF_DIR)/tpf_top.v $(HANDOFF_DIR)/tpf_slice.v" \
@@ -243,7 +253,7 @@ handoff_arcs_model = CHECK_SIDE=model CHECK_CORNER=$(1) CHECK_WORK=$(HANDOFF_CHE
   CHECK_PORTS="$(HANDOFF_ARC_PORTS)" CHECK_FLAT=$(HANDOFF_CHECK)/arcs/flat_$(1).txt \
   CHECK_TOLERANCE=$(HANDOFF_ARC_TOLERANCE) $(HANDOFF_PNR) scripts/handoff_check_arcs.tcl
 
-handoff-check-arcs: $(handoff_views) $(HANDOFF_SIGNOFF)/tpf_top/parasitics/TT.spef \
+handoff-check-arcs: $(handoff_views) $(call signoff_run,tpf_top)/parasitics/TT.spef \
   $(HANDOFF_SIGNOFF)/tpf_slice/parasitics/TT.spef
 	@failed=0; \
 	$(foreach corner,$(HANDOFF_CORNERS), \
@@ -255,3 +265,38 @@ handoff-check-arcs: $(handoff_views) $(HANDOFF_SIGNOFF)/tpf_top/parasitics/TT.sp
 	  $(HANDOFF_CHECK)/shifted.lib obs_valid
 	@$(call reject,$(call handoff_arcs_model,slow,$(HANDOFF_CHECK)/shifted.lib), \
 	  ^FAIL handoff arcs slow: Liberty arcs differ from flat timing,$(HANDOFF_CHECK)/arcs_case.log)
+
+# AGAINST RELEASE 1.0
+# Release 1.1's LEF must equal 1.0's, and every Liberty arc that moved by more than
+# 0.5 ps is listed. 1.0's views are built from its own database, with parasitics that
+# sign-off extracts for them in a run of their own. The bad cases are the LEF with the
+# notch obstructed, which must fail, and a model with one arc raised, which must be listed.
+HANDOFF_OLD_DIR    ?= build/handoff_1v0
+HANDOFF_OLD_RUN    ?= tpf_top_1v0
+HANDOFF_RELEASE     = $(HANDOFF_CHECK)/release
+handoff_old_views   = $(HANDOFF_OLD_DIR)/tpf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OLD_DIR)/tpf_top_$(corner).lib)
+
+.PHONY: handoff-old-views handoff-check-release
+handoff-old-views:
+	test -f $(HANDOFF_SIGNOFF)/$(HANDOFF_OLD_RUN)/parasitics/TT.spef \
+	  || signoff run signoff/tpf_top.toml --only parasitics -j $(THREADS) --out $(HANDOFF_SIGNOFF)/$(HANDOFF_OLD_RUN)
+	$(MAKE) --no-print-directory HANDOFF_DIR=$(HANDOFF_OLD_DIR) HANDOFF_VARIANT=base \
+	  HANDOFF_TOP_RUN=$(HANDOFF_OLD_RUN) $(handoff_old_views)
+
+handoff-check-release: $(handoff_views) handoff-old-views
+	@$(call handoff_logged,python3 scripts/handoff_compare.py lef $(HANDOFF_DIR)/tpf_top.lef \
+	  $(HANDOFF_OLD_DIR)/tpf_top.lef,$(HANDOFF_RELEASE)/lef.log)
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff_logged,python3 scripts/handoff_compare.py liberty $(HANDOFF_DIR)/tpf_top_$(corner).lib \
+	    $(HANDOFF_OLD_DIR)/tpf_top_$(corner).lib,$(HANDOFF_RELEASE)/liberty_$(corner).log) || exit 1;)
+	@grep -h "^MOVED" $(HANDOFF_RELEASE)/liberty_*.log || echo "no arc moved by more than 0.5 ps"
+	@sed -f tests/cases/handoff_lef_notch/notch.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_RELEASE)/notch.lef
+	@$(call reject,python3 scripts/handoff_compare.py lef $(HANDOFF_RELEASE)/notch.lef $(HANDOFF_OLD_DIR)/tpf_top.lef, \
+	  ^FAIL handoff release: LEF differs,$(HANDOFF_RELEASE)/lef_case.log)
+	@python3 tests/cases/handoff_arc_shifted/shift_arc.py $(HANDOFF_DIR)/tpf_top_slow.lib \
+	  $(HANDOFF_RELEASE)/shifted.lib obs_valid
+	@python3 scripts/handoff_compare.py liberty $(HANDOFF_RELEASE)/shifted.lib $(HANDOFF_OLD_DIR)/tpf_top_slow.lib \
+	  > $(HANDOFF_RELEASE)/liberty_case.log 2>&1
+	@grep "^MOVED obs_valid from clk_core setup_rising" $(HANDOFF_RELEASE)/liberty_case.log \
+	  || { echo "the raised arc of the bad case was not listed"; exit 1; }
+	@echo "bad case listed, as it must be"
