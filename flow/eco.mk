@@ -96,3 +96,22 @@ eco-equiv-case: $(ECO_SYNTH)/synth.v
 	  echo "the equivalence check accepted release 1.0's netlist against the patched RTL"; exit 1; fi
 	$(call expect_difference,$(EQ_DIR)/tpf_top_eco_case,$(EQ_DIR)/eco_case.log)
 	@echo "the equivalence check rejected release 1.0's netlist against the patched RTL, as it must"
+
+# PATHS THROUGH THE ECO'S GATE
+# For the run record: worst setup and hold through each pin of the rewired gate, before
+# (1.0's database and sign-off parasitics) and after, at both sign-off corners.
+ECO_PATHS_BEFORE ?= $(TOP_RESULTS)/6_final.odb build/signoff/tpf_top/parasitics
+ECO_PATHS_AFTER  ?= $(ECO_RESULTS)/6_final.odb build/signoff/tpf_top_eco/parasitics
+eco_slice_lib     = $(SLICE_ABSTRACT)/tpf_slice_$(if $(filter SS,$(1)),slow,fast).lib
+
+# $(1) before or after, $(2) database, $(3) parasitics folder, $(4) corner
+eco_paths = ECO_DB=$(2) ECO_SPEF=$(3)/$(4).spef ECO_CORNER=$(4) ECO_SDC=constraints/tpf_top_func.sdc \
+  ECO_LIBS="$(call corner_libs,$(4)) $(call eco_slice_lib,$(4))" $(CHECK_PNR) scripts/eco_paths.tcl \
+  > $(ECO_DIR)/paths/$(1)_$(4).log 2>&1 || { tail -5 $(ECO_DIR)/paths/$(1)_$(4).log; exit 1; }; \
+  grep "^ECOPATH" $(ECO_DIR)/paths/$(1)_$(4).log | sed "s/^/$(1) /";
+
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_DIR)/paths
+	@$(foreach corner,SS FF,$(call eco_paths,before,$(word 1,$(ECO_PATHS_BEFORE)),$(word 2,$(ECO_PATHS_BEFORE)),$(corner)))
+	@$(foreach corner,SS FF,$(call eco_paths,after,$(word 1,$(ECO_PATHS_AFTER)),$(word 2,$(ECO_PATHS_AFTER)),$(corner)))
