@@ -5,7 +5,9 @@ The plan was reviewed by working concrete cases through it, and every fault that
 shown is listed below with its fix and the test or run that covers it. Rows R1 to R14 come
 from the review of the first plan, and rows S1 to S5 from the review of the plan with those
 fixes in place. Each fix is part of the plan or the interface specification. Rows H1 to H4
-come from a review of the signed-off design before hand-off.
+come from a review of the signed-off design before hand-off. Rows E1 to E7 come from a
+review of release 1.1's change (``CTRL`` resets to 0x6), worked through the specification
+and the RTL before the patch was written.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +215,54 @@ come from a review of the signed-off design before hand-off.
      - minor
      - One entry is kept.
      - ``signoff validate``, the slice's sign-off
+   * - E1
+     - With only the reset value changed, the bench and model still expected 0x7: six
+       runs failed (``read of 004 gave 00000006``, trained counter 0), and no run tested
+       the 1.1 behaviour.
+     - critical
+     - The bench and model reset ``CTRL`` to 0x6 and write 0x7 before training, with new
+       checks for each reset case.
+     - ``eco/02_bench.patch``: ``resets``, ``release``, ``ahb``, ``feedback``
+   * - E2
+     - The four-state reset check still passed with the change, but with 0 prefetches
+       instead of 1,056, so its traffic no longer reached the replay streams.
+     - major
+     - Its stimulus writes 0x7 once ``obs_ready`` is high and fails when no prefetch comes.
+     - ``make xcheck-eco``, ``tests/cases/xcheck_no_training``
+   * - E3
+     - After ``hresetn`` alone the draft said no prefetch is issued and the counters stay
+       0; the RTL issued 98 prefetches from work already queued, and kept its counters.
+     - major
+     - The specification limits that to a core reset, and says what continues after
+       ``hresetn`` alone.
+     - ``resets`` (no training after ``hresetn`` alone)
+   * - E4
+     - A write held from the first ``hclk`` cycle after ``hresetn``, with ``rst_core_n``
+       released later: no transfer is sent while the core is in reset, so the held write
+       goes first and the single transfer carries 0x7, not the draft's two transfers.
+     - major
+     - The specification gives both orders, by ``STATUS.CORE_RESET``.
+     - ``release`` (core out of reset); the other order has no directed test
+   * - E5
+     - OWN_REPLAY and ``WALK_BUDGET`` are read when a coarse lookup compares tags and
+       when a walker starts, so a trigger taken two cycles before the apply edge got the
+       new OWN_REPLAY with the old ENABLE.
+     - minor
+     - The specification states when each field is read. The RTL is unchanged.
+     - no directed test
+   * - E6
+     - A transfer that ``hresetn`` interrupts can still be applied at the edge where the
+       reset reaches the core, so two beats train while ``CTRL`` reads 0x6.
+     - minor
+     - The specification states the case. The RTL is unchanged, since release 1.1 changes
+       only the reset value.
+     - no directed test
+   * - E7
+     - The specification did not say whether BIST keeps ``CTRL``; "initializes as after
+       reset" could be read as ENABLE 0.
+     - minor
+     - Both documents say that BIST keeps ``CTRL`` and the core's copy.
+     - ``bist`` (the engine trains again after BIST without a write)
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.

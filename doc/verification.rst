@@ -440,6 +440,69 @@ instances, the cell models and the SRAM models. In the ``make signoff`` run at 9
 back with every SRAM's first failing address. A copy of the top's netlist with one slice's
 fail flag tied high is rejected. Each run starts from the simulator's unknown state only.
 
+Release 1.1
+-----------
+
+Release 1.1 resets ``CTRL`` to 0x6. Its bench is the patch ``eco/02_bench.patch``, which
+make applies with the RTL patch to a copy under ``build/eco/src``. The twelve runs keep
+their names and plusargs. The model and the bench's copy of the registers reset ``CTRL``
+to 0x6, every run writes 0x7 at start-up through the normal configuration write (then
+waits for a core edge, so that the workload window starts on one), and a run that trains
+after ``hresetn`` writes 0x7 again.
+
+The switch-on point is found from the ports. While ``CTRL`` is written, 48 fresh pages of
+one line each (12 a slice) are sent one a cycle. Afterwards each page is sent once more
+with training on and the opened counter is read: a page that does not open again was
+already open, so its first observation trained. Training must switch on exactly once,
+nothing taken up to the end of the write's data phase may train, and everything taken
+after the ``STATUS`` read that shows ``CFG_PENDING`` 0 must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - new check
+     - fails on
+   * - ``resets``
+     - After both resets ``CTRL`` reads 0x6, 256 observations are taken at one a cycle and
+       the trained, opened and issued counters stay 0; then the switch-on point of 0x7. A
+       core reset alone leaves 0x7, and every observation after it trains. ``hresetn``
+       alone returns 0x6, nothing trains in a full-rate stream, then the switch-on point.
+       ``obs_ready`` and ``fb_ready`` are low from the third core edge after ``hresetn``
+       falls.
+     - 1.0's RTL; AHB-Lite registers cleared by a core reset; one more flop before the
+       core's configuration reset
+   * - ``release``
+     - A write of 0x7 whose address phase is on the first ``hclk`` edge after ``hresetn``
+       rises ends OKAY, is held, and ``CFG_PENDING`` reads 1 right after. The first
+       observation after ``obs_ready`` rises does not train, then the switch-on point.
+     - 1.0's RTL; the reset's transfer loaded only after the held write
+   * - ``ahb``
+     - ``WALK_BUDGET`` and ``CTRL`` written back to back, so that the second is made
+       during the first one's transfer, then the switch-on point.
+     - a write made during a transfer lost
+   * - ``feedback``
+     - 0x6, then 0x1: training starts, useful and useless feedback leave confidence alone,
+       and a line-exact trigger has no own-page replay.
+     - FB_ENABLE and OWN_REPLAY forced to 1 in the core
+
+All twelve runs pass on the patched RTL in sign-off's bench check (``obs_accepted_per_kcycle``
+1000, ``first_prefetch_cycles`` 14, ``bist_cycles`` 20,502) and in the simulator. The
+four-state reset check is patched too (``eco/03_xcheck.patch``): it writes 0x7 once
+``obs_ready`` is high and fails when no prefetch comes, which ``tests/cases/xcheck_no_training``
+(``CTRL`` writes ignored) shows.
+
+Not covered by the bench:
+
+- The bench cannot see whether a transfer is in flight, so an RTL that sent a write made
+  during a transfer with that same transfer would still pass the ``ahb`` check, since its
+  apply edge also falls inside the window.
+- A write held from the first ``hclk`` cycle after ``hresetn`` while the core reset is
+  still on (the single transfer then carries it), OWN_REPLAY and ``WALK_BUDGET`` read a
+  few cycles after ENABLE, and a transfer applied at the edge where ``hresetn`` reaches the
+  core are specified but have no directed test.
+
 Limits
 ------
 
