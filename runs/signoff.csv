@@ -34,3 +34,21 @@ tpf_top,setup_slack_ns,0.112433
 tpf_top,synth_cells,18206
 tpf_top,timed_endpoints,50872
 tpf_top,wire_length_um,328525
+tpf_top_eco,bench_bist_cycles,20502
+tpf_top_eco,bench_first_prefetch_cycles,14
+tpf_top_eco,bench_obs_accepted_per_kcycle,1000
+tpf_top_eco,bench_workload_end_ns,7161
+tpf_top_eco,bench_workload_start_ns,2457
+tpf_top_eco,cell_area_um2,4001.6
+tpf_top_eco,core_area_um2,104061
+tpf_top_eco,die_area_um2,105622
+tpf_top_eco,excepted_endpoints,2128
+tpf_top_eco,exceptions,12
+tpf_top_eco,hold_slack_ns,0.009564
+tpf_top_eco,max_delays_ns,3.176
+tpf_top_eco,period_ns,1.176
+tpf_top_eco,power_mw,81.2359
+tpf_top_eco,setup_slack_ns,0.112433
+tpf_top_eco,synth_cells,18122
+tpf_top_eco,timed_endpoints,50864
+tpf_top_eco,wire_length_um,328530
