@@ -148,3 +148,13 @@ and fix.
      - 0
      - 
      - ``release.rst``
+   * - release 1.1 ECO on 1.0's routed top, sign-off with ``--only`` in two parts
+     - top
+     - GDS, every check passed (goals' die area measured only by the layout part)
+     - +112.4
+     - 0
+     - +9.6
+     - 0 (ECO route)
+     - 0
+     - 4,001.6
+     - ``eco_top.rst``
