@@ -287,8 +287,8 @@ handoff-check-release: $(handoff_views) handoff-old-views
 	@$(call handoff_logged,python3 scripts/handoff_compare.py lef $(HANDOFF_DIR)/tpf_top.lef \
 	  $(HANDOFF_OLD_DIR)/tpf_top.lef,$(HANDOFF_RELEASE)/lef.log)
 	@$(foreach corner,$(HANDOFF_CORNERS), \
-	  $(call handoff_logged,python3 scripts/handoff_compare.py liberty $(HANDOFF_DIR)/tpf_top_$(corner).lib \
-	    $(HANDOFF_OLD_DIR)/tpf_top_$(corner).lib,$(HANDOFF_RELEASE)/liberty_$(corner).log) || exit 1;)
+	  ( $(call handoff_logged,python3 scripts/handoff_compare.py liberty $(HANDOFF_DIR)/tpf_top_$(corner).lib \
+	    $(HANDOFF_OLD_DIR)/tpf_top_$(corner).lib,$(HANDOFF_RELEASE)/liberty_$(corner).log) ) || exit 1;)
 	@grep -h "^MOVED" $(HANDOFF_RELEASE)/liberty_*.log || echo "no arc moved by more than 0.5 ps"
 	@sed -f tests/cases/handoff_lef_notch/notch.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_RELEASE)/notch.lef
 	@$(call reject,python3 scripts/handoff_compare.py lef $(HANDOFF_RELEASE)/notch.lef $(HANDOFF_OLD_DIR)/tpf_top.lef, \
