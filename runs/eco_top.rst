@@ -149,7 +149,7 @@ function, logic, power and drop checks. Release 1.0's figures are from its top s
      - +9.6 ps
    * - timed endpoints
      - 50,872
-     - 50,864
+     - 50,872 (50,864 in the partial run)
    * - wire length
      - 328,525 um
      - 328,530 um
@@ -173,14 +173,14 @@ function, logic, power and drop checks. Release 1.0's figures are from its top s
      - 28 of 30, 20 of 20
 
 The worst paths do not pass through the changed gate, so setup and hold equal 1.0's.
-Timed endpoints fell by 8, with nothing unconstrained (sign-off's constrained check
-passed); the count was not traced further. The synthesized reference is smaller because
+The partial timing run counted 8 fewer timed endpoints; the whole run of the release
+(``release_1v1.rst``) counted 50,872, as 1.0, and the figures below it are the same. The synthesized reference is smaller because
 the patched RTL is synthesized afresh, and is never laid out. Every other timing, layout
 and deck check passed, DRC and LVS included. The own checks on the ECO's netlists and
 parasitics (flat timing in four modes at SS and FF, scan shift through all 60 chains, the
-targets, the feed points) gave the figures of 1.0; BIST on the assembled netlist fails its
-``bist`` run with 1.0's bench, because that bench trains without writing ``CTRL``, and
-passes with the patched one, as the release run shows.
+targets, the feed points) gave the figures of 1.0; BIST on the assembled netlist failed its
+``bist`` run with 1.0's bench in the copy, because that bench trains without writing
+``CTRL``, and passed with the patched one in the release run.
 
 
 ``make eco-paths`` times each pin of the rewired gate on both databases with their

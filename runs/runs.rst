@@ -158,3 +158,13 @@ and fix.
      - 0
      - 4,001.6
      - ``eco_top.rst``
+   * - release 1.1, make signoff --release, bb513fb
+     - both
+     - GDS, SIGNOFF PASS (tpf_slice, tpf_top_eco) with release bars and the frozen check, own checks pass
+     - +112.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     -
+     - ``release_1v1.rst``

@@ -7,14 +7,15 @@ lines within each page, and replays both ahead of demand as prefetch requests. T
 issue stage. Four copies of one hardened partition, `tpf_slice`, hold the open pages, the
 two-way index, the offset records and the replay streams, each with four SRAMs.
 
-The design is **signed off**: `make signoff`, run once in a fresh clone of commit 93fa33a,
-rebuilt both levels to GDS, gave `SIGNOFF PASS tpf_slice` and then `SIGNOFF PASS tpf_top`,
-and passed every own check on the sign-off netlists (flat timing in every mode at both
-corners, scan shift through all 60 chains, BIST on the assembled netlist, the four-state
-reset check, the targets, the feed points and the drop outside the top column). The run is
-recorded in `runs/make_signoff.rst`. `signoff/pending` is empty. The top's drop share is met
-on the assumption of a 50 um bump array over the engine, which `doc/integration.rst` states
-as a requirement on the package.
+Release 1.1 is **signed off**: `make signoff SIGNOFF_FLAGS=--release`, run once in a fresh
+clone of commit bb513fb, rebuilt both levels and release 1.1's ECO on the top to GDS, gave
+`SIGNOFF PASS tpf_slice` and `SIGNOFF PASS tpf_top_eco` under the release bars, and passed
+every own check on their sign-off netlists (flat timing in every mode at both corners, scan
+shift through all 60 chains, BIST on the assembled netlist, the four-state reset check, the
+targets, the feed points and the drop outside the top column). `runs/release_1v1.rst` has
+the record, and `signoff/pending` is empty. Release 1.0 (below) was signed off the same way
+at ede74b4. The top's drop share is met on the assumption of a 50 um bump array over the
+engine, which `doc/integration.rst` states as a requirement on the package.
 
 <img src="runs/tpf_top_floorplan.png" alt="Top floorplan" width="640">
 
@@ -23,6 +24,78 @@ those of the stage-by-stage build the picture was drawn from): slices 0 and 1 on
 edge, the two ring banks in the top column, slices 2 and 3 in the southeast quarter, and
 the notch. The slice is in `runs/tpf_slice_floorplan.png`, and the routed pictures with
 their wiring are `runs/tpf_top_routed.png` and `runs/tpf_slice_routed.png`.*
+
+## Release 1.1
+
+Release 1.1 is commit bb513fb. It changes one thing: `CTRL` resets to 0x6 (ENABLE 0)
+instead of 0x7, so the engine does not train on the memory channel's own training
+pattern after reset; firmware writes 0x7 to `CTRL` when training should start
+(`doc/interface.rst`, Training after reset; `doc/integration.rst`). The change is an ECO
+on release 1.0's routed top. Release 1.0's RTL, scripts and bench stay as they are; the
+RTL, bench and check changes are patches in `eco/` that make applies to a copy under
+`build/eco/src`. `flow/scripts/eco_top.tcl` moves two pins of the next-state gate of
+`u_ahb/ctrl_q[0]` on the routed database and routes the four touched nets again: no cell
+is added, removed, resized or moved. The slice does not change. `runs/eco_top.rst` has the
+record.
+
+`make signoff SIGNOFF_FLAGS=--release`, run once in a fresh clone of bb513fb with an empty
+`build/`, rebuilt the slice and 1.0's top, ran the ECO with its equivalence proof and bad
+case, and passed sign-off's release bars: `SIGNOFF PASS tpf_slice` and `SIGNOFF PASS
+tpf_top_eco`, with the frozen check applied (0 changes to pins, pin order, outline,
+placement and clock tree against 1.0's routed DEF), lock and record compared and nothing
+pending; every own check passed on the ECO's netlists and parasitics. `runs/release_1v1.rst`
+has the record. Every figure below is from that run (make signoff --release at bb513fb).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| ECO cells added, removed, resized | 0, 0, 0 (goals 0) | 0, 0, 0 | sign-off frozen and goals |
+| ECO nets rerouted | <= 12 | 4 | sign-off frozen and goals |
+| ECO netlist against the patched RTL | equivalent | equivalent; 1.0's netlist rejected as a difference | `make eco-equiv`, `make eco-equiv-case` |
+| setup at SS, slice / top | >= 0 | +199.9 ps / +112.4 ps | sign-off of each level |
+| hold at FF, slice / top | >= 0 | +8.6 ps / +9.6 ps | sign-off of each level |
+| flat timing, 4 modes, SS and FF | >= 0 | setup +111.8 ps (func SS), hold +8.6 ps (FF, inside a slice) | `make flat-timing` on the sign-off netlists and SPEF |
+| `scan_en` from its port, flat | >= 0 | setup +663.6 ps, hold +4,760.9 ps at SS | `make flat-timing` |
+| observations accepted per 1,000 cycles | >= 1000 | 1000 | sign-off bench, `+test=workload` |
+| first prefetch after a trigger | <= 14 cycles | 14 | sign-off bench, `+test=latency` |
+| BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | sign-off bench, `+test=bist` |
+| BIST on the final netlist | every SRAM passes | 18 of 18; 10 stuck bits and 9 coupling faults read back | `make bist-netlist` |
+| IR drop, slice / top share | <= 0.6% / <= 1.4% | 0.379%, 0.319% / 0.758%, 0.797% (VDD, VSS) | sign-off of each level |
+| worst drop outside the top column, standard cells | within the top share | VDD 0.430%, VSS 0.417% | `make drop-report-top` |
+| power at TT, workload |  | slice 16.2 mW, top 81.2 mW with the four slices | sign-off power |
+| SLVT share | <= 25% | 0% at both levels | `make targets-slice`, `make targets-top` |
+| SRAM path setup slack | >= 60 ps | slice 214.7 ps, top 155.3 ps | targets with sign-off's SS SPEF |
+| channels between partitions | <= 12 um | 10.0 um | `make targets-top` |
+| scan chains | 60 shift | 60 shift (longest 420) | `make scan-shift-top` |
+| no control output unknown after reset | four-state simulation | pass, 1,056 prefetches after the write of 0x7 | `make xcheck-eco` |
+| coverage, lines and branches | >= 90% | 100% / 100% at both levels | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 17 of 20; top 28 of 30, 20 of 20 | sign-off mutants |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, tpf_slice and tpf_top_eco, release bars | make signoff --release |
+
+SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
+
+`make handoff` builds release 1.1's views from the ECO's database and its sign-off, and
+`make handoff-check` also shows that 1.1's LEF equals 1.0's and lists each Liberty arc
+that moved by more than 0.5 ps: in the release clone (brought to 83ac5f5 for two hand-off fixes that change no design
+file) every check passed, the LEF equals 1.0's (354 pins, 3,044 lines), the Liberty arcs
+are within 0.7 ps of flat timing, and the arcs that moved are `hwdata[0]`'s hold (by
+1.6 to 3.4 ps at the three corners, since the OR2 left that path) and its setup by 0.6 ps,
+and four `hrdata[3]` tables by up to 0.56 ps and one `hrdata[2]` table in its index
+shape at the slow corner. `runs/release_1v1.rst` lists them.
+
+Open in release 1.1:
+
+- The `scan_en` fan-out is a buffer chain of about 2.2 ns at SS, because the flow's mode
+  does not time `scan_en` (its comment there says it changes only with the clocks stopped,
+  while shift and capture time it switching with the clocks running). It meets only with
+  the falling-edge launch that the integration notes require.
+- The assembled GDS repeats some shapes inside standard cells, most of them already
+  repeated in the kit's own cell layouts (AO21x1_ASAP7_75t_L has 13 in the kit's GDS and
+  14 in the slice's). The SRAMs are empty cells by name, since the kit has no layout for them.
+- Three cases of the 1.1 specification have no directed test (rows E4 to E6 of
+  `doc/design_review.rst`), and the bench cannot see whether a configuration transfer is
+  in flight.
+- Hold at FF stays thin (+8.6 ps in the slice, +9.6 ps at the top), the top's drop is met
+  only with a 50 um bump array, and DRC runs on sign-off's sampled windows.
 
 ## Release 1.0
 
@@ -34,6 +107,11 @@ assembled GDS, the top's L-shaped LEF, its Liberty at three corners, both routed
 SPEF at SS and FF, an SDC per mode, the slice's LEF and Liberty, and a manifest), and
 `make handoff-check` loads each in the tool that reads it. `runs/release.rst` has the
 record and what stays open; `doc/integration.rst` has the notes for chip integration.
+
+At a later commit release 1.0 still builds: `make route-top` rebuilds its routed top
+(the flow's base variant, which the ECO starts from), `signoff run signoff/tpf_top.toml`
+signs it off by name, and `make handoff HANDOFF_VARIANT=base HANDOFF_TOP_RUN=tpf_top`
+builds its views. A clone of ede74b4 gives release 1.0 as it was signed off.
 
 ## RTL freeze
 
@@ -47,7 +125,7 @@ or a failing test. At the freeze the floorplan is:
 | slice outline, from 54% starting utilization | 104.706 x 98.280 um (core 102.546 x 96.120 um, 54.01%) |
 | slice gap, top column | 10.0 um between slices, column 110.0 um wide at x = 118.706 um |
 
-## Targets
+## Targets of release 1.0
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -85,8 +163,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs three lanes side by side at pinned thread counts: sign-off's lock, design, bench,
-coverage and mutant checks; the slice's synthesis and global placement, held to its
+It runs four lanes side by side at pinned thread counts: sign-off's lock, design, bench,
+coverage and mutant checks, on release 1.0's configuration and on release 1.1's (the
+patched copy); the slice's synthesis and global placement, held to its
 constraints in every mode and to its floorplan, its netlist proved equal to the RTL, and
 sign-off's early check on it; and the top's synthesis with its early check. It prints each
 step's time and one line of totals, and took 12.5 minutes on a clean checkout.
@@ -95,9 +174,11 @@ The sign-off of the design, outside CI, is:
 
     make signoff
 
-It rebuilds both levels from synthesis to GDS, runs `signoff run` whole on the slice and
-then on the top, and runs the own checks on the sign-off netlists and parasitics. It stops
-at the first failure, ends with one line for each step, and took 81 minutes on 8 threads.
+It rebuilds both levels from synthesis to GDS, then release 1.1's ECO on 1.0's routed top
+with its equivalence proof and bad case, runs `signoff run` whole on the slice and then on
+the ECO's top (`signoff/tpf_top_eco.toml`), and runs the own checks on their sign-off
+netlists and parasitics. It stops at the first failure and ends with one line for each
+step.
 `make signoff SIGNOFF_FLAGS=--release` runs sign-off's release bars instead.
 
 Other targets:
@@ -108,10 +189,12 @@ Other targets:
 | `make place-slice`, `make route-slice`, `make views-slice` | the slice through placement, to GDS, and its abstract and timing views |
 | `make place-top`, `make route-top` | the top with four slice instances |
 | `make checks-slice`, `make checks-top` | the project's own checks: scan shift, four-state reset, flat timing with clock arrival and `scan_en`, SLVT share, utilization, channels, SRAM path slack, the top's feed points, its drop outside the column, and BIST on the assembled netlist |
+| `make eco-src`, `make eco-top`, `make eco-equiv` | release 1.1: the patched copy, the ECO on 1.0's routed top, its proof against the patched RTL |
+| `make xcheck-eco`, `make eco-paths` | the four-state reset check on the patched copy; setup and hold through the ECO's gate before and after |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/`, and their checks in the tools that read them |
 | `make floorplan-picture-top`, `make floorplan-picture-slice` | pictures of the routed levels with the macros named |
 | `make model` | the Murphi protocol models (outside CI) |
-| `signoff run signoff/tpf_slice.toml`, then `signoff/tpf_top.toml` | sign-off of each level; the top's levels check needs the slice's whole run in `build/signoff/tpf_slice` |
+| `signoff run signoff/tpf_slice.toml`, then `signoff/tpf_top_eco.toml` (release 1.1) or `signoff/tpf_top.toml` (release 1.0) | sign-off of each level; the top's levels check needs the slice's whole run in `build/signoff/tpf_slice` |
 
 `build/` may be a link to a folder outside the checkout. Everything rebuilds from committed
 files.
