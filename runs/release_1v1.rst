@@ -112,4 +112,5 @@ What was not run
 - The release run did not run release 1.0's top sign-off; ``signoff run
   signoff/tpf_top.toml`` still signs it off by name, and the clone rebuilt its database.
 - CI took 24 minutes on a clean clone while this run used the machine (1,442 s, every
-  step passing); it was not timed on an idle machine.
+  step passing). With its function lanes at six threads it passed in 869 s on an idle
+  machine (clean clone of 8ec3475).

@@ -168,7 +168,7 @@ coverage and mutant checks, on release 1.0's configuration and on release 1.1's 
 patched copy); the slice's synthesis and global placement, held to its
 constraints in every mode and to its floorplan, its netlist proved equal to the RTL, and
 sign-off's early check on it; and the top's synthesis with its early check. It prints each
-step's time and one line of totals, and took 12.5 minutes on a clean checkout.
+step's time and one line of totals, and took 14.5 minutes on a clean checkout of 8ec3475.
 
 The sign-off of the design, outside CI, is:
 
