@@ -1,29 +1,47 @@
 include tools/tools.mk
 
+# SPEED GRADE
+# The 850 MHz grade builds under build/, the 1 GHz grade (GRADE=1ghz) under build/1ghz/,
+# each with its own constraints, flow settings, sign-off configurations and results.
+GRADE ?= 850
+ifeq ($(GRADE),850)
+BUILD := build
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1ghz)
+BUILD := build/1ghz
+GRADE_SUFFIX := _1ghz
+else
+$(error GRADE is 850 or 1ghz)
+endif
+
 REPLAY_STREAMS ?= 12
-SYNTH_DIR      ?= build/synth
-EQ_DIR         ?= build/eq
+SYNTH_DIR      ?= $(BUILD)/synth
+EQ_DIR         ?= $(BUILD)/eq
 
 # RTL files of a level, from its design description, else every file in rtl/
 design_files = $(or $(if $(wildcard designs/$(1).json),$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)),$(wildcard rtl/*.v))
 
 # LEVELS
-SDC_tpf_slice    = constraints/tpf_slice_flow.sdc
+SDC_tpf_slice    = constraints/tpf_slice$(GRADE_SUFFIX)_flow.sdc
 MACROS_tpf_slice = fakeram7_256x34 fakeram_256x64
-SDC_tpf_top      = constraints/tpf_top_flow.sdc
+SDC_tpf_top      = constraints/tpf_top$(GRADE_SUFFIX)_flow.sdc
 MACROS_tpf_top   = fakeram7_2048x39
 BOXES_tpf_top    = tpf_slice
 
+# The 1 GHz grade is built from release 1.1's patched copy, which make eco-src writes.
+grade_files = $(if $(GRADE_SUFFIX),$(addprefix $(BUILD)/eco/src/,$(call design_files,$(1))))
+GRADE_SRC  := $(if $(GRADE_SUFFIX),$(BUILD)/eco/src/designs/tpf_top$(GRADE_SUFFIX).json)
+
 # SYNTHESIS
 .PHONY: synth-slice synth-top
-synth-slice:
-	$(call synthesize,tpf_slice,$(SYNTH_DIR)/tpf_slice)
-synth-top:
-	$(call synthesize,tpf_top,$(SYNTH_DIR)/tpf_top)
+synth-slice: $(GRADE_SRC)
+	$(call synthesize,tpf_slice,$(SYNTH_DIR)/tpf_slice,$(call grade_files,tpf_slice))
+synth-top: $(GRADE_SRC)
+	$(call synthesize,tpf_top,$(SYNTH_DIR)/tpf_top,$(call grade_files,tpf_top))
 
-$(SYNTH_DIR)/%/synth.v:
-	$(call synthesize,$*,$(SYNTH_DIR)/$*)
+$(SYNTH_DIR)/%/synth.v: $(GRADE_SRC)
+	$(call synthesize,$*,$(SYNTH_DIR)/$*,$(call grade_files,$*))
 
 # EQUIVALENCE
 .PHONY: equiv-slice
@@ -48,7 +66,7 @@ netlist-slice-placed:
 	@grep "^NETLIST" $(dir $(PLACED_NETLIST))write_netlist.log
 
 equiv-slice-placed: netlist-slice-placed $(SYNTH_DIR)/tpf_slice/synth.v
-	$(call prove_placed,tpf_slice,$(PLACED_PROVEN),$(SYNTH_DIR)/tpf_slice,$(PLACED_EQ_DIR))
+	$(call prove_placed,tpf_slice,$(PLACED_PROVEN),$(SYNTH_DIR)/tpf_slice,$(PLACED_EQ_DIR),$(call grade_files,tpf_slice))
 
 # The proof must reject the placed netlist with one gate changed, and say so as a
 # difference, not as a refusal or a run out of time.
@@ -65,14 +83,15 @@ equiv-slice-placed-case: netlist-slice-placed
 # EARLY SIGN-OFF
 # Constraints of every mode before routing, on the synthesized netlist unless a placed
 # DEF is given (make early-slice EARLY_SLICE=build/flow/tpf_slice/global_placed.def).
+# GRADE=1ghz runs the 1 GHz grade's configurations.
 EARLY_SLICE ?= $(SYNTH_DIR)/tpf_slice/synth.v
 EARLY_TOP   ?= $(SYNTH_DIR)/tpf_top/synth.v
 
 .PHONY: early-slice early-top
 early-slice: $(EARLY_SLICE)
-	signoff run signoff/tpf_slice.toml -j $(THREADS) --early $<
+	signoff run signoff/tpf_slice$(GRADE_SUFFIX).toml -j $(THREADS) --early $<
 early-top: $(EARLY_TOP)
-	signoff run signoff/tpf_top.toml -j $(THREADS) --early $<
+	signoff run signoff/tpf_top$(GRADE_SUFFIX).toml -j $(THREADS) --early $<
 
 # PLACEMENT AND ROUTING
 -include flow/flow.mk
@@ -83,13 +102,13 @@ early-top: $(EARLY_TOP)
 # endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin.
 GATE_MODES ?= func bist shift capture
 GATE_SDCS  ?= constraints
-GATE_LOG    = build/flow/tpf_slice/logs/asap7/tpf_slice/base/placement_gate.log
+GATE_LOG    = $(BUILD)/flow/tpf_slice/logs/asap7/tpf_slice/base/placement_gate.log
 GATE_MISSES = STA-036[0-9]\].*not found|STA-0471|unconstrained endpoints|GATE FAIL
 
 .PHONY: gate-slice
 gate-slice:
 	@for mode in $(GATE_MODES); do \
-	  GATE_MODE=$$mode GATE_SDC=$(abspath $(GATE_SDCS))/tpf_slice_$$mode.sdc \
+	  GATE_MODE=$$mode GATE_SDC=$(abspath $(GATE_SDCS))/tpf_slice$(GRADE_SUFFIX)_$$mode.sdc \
 	    $(MAKE) --no-print-directory script-slice SCRIPT=flow/scripts/placement_gate.tcl > /dev/null 2>&1; \
 	  status=$$?; \
 	  grep -E "$(GATE_MISSES)" $(GATE_LOG) | head -20; \

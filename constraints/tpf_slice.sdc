@@ -2,10 +2,14 @@
 # Times in ps, capacitances in fF.
 
 # CLOCK
+# The 1 GHz grade's mode files set functional_period to 1000 before sourcing this file.
+if {![info exists functional_period]} {
+    set functional_period 1176
+}
 if {$sdc_mode in {shift capture}} {
     set core_period 10000
 } else {
-    set core_period 1176
+    set core_period $functional_period
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
@@ -80,14 +84,18 @@ set core [at_mean_arrival clk_core]
 # and 270 um from the intake. Estimates at the slow corner with derates: 70 ps for a flop
 # and its port buffer, 130 ps for 230 um of M4 and M5 with one repeater, 50 ps for an input
 # buffer and setup, and 600 ps for an input into logic. Each side gets its estimate and half
-# of what is left of 1141 ps (the period less setup uncertainty), rounded to 10 ps. The last
-# column is the worst inside delay after synthesis at 12 streams, with ideal wires
-# and the outputs loaded as above (fine_valid 550 and rst_n 600 among the inputs into logic).
+# of what is left of the functional period less setup uncertainty (1141 ps at 850 MHz, 965
+# ps at 1 GHz), and the delay is rounded to 10 ps. The synthesis column is the worst inside
+# delay after the 850 MHz grade's synthesis at 12 streams, with ideal wires and the outputs
+# loaded as above (fine_valid 550 and rst_n 600 among the inputs into logic).
 #
-#   link kind            ports                                outside  inside  delay  synthesis
-#   input into a flop    obs_*, fb_*, pos_*, cfg_*, bist_start    200      50    650         40
-#   input into logic     rst_n, the ready inputs, fine_*          200     600    370        600
-#   output from a flop   every output but scan_out                180      70    630        350
+#   link kind            ports                                outside  inside  850 MHz  1 GHz  synthesis
+#   input into a flop    obs_*, fb_*, pos_*, cfg_*, bist_start    200      50      650    560         40
+#   input into logic     rst_n, the ready inputs, fine_*          200     600      370    280        600
+#   output from a flop   every output but scan_out                180      70      630    540        350
+proc link_budget {period outside inside} {
+    expr {round(($outside + ($period - 35 - $outside - $inside) / 2.0) / 10.0) * 10}
+}
 set data_inputs [get_ports {obs_valid obs_page* obs_offset* obs_set* obs_tag* obs_miss
                             fb_valid fb_set* fb_tag* fb_kind* pos_valid pos_entry* pos_position*
                             pos_count* cfg_* bist_start}]
@@ -98,11 +106,11 @@ set link_outputs [get_ports {obs_ready fb_ready open_valid open_entry* pos_ready
                              trig_position* fine_ready rpl_valid rpl_line* rpl_confidence*
                              rpl_depth* bist_done bist_fail* stat_* init_done}]
 
-set_input_delay {*}$core -max 650 $data_inputs
+set_input_delay {*}$core -max [link_budget $functional_period 200 50] $data_inputs
 set_input_delay {*}$core -min 0 $data_inputs
-set_input_delay {*}$core -max 370 $control_inputs
+set_input_delay {*}$core -max [link_budget $functional_period 200 600] $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
-set_output_delay {*}$core -max 630 $link_outputs
+set_output_delay {*}$core -max [link_budget $functional_period 180 70] $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 
 # TEST PORTS
@@ -129,10 +137,22 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # FLOW MODE
 # The flow's mode times every mode's paths at the functional clocks, for synthesis and
 # repair.
-if {$sdc_mode eq "flow"} {
+if {$sdc_mode eq "flow" && [info exists scan_enable_bound]} {
+    # test_mode changes only between test phases, with the clocks stopped, so its own
+    # arrival is not timed.
+    set_false_path -from [get_ports test_mode]
+    # scan_en switches with the test clocks running, so the 1 GHz grade's flow bounds it
+    # from its port to every scan flop and clock gate, which makes repair build it as a
+    # buffer tree. Its hold is timed in the shift and capture modes, from the test clocks'
+    # falling edge.
+    set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+} elseif {$sdc_mode eq "flow"} {
     # test_mode and scan_en change only between test phases, with the clocks stopped,
     # so their own arrival is not timed.
     set_false_path -from [get_ports {test_mode scan_en}]
+}
+if {$sdc_mode eq "flow"} {
     # The collars' bypass registers load only in test mode, where the clocks run at 10 ns,
     # so here they get a second cycle. The capture mode times them at 10 ns.
     set bypass [get_cells -hierarchical *bypass_q*]

@@ -2,12 +2,16 @@
 # Times in ps, capacitances in fF.
 
 # CLOCKS
-# In scan both clocks come from the tester at 10 ns.
+# In scan both clocks come from the tester at 10 ns. The 1 GHz grade's mode files set
+# functional_period to 1000 before sourcing this file.
+if {![info exists functional_period]} {
+    set functional_period 1176
+}
 if {$sdc_mode in {shift capture}} {
     set core_period 10000
     set ahb_period 10000
 } else {
-    set core_period 1176
+    set core_period $functional_period
     set ahb_period 2000
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -131,17 +135,17 @@ set_false_path -hold -from [get_ports hresetn]
 # Configuration and core accesses cross by request and acknowledge, each through a
 # two-flop synchronizer, with address and data held stable until the acknowledge
 # returns. Status crosses as synchronized levels. Each path from a crossing's source
-# register is bounded by one core period, without clock latency, so that the held data
-# settle well before the synchronized request that qualifies them.
+# register is bounded by one functional core period, without clock latency, so that the
+# held data settle well before the synchronized request that qualifies them.
 set from_ahb [get_cells {u_ahb/cfg_req_q* u_ahb/cfg_data_q* u_ahb/access_req_q*
                          u_ahb/access_addr_q* u_ahb/access_write_q* u_ahb/access_wdata_q*}]
 set from_core [get_cells {u_core_regs/cfg_ack_q* u_core_regs/access_ack_q*
                           u_core_regs/access_rdata_q* u_core_regs/access_error_q*
                           u_core_regs/status_q*}]
-set_max_delay 1176 -ignore_clock_latency -from $from_ahb -to [get_clocks clk_core]
+set_max_delay $functional_period -ignore_clock_latency -from $from_ahb -to [get_clocks clk_core]
 # Crossing into clk_core: the receiving flops sample asynchronously, so no hold check.
 set_false_path -hold -from $from_ahb -to [get_clocks clk_core]
-set_max_delay 1176 -ignore_clock_latency -from $from_core -to [get_clocks hclk]
+set_max_delay $functional_period -ignore_clock_latency -from $from_core -to [get_clocks hclk]
 # Crossing into hclk: the receiving flops sample asynchronously, so no hold check.
 set_false_path -hold -from $from_core -to [get_clocks hclk]
 
@@ -183,10 +187,22 @@ foreach chain [lsort -integer [lmap port [get_ports scan_in*] {regsub {.*\[(\d+)
 # FLOW MODE
 # The flow's mode times every mode's paths at the functional clocks, for synthesis and
 # repair.
-if {$sdc_mode eq "flow"} {
+if {$sdc_mode eq "flow" && [info exists scan_enable_bound]} {
+    # test_mode changes only between test phases, with the clocks stopped, so its own
+    # arrival is not timed.
+    set_false_path -from [get_ports test_mode]
+    # scan_en switches with the test clocks running, so the 1 GHz grade's flow bounds it
+    # from its port to every scan flop, clock gate and slice pin, which makes repair build
+    # it as a buffer tree. Its hold is timed in the shift and capture modes, from the test
+    # clocks' falling edge.
+    set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+} elseif {$sdc_mode eq "flow"} {
     # test_mode and scan_en change only between test phases, with the clocks stopped,
     # so their own arrival is not timed.
     set_false_path -from [get_ports {test_mode scan_en}]
+}
+if {$sdc_mode eq "flow"} {
     # The collars' bypass registers load only in test mode, where the clocks run at 10 ns,
     # so here they get a second cycle. The capture mode times them at 10 ns.
     set bypass [get_cells -hierarchical *bypass_q*]

@@ -4,10 +4,10 @@
 # checkout, so that make still rebuilds 1.0. The patched copy is synthesized only as the
 # equivalence reference. The layout change is flow/scripts/eco_top.tcl on 1.0's routed
 # top, written as the flow variant "eco" beside the base one.
-ECO_DIR     := build/eco
+ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN  := $(ECO_SRC)/designs/tpf_top.json
+ECO_DESIGN  := $(ECO_SRC)/designs/tpf_top$(GRADE_SUFFIX).json
 ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_RESULTS := $(FLOW_BUILD)/tpf_top/results/asap7/tpf_top/eco
 ECO_LOGS    := $(FLOW_BUILD)/tpf_top/logs/asap7/tpf_top/eco
@@ -18,11 +18,14 @@ eco_flow     = $(call flow_make,tpf_top,$(TOP_NETLIST),$(TOP_SDC)) FLOW_VARIANT=
 .PHONY: eco-src eco-synth eco-top eco-netlist eco-equiv eco-equiv-case
 
 # PATCHED COPY
-# The copy's design description names the copy's files, so that sign-off and the checks
-# read the patched RTL, bench and model.
+# The copy's design descriptions name the copy's files, so that sign-off and the checks
+# read the patched RTL, bench and model. The 1 GHz grade is built from the copy, so both
+# of its levels' descriptions are rewritten.
+ECO_LEVELS := $(if $(GRADE_SUFFIX),tpf_slice$(GRADE_SUFFIX) tpf_top$(GRADE_SUFFIX),tpf_top)
+
 eco-src: $(ECO_DESIGN)
 
-$(ECO_DESIGN): $(ECO_PATCHES) designs/tpf_top.json $(wildcard rtl/*.v tb/*.sv tb/sram/*.v) scripts/xcheck_tb.sv
+$(ECO_DESIGN): $(ECO_PATCHES) $(ECO_LEVELS:%=designs/%.json) $(wildcard rtl/*.v tb/*.sv tb/sram/*.v) scripts/xcheck_tb.sv
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/scripts
 	cp -r rtl tb designs $(ECO_SRC)/
@@ -31,12 +34,15 @@ $(ECO_DESIGN): $(ECO_PATCHES) designs/tpf_top.json $(wildcard rtl/*.v tb/*.sv tb
 	  echo "applying $$patch"; \
 	  patch -p1 -F0 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	python3 -c 'import json, sys; \
-	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' designs/tpf_top.json $(ECO_SRC) $@
+	for level in $(ECO_LEVELS); do \
+	  python3 -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	    design["files"] = [prefix + name for name in design["files"]]; \
+	    design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	    design["model"] = prefix + design["model"]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' designs/$$level.json $(ECO_SRC) $(ECO_SRC)/designs/$$level.json \
+	    || exit 1; \
+	done
 
 # REFERENCE SYNTHESIS
 eco-synth: $(ECO_SYNTH)/synth.v
@@ -100,8 +106,8 @@ eco-equiv-case: $(ECO_SYNTH)/synth.v
 # PATHS THROUGH THE ECO'S GATE
 # For the run record: worst setup and hold through each pin of the rewired gate, before
 # (1.0's database and sign-off parasitics) and after, at both sign-off corners.
-ECO_PATHS_BEFORE ?= $(TOP_RESULTS)/6_final.odb build/signoff/tpf_top/parasitics
-ECO_PATHS_AFTER  ?= $(ECO_RESULTS)/6_final.odb build/signoff/tpf_top_eco/parasitics
+ECO_PATHS_BEFORE ?= $(TOP_RESULTS)/6_final.odb $(BUILD)/signoff/tpf_top/parasitics
+ECO_PATHS_AFTER  ?= $(ECO_RESULTS)/6_final.odb $(BUILD)/signoff/tpf_top_eco/parasitics
 eco_slice_lib     = $(SLICE_ABSTRACT)/tpf_slice_$(if $(filter SS,$(1)),slow,fast).lib
 
 # $(1) before or after, $(2) database, $(3) parasitics folder, $(4) corner

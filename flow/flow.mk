@@ -3,16 +3,16 @@
 # synthesized netlist on. PNR names the place and route tool (tools/tools.mk).
 FLOW_DIR      := $(abspath flow)
 FLOW_SCRIPTS  := $(FLOW_DIR)/scripts
-FLOW_BUILD    := $(abspath build/flow)
+FLOW_BUILD    := $(abspath $(BUILD)/flow)
 FLOW_THREADS  ?= 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OPENROAD_VIEWER ?= openroad
 KLAYOUT         ?= klayout
 
-SLICE_NETLIST ?= build/synth/tpf_slice/synth.v
-SLICE_SDC     ?= constraints/tpf_slice_flow.sdc
-TOP_NETLIST   ?= build/synth/tpf_top/synth.v
-TOP_SDC       ?= constraints/tpf_top_flow.sdc
+SLICE_NETLIST ?= $(SYNTH_DIR)/tpf_slice/synth.v
+SLICE_SDC     ?= constraints/tpf_slice$(GRADE_SUFFIX)_flow.sdc
+TOP_NETLIST   ?= $(SYNTH_DIR)/tpf_top/synth.v
+TOP_SDC       ?= constraints/tpf_top$(GRADE_SUFFIX)_flow.sdc
 PNR_EXE        = $(shell command -v $(PNR))
 
 # The slice is filled with plain fillers only, because decap cells placed
@@ -28,7 +28,7 @@ flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # the rules below, so the stock synthesis step is marked as done (-o).
 flow_make = test -n "$(PNR_EXE)" || { echo "no place and route tool: set PNR"; exit 1; }; \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+    DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config$(GRADE_SUFFIX).mk WORK_HOME=$(FLOW_BUILD)/$(1) \
     FLOW_SCRIPTS=$(FLOW_SCRIPTS) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
     SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)' DONT_BUFFER_PORTS=1 SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
@@ -230,7 +230,7 @@ FLOORPLAN_CASE  := tests/cases/floorplan_pin_side
 
 .PHONY: check-floorplan check-floorplan-top
 check-floorplan:
-	CHECK_DEF=$(CHECK_SLICE_DEF) CHECK_CONFIG=$(FLOW_DIR)/tpf_slice/config.mk CHECK_LEFS="$(SLICE_LEFS)" \
+	CHECK_DEF=$(CHECK_SLICE_DEF) CHECK_CONFIG=$(FLOW_DIR)/tpf_slice/config$(GRADE_SUFFIX).mk CHECK_LEFS="$(SLICE_LEFS)" \
 	  $(OPENROAD_VIEWER) -no_splash -exit scripts/check_floorplan.tcl
 	@mkdir -p $(FLOW_BUILD)
 	@if CHECK_DEF=$(FLOORPLAN_CASE)/placed.def CHECK_CONFIG=$(FLOORPLAN_CASE)/config.mk CHECK_LEFS="$(SLICE_LEFS)" \
@@ -241,5 +241,5 @@ check-floorplan:
 	@echo "check_floorplan rejected the bad case $(FLOORPLAN_CASE), as it must"
 
 check-floorplan-top:
-	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_CONFIG=$(FLOW_DIR)/tpf_top/config.mk CHECK_LEFS="$(TOP_LEFS)" \
+	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_CONFIG=$(FLOW_DIR)/tpf_top/config$(GRADE_SUFFIX).mk CHECK_LEFS="$(TOP_LEFS)" \
 	  $(OPENROAD_VIEWER) -no_splash -exit scripts/check_floorplan.tcl

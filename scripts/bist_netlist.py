@@ -123,7 +123,9 @@ def main():
     for path in bench["files"]:
         if not Path(path).is_file():
             fail(f"no bench file {path}")
-    plusargs = {name: run_plusargs(bench, name) for name in args.run}
+    # The bench runs at the first clock's period, as the design gives it for the grade.
+    period = design["clocks"][0]["period_ns"]
+    plusargs = {name: run_plusargs(bench, name) + [f"+period_ns={period}"] for name in args.run}
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 

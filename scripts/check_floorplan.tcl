@@ -1,12 +1,13 @@
 # SETTINGS
-proc read_settings { path } {
-  set settings [dict create]
+# A grade's settings include the level's own and override some of them, so an include
+# is read in place and a later value wins, as in make.
+proc read_settings { path {settings {}} } {
   set file [open $path]
   foreach line [split [read $file] "\n"] {
-    if { [regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value] } {
-      if { ![dict exists $settings $name] } {
-        dict set settings $name $value
-      }
+    if { [regexp {^\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$} $line -> name] } {
+      set settings [read_settings [file join [file dirname $path] $name] $settings]
+    } elseif { [regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value] } {
+      dict set settings $name $value
     }
   }
   close $file

@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Each check is also run on a bad input from tests/cases, which it must reject with the
 # message named in its rule, so that a check that has stopped judging is seen at once.
-CHECKS_DIR    := build/checks
+CHECKS_DIR    := $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_PNR      = timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) -threads $(THREADS)
 
@@ -12,7 +12,7 @@ CHECK_LEFS  = $(addprefix $(ASAP7_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t
                 fakeram7_256x34.lef fakeram_256x64.lef fakeram7_2048x39.lef)
 SRAM_LIBS   = $(addprefix $(ASAP7_DIR)/lib/NLDM/,fakeram7_256x34.lib fakeram_256x64.lib fakeram7_2048x39.lib)
 RC_SCRIPT   = $(ASAP7_DIR)/setRC.tcl
-results_of  = build/flow/$(1)/results/asap7/$(1)/base
+results_of  = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
 
 # Cell libraries of every threshold voltage at a corner (SS or FF), with the SRAMs.
 corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -42,10 +42,10 @@ checks-top: scan-shift-top flat-timing targets-top feed-points-top drop-report-t
 # one (SCAN_SLICE_NETLIST=build/signoff/tpf_slice/layout/final.v).
 SCAN_SLICE_DB      ?= $(call results_of,tpf_slice)/3_place.odb
 SCAN_SLICE_NETLIST ?=
-SCAN_SLICE_CHAINS  ?= build/flow/tpf_slice/scan_chains.txt
+SCAN_SLICE_CHAINS  ?= $(BUILD)/flow/tpf_slice/scan_chains.txt
 SCAN_TOP_DB        ?= $(call results_of,tpf_top)/3_place.odb
 SCAN_TOP_NETLIST   ?=
-SCAN_TOP_CHAINS    ?= build/flow/tpf_top/reports/asap7/tpf_top/base/scan_chains.txt
+SCAN_TOP_CHAINS    ?= $(BUILD)/flow/tpf_top/reports/asap7/tpf_top/base/scan_chains.txt
 SCAN_TOP_SLICES    ?= u_slice0:12 u_slice1:24 u_slice2:36 u_slice3:48
 SCAN_SRAM_MODELS    = tb/sram/fakeram7_256x34.v tb/sram/fakeram_256x64.v tb/sram/fakeram7_2048x39.v
 SCAN_CASE          := tests/cases/scan_swapped_flops
@@ -81,8 +81,8 @@ scan-shift-top:
 # The bench's BIST and planted-fault runs, with their plusargs from the run list, on the
 # top's routed netlist with the slice's in all four instances. The bad case ties one
 # slice's record way 1 fail flag high in a copy of the top's netlist.
-BIST_TOP_NETLIST   ?= build/signoff/tpf_top/layout/final.v
-BIST_SLICE_NETLIST ?= build/signoff/tpf_slice/layout/final.v
+BIST_TOP_NETLIST   ?= build/signoff/tpf_top$(GRADE_SUFFIX)/layout/final.v
+BIST_SLICE_NETLIST ?= build/signoff/tpf_slice$(GRADE_SUFFIX)/layout/final.v
 BIST_RUNS          ?= bist bist_fault
 BIST_DIR           := $(CHECKS_DIR)/bist_netlist
 BIST_CASE          := tests/cases/bist_netlist_tied_fail
@@ -136,11 +136,11 @@ xcheck-eco: $(ECO_DESIGN)
 FLAT_MODES         ?= func bist shift capture
 FLAT_CORNERS       ?= slow fast
 FLAT_SLICES        ?= u_slice0 u_slice1 u_slice2 u_slice3
-FLAT_TOP_NETLIST   ?= build/signoff/tpf_top/layout/final.v
-FLAT_SLICE_NETLIST ?= build/signoff/tpf_slice/layout/final.v
-FLAT_TOP_SPEF      ?= build/signoff/tpf_top/parasitics/@CORNER@.spef
-FLAT_SLICE_SPEF    ?= build/signoff/tpf_slice/parasitics/@CORNER@.spef
-FLAT_SLICE_DEF     ?= build/flow/tpf_slice/placed.def
+FLAT_TOP_NETLIST   ?= build/signoff/tpf_top$(GRADE_SUFFIX)/layout/final.v
+FLAT_SLICE_NETLIST ?= build/signoff/tpf_slice$(GRADE_SUFFIX)/layout/final.v
+FLAT_TOP_SPEF      ?= build/signoff/tpf_top$(GRADE_SUFFIX)/parasitics/@CORNER@.spef
+FLAT_SLICE_SPEF    ?= build/signoff/tpf_slice$(GRADE_SUFFIX)/parasitics/@CORNER@.spef
+FLAT_SLICE_DEF     ?= $(BUILD)/flow/tpf_slice/placed.def
 SETUP_CASE         := tests/cases/slice_setup_uncertainty
 SCAN_EN_CASE       := tests/cases/scan_en_held
 
@@ -149,8 +149,13 @@ SCAN_EN_CASE       := tests/cases/scan_en_held
 # gives sign-off's figures, about 30 times slower.
 FLAT_TIMER ?= $(CHECK_PNR)
 
+# The 1 GHz grade bounds scan_en's insertion delay, from its port to the latest SE pin.
+FLAT_SCAN_EN_MAX_PS ?= $(if $(GRADE_SUFFIX),1000)
+SCAN_EN_TREE_CASE   ?= $(BUILD)/flow/tpf_slice/global_placed.def
+
 # $(1) mode, $(2) corner, $(3) SDC, $(4) the level's inputs as variables
 flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LEFS="$(CHECK_LEFS)" \
+  $(if $(FLAT_SCAN_EN_MAX_PS),FLAT_SCAN_EN_MAX_PS=$(FLAT_SCAN_EN_MAX_PS)) \
   FLAT_LIBS="$(call corner_libs,$(call corner_name,$(2)))" $(4) $(FLAT_TIMER) scripts/flat_timing.tcl
 
 flat_top_inputs = FLAT_TOP=tpf_top FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" \
@@ -161,20 +166,23 @@ flat_slice_inputs = FLAT_DEF=$(FLAT_SLICE_DEF) FLAT_ESTIMATE=$(RC_SCRIPT) FLAT_I
 flat-timing:
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
-	  ( $(call logged,$(call flat_run,$(mode),$(corner),constraints/tpf_top_$(mode).sdc, \
+	  ( $(call logged,$(call flat_run,$(mode),$(corner),constraints/tpf_top$(GRADE_SUFFIX)_$(mode).sdc, \
 	    $(call flat_top_inputs,$(corner))),$(CHECKS_DIR)/flat/top_$(mode)_$(corner).log) ) || failed=1;)) \
 	exit $$failed
 
 flat-timing-slice:
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
-	  ( $(call logged,$(call flat_run,$(mode),$(corner),constraints/tpf_slice_$(mode).sdc, \
+	  ( $(call logged,$(call flat_run,$(mode),$(corner),constraints/tpf_slice$(GRADE_SUFFIX)_$(mode).sdc, \
 	    $(flat_slice_inputs)),$(CHECKS_DIR)/flat/slice_$(mode)_$(corner).log) ) || failed=1;)) \
 	exit $$failed
 	@$(call reject,$(call flat_run,func,slow,$(SETUP_CASE)/tpf_slice_func.sdc,$(flat_slice_inputs)), \
 	  ^FAIL flat_timing func slow: setup -,$(CHECKS_DIR)/flat/case.log)
 	@$(call reject,$(call flat_run,shift,fast,$(SCAN_EN_CASE)/tpf_slice_shift.sdc,$(flat_slice_inputs)), \
 	  ^FAIL flat_timing shift fast: scan_en reaches no timing check,$(CHECKS_DIR)/flat/scan_en_case.log)
+	@$(if $(FLAT_SCAN_EN_MAX_PS),$(call reject,$(call flat_run,shift,slow,constraints/tpf_slice$(GRADE_SUFFIX)_shift.sdc, \
+	  FLAT_DEF=$(SCAN_EN_TREE_CASE) FLAT_ESTIMATE=$(RC_SCRIPT) FLAT_IDEAL_CLOCKS=1), \
+	  ^FAIL flat_timing shift slow: scan_en insertion delay,$(CHECKS_DIR)/flat/scan_en_tree_case.log))
 
 # TARGETS
 # The starting utilization is read from the floorplan step's database, the rest from the
@@ -182,9 +190,9 @@ flat-timing-slice:
 TARGET_SLICE_START ?= $(call results_of,tpf_slice)/2_1_floorplan.odb
 TARGET_SLICE_DB    ?= $(call results_of,tpf_slice)/3_place.odb
 TARGET_TOP_DB      ?= $(call results_of,tpf_top)/3_place.odb
-TARGET_TOP_DEF     ?= build/flow/tpf_top/global_placed.def
-TARGET_SLICE_LEF   ?= build/flow/tpf_slice/abstract/tpf_slice.lef
-TARGET_SLICE_LIB   ?= build/flow/tpf_slice/abstract/tpf_slice_slow.lib
+TARGET_TOP_DEF     ?= $(BUILD)/flow/tpf_top/global_placed.def
+TARGET_SLICE_LEF   ?= $(BUILD)/flow/tpf_slice/abstract/tpf_slice.lef
+TARGET_SLICE_LIB   ?= $(BUILD)/flow/tpf_slice/abstract/tpf_slice_slow.lib
 
 # Without a SPEF the clocks are ideal and parasitics are estimated from the placement.
 target_timing = TARGET_LIBS="$(call corner_libs,SS) $(2)" TARGET_SDC=$(1) TARGET_SRAMS="fakeram*" \
@@ -196,7 +204,7 @@ targets-slice:
 	@$(call logged,TARGET_LEVEL=tpf_slice TARGET_CHECKS=utilization TARGET_DB=$(TARGET_SLICE_START) \
 	  $(CHECK_PNR) scripts/targets.tcl,$(CHECKS_DIR)/targets/slice_start.log)
 	@$(call logged,TARGET_LEVEL=tpf_slice TARGET_CHECKS="slvt sram_slack" TARGET_DB=$(TARGET_SLICE_DB) \
-	  $(call target_timing,constraints/tpf_slice_func.sdc,,$(TARGET_SLICE_SPEF)) \
+	  $(call target_timing,constraints/tpf_slice$(GRADE_SUFFIX)_func.sdc,,$(TARGET_SLICE_SPEF)) \
 	  $(CHECK_PNR) scripts/targets.tcl,$(CHECKS_DIR)/targets/slice.log)
 	@$(call reject,TARGET_LEVEL=tpf_slice TARGET_CHECKS=sram_slack TARGET_DB=$(TARGET_SLICE_DB) \
 	  $(call target_timing,$(SETUP_CASE)/tpf_slice_func.sdc,,) $(CHECK_PNR) scripts/targets.tcl, \
@@ -210,7 +218,7 @@ targets-top:
 	  TARGET_LEFS="$(CHECK_LEFS) $(TARGET_SLICE_LEF)" TARGET_DEF=$(TARGET_TOP_DEF) \
 	  $(CHECK_PNR) scripts/targets.tcl,$(CHECKS_DIR)/targets/top_channels.log) ) || failed=1; \
 	( $(call logged,TARGET_LEVEL=tpf_top TARGET_CHECKS="slvt sram_slack" TARGET_DB=$(TARGET_TOP_DB) \
-	  $(call target_timing,constraints/tpf_top_func.sdc,$(TARGET_SLICE_LIB),$(TARGET_TOP_SPEF)) \
+	  $(call target_timing,constraints/tpf_top$(GRADE_SUFFIX)_func.sdc,$(TARGET_SLICE_LIB),$(TARGET_TOP_SPEF)) \
 	  $(CHECK_PNR) scripts/targets.tcl,$(CHECKS_DIR)/targets/top.log) ) || failed=1; \
 	( $(call reject,TARGET_LEVEL=tpf_top TARGET_CHECKS=channels TARGET_PARTITION=tpf_slice \
 	  TARGET_LEFS="$(CHECK_LEFS) tests/cases/channel_wide/tpf_slice.lef" \
@@ -234,7 +242,7 @@ feed-points-top:
 # DROP OUTSIDE THE TOP COLUMN
 # The worst pin of each net inside and outside the top column, from sign-off's drop
 # analysis of the top. The bad case has a line cut short.
-DROP_IR  ?= build/signoff/tpf_top/ir
+DROP_IR  ?= build/signoff/tpf_top$(GRADE_SUFFIX)/ir
 DROP_LOG ?= $(FLOW_BUILD)/tpf_top/logs/asap7/tpf_top/base/2_1_floorplan.log
 drop-report-top:
 	@$(call logged,python3 scripts/drop_report.py $(DROP_IR) $(DROP_LOG),$(CHECKS_DIR)/drop/top.log)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the landing checks in four lanes side by side and prints one line of totals.
+# Runs the landing checks in six lanes side by side and prints one line of totals.
 # Each lane keeps its steps in order, at a pinned thread count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -58,17 +58,42 @@ top_lane() {
   step top early_top make early-top THREADS="$LANE_THREADS"
 }
 
+# 1 GHZ GRADE
+# Function of both levels' configurations, then the slice through global placement with
+# its gates, and both levels' early sign-off.
+grade_function_lane() {
+  step grade_function grade_slice_function signoff run signoff/tpf_slice_1ghz.toml --only lock,design,bench \
+    -j "$LANE_THREADS" --out build/ci/slice_1ghz_function
+  step grade_function grade_top_function  signoff run signoff/tpf_top_1ghz.toml --only lock,design,bench \
+    -j "$LANE_THREADS" --out build/ci/top_1ghz_function
+}
+
+grade_layout_lane() {
+  step grade_layout grade_synth_slice make GRADE=1ghz synth-slice THREADS="$LANE_THREADS"
+  step grade_layout grade_gpl_slice   make GRADE=1ghz gpl-slice FLOW_THREADS="$LANE_THREADS"
+  step grade_layout grade_gate_slice  make GRADE=1ghz gate-slice FLOW_THREADS="$LANE_THREADS"
+  step grade_layout grade_floorplan   make GRADE=1ghz check-floorplan
+  step grade_layout grade_early_slice make GRADE=1ghz early-slice THREADS="$LANE_THREADS" \
+    EARLY_SLICE=build/1ghz/flow/tpf_slice/global_placed.def
+  step grade_layout grade_synth_top   make GRADE=1ghz synth-top THREADS="$LANE_THREADS"
+  step grade_layout grade_early_top   make GRADE=1ghz early-top THREADS="$LANE_THREADS"
+}
+
 start=$(date +%s)
+# Both 1 GHz lanes read the grade's patched copy, so it is written once, ahead of them.
+step grade_function grade_src make GRADE=1ghz eco-src
 function_lane &
 eco_lane &
 slice_lane &
 top_lane &
+grade_function_lane &
+grade_layout_lane &
 wait
 
 passed=0
 failed=0
 failures=""
-for lane in function eco slice top; do
+for lane in function eco slice top grade_function grade_layout; do
   echo "=== lane $lane"
   while read -r verdict name seconds unit; do
     echo "$verdict $name${seconds:+ in $seconds $unit}"

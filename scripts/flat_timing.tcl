@@ -146,6 +146,44 @@ if { $mode in {shift capture} } {
   }
 }
 
+# SCAN ENABLE TREE
+# In shift at the slow corner: the delay from the port to the latest SE pin of a scan flop
+# or clock gate over both levels, and the cells on that path. FLAT_SCAN_EN_MAX_PS bounds it.
+if { $mode eq "shift" && $corner eq "slow" } {
+  set latest ""
+  set latest_arrival -1e30
+  foreach pin [get_pins -hierarchical */SE] {
+    foreach edge { rise fall } {
+      set arrival [get_property $pin arrival_max_$edge]
+      if { $arrival ne "" && $arrival > $latest_arrival } {
+        set latest $pin
+        set latest_arrival $arrival
+      }
+    }
+  }
+  if { $latest eq "" } {
+    fail "scan_en reaches no SE pin"
+  }
+  set path [lindex [find_timing_paths -from [get_ports scan_en] -to $latest -path_delay max] 0]
+  if { $path eq "" } {
+    fail "no path from scan_en to [get_full_name $latest]"
+  }
+  set points [get_property $path points]
+  set insertion [expr { [get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival] }]
+  set depth 0
+  foreach point $points {
+    set pin [get_property $point pin]
+    if { [string first "/" [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "output" } {
+      incr depth
+    }
+  }
+  puts [format "FIGURE flat_scan_en_insertion_ps %.1f, %d cells deep, to %s (%d SE pins)" \
+    $insertion $depth [get_full_name $latest] [llength [get_pins -hierarchical */SE]]]
+  if { [info exists ::env(FLAT_SCAN_EN_MAX_PS)] && $insertion > $::env(FLAT_SCAN_EN_MAX_PS) } {
+    fail [format "scan_en insertion delay %.1f ps is over %s ps" $insertion $::env(FLAT_SCAN_EN_MAX_PS)]
+  }
+}
+
 puts [format "FIGURE flat_setup_wns_%s_%s_ps %.1f" $mode $corner $setup]
 puts [format "FIGURE flat_hold_wns_%s_%s_ps %.1f" $mode $corner $hold]
 if { $setup < 0 || $hold < 0 } {

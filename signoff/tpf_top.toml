@@ -1,10 +1,11 @@
-include = ["signoff/tpf_top.limits.toml", "signoff/tpf_top.common.toml"]
+include = ["signoff/tpf_top.limits.toml", "signoff/tpf_top.common.toml", "signoff/tpf_top.modes.toml"]
 design = "designs/tpf_top.json"
 
 # The slice's views, as its layout run writes them.
 [vars]
 slice_views = "build/flow/tpf_slice/abstract"
 slice_gds = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"
+slice_report = "build/signoff/tpf_slice/report.json"
 
 [files]
 synth = "build/synth/tpf_top/synth.v"

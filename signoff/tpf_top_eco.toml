@@ -1,4 +1,4 @@
-include = ["signoff/tpf_top.limits.toml", "signoff/tpf_top.common.toml"]
+include = ["signoff/tpf_top.limits.toml", "signoff/tpf_top.common.toml", "signoff/tpf_top.modes.toml"]
 design = "build/eco/src/designs/tpf_top.json"
 
 # Release 1.1: release 1.0's routed top with the ECO of flow/scripts/eco_top.tcl, against
@@ -6,6 +6,7 @@ design = "build/eco/src/designs/tpf_top.json"
 [vars]
 slice_views = "build/flow/tpf_slice/abstract"
 slice_gds = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"
+slice_report = "build/signoff/tpf_slice/report.json"
 
 [files]
 synth = "build/eco/synth/synth.v"

@@ -10,8 +10,8 @@ proc report_stage_timing { stage } {
   set file $::env(REPORTS_DIR)/${stage}_summary.rpt
   set channel [open $file w]
   foreach corner $::env(CORNERS) {
-    set setup [get_property [find_timing_paths -path_delay max -corner $corner] slack]
-    set hold [get_property [find_timing_paths -path_delay min -corner $corner] slack]
+    set setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -corner $corner] { get_property $path slack }]]
+    set hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -corner $corner] { get_property $path slack }]]
     set arrival [mean_clock_arrival clk_core $corner]
     puts $channel [format "%s %-5s worst setup slack %7.1f  worst hold slack %6.1f  mean register clock arrival %6.1f" \
       $stage $corner $setup $hold $arrival]

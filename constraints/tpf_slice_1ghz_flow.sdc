@@ -1,0 +1,4 @@
+set sdc_mode flow
+set functional_period 1000
+set scan_enable_bound 1000
+source [file join [file dirname [info script]] tpf_slice.sdc]

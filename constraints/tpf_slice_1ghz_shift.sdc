@@ -1,0 +1,3 @@
+set sdc_mode shift
+set functional_period 1000
+source [file join [file dirname [info script]] tpf_slice.sdc]

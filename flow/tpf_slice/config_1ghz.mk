@@ -1,0 +1,1 @@
+include $(dir $(DESIGN_CONFIG))config.mk

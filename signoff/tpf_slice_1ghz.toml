@@ -1,0 +1,56 @@
+include = ["signoff/tpf_slice_1ghz.limits.toml", "signoff/tpf_slice.common.toml"]
+design = "build/1ghz/eco/src/designs/tpf_slice_1ghz.json"
+
+# The 1 GHz grade: release 1.1's RTL and bench from the patched copy that make eco-src
+# writes, with clk_core at 1.000 ns in func and bist.
+
+[files]
+synth = "build/1ghz/synth/tpf_slice/synth.v"
+def = "build/1ghz/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.def"
+gds = "build/1ghz/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"
+
+# PORT BUDGETS
+# Derived from the top's wire lengths at the grade's period, as tabled in the slice's
+# constraints. Scan ports take a fifth of the period in func and bist.
+[[timing.port]]
+name = ["obs_valid", "obs_page", "obs_offset", "obs_set", "obs_tag", "obs_miss", "fb_valid", "fb_set",
+        "fb_tag", "fb_kind", "pos_valid", "pos_entry", "pos_position", "pos_count", "cfg_own_replay",
+        "bist_start"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["rst_n", "open_ready", "close_ready", "trig_ready", "rpl_ready", "fine_valid", "fine_page",
+        "fine_set", "fine_tag", "fine_depth"]
+input_ns = [0.0, 0.28]
+
+[[timing.port]]
+name = ["obs_ready", "fb_ready", "open_valid", "open_entry", "pos_ready", "close_valid",
+        "close_page", "close_position", "close_count", "trig_valid", "trig_page", "trig_position",
+        "fine_ready", "rpl_valid", "rpl_line", "rpl_confidence", "rpl_depth", "bist_done",
+        "bist_fail", "bist_fail_addr", "stat_drops", "init_done"]
+output_ns = [0.0, 0.54]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tpf_slice_1ghz_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tpf_slice_1ghz_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpf_slice_1ghz_shift.sdc"]
+
+# Scan capture is no mode of the specification. It times the collars' bypass registers
+# through their read muxes into the logic behind them, which no other mode reaches.
+[[mode]]
+name = "capture"
+sdc = ["constraints/tpf_slice_1ghz_capture.sdc"]
