@@ -42,6 +42,12 @@ set row_pair [expr { 2 * [ord::dbu_to_microns [$site getHeight]] }]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set core_height [expr { $row_pair * round(sqrt($target_area * $::env(CORE_ASPECT_RATIO)) / $row_pair) }]
 set core_width [expr { $site_width * round($target_area / $core_height / $site_width) }]
+
+# A grade that shares another grade's outline gives its core as width and height.
+if { [info exists ::env(SLICE_CORE_SIZE)] } {
+  lassign $::env(SLICE_CORE_SIZE) core_width core_height
+  puts [format "OUTLINE core given as %.3f x %.3f um" $core_width $core_height]
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
