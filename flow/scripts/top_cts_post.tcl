@@ -47,20 +47,38 @@ foreach ring_name $::ring_clock_pins {
     }
   }
 
+  # Useful skew: RING_CLOCK_EARLY_LEVELS moves the bank's buffer up the tree by that many
+  # buffer stages, so that the bank is clocked ahead of the registers where the paths out
+  # of the banks are tighter than those into them.
+  set source $nearest
+  set levels [expr { [info exists ::env(RING_CLOCK_EARLY_LEVELS)] ? $::env(RING_CLOCK_EARLY_LEVELS) : 0 }]
+  for { set level 0 } { $level < $levels } { incr level } {
+    set driver "NULL"
+    foreach iterm [$source getITerms] {
+      if { [$iterm isInputSignal] } {
+        set driver [[$iterm getNet] getFirstOutput]
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      utl::error FLW 764 "No buffer stage $level levels above [$nearest getName]."
+    }
+    set source [$driver getInst]
+  }
+
   set buffer [odb::dbInst_create $block [$nearest getMaster] "ring_clock_buffer_$index"]
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "ring_clock_$index"]
   $net setSigType CLOCK
-  foreach iterm [$nearest getITerms] {
+  foreach iterm [$source getITerms] {
     if { [$iterm isInputSignal] } {
       [$buffer findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
     }
   }
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
-  puts [format "CTS %s clocked by %s beside leaf %s (%.1f um away)" $ring_name [$buffer getName] \
-    [$nearest getName] [ord::dbu_to_microns $nearest_distance]]
+  puts [format "CTS %s clocked by %s beside leaf %s (%.1f um away), from the input of %s" $ring_name \
+    [$buffer getName] [$nearest getName] [ord::dbu_to_microns $nearest_distance] [$source getName]]
   incr index
 }
 global_connect
