@@ -194,6 +194,24 @@ TOP_LEFS := $(ASAP7_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef 
 top_picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(TOP_LEFS)" PICTURE_PNG=$(2) \
   $(OPENROAD_VIEWER) -no_splash -exit $(FLOW_SCRIPTS)/top_picture.tcl
 
+.PHONY: script-top
+script-top:
+	$(call flow_make,tpf_top,$(TOP_NETLIST),$(TOP_SDC)) \
+	  RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT))) run
+
+# WORST PATHS BY CLASS
+# make path-classes-slice CLASS_STAGE=3_place, and the same for the top, for a run record.
+CLASS_STAGE ?= 3_place
+.PHONY: path-classes-slice path-classes-top
+path-classes-slice:
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_SDC=$(abspath constraints/tpf_slice$(GRADE_SUFFIX)_func.sdc) \
+	  $(MAKE) --no-print-directory script-slice SCRIPT=flow/scripts/path_classes.tcl > /dev/null 2>&1; \
+	  grep -h "^CLASS\|Error" $(call flow_logs,tpf_slice)/path_classes.log
+path-classes-top:
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_SDC=$(abspath constraints/tpf_top$(GRADE_SUFFIX)_func.sdc) \
+	  $(MAKE) --no-print-directory script-top SCRIPT=flow/scripts/path_classes.tcl > /dev/null 2>&1; \
+	  grep -h "^CLASS\|Error" $(call flow_logs,tpf_top)/path_classes.log
+
 .PHONY: picture-top
 picture-top: place-top
 	$(call top_picture,$(FLOW_BUILD)/tpf_top/placed.def,$(FLOW_BUILD)/tpf_top/placed.png)
