@@ -135,11 +135,27 @@ gate-slice-case:
 -include flow/handoff.mk
 
 # SIGN-OFF
-# Both levels from synthesis to GDS, sign-off on each, then the project's own checks on
-# the sign-off netlists. SIGNOFF_FLAGS=--release runs the release bars.
+# Each grade from synthesis to GDS, sign-off on each level, then the project's own checks
+# on the sign-off netlists, the grades side by side. SIGNOFF_FLAGS=--release runs the
+# release bars, and GRADES=850 or GRADES=1ghz runs one grade alone.
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# RELEASE 1.1 HASHES
+# The 850 MHz grade's builds must stay those of release 1.1. runs/release_1v1.sha1 was
+# written by this target on a build and sign-off of release 1.1's commit; make signoff
+# compares them with sha1sum -c.
+RELEASE_1V1_FILES = $(addprefix build/flow/tpf_slice/results/asap7/tpf_slice/base/,6_final.def 6_final.gds) \
+  $(addprefix build/flow/tpf_slice/abstract/,tpf_slice.lef tpf_slice_slow.lib tpf_slice_typical.lib tpf_slice_fast.lib) \
+  $(addprefix build/flow/tpf_top/results/asap7/tpf_top/,base/6_final.def eco/6_final.def) \
+  $(foreach level,tpf_slice tpf_top_eco,$(foreach mode,func bist shift capture, \
+    build/signoff/$(level)/timing/$(mode)/SS/effective.sdc))
+
+.PHONY: release-1v1-hashes
+release-1v1-hashes:
+	{ echo "# SHA-1 of release 1.1's builds, written by make release-1v1-hashes at $$(git rev-parse --short HEAD)"; \
+	  sha1sum $(RELEASE_1V1_FILES); } > runs/release_1v1.sha1
 
 # CONTINUOUS INTEGRATION
 # The checks of every landing, as .ci/run calls them.
