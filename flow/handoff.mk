@@ -4,10 +4,15 @@
 # route-slice, views-slice and eco-top where it is the project's own. Release 1.1's top
 # is the ECO's variant of the layout, signed off as tpf_top_eco. Release 1.0's views
 # come from HANDOFF_VARIANT=base HANDOFF_TOP_RUN=tpf_top.
-HANDOFF_FROM    ?= build
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_VARIANT ?= eco
-HANDOFF_TOP_RUN ?= tpf_top_eco
+#
+# Each speed grade's views are a set of their own, in its build folder. The 1 GHz grade's
+# come from its base layout and its sign-off runs tpf_top_1ghz and tpf_slice_1ghz.
+HANDOFF_FROM      ?= $(BUILD)
+HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_VARIANT   ?= $(if $(GRADE_SUFFIX),base,eco)
+HANDOFF_TOP_RUN   ?= $(if $(GRADE_SUFFIX),tpf_top$(GRADE_SUFFIX),tpf_top_eco)
+HANDOFF_SLICE_RUN ?= tpf_slice$(GRADE_SUFFIX)
+HANDOFF_SPEED     ?= $(if $(GRADE_SUFFIX),1 GHz,850 MHz)
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_PNR   = timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) -threads $(THREADS)
 
@@ -15,14 +20,14 @@ handoff_root     := $(abspath $(HANDOFF_FROM))
 HANDOFF_TOP       = $(handoff_root)/flow/tpf_top/results/asap7/tpf_top/$(HANDOFF_VARIANT)
 HANDOFF_SLICE     = $(handoff_root)/flow/tpf_slice/results/asap7/tpf_slice/base
 HANDOFF_VIEWS     = $(handoff_root)/flow/tpf_slice/abstract
-HANDOFF_SIGNOFF   = $(handoff_root)/signoff
+HANDOFF_SIGNOFF   = $(abspath $(HANDOFF_FROM)/$(if $(GRADE_SUFFIX),..)/signoff)
 
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func bist shift capture
 HANDOFF_SPEFS    := SS FF
 HANDOFF_LEVELS   := tpf_top tpf_slice
 spef_corner       = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
-signoff_run       = $(HANDOFF_SIGNOFF)/$(if $(filter tpf_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
+signoff_run       = $(HANDOFF_SIGNOFF)/$(if $(filter tpf_top,$(1)),$(HANDOFF_TOP_RUN),$(HANDOFF_SLICE_RUN))
 
 # Routing layers, all obstructed over the L. The supply pins are the M9 straps.
 HANDOFF_OBS_LAYERS ?= M1 M2 M3 M4 M5 M6 M7 M8 M9
@@ -60,10 +65,10 @@ $(HANDOFF_DIR)/tpf_slice_%.lib: $(HANDOFF_VIEWS)/tpf_slice_%.lib
 # mode's constraints without their driving cells.
 define handoff_model
 $(HANDOFF_DIR)/tpf_top_$(1).lib: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_VIEWS)/tpf_slice_$(1).lib \
-  $(call signoff_run,tpf_top)/parasitics/$(call spef_corner,$(1)).spef constraints/tpf_top_func.sdc \
+  $(call signoff_run,tpf_top)/parasitics/$(call spef_corner,$(1)).spef constraints/tpf_top$(GRADE_SUFFIX)_func.sdc \
   constraints/tpf_top.sdc flow/scripts/handoff_model.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
-	@HANDOFF_CORNER=$(1) HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SDC=constraints/tpf_top_func.sdc \
+	@HANDOFF_CORNER=$(1) HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SDC=constraints/tpf_top$(GRADE_SUFFIX)_func.sdc \
 	  HANDOFF_LIBS="$$(call corner_libs,$(call spef_corner,$(1))) $(HANDOFF_VIEWS)/tpf_slice_$(1).lib" \
 	  HANDOFF_SPEF=$(call signoff_run,tpf_top)/parasitics/$(call spef_corner,$(1)).spef \
 	  HANDOFF_WORK=$(HANDOFF_WORK)/model_$(1) HANDOFF_OUT=$$@ \
@@ -76,7 +81,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 # CONSTRAINTS
 # Each mode's SDC, read on the routed top at the slow corner and written out whole,
 # so that it sources nothing and its port delays are numbers.
-$(HANDOFF_DIR)/tpf_top_%.sdc: constraints/tpf_top_%.sdc constraints/tpf_top.sdc $(HANDOFF_TOP)/6_final.odb \
+$(HANDOFF_DIR)/tpf_top_%.sdc: constraints/tpf_top$(GRADE_SUFFIX)_%.sdc constraints/tpf_top.sdc $(HANDOFF_TOP)/6_final.odb \
   $(HANDOFF_VIEWS)/tpf_slice_slow.lib $(call signoff_run,tpf_top)/parasitics/SS.spef flow/scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SDC=$< \
@@ -108,8 +113,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach spef,$(HANDOFF_SPEFS),$(eval $(call 
 $(HANDOFF_DIR)/MANIFEST.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/scripts/handoff_manifest.py \
   $(foreach level,$(HANDOFF_LEVELS),$(call signoff_run,$(level))/report.json) FORCE
 	python3 flow/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --from $(handoff_root) \
+	  --signoff $(HANDOFF_SIGNOFF) --suffix "$(GRADE_SUFFIX)" \
 	  --report tpf_top=$(call signoff_run,tpf_top)/report.json \
-	  --report tpf_slice=$(HANDOFF_SIGNOFF)/tpf_slice/report.json \
+	  --report tpf_slice=$(call signoff_run,tpf_slice)/report.json --speed "$(HANDOFF_SPEED)" \
 	  --outline $(HANDOFF_TOP)/6_final.def \
 	  --source tpf_top.gds=$(HANDOFF_TOP)/6_final.gds --source tpf_top.lef=$(HANDOFF_TOP)/6_final.def \
 	  $(foreach file,tpf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),tpf_slice_$(corner).lib), \
@@ -119,7 +125,7 @@ $(HANDOFF_DIR)/MANIFEST.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/
 # What the project's own build lacks is made by the flow's targets, the slice's views
 # before the top's route, so that a parallel make does not route the slice twice.
 # Sign-off's netlists and parasitics come only from a sign-off run.
-ifeq ($(handoff_root),$(abspath build))
+ifeq ($(handoff_root),$(abspath $(BUILD)))
 $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final_pins.done
 
 $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb &: \
@@ -150,11 +156,13 @@ handoff_logged = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 .PHONY: handoff-check handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
         handoff-check-sdc handoff-check-arcs
 handoff-check: handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
-  handoff-check-sdc handoff-check-arcs $(if $(filter eco,$(HANDOFF_VARIANT)),handoff-check-release)
+  handoff-check-sdc handoff-check-arcs $(if $(filter eco,$(HANDOFF_VARIANT)),handoff-check-release) \
+  $(if $(GRADE_SUFFIX),handoff-check-grade)
 
 # SIGN-OFF
 # Every level passed sign-off, and every source of the views is the file it read.
 handoff_manifest = python3 flow/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --from $(handoff_root) \
+  --signoff $(HANDOFF_SIGNOFF) --suffix "$(GRADE_SUFFIX)" --speed "$(HANDOFF_SPEED)" \
   --outline $(HANDOFF_TOP)/6_final.def --out $(HANDOFF_CHECK)/MANIFEST.rst --strict \
   --source tpf_top.gds=$(HANDOFF_TOP)/6_final.gds --source tpf_top.lef=$(HANDOFF_TOP)/6_final.def \
   $(foreach file,tpf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),tpf_slice_$(corner).lib), \
@@ -162,7 +170,7 @@ handoff_manifest = python3 flow/scripts/handoff_manifest.py --dir $(HANDOFF_DIR)
 
 handoff-check-manifest: $(handoff_views)
 	@$(call handoff_logged,$(handoff_manifest) --report tpf_top=$(call signoff_run,tpf_top)/report.json \
-	  --report tpf_slice=$(HANDOFF_SIGNOFF)/tpf_slice/report.json,$(HANDOFF_CHECK)/manifest.log)
+	  --report tpf_slice=$(call signoff_run,tpf_slice)/report.json,$(HANDOFF_CHECK)/manifest.log)
 	@$(call reject,$(handoff_manifest) --report tpf_top=tests/cases/handoff_changed_source/report.json, \
 	  ^FAIL handoff manifest: changed since sign-off read them: tpf_top.gds,$(HANDOFF_CHECK)/manifest_case.log)
 
@@ -226,7 +234,7 @@ handoff_sdc = CHECK_MODE=$(1) CHECK_SIDE=$(2) CHECK_SDC=$(3) \
 handoff-check-sdc: $(handoff_views)
 	@failed=0; \
 	$(foreach mode,$(HANDOFF_MODES), \
-	  ( ( $(call handoff_logged,$(call handoff_sdc,$(mode),source,constraints/tpf_top_$(mode).sdc), \
+	  ( ( $(call handoff_logged,$(call handoff_sdc,$(mode),source,constraints/tpf_top$(GRADE_SUFFIX)_$(mode).sdc), \
 	    $(HANDOFF_CHECK)/sdc_$(mode)_source.log) ) \
 	  && ( $(call handoff_logged,$(call handoff_sdc,$(mode),handoff,$(HANDOFF_DIR)/tpf_top_$(mode).sdc), \
 	    $(HANDOFF_CHECK)/sdc_$(mode).log) ) ) || failed=1;) \
@@ -254,7 +262,7 @@ handoff_arcs_model = CHECK_SIDE=model CHECK_CORNER=$(1) CHECK_WORK=$(HANDOFF_CHE
   CHECK_TOLERANCE=$(HANDOFF_ARC_TOLERANCE) $(HANDOFF_PNR) scripts/handoff_check_arcs.tcl
 
 handoff-check-arcs: $(handoff_views) $(call signoff_run,tpf_top)/parasitics/TT.spef \
-  $(HANDOFF_SIGNOFF)/tpf_slice/parasitics/TT.spef
+  $(call signoff_run,tpf_slice)/parasitics/TT.spef
 	@failed=0; \
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  ( ( $(call handoff_logged,$(call handoff_arcs_flat,$(corner)),$(HANDOFF_CHECK)/arcs_flat_$(corner).log) ) \
@@ -300,3 +308,18 @@ handoff-check-release: $(handoff_views) handoff-old-views
 	@grep "^MOVED obs_valid from clk_core setup_rising" $(HANDOFF_RELEASE)/liberty_case.log \
 	  || { echo "the raised arc of the bad case was not listed"; exit 1; }
 	@echo "bad case listed, as it must be"
+
+# AGAINST RELEASE 1.1
+# A grade is a drop-in for release 1.1: its top LEF must equal the 850 MHz grade's. The
+# bad case is the grade's LEF with the notch obstructed.
+HANDOFF_1V1_LEF ?= build/handoff/tpf_top.lef
+HANDOFF_GRADE    = $(HANDOFF_CHECK)/grade
+
+.PHONY: handoff-check-grade
+handoff-check-grade: $(HANDOFF_DIR)/tpf_top.lef
+	test -f $(HANDOFF_1V1_LEF) || $(MAKE) --no-print-directory GRADE=850 $(HANDOFF_1V1_LEF)
+	@$(call handoff_logged,python3 scripts/handoff_compare.py lef $(HANDOFF_DIR)/tpf_top.lef \
+	  $(HANDOFF_1V1_LEF),$(HANDOFF_GRADE)/lef.log)
+	@sed -f tests/cases/handoff_lef_notch/notch.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_GRADE)/notch.lef
+	@$(call reject,python3 scripts/handoff_compare.py lef $(HANDOFF_GRADE)/notch.lef $(HANDOFF_1V1_LEF), \
+	  ^FAIL handoff release: LEF differs,$(HANDOFF_GRADE)/lef_case.log)

@@ -17,8 +17,8 @@ CONTENTS = [
     (r"tpf_top_(func|bist|shift|capture)\.sdc", "constraints of tpf_top in mode {0}"),
 ]
 SOURCES = [
-    (r"(tpf_top|tpf_slice)\.v", "signoff/{0}/layout/final.v"),
-    (r"(tpf_top|tpf_slice)_(SS|FF)\.spef", "signoff/{0}/parasitics/{1}.spef"),
+    (r"(tpf_top|tpf_slice)\.v", "{signoff}/{0}{suffix}/layout/final.v"),
+    (r"(tpf_top|tpf_slice)_(SS|FF)\.spef", "{signoff}/{0}{suffix}/parasitics/{1}.spef"),
     (r"tpf_top_(slow|typical|fast)\.lib", "flow/tpf_top/results/asap7/tpf_top/base/6_final.odb"),
     (r"tpf_top_(func|bist|shift|capture)\.sdc", "flow/tpf_top/results/asap7/tpf_top/base/6_final.odb"),
 ]
@@ -29,12 +29,20 @@ def fail(message):
     sys.exit(1)
 
 
-def describe(name, table):
+def describe(name, table, **fields):
     for pattern, text in table:
         match = re.fullmatch(pattern, name)
         if match:
-            return text.format(*match.groups())
+            return text.format(*match.groups(), **fields)
     return None
+
+
+# A path as the project names it, from the root of the checkout that holds the build folder.
+def project_path(path, build):
+    root = os.path.abspath(build)
+    while os.path.basename(root) != "build" and os.path.dirname(root) != root:
+        root = os.path.dirname(root)
+    return os.path.relpath(os.path.abspath(path), os.path.dirname(root))
 
 
 def digest(path):
@@ -67,6 +75,9 @@ def main():
     parser.add_argument("--out", help="the manifest, MANIFEST.rst in --dir unless given")
     parser.add_argument("--strict", action="store_true", help="fail unless every level passed sign-off "
                         "and every source is as sign-off read it")
+    parser.add_argument("--speed", default="850 MHz", help="the grade's clk_core frequency")
+    parser.add_argument("--signoff", help="folder of the sign-off runs, signoff in --from unless given")
+    parser.add_argument("--suffix", default="", help="suffix of the grade's sign-off runs (_1ghz)")
     args = parser.parse_args()
 
     # SIGN-OFF RUNS
@@ -80,15 +91,15 @@ def main():
             report = json.load(open(path))
         except (OSError, ValueError) as error:
             fail(f"unreadable sign-off report {path}: {error}")
-        shown = "build/" + os.path.relpath(path, args.root)
+        shown = project_path(path, args.root)
         runs.append([level, report["verdict"], "yes" if report["release"] else "no", report["version"], f"``{shown}``"])
         read.update(report["inputs"])
 
     sources = dict(entry.split("=", 1) for entry in args.source)
     for name in os.listdir(args.dir):
-        origin = describe(name, SOURCES)
+        origin = describe(name, SOURCES, signoff=args.signoff or os.path.join(args.root, "signoff"), suffix=args.suffix)
         if origin and name not in sources:
-            sources[name] = os.path.join(args.root, origin)
+            sources[name] = origin if os.path.isabs(origin) else os.path.join(args.root, origin)
 
     # FILES
     rows = []
@@ -100,7 +111,7 @@ def main():
         if contents is None:
             continue
         source = sources.get(name, "")
-        key = "build/" + os.path.relpath(source, args.root) if source else ""
+        key = project_path(source, args.root) if source else ""
         if key in read:
             if digest(source) != read[key]:
                 changed.append(name)
@@ -131,7 +142,7 @@ def main():
 
     lines = ["Okra-TPF hand-off", "=================", "",
              "These are the views of ``tpf_top``, the temporal-correlation prefetch engine, and of its",
-             "partition ``tpf_slice`` (instances ``u_slice0`` to ``u_slice3``), in ASAP7 at 850 MHz.",
+             f"partition ``tpf_slice`` (instances ``u_slice0`` to ``u_slice3``), in ASAP7 at {args.speed}.",
              f"They come from commit ``{commit}`` ({tree}). The logs of the steps that wrote",
              "them are in ``work/``.", "",
              "Sign-off", "--------", ""]
