@@ -151,7 +151,8 @@ FLAT_TIMER ?= $(CHECK_PNR)
 
 # The 1 GHz grade bounds scan_en's insertion delay, from its port to the latest SE pin.
 FLAT_SCAN_EN_MAX_PS ?= $(if $(GRADE_SUFFIX),1000)
-SCAN_EN_TREE_CASE   ?= $(BUILD)/flow/tpf_slice/global_placed.def
+# Its bad case loads the net behind scan_en's input buffer with 2 pF.
+SCAN_EN_TREE_CASE   := tests/cases/scan_en_tree_loaded
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) the level's inputs as variables
 flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LEFS="$(CHECK_LEFS)" \
@@ -180,8 +181,8 @@ flat-timing-slice:
 	  ^FAIL flat_timing func slow: setup -,$(CHECKS_DIR)/flat/case.log)
 	@$(call reject,$(call flat_run,shift,fast,$(SCAN_EN_CASE)/tpf_slice_shift.sdc,$(flat_slice_inputs)), \
 	  ^FAIL flat_timing shift fast: scan_en reaches no timing check,$(CHECKS_DIR)/flat/scan_en_case.log)
-	@$(if $(FLAT_SCAN_EN_MAX_PS),$(call reject,$(call flat_run,shift,slow,constraints/tpf_slice$(GRADE_SUFFIX)_shift.sdc, \
-	  FLAT_DEF=$(SCAN_EN_TREE_CASE) FLAT_ESTIMATE=$(RC_SCRIPT) FLAT_IDEAL_CLOCKS=1), \
+	@$(if $(FLAT_SCAN_EN_MAX_PS),$(call reject,$(call flat_run,shift,slow,$(SCAN_EN_TREE_CASE)/tpf_slice$(GRADE_SUFFIX)_shift.sdc, \
+	  $(flat_slice_inputs)), \
 	  ^FAIL flat_timing shift slow: scan_en insertion delay,$(CHECKS_DIR)/flat/scan_en_tree_case.log))
 
 # TARGETS

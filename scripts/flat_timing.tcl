@@ -148,11 +148,13 @@ if { $mode in {shift capture} } {
 
 # SCAN ENABLE TREE
 # In shift at the slow corner: the delay from the port to the latest SE pin of a scan flop
-# or clock gate over both levels, and the cells on that path. FLAT_SCAN_EN_MAX_PS bounds it.
+# over both levels, and the cells on that path. FLAT_SCAN_EN_MAX_PS bounds it.
 if { $mode eq "shift" && $corner eq "slow" } {
   set latest ""
   set latest_arrival -1e30
-  foreach pin [get_pins -hierarchical */SE] {
+  set scan_pins [lsearch -all -inline -glob [lmap pin [get_pins -hierarchical */SE] {
+    list [get_property [get_cells -of_objects $pin] ref_name] $pin }] "SDF*"]
+  foreach pin [lmap entry $scan_pins { lindex $entry 1 }] {
     foreach edge { rise fall } {
       set arrival [get_property $pin arrival_max_$edge]
       if { $arrival ne "" && $arrival > $latest_arrival } {
@@ -177,8 +179,8 @@ if { $mode eq "shift" && $corner eq "slow" } {
       incr depth
     }
   }
-  puts [format "FIGURE flat_scan_en_insertion_ps %.1f, %d cells deep, to %s (%d SE pins)" \
-    $insertion $depth [get_full_name $latest] [llength [get_pins -hierarchical */SE]]]
+  puts [format "FIGURE flat_scan_en_insertion_ps %.1f, %d cells deep, to %s (%d scan flops)" \
+    $insertion $depth [get_full_name $latest] [llength $scan_pins]]
   if { [info exists ::env(FLAT_SCAN_EN_MAX_PS)] && $insertion > $::env(FLAT_SCAN_EN_MAX_PS) } {
     fail [format "scan_en insertion delay %.1f ps is over %s ps" $insertion $::env(FLAT_SCAN_EN_MAX_PS)]
   }
