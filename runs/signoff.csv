@@ -16,6 +16,23 @@ tpf_slice,setup_slack_ns,0.199893
 tpf_slice,synth_cells,18290
 tpf_slice,timed_endpoints,52450
 tpf_slice,wire_length_um,120088
+tpf_slice_1ghz,bench_bist_cycles,20502
+tpf_slice_1ghz,bench_first_prefetch_cycles,14
+tpf_slice_1ghz,bench_obs_accepted_per_kcycle,1000
+tpf_slice_1ghz,bench_workload_end_ns,6096
+tpf_slice_1ghz,bench_workload_start_ns,2096
+tpf_slice_1ghz,cell_area_um2,3517.34
+tpf_slice_1ghz,core_area_um2,9856.72
+tpf_slice_1ghz,die_area_um2,10290.5
+tpf_slice_1ghz,excepted_endpoints,0
+tpf_slice_1ghz,exceptions,4
+tpf_slice_1ghz,hold_slack_ns,0.01022
+tpf_slice_1ghz,period_ns,1
+tpf_slice_1ghz,power_mw,19.1256
+tpf_slice_1ghz,setup_slack_ns,0.067908
+tpf_slice_1ghz,synth_cells,18379
+tpf_slice_1ghz,timed_endpoints,52450
+tpf_slice_1ghz,wire_length_um,121266
 tpf_top,bench_bist_cycles,20502
 tpf_top,bench_first_prefetch_cycles,14
 tpf_top,bench_obs_accepted_per_kcycle,1000
