@@ -57,6 +57,7 @@ if { [$block getName] != $level } {
 if { "slvt" in $checks } {
   set cells 0
   set slvt 0
+  set lvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if { [$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
@@ -66,13 +67,15 @@ if { "slvt" in $checks } {
     incr cells
     if { [string match {*_SL} [$master getName]] } {
       incr slvt
+    } elseif { [string match {*_L} [$master getName]] } {
+      incr lvt
     }
   }
   if { $cells == 0 } {
     fail "no logic cells"
   }
   set share [expr { 100.0 * $slvt / $cells }]
-  puts "slvt: $slvt of $cells logic cells"
+  puts [format "slvt: %d of %d logic cells, and %d LVT (%.1f%%)" $slvt $cells $lvt [expr { 100.0 * $lvt / $cells }]]
   judge "SLVT share" slvt_share_pct_$level $share [expr { $share <= 25.0 }] "at most 25% of the cells"
 }
 
