@@ -7,7 +7,8 @@ from the review of the first plan, and rows S1 to S5 from the review of the plan
 fixes in place. Each fix is part of the plan or the interface specification. Rows H1 to H4
 come from a review of the signed-off design before hand-off. Rows E1 to E7 come from a
 review of release 1.1's change (``CTRL`` resets to 0x6), worked through the specification
-and the RTL before the patch was written.
+and the RTL before the patch was written. Rows G1 to G5 come from a review of the 1 GHz
+speed grade's request against the statement of work, the constraints and the build.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +264,45 @@ and the RTL before the patch was written.
      - minor
      - Both documents say that BIST keeps ``CTRL`` and the core's copy.
      - ``bist`` (the engine trains again after BIST without a write)
+   * - G1
+     - Only the clock period was named as the grade's setting, while the slice's link
+       budgets (650, 370 and 630 ps), its scan port budgets (0.235 ns) and the top's
+       crossing bounds (1,176 ps) also follow from 1.176 ns. Kept at 1.000 ns, ``rst_n``
+       would keep 595 ps inside the slice where it needs 600 ps.
+     - major
+     - The constraints derive every such figure from the grade's period by the plan's rule
+       (560, 280 and 540 ps, 200 ps, 1,000 ps at 1 GHz), and the plan's Speed grades
+       section tables them.
+     - sign-off of ``tpf_slice_1ghz`` and ``tpf_top_1ghz`` (sdc and slack)
+   * - G2
+     - A flow variant separates only the results, so a 1 GHz build could overwrite the
+       slice views, synthesis or patched copy that the 850 MHz top is signed off against,
+       unseen by the top's DEF hashes.
+     - major
+     - Each grade builds in a folder of its own (``build/``, ``build/1ghz/``), and
+       ``make signoff`` compares SHA-1 of the slice's DEF, GDS, LEF and Liberty, both top
+       DEFs and each mode's SDC as sign-off reads it with a build of release 1.1.
+     - ``runs/release_1v1.sha1``, step ``release_1v1_unchanged`` of ``make signoff``
+   * - G3
+     - Under the release bars nothing may be open, and ``make signoff`` stopped at the
+       first failure, so a missed 1 GHz target would also have skipped the 850 MHz grade.
+     - major
+     - The grades run side by side, each stops only itself, a grade with pending rows runs
+       without the release bars and ends open, and each grade's verdict is printed.
+     - ``make signoff SIGNOFF_FLAGS=--release``
+   * - G4
+     - Lock and design checks alone left the grade's new constraints and its bench at
+       1.000 ns (twice ``hclk``'s rate, so every crossing and reset case moves in phase) out
+       of CI.
+     - minor
+     - CI runs the grade's bench on both levels, ``--early`` on both and the grade's slice
+       through global placement with its gates.
+     - ``make ci``, lanes ``grade_function`` and ``grade_layout``
+   * - G5
+     - The bench was not locked when the request was read.
+     - minor
+     - ``tb/`` and ``eco/02_bench.patch`` are locked; open items go in ``signoff/pending``.
+     - ``signoff lock``
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.

@@ -7,6 +7,26 @@ prefetch requests, takes feedback from the far side of the cache and is configur
 AHB-Lite. The chip carries eight copies, one for each channel. These notes describe the
 macro as ``make signoff`` builds it and ``make handoff`` delivers it.
 
+Speed grades
+------------
+
+Release 1.2 delivers the macro in two speed grades, 850 MHz and 1 GHz. Both have the same
+function (release 1.1's RTL), the same outline, pins and top LEF, the same port budgets and
+the same integration rules below. They differ in their layout, so each grade has its own GDS,
+Liberty, netlists, SPEF and SDC, and its own slice views. A chip takes one grade's set whole,
+from ``build/handoff/`` (850 MHz) or ``build/1ghz/handoff/`` (1 GHz), and never mixes files
+of the two.
+
+To choose a grade:
+
+- Both grades fit the same place on the chip, so the floorplan does not depend on the choice.
+- The 1 GHz grade needs ``clk_core`` at 1.000 ns or slower. The 850 MHz grade needs 1.176 ns
+  or slower. Each grade's Liberty is written at its own period, and the chip's timing reads
+  that grade's Liberty and SDC.
+- The 1 GHz grade draws more power (section Power), and its drop figures are its own.
+- BIST takes 20,502 ``clk_core`` cycles in both grades, 20.5 us at 1 GHz and 24.1 us at
+  850 MHz.
+
 Outline
 -------
 
@@ -103,7 +123,7 @@ Clocks
      - clocks
      - in scan test
    * - ``clk_core``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz grade) or 1.000 ns (1 GHz grade)
      - the whole engine, its SRAMs and memory BIST
      - 10 ns from the tester
    * - ``hclk``

@@ -33,6 +33,10 @@ Names
      - ``REPLAY_STREAMS``, default 8, range 4 to 12
 
 The locked limits are ``signoff/tpf_top.limits.toml`` and ``signoff/tpf_slice.limits.toml``.
+Release 1.1's ECO on the top is signed off as ``tpf_top_eco`` under the top's limits, and the
+1 GHz grade as ``tpf_slice_1ghz`` and ``tpf_top_1ghz`` under
+``signoff/tpf_slice_1ghz.limits.toml`` and ``signoff/tpf_top_1ghz.limits.toml`` (section Speed
+grades).
 
 Data flow
 ---------
@@ -216,7 +220,7 @@ the interface specification, section Clocks and resets.
      - case analysis
      - checked by
    * - ``func``
-     - ``clk_core`` 1.176 ns, ``hclk`` 2.0 ns
+     - ``clk_core`` 1.176 ns (1.000 ns in the 1 GHz grade), ``hclk`` 2.0 ns
      - ``test_mode`` 0, ``scan_en`` 0, collars on the functional port
      - sign-off and flat timing
    * - ``bist``
@@ -531,12 +535,103 @@ Test
   and 3 along the south margin and up the channel between them. No test route crosses the
   notch.
 - ``scan_en`` gets a buffer tree of its own. Clock gates are transparent while ``scan_en`` is 1.
-  The flow sizes that tree for transition only, and in the built design it is a chain of
-  buffers of about 2.2 ns at SS, which the falling-edge launch covers.
+  In the 850 MHz grade the flow sizes that tree for transition only, and in the built design
+  it is a chain of buffers of about 2.2 ns at SS, which the falling-edge launch covers. The
+  1 GHz grade's flow bounds it at 1.0 ns from its port (section Speed grades).
 - Memory BIST runs March C- (10 operations a word) on all 18 SRAMs at once, with a
   controller in each slice and one at the top. The 2048-word banks take 20,480 cycles plus a
   few, under the 25,000-cycle limit. BIST is started and read over AHB-Lite, and the
   sequence from the start is in the interface specification, section Memory BIST.
+
+Speed grades
+------------
+
+Release 1.2 builds the engine in two speed grades, 850 MHz and 1 GHz. Both carry release
+1.1's RTL and testbench unchanged (the patched copy that ``make eco-src`` writes), so one
+verified function serves both, and the 1 GHz grade is reached by implementation alone. The
+850 MHz grade is release 1.1 as released, and nothing of its build changes. Each grade has
+its own synthesis, layout, views, sign-off runs and hand-off set, under ``build/`` and
+``build/1ghz/`` (``make GRADE=1ghz``), and a chip takes one grade's set whole.
+
+What stays the same in both grades:
+
+- Every requirement of the statement of work, with ``hclk`` at 500 MHz, scan shift at
+  100 MHz, uncertainty 35 ps setup and 8 ps hold, SS at 0.63 V and 100 C, hold also at FF.
+- The top's port delays (470, 530, 590 and 1,000 ps), which are the cache's and the fabric's
+  own delays and do not scale with the grade.
+- The 60 ps margin on every SRAM path, SLVT at most 25% of each level's cells, the drop
+  shares (0.6% in the slice, 1.4% at the top), the layers, 12 chains of at most 500 flops
+  per instance and at the top, BIST within 25,000 cycles, one observation a cycle and the
+  first prefetch within 14 cycles.
+- The outline: the same L (462.118 x 228.560 um), the same slice rectangle (104.706 x
+  98.280 um) for all four instances, 10 um channels, and the top's pins where release 1.1
+  has them, so that the 1 GHz macro drops into the same place on the chip. Its top LEF
+  equals release 1.1's (``make GRADE=1ghz handoff-check``).
+- The reset bounds of one ``hclk`` period (2,000 ps), which do not depend on ``clk_core``.
+
+Figures derived from the period are derived again by the same rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - 850 MHz
+     - 1 GHz
+   * - ``clk_core`` in ``func`` and ``bist``
+     -
+     - 1.176 ns
+     - 1.000 ns
+   * - slice input into a flop (``obs_*``, ``fb_*``, ``pos_*``, ``cfg_*``, ``bist_start``)
+     - 200 ps outside plus half of (period - 35 - 200 - 50), to 10 ps
+     - 650 ps
+     - 560 ps
+   * - slice input into logic (``rst_n``, the ready inputs, ``fine_*``)
+     - 200 ps outside plus half of (period - 35 - 200 - 600), to 10 ps
+     - 370 ps
+     - 280 ps
+   * - slice output from a flop
+     - 180 ps outside plus half of (period - 35 - 180 - 70), to 10 ps
+     - 630 ps
+     - 540 ps
+   * - scan ports in ``func`` and ``bist``, both levels
+     - a fifth of the period
+     - 235 ps
+     - 200 ps
+   * - crossing bound from the held registers of each handshake
+     - one core period, without clock latency
+     - 1,176 ps
+     - 1,000 ps
+   * - macro power adder in the drop analysis
+     - stated power scaled by 1000/850, less the Liberty figure at the grade's clock
+     - 0.6 mW (256x64), 2.6 mW (2048x39)
+     - 0.8 mW, 3.1 mW
+
+The rules are those of the port budget section: each side of a slice link gets its own
+estimate and half of what is left of the period less setup uncertainty. At 1 GHz ``rst_n``
+keeps 685 ps inside the slice against the 600 ps it needs, where the 850 MHz budget of
+370 ps would have left it 595 ps. The 256x34 stays at its Liberty figure (2.82 mW at
+1 GHz), which is above its scaled 2.35 mW.
+
+What the 1 GHz grade changes in the implementation, each from the paths of its first run:
+
+- Synthesis and repair run at 1.000 ns. The slice met timing with the 850 MHz grade's
+  settings, macro positions, pins and clock tree. Its netlist is 7.7 um\ :sup:`2` larger,
+  and the 54% rule would have made its core 0.162 um wider than the 850 MHz grade's, so the
+  grade gives the 850 MHz core (102.546 x 96.120 um) outright, at 54.09% starting
+  utilization.
+- The ring banks are clocked one buffer stage ahead of the top's registers. At 1.000 ns the
+  paths out of the banks through the collars to the walkers and the fine lookup had 55.8 ps
+  after routing and the paths into them 93.5 ps. One stage of useful skew moves about
+  25 ps from one side to the other (83.2 and 72.0 ps in the flow's timer).
+- ``scan_en`` is bounded in the flow by a ``set_max_delay`` of 1.0 ns from its port, with its
+  hold left to the shift and capture modes, so that repair builds it as a buffer tree. The
+  850 MHz grade leaves it false-pathed in the flow, where it became a chain of about 2.2 ns.
+- Cell mix: RVT and LVT, as in the 850 MHz grade, and no SLVT at either level. Synthesis maps
+  RVT first and takes LVT where the period needs it, and repair swaps further cells to LVT.
+  The slice has 11.0% LVT cells at 1 GHz against 2.9% at 850 MHz (``make targets-slice``).
+
+The 1 GHz grade's runs are recorded in ``runs/grade_1ghz.rst``.
 
 Verification
 ------------
