@@ -503,6 +503,23 @@ Not covered by the bench:
   few cycles after ENABLE, and a transfer applied at the edge where ``hresetn`` reaches the
   core are specified but have no directed test.
 
+Release 1.2, 1 GHz grade
+------------------------
+
+The 1 GHz grade runs release 1.1's patched bench and model unchanged, from the grade's own
+copy under ``build/1ghz/eco/src``. Its design descriptions give ``clk_core`` 1.000 ns, so
+sign-off's bench runs every run at 1.000 ns against ``hclk`` at 2.000 ns. At exactly twice
+``hclk``'s rate every crossing and every reset case moves in phase with ``hclk``, which the
+850 MHz grade never does. All twelve runs pass at that ratio on RTL and on both levels'
+netlists (sign-off's bench and gatesim checks), with the same figures as at 850 MHz:
+``obs_accepted_per_kcycle`` 1000, ``first_prefetch_cycles`` 14, ``bist_cycles`` 20,502. Coverage
+and mutants give the 850 MHz grade's figures (slice 29 of 30 and 17 of 20, top 28 of 30
+and 20 of 20), with the same survivors. BIST on the assembled 1 GHz netlist passes every
+SRAM and reads back every planted fault.
+
+Not run at the grade's clock: the four-state reset check drives its own clocks (1.176 ns
+and 2.0 ns) in both grades, since it judges values, not timing.
+
 Limits
 ------
 

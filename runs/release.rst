@@ -16,6 +16,147 @@ passed at both levels, and the record check passed (19 and 20 figures). Nothing 
 pending. The figures equal those of ``make_signoff.rst``, since the layouts are the same
 stage for stage.
 
+Targets
+-------
+
+Every figure is from ``make signoff`` at 93fa33a (``make_signoff.rst``), whose layouts equal
+the release run's stage for stage. SRAM timing, power and drop rest on the macros'
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+     - commit
+   * - setup at SS, slice, 1.176 ns
+     - >= 0
+     - +199.9 ps
+     - make signoff, slice sign-off
+     - 93fa33a
+   * - hold at FF, slice
+     - >= 0
+     - +8.6 ps
+     - make signoff, slice sign-off
+     - 93fa33a
+   * - setup at SS, top (slices by their views)
+     - >= 0
+     - +112.4 ps
+     - make signoff, top sign-off
+     - 93fa33a
+   * - hold at FF, top (slices by their views)
+     - >= 0
+     - +9.6 ps
+     - make signoff, top sign-off
+     - 93fa33a
+   * - flat timing across both levels, 4 modes, SS and FF
+     - >= 0
+     - setup +111.8 ps (func SS), hold +8.6 ps (FF, inside a slice)
+     - make signoff, ``make flat-timing`` on the sign-off netlists and SPEF
+     - 93fa33a
+   * - ``scan_en`` from its port, shift and capture, flat
+     - >= 0
+     - setup +663.6 ps, hold +4,760.9 ps at SS; +1,860.1 ps, +4,863.6 ps at FF
+     - make signoff, ``make flat-timing``
+     - 93fa33a
+   * - clock arrival over both levels, clk_core
+     -
+     - 300.7 to 394.3 ps at SS, 164.7 to 234.7 ps at FF
+     - make signoff, ``make flat-timing``
+     - 93fa33a
+   * - observations accepted per 1,000 cycles
+     - >= 1000
+     - 1000
+     - make signoff, sign-off bench, ``+test=workload``
+     - 93fa33a
+   * - first prefetch after a trigger
+     - <= 14 cycles
+     - 14 (own page 9)
+     - make signoff, sign-off bench, ``+test=latency``
+     - 93fa33a
+   * - BIST cycles, all 18 SRAMs
+     - <= 25,000
+     - 20,502
+     - make signoff, sign-off bench, ``+test=bist``
+     - 93fa33a
+   * - BIST on the final netlist
+     - every SRAM passes
+     - 18 of 18 pass; 10 stuck bits and 9 coupling faults read back
+     - make signoff, ``make bist-netlist`` on the assembled sign-off netlists
+     - 93fa33a
+   * - IR drop, slice share
+     - <= 0.6%
+     - VDD 0.379%, VSS 0.319%
+     - make signoff, slice sign-off
+     - 93fa33a
+   * - IR drop, top share
+     - <= 1.4%
+     - VDD 0.758%, VSS 0.797% (50 um bump array)
+     - make signoff, top sign-off
+     - 93fa33a
+   * - worst drop outside the top column, standard cells
+     - within the top share
+     - VDD 0.430%, VSS 0.417%
+     - make signoff, ``make drop-report-top``
+     - 93fa33a
+   * - power at TT, workload
+     -
+     - slice 16.2 mW, top 81.2 mW with the four slices
+     - make signoff, sign-off power
+     - 93fa33a
+   * - starting utilization of the slice
+     - 54%
+     - 54.01%
+     - make signoff, ``make targets-slice``
+     - 93fa33a
+   * - SLVT share per level
+     - <= 25%
+     - 0% (slice, 0 of 21,878), 0% (top, 0 of 27,956)
+     - make signoff, ``make targets-slice``, ``make targets-top``
+     - 93fa33a
+   * - SRAM path setup slack
+     - >= 60 ps
+     - slice 214.7 ps, top 155.3 ps
+     - make signoff, targets on the routed databases with sign-off's SS SPEF
+     - 93fa33a
+   * - channels between partitions
+     - <= 12 um
+     - 10.0 um
+     - make signoff, ``make targets-top``
+     - 93fa33a
+   * - scan chains
+     - 12 a level, <= 500 flops
+     - slice 12 x 420, top 11 x 400 on clk_core and 1 x 220 on hclk; 60 chains shift
+     - make signoff, ``make scan-shift-slice``, ``make scan-shift-top`` on the sign-off netlists
+     - 93fa33a
+   * - no control output unknown after reset
+     - four-state simulation
+     - pass
+     - make signoff, ``make xcheck``
+     - 93fa33a
+   * - coverage, lines and branches
+     - >= 90%
+     - slice 100% / 100%, top 100% / 100% (2 points excluded)
+     - make signoff, sign-off coverage
+     - 93fa33a
+   * - mutants
+     - 26 of 30, 14 of 20
+     - slice 29 of 30, 17 of 20, top 28 of 30, 20 of 20
+     - make signoff, sign-off mutants
+     - 93fa33a
+   * - placed cells, whole engine
+     - about 111,000
+     - 115,468 (4 x 21,878 + 27,956)
+     - make signoff, slice and top layouts
+     - 93fa33a
+   * - sign-off
+     - SIGNOFF PASS at both levels
+     - SIGNOFF PASS, tpf_slice and tpf_top, from a clean checkout
+     - make signoff
+     - 93fa33a
+
 Hand-off views
 --------------
 

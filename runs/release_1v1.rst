@@ -34,6 +34,108 @@ The rebuilt layouts equal those built stage by stage before the run: 1.0's route
 has the same SHA-1 as release 1.0's (5f2b0003), and the ECO's DEF the same as the one of
 ``eco_top.rst`` (321eb165).
 
+Targets
+-------
+
+Every figure is from the release run above (``make signoff --release`` at bb513fb). SRAM
+timing, power and drop rest on the macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - ECO cells added, removed, resized
+     - 0, 0, 0 (goals 0)
+     - 0, 0, 0
+     - sign-off frozen and goals
+   * - ECO nets rerouted
+     - <= 12
+     - 4
+     - sign-off frozen and goals
+   * - ECO netlist against the patched RTL
+     - equivalent
+     - equivalent; 1.0's netlist rejected as a difference
+     - ``make eco-equiv``, ``make eco-equiv-case``
+   * - setup at SS, slice / top
+     - >= 0
+     - +199.9 ps / +112.4 ps
+     - sign-off of each level
+   * - hold at FF, slice / top
+     - >= 0
+     - +8.6 ps / +9.6 ps
+     - sign-off of each level
+   * - flat timing, 4 modes, SS and FF
+     - >= 0
+     - setup +111.8 ps (func SS), hold +8.6 ps (FF, inside a slice)
+     - ``make flat-timing`` on the sign-off netlists and SPEF
+   * - ``scan_en`` from its port, flat
+     - >= 0
+     - setup +663.6 ps, hold +4,760.9 ps at SS
+     - ``make flat-timing``
+   * - observations accepted per 1,000 cycles
+     - >= 1000
+     - 1000
+     - sign-off bench, ``+test=workload``
+   * - first prefetch after a trigger
+     - <= 14 cycles
+     - 14
+     - sign-off bench, ``+test=latency``
+   * - BIST cycles, all 18 SRAMs
+     - <= 25,000
+     - 20,502
+     - sign-off bench, ``+test=bist``
+   * - BIST on the final netlist
+     - every SRAM passes
+     - 18 of 18; 10 stuck bits and 9 coupling faults read back
+     - ``make bist-netlist``
+   * - IR drop, slice / top share
+     - <= 0.6% / <= 1.4%
+     - 0.379%, 0.319% / 0.758%, 0.797% (VDD, VSS)
+     - sign-off of each level
+   * - worst drop outside the top column, standard cells
+     - within the top share
+     - VDD 0.430%, VSS 0.417%
+     - ``make drop-report-top``
+   * - power at TT, workload
+     -
+     - slice 16.2 mW, top 81.2 mW with the four slices
+     - sign-off power
+   * - SLVT share
+     - <= 25%
+     - 0% at both levels
+     - ``make targets-slice``, ``make targets-top``
+   * - SRAM path setup slack
+     - >= 60 ps
+     - slice 214.7 ps, top 155.3 ps
+     - targets with sign-off's SS SPEF
+   * - channels between partitions
+     - <= 12 um
+     - 10.0 um
+     - ``make targets-top``
+   * - scan chains
+     - 60 shift
+     - 60 shift (longest 420)
+     - ``make scan-shift-top``
+   * - no control output unknown after reset
+     - four-state simulation
+     - pass, 1,056 prefetches after the write of 0x7
+     - ``make xcheck-eco``
+   * - coverage, lines and branches
+     - >= 90%
+     - 100% / 100% at both levels
+     - sign-off coverage
+   * - mutants
+     - 26 of 30, 14 of 20
+     - slice 29 of 30, 17 of 20; top 28 of 30, 20 of 20
+     - sign-off mutants
+   * - sign-off
+     - SIGNOFF PASS at every level
+     - SIGNOFF PASS, tpf_slice and tpf_top_eco, release bars
+     - make signoff --release
+
 Own checks
 ----------
 
