@@ -84,6 +84,42 @@ foreach ring_name $::ring_clock_pins {
 global_connect
 detailed_placement
 
+# EARLY REGISTERS
+# Useful skew: a register that EARLY_CLOCK_REGISTERS names is moved from its leaf buffer to
+# that buffer's input, one stage up the tree, where its paths out are tighter than its
+# paths in.
+if { [info exists ::env(EARLY_CLOCK_REGISTERS)] } {
+  foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if { ![string match $pattern [$inst getName]] } {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+        continue
+      }
+      set driver [[$clock_pin getNet] getFirstOutput]
+      if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        utl::error FLW 765 "[$inst getName] is not clocked by a buffer."
+      }
+      set leaf [$driver getInst]
+      foreach iterm [$leaf getITerms] {
+        if { [$iterm isInputSignal] } {
+          set parent_net [$iterm getNet]
+        }
+      }
+      $clock_pin disconnect
+      $clock_pin connect $parent_net
+      puts "CTS [$inst getName] clocked from the input of [$leaf getName]"
+      incr moved
+    }
+    if { $moved == 0 } {
+      utl::error FLW 766 "No register matches $pattern."
+    }
+  }
+}
+
 # CONSTRAINTS AGAIN
 # Port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1
