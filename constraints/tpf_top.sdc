@@ -202,6 +202,14 @@ if {$sdc_mode eq "flow" && [info exists scan_enable_bound]} {
     # so their own arrival is not timed.
     set_false_path -from [get_ports {test_mode scan_en}]
 }
+if {$sdc_mode eq "flow" && [info exists sram_margin]} {
+    # Every SRAM path must keep sram_margin of setup slack, which repair does not aim for
+    # by itself. The flow's mode bounds paths into and out of the ring banks by the period
+    # less setup uncertainty and that margin, so that repair works on them too.
+    set ring_banks [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+    set_max_delay [expr {$core_period - 35 - $sram_margin}] -to $ring_banks
+    set_max_delay [expr {$core_period - 35 - $sram_margin}] -from $ring_banks
+}
 if {$sdc_mode eq "flow"} {
     # The collars' bypass registers load only in test mode, where the clocks run at 10 ns,
     # so here they get a second cycle. The capture mode times them at 10 ns.
