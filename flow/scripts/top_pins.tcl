@@ -8,6 +8,31 @@
 # column.
 source $::env(FLOW_SCRIPTS)/top_plan.tcl
 
+# A grade that must fit another grade's place on the chip takes that grade's pin shapes
+# as given (TOP_PIN_SHAPES), fixed, so that its LEF equals the other's.
+if { [info exists ::env(TOP_PIN_SHAPES)] } {
+  source $::env(TOP_PIN_SHAPES)
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach { name layer x1 y1 x2 y2 } $pin_shapes {
+    set bterm [$block findBTerm $name]
+    if { $bterm == "NULL" } {
+      utl::error FLW 767 "No port $name for its pin shape."
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+      [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    $bpin setPlacementStatus FIRM
+    incr count
+  }
+  puts "PINS $count pins placed as in $::env(TOP_PIN_SHAPES)"
+  return
+}
+
 proc on_track { value offset pitch } {
   return [expr { $offset + $pitch * round(($value - $offset) / $pitch) }]
 }
