@@ -188,6 +188,14 @@ $(TOP_RESULTS)/6_final_pins.done: $(TOP_RESULTS)/6_1_merged.gds
 	  -rd pin_datatype=251 -r $(FLOW_SCRIPTS)/gds_pins.py
 	touch $@
 
+# RELEASE 1.1'S PINS
+# The 1 GHz grade places the top's pins from flow/tpf_top/pins_1v1.tcl, which this target
+# writes from release 1.1's routed top (the 850 MHz grade's ECO DEF).
+.PHONY: top-pins-1v1
+top-pins-1v1:
+	python3 flow/scripts/pins_from_def.py build/flow/tpf_top/results/asap7/tpf_top/eco/6_final.def \
+	  flow/tpf_top/pins_1v1.tcl --source "release 1.1's routed top DEF"
+
 # Pictures with the supply straps hidden, so that cells, macros and signal
 # wires show.
 TOP_LEFS := $(ASAP7_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(SLICE_ABSTRACT)/tpf_slice.lef
