@@ -85,46 +85,55 @@ not counted.
      - run 2
      - run 3
      - run 4
+     - run 5
    * - ring banks through their collars, read side
      - +55.8
      - +83.2
      - +90.8
      - +154.5
+     - +142.9
    * - ring banks through their collars, address and write side
      - +93.5
      - +72.0
      - +43.9
      - +143.9
+     - +151.8
    * - 32-bit feedback counter
      - +58.0
      - +56.6
      - +57.7
      - +43.1
+     - +38.8
    * - walkers
      - +26.6
      - +39.7
      - +51.1
      - +41.2
+     - +24.4
    * - ready outputs
      - +25.3
      - +22.1
      - +86.9
      - +51.7
+     - +76.4
    * - links into the slices
      - +65.1
      - +77.8
      - +74.8
      - +74.6
+     - +57.4
    * - input ports
      - +56.8
      - +43.9
      - +46.2
      - -2.1
+     - +67.1
    * - flow's worst, SS / hold at FF
      - +24.0 / +7.5
      - +39.7 / +9.4
      - +38.5 / +9.9
      - +7.2 / +7.4
+     - +18.0 / +8.9
 
 Run 1 changed only the period and its derived figures (crossing bounds of 1,000 ps, scan
 ports 200 ps, ``scan_en`` bounded at 1.0 ns). At placement, before the tree and repair, the
@@ -155,3 +164,11 @@ ring banks are bounded by ``set_max_delay`` at the period less setup uncertainty
 336 ps at SS, and the feedback input registers at the west edge, clocked 45 ps after the
 mean at FF, got ten hold buffers from repair, which leaves ``fb_line`` to ``fb_in_page`` at
 -2.1 ps in the flow's timer with 67.9 ps of hold to spare at FF.
+
+Run 4 was signed off (setup +7.7 ps, hold +8.2 ps, SRAM paths above 140 ps), but its hand-off
+check found that its LEF differed from release 1.1's: the pin placer had put the south and
+west pins of the new netlist elsewhere within their edge regions. The grade must drop into
+1.1's place, so run 5 takes 1.1's 352 signal pin shapes as given
+(``flow/tpf_top/pins_1v1.tcl``, written by ``make top-pins-1v1`` from 1.1's routed DEF) and
+changes nothing else. Its LEF equals 1.1's, 3,044 lines. The worst feedback input keeps
+67.1 ps with six hold buffers, and every class keeps at least 24 ps in the flow's timer.

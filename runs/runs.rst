@@ -168,3 +168,63 @@ and fix.
      - 0
      -
      - ``release_1v1.rst``
+   * - 1 GHz slice run 1: period and its derived budgets only
+     - slice
+     - GDS, sign-off failed only the outline goal (die 10306 um2, at most 10291)
+     - +94.8 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 3,534.3
+     - ``grade_1ghz.rst``
+   * - 1 GHz slice run 2: the 850 MHz core given
+     - slice
+     - GDS, SIGNOFF PASS tpf_slice_1ghz
+     - +67.9 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 0
+     - 0
+     - 3,517.3
+     - ``grade_1ghz.rst``
+   * - 1 GHz top run 1: period and its derived figures only
+     - top
+     - GDS; ring read paths 55.8, under the 60 ps margin
+     - +24.0 (flow)
+     - 0
+     - +7.5 (flow)
+     - 0
+     - 0
+     -
+     - ``grade_1ghz.rst``
+   * - 1 GHz top run 2: ring banks one clock stage early
+     - top
+     - GDS, SIGNOFF PASS; flat timing ``obs_ready`` +0.8
+     - +48.6 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 3,968.0
+     - ``grade_1ghz.rst``
+   * - 1 GHz top run 3: reset synchronizer one clock stage early
+     - top
+     - GDS; ring address path 43.9, under the 60 ps margin
+     - +38.5 (flow)
+     - 0
+     - +9.9 (flow)
+     - 0
+     - 0
+     -
+     - ``grade_1ghz.rst``
+   * - 1 GHz top run 4: 60 ps SRAM margin bound in the flow
+     - top
+     - GDS, SIGNOFF PASS; pins differ from release 1.1's
+     - +7.7 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 3,924.3
+     - ``grade_1ghz.rst``

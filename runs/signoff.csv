@@ -56,19 +56,19 @@ tpf_top_1ghz,bench_first_prefetch_cycles,14
 tpf_top_1ghz,bench_obs_accepted_per_kcycle,1000
 tpf_top_1ghz,bench_workload_end_ns,6096
 tpf_top_1ghz,bench_workload_start_ns,2096
-tpf_top_1ghz,cell_area_um2,3924.28
+tpf_top_1ghz,cell_area_um2,3974.92
 tpf_top_1ghz,core_area_um2,104061
 tpf_top_1ghz,die_area_um2,105622
 tpf_top_1ghz,excepted_endpoints,2128
 tpf_top_1ghz,exceptions,12
-tpf_top_1ghz,hold_slack_ns,0.008188
+tpf_top_1ghz,hold_slack_ns,0.008832
 tpf_top_1ghz,max_delays_ns,3
 tpf_top_1ghz,period_ns,1
-tpf_top_1ghz,power_mw,95.622
-tpf_top_1ghz,setup_slack_ns,0.007664
+tpf_top_1ghz,power_mw,95.7734
+tpf_top_1ghz,setup_slack_ns,0.028767
 tpf_top_1ghz,synth_cells,18008
 tpf_top_1ghz,timed_endpoints,50872
-tpf_top_1ghz,wire_length_um,331983
+tpf_top_1ghz,wire_length_um,337005
 tpf_top_eco,bench_bist_cycles,20502
 tpf_top_eco,bench_first_prefetch_cycles,14
 tpf_top_eco,bench_obs_accepted_per_kcycle,1000
