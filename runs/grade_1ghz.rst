@@ -172,3 +172,7 @@ west pins of the new netlist elsewhere within their edge regions. The grade must
 (``flow/tpf_top/pins_1v1.tcl``, written by ``make top-pins-1v1`` from 1.1's routed DEF) and
 changes nothing else. Its LEF equals 1.1's, 3,044 lines. The worst feedback input keeps
 67.1 ps with six hold buffers, and every class keeps at least 24 ps in the flow's timer.
+
+``runs/tpf_top_1ghz_floorplan.png`` shows run 5's routed top with its macros named (``make
+GRADE=1ghz floorplan-picture-top``): the same L, slice positions and ring banks as the
+850 MHz grade.
