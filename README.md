@@ -63,6 +63,8 @@ slice's synthesis and global placement with its gates, its placed netlist proved
 the RTL, and sign-off's early check; the top's synthesis and early check; and for the
 1 GHz grade the lock, design and bench checks of both levels, the slice through global
 placement with its floorplan and constraint gates, and the early check of both levels.
+It prints each step's time and one line of totals, and took 607 s (10.1 minutes) on a
+clean checkout of 5fd9ab7 with an empty `HOME`, the machine otherwise idle.
 
 
 The sign-off of both grades, outside CI, is:
