@@ -228,3 +228,13 @@ and fix.
      - 0
      - 3,924.3
      - ``grade_1ghz.rst``
+   * - 1 GHz top run 5: release 1.1's pins
+     - top
+     - GDS, SIGNOFF PASS; LEF equal to 1.1's; own checks pass (flat +28.5 / +8.9)
+     - +28.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 3,974.9
+     - ``grade_1ghz.rst``
