@@ -613,23 +613,39 @@ keeps 685 ps inside the slice against the 600 ps it needs, where the 850 MHz bud
 370 ps would have left it 595 ps. The 256x34 stays at its Liberty figure (2.82 mW at
 1 GHz), which is above its scaled 2.35 mW.
 
-What the 1 GHz grade changes in the implementation, each from the paths of its first run:
+What the 1 GHz grade changes in the implementation, each from the paths of a run before it:
 
 - Synthesis and repair run at 1.000 ns. The slice met timing with the 850 MHz grade's
   settings, macro positions, pins and clock tree. Its netlist is 7.7 um\ :sup:`2` larger,
   and the 54% rule would have made its core 0.162 um wider than the 850 MHz grade's, so the
   grade gives the 850 MHz core (102.546 x 96.120 um) outright, at 54.09% starting
   utilization.
-- The ring banks are clocked one buffer stage ahead of the top's registers. At 1.000 ns the
-  paths out of the banks through the collars to the walkers and the fine lookup had 55.8 ps
-  after routing and the paths into them 93.5 ps. One stage of useful skew moves about
-  25 ps from one side to the other (83.2 and 72.0 ps in the flow's timer).
+- The top's pins are release 1.1's shapes, taken from its routed DEF
+  (``flow/tpf_top/pins_1v1.tcl``), because the pin placer put the south and west pins of
+  the new netlist elsewhere within their edge regions.
+- The flow's mode bounds the paths into and out of the ring banks at the period less setup
+  uncertainty and the 60 ps SRAM margin (905 ps), since repair otherwise aims at 10 ps on
+  every path and left a walker's address path at 43.9 ps.
+- Useful skew at the top. The ring banks are clocked one buffer stage ahead of the
+  registers, since at 1.000 ns their read paths to the walkers and the fine lookup had
+  37 ps less than the paths into them. The core reset synchronizer's second stage is also
+  clocked one stage early, because it gates ``obs_ready`` and ``fb_ready``, whose budgets
+  count from the mean arrival over both levels' registers (flat timing read +0.8 ps), while
+  its only path in comes from the first stage beside it.
 - ``scan_en`` is bounded in the flow by a ``set_max_delay`` of 1.0 ns from its port, with its
-  hold left to the shift and capture modes, so that repair builds it as a buffer tree. The
-  850 MHz grade leaves it false-pathed in the flow, where it became a chain of about 2.2 ns.
+  hold left to the shift and capture modes, so that repair builds it as a buffer tree: 10
+  cells and 552.7 ps from the top's port to the latest scan flop in a slice. The 850 MHz
+  grade leaves it false-pathed in the flow, where it became a chain of about 2.2 ns.
 - Cell mix: RVT and LVT, as in the 850 MHz grade, and no SLVT at either level. Synthesis maps
   RVT first and takes LVT where the period needs it, and repair swaps further cells to LVT.
-  The slice has 11.0% LVT cells at 1 GHz against 2.9% at 850 MHz (``make targets-slice``).
+  LVT cells are 11.0% of the slice and 23.0% of the top at 1 GHz, against 2.9% and 19.4% at
+  850 MHz (``make targets-slice``, ``make targets-top``).
+- Clock tree and skew budget: the same tree settings (40 ps skew bound, 50 ps slew aim, M5
+  wires) in both grades. Over both levels ``clk_core`` reaches the registers from 308.1 to
+  418.5 ps at SS in the 1 GHz grade, against 300.7 to 394.3 ps at 850 MHz; the wider spread
+  comes from the early ring banks and synchronizer and from the top's longer branches.
+- Power: 95.8 mW for the whole engine at TT with the workload (19.1 mW a slice), against
+  81.2 mW, and a drop of 0.941% at the top and 0.469% in the slice.
 
 The 1 GHz grade's runs are recorded in ``runs/grade_1ghz.rst``.
 
