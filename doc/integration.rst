@@ -294,7 +294,8 @@ of its net.
      - 1.80%
 
 Power at TT with the workload is 81.2 mW for the whole engine, of which 16.2 mW is each
-slice. A sparser feed must be rechecked. The drop in the chip's own grid above M9 is outside
+slice, in the 850 MHz grade, and 95.8 mW (19.1 mW a slice) in the 1 GHz grade, whose drop
+is 0.941% at the top and 0.469% in a slice with the same bump array. A sparser feed must be rechecked. The drop in the chip's own grid above M9 is outside
 the macro's budget.
 
 Test
@@ -306,10 +307,11 @@ Test
 - Shift runs with ``test_mode`` 1 and ``scan_en`` 1, capture with ``test_mode`` 1 and
   ``scan_en`` 0. ``clk_core`` and ``hclk`` must be pulsed in separate cycles in capture.
 - ``scan_en`` must change at the falling edge of the test clocks and settle within 2.0 ns.
-  Its fan-out inside the macro is a buffer chain of about 2.2 ns at SS, which the flow
-  sized for transition only. Flat timing of both levels gives it +663.6 ps of setup and
+  In the 850 MHz grade its fan-out inside the macro is a buffer chain of about 2.2 ns at
+  SS, which the flow sized for transition only. Flat timing of both levels gives it +663.6 ps of setup and
   +4,760.9 ps of hold at SS, and +1,860.1 ps and +4,863.6 ps at FF. Launched at the rising
-  edge it would miss hold into the slices by up to 242 ps.
+  edge it would miss hold into the slices by up to 242 ps. In the 1 GHz grade it is a tree
+  of 10 cells and 552.7 ps from the port to the latest scan flop at SS.
 - With ``test_mode`` 1 every SRAM is off and bypassed, so the logic around it is covered by
   scan. The SRAMs themselves are covered by memory BIST.
 
