@@ -66,10 +66,10 @@ sys.exit(report["verdict"] not in ("PASS", "OPEN"))' "build/signoff/$level/repor
 }
 
 # RELEASE 1.1 UNCHANGED
-# SHA-1 of the slice's DEF, GDS, LEF and Liberty, 1.0's and the ECO's top DEFs, and each
-# mode's SDC as sign-off reads it, against release 1.1's build.
+# SHA-1 of the slice's DEF, GDS (dates zeroed), LEF and Liberty, 1.0's and the ECO's top
+# DEFs, and each mode's SDC as sign-off reads it, against release 1.1's build.
 release_unchanged() {
-  sha1sum -c runs/release_1v1.sha1
+  make --no-print-directory release-1v1-check
 }
 
 grade_850() {
