@@ -10,7 +10,11 @@ index, the offset records and the replay streams, each with four SRAMs.
 Release 1.2 builds the engine in two speed grades with one function (release 1.1's RTL):
 850 MHz, which is release 1.1 as released, and 1 GHz. Both have the same L-shaped outline,
 pins and top LEF, so either drops into the same place on the chip; `doc/integration.rst`
-says how to choose. Each level of the 1 GHz grade gave `SIGNOFF PASS` in the stage-by-stage build, and every own check passed on its sign-off netlists. Release 1.2 is declared once `make signoff SIGNOFF_FLAGS=--release` passes in a fresh clone.
+says how to choose. The release run of `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 80c8818 gave
+`SIGNOFF PASS` at all four levels (`tpf_slice`, `tpf_top_eco`, `tpf_slice_1ghz`,
+`tpf_top_1ghz`) and passed every own check of the 1 GHz grade, but the 850 MHz grade's
+comparison with release 1.1's builds failed on the slice GDS's write date and skipped that
+grade's own checks (`runs/release_1v2.rst`). Release 1.2 is therefore not yet declared.
 
 <img src="runs/tpf_top_floorplan.png" alt="Top floorplan" width="640">
 
@@ -20,7 +24,7 @@ southeast quarter, and the notch.*
 
 ## Targets of release 1.2
 
-The 850 MHz figures are from release 1.1's release run (make signoff --release at bb513fb), whose builds the 850 MHz grade keeps. The 1 GHz figures are from the stage-by-stage build's sign-off of each level and the own checks on its sign-off netlists (`runs/grade_1ghz.rst`, run 5 at the top).
+The sign-off figures of both grades are from the release run at 80c8818 (`runs/release_1v2.rst`), and the 1 GHz grade's own checks too. The 850 MHz grade's own-check figures are from release 1.1's release run (make signoff --release at bb513fb), since its layouts are unchanged.
 
 | target | limit | 850 MHz | 1 GHz | run |
 |---|---|---|---|---|
@@ -45,7 +49,7 @@ The 850 MHz figures are from release 1.1's release run (make signoff --release a
 | no control output unknown after reset | four-state simulation | pass | pass | `make xcheck-eco` |
 | coverage, lines and branches | >= 90% | 100% / 100% | 100% / 100% | sign-off coverage |
 | mutants (all, control) | 26 of 30, 14 of 20 | slice 29, 17; top 28, 20 | slice 29, 17; top 28, 20 | sign-off mutants |
-| release 1.1's builds unchanged | SHA-1 equal | each mode's SDC as sign-off reads it equal after the change (`--only timing`); all compared by `make signoff` | | `runs/release_1v1.sha1` |
+| release 1.1's builds unchanged | SHA-1 equal | DEFs, LEF, Liberty and each mode's effective SDC equal; slice GDS equal with its dates zeroed | | `make release-1v1-check` |
 
 SRAM timing, power and drop rest on the macros' typical-only views and are estimates. The
 targets of release 1.0 and 1.1 are in their records, `runs/release.rst` and
