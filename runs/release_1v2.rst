@@ -44,8 +44,39 @@ The own checks of the 850 MHz grade were skipped in this run.
 
 The 850 MHz grade was then run again alone in the same clone, brought to 176c1b6 (``make
 signoff GRADES=850 SIGNOFF_FLAGS=--release``), so that its hash step and own checks run on
-its builds. That run is recorded below when it has ended; until then release 1.2 is not
-declared.
+its builds:
+
+::
+
+    PASS synth_slice 3 s
+    PASS layout_slice 10 s
+    PASS signoff_slice 1090 s
+    PASS synth_top 3 s
+    PASS layout_top 108 s
+    PASS eco_src 0 s
+    PASS eco_synth 0 s
+    PASS eco_top 34 s
+    PASS eco_netlist 3 s
+    PASS eco_equiv 4 s
+    PASS eco_equiv_case 23 s
+    PASS signoff_top_eco 2456 s
+    PASS release_1v1_unchanged 6 s
+    PASS scan_shift_slice 3 s
+    PASS scan_shift_top 3 s
+    PASS bist_netlist 14 s
+    PASS reset_xcheck 3 s
+    PASS flat_timing 45 s
+    PASS targets_slice 2 s
+    PASS targets_top 3 s
+    PASS feed_points 1 s
+    PASS drop_outside_column 4 s
+
+It passed: ``SIGNOFF PASS tpf_slice`` and ``SIGNOFF PASS tpf_top_eco`` again under the
+release bars, release 1.1's builds unchanged (every SHA-1 equal, the GDS with its dates
+zeroed, and the changed stream rejected), and every own check of the grade. Release 1.2
+is commit 176c1b6: its 1 GHz grade from the first run (80c8818, whose later commit changes
+only the hash step) and its 850 MHz grade from this one. It is two runs, not one, because
+the first stopped the 850 MHz grade at the hash step.
 
 Figures
 -------

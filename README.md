@@ -10,11 +10,14 @@ index, the offset records and the replay streams, each with four SRAMs.
 Release 1.2 builds the engine in two speed grades with one function (release 1.1's RTL):
 850 MHz, which is release 1.1 as released, and 1 GHz. Both have the same L-shaped outline,
 pins and top LEF, so either drops into the same place on the chip; `doc/integration.rst`
-says how to choose. The release run of `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 80c8818 gave
-`SIGNOFF PASS` at all four levels (`tpf_slice`, `tpf_top_eco`, `tpf_slice_1ghz`,
-`tpf_top_1ghz`) and passed every own check of the 1 GHz grade, but the 850 MHz grade's
-comparison with release 1.1's builds failed on the slice GDS's write date and skipped that
-grade's own checks (`runs/release_1v2.rst`). Release 1.2 is therefore not yet declared.
+says how to choose. Release 1.2 is commit 176c1b6, and both grades are **signed off**. `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of 80c8818 gave `SIGNOFF PASS` at all four levels
+(`tpf_slice`, `tpf_top_eco`, `tpf_slice_1ghz`, `tpf_top_1ghz`) and passed every own check of
+the 1 GHz grade; its comparison with release 1.1's builds failed only on the slice GDS's
+write date. After 176c1b6 compared the GDS with its dates zeroed, the 850 MHz grade ran
+again alone in the same clone and passed: both sign-offs, release 1.1's builds unchanged,
+and every own check. `runs/release_1v2.rst` has both runs; the release is two runs, not
+one.
 
 <img src="runs/tpf_top_floorplan.png" alt="Top floorplan" width="640">
 
