@@ -36,7 +36,7 @@ The sign-off figures of both grades are from the release run at 80c8818 (`runs/r
 | setup at SS, slice / top | >= 0 | +199.9 / +112.4 ps | +67.9 / +28.8 ps | sign-off slack |
 | hold at FF, slice / top | >= 0 | +8.6 / +9.6 ps | +10.2 / +8.8 ps | sign-off slack |
 | flat timing across both levels, 4 modes, SS and FF | >= 0 | setup +111.8 ps, hold +8.6 ps | setup +28.5 (func SS) ps, hold +8.9 (FF) ps | `make flat-timing` on the sign-off netlists and SPEF |
-| `scan_en` insertion, port to the latest scan flop, SS | 1 GHz: <= 1.0 ns | about 2.2 ns (a chain) | 552.7 ps, 10 cells deep | `make flat-timing`, shift at SS |
+| `scan_en` insertion, port to the latest scan flop, SS | 1 GHz: <= 1.0 ns | 2,184.6 ps, 29 cells deep (a chain, release run) | 552.7 ps, 10 cells deep | `make flat-timing`, shift at SS |
 | SRAM path setup slack, slice / top | >= 60 ps | 214.7 / 155.3 ps | 89.7 / 147.3 ps | targets with sign-off's SS SPEF |
 | IR drop, slice share / top share | <= 0.6% / <= 1.4% | 0.379% / 0.797% | 0.469% / 0.941% | sign-off ir (worst rail) |
 | power at TT, workload, slice / whole engine | | 16.2 / 81.2 mW | 19.1 / 95.8 mW | sign-off power |
