@@ -29,19 +29,15 @@ SDC_tpf_top      = constraints/tpf_top$(GRADE_SUFFIX)_flow.sdc
 MACROS_tpf_top   = fakeram7_2048x39
 BOXES_tpf_top    = tpf_slice
 
-# The 1 GHz grade is built from release 1.1's patched copy, which make eco-src writes.
-grade_files = $(if $(GRADE_SUFFIX),$(addprefix $(BUILD)/eco/src/,$(call design_files,$(1))))
-GRADE_SRC  := $(if $(GRADE_SUFFIX),$(BUILD)/eco/src/designs/tpf_top$(GRADE_SUFFIX).json)
-
 # SYNTHESIS
 .PHONY: synth-slice synth-top
-synth-slice: $(GRADE_SRC)
-	$(call synthesize,tpf_slice,$(SYNTH_DIR)/tpf_slice,$(call grade_files,tpf_slice))
-synth-top: $(GRADE_SRC)
-	$(call synthesize,tpf_top,$(SYNTH_DIR)/tpf_top,$(call grade_files,tpf_top))
+synth-slice:
+	$(call synthesize,tpf_slice,$(SYNTH_DIR)/tpf_slice)
+synth-top:
+	$(call synthesize,tpf_top,$(SYNTH_DIR)/tpf_top)
 
-$(SYNTH_DIR)/%/synth.v: $(GRADE_SRC)
-	$(call synthesize,$*,$(SYNTH_DIR)/$*,$(call grade_files,$*))
+$(SYNTH_DIR)/%/synth.v:
+	$(call synthesize,$*,$(SYNTH_DIR)/$*)
 
 # EQUIVALENCE
 .PHONY: equiv-slice
@@ -66,7 +62,7 @@ netlist-slice-placed:
 	@grep "^NETLIST" $(dir $(PLACED_NETLIST))write_netlist.log
 
 equiv-slice-placed: netlist-slice-placed $(SYNTH_DIR)/tpf_slice/synth.v
-	$(call prove_placed,tpf_slice,$(PLACED_PROVEN),$(SYNTH_DIR)/tpf_slice,$(PLACED_EQ_DIR),$(call grade_files,tpf_slice))
+	$(call prove_placed,tpf_slice,$(PLACED_PROVEN),$(SYNTH_DIR)/tpf_slice,$(PLACED_EQ_DIR))
 
 # The proof must reject the placed netlist with one gate changed, and say so as a
 # difference, not as a refusal or a run out of time.
@@ -95,7 +91,6 @@ early-top: $(EARLY_TOP)
 
 # PLACEMENT AND ROUTING
 -include flow/flow.mk
--include flow/eco.mk
 
 # PLACEMENT GATE
 # The globally placed slice, once for each mode's SDC. It fails on an unconstrained
@@ -136,43 +131,11 @@ gate-slice-case:
 
 # SIGN-OFF
 # Each grade from synthesis to GDS, sign-off on each level, then the project's own checks
-# on the sign-off netlists, the grades side by side. SIGNOFF_FLAGS=--release runs the
+# on the sign-off netlists and the hand-off views, the grades side by side. SIGNOFF_FLAGS=--release runs the
 # release bars, and GRADES=850 or GRADES=1ghz runs one grade alone.
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
-
-# RELEASE 1.1 HASHES
-# The 850 MHz grade's builds must stay those of release 1.1. runs/release_1v1.sha1 and
-# runs/release_1v1_gds.sha1 were written by release-1v1-hashes on a build and sign-off of
-# release 1.1's commit, and release-1v1-check compares them. A GDS stream records the
-# time it was written, so the GDS is hashed with its dates zeroed (scripts/gds_sha1.py).
-# The bad case is the slice's stream with one byte of its geometry changed.
-RELEASE_1V1_GDS   = build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds
-RELEASE_1V1_FILES = build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.def \
-  $(addprefix build/flow/tpf_slice/abstract/,tpf_slice.lef tpf_slice_slow.lib tpf_slice_typical.lib tpf_slice_fast.lib) \
-  $(addprefix build/flow/tpf_top/results/asap7/tpf_top/,base/6_final.def eco/6_final.def) \
-  $(foreach level,tpf_slice tpf_top_eco,$(foreach mode,func bist shift capture, \
-    build/signoff/$(level)/timing/$(mode)/SS/effective.sdc))
-
-.PHONY: release-1v1-hashes release-1v1-check
-release-1v1-hashes:
-	{ echo "# SHA-1 of release 1.1's builds, written by make release-1v1-hashes at $$(git rev-parse --short HEAD)"; \
-	  sha1sum $(RELEASE_1V1_FILES); } > runs/release_1v1.sha1
-	{ echo "# SHA-1 of release 1.1's slice GDS with its dates zeroed, written by make release-1v1-hashes at $$(git rev-parse --short HEAD)"; \
-	  python3 scripts/gds_sha1.py $(RELEASE_1V1_GDS); } > runs/release_1v1_gds.sha1
-
-release-1v1-check:
-	sha1sum -c runs/release_1v1.sha1
-	python3 scripts/gds_sha1.py --check runs/release_1v1_gds.sha1
-	@mkdir -p build/checks/release_1v1
-	@python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
-	  open(sys.argv[2], "wb").write(data)' $(RELEASE_1V1_GDS) build/checks/release_1v1/changed.gds
-	@sed 's|$(RELEASE_1V1_GDS)|build/checks/release_1v1/changed.gds|' runs/release_1v1_gds.sha1 \
-	  > build/checks/release_1v1/changed.sha1
-	@if python3 scripts/gds_sha1.py --check build/checks/release_1v1/changed.sha1 > build/checks/release_1v1/case.log; then \
-	  echo "the GDS comparison accepted a changed stream"; exit 1; fi
-	@grep -q "changed.gds: FAILED" build/checks/release_1v1/case.log && echo "bad case rejected, as it must be"
 
 # CONTINUOUS INTEGRATION
 # The checks of every landing, as .ci/run calls them.

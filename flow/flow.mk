@@ -189,11 +189,13 @@ $(TOP_RESULTS)/6_final_pins.done: $(TOP_RESULTS)/6_1_merged.gds
 	touch $@
 
 # RELEASE 1.1'S PINS
-# The 1 GHz grade places the top's pins from flow/tpf_top/pins_1v1.tcl, which this target
-# writes from release 1.1's routed top (the 850 MHz grade's ECO DEF).
+# Every grade places the top's pins from flow/tpf_top/pins_1v1.tcl, which this target
+# writes from release 1.1's routed top DEF, the ECO variant of a build of its commit
+# (PINS_1V1_DEF=<clone of bb513fb>/build/flow/tpf_top/results/asap7/tpf_top/eco/6_final.def).
 .PHONY: top-pins-1v1
 top-pins-1v1:
-	python3 flow/scripts/pins_from_def.py build/flow/tpf_top/results/asap7/tpf_top/eco/6_final.def \
+	@test -n "$(PINS_1V1_DEF)" || { echo "give PINS_1V1_DEF, release 1.1's routed top DEF"; exit 1; }
+	python3 flow/scripts/pins_from_def.py $(PINS_1V1_DEF) \
 	  flow/tpf_top/pins_1v1.tcl --source "release 1.1's routed top DEF"
 
 # Pictures with the supply straps hidden, so that cells, macros and signal

@@ -1,16 +1,14 @@
 # HAND-OFF
 # The views for chip integration, from the signed-off layouts of both levels.
 # HANDOFF_FROM names the build folder that holds them, which make fills through
-# route-slice, views-slice and eco-top where it is the project's own. Release 1.1's top
-# is the ECO's variant of the layout, signed off as tpf_top_eco. Release 1.0's views
-# come from HANDOFF_VARIANT=base HANDOFF_TOP_RUN=tpf_top.
+# route-slice, views-slice and route-top where it is the project's own.
 #
-# Each speed grade's views are a set of their own, in its build folder. The 1 GHz grade's
-# come from its base layout and its sign-off runs tpf_top_1ghz and tpf_slice_1ghz.
+# Each speed grade's views are a set of their own, in its build folder, from its layouts
+# and its sign-off runs (tpf_top and tpf_slice, or tpf_top_1ghz and tpf_slice_1ghz).
 HANDOFF_FROM      ?= $(BUILD)
 HANDOFF_DIR       ?= $(BUILD)/handoff
-HANDOFF_VARIANT   ?= $(if $(GRADE_SUFFIX),base,eco)
-HANDOFF_TOP_RUN   ?= $(if $(GRADE_SUFFIX),tpf_top$(GRADE_SUFFIX),tpf_top_eco)
+HANDOFF_VARIANT   ?= base
+HANDOFF_TOP_RUN   ?= tpf_top$(GRADE_SUFFIX)
 HANDOFF_SLICE_RUN ?= tpf_slice$(GRADE_SUFFIX)
 HANDOFF_SPEED     ?= $(if $(GRADE_SUFFIX),1 GHz,850 MHz)
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
@@ -126,8 +124,6 @@ $(HANDOFF_DIR)/MANIFEST.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/
 # before the top's route, so that a parallel make does not route the slice twice.
 # Sign-off's netlists and parasitics come only from a sign-off run.
 ifeq ($(handoff_root),$(abspath $(BUILD)))
-$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final_pins.done
-
 $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb &: \
   | $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_ABSTRACT)/tpf_slice_$(corner).lib)
 	$(MAKE) --no-print-directory route-top
@@ -156,8 +152,7 @@ handoff_logged = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 .PHONY: handoff-check handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
         handoff-check-sdc handoff-check-arcs
 handoff-check: handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
-  handoff-check-sdc handoff-check-arcs $(if $(filter eco,$(HANDOFF_VARIANT)),handoff-check-release) \
-  $(if $(GRADE_SUFFIX),handoff-check-grade)
+  handoff-check-sdc handoff-check-arcs handoff-check-release
 
 # SIGN-OFF
 # Every level passed sign-off, and every source of the views is the file it read.
@@ -274,52 +269,18 @@ handoff-check-arcs: $(handoff_views) $(call signoff_run,tpf_top)/parasitics/TT.s
 	@$(call reject,$(call handoff_arcs_model,slow,$(HANDOFF_CHECK)/shifted.lib), \
 	  ^FAIL handoff arcs slow: Liberty arcs differ from flat timing,$(HANDOFF_CHECK)/arcs_case.log)
 
-# AGAINST RELEASE 1.0
-# Release 1.1's LEF must equal 1.0's, and every Liberty arc that moved by more than
-# 0.5 ps is listed. 1.0's views are built from its own database, with parasitics that
-# sign-off extracts for them in a run of their own. The bad cases are the LEF with the
-# notch obstructed, which must fail, and a model with one arc raised, which must be listed.
-HANDOFF_OLD_DIR    ?= build/handoff_1v0
-HANDOFF_OLD_RUN    ?= tpf_top_1v0
-HANDOFF_RELEASE     = $(HANDOFF_CHECK)/release
-handoff_old_views   = $(HANDOFF_OLD_DIR)/tpf_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OLD_DIR)/tpf_top_$(corner).lib)
-
-.PHONY: handoff-old-views handoff-check-release
-handoff-old-views:
-	test -f $(HANDOFF_SIGNOFF)/$(HANDOFF_OLD_RUN)/parasitics/TT.spef \
-	  || signoff run signoff/tpf_top.toml --only parasitics -j $(THREADS) --out $(HANDOFF_SIGNOFF)/$(HANDOFF_OLD_RUN)
-	$(MAKE) --no-print-directory HANDOFF_DIR=$(HANDOFF_OLD_DIR) HANDOFF_VARIANT=base \
-	  HANDOFF_TOP_RUN=$(HANDOFF_OLD_RUN) $(handoff_old_views)
-
-handoff-check-release: $(handoff_views) handoff-old-views
-	@$(call handoff_logged,python3 scripts/handoff_compare.py lef $(HANDOFF_DIR)/tpf_top.lef \
-	  $(HANDOFF_OLD_DIR)/tpf_top.lef,$(HANDOFF_RELEASE)/lef.log)
-	@$(foreach corner,$(HANDOFF_CORNERS), \
-	  ( $(call handoff_logged,python3 scripts/handoff_compare.py liberty $(HANDOFF_DIR)/tpf_top_$(corner).lib \
-	    $(HANDOFF_OLD_DIR)/tpf_top_$(corner).lib,$(HANDOFF_RELEASE)/liberty_$(corner).log) ) || exit 1;)
-	@grep -h "^MOVED" $(HANDOFF_RELEASE)/liberty_*.log || echo "no arc moved by more than 0.5 ps"
-	@sed -f tests/cases/handoff_lef_notch/notch.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_RELEASE)/notch.lef
-	@$(call reject,python3 scripts/handoff_compare.py lef $(HANDOFF_RELEASE)/notch.lef $(HANDOFF_OLD_DIR)/tpf_top.lef, \
-	  ^FAIL handoff release: LEF differs,$(HANDOFF_RELEASE)/lef_case.log)
-	@python3 tests/cases/handoff_arc_shifted/shift_arc.py $(HANDOFF_DIR)/tpf_top_slow.lib \
-	  $(HANDOFF_RELEASE)/shifted.lib obs_valid
-	@python3 scripts/handoff_compare.py liberty $(HANDOFF_RELEASE)/shifted.lib $(HANDOFF_OLD_DIR)/tpf_top_slow.lib \
-	  > $(HANDOFF_RELEASE)/liberty_case.log 2>&1
-	@grep "^MOVED obs_valid from clk_core setup_rising" $(HANDOFF_RELEASE)/liberty_case.log \
-	  || { echo "the raised arc of the bad case was not listed"; exit 1; }
-	@echo "bad case listed, as it must be"
-
 # AGAINST RELEASE 1.1
-# A grade is a drop-in for release 1.1: its top LEF must equal the 850 MHz grade's. The
-# bad case is the grade's LEF with the notch obstructed.
-HANDOFF_1V1_LEF ?= build/handoff/tpf_top.lef
-HANDOFF_GRADE    = $(HANDOFF_CHECK)/grade
+# Every grade drops into release 1.1's place on the chip: its top LEF must be release
+# 1.1's, whose SHA-1 runs/release_1v1_top_lef.sha1 records from a build of that release.
+# The bad case is the grade's LEF with the notch obstructed.
+HANDOFF_1V1_SHA1 ?= runs/release_1v1_top_lef.sha1
+HANDOFF_RELEASE   = $(HANDOFF_CHECK)/release
 
-.PHONY: handoff-check-grade
-handoff-check-grade: $(HANDOFF_DIR)/tpf_top.lef
-	test -f $(HANDOFF_1V1_LEF) || $(MAKE) --no-print-directory GRADE=850 $(HANDOFF_1V1_LEF)
-	@$(call handoff_logged,python3 scripts/handoff_compare.py lef $(HANDOFF_DIR)/tpf_top.lef \
-	  $(HANDOFF_1V1_LEF),$(HANDOFF_GRADE)/lef.log)
-	@sed -f tests/cases/handoff_lef_notch/notch.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_GRADE)/notch.lef
-	@$(call reject,python3 scripts/handoff_compare.py lef $(HANDOFF_GRADE)/notch.lef $(HANDOFF_1V1_LEF), \
-	  ^FAIL handoff release: LEF differs,$(HANDOFF_GRADE)/lef_case.log)
+handoff_release = python3 scripts/handoff_compare.py lef-sha1 $(1) $(HANDOFF_1V1_SHA1)
+
+.PHONY: handoff-check-release
+handoff-check-release: $(HANDOFF_DIR)/tpf_top.lef
+	@$(call handoff_logged,$(call handoff_release,$(HANDOFF_DIR)/tpf_top.lef),$(HANDOFF_RELEASE)/lef.log)
+	@sed -f tests/cases/handoff_lef_notch/notch.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_RELEASE)/notch.lef
+	@$(call reject,$(call handoff_release,$(HANDOFF_RELEASE)/notch.lef), \
+	  ^FAIL handoff release: LEF differs from the recorded SHA-1,$(HANDOFF_RELEASE)/lef_case.log)

@@ -101,13 +101,11 @@ bist-netlist:
 	  ERROR cycle [0-9]+ .*read of 020 gave 00002000,$(BIST_DIR)/case.log)
 
 # FOUR-STATE RESET CHECK
-# Release 1.1's check runs the patched copy of the RTL and of the check's stimulus, which
-# starts training with a write of CTRL. Its second bad case ignores that write, so no
-# prefetch comes.
+# The stimulus starts training with a write of CTRL. The second bad case ignores that
+# write, so no prefetch comes.
 xcheck_sources = $(1) tb/sram/fakeram7_2048x39.v tb/sram/fakeram7_256x34.v tb/sram/fakeram_256x64.v \
   $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) $(2)
 XCHECK_SOURCES = $(call xcheck_sources,$(call design_files,tpf_top),scripts/xcheck_tb.sv)
-XCHECK_ECO_SOURCES = $(call xcheck_sources,$(eco_files),$(ECO_SRC)/scripts/xcheck_tb.sv)
 XCHECK_CASE := tests/cases/xcheck_hresp_reset
 XCHECK_TRAINING_CASE := tests/cases/xcheck_no_training
 
@@ -117,17 +115,9 @@ xcheck:
 	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/case \
 	  $(XCHECK_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
 	  ^XCHECK .* hresp x,$(CHECKS_DIR)/xcheck/case.log)
-
-.PHONY: xcheck-eco
-xcheck-eco: $(ECO_DESIGN)
-	SIM="$(SIM) $(SIM_FLAGS)" XCHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/xcheck.sh $(CHECKS_DIR)/xcheck/eco \
-	  -- $(XCHECK_ECO_SOURCES)
-	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/eco_case \
-	  $(XCHECK_CASE)/tpf_ahb_regs.patch -- $(XCHECK_ECO_SOURCES), \
-	  ^XCHECK .* hresp x,$(CHECKS_DIR)/xcheck/eco_case.log)
-	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/eco_training_case \
-	  $(XCHECK_TRAINING_CASE)/tpf_ahb_regs.patch -- $(XCHECK_ECO_SOURCES), \
-	  ^XCHECK no prefetch came,$(CHECKS_DIR)/xcheck/eco_training_case.log)
+	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/training_case \
+	  $(XCHECK_TRAINING_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
+	  ^XCHECK no prefetch came,$(CHECKS_DIR)/xcheck/training_case.log)
 
 # FLAT TIMING
 # Every mode at both corners, one session each, from the netlists and SPEF files that

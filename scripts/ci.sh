@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the landing checks in six lanes side by side and prints one line of totals.
+# Runs the landing checks in five lanes side by side and prints one line of totals.
 # Each lane keeps its steps in order, at a pinned thread count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -30,14 +30,6 @@ function_lane() {
   step function lock     signoff lock
   step function function signoff run signoff/tpf_top.toml --only lock,design,bench,coverage,mutants \
     -j "$FUNCTION_THREADS" --out build/ci/function
-}
-
-# RELEASE 1.1 FUNCTION
-# The same checks on the ECO's configuration, with the patched RTL, bench and model.
-eco_lane() {
-  step eco eco_src      make eco-src
-  step eco eco_function signoff run signoff/tpf_top_eco.toml --only lock,design,bench,coverage,mutants \
-    -j "$FUNCTION_THREADS" --out build/ci/eco_function
 }
 
 # SLICE THROUGH GLOBAL PLACEMENT
@@ -80,10 +72,7 @@ grade_layout_lane() {
 }
 
 start=$(date +%s)
-# Both 1 GHz lanes read the grade's patched copy, so it is written once, ahead of them.
-step grade_function grade_src make GRADE=1ghz eco-src
 function_lane &
-eco_lane &
 slice_lane &
 top_lane &
 grade_function_lane &
@@ -93,7 +82,7 @@ wait
 passed=0
 failed=0
 failures=""
-for lane in function eco slice top grade_function grade_layout; do
+for lane in function slice top grade_function grade_layout; do
   echo "=== lane $lane"
   while read -r verdict name seconds unit; do
     echo "$verdict $name${seconds:+ in $seconds $unit}"

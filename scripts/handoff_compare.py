@@ -2,12 +2,15 @@
 """Compares a release's hand-off views with an earlier release's.
 
 usage: handoff_compare.py lef NEW OLD
+       handoff_compare.py lef-sha1 NEW RECORD
        handoff_compare.py liberty NEW OLD [--tolerance PS]
 
-lef fails unless both files hold the same lines. liberty lists every timing arc whose
+lef fails unless both files hold the same lines, and lef-sha1 unless the file's SHA-1 is
+the one in RECORD (a line "SHA-1  name" under comment lines). liberty lists every timing arc whose
 table moved by more than the tolerance (0.5 ps by default), and every arc that only one
 file has; it fails only on a file that it cannot read.
 """
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -31,6 +34,18 @@ def compare_lef(new, old):
     if len(new_lines) != len(old_lines):
         fail(f"LEF has {len(new_lines)} lines, the earlier release's {len(old_lines)}")
     print(f"PASS handoff release: {new} equals {old} ({len(new_lines)} lines)")
+
+
+def compare_lef_sha1(new, record):
+    entries = [line.split() for line in Path(record).read_text().splitlines()
+               if line.strip() and not line.startswith("#")]
+    if len(entries) != 1 or len(entries[0]) != 2 or not re.fullmatch(r"[0-9a-f]{40}", entries[0][0]):
+        fail(f"{record}: expected one line 'SHA-1  name'")
+    expected, name = entries[0]
+    actual = hashlib.sha1(Path(new).read_bytes()).hexdigest()
+    if actual != expected:
+        fail(f"LEF differs from the recorded SHA-1 of {name}: {new} has {actual}, {record} {expected}")
+    print(f"PASS handoff release: {new} has the SHA-1 of {name} in {record} ({actual})")
 
 
 # Arcs by pin, related pin, timing type and sense, with a number for repeats
@@ -107,14 +122,16 @@ def compare_liberty(new, old, tolerance):
 
 
 def main():
-    if len(sys.argv) < 4 or sys.argv[1] not in ("lef", "liberty"):
-        fail("usage: handoff_compare.py lef|liberty NEW OLD [--tolerance PS]")
+    if len(sys.argv) < 4 or sys.argv[1] not in ("lef", "lef-sha1", "liberty"):
+        fail("usage: handoff_compare.py lef|lef-sha1|liberty NEW OLD [--tolerance PS]")
     kind, new, old = sys.argv[1:4]
     for path in (new, old):
         if not Path(path).is_file():
             fail(f"no file {path}")
     if kind == "lef":
         compare_lef(new, old)
+    elif kind == "lef-sha1":
+        compare_lef_sha1(new, old)
     else:
         tolerance = 0.5
         if "--tolerance" in sys.argv:

@@ -2,10 +2,8 @@
 # Rebuilds and signs off each speed grade side by side, each at its pinned thread counts,
 # and runs the project's own checks on the grade's sign-off netlists and parasitics. A
 # grade stops at its first failure, never the other grade. GRADES picks the grades.
-#
-# The 850 MHz grade is release 1.1: the slice, release 1.0's top as the ECO's start, and
-# the ECO's top (tpf_top_eco). Its builds must equal release 1.1's, which
-# runs/release_1v1.sha1 records. The 1 GHz grade is tpf_slice_1ghz and tpf_top_1ghz.
+# The 850 MHz grade is tpf_slice and tpf_top, the 1 GHz grade tpf_slice_1ghz and
+# tpf_top_1ghz.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,8 +15,8 @@ mkdir -p "$LOGS"
 rm -f "$LOGS"/*.steps "$LOGS"/*.verdict
 
 # PINNED THREADS
-# Layouts repeat exactly only at a fixed thread count: 8 for the 850 MHz grade, as
-# released, and 6 for the 1 GHz grade.
+# Layouts repeat exactly only at a fixed thread count: 8 for the 850 MHz grade and 6 for
+# the 1 GHz grade.
 declare -A FLOW_THREADS=([850]=8 [1ghz]=6)
 declare -A SIGNOFF_THREADS=([850]=6 [1ghz]=6)
 
@@ -65,83 +63,36 @@ print("report", sys.argv[1], "verdict", report["verdict"])
 sys.exit(report["verdict"] not in ("PASS", "OPEN"))' "build/signoff/$level/report.json"
 }
 
-# RELEASE 1.1 UNCHANGED
-# SHA-1 of the slice's DEF, GDS (dates zeroed), LEF and Liberty, 1.0's and the ECO's top
-# DEFs, and each mode's SDC as sign-off reads it, against release 1.1's build.
-release_unchanged() {
-  make --no-print-directory release-1v1-check
-}
-
-grade_850() {
-  local g=850
-  local make_args=(--no-print-directory GRADE=850 FLOW_THREADS="${FLOW_THREADS[$g]}" THREADS="$THREADS")
-  local slice_results=build/flow/tpf_slice/results/asap7/tpf_slice/base
-  local eco_results=build/flow/tpf_top/results/asap7/tpf_top/eco
-  local slice_signoff=build/signoff/tpf_slice
-  local eco_signoff=build/signoff/tpf_top_eco
+# ONE GRADE
+# Synthesis to GDS and sign-off of each level, the project's own checks on the sign-off
+# netlists and parasitics, then the hand-off views and their checks.
+grade() {
+  local g=$1
+  local suffix=${2:-}
+  local build=build${suffix:+/${suffix#_}}
+  local make_args=(--no-print-directory GRADE="$g" FLOW_THREADS="${FLOW_THREADS[$g]}" THREADS="$THREADS")
+  local slice_results=$build/flow/tpf_slice/results/asap7/tpf_slice/base
+  local top_results=$build/flow/tpf_top/results/asap7/tpf_top/base
+  local slice_signoff=build/signoff/tpf_slice$suffix
+  local top_signoff=build/signoff/tpf_top$suffix
 
   # SLICE
   step $g synth_slice   make "${make_args[@]}" synth-slice
   step $g layout_slice  make "${make_args[@]}" views-slice
-  step $g signoff_slice signoff_level tpf_slice "${SIGNOFF_THREADS[$g]}"
-
-  # TOP, RELEASE 1.0
-  step $g synth_top  make "${make_args[@]}" synth-top
-  step $g layout_top make "${make_args[@]}" route-top
-
-  # RELEASE 1.1 ECO
-  step $g eco_src         make "${make_args[@]}" eco-src
-  step $g eco_synth       make "${make_args[@]}" eco-synth
-  step $g eco_top         make "${make_args[@]}" eco-top
-  step $g eco_netlist     make "${make_args[@]}" eco-netlist
-  step $g eco_equiv       make "${make_args[@]}" eco-equiv
-  step $g eco_equiv_case  make "${make_args[@]}" eco-equiv-case
-  step $g signoff_top_eco signoff_level tpf_top_eco "${SIGNOFF_THREADS[$g]}"
-  step $g release_1v1_unchanged release_unchanged
-
-  # OWN CHECKS, ON THE SLICE AND THE ECO'S TOP
-  step $g scan_shift_slice make "${make_args[@]}" scan-shift-slice SCAN_SLICE_NETLIST=$slice_signoff/layout/final.v
-  step $g scan_shift_top   make "${make_args[@]}" scan-shift-top SCAN_TOP_NETLIST=$eco_signoff/layout/final.v \
-    SCAN_SLICE_NETLIST=$slice_signoff/layout/final.v
-  step $g bist_netlist     make "${make_args[@]}" bist-netlist BIST_TOP_NETLIST=$eco_signoff/layout/final.v \
-    BIST_DESIGN=build/eco/src/designs/tpf_top.json
-  step $g reset_xcheck     make "${make_args[@]}" xcheck-eco
-  step $g flat_timing      make "${make_args[@]}" flat-timing FLAT_TOP_NETLIST=$eco_signoff/layout/final.v \
-    FLAT_TOP_SPEF=$eco_signoff/parasitics/@CORNER@.spef
-  step $g targets_slice    make "${make_args[@]}" targets-slice TARGET_SLICE_DB=$slice_results/6_final.odb \
-    TARGET_SLICE_SPEF=$slice_signoff/parasitics/SS.spef
-  step $g targets_top      make "${make_args[@]}" targets-top TARGET_TOP_DB=$eco_results/6_final.odb \
-    TARGET_TOP_SPEF=$eco_signoff/parasitics/SS.spef
-  step $g feed_points      make "${make_args[@]}" feed-points-top FEED_DEF=$eco_results/6_final.def
-  step $g drop_outside_column make "${make_args[@]}" drop-report-top DROP_IR=$eco_signoff/ir
-}
-
-grade_1ghz() {
-  local g=1ghz
-  local make_args=(--no-print-directory GRADE=1ghz FLOW_THREADS="${FLOW_THREADS[$g]}" THREADS="$THREADS")
-  local slice_results=build/1ghz/flow/tpf_slice/results/asap7/tpf_slice/base
-  local top_results=build/1ghz/flow/tpf_top/results/asap7/tpf_top/base
-  local slice_signoff=build/signoff/tpf_slice_1ghz
-  local top_signoff=build/signoff/tpf_top_1ghz
-
-  # SLICE
-  step $g eco_src       make "${make_args[@]}" eco-src
-  step $g synth_slice   make "${make_args[@]}" synth-slice
-  step $g layout_slice  make "${make_args[@]}" views-slice
-  step $g signoff_slice signoff_level tpf_slice_1ghz "${SIGNOFF_THREADS[$g]}"
+  step $g signoff_slice signoff_level tpf_slice$suffix "${SIGNOFF_THREADS[$g]}"
 
   # TOP
   step $g synth_top   make "${make_args[@]}" synth-top
   step $g layout_top  make "${make_args[@]}" route-top
-  step $g signoff_top signoff_level tpf_top_1ghz "${SIGNOFF_THREADS[$g]}"
+  step $g signoff_top signoff_level tpf_top$suffix "${SIGNOFF_THREADS[$g]}"
 
   # OWN CHECKS
   step $g scan_shift_slice make "${make_args[@]}" scan-shift-slice SCAN_SLICE_NETLIST=$slice_signoff/layout/final.v
   step $g scan_shift_top   make "${make_args[@]}" scan-shift-top SCAN_TOP_NETLIST=$top_signoff/layout/final.v \
     SCAN_SLICE_NETLIST=$slice_signoff/layout/final.v
   step $g bist_netlist     make "${make_args[@]}" bist-netlist BIST_TOP_NETLIST=$top_signoff/layout/final.v \
-    BIST_SLICE_NETLIST=$slice_signoff/layout/final.v BIST_DESIGN=build/1ghz/eco/src/designs/tpf_top_1ghz.json
-  step $g reset_xcheck     make "${make_args[@]}" xcheck-eco
+    BIST_SLICE_NETLIST=$slice_signoff/layout/final.v BIST_DESIGN=designs/tpf_top$suffix.json
+  step $g reset_xcheck     make "${make_args[@]}" xcheck
   step $g flat_timing      make "${make_args[@]}" flat-timing FLAT_TOP_NETLIST=$top_signoff/layout/final.v \
     FLAT_SLICE_NETLIST=$slice_signoff/layout/final.v FLAT_TOP_SPEF=$top_signoff/parasitics/@CORNER@.spef \
     FLAT_SLICE_SPEF=$slice_signoff/parasitics/@CORNER@.spef
@@ -151,12 +102,17 @@ grade_1ghz() {
     TARGET_TOP_SPEF=$top_signoff/parasitics/SS.spef
   step $g feed_points      make "${make_args[@]}" feed-points-top FEED_DEF=$top_results/6_final.def
   step $g drop_outside_column make "${make_args[@]}" drop-report-top DROP_IR=$top_signoff/ir
+
+  # HAND-OFF
+  step $g handoff       make "${make_args[@]}" handoff
+  step $g handoff_check make "${make_args[@]}" handoff-check
 }
 
 # GRADES SIDE BY SIDE
 for grade in $GRADES; do
   case $grade in
-    850|1ghz) "grade_$grade" & ;;
+    850)  grade 850 & ;;
+    1ghz) grade 1ghz _1ghz & ;;
     *) echo "unknown grade $grade (850 or 1ghz)"; exit 2 ;;
   esac
 done

@@ -1,8 +1,7 @@
 include = ["signoff/tpf_slice_1ghz.limits.toml", "signoff/tpf_slice.common.toml"]
-design = "build/1ghz/eco/src/designs/tpf_slice_1ghz.json"
+design = "designs/tpf_slice_1ghz.json"
 
-# The 1 GHz grade: release 1.1's RTL and bench from the patched copy that make eco-src
-# writes, with clk_core at 1.000 ns in func and bist.
+# The 1 GHz grade, with clk_core at 1.000 ns in func and bist.
 
 [files]
 synth = "build/1ghz/synth/tpf_slice/synth.v"

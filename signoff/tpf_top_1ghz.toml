@@ -1,8 +1,7 @@
 include = ["signoff/tpf_top_1ghz.limits.toml", "signoff/tpf_top.common.toml"]
-design = "build/1ghz/eco/src/designs/tpf_top_1ghz.json"
+design = "designs/tpf_top_1ghz.json"
 
-# The 1 GHz grade: release 1.1's RTL and bench from the patched copy that make eco-src
-# writes, with clk_core at 1.000 ns in func and bist, on the 1 GHz slice's views.
+# The 1 GHz grade, with clk_core at 1.000 ns in func and bist, on the 1 GHz slice's views.
 [vars]
 slice_views = "build/1ghz/flow/tpf_slice/abstract"
 slice_gds = "build/1ghz/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"

@@ -48,6 +48,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
+# Release 1.1's pin shapes, so that every grade drops into the same place on the chip.
+export TOP_PIN_SHAPES = $(FLOW_SCRIPTS)/../tpf_top/pins_1v1.tcl
+
 # PLACEMENT
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1

@@ -11,7 +11,3 @@ export RING_CLOCK_EARLY_LEVELS = 1
 # flat timing of the second run), while its only path in comes from the first stage
 # beside it. It is clocked one buffer stage early.
 export EARLY_CLOCK_REGISTERS = u_core_reset_sync*stage2_q*
-
-# PINS
-# Release 1.1's pins, so that the grade drops into the same place on the chip.
-export TOP_PIN_SHAPES = $(FLOW_SCRIPTS)/../tpf_top/pins_1v1.tcl
