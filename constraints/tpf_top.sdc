@@ -191,7 +191,7 @@ if {$sdc_mode eq "flow" && [info exists scan_enable_bound]} {
     # test_mode changes only between test phases, with the clocks stopped, so its own
     # arrival is not timed.
     set_false_path -from [get_ports test_mode]
-    # scan_en switches with the test clocks running, so the 1 GHz grade's flow bounds it
+    # scan_en switches with the test clocks running, so the flow bounds it
     # from its port to every scan flop, clock gate and slice pin, which makes repair build
     # it as a buffer tree. Its hold is timed in the shift and capture modes, from the test
     # clocks' falling edge.

@@ -139,8 +139,8 @@ SCAN_EN_CASE       := tests/cases/scan_en_held
 # gives sign-off's figures, about 30 times slower.
 FLAT_TIMER ?= $(CHECK_PNR)
 
-# The 1 GHz grade bounds scan_en's insertion delay, from its port to the latest SE pin.
-FLAT_SCAN_EN_MAX_PS ?= $(if $(GRADE_SUFFIX),1000)
+# Both grades bound scan_en's insertion delay, from its port to the latest SE pin.
+FLAT_SCAN_EN_MAX_PS ?= 1000
 # Its bad case loads the net behind scan_en's input buffer with 2 pF.
 SCAN_EN_TREE_CASE   := tests/cases/scan_en_tree_loaded
 
