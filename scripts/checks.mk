@@ -33,7 +33,7 @@ reject = mkdir -p $(dir $(3)); \
   echo "bad case rejected, as it must be"
 
 .PHONY: checks-slice checks-top scan-shift-slice scan-shift-top xcheck flat-timing-slice flat-timing \
-        targets-slice targets-top feed-points-top drop-report-top bist-netlist
+        targets-slice targets-top feed-points-top drop-report-top bist-netlist port-transcripts
 checks-slice: scan-shift-slice xcheck flat-timing-slice targets-slice
 checks-top: scan-shift-top flat-timing targets-top feed-points-top drop-report-top bist-netlist
 
@@ -118,6 +118,25 @@ xcheck:
 	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/training_case \
 	  $(XCHECK_TRAINING_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
 	  ^XCHECK no prefetch came,$(CHECKS_DIR)/xcheck/training_case.log)
+
+# PORT TRANSCRIPTS
+# Every bench run on the reference release's RTL, a git revision, and on rtl/, each port of
+# the top recorded at every edge of its clock; the two transcripts must agree at every edge.
+# The bad case holds the prefetch data register while no beat loads, which the bench's own
+# checks do not see.
+PORT_REFERENCE ?= 0d1a8d7
+PORT_JOBS      ?= 6
+PORT_DIR       := $(CHECKS_DIR)/port_transcripts
+PORT_CASE      := tests/cases/port_transcript_data_held
+
+port_transcripts = python3 scripts/port_transcripts.py --design designs/tpf_top$(GRADE_SUFFIX).json \
+  --reference $(PORT_REFERENCE) --models $(CELL_MODELS) $(addprefix --model ,$(SCAN_SRAM_MODELS)) \
+  --sim "$(SIM) $(SIM_FLAGS)" -j $(PORT_JOBS) --timeout $(CHECK_TIMEOUT)
+
+port-transcripts:
+	$(port_transcripts) --work $(PORT_DIR)/rtl
+	@$(call reject,$(port_transcripts) --patch $(PORT_CASE)/tpf_issue.patch --work $(PORT_DIR)/case, \
+	  ^FAIL port_transcripts workload: clk_core edge [0-9]+ .*: pf_line reference,$(PORT_DIR)/case.log)
 
 # FLAT TIMING
 # Every mode at both corners, one session each, from the netlists and SPEF files that
