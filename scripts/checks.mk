@@ -101,21 +101,25 @@ bist-netlist:
 	  ERROR cycle [0-9]+ .*read of 020 gave 00002000,$(BIST_DIR)/case.log)
 
 # FOUR-STATE RESET CHECK
-# The stimulus starts training with a write of CTRL. The second bad case ignores that
-# write, so no prefetch comes.
+# The stimulus starts training with a write of CTRL, at the grade's own clock periods. The
+# second bad case ignores that write, so no prefetch comes.
+design_period = $(shell python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in \
+  json.load(open(sys.argv[1]))["clocks"] if clock["port"] == sys.argv[2]))' designs/tpf_top$(GRADE_SUFFIX).json $(1))
+XCHECK_PLUSARGS = +period_ns=$(call design_period,clk_core) +hclk_period_ns=$(call design_period,hclk)
 xcheck_sources = $(1) tb/sram/fakeram7_2048x39.v tb/sram/fakeram7_256x34.v tb/sram/fakeram_256x64.v \
   $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) $(2)
 XCHECK_SOURCES = $(call xcheck_sources,$(call design_files,tpf_top),scripts/xcheck_tb.sv)
 XCHECK_CASE := tests/cases/xcheck_hresp_reset
 XCHECK_TRAINING_CASE := tests/cases/xcheck_no_training
+xcheck_run = SIM="$(SIM) $(SIM_FLAGS)" XCHECK_PLUSARGS="$(XCHECK_PLUSARGS)" XCHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+  scripts/xcheck.sh
 
 xcheck:
-	SIM="$(SIM) $(SIM_FLAGS)" XCHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/xcheck.sh $(CHECKS_DIR)/xcheck/rtl \
-	  -- $(XCHECK_SOURCES)
-	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/case \
+	$(xcheck_run) $(CHECKS_DIR)/xcheck/rtl -- $(XCHECK_SOURCES)
+	@$(call reject,$(xcheck_run) $(CHECKS_DIR)/xcheck/case \
 	  $(XCHECK_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
 	  ^XCHECK .* hresp x,$(CHECKS_DIR)/xcheck/case.log)
-	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/training_case \
+	@$(call reject,$(xcheck_run) $(CHECKS_DIR)/xcheck/training_case \
 	  $(XCHECK_TRAINING_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
 	  ^XCHECK no prefetch came,$(CHECKS_DIR)/xcheck/training_case.log)
 

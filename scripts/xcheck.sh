@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -uo pipefail
 if [ $# -lt 3 ] || [ -z "${SIM:-}" ]; then
-  echo "usage: SIM=SIMULATOR xcheck.sh WORK_DIR [PATCH] -- SOURCES..."
+  echo "usage: SIM=SIMULATOR XCHECK_PLUSARGS='+period_ns=P +hclk_period_ns=P' xcheck.sh WORK_DIR [PATCH] -- SOURCES..."
   exit 1
 fi
 work=$1
@@ -19,6 +19,8 @@ fail() {
   echo "FAIL xcheck: $*"
   exit 1
 }
+
+[ -n "${XCHECK_PLUSARGS:-}" ] || fail "no clock periods given (XCHECK_PLUSARGS)"
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -46,7 +48,7 @@ if [ -n "$patch_file" ]; then
 fi
 
 # SIMULATION
-timeout "$timeout_s" $SIM "${sources[@]}" --top xcheck_tb > "$work/sim.log" 2>&1
+timeout "$timeout_s" $SIM "${sources[@]}" --top xcheck_tb $XCHECK_PLUSARGS > "$work/sim.log" 2>&1
 status=$?
 grep "^XCHECK" "$work/sim.log"
 [ $status -eq 124 ] && fail "simulation ran past $timeout_s s"

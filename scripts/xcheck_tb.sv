@@ -9,10 +9,26 @@ module xcheck_tb;
   localparam PAGES = 96;             // over 4 slices x 12 open pages, so pages close
 
   // CLOCKS
-  reg clk_core = 1'b0;
-  reg hclk = 1'b0;
-  always #0.588 clk_core = !clk_core;
-  always #1.0 hclk = !hclk;
+  // The periods come from the grade's design description, so there is no default.
+  reg  clk_core = 1'b0;
+  reg  hclk = 1'b0;
+  real core_period = 0.0;
+  real ahb_period = 0.0;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      core_period = text.atoreal();
+    if ($value$plusargs("hclk_period_ns=%s", text))
+      ahb_period = text.atoreal();
+    if (core_period <= 0.0 || ahb_period <= 0.0)
+      $fatal(1, "+period_ns and +hclk_period_ns must give both clock periods");
+    $display("XCHECK clk_core %0.3f ns, hclk %0.3f ns", core_period, ahb_period);
+    fork
+      forever #(core_period / 2.0) clk_core = !clk_core;
+      forever #(ahb_period / 2.0) hclk = !hclk;
+    join_none
+  end
 
   // STIMULUS
   reg         rst_core_n = 1'b0;
