@@ -52,9 +52,9 @@ timeout "$timeout_s" $SIM "${sources[@]}" --top xcheck_tb $XCHECK_PLUSARGS > "$w
 status=$?
 grep "^XCHECK" "$work/sim.log"
 [ $status -eq 124 ] && fail "simulation ran past $timeout_s s"
-figure=$(grep "^FIGURE xcheck_unknown_samples" "$work/sim.log")
-[ -n "$figure" ] || { tail -15 "$work/sim.log"; fail "simulation ended early (exit $status), log $work/sim.log"; }
-echo "$figure"
+grep -q "^FIGURE xcheck_unknown_samples" "$work/sim.log" \
+  || { tail -15 "$work/sim.log"; fail "simulation ended early (exit $status), log $work/sim.log"; }
+grep "^FIGURE" "$work/sim.log"
 [ $status -eq 0 ] && grep -q "^XCHECK PASS" "$work/sim.log" \
-  || fail "a control output was unknown after reset (exit $status), log $work/sim.log"
-echo "PASS xcheck: no control output unknown after reset and initialization"
+  || fail "a control output or register read was unknown after reset (exit $status), log $work/sim.log"
+echo "PASS xcheck: no control output or register read unknown after reset and initialization"

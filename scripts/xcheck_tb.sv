@@ -7,6 +7,18 @@ module xcheck_tb;
   localparam READY_LIMIT = 2100;     // clk_core cycles from rst_core_n rising to obs_ready
   localparam OBSERVATIONS = 1500;
   localparam PAGES = 96;             // over 4 slices x 12 open pages, so pages close
+  localparam AHB_WAIT_LIMIT = 400;   // hclk cycles a data phase may wait
+
+  // REGISTER MAP
+  localparam [11:0] ID = 12'h000;
+  localparam [11:0] CTRL = 12'h004;
+  localparam [11:0] STATUS = 12'h014;
+  localparam [11:0] BIST_CYCLES = 12'h01C;
+  localparam [11:0] BIST_FAIL = 12'h020;
+  localparam [11:0] BIST_ADDR = 12'h040;
+  localparam [11:0] COUNTERS = 12'h100;
+  localparam SRAMS = 18;
+  localparam COUNTER_WORDS = 9;
 
   // CLOCKS
   // The periods come from the grade's design description, so there is no default.
@@ -97,25 +109,32 @@ module xcheck_tb;
   );
 
   // CONTROL OUTPUTS
-  // Sampled in the middle of each cycle of either clock, once both resets have ended.
-  reg     checking = 1'b0;
+  // Sampled in the middle of each cycle of either clock, the AHB-Lite outputs once hresetn
+  // has ended and the core's once rst_core_n has.
+  reg     core_checking = 1'b0;
+  reg     ahb_checking = 1'b0;
   integer unknown = 0;
 
   task sample(input string clock);
-    if ($isunknown({obs_ready, fb_ready, pf_valid, hreadyout, hresp})) begin
+    if ((core_checking && $isunknown({obs_ready, fb_ready, pf_valid})) ||
+        (ahb_checking && $isunknown({hreadyout, hresp}))) begin
       if (unknown < 10)
         $display("XCHECK %0.3f ns (%s): obs_ready %b fb_ready %b pf_valid %b hreadyout %b hresp %b",
                  $realtime, clock, obs_ready, fb_ready, pf_valid, hreadyout, hresp);
       unknown = unknown + 1;
     end
+    if (core_checking && pf_valid === 1'b1 && $isunknown({pf_line, pf_confidence, pf_depth})) begin
+      if (unknown < 10)
+        $display("XCHECK %0.3f ns (%s): prefetch beat pf_line %h pf_confidence %b pf_depth %b",
+                 $realtime, clock, pf_line, pf_confidence, pf_depth);
+      unknown = unknown + 1;
+    end
   endtask
 
   always @(negedge clk_core)
-    if (checking)
-      sample("clk_core");
+    sample("clk_core");
   always @(negedge hclk)
-    if (checking)
-      sample("hclk");
+    sample("hclk");
 
   // PREFETCH COUNT
   // Shows that the traffic below reached the replay streams.
@@ -125,52 +144,94 @@ module xcheck_tb;
     if (pf_valid === 1'b1 && pf_ready)
       prefetches <= prefetches + 1;
 
-  // AHB-LITE READ
-  task ahb_read(input [11:0] address);
+  // AHB-LITE TRANSFER
+  // The data phase ends at the first rising edge with hreadyout high, so hreadyout, hrdata
+  // and hresp are looked at in the middle of each cycle, before that edge.
+  integer access_faults = 0;
+
+  task ahb_transfer(input write, input [11:0] address, input [31:0] wdata, output [31:0] rdata,
+                    output response);
+    integer waits;
     @(posedge hclk);
     hsel <= 1'b1;
     htrans <= 2'd2;
     haddr <= address;
-    hwrite <= 1'b0;
+    hwrite <= write;
     @(posedge hclk);
     hsel <= 1'b0;
     htrans <= 2'd0;
-    while (hreadyout !== 1'b1)
-      @(posedge hclk);
+    hwrite <= 1'b0;
+    hwdata <= wdata;
+    waits = 0;
+    @(negedge hclk);
+    while (hreadyout !== 1'b1 && waits < AHB_WAIT_LIMIT) begin
+      @(negedge hclk);
+      waits = waits + 1;
+    end
+    rdata = hrdata;
+    response = hresp;
+    if (hreadyout !== 1'b1) begin
+      $display("XCHECK transfer at %h did not end in %0d hclk cycles", address, AHB_WAIT_LIMIT);
+      access_faults = access_faults + 1;
+    end
   endtask
 
-  // AHB-LITE WRITE
   task ahb_write(input [11:0] address, input [31:0] data);
-    @(posedge hclk);
-    hsel <= 1'b1;
-    htrans <= 2'd2;
-    haddr <= address;
-    hwrite <= 1'b1;
-    @(posedge hclk);
-    hsel <= 1'b0;
-    htrans <= 2'd0;
-    hwrite <= 1'b0;
-    hwdata <= data;
-    while (hreadyout !== 1'b1)
-      @(posedge hclk);
+    reg [31:0] rdata;
+    reg        response;
+    ahb_transfer(1'b1, address, data, rdata, response);
+    if (response !== 1'b0) begin
+      $display("XCHECK write of %h to %h gave hresp %b", data, address, response);
+      access_faults = access_faults + 1;
+    end
+  endtask
+
+  // A register read must end OKAY with every data bit known.
+  task check_read(input [11:0] address, input string name, input string when);
+    reg [31:0] rdata;
+    reg        response;
+    ahb_transfer(1'b0, address, 32'd0, rdata, response);
+    if (response !== 1'b0 || $isunknown(rdata)) begin
+      $display("XCHECK %s: read of %s (%h) gave hrdata %h hresp %b", when, name, address, rdata, response);
+      access_faults = access_faults + 1;
+    end
+  endtask
+
+  task check_registers(input string when);
+    integer n;
+    integer faults;
+    faults = access_faults;
+    check_read(ID, "ID", when);
+    check_read(STATUS, "STATUS", when);
+    check_read(BIST_CYCLES, "BIST_CYCLES", when);
+    check_read(BIST_FAIL, "BIST_FAIL", when);
+    for (n = 0; n < SRAMS; n = n + 1)
+      check_read(BIST_ADDR + 12'(4 * n), $sformatf("BIST_ADDR %0d", n), when);
+    for (n = 0; n < COUNTER_WORDS; n = n + 1)
+      check_read(COUNTERS + 12'(4 * n), $sformatf("counter %0d", n), when);
+    $display("XCHECK %s: %0d register reads, %0d unknown or failed", when, 4 + SRAMS + COUNTER_WORDS,
+             access_faults - faults);
   endtask
 
   // SEQUENCE
-  integer cycle;
-  integer sent;
+  integer    cycle;
+  integer    sent;
+  reg [31:0] data;
+  reg        response;
 
   initial begin
     fork
       begin
         repeat (CORE_RESET_CYCLES) @(posedge clk_core);
         @(negedge clk_core) rst_core_n = 1'b1;
+        core_checking = 1'b1;
       end
       begin
         repeat (AHB_RESET_CYCLES) @(posedge hclk);
         @(negedge hclk) hresetn = 1'b1;
+        ahb_checking = 1'b1;
       end
     join
-    checking = 1'b1;
 
     // Initialization
     cycle = 0;
@@ -185,14 +246,16 @@ module xcheck_tb;
     $display("XCHECK obs_ready rose %0d cycles after reset", cycle);
     repeat (100) @(posedge clk_core);
 
-    // Register accesses: ID, STATUS, a counter through the core, and one ERROR response
-    ahb_read(12'h000);
-    ahb_read(12'h014);
-    ahb_read(12'h100);
-    ahb_read(12'h800);
+    // Registers after initialization, and one ERROR response
+    check_registers("after initialization");
+    ahb_transfer(1'b0, 12'h800, 32'd0, data, response);
+    if (response !== 1'b1) begin
+      $display("XCHECK read of 800 gave hresp %b, expected ERROR", response);
+      access_faults = access_faults + 1;
+    end
 
     // CTRL resets with ENABLE 0, so training is started as firmware does
-    ahb_write(12'h004, 32'h7);
+    ahb_write(CTRL, 32'h7);
     repeat (40) @(posedge clk_core);
 
     // Traffic: a loop of missing pages, three lines each, with the prefetch port stalling
@@ -215,14 +278,14 @@ module xcheck_tb;
     pf_ready <= 1'b1;
     repeat (300) @(posedge clk_core);
     $display("XCHECK %0d observations and %0d prefetches", sent, prefetches);
+    check_registers("after traffic");
 
     $display("FIGURE xcheck_unknown_samples %0d", unknown);
-    if (unknown > 0)
-      $error("a control output of tpf_top was unknown");
-    else if (prefetches == 0) begin
+    $display("FIGURE xcheck_register_access_faults %0d", access_faults);
+    if (prefetches == 0)
       $display("XCHECK no prefetch came, so the traffic did not reach the replay streams");
-      $error("no prefetch came");
-    end
+    if (unknown > 0 || access_faults > 0 || prefetches == 0)
+      $error("unknown values, failed reads, or traffic that reached no replay stream");
     else
       $display("XCHECK PASS");
     $finish;
