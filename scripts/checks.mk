@@ -102,8 +102,9 @@ bist-netlist:
 
 # FOUR-STATE RESET CHECK
 # The stimulus starts training with a write of CTRL, at the grade's own clock periods. The
-# second bad case ignores that write, so no prefetch comes. The third leaves the BIST
-# cycle count without a reset, so BIST_CYCLES reads unknown.
+# second bad case ignores that write, so no prefetch comes. The third gives the replay
+# slots' gated registers a reset behind a gate that stays closed in reset, and the fourth
+# leaves the BIST cycle count without a reset, so BIST_CYCLES reads unknown.
 design_period = $(shell python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in \
   json.load(open(sys.argv[1]))["clocks"] if clock["port"] == sys.argv[2]))' designs/tpf_top$(GRADE_SUFFIX).json $(1))
 XCHECK_PLUSARGS = +period_ns=$(call design_period,clk_core) +hclk_period_ns=$(call design_period,hclk)
@@ -112,6 +113,7 @@ xcheck_sources = $(1) tb/sram/fakeram7_2048x39.v tb/sram/fakeram7_256x34.v tb/sr
 XCHECK_SOURCES = $(call xcheck_sources,$(call design_files,tpf_top),scripts/xcheck_tb.sv)
 XCHECK_CASE := tests/cases/xcheck_hresp_reset
 XCHECK_TRAINING_CASE := tests/cases/xcheck_no_training
+XCHECK_GATE_CASE := tests/cases/xcheck_gate_closed_in_reset
 XCHECK_READ_CASE := tests/cases/xcheck_bist_cycles_reset
 xcheck_run = SIM="$(SIM) $(SIM_FLAGS)" XCHECK_PLUSARGS="$(XCHECK_PLUSARGS)" XCHECK_TIMEOUT=$(CHECK_TIMEOUT) \
   scripts/xcheck.sh
@@ -124,6 +126,10 @@ xcheck:
 	@$(call reject,$(xcheck_run) $(CHECKS_DIR)/xcheck/training_case \
 	  $(XCHECK_TRAINING_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
 	  ^XCHECK no prefetch came,$(CHECKS_DIR)/xcheck/training_case.log)
+	@$(call reject,$(xcheck_run) $(CHECKS_DIR)/xcheck/gate_case \
+	  $(XCHECK_GATE_CASE)/tpf_replay.patch -- $(XCHECK_SOURCES), \
+	  ^XCHECK after initialization: gated register u_slice[0-3].u_replay.g_slot\[[0-9]+\]\.page_q is unknown, \
+	  $(CHECKS_DIR)/xcheck/gate_case.log)
 	@$(call reject,$(xcheck_run) $(CHECKS_DIR)/xcheck/read_case \
 	  $(XCHECK_READ_CASE)/tpf_bist_top.patch -- $(XCHECK_SOURCES), \
 	  ^XCHECK after initialization: read of BIST_CYCLES \(01c\) gave hrdata [0-9a-fA-F]*[xX],$(CHECKS_DIR)/xcheck/read_case.log)

@@ -47,8 +47,25 @@ if [ -n "$patch_file" ]; then
     || fail "$patch_file does not apply to the RTL"
 fi
 
+# GATED REGISTERS
+# Listed from the elaborated RTL, patched or not, into an include for the stimulus.
+rtl=()
+models=()
+for source in "${sources[@]}"; do
+  case $source in
+    *xcheck_tb.sv) ;;
+    rtl/*|*/rtl/*) rtl+=("$source") ;;
+    *) models+=("$source") ;;
+  esac
+done
+python3 "$(dirname "$0")/gated_registers.py" --rtl "${rtl[@]}" --model "${models[@]}" --clock clk_core --clock hclk \
+  --out "$work/gated_registers.svh" > "$work/gated_registers.log" 2>&1
+status=$?
+cat "$work/gated_registers.log"
+[ $status -eq 0 ] || fail "the gated registers could not be listed"
+
 # SIMULATION
-timeout "$timeout_s" $SIM "${sources[@]}" --top xcheck_tb $XCHECK_PLUSARGS > "$work/sim.log" 2>&1
+timeout "$timeout_s" $SIM "${sources[@]}" "+incdir+$work" --top xcheck_tb $XCHECK_PLUSARGS > "$work/sim.log" 2>&1
 status=$?
 grep "^XCHECK" "$work/sim.log"
 [ $status -eq 124 ] && fail "simulation ran past $timeout_s s"
@@ -56,5 +73,5 @@ grep -q "^FIGURE xcheck_unknown_samples" "$work/sim.log" \
   || { tail -15 "$work/sim.log"; fail "simulation ended early (exit $status), log $work/sim.log"; }
 grep "^FIGURE" "$work/sim.log"
 [ $status -eq 0 ] && grep -q "^XCHECK PASS" "$work/sim.log" \
-  || fail "a control output or register read was unknown after reset (exit $status), log $work/sim.log"
-echo "PASS xcheck: no control output or register read unknown after reset and initialization"
+  || fail "a control output, register read or gated register was unknown after reset (exit $status), log $work/sim.log"
+echo "PASS xcheck: no control output, register read or gated register unknown after reset and initialization"

@@ -213,6 +213,39 @@ module xcheck_tb;
              access_faults - faults);
   endtask
 
+  // GATED REGISTERS
+  // The include lists every register clocked by a clock gate, with the condition under
+  // which it holds state that the specification defines.
+  integer gated_in_use = 0;
+  integer gated_unused = 0;
+  integer gated_unknown = 0;
+  bit     gated_judged[string];           // registers in use at some check
+
+  task automatic gated_register(input string name, input bit unknown, input logic in_use, input string when);
+    if (in_use === 1'b0) begin
+      gated_unused = gated_unused + 1;
+      return;
+    end
+    gated_in_use = gated_in_use + 1;
+    gated_judged[name] = 1'b1;
+    if (unknown) begin
+      if (gated_unknown < 10)
+        $display("XCHECK %s: gated register %s is unknown", when, name);
+      gated_unknown = gated_unknown + 1;
+    end
+  endtask
+
+  `include "gated_registers.svh"
+
+  task check_gated(input string when, input bit report);
+    gated_in_use = 0;
+    gated_unused = 0;
+    check_gated_registers(when);
+    if (report)
+      $display("XCHECK %s: %0d of %0d gated registers in use, %0d unused", when, gated_in_use, GATED_REGISTERS,
+               gated_unused);
+  endtask
+
   // SEQUENCE
   integer    cycle;
   integer    sent;
@@ -220,8 +253,14 @@ module xcheck_tb;
   reg        response;
 
   initial begin
+    // The clock enables are unknown at time 0, and the simulator clocks every gated register
+    // on an unknown edge, which can apply a reset that a closed gate would never pass. So the
+    // gated registers are made unknown once the core reset has held for its minimum length,
+    // and the reset then holds as long again.
     fork
       begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        @(negedge clk_core) unknown_gated_registers();
         repeat (CORE_RESET_CYCLES) @(posedge clk_core);
         @(negedge clk_core) rst_core_n = 1'b1;
         core_checking = 1'b1;
@@ -246,8 +285,9 @@ module xcheck_tb;
     $display("XCHECK obs_ready rose %0d cycles after reset", cycle);
     repeat (100) @(posedge clk_core);
 
-    // Registers after initialization, and one ERROR response
+    // Registers and gated state after initialization, and one ERROR response
     check_registers("after initialization");
+    check_gated("after initialization", 1'b1);
     ahb_transfer(1'b0, 12'h800, 32'd0, data, response);
     if (response !== 1'b1) begin
       $display("XCHECK read of 800 gave hresp %b, expected ERROR", response);
@@ -261,10 +301,15 @@ module xcheck_tb;
     // Traffic: a loop of missing pages, three lines each, with the prefetch port stalling
     // every seventh cycle and some feedback
     sent = 0;
+    cycle = 0;
     while (sent < OBSERVATIONS) begin
       @(posedge clk_core);
       if (obs_valid && obs_ready === 1'b1)
         sent = sent + 1;
+      // Stream slots hold a record only while they replay, so they are judged in traffic
+      if (cycle % 16 == 0)
+        check_gated($sformatf("cycle %0d of traffic", cycle), 1'b0);
+      cycle = cycle + 1;
       obs_valid <= 1'b1;
       obs_line <= {22'h1234, 12'((sent / 3) % PAGES) * 12'd37, 6'((sent % 3) * 5)};
       pf_ready <= (sent % 7) != 0;
@@ -279,13 +324,18 @@ module xcheck_tb;
     repeat (300) @(posedge clk_core);
     $display("XCHECK %0d observations and %0d prefetches", sent, prefetches);
     check_registers("after traffic");
+    check_gated("after traffic", 1'b1);
+    $display("XCHECK %0d of %0d gated registers were in use at a check", gated_judged.num(), GATED_REGISTERS);
 
     $display("FIGURE xcheck_unknown_samples %0d", unknown);
+    $display("FIGURE xcheck_unknown_gated_registers %0d", gated_unknown);
     $display("FIGURE xcheck_register_access_faults %0d", access_faults);
     if (prefetches == 0)
       $display("XCHECK no prefetch came, so the traffic did not reach the replay streams");
-    if (unknown > 0 || access_faults > 0 || prefetches == 0)
-      $error("unknown values, failed reads, or traffic that reached no replay stream");
+    if (gated_judged.num() == 0)
+      $display("XCHECK no gated register was in use at any check, so none was judged");
+    if (unknown > 0 || gated_unknown > 0 || access_faults > 0 || prefetches == 0 || gated_judged.num() == 0)
+      $error("unknown values, failed reads, or traffic that judged nothing");
     else
       $display("XCHECK PASS");
     $finish;
