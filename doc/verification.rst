@@ -517,8 +517,147 @@ and mutants give the 850 MHz grade's figures (slice 29 of 30 and 17 of 20, top 2
 and 20 of 20), with the same survivors. BIST on the assembled 1 GHz netlist passes every
 SRAM and reads back every planted fault.
 
-Not run at the grade's clock: the four-state reset check drives its own clocks (1.176 ns
-and 2.0 ns) in both grades, since it judges values, not timing.
+The four-state reset check runs at the grade's own periods, 1.000 ns against 2.0 ns.
+
+Four-state reset check
+----------------------
+
+``make xcheck`` runs a stimulus of its own (``scripts/xcheck_tb.sv``) in the four-state
+simulator from an unknown start, at the clock periods of the grade's design description
+(``clk_core`` 1.176 ns or 1.000 ns, ``hclk`` 2.0 ns). It resets both domains, waits for
+``obs_ready``, starts training and sends 1,500 observations with feedback and a stalling
+prefetch port. It fails when:
+
+- ``obs_ready``, ``fb_ready`` or ``pf_valid`` is unknown in the middle of a cycle once
+  ``rst_core_n`` has ended, ``hreadyout`` or ``hresp`` once ``hresetn`` has, or a prefetch
+  beat holds an unknown bit;
+- a read of ``ID``, ``STATUS``, ``BIST_CYCLES``, ``BIST_FAIL``, the 18 ``BIST_ADDR`` words or
+  the nine counters, after initialization and again after traffic, has an unknown bit or
+  does not end OKAY;
+- a register behind a clock gate is unknown at a check while it is in use;
+- no prefetch comes, or no gated register was in use at any check.
+
+The gated registers are listed by ``scripts/gated_registers.py``. It elaborates the RTL with
+the open synthesis front end, keeps every ``tpf_clock_gate`` as a black box, and takes each
+register clocked by a gate's output, so gates that a later change adds are found without
+edits. It fails when it finds no gate, no register behind one, or a register clocked by
+anything but a clock port or a gate. Each register counts as reset when a multiplexer in
+front of it loads a constant under a condition that reaches a reset input (``rst_n``).
+
+At time 0 the clock enables are unknown, and the simulator clocks a gated register on every
+unknown edge, which applies a reset that a closed gate would never pass. The stimulus
+therefore makes every gated register unknown once the core reset has held for its minimum
+length, and then holds the reset as long again. A register with a reset must be known after
+initialization and at every later check. None of today's 369 gated registers (225 gates) has
+a reset, and the specification leaves their contents undefined until written, so each group
+is judged only while it holds state that reaches a port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - registers
+     - judged while
+     - because
+   * - page table ``page_q``
+     - ``valid_q`` of the entry
+     - a free entry holds no page; the page compare and the close mux take it only with
+       ``valid_q`` and the close select
+   * - page table ``position_q``
+     - ``valid_q`` and ``known_q`` of the entry
+     - the position arrives two cycles after the open; the stale test takes it only with
+       ``known_q``
+   * - replay slot ``page_q``, ``confidence_q``, ``depth_q``, ``left_q``
+     - ``slot_valid_q`` of the slot
+     - a free slot holds no record; the emit mux and the slot update take only a valid slot
+   * - replay slot ``list_q``
+     - ``slot_valid_q``, and only the ``left_q`` lowest offsets
+     - offsets above a record's line count are undefined in the record and never emitted
+   * - issue filter ``line_q``
+     - ``recent_valid`` and not ``staging``
+     - a slot holds a line once a load has moved the staging register past it; the duplicate
+       compare takes it only then
+
+Checks are made after initialization, every 16 cycles of traffic and after traffic. In both
+grades all 369 registers were in use at some check, and none was unknown while in use.
+
+.. list-table:: Bad cases, each a patch to a copy of the RTL
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - change
+     - rejected with
+   * - ``xcheck_hresp_reset``
+     - ``hresp`` register without its reset
+     - ``hresp x``
+   * - ``xcheck_no_training``
+     - ``CTRL`` writes ignored
+     - no prefetch came
+   * - ``xcheck_gate_closed_in_reset``
+     - replay slot ``page_q``, ``confidence_q`` and ``depth_q`` given a reset behind a gate
+       whose enable stays low in reset
+     - gated register ``u_slice0.u_replay.g_slot[0].page_q`` is unknown
+   * - ``xcheck_bist_cycles_reset``
+     - BIST cycle count without its reset
+     - read of ``BIST_CYCLES`` gave ``0000xxxx``
+
+The same replay patch with the gate's enable widened by ``!rst_n`` passes. The check with its
+four bad cases takes 25 to 33 seconds a grade.
+
+Port transcripts between releases
+---------------------------------
+
+A release that changes the RTL for power must leave every port as it was, cycle for cycle.
+``make port-transcripts`` runs every run of the bench's run list on two RTL trees, the
+reference release's (``PORT_REFERENCE``, a git revision, 0d1a8d7 for release 1.2) and the
+checkout's ``rtl/``, at the grade's clock periods (``GRADE=1ghz`` for the 1 GHz grade). Both
+trees get the same bench, SRAM models and simulator, and up to ``PORT_JOBS`` simulations run
+side by side.
+
+A module bound into ``tpf_top`` records every port, inputs and outputs, all bits in four
+states: the AHB-Lite ports at each rising ``hclk`` edge, the other ports at each rising
+``clk_core`` edge, and the test ports at both. Each value is the one sampled just before the
+edge (``$sampled``), which is what the edge's flops take, so neither a bench input driven at
+the edge nor an output that the edge updates can race the recorder. Every output of the RTL
+changes at a rising edge or with an input, so sampling at falling edges too would only add
+the points at which the bench changes its own inputs.
+
+The two transcripts of a run must agree at every edge. The check prints the first differing
+edge, the port and both values, and fails on any difference, on a changed port list, on a
+run that timed out or did not end with the bench's summary and ``BENCH PASS``, and on a
+transcript that is empty, lacks its closing line, or holds another number of ``clk_core``
+edges than the bench counted.
+
+.. list-table:: Release 1.2 (0d1a8d7) against the same RTL
+   :header-rows: 1
+
+   * - grade
+     - runs
+     - ``clk_core`` edges a run
+     - result
+     - wall time (check, with bad case)
+   * - 850 MHz
+     - 12
+     - 5,019 to 36,993
+     - every port equal at every edge
+     - 11 s, 23 s
+   * - 1 GHz
+     - 12
+     - 5,049 to 37,385
+     - every port equal at every edge
+     - 10 s, 19 s
+
+The bad case (``tests/cases/port_transcript_data_held``) loads the prefetch data register
+only when a beat moves into it. The bench passes all twelve runs on it, since it reads
+``pf_line`` only with ``pf_valid``. The check rejects ten of them, ``workload`` first at
+``clk_core`` edge 2,655 on ``pf_line``.
+
+Release 1.2 drives ``pf_line``, ``pf_confidence`` and ``pf_depth`` unknown in four states while
+``pf_valid`` is low, because the data register follows the merge stage's candidate, valid or
+not. The specification does not say what these ports carry while ``pf_valid`` is low, and
+the check compares them bit for bit, so a clock gate that holds the register between beats
+is reported as a port change.
 
 Limits
 ------
