@@ -636,17 +636,17 @@ edges than the bench counted.
      - runs
      - ``clk_core`` edges a run
      - result
-     - wall time (check, with bad case)
+     - wall time on a shared machine (check, with bad case)
    * - 850 MHz
      - 12
      - 5,019 to 36,993
      - every port equal at every edge
-     - 11 s, 23 s
+     - 11 to 15 s, 23 to 30 s
    * - 1 GHz
      - 12
      - 5,049 to 37,385
      - every port equal at every edge
-     - 10 s, 19 s
+     - 10 to 17 s, 19 to 34 s
 
 The bad case (``tests/cases/port_transcript_data_held``) loads the prefetch data register
 only when a beat moves into it. The bench passes all twelve runs on it, since it reads
