@@ -33,7 +33,7 @@ reject = mkdir -p $(dir $(3)); \
   echo "bad case rejected, as it must be"
 
 .PHONY: checks-slice checks-top scan-shift-slice scan-shift-top xcheck flat-timing-slice flat-timing \
-        targets-slice targets-top feed-points-top drop-report-top bist-netlist
+        targets-slice targets-top feed-points-top drop-report-top bist-netlist port-transcripts
 checks-slice: scan-shift-slice xcheck flat-timing-slice targets-slice
 checks-top: scan-shift-top flat-timing targets-top feed-points-top drop-report-top bist-netlist
 
@@ -101,23 +101,57 @@ bist-netlist:
 	  ERROR cycle [0-9]+ .*read of 020 gave 00002000,$(BIST_DIR)/case.log)
 
 # FOUR-STATE RESET CHECK
-# The stimulus starts training with a write of CTRL. The second bad case ignores that
-# write, so no prefetch comes.
+# The stimulus starts training with a write of CTRL, at the grade's own clock periods. The
+# second bad case ignores that write, so no prefetch comes. The third gives the replay
+# slots' gated registers a reset behind a gate that stays closed in reset, and the fourth
+# leaves the BIST cycle count without a reset, so BIST_CYCLES reads unknown.
+design_period = $(shell python3 -c 'import json, sys; print(next(clock["period_ns"] for clock in \
+  json.load(open(sys.argv[1]))["clocks"] if clock["port"] == sys.argv[2]))' designs/tpf_top$(GRADE_SUFFIX).json $(1))
+XCHECK_PLUSARGS = +period_ns=$(call design_period,clk_core) +hclk_period_ns=$(call design_period,hclk)
 xcheck_sources = $(1) tb/sram/fakeram7_2048x39.v tb/sram/fakeram7_256x34.v tb/sram/fakeram_256x64.v \
   $(wildcard $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_*.v) $(2)
 XCHECK_SOURCES = $(call xcheck_sources,$(call design_files,tpf_top),scripts/xcheck_tb.sv)
 XCHECK_CASE := tests/cases/xcheck_hresp_reset
 XCHECK_TRAINING_CASE := tests/cases/xcheck_no_training
+XCHECK_GATE_CASE := tests/cases/xcheck_gate_closed_in_reset
+XCHECK_READ_CASE := tests/cases/xcheck_bist_cycles_reset
+xcheck_run = SIM="$(SIM) $(SIM_FLAGS)" XCHECK_PLUSARGS="$(XCHECK_PLUSARGS)" XCHECK_TIMEOUT=$(CHECK_TIMEOUT) \
+  scripts/xcheck.sh
 
 xcheck:
-	SIM="$(SIM) $(SIM_FLAGS)" XCHECK_TIMEOUT=$(CHECK_TIMEOUT) scripts/xcheck.sh $(CHECKS_DIR)/xcheck/rtl \
-	  -- $(XCHECK_SOURCES)
-	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/case \
+	$(xcheck_run) $(CHECKS_DIR)/xcheck/rtl -- $(XCHECK_SOURCES)
+	@$(call reject,$(xcheck_run) $(CHECKS_DIR)/xcheck/case \
 	  $(XCHECK_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
 	  ^XCHECK .* hresp x,$(CHECKS_DIR)/xcheck/case.log)
-	@$(call reject,SIM="$(SIM) $(SIM_FLAGS)" scripts/xcheck.sh $(CHECKS_DIR)/xcheck/training_case \
+	@$(call reject,$(xcheck_run) $(CHECKS_DIR)/xcheck/training_case \
 	  $(XCHECK_TRAINING_CASE)/tpf_ahb_regs.patch -- $(XCHECK_SOURCES), \
 	  ^XCHECK no prefetch came,$(CHECKS_DIR)/xcheck/training_case.log)
+	@$(call reject,$(xcheck_run) $(CHECKS_DIR)/xcheck/gate_case \
+	  $(XCHECK_GATE_CASE)/tpf_replay.patch -- $(XCHECK_SOURCES), \
+	  ^XCHECK after initialization: gated register u_slice[0-3].u_replay.g_slot\[[0-9]+\]\.page_q is unknown, \
+	  $(CHECKS_DIR)/xcheck/gate_case.log)
+	@$(call reject,$(xcheck_run) $(CHECKS_DIR)/xcheck/read_case \
+	  $(XCHECK_READ_CASE)/tpf_bist_top.patch -- $(XCHECK_SOURCES), \
+	  ^XCHECK after initialization: read of BIST_CYCLES \(01c\) gave hrdata [0-9a-fA-F]*[xX],$(CHECKS_DIR)/xcheck/read_case.log)
+
+# PORT TRANSCRIPTS
+# Every bench run on the reference release's RTL, a git revision, and on rtl/, each port of
+# the top recorded at every edge of its clock; the two transcripts must agree at every edge.
+# The bad case holds the prefetch data register while no beat loads, which the bench's own
+# checks do not see.
+PORT_REFERENCE ?= 0d1a8d7
+PORT_JOBS      ?= 6
+PORT_DIR       := $(CHECKS_DIR)/port_transcripts
+PORT_CASE      := tests/cases/port_transcript_data_held
+
+port_transcripts = python3 scripts/port_transcripts.py --design designs/tpf_top$(GRADE_SUFFIX).json \
+  --reference $(PORT_REFERENCE) --models $(CELL_MODELS) $(addprefix --model ,$(SCAN_SRAM_MODELS)) \
+  --sim "$(SIM) $(SIM_FLAGS)" -j $(PORT_JOBS) --timeout $(CHECK_TIMEOUT)
+
+port-transcripts:
+	$(port_transcripts) --work $(PORT_DIR)/rtl
+	@$(call reject,$(port_transcripts) --patch $(PORT_CASE)/tpf_issue.patch --work $(PORT_DIR)/case, \
+	  ^FAIL port_transcripts workload: clk_core edge [0-9]+ .*: pf_line reference,$(PORT_DIR)/case.log)
 
 # FLAT TIMING
 # Every mode at both corners, one session each, from the netlists and SPEF files that
