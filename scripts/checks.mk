@@ -87,7 +87,7 @@ BIST_RUNS          ?= bist bist_fault
 BIST_DIR           := $(CHECKS_DIR)/bist_netlist
 BIST_CASE          := tests/cases/bist_netlist_tied_fail
 
-BIST_DESIGN        ?= designs/tpf_top.json
+BIST_DESIGN        ?= designs/tpf_top$(GRADE_SUFFIX).json
 
 bist_netlist = python3 scripts/bist_netlist.py --design $(BIST_DESIGN) --models $(CELL_MODELS) \
   $(addprefix --model ,$(SCAN_SRAM_MODELS)) --sim "$(SIM) $(SIM_FLAGS)" --timeout $(CHECK_TIMEOUT) \
@@ -273,3 +273,21 @@ drop-report-top:
 	@$(call logged,python3 scripts/drop_report.py $(DROP_IR) $(DROP_LOG),$(CHECKS_DIR)/drop/top.log)
 	@$(call reject,python3 scripts/drop_report.py tests/cases/drop_report_unread $(DROP_LOG), \
 	  ^FAIL drop_report: unread line,$(CHECKS_DIR)/drop/unread_case.log)
+
+# POWER AGAINST RELEASE 1.2
+# The engine's standard-cell power, from both levels' sign-off power over the workload's
+# window, must be at least POWER_MIN_DROP percent below release 1.2's windowed figure in
+# runs/power_1v2.csv. The bad case is a pair of reports with release 1.2's own figures.
+POWER_SLICE_REPORT ?= build/signoff/tpf_slice$(GRADE_SUFFIX)/report.json
+POWER_TOP_REPORT   ?= build/signoff/tpf_top$(GRADE_SUFFIX)/report.json
+POWER_MIN_DROP     ?= 20
+POWER_CASE         := tests/cases/power_target_unchanged
+
+power_target = python3 scripts/power_target.py --grade $(GRADE) --baseline runs/power_1v2.csv \
+  --min-drop $(POWER_MIN_DROP) --slice $(1) --top $(2)
+
+.PHONY: power-target
+power-target:
+	@$(call logged,$(call power_target,$(POWER_SLICE_REPORT),$(POWER_TOP_REPORT)),$(CHECKS_DIR)/power/target.log)
+	@$(call reject,$(call power_target,$(POWER_CASE)/tpf_slice$(GRADE_SUFFIX).json,$(POWER_CASE)/tpf_top$(GRADE_SUFFIX).json), \
+	  ^FAIL power target: engine standard-cell power,$(CHECKS_DIR)/power/case.log)

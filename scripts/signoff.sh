@@ -93,6 +93,7 @@ grade() {
   step $g bist_netlist     make "${make_args[@]}" bist-netlist BIST_TOP_NETLIST=$top_signoff/layout/final.v \
     BIST_SLICE_NETLIST=$slice_signoff/layout/final.v BIST_DESIGN=designs/tpf_top$suffix.json
   step $g reset_xcheck     make "${make_args[@]}" xcheck
+  step $g port_transcripts make "${make_args[@]}" port-transcripts
   step $g flat_timing      make "${make_args[@]}" flat-timing FLAT_TOP_NETLIST=$top_signoff/layout/final.v \
     FLAT_SLICE_NETLIST=$slice_signoff/layout/final.v FLAT_TOP_SPEF=$top_signoff/parasitics/@CORNER@.spef \
     FLAT_SLICE_SPEF=$slice_signoff/parasitics/@CORNER@.spef
@@ -102,6 +103,7 @@ grade() {
     TARGET_TOP_SPEF=$top_signoff/parasitics/SS.spef
   step $g feed_points      make "${make_args[@]}" feed-points-top FEED_DEF=$top_results/6_final.def
   step $g drop_outside_column make "${make_args[@]}" drop-report-top DROP_IR=$top_signoff/ir
+  step $g power_target     make "${make_args[@]}" power-target
 
   # HAND-OFF
   step $g handoff       make "${make_args[@]}" handoff

@@ -50,3 +50,10 @@ sdc = ["constraints/tpf_slice_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/tpf_slice_capture.sdc"]
+
+# POWER
+# Averaged over the workload's sustained window, as the bench prints it (workload_start_ns
+# and workload_end_ns), without reset, the ring sweep and the drain.
+[power]
+from_ns = 2457
+to_ns = 7161

@@ -53,3 +53,10 @@ sdc = ["constraints/tpf_slice_1ghz_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/tpf_slice_1ghz_capture.sdc"]
+
+# POWER
+# Averaged over the workload's sustained window, as the bench prints it (workload_start_ns
+# and workload_end_ns), without reset, the ring sweep and the drain.
+[power]
+from_ns = 2096
+to_ns = 6096

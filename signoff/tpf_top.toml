@@ -11,3 +11,10 @@ slice_report = "build/signoff/tpf_slice/report.json"
 synth = "build/synth/tpf_top/synth.v"
 def = "build/flow/tpf_top/results/asap7/tpf_top/base/6_final.def"
 gds = "build/flow/tpf_top/results/asap7/tpf_top/base/6_final.gds"
+
+# POWER
+# Averaged over the workload's sustained window, as the bench prints it (workload_start_ns
+# and workload_end_ns), without reset, the ring sweep and the drain.
+[power]
+from_ns = 2457
+to_ns = 7161
