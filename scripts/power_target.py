@@ -6,8 +6,8 @@ usage: power_target.py --grade GRADE --slice REPORT --top REPORT --baseline CSV 
 A level's standard-cell power is sign-off's power_mw less its macro_power_mw; at the top
 the slices are macros, so the engine's figure is the top's plus four times the slice's.
 The baseline CSV holds release 1.2's windowed figures (grade, level, power_mw,
-macro_power_mw, from_ns, to_ns). Both must average over a workload window of the same
-length; its start moves with the bench's set-up writes.
+macro_power_mw, from_ns, to_ns). Sign-off must have averaged over a window of the same
+length (its workload_ns); the window's start moves with the bench's set-up writes.
 """
 import argparse
 import csv
@@ -16,7 +16,7 @@ import sys
 from pathlib import Path
 
 SLICES = 4
-FIGURES = ("power_mw", "macro_power_mw", "bench_workload_start_ns", "bench_workload_end_ns")
+FIGURES = ("power_mw", "macro_power_mw", "workload_ns")
 
 
 def fail(message):
@@ -74,9 +74,9 @@ def main():
     top_run = read_report(args.top)
     baseline = read_baseline(args.baseline, args.grade)
 
-    # A window as long as the baseline's, which the bench's workload figures give
+    # A window as long as the baseline's
     for level, run in (("slice", slice_run), ("top", top_run)):
-        length = run["bench_workload_end_ns"] - run["bench_workload_start_ns"]
+        length = run["workload_ns"]
         expected = baseline[level]["to_ns"] - baseline[level]["from_ns"]
         if abs(length - expected) > 1.0:
             fail(f"{level} workload window of {length:.0f} ns is not the baseline's {expected:.0f} ns")
