@@ -5,21 +5,8 @@
 # loads about 25 fF, as much as a whole leaf cluster, so it is not simply
 # added to a leaf net.
 set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-  if { ![string match $::env(SCAN_CELL)_* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if { $net == "NULL" } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      dict set leaves [[$iterm getInst] getName] [$iterm getInst]
-    }
-  }
-}
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set leaves [::free_leaf_buffers $block]
 if { [dict size $leaves] == 0 } {
   utl::error FLW 752 "No leaf buffers of the register tree."
 }

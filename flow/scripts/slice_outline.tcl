@@ -43,10 +43,16 @@ set site_width [ord::dbu_to_microns [$site getWidth]]
 set core_height [expr { $row_pair * round(sqrt($target_area * $::env(CORE_ASPECT_RATIO)) / $row_pair) }]
 set core_width [expr { $site_width * round($target_area / $core_height / $site_width) }]
 
-# A grade that shares another grade's outline gives its core as width and height.
-if { [info exists ::env(SLICE_CORE_SIZE)] } {
-  lassign $::env(SLICE_CORE_SIZE) core_width core_height
-  puts [format "OUTLINE core given as %.3f x %.3f um" $core_width $core_height]
+# The top's outline is frozen around the released slice rectangle, so a core that the
+# rule makes larger is held to it.
+puts [format "OUTLINE rule gives a core of %.3f x %.3f um" $core_width $core_height]
+if { [info exists ::env(SLICE_CORE_LIMIT)] } {
+  lassign $::env(SLICE_CORE_LIMIT) limit_width limit_height
+  if { $core_width * $core_height > $limit_width * $limit_height + 1e-6 } {
+    set core_width $limit_width
+    set core_height $limit_height
+    puts [format "OUTLINE core held to the released %.3f x %.3f um" $core_width $core_height]
+  }
 }
 set margin $::env(CORE_MARGIN)
 set die_width [expr { $core_width + 2 * $margin }]

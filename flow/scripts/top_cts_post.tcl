@@ -3,21 +3,8 @@
 # the input of the nearest leaf buffer of the register tree and of the same
 # size, so that the bank is clocked at about the registers' time.
 set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-  if { ![string match $::env(SCAN_CELL)_* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if { $net == "NULL" } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      dict set leaves [[$iterm getInst] getName] [$iterm getInst]
-    }
-  }
-}
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set leaves [::free_leaf_buffers $block]
 if { [dict size $leaves] == 0 } {
   utl::error FLW 762 "No leaf buffers of the register tree."
 }

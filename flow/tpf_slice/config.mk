@@ -21,6 +21,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export CORE_UTILIZATION  = 54
 export CORE_ASPECT_RATIO = 0.94
 export CORE_MARGIN       = 1.08
+# Release 1.2's core, which the top's L and the locked die area are built around. Both
+# grades share it whenever the rule gives a larger one.
+export SLICE_CORE_LIMIT  = 102.546 96.120
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/slice_outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_FLOP_CELLS   = DFFHQNx*
