@@ -5,6 +5,7 @@ module tpf_history #(
   input          clk,
   input          rst_n,
   input          test_mode,
+  input          scan_en,
   input          quiesce,
   input          reinit,
   input  [3:0]   cfg_walk_budget,
@@ -467,6 +468,7 @@ module tpf_history #(
   ) u_ring_even (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist_sel   (ring_bist_sel),
     .ce         (even_ce),
     .we         (even_we),
@@ -486,6 +488,7 @@ module tpf_history #(
   ) u_ring_odd (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist_sel   (ring_bist_sel),
     .ce         (odd_ce),
     .we         (odd_we),

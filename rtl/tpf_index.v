@@ -5,6 +5,7 @@ module tpf_index (
   input         flush,
   input         bist_busy,
   input         test_mode,
+  input         scan_en,
   input         bist_sel,
   input         cfg_own_replay,
   output        init_done,
@@ -311,6 +312,7 @@ module tpf_index (
   ) u_way0 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist_sel   (bist_sel),
     .ce         (start || sweep_write || close_write_valid || feedback_write0),
     .we         (sweep_write || close_write_valid || feedback_write0),
@@ -330,6 +332,7 @@ module tpf_index (
   ) u_way1 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist_sel   (bist_sel),
     .ce         (start || sweep_write || close_write_valid || feedback_write1),
     .we         (sweep_write || close_write_valid || feedback_write1),

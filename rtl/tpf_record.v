@@ -2,6 +2,7 @@
 module tpf_record (
   input         clk,
   input         test_mode,
+  input         scan_en,
   input         bist_sel,
 
   // ACCESS IN CYCLE A+2
@@ -45,6 +46,7 @@ module tpf_record (
   ) u_way0 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist_sel   (bist_sel),
     .ce         (read0 || write0),
     .we         (write0),
@@ -64,6 +66,7 @@ module tpf_record (
   ) u_way1 (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist_sel   (bist_sel),
     .ce         (read1 || write1),
     .we         (write1),

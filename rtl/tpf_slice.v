@@ -242,6 +242,7 @@ module tpf_slice #(
     .flush               (flush),
     .bist_busy           (bist_busy_q),
     .test_mode           (test_mode),
+    .scan_en             (scan_en),
     .bist_sel            (bist_sel),
     .cfg_own_replay      (cfg_own_replay),
     .init_done           (initialized),
@@ -317,6 +318,7 @@ module tpf_slice #(
   tpf_record u_record (
     .clk             (clk_core),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .bist_sel        (bist_sel),
     .access_set      (access_set),
     .read_valid      (read_valid),

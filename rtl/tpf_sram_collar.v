@@ -5,6 +5,7 @@ module tpf_sram_collar #(
 ) (
   input                  clk,
   input                  test_mode,
+  input                  scan_en,
   input                  bist_sel,
 
   // FUNCTIONAL PORT
@@ -51,10 +52,21 @@ module tpf_sram_collar #(
 
   // SCAN BYPASS
   // In test mode the register folds every macro input into the read data, so the
-  // logic driving the macro is observed and the logic after it is controlled.
+  // logic driving the macro is observed and the logic after it is controlled. Its clock
+  // runs only in test mode. The load still selects on test_mode, so that the functional
+  // modes' case analysis keeps the macro inputs' paths into the register untimed.
+  wire bypass_clk;
+
   assign control_fold = {{(DATA_BITS - ADDR_BITS - 2){1'b0}}, port_ce, port_we, port_addr};
 
-  always @(posedge clk) begin
+  tpf_clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (test_mode),
+    .test_enable (scan_en),
+    .gclk        (bypass_clk)
+  );
+
+  always @(posedge bypass_clk) begin
     if (test_mode)
       bypass_q <= port_wdata ^ control_fold;
   end

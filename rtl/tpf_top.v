@@ -226,6 +226,7 @@ module tpf_top #(
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .quiesce         (quiesce),
     .reinit          (reinit),
     .cfg_walk_budget (cfg_walk_budget),
