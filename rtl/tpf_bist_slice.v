@@ -2,6 +2,7 @@
 module tpf_bist_slice (
   input         clk,
   input         rst_n,
+  input         scan_en,
   input         bist_start,
   output        bist_done,
   output [3:0]  bist_fail,        // index way 0, index way 1, record way 0, record way 1
@@ -40,13 +41,24 @@ module tpf_bist_slice (
   wire [3:0] engine_done;
   reg        bist_sel_q;           // collar select, held from start to done
   reg        bist_done_q;
+  wire       engine_clk;
+
+  // ENGINE CLOCK
+  // The engines run from the start until the select falls, after all of them are done,
+  // and then hold their results. The gate is also open in reset, which clears them.
+  tpf_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (bist_start || bist_sel_q || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (engine_clk)
+  );
 
   // ENGINES
   tpf_bist_engine #(
     .ADDR_BITS (8),
     .DATA_BITS (34)
   ) u_idx0 (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (bist_start),
     .done      (engine_done[0]),
@@ -63,7 +75,7 @@ module tpf_bist_slice (
     .ADDR_BITS (8),
     .DATA_BITS (34)
   ) u_idx1 (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (bist_start),
     .done      (engine_done[1]),
@@ -80,7 +92,7 @@ module tpf_bist_slice (
     .ADDR_BITS (8),
     .DATA_BITS (64)
   ) u_rec0 (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (bist_start),
     .done      (engine_done[2]),
@@ -97,7 +109,7 @@ module tpf_bist_slice (
     .ADDR_BITS (8),
     .DATA_BITS (64)
   ) u_rec1 (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (bist_start),
     .done      (engine_done[3]),

@@ -2,6 +2,7 @@
 module tpf_bist_top (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          start,              // pulse from the core registers
   output         busy,
   output         done,
@@ -56,10 +57,31 @@ module tpf_bist_top (
   // A start is taken when idle, including the cycle of reinit.
   wire accept_start = start && (state_q == IDLE || state_q == FINISH);
 
+  // CLOCK GATES
+  // Nothing in the controller changes in the idle state without a start, and the ring
+  // engines run from their start until the select falls, after both are done. Reset
+  // opens both gates.
+  wire control_clk;
+  wire engine_clk;
+
+  tpf_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (start || (state_q != IDLE) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  tpf_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (march_start_q || bist_sel_q || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (engine_clk)
+  );
+
   // CONTROL
   // The slices finish a 256-word march long before the ring banks, and their done flags
   // are sampled only once both ring engines are done, after any earlier done has cleared.
-  always @(posedge clk) begin
+  always @(posedge control_clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       drain_q <= 4'd0;
@@ -106,7 +128,7 @@ module tpf_bist_top (
   end
 
   // CYCLE COUNT
-  always @(posedge clk) begin
+  always @(posedge control_clk) begin
     if (!rst_n)
       cycles_q <= 16'd0;
     else if (accept_start)
@@ -120,7 +142,7 @@ module tpf_bist_top (
     .ADDR_BITS (11),
     .DATA_BITS (39)
   ) u_even (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (march_start_q),
     .done      (even_done),
@@ -137,7 +159,7 @@ module tpf_bist_top (
     .ADDR_BITS (11),
     .DATA_BITS (39)
   ) u_odd (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (march_start_q),
     .done      (odd_done),

@@ -368,6 +368,7 @@ module tpf_slice #(
   tpf_bist_slice u_bist (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_start     (bist_start_q),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),

@@ -524,6 +524,7 @@ module tpf_top #(
   tpf_bist_top u_bist (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .start           (bist_start),
     .busy            (bist_busy),
     .done            (bist_done),
