@@ -3,9 +3,11 @@ module tpf_close (
   input         clk,
   input         rst_n,
   input         flush,
+  input         scan_en,
 
   // CLOSED PAGE FROM THE PAGE TABLE
   input         event_valid,
+  input         event_possible,        // covers event_valid, from flops
   input  [33:0] event_page,
   input  [15:0] event_position,
   input  [63:0] event_record,
@@ -23,6 +25,7 @@ module tpf_close (
   output [7:0]  update_set,
   output [17:0] update_tag,
   input         update_start,
+  input         update_possible,       // covers update_start, from flops
 
   // INDEX COMPARE IN CYCLE A+1
   input  [17:0] compare_tag,
@@ -51,10 +54,13 @@ module tpf_close (
     .WIDTH (54)
   ) u_buffer (
     .clk        (clk),
+    .scan_en    (scan_en),
     .clear      (!rst_n || flush),
     .push       (event_valid),
+    .may_push   (event_possible),
     .push_data  ({event_page, event_position, event_record[3:0]}),
     .pop        (close_valid && close_ready),
+    .may_pop    (close_valid),
     .head_valid (close_valid),
     .head_data  (buffer_head),
     .occupied   (buffer_occupied),
@@ -92,10 +98,13 @@ module tpf_close (
     .WIDTH (102)
   ) u_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .clear      (!rst_n || flush),
     .push       (event_valid),
+    .may_push   (event_possible),
     .push_data  ({event_set, event_tag, event_position[11:0], event_record}),
     .pop        (update_start),
+    .may_pop    (update_possible),
     .head_valid (update_valid),
     .head_data  (update_head),
     .occupied   (),

@@ -4,10 +4,13 @@ module tpf_drop_queue #(
   parameter WIDTH = 8
 ) (
   input              clk,
+  input              scan_en,
   input              clear,          // synchronous, empties the queue
   input              push,
+  input              may_push,       // high in every cycle with push, and settled early
   input  [WIDTH-1:0] push_data,
   input              pop,            // only with head_valid
+  input              may_pop,        // high in every cycle with pop, and settled early
   output             head_valid,
   output [WIDTH-1:0] head_data,
   output [DEPTH-1:0] occupied,       // thermometer code, entry 0 first
@@ -39,6 +42,15 @@ module tpf_drop_queue #(
       valid_q <= pop ? valid_popped : valid_kept;
   end
 
+  // ENTRY CLOCK GATES
+  // An entry changes only on a pop, or on a push that writes it or moves a full queue
+  // down. Push and pop can come late in the cycle, so the gates open on may_push and
+  // may_pop instead, and the muxes below keep an entry whose gate opens without a change.
+  // The last entry only takes a push, since a pop fills it from itself.
+  wire [DEPTH-1:0] may_write = !may_push ? {DEPTH{1'b0}} :
+                               full ? {DEPTH{1'b1}} :
+                               above_top;
+
   // ENTRIES
   // A full queue that is pushed without a pop moves down by one like a pop, and takes the
   // new entry at the top.
@@ -50,19 +62,30 @@ module tpf_drop_queue #(
       wire [WIDTH-1:0] above;
       wire [WIDTH-1:0] popped;
       wire [WIDTH-1:0] kept;
+      wire             entry_enable;
+      wire             entry_clk;
 
       if (i < DEPTH - 1) begin : g_inner
         assign above = entry_q[i + 1];
+        assign entry_enable = may_pop || may_write[i];
       end else begin : g_last
         assign above = entry_q[i];
+        assign entry_enable = may_write[i];
       end
+
+      tpf_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_enable),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
 
       assign popped = write_popped[i] ? push_data : above;
       assign kept = write_kept[i] ? push_data :
                     shift_kept ? above :
                     entry_q[i];
 
-      always @(posedge clk) begin
+      always @(posedge entry_clk) begin
         entry_q[i] <= pop ? popped : kept;
       end
     end

@@ -12,6 +12,7 @@ module tpf_index (
 
   // COARSE LOOKUP CANDIDATE
   input         coarse_valid,
+  input         coarse_possible,       // covers coarse_valid, from flops
   input  [33:0] coarse_page,
   input  [7:0]  coarse_set,
   input  [17:0] coarse_tag,
@@ -35,6 +36,7 @@ module tpf_index (
   input  [7:0]  update_set,
   input  [17:0] update_tag,
   output        update_start,
+  output        update_possible,       // covers update_start, from flops
   output [17:0] compare_tag,
   output [1:0]  compare_hit,
   output [1:0]  compare_free,
@@ -152,6 +154,9 @@ module tpf_index (
   end
 
   // QUEUES
+  // Every queue entry sits behind its own clock gate. The gates open on a push and a pop
+  // formed without the page compare's coarse_valid and, where it can be left out, without
+  // the fine lookup from the pins, so they settle early in the cycle.
   wire        coarse_head_valid;
   wire [65:0] coarse_head;
   wire        fine_head_valid;
@@ -163,6 +168,8 @@ module tpf_index (
   wire        fine_start;
   wire        feedback_start;
   wire        banks_free;
+  wire        fine_eligible;
+  wire        feedback_eligible;
   wire        fine_take = fine_valid && init_done_q;
 
   tpf_drop_queue #(
@@ -170,10 +177,13 @@ module tpf_index (
     .WIDTH (66)
   ) u_coarse_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .clear      (!rst_n || flush),
     .push       (coarse_valid && !(banks_free && !coarse_head_valid)),
+    .may_push   (coarse_possible && !(banks_free && !coarse_head_valid)),
     .push_data  ({coarse_page, coarse_set, coarse_tag, coarse_offset}),
     .pop        (coarse_start && coarse_head_valid),
+    .may_pop    (banks_free && coarse_head_valid),
     .head_valid (coarse_head_valid),
     .head_data  (coarse_head),
     .occupied   (),
@@ -185,10 +195,13 @@ module tpf_index (
     .WIDTH (62)
   ) u_fine_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .clear      (!rst_n || flush),
     .push       (fine_take && !(fine_start && !fine_head_valid)),
+    .may_push   (fine_take && (fine_head_valid || !fine_eligible || coarse_possible)),
     .push_data  ({fine_page, fine_set, fine_tag, fine_depth}),
     .pop        (fine_start && fine_head_valid),
+    .may_pop    (fine_head_valid && fine_eligible),
     .head_valid (fine_head_valid),
     .head_data  (fine_head),
     .occupied   (),
@@ -200,10 +213,13 @@ module tpf_index (
     .WIDTH (28)
   ) u_feedback_queue (
     .clk        (clk),
+    .scan_en    (scan_en),
     .clear      (!rst_n || flush),
     .push       (fb_valid_q),
+    .may_push   (fb_valid_q),
     .push_data  (fb_data_q),
     .pop        (feedback_start),
+    .may_pop    (feedback_eligible),
     .head_valid (feedback_head_valid),
     .head_data  (feedback_head),
     .occupied   (),
@@ -258,14 +274,17 @@ module tpf_index (
   wire coarse_direct = coarse_valid && !coarse_head_valid;
   wire start = banks_free && (coarse_direct || queued_request);
   wire close_eligible = banks_free && !coarse_head_valid && close_request;
-  wire fine_eligible = banks_free && !coarse_head_valid && !close_request;
-  wire feedback_eligible = banks_free && !coarse_head_valid && !close_request && !fine_head_valid && feedback_request;
+  assign fine_eligible = banks_free && !coarse_head_valid && !close_request;
+  assign feedback_eligible = banks_free && !coarse_head_valid && !close_request && !fine_head_valid && feedback_request;
 
   assign coarse_start = banks_free && (coarse_direct || coarse_head_valid);
   assign close_start = close_eligible && !coarse_valid;
   assign fine_start = fine_eligible && !coarse_valid && fine_request;
   assign feedback_start = feedback_eligible && !coarse_valid && !fine_take;
   assign update_start = close_start;
+
+  // The close queue's clock gates take the grant without the late coarse_valid.
+  assign update_possible = close_eligible;
 
   wire [33:0] fine_source_page = fine_head_valid ? fine_head[61:28] : fine_page;
   wire [7:0]  fine_source_set = fine_head_valid ? fine_head[27:20] : fine_set;

@@ -26,6 +26,7 @@ module tpf_page_table (
 
   // COARSE LOOKUP CANDIDATE
   output            coarse_valid,
+  output            coarse_possible,    // covers coarse_valid, from flops
   output     [33:0] coarse_page,
   output     [7:0]  coarse_set,
   output     [17:0] coarse_tag,
@@ -34,6 +35,7 @@ module tpf_page_table (
   // CLOSE
   input             close_room,         // the close buffer will be empty next cycle
   output            close_valid,
+  output            close_possible,     // covers close_valid, from flops
   output reg [33:0] close_page,
   output reg [15:0] close_position,
   output reg [63:0] close_record
@@ -160,6 +162,7 @@ module tpf_page_table (
   end
 
   assign close_valid = evict || sending;
+  assign close_possible = (obs_valid_q && full) || sending;
 
   // LRU AGE OF THE TOUCHED ENTRY
   reg [3:0] touched_age;
@@ -306,6 +309,7 @@ module tpf_page_table (
 
   // COARSE LOOKUP CANDIDATE
   assign coarse_valid = open && obs_miss_q;
+  assign coarse_possible = obs_valid_q && obs_miss_q;
   assign coarse_page = obs_page_q;
   assign coarse_set = obs_set_q;
   assign coarse_tag = obs_tag_q;

@@ -121,12 +121,14 @@ module tpf_slice #(
 
   // PAGE TABLE
   wire        coarse_valid;
+  wire        coarse_possible;
   wire [33:0] coarse_page;
   wire [7:0]  coarse_set;
   wire [17:0] coarse_tag;
   wire [5:0]  coarse_offset;
   wire        close_room;
   wire        event_valid;
+  wire        event_possible;
   wire [33:0] event_page;
   wire [15:0] event_position;
   wire [63:0] event_record;
@@ -152,12 +154,14 @@ module tpf_slice #(
     .pos_position   (pos_position),
     .pos_count      (pos_count),
     .coarse_valid   (coarse_valid),
+    .coarse_possible (coarse_possible),
     .coarse_page    (coarse_page),
     .coarse_set     (coarse_set),
     .coarse_tag     (coarse_tag),
     .coarse_offset  (coarse_offset),
     .close_room     (close_room),
     .close_valid    (event_valid),
+    .close_possible (event_possible),
     .close_page     (event_page),
     .close_position (event_position),
     .close_record   (event_record)
@@ -168,6 +172,7 @@ module tpf_slice #(
   wire [7:0]  update_set;
   wire [17:0] update_tag;
   wire        update_start;
+  wire        update_possible;
   wire [17:0] compare_tag;
   wire [1:0]  compare_hit;
   wire [1:0]  compare_free;
@@ -184,7 +189,9 @@ module tpf_slice #(
     .clk                 (clk_core),
     .rst_n               (rst_n),
     .flush               (flush),
+    .scan_en             (scan_en),
     .event_valid         (event_valid),
+    .event_possible      (event_possible),
     .event_page          (event_page),
     .event_position      (event_position),
     .event_record        (event_record),
@@ -198,6 +205,7 @@ module tpf_slice #(
     .update_set          (update_set),
     .update_tag          (update_tag),
     .update_start        (update_start),
+    .update_possible     (update_possible),
     .compare_tag         (compare_tag),
     .compare_hit         (compare_hit),
     .compare_free        (compare_free),
@@ -247,6 +255,7 @@ module tpf_slice #(
     .cfg_own_replay      (cfg_own_replay),
     .init_done           (initialized),
     .coarse_valid        (coarse_valid),
+    .coarse_possible     (coarse_possible),
     .coarse_page         (coarse_page),
     .coarse_set          (coarse_set),
     .coarse_tag          (coarse_tag),
@@ -264,6 +273,7 @@ module tpf_slice #(
     .update_set          (update_set),
     .update_tag          (update_tag),
     .update_start        (update_start),
+    .update_possible     (update_possible),
     .compare_tag         (compare_tag),
     .compare_hit         (compare_hit),
     .compare_free        (compare_free),
