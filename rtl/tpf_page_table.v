@@ -263,7 +263,21 @@ module tpf_page_table (
         position_q <= pos_position_q;
       end
 
-      always @(posedge clk) begin
+      // Offsets and count change only on an open or an append, which wait for the full
+      // page compare late in the cycle. The gate opens instead for the entry that an open
+      // would take and for valid entries whose low eight page bits match, which settles
+      // early, and the loads below still select on the full compare.
+      wire record_possible = obs_valid_q && (target[e] || (valid_q[e] && (page_q[7:0] == obs_page_q[7:0])));
+      wire record_clk;
+
+      tpf_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (record_possible),
+        .test_enable (scan_en),
+        .gclk        (record_clk)
+      );
+
+      always @(posedge record_clk) begin
         if (opened[e])
           count_q[e] <= 4'd1;
         else if (append[e])
@@ -275,7 +289,7 @@ module tpf_page_table (
         wire first = (SLOT == 4'd0) && opened[e];
         wire next = append[e] && (count_q[e] == SLOT);
 
-        always @(posedge clk) begin
+        always @(posedge record_clk) begin
           if (first || next)
             offset_q[e*10+k] <= obs_offset_q;
         end
