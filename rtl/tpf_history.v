@@ -309,11 +309,12 @@ module tpf_history #(
   wire [WALKERS-1:0]    walker_check_fail;
   wire [15:0]           start_position;
   wire [13:0]           start_behind;
+  wire [WALKERS-1:0]    walker_clk;
 
   generate
     for (w = 0; w < WALKERS; w = w + 1) begin : gen_walker
       tpf_walker u_walker (
-        .clk            (clk),
+        .clk            (walker_clk[w]),
         .rst_n          (rst_n),
         .discard        (quiesce),
         .opens          (opens),
@@ -367,6 +368,26 @@ module tpf_history #(
 
   assign trigger_take = trigger_any && !quiesce && (trigger_drop || never_written || banks_open);
   assign walker_start = allocate ? free_lowest : {WALKERS{1'b0}};
+
+  // WALKER CLOCKS
+  // An idle walker loads the allocator's start values in every cycle, but they are read
+  // only from the cycle it starts. Its clock therefore runs while it is busy, and while a
+  // trigger waits and it is the lowest free walker, which covers its start without the
+  // allocation decision. Its depth is another matter: the fine lookup flops load it in
+  // every cycle and drive it to the slices, so the clock also runs until an idle walker's
+  // depth is back at 1. Reset and discard open the gate.
+  generate
+    for (w = 0; w < WALKERS; w = w + 1) begin : gen_walker_gate
+      wire depth_left = walker_depth[2*w +: 2] != 2'd1;
+
+      tpf_clock_gate u_walker_gate (
+        .clk         (clk),
+        .enable      (walker_busy[w] || depth_left || (trigger_any && free_lowest[w]) || !rst_n || quiesce),
+        .test_enable (scan_en),
+        .gclk        (walker_clk[w])
+      );
+    end
+  endgenerate
 
   // The walk goes on from P+2. When P+1 is the count, P+2 lies one beyond it, start_behind
   // comes out as -1 and the walker stops after the check. P+1 is then read anyway, and
