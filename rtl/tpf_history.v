@@ -157,10 +157,13 @@ module tpf_history #(
       wire [15:0] behind = count - close_position[16*s +: 16];
       wire        skip = behind >= 16'd4096;
 
+      // The ring reads an empty buffer's data nowhere, so its head is gated too.
       tpf_link_buffer #(
-        .WIDTH (55)
+        .WIDTH     (55),
+        .HEAD_GATE (1)
       ) u_close_buffer (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .flush     (quiesce),
         .in_valid  (close_valid[s]),

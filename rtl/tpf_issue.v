@@ -40,6 +40,7 @@ module tpf_issue (
         .WIDTH (44)
       ) u_input_buffer (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .flush     (quiesce),
         .in_valid  (rpl_valid[s]),

@@ -1,8 +1,10 @@
 // Two-entry link buffer whose ready comes straight from a flop.
 module tpf_link_buffer #(
-  parameter WIDTH = 8
+  parameter WIDTH = 8,
+  parameter HEAD_GATE = 0            // 1: an empty buffer keeps its last data instead of following in_data
 ) (
   input              clk,
+  input              scan_en,
   input              rst_n,
   input              flush,          // empties the buffer and takes every beat without keeping it
   input              in_valid,
@@ -43,9 +45,38 @@ module tpf_link_buffer #(
   end
 
   // DATA
-  always @(posedge clk) begin
+  // The tail is clocked only on a push. An empty head follows in_data in every cycle, so
+  // its clock can stop only where its data is unread while it is empty (HEAD_GATE). The
+  // gate then opens whenever a beat can reach it.
+  wire head_clk;
+  wire tail_clk;
+
+  generate
+    if (HEAD_GATE) begin : g_head_gate
+      tpf_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (tail_valid || in_valid),
+        .test_enable (scan_en),
+        .gclk        (head_clk)
+      );
+    end else begin : g_head_free
+      assign head_clk = clk;
+    end
+  endgenerate
+
+  tpf_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gclk        (tail_clk)
+  );
+
+  always @(posedge head_clk) begin
     if (head_load)
       head_data <= tail_valid ? tail_data : in_data;
+  end
+
+  always @(posedge tail_clk) begin
     if (push)
       tail_data <= in_data;
   end
