@@ -280,7 +280,16 @@ module tpf_history #(
 
   generate
     for (s = 0; s < 4; s = s + 1) begin : gen_trigger
-      always @(posedge clk) begin
+      wire trigger_clk;
+
+      tpf_clock_gate u_trigger_gate (
+        .clk         (clk),
+        .enable      (trigger_load[s]),
+        .test_enable (scan_en),
+        .gclk        (trigger_clk)
+      );
+
+      always @(posedge trigger_clk) begin
         if (trigger_load[s]) begin
           trigger_page_q[34*s +: 34] <= trig_page[34*s +: 34];
           trigger_position_q[12*s +: 12] <= trig_position[12*s +: 12];
