@@ -3,6 +3,7 @@ module tpf_core_regs (
   input          clk_core,
   input          rst_n,             // core reset, synchronized
   input          ahb_rst_n,         // hresetn synchronized into clk_core
+  input          scan_en,
 
   // CONFIGURATION TRANSFER FROM HCLK
   input          cfg_req,
@@ -87,6 +88,7 @@ module tpf_core_regs (
   reg [3:0]  cfg_walk_budget_q;
 
   wire cfg_take = cfg_req_sync && !cfg_ack_q;
+  wire cfg_clk;
 
   always @(posedge clk_core) begin
     if (!crossing_rst_n) begin
@@ -99,7 +101,15 @@ module tpf_core_regs (
     end
   end
 
-  always @(posedge clk_core) begin
+  // The copy changes only when a transfer is taken, and in reset.
+  tpf_clock_gate u_cfg_gate (
+    .clk         (clk_core),
+    .enable      (cfg_take || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (cfg_clk)
+  );
+
+  always @(posedge cfg_clk) begin
     if (!rst_n) begin
       cfg_ctrl_q <= 3'b111;
       cfg_source_mask_q <= {64{1'b1}};
@@ -165,28 +175,81 @@ module tpf_core_regs (
   reg [31:0] count_drops_q;
   reg [31:0] count_feedback_q;
 
+  // The accepted and trained counters move in nearly every cycle of traffic. Each of the
+  // others is clocked only when its event register is not zero, and in reset.
+  wire [6:0] counter_enable = {ev_feedback_q, |ev_drops_q, ev_duplicate_q, ev_issued_q, |ev_fine_q,
+                               ev_trigger_q, |ev_opened_q} | {7{!rst_n}};
+  wire [6:0] counter_clk;
+
+  genvar c;
+  generate
+    for (c = 0; c < 7; c = c + 1) begin : g_counter_gate
+      tpf_clock_gate u_counter_gate (
+        .clk         (clk_core),
+        .enable      (counter_enable[c]),
+        .test_enable (scan_en),
+        .gclk        (counter_clk[c])
+      );
+    end
+  endgenerate
+
   always @(posedge clk_core) begin
     if (!rst_n) begin
       count_accepted_q <= 32'd0;
       count_trained_q <= 32'd0;
-      count_opened_q <= 32'd0;
-      count_triggers_q <= 32'd0;
-      count_fine_q <= 32'd0;
-      count_issued_q <= 32'd0;
-      count_duplicates_q <= 32'd0;
-      count_drops_q <= 32'd0;
-      count_feedback_q <= 32'd0;
     end else begin
       count_accepted_q <= count_accepted_q + {31'd0, ev_accepted_q};
       count_trained_q <= count_trained_q + {31'd0, ev_trained_q};
-      count_opened_q <= count_opened_q + {29'd0, ev_opened_q};
-      count_triggers_q <= count_triggers_q + {31'd0, ev_trigger_q};
-      count_fine_q <= count_fine_q + {29'd0, ev_fine_q};
-      count_issued_q <= count_issued_q + {31'd0, ev_issued_q};
-      count_duplicates_q <= count_duplicates_q + {31'd0, ev_duplicate_q};
-      count_drops_q <= count_drops_q + {27'd0, ev_drops_q};
-      count_feedback_q <= count_feedback_q + {31'd0, ev_feedback_q};
     end
+  end
+
+  always @(posedge counter_clk[0]) begin
+    if (!rst_n)
+      count_opened_q <= 32'd0;
+    else
+      count_opened_q <= count_opened_q + {29'd0, ev_opened_q};
+  end
+
+  always @(posedge counter_clk[1]) begin
+    if (!rst_n)
+      count_triggers_q <= 32'd0;
+    else
+      count_triggers_q <= count_triggers_q + {31'd0, ev_trigger_q};
+  end
+
+  always @(posedge counter_clk[2]) begin
+    if (!rst_n)
+      count_fine_q <= 32'd0;
+    else
+      count_fine_q <= count_fine_q + {29'd0, ev_fine_q};
+  end
+
+  always @(posedge counter_clk[3]) begin
+    if (!rst_n)
+      count_issued_q <= 32'd0;
+    else
+      count_issued_q <= count_issued_q + {31'd0, ev_issued_q};
+  end
+
+  always @(posedge counter_clk[4]) begin
+    if (!rst_n)
+      count_duplicates_q <= 32'd0;
+    else
+      count_duplicates_q <= count_duplicates_q + {31'd0, ev_duplicate_q};
+  end
+
+  always @(posedge counter_clk[5]) begin
+    if (!rst_n)
+      count_drops_q <= 32'd0;
+    else
+      count_drops_q <= count_drops_q + {27'd0, ev_drops_q};
+  end
+
+  always @(posedge counter_clk[6]) begin
+    if (!rst_n)
+      count_feedback_q <= 32'd0;
+    else
+      count_feedback_q <= count_feedback_q + {31'd0, ev_feedback_q};
   end
 
   // CORE ACCESS
@@ -233,11 +296,6 @@ module tpf_core_regs (
     if (!crossing_rst_n) begin
       access_taken_q <= 1'b0;
       access_ack_q <= 1'b0;
-      access_addr_q <= 8'd0;
-      access_write_q <= 1'b0;
-      access_wdata_q <= 1'b0;
-      access_rdata_q <= 32'd0;
-      access_error_q <= 1'b0;
       bist_start_q <= 1'b0;
     end else begin
       bist_start_q <= 1'b0;
@@ -246,15 +304,38 @@ module tpf_core_regs (
         access_ack_q <= 1'b0;
       end else if (!access_taken_q) begin
         access_taken_q <= 1'b1;
-        access_addr_q <= access_addr;
-        access_write_q <= access_write;
-        access_wdata_q <= access_wdata;
       end else if (!access_ack_q) begin
         access_ack_q <= 1'b1;
-        access_rdata_q <= access_write_q ? 32'd0 : read_data;
-        access_error_q <= access_write_q && access_wdata_q && bist_busy;
         bist_start_q <= access_write_q && access_wdata_q && !bist_busy;
       end
+    end
+  end
+
+  // The captured request and the answer change only while a request waits for its
+  // acknowledge, and in reset.
+  wire access_clk;
+
+  tpf_clock_gate u_access_gate (
+    .clk         (clk_core),
+    .enable      ((access_req_sync && !access_ack_q) || !crossing_rst_n),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always @(posedge access_clk) begin
+    if (!crossing_rst_n) begin
+      access_addr_q <= 8'd0;
+      access_write_q <= 1'b0;
+      access_wdata_q <= 1'b0;
+      access_rdata_q <= 32'd0;
+      access_error_q <= 1'b0;
+    end else if (access_req_sync && !access_taken_q) begin
+      access_addr_q <= access_addr;
+      access_write_q <= access_write;
+      access_wdata_q <= access_wdata;
+    end else if (access_req_sync && !access_ack_q) begin
+      access_rdata_q <= access_write_q ? 32'd0 : read_data;
+      access_error_q <= access_write_q && access_wdata_q && bist_busy;
     end
   end
 

@@ -567,6 +567,7 @@ module tpf_top #(
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
     .ahb_rst_n       (ahb_rst_in_core_n),
+    .scan_en         (scan_en),
     .cfg_req         (cfg_req),
     .cfg_data        (cfg_data),
     .cfg_ack         (cfg_ack),
