@@ -4,6 +4,7 @@ module tpf_ahb_regs (
   input         hresetn,           // raw, for hreadyout and the early address phase
   input         rst_n,             // hresetn synchronized into hclk
   input         core_rst_n,        // rst_core_n synchronized into hclk
+  input         scan_en,
 
   // AHB-LITE
   input         hsel,
@@ -160,7 +161,17 @@ module tpf_ahb_regs (
     endcase
   end
 
-  always @(posedge hclk) begin
+  // The configuration registers are written only from the decode state, and reset.
+  wire config_clk;
+
+  tpf_clock_gate u_config_gate (
+    .clk         (hclk),
+    .enable      ((state_q == DECODE) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always @(posedge config_clk) begin
     if (!rst_n) begin
       ctrl_q <= 3'b110;
       mask_lo_q <= 32'hFFFFFFFF;
@@ -278,7 +289,16 @@ module tpf_ahb_regs (
     end
   end
 
-  always @(posedge hclk) begin
+  wire transfer_clk;
+
+  tpf_clock_gate u_transfer_gate (
+    .clk         (hclk),
+    .enable      (cfg_send),
+    .test_enable (scan_en),
+    .gclk        (transfer_clk)
+  );
+
+  always @(posedge transfer_clk) begin
     if (cfg_send)
       cfg_data_q <= {budget_q, mask_hi_q, mask_lo_q, ctrl_q};
   end

@@ -608,6 +608,7 @@ module tpf_top #(
     .hresetn      (hresetn),
     .rst_n        (ahb_rst_sync_n),
     .core_rst_n   (core_rst_in_hclk_n),
+    .scan_en      (scan_en),
     .hsel         (hsel),
     .haddr        (haddr),
     .htrans       (htrans),
