@@ -2,6 +2,7 @@
 module tpf_intake (
   input         clk,
   input         rst_n,              // synchronous
+  input         scan_en,
   input         rst_async_n,        // reset synchronizer output, falls without a clock edge
 
   // OBSERVATION PORT
@@ -191,7 +192,16 @@ module tpf_intake (
       fb_link_valid_q <= fb_send ? fb_home_select : 4'b0;
   end
 
-  always @(posedge clk) begin
+  wire fb_link_clk;
+
+  tpf_clock_gate u_fb_link_gate (
+    .clk         (clk),
+    .enable      (fb_send),
+    .test_enable (scan_en),
+    .gclk        (fb_link_clk)
+  );
+
+  always @(posedge fb_link_clk) begin
     if (fb_send) begin
       fb_link_set_q <= fb_set;
       fb_link_tag_q <= fb_tag;

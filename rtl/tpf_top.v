@@ -182,6 +182,7 @@ module tpf_top #(
   tpf_intake u_intake (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .rst_async_n     (core_rst_sync_n),
     .obs_valid       (obs_valid),
     .obs_ready       (obs_ready),
