@@ -17,8 +17,8 @@ module tpf_drop_queue #(
   output             drop            // the oldest entry was pushed out this cycle
 );
 
-  reg  [WIDTH-1:0] entry_q [0:DEPTH-1];
-  reg  [DEPTH-1:0] valid_q;
+  wire [WIDTH*DEPTH-1:0] entries;        // entry i at [WIDTH*i +: WIDTH]
+  reg  [DEPTH-1:0]       valid_q;
 
   // NEXT STATE WITH AND WITHOUT A POP
   // Both are formed from the registers and push, and pop selects between them last,
@@ -53,23 +53,27 @@ module tpf_drop_queue #(
 
   // ENTRIES
   // A full queue that is pushed without a pop moves down by one like a pop, and takes the
-  // new entry at the top.
+  // new entry at the top. Each entry is a register of its own block, since the entries
+  // have clocks of their own.
   wire shift_kept = push && full;
 
   genvar i;
   generate
     for (i = 0; i < DEPTH; i = i + 1) begin : g_entry
+      reg  [WIDTH-1:0] entry_q;
       wire [WIDTH-1:0] above;
       wire [WIDTH-1:0] popped;
       wire [WIDTH-1:0] kept;
       wire             entry_enable;
       wire             entry_clk;
 
+      assign entries[WIDTH*i +: WIDTH] = entry_q;
+
       if (i < DEPTH - 1) begin : g_inner
-        assign above = entry_q[i + 1];
+        assign above = entries[WIDTH*(i+1) +: WIDTH];
         assign entry_enable = may_pop || may_write[i];
       end else begin : g_last
-        assign above = entry_q[i];
+        assign above = entry_q;
         assign entry_enable = may_write[i];
       end
 
@@ -83,16 +87,16 @@ module tpf_drop_queue #(
       assign popped = write_popped[i] ? push_data : above;
       assign kept = write_kept[i] ? push_data :
                     shift_kept ? above :
-                    entry_q[i];
+                    entry_q;
 
       always @(posedge entry_clk) begin
-        entry_q[i] <= pop ? popped : kept;
+        entry_q <= pop ? popped : kept;
       end
     end
   endgenerate
 
   assign head_valid = valid_q[0];
-  assign head_data = entry_q[0];
+  assign head_data = entries[WIDTH-1:0];
   assign occupied = valid_q;
 
 endmodule

@@ -99,9 +99,9 @@ module tpf_page_table (
   reg  [ENTRIES-1:0] stale_q;          // position 3,840 or more behind the count
   wire [33:0]        entry_page     [0:ENTRIES-1];
   wire [15:0]        entry_position [0:ENTRIES-1];
-  reg  [5:0]         offset_q   [0:ENTRIES*10-1];  // entry e, offset k at e*10+k
-  reg  [3:0]         count_q    [0:ENTRIES-1];
-  reg  [3:0]         age_q      [0:ENTRIES-1];   // 0 most recent, a permutation of 0 to 11
+  wire [59:0]        entry_offsets  [0:ENTRIES-1];
+  wire [3:0]         entry_count    [0:ENTRIES-1];
+  reg  [3:0]         age_q          [0:ENTRIES-1];  // 0 most recent, a permutation of 0 to 11
 
   wire [ENTRIES-1:0] match;
   wire [ENTRIES-1:0] append;
@@ -118,10 +118,10 @@ module tpf_page_table (
       wire [9:0] held;
       for (k = 0; k < 10; k = k + 1) begin : g_offset
         localparam [3:0] SLOT = k;
-        assign held[k] = (count_q[e] > SLOT) && (offset_q[e*10+k] == obs_offset_q);
+        assign held[k] = (entry_count[e] > SLOT) && (entry_offsets[e][6*k +: 6] == obs_offset_q);
       end
       assign match[e] = obs_valid_q && valid_q[e] && (entry_page[e] == obs_page_q);
-      assign append[e] = obs_valid_q && match[e] && !(|held) && (count_q[e] < 4'd10);
+      assign append[e] = obs_valid_q && match[e] && !(|held) && (entry_count[e] < 4'd10);
       assign victim[e] = age_q[e] == OLDEST;
       assign stale_now[e] = valid_q[e] && known_q[e] && ((pos_count_q - entry_position[e]) >= FORCE_DISTANCE);
     end
@@ -179,16 +179,6 @@ module tpf_page_table (
   end
 
   // CLOSED ENTRY
-  reg [59:0] entry_offsets [0:ENTRIES-1];
-  integer    j;
-
-  always @* begin
-    for (n = 0; n < ENTRIES; n = n + 1) begin
-      for (j = 0; j < 10; j = j + 1)
-        entry_offsets[n][6*j +: 6] = offset_q[n*10+j];
-    end
-  end
-
   always @* begin
     close_page = 34'd0;
     close_position = 16'd0;
@@ -196,7 +186,7 @@ module tpf_page_table (
     for (n = 0; n < ENTRIES; n = n + 1) begin
       close_page = close_page | ({34{close_select[n]}} & entry_page[n]);
       close_position = close_position | ({16{close_select[n]}} & entry_position[n]);
-      close_record = close_record | ({64{close_select[n]}} & {entry_offsets[n], count_q[n]});
+      close_record = close_record | ({64{close_select[n]}} & {entry_offsets[n], entry_count[n]});
     end
   end
 
@@ -268,7 +258,12 @@ module tpf_page_table (
       // would take and for valid entries whose low eight page bits match, which settles
       // early, and the loads below still select on the full compare.
       wire record_possible = obs_valid_q && (target[e] || (valid_q[e] && (page_q[7:0] == obs_page_q[7:0])));
-      wire record_clk;
+      wire        record_clk;
+      wire [59:0] offsets;                // offset k at [6*k +: 6]
+      reg  [3:0]  count_q;
+
+      assign entry_count[e] = count_q;
+      assign entry_offsets[e] = offsets;
 
       tpf_clock_gate u_record_gate (
         .clk         (clk),
@@ -279,19 +274,22 @@ module tpf_page_table (
 
       always @(posedge record_clk) begin
         if (opened[e])
-          count_q[e] <= 4'd1;
+          count_q <= 4'd1;
         else if (append[e])
-          count_q[e] <= count_q[e] + 4'd1;
+          count_q <= count_q + 4'd1;
       end
 
       for (k = 0; k < 10; k = k + 1) begin : g_offset
         localparam [3:0] SLOT = k;
         wire first = (SLOT == 4'd0) && opened[e];
-        wire next = append[e] && (count_q[e] == SLOT);
+        wire next = append[e] && (count_q == SLOT);
+        reg [5:0] offset_q;
+
+        assign offsets[6*k +: 6] = offset_q;
 
         always @(posedge record_clk) begin
           if (first || next)
-            offset_q[e*10+k] <= obs_offset_q;
+            offset_q <= obs_offset_q;
         end
       end
     end
