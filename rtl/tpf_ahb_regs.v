@@ -299,8 +299,7 @@ module tpf_ahb_regs (
   );
 
   always @(posedge transfer_clk) begin
-    if (cfg_send)
-      cfg_data_q <= {budget_q, mask_hi_q, mask_lo_q, ctrl_q};
+    cfg_data_q <= {budget_q, mask_hi_q, mask_lo_q, ctrl_q};
   end
 
   assign cfg_req = cfg_req_q;

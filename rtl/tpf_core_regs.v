@@ -101,7 +101,8 @@ module tpf_core_regs (
     end
   end
 
-  // The copy changes only when a transfer is taken, and in reset.
+  // The copy loads only when a transfer is taken, and in reset, so its clock gate is its
+  // load enable.
   tpf_clock_gate u_cfg_gate (
     .clk         (clk_core),
     .enable      (cfg_take || !rst_n),
@@ -114,7 +115,7 @@ module tpf_core_regs (
       cfg_ctrl_q <= 3'b111;
       cfg_source_mask_q <= {64{1'b1}};
       cfg_walk_budget_q <= 4'd4;
-    end else if (cfg_take) begin
+    end else begin
       cfg_ctrl_q <= cfg_data[2:0];
       cfg_source_mask_q <= cfg_data[66:3];
       cfg_walk_budget_q <= cfg_data[70:67];
@@ -312,7 +313,7 @@ module tpf_core_regs (
   end
 
   // The captured request and the answer change only while a request waits for its
-  // acknowledge, and in reset.
+  // acknowledge, and in reset, so the clock gate is their load enable.
   wire access_clk;
 
   tpf_clock_gate u_access_gate (
@@ -329,11 +330,11 @@ module tpf_core_regs (
       access_wdata_q <= 1'b0;
       access_rdata_q <= 32'd0;
       access_error_q <= 1'b0;
-    end else if (access_req_sync && !access_taken_q) begin
+    end else if (!access_taken_q) begin
       access_addr_q <= access_addr;
       access_write_q <= access_write;
       access_wdata_q <= access_wdata;
-    end else if (access_req_sync && !access_ack_q) begin
+    end else begin
       access_rdata_q <= access_write_q ? 32'd0 : read_data;
       access_error_q <= access_write_q && access_wdata_q && bist_busy;
     end

@@ -290,10 +290,8 @@ module tpf_history #(
       );
 
       always @(posedge trigger_clk) begin
-        if (trigger_load[s]) begin
-          trigger_page_q[34*s +: 34] <= trig_page[34*s +: 34];
-          trigger_position_q[12*s +: 12] <= trig_position[12*s +: 12];
-        end
+        trigger_page_q[34*s +: 34] <= trig_page[34*s +: 34];
+        trigger_position_q[12*s +: 12] <= trig_position[12*s +: 12];
       end
     end
   endgenerate

@@ -202,11 +202,9 @@ module tpf_intake (
   );
 
   always @(posedge fb_link_clk) begin
-    if (fb_send) begin
-      fb_link_set_q <= fb_set;
-      fb_link_tag_q <= fb_tag;
-      fb_link_kind_q <= fb_in_kind;
-    end
+    fb_link_set_q <= fb_set;
+    fb_link_tag_q <= fb_tag;
+    fb_link_kind_q <= fb_in_kind;
   end
 
   assign link_fb_valid = fb_link_valid_q;

@@ -45,9 +45,9 @@ module tpf_link_buffer #(
   end
 
   // DATA
-  // The tail is clocked only on a push. An empty head follows in_data in every cycle, so
-  // its clock can stop only where its data is unread while it is empty (HEAD_GATE). The
-  // gate then opens whenever a beat can reach it.
+  // The tail loads by its clock gate, on a push. An empty head follows in_data in every
+  // cycle, so its clock can stop only where its data is unread while it is empty
+  // (HEAD_GATE). The gate then opens whenever a beat can reach it.
   wire head_clk;
   wire tail_clk;
 
@@ -77,8 +77,7 @@ module tpf_link_buffer #(
   end
 
   always @(posedge tail_clk) begin
-    if (push)
-      tail_data <= in_data;
+    tail_data <= in_data;
   end
 
   assign in_ready = ready_q;
