@@ -5,6 +5,7 @@ module tpf_history #(
   input          clk,
   input          rst_n,
   input          test_mode,
+  input          scan_en,
   input          quiesce,
   input          reinit,
   input  [3:0]   cfg_walk_budget,
@@ -156,10 +157,13 @@ module tpf_history #(
       wire [15:0] behind = count - close_position[16*s +: 16];
       wire        skip = behind >= 16'd4096;
 
+      // The ring reads an empty buffer's data nowhere, so its head is gated too.
       tpf_link_buffer #(
-        .WIDTH (55)
+        .WIDTH     (55),
+        .HEAD_GATE (1)
       ) u_close_buffer (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n),
         .flush     (quiesce),
         .in_valid  (close_valid[s]),
@@ -276,11 +280,18 @@ module tpf_history #(
 
   generate
     for (s = 0; s < 4; s = s + 1) begin : gen_trigger
-      always @(posedge clk) begin
-        if (trigger_load[s]) begin
-          trigger_page_q[34*s +: 34] <= trig_page[34*s +: 34];
-          trigger_position_q[12*s +: 12] <= trig_position[12*s +: 12];
-        end
+      wire trigger_clk;
+
+      tpf_clock_gate u_trigger_gate (
+        .clk         (clk),
+        .enable      (trigger_load[s]),
+        .test_enable (scan_en),
+        .gclk        (trigger_clk)
+      );
+
+      always @(posedge trigger_clk) begin
+        trigger_page_q[34*s +: 34] <= trig_page[34*s +: 34];
+        trigger_position_q[12*s +: 12] <= trig_position[12*s +: 12];
       end
     end
   endgenerate
@@ -308,11 +319,12 @@ module tpf_history #(
   wire [WALKERS-1:0]    walker_check_fail;
   wire [15:0]           start_position;
   wire [13:0]           start_behind;
+  wire [WALKERS-1:0]    walker_clk;
 
   generate
     for (w = 0; w < WALKERS; w = w + 1) begin : gen_walker
       tpf_walker u_walker (
-        .clk            (clk),
+        .clk            (walker_clk[w]),
         .rst_n          (rst_n),
         .discard        (quiesce),
         .opens          (opens),
@@ -366,6 +378,26 @@ module tpf_history #(
 
   assign trigger_take = trigger_any && !quiesce && (trigger_drop || never_written || banks_open);
   assign walker_start = allocate ? free_lowest : {WALKERS{1'b0}};
+
+  // WALKER CLOCKS
+  // An idle walker loads the allocator's start values in every cycle, but they are read
+  // only from the cycle it starts. Its clock therefore runs while it is busy, and while a
+  // trigger waits and it is the lowest free walker, which covers its start without the
+  // allocation decision. Its depth is another matter: the fine lookup flops load it in
+  // every cycle and drive it to the slices, so the clock also runs until an idle walker's
+  // depth is back at 1. Reset and discard open the gate.
+  generate
+    for (w = 0; w < WALKERS; w = w + 1) begin : gen_walker_gate
+      wire depth_left = walker_depth[2*w +: 2] != 2'd1;
+
+      tpf_clock_gate u_walker_gate (
+        .clk         (clk),
+        .enable      (walker_busy[w] || depth_left || (trigger_any && free_lowest[w]) || !rst_n || quiesce),
+        .test_enable (scan_en),
+        .gclk        (walker_clk[w])
+      );
+    end
+  endgenerate
 
   // The walk goes on from P+2. When P+1 is the count, P+2 lies one beyond it, start_behind
   // comes out as -1 and the walker stops after the check. P+1 is then read anyway, and
@@ -467,6 +499,7 @@ module tpf_history #(
   ) u_ring_even (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist_sel   (ring_bist_sel),
     .ce         (even_ce),
     .we         (even_we),
@@ -486,6 +519,7 @@ module tpf_history #(
   ) u_ring_odd (
     .clk        (clk),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .bist_sel   (ring_bist_sel),
     .ce         (odd_ce),
     .we         (odd_we),
