@@ -37,6 +37,37 @@ UNUSED_WHILE = (
     ("tpf_issue", r"gen_slot\[(\d+)\]\.line_q", "{instance}.recent_valid[{0}] && !{instance}.staging[{0}]", None,
      "a filter slot holds a line once a load has moved the staging register past it, and "
      "the duplicate compare takes it only then"),
+    ("tpf_link_buffer", r"head_data", "{instance}.head_valid", None,
+     "a buffer's output is taken only with out_valid, and an empty head behind a gate "
+     "(HEAD_GATE) keeps its last data"),
+    ("tpf_link_buffer", r"tail_data", "{instance}.tail_valid", None,
+     "the tail is read only while it holds a beat"),
+    ("tpf_walker", r"back_q", "{instance}.rollback_q", None,
+     "the rollback position is read only in a rollback, a cycle after a walking cycle loaded it"),
+    ("tpf_walker", r"(position_q|behind_q|stop_count_q|sent_q|spent_q)", "{instance}.busy_q", None,
+     "an idle walker's position, distance and counts are loaded in the cycle it starts and "
+     "read only while it walks"),
+    ("tpf_page_table", r"g_entry\[(\d+)\]\.count_q", "{instance}.valid_q[{0}]", None,
+     "a free entry holds no record, and an open loads its count"),
+    ("tpf_page_table", r"g_entry\[(\d+)\]\.g_offset\[(\d+)\]\.offset_q",
+     "{instance}.valid_q[{0}] && {instance}.entry_count[{0}] > {1}", None,
+     "an entry's offsets above its count are undefined, and the offset search and the close "
+     "take only those below it"),
+    ("tpf_drop_queue", r"u_close\.u_queue\.g_entry\[(\d+)\]\.entry_q", "{instance}.u_close.u_queue.valid_q[{0}]",
+     "{{{scope}.entry_q[101:64], {scope}.entry_q[63:4] & ((60'd1 << (6 * {scope}.entry_q[3:0])) - 60'd1), "
+     "{scope}.entry_q[3:0]}}",
+     "a close update carries its record's offsets (bits 63:4) with those above its count "
+     "undefined, so only the count's lowest offsets of a valid entry are judged"),
+    ("tpf_drop_queue", r"g_entry\[(\d+)\]\.entry_q", "{instance}.valid_q[{0}]", None,
+     "an entry above the queue's top holds no beat, and the head is taken only with head_valid"),
+    ("tpf_sram_collar", r"bypass_q", "{instance}.test_mode", None,
+     "the bypass register loads and is read only in test mode"),
+    ("tpf_intake", r"fb_link_(set|tag|kind)_q", "|{instance}.fb_link_valid_q", None,
+     "the feedback link's fields are taken only with a valid bit"),
+) + tuple(
+    ("tpf_history", rf"trigger_{name}_q\[{width * (s + 1) - 1}:{width * s}\]", f"{{instance}}.trigger_valid_q[{s}]",
+     None, "a slice's trigger page and position are read only while its trigger is valid")
+    for s in range(4) for name, width in (("page", 34), ("position", 12))
 )
 
 

@@ -10,6 +10,7 @@ cd "$(dirname "$0")/.."
 GRADES=${GRADES:-850 1ghz}
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 THREADS=${THREADS:-4}
+RESUME_FROM=${RESUME_FROM:-}
 LOGS=build/make_signoff
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.steps "$LOGS"/*.verdict
@@ -26,13 +27,21 @@ pending_rows() {
 }
 
 # $1 grade, $2 step, then the command. A failed own check whose name is a pending row
-# leaves the grade open; any other failure ends the grade.
+# leaves the grade open; any other failure ends the grade. RESUME_FROM names a step to
+# start from on a build whose earlier steps have passed; the verdict then says so.
 step() {
   grade=$1
   name=$2
   shift 2
   steps=$LOGS/$grade.steps
   [ -e "$LOGS/$grade.verdict" ] && { echo "SKIP $name" >> "$steps"; return 0; }
+  if [ -n "$RESUME_FROM" ] && ! grep -q "^RESUMED" "$steps" 2>/dev/null; then
+    if [ "$name" != "$RESUME_FROM" ]; then
+      echo "NOT RUN $name (resumed from $RESUME_FROM)" >> "$steps"
+      return 0
+    fi
+    echo "RESUMED at $name" >> "$steps"
+  fi
   start=$(date +%s)
   if "$@" > "$LOGS/${grade}_$name.log" 2>&1; then
     echo "PASS $name $(( $(date +%s) - start )) s" >> "$steps"
@@ -129,6 +138,8 @@ for grade in $GRADES; do
   if [ -e "$LOGS/$grade.verdict" ]; then
     verdict=FAIL
     status=1
+  elif grep -q "^NOT RUN" "$LOGS/$grade.steps"; then
+    verdict="PARTIAL (resumed from $RESUME_FROM)"
   elif grep -q "^OPEN" "$LOGS/$grade.steps" || grep -q "verdict OPEN" "$LOGS/${grade}"_signoff_*.log; then
     verdict=OPEN
   else

@@ -229,7 +229,7 @@ module xcheck_tb;
     gated_in_use = gated_in_use + 1;
     gated_judged[name] = 1'b1;
     if (unknown) begin
-      if (gated_unknown < 10)
+      if (gated_unknown < 400)
         $display("XCHECK %s: gated register %s is unknown", when, name);
       gated_unknown = gated_unknown + 1;
     end
