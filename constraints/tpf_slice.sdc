@@ -160,3 +160,11 @@ if {$sdc_mode eq "flow"} {
     # Hold stays at the capturing edge, as without the multicycle.
     set_multicycle_path 1 -hold -to $bypass
 }
+if {$sdc_mode eq "flow" && [info exists sram_margin]} {
+    # Every SRAM path must keep sram_margin of setup slack, which repair does not aim for
+    # by itself. Most registers now sit behind clock gates, whose branches arrive later
+    # than the SRAMs' on the free tree, so the paths into the SRAMs lose that difference.
+    set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+    set_max_delay [expr {$core_period - 35 - $sram_margin}] -to $srams
+    set_max_delay [expr {$core_period - 35 - $sram_margin}] -from $srams
+}

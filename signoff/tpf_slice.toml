@@ -57,3 +57,9 @@ sdc = ["constraints/tpf_slice_capture.sdc"]
 [power]
 from_ns = 2457
 to_ns = 7161
+
+# POWER GOAL
+# Release 1.3's figure over the workload window (13.628 mW), with its clock gates, rounded up.
+[[goal]]
+figure = "power_mw"
+max = 13.7

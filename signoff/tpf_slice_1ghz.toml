@@ -60,3 +60,9 @@ sdc = ["constraints/tpf_slice_1ghz_capture.sdc"]
 [power]
 from_ns = 2096
 to_ns = 6096
+
+# POWER GOAL
+# Release 1.3's figure over the workload window (16.112 mW), with its clock gates, rounded up.
+[[goal]]
+figure = "power_mw"
+max = 16.2

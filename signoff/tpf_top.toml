@@ -18,3 +18,9 @@ gds = "build/flow/tpf_top/results/asap7/tpf_top/base/6_final.gds"
 [power]
 from_ns = 2457
 to_ns = 7161
+
+# POWER GOAL
+# Release 1.3's figure over the workload window (69.083 mW), with its clock gates, rounded up.
+[[goal]]
+figure = "power_mw"
+max = 69.2
