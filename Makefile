@@ -95,10 +95,12 @@ early-top: $(EARLY_TOP)
 # PLACEMENT GATE
 # The globally placed slice, once for each mode's SDC. It fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin.
+# Registers behind a clock gate that the mode holds shut, and what they drive, are listed
+# apart.
 GATE_MODES ?= func bist shift capture
 GATE_SDCS  ?= constraints
 GATE_LOG    = $(BUILD)/flow/tpf_slice/logs/asap7/tpf_slice/base/placement_gate.log
-GATE_MISSES = STA-036[0-9]\].*not found|STA-0471|unconstrained endpoints|GATE FAIL
+GATE_MISSES = STA-036[0-9]\].*not found|STA-0471|GATE FAIL
 
 .PHONY: gate-slice
 gate-slice:
@@ -113,7 +115,8 @@ gate-slice:
 	  grep "^GATE macros" $(GATE_LOG) | sed "s/^/$$mode: /"; \
 	done
 
-# The gate must reject a constraint on a register that does not exist.
+# The gate must reject a constraint on a register that does not exist, and registers left
+# without a clock other than by a clock gate that the mode holds shut.
 .PHONY: gate-slice-case
 gate-slice-case:
 	@if $(MAKE) --no-print-directory gate-slice GATE_MODES=func GATE_SDCS=tests/cases/placement_gate_unmatched \
@@ -122,6 +125,12 @@ gate-slice-case:
 	@grep -q "no_such_register/D' not found" build/flow/gate_case.log \
 	  || { echo "the placement gate failed the bad case for another reason"; tail build/flow/gate_case.log; exit 1; }
 	@echo "the placement gate rejected tests/cases/placement_gate_unmatched, as it must"
+	@if $(MAKE) --no-print-directory gate-slice GATE_MODES=func GATE_SDCS=tests/cases/placement_gate_unclocked \
+	  > build/flow/gate_unclocked_case.log 2>&1; then \
+	  echo "the placement gate accepted tests/cases/placement_gate_unclocked"; exit 1; fi
+	@grep -q "GATE FAIL unconstrained endpoint" build/flow/gate_unclocked_case.log \
+	  || { echo "the placement gate failed the bad case for another reason"; tail build/flow/gate_unclocked_case.log; exit 1; }
+	@echo "the placement gate rejected tests/cases/placement_gate_unclocked, as it must"
 
 # OWN CHECKS
 -include scripts/checks.mk

@@ -12,7 +12,92 @@ set block [ord::get_db_block]
 set failures 0
 
 # UNCONSTRAINED ENDPOINTS
+# A register behind a clock gate that the mode's case analysis holds shut has no clock:
+# the collars' bypass registers outside scan test. Its own pins, and the scan inputs and
+# ports that it drives, are listed as stopped. Every other unconstrained endpoint fails.
+proc stopped_register { inst } {
+  set clock_pins [get_pins -quiet -of_objects $inst -filter "is_clock == 1"]
+  if { [llength $clock_pins] != 1 || [llength [get_property $clock_pins clocks]] > 0 } {
+    return 0
+  }
+  # The clock must stop at a gate whose own clock pin still has it.
+  set pin $clock_pins
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      return 0
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    if { [string match ICG* [get_property $cell ref_name]] } {
+      set gate_clock [get_pins -of_objects $cell -filter "is_clock == 1"]
+      return [expr { [llength [get_property $gate_clock clocks]] > 0 }]
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if { [llength $inputs] != 1 } {
+      return 0
+    }
+    set pin $inputs
+  }
+  return 0
+}
+
+proc stopped_driver { pin } {
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      return 0
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      return 0
+    }
+    set inst [get_cells -of_objects $driver]
+    if { [stopped_register $inst] } {
+      return 1
+    }
+    set inputs [get_pins -quiet -of_objects $inst -filter "direction == input"]
+    if { [llength $inputs] != 1 } {
+      return 0
+    }
+    set pin $inputs
+  }
+  return 0
+}
+
+sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
+set listing [sta::redirect_string_end]
+set stopped 0
+set unconstrained 0
+foreach line [split $listing "\n"] {
+  set name [string trim $line]
+  if { $name == "" || [string match "Warning:*" $name] || [string match {\[*} $name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin != "" } {
+    set held [expr { [stopped_register [get_cells -of_objects $pin]] || [stopped_driver $pin] }]
+  } else {
+    set port [get_ports -quiet $name]
+    set held [expr { $port != "" && [stopped_driver $port] }]
+  }
+  if { $held } {
+    incr stopped
+  } else {
+    if { $unconstrained < 20 } {
+      puts "GATE FAIL unconstrained endpoint $name"
+    }
+    incr unconstrained
+  }
+}
+puts "GATE $stopped endpoints behind clock gates held shut in this mode, $unconstrained other unconstrained"
+if { $unconstrained > 0 } {
+  incr failures
+}
 
 # MACROS
 set die [$block getDieArea]
