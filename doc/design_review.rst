@@ -8,7 +8,8 @@ fixes in place. Each fix is part of the plan or the interface specification. Row
 come from a review of the signed-off design before hand-off. Rows E1 to E7 come from a
 review of release 1.1's change (``CTRL`` resets to 0x6), worked through the specification
 and the RTL before the patch was written. Rows G1 to G5 come from a review of the 1 GHz
-speed grade's request against the statement of work, the constraints and the build.
+speed grade's request against the statement of work, the constraints and the build. Rows P1
+to P6 come from release 1.3's power work, found by its checks and runs as it was built.
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +224,13 @@ speed grade's request against the statement of work, the constraints and the bui
      - critical
      - The bench and model reset ``CTRL`` to 0x6 and write 0x7 before training, with new
        checks for each reset case.
-     - ``eco/02_bench.patch``: ``resets``, ``release``, ``ahb``, ``feedback``
+     - the bench (release 1.1's, now in ``tb/``): ``resets``, ``release``, ``ahb``, ``feedback``
    * - E2
      - The four-state reset check still passed with the change, but with 0 prefetches
        instead of 1,056, so its traffic no longer reached the replay streams.
      - major
      - Its stimulus writes 0x7 once ``obs_ready`` is high and fails when no prefetch comes.
-     - ``make xcheck-eco``, ``tests/cases/xcheck_no_training``
+     - ``make xcheck``, ``tests/cases/xcheck_no_training``
    * - E3
      - After ``hresetn`` alone the draft said no prefetch is issued and the counters stay
        0; the RTL issued 98 prefetches from work already queued, and kept its counters.
@@ -282,7 +283,8 @@ speed grade's request against the statement of work, the constraints and the bui
      - Each grade builds in a folder of its own (``build/``, ``build/1ghz/``), and
        ``make signoff`` compares SHA-1 of the slice's DEF, GDS, LEF and Liberty, both top
        DEFs and each mode's SDC as sign-off reads it with a build of release 1.1.
-     - ``runs/release_1v1.sha1``, step ``release_1v1_unchanged`` of ``make signoff``
+     - ``runs/release_1v1.sha1`` in release 1.2's ``make signoff`` (since release 1.3 the top
+       LEF against ``runs/release_1v1_top_lef.sha1``, ``make handoff-check``)
    * - G3
      - Under the release bars nothing may be open, and ``make signoff`` stopped at the
        first failure, so a missed 1 GHz target would also have skipped the 850 MHz grade.
@@ -301,8 +303,53 @@ speed grade's request against the statement of work, the constraints and the bui
    * - G5
      - The bench was not locked when the request was read.
      - minor
-     - ``tb/`` and ``eco/02_bench.patch`` are locked; open items go in ``signoff/pending``.
+     - ``tb/`` (then with release 1.1's bench as a patch) is locked; open items go in
+       ``signoff/pending``.
      - ``signoff lock``
+   * - P1
+     - The SRAM and ring-bank clock buffers copied the nearest leaf buffer of the register
+       tree. With the collars' bypass registers gated, the nearest leaf could sit behind a
+       gate that only test mode opens, and every bench run failed on the routed slice.
+     - critical
+     - Only leaf buffers with no clock gate above them are taken
+       (``flow/scripts/clock_leaves.tcl``).
+     - sign-off's gatesim on the final netlist (it failed all twelve runs before the fix)
+   * - P2
+     - Gating the prefetch output register would hold ``pf_line`` while ``pf_valid`` is low,
+       where release 1.2 shows the filter's next line. The specification says nothing of
+       ``pf_line`` then, and the bench passes, but a port changes.
+     - major
+     - The issue stage's output register and input buffer heads stay on the free clock, so
+       every port keeps release 1.2's value in every cycle.
+     - ``make port-transcripts`` and its bad case ``tests/cases/port_transcript_data_held``
+   * - P3
+     - A walker gated whole kept ``fine_depth`` while ``fine_valid`` was low, a slice input.
+     - major
+     - The walker's gate also opens while its depth is not 1, so the fine lookup flops load
+       the same depth in every cycle as before.
+     - ``make port-transcripts`` (slice links compared in a 4-seed run of the twelve)
+   * - P4
+     - With its load muxes gone and gates added, the slice's netlist made the 54% rule give
+       a core of 102.708 x 96.120 um, over the locked die area and wider than the top's L
+       allows.
+     - major
+     - Both grades hold the core to release 1.2's 102.546 x 96.120 um whenever the rule
+       gives a larger one, at 54.08% starting utilization.
+     - floorplan log (``OUTLINE core held to the released``), sign-off's goals (die area)
+   * - P5
+     - The four-state check drove its own 1.176 and 2.0 ns clocks in both grades, and never
+       looked at registers behind a gate or at the words that AHB-Lite reads.
+     - major
+     - It runs each grade's periods from the design description, reads every register
+       after reset, and judges every register behind a gate.
+     - ``make xcheck`` with ``tests/cases/xcheck_gate_closed_in_reset`` and
+       ``tests/cases/xcheck_bist_cycles_reset``
+   * - P6
+     - A queue kept as one array with a clock gate per entry reads as a memory, which the
+       mutation check's prover could not model.
+     - minor
+     - Each gated queue entry and page table record is a register of its own block.
+     - sign-off's mutants
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.

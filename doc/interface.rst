@@ -737,7 +737,7 @@ Internal blocks
        ``fakeram7_2048x39``, ``fakeram7_256x34`` or ``fakeram_256x64``, chosen by the sizes
    * - ``tpf_sram_collar``
      - ``ADDR_BITS``, ``DATA_BITS``
-     - ``clk``, ``test_mode``, ``bist_sel``, functional ``ce``, ``we``, ``addr``, ``wdata``,
+     - ``clk``, ``test_mode``, ``scan_en``, ``bist_sel``, functional ``ce``, ``we``, ``addr``, ``wdata``,
        ``rdata``; BIST ``bist_ce``, ``bist_we``, ``bist_addr``, ``bist_wdata``,
        ``bist_rdata``; instance ``u_sram`` of ``tpf_sram``
    * - ``tpf_clock_gate``
@@ -757,13 +757,13 @@ Internal blocks
        ``mem_rdata``; one March C- run over one SRAM
    * - ``tpf_bist_slice``
      - 
-     - ``clk``, ``rst_n``, ``bist_start``, ``bist_done``, ``bist_fail[3:0]``,
+     - ``clk``, ``rst_n``, ``scan_en``, ``bist_start``, ``bist_done``, ``bist_fail[3:0]``,
        ``bist_fail_addr[31:0]``, ``bist_sel`` (high from start to done); for each of
        ``idx0_``, ``idx1_``, ``rec0_``, ``rec1_``: ``ce``, ``we``, ``addr[7:0]``, ``wdata``,
        ``rdata`` (34 or 64 bits)
    * - ``tpf_bist_top``
      - 
-     - ``clk``, ``rst_n``, ``start`` (pulse from the core registers), ``busy``, ``done``,
+     - ``clk``, ``rst_n``, ``scan_en``, ``start`` (pulse from the core registers), ``busy``, ``done``,
        ``cycles[15:0]``, ``fail[17:0]``, ``fail_addr[197:0]`` (11 bits an SRAM, SRAM *n* at
        ``[11n+10:11n]``), ``quiesce`` (high from start until ``reinit``), ``reinit`` (pulse
        when BIST ends); ``slice_start[3:0]``, ``slice_done[3:0]``, ``slice_fail[15:0]``,
@@ -776,7 +776,9 @@ Internal blocks
        ``cfg_source_mask[63:0]``, ``cfg_walk_budget[3:0]``, ``cfg_valid``; event inputs
        ``ev_accepted``, ``ev_trained``, ``ev_opened[2:0]``, ``ev_trigger``, ``ev_fine[2:0]``,
        ``ev_issued``, ``ev_duplicate``, ``ev_drops[4:0]``, ``ev_feedback``, ``core_ready``;
-       BIST ``bist_start`` out and the results of ``tpf_bist_top`` in
+       BIST ``bist_start`` out and the results of ``tpf_bist_top`` in; ``scan_en`` for its
+       clock gates
    * - ``tpf_ahb_regs``
      - 
-     - on ``hclk``: the AHB-Lite slave, the registers and the ``hclk`` end of the crossings
+     - on ``hclk``: the AHB-Lite slave, the registers and the ``hclk`` end of the crossings;
+       ``scan_en`` for its clock gates

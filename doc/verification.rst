@@ -443,8 +443,8 @@ fail flag tied high is rejected. Each run starts from the simulator's unknown st
 Release 1.1
 -----------
 
-Release 1.1 resets ``CTRL`` to 0x6. Its bench is the patch ``eco/02_bench.patch``, which
-make applies with the RTL patch to a copy under ``build/eco/src``. The twelve runs keep
+Release 1.1 resets ``CTRL`` to 0x6. Its bench was first a patch applied with the RTL patch
+to a copy of the sources, and since release 1.3 it is ``tb/`` itself. The twelve runs keep
 their names and plusargs. The model and the bench's copy of the registers reset ``CTRL``
 to 0x6, every run writes 0x7 at start-up through the normal configuration write (then
 waits for a core edge, so that the workload window starts on one), and a run that trains
@@ -489,7 +489,7 @@ after the ``STATUS`` read that shows ``CFG_PENDING`` 0 must.
 
 All twelve runs pass on the patched RTL in sign-off's bench check (``obs_accepted_per_kcycle``
 1000, ``first_prefetch_cycles`` 14, ``bist_cycles`` 20,502) and in the simulator. The
-four-state reset check is patched too (``eco/03_xcheck.patch``): it writes 0x7 once
+four-state reset check's stimulus changed with it: it writes 0x7 once
 ``obs_ready`` is high and fails when no prefetch comes, which ``tests/cases/xcheck_no_training``
 (``CTRL`` writes ignored) shows.
 

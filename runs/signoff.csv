@@ -2,73 +2,73 @@ name,figure,value
 tpf_slice,bench_bist_cycles,20502
 tpf_slice,bench_first_prefetch_cycles,14
 tpf_slice,bench_obs_accepted_per_kcycle,1000
-tpf_slice,bench_workload_end_ns,7139
-tpf_slice,bench_workload_start_ns,2435
-tpf_slice,cell_area_um2,3544.49
+tpf_slice,bench_workload_end_ns,7161
+tpf_slice,bench_workload_start_ns,2457
+tpf_slice,cell_area_um2,3591.91
 tpf_slice,core_area_um2,9856.72
 tpf_slice,die_area_um2,10290.5
 tpf_slice,excepted_endpoints,0
 tpf_slice,exceptions,4
-tpf_slice,hold_slack_ns,0.008619
+tpf_slice,hold_slack_ns,0.010613
 tpf_slice,period_ns,1.176
-tpf_slice,power_mw,16.1964
-tpf_slice,setup_slack_ns,0.199893
-tpf_slice,synth_cells,18290
-tpf_slice,timed_endpoints,52450
-tpf_slice,wire_length_um,120088
+tpf_slice,power_mw,13.6279
+tpf_slice,setup_slack_ns,0.135525
+tpf_slice,synth_cells,18304
+tpf_slice,timed_endpoints,51795
+tpf_slice,wire_length_um,122539
 tpf_slice_1ghz,bench_bist_cycles,20502
 tpf_slice_1ghz,bench_first_prefetch_cycles,14
 tpf_slice_1ghz,bench_obs_accepted_per_kcycle,1000
 tpf_slice_1ghz,bench_workload_end_ns,6096
 tpf_slice_1ghz,bench_workload_start_ns,2096
-tpf_slice_1ghz,cell_area_um2,3517.34
+tpf_slice_1ghz,cell_area_um2,3604.44
 tpf_slice_1ghz,core_area_um2,9856.72
 tpf_slice_1ghz,die_area_um2,10290.5
 tpf_slice_1ghz,excepted_endpoints,0
 tpf_slice_1ghz,exceptions,4
-tpf_slice_1ghz,hold_slack_ns,0.01022
+tpf_slice_1ghz,hold_slack_ns,0.010112
 tpf_slice_1ghz,period_ns,1
-tpf_slice_1ghz,power_mw,19.1256
-tpf_slice_1ghz,setup_slack_ns,0.067908
-tpf_slice_1ghz,synth_cells,18379
-tpf_slice_1ghz,timed_endpoints,52450
-tpf_slice_1ghz,wire_length_um,121266
+tpf_slice_1ghz,power_mw,16.0888
+tpf_slice_1ghz,setup_slack_ns,0.079887
+tpf_slice_1ghz,synth_cells,18470
+tpf_slice_1ghz,timed_endpoints,51787
+tpf_slice_1ghz,wire_length_um,124335
 tpf_top,bench_bist_cycles,20502
 tpf_top,bench_first_prefetch_cycles,14
 tpf_top,bench_obs_accepted_per_kcycle,1000
-tpf_top,bench_workload_end_ns,7139
-tpf_top,bench_workload_start_ns,2435
-tpf_top,cell_area_um2,4001.6
+tpf_top,bench_workload_end_ns,7161
+tpf_top,bench_workload_start_ns,2457
+tpf_top,cell_area_um2,4008.17
 tpf_top,core_area_um2,104061
 tpf_top,die_area_um2,105622
-tpf_top,excepted_endpoints,2128
+tpf_top,excepted_endpoints,2140
 tpf_top,exceptions,12
-tpf_top,hold_slack_ns,0.009564
+tpf_top,hold_slack_ns,0.009289
 tpf_top,max_delays_ns,3.176
 tpf_top,period_ns,1.176
-tpf_top,power_mw,81.2391
-tpf_top,setup_slack_ns,0.112433
-tpf_top,synth_cells,18206
-tpf_top,timed_endpoints,50872
-tpf_top,wire_length_um,328525
+tpf_top,power_mw,69.0828
+tpf_top,setup_slack_ns,0.079725
+tpf_top,synth_cells,16992
+tpf_top,timed_endpoints,50797
+tpf_top,wire_length_um,328137
 tpf_top_1ghz,bench_bist_cycles,20502
 tpf_top_1ghz,bench_first_prefetch_cycles,14
 tpf_top_1ghz,bench_obs_accepted_per_kcycle,1000
 tpf_top_1ghz,bench_workload_end_ns,6096
 tpf_top_1ghz,bench_workload_start_ns,2096
-tpf_top_1ghz,cell_area_um2,3974.92
+tpf_top_1ghz,cell_area_um2,4202.39
 tpf_top_1ghz,core_area_um2,104061
 tpf_top_1ghz,die_area_um2,105622
-tpf_top_1ghz,excepted_endpoints,2128
+tpf_top_1ghz,excepted_endpoints,2140
 tpf_top_1ghz,exceptions,12
-tpf_top_1ghz,hold_slack_ns,0.008832
+tpf_top_1ghz,hold_slack_ns,0.009721
 tpf_top_1ghz,max_delays_ns,3
 tpf_top_1ghz,period_ns,1
-tpf_top_1ghz,power_mw,95.7734
-tpf_top_1ghz,setup_slack_ns,0.028767
-tpf_top_1ghz,synth_cells,18008
-tpf_top_1ghz,timed_endpoints,50872
-tpf_top_1ghz,wire_length_um,337005
+tpf_top_1ghz,power_mw,81.8804
+tpf_top_1ghz,setup_slack_ns,0.027496
+tpf_top_1ghz,synth_cells,17088
+tpf_top_1ghz,timed_endpoints,50799
+tpf_top_1ghz,wire_length_um,337899
 tpf_top_eco,bench_bist_cycles,20502
 tpf_top_eco,bench_first_prefetch_cycles,14
 tpf_top_eco,bench_obs_accepted_per_kcycle,1000

@@ -62,7 +62,7 @@ from_ns = 2096
 to_ns = 6096
 
 # POWER GOAL
-# Release 1.3's figure over the workload window (16.112 mW), with its clock gates, rounded up.
+# Release 1.3's figure over the workload window (16.089 mW), with its clock gates, rounded up.
 [[goal]]
 figure = "power_mw"
 max = 16.2
