@@ -10,8 +10,9 @@ macro as ``make signoff`` builds it and ``make handoff`` delivers it.
 Speed grades
 ------------
 
-Release 1.2 delivers the macro in two speed grades, 850 MHz and 1 GHz. Both have the same
-function (release 1.1's RTL), the same outline, pins and top LEF, the same port budgets and
+Release 1.3 delivers the macro in two speed grades, 850 MHz and 1 GHz. Both have the same
+function (one RTL, ports as in release 1.2 cycle for cycle), release 1.1's outline, pins and
+top LEF, the same port budgets and
 the same integration rules below. They differ in their layout, so each grade has its own GDS,
 Liberty, netlists, SPEF and SDC, and its own slice views. A chip takes one grade's set whole,
 from ``build/handoff/`` (850 MHz) or ``build/1ghz/handoff/`` (1 GHz), and never mixes files
@@ -138,26 +139,30 @@ Clocks
 - Both clocks must run while their resets are asserted, because the minimum reset lengths are
   counted in cycles of a running clock.
 
-Clock arrival at the macro's port registers, mean over the registers, from the top's
-sign-off (func mode), and over every register of both levels from flat timing:
+Clock arrival over every register of both levels, from flat timing of each grade's sign-off
+netlists (func mode):
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - port registers, SS / TT / FF
-     - every register, SS
-     - every register, FF
+     - 850 MHz, SS
+     - 850 MHz, FF
+     - 1 GHz, SS
+     - 1 GHz, FF
    * - ``clk_core``
-     - 342.2 / 241.1 / 185.7 ps
-     - 300.7 to 394.3 ps
-     - 164.7 to 234.7 ps
+     - 362.7 to 464.1 ps
+     - 205.5 to 277.3 ps
+     - 354.6 to 475.7 ps
+     - 198.2 to 281.8 ps
    * - ``hclk``
-     - 79.2 / 55.8 / 43.1 ps
-     - 73.5 to 91.0 ps
-     - 38.3 to 48.6 ps
+     - 118.2 to 147.1 ps
+     - 60.6 to 75.7 ps
+     - 117.1 to 147.3 ps
+     - 60.0 to 76.0 ps
 
-The port registers of ``clk_core`` are spread by 6.0 ps at SS.
+The spread of ``clk_core`` includes the clock gates' branches, which arrive after the free
+tree's leaves.
 
 Port budgets
 ------------
@@ -293,10 +298,30 @@ of its net.
      - 1.24%
      - 1.80%
 
-Power at TT with the workload is 81.2 mW for the whole engine, of which 16.2 mW is each
-slice, in the 850 MHz grade, and 95.8 mW (19.1 mW a slice) in the 1 GHz grade, whose drop
-is 0.941% at the top and 0.469% in a slice with the same bump array. A sparser feed must be rechecked. The drop in the chip's own grid above M9 is outside
-the macro's budget.
+Power at TT over the workload's sustained window, and the worst drop of either rail with
+the 50 um array:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - engine
+     - each slice
+     - standard cells of the engine
+     - drop, top / slice
+   * - 850 MHz
+     - 69.1 mW
+     - 13.6 mW
+     - 15.5 mW
+     - 0.671% / 0.308%
+   * - 1 GHz
+     - 81.9 mW
+     - 16.1 mW
+     - 18.5 mW
+     - 0.792% / 0.436%
+
+The SRAMs draw 53.6 mW of the 850 MHz figure (63.4 mW at 1 GHz). A sparser feed must be
+rechecked. The drop in the chip's own grid above M9 is outside the macro's budget.
 
 Test
 ----
@@ -307,11 +332,13 @@ Test
 - Shift runs with ``test_mode`` 1 and ``scan_en`` 1, capture with ``test_mode`` 1 and
   ``scan_en`` 0. ``clk_core`` and ``hclk`` must be pulsed in separate cycles in capture.
 - ``scan_en`` must change at the falling edge of the test clocks and settle within 2.0 ns.
-  In the 850 MHz grade its fan-out inside the macro is a buffer chain of about 2.2 ns at
-  SS, which the flow sized for transition only. Flat timing of both levels gives it +663.6 ps of setup and
-  +4,760.9 ps of hold at SS, and +1,860.1 ps and +4,863.6 ps at FF. Launched at the rising
-  edge it would miss hold into the slices by up to 242 ps. In the 1 GHz grade it is a tree
-  of 10 cells and 552.7 ps from the port to the latest scan flop at SS.
+  Inside the macro it is a buffer tree in both grades, bounded at 1.0 ns in the flow: 10
+  cells and 496.7 ps from the port to the latest scan flop at SS at 850 MHz, 15 cells and 621.0 ps at
+  1 GHz. Flat timing of both levels gives it +2,257.1 ps of setup and +4,774.2 ps of hold at
+  SS in the 850 MHz grade. Launched at the rising edge it would miss hold by 134.8 ps at
+  FF into the ``hclk`` chain, since the flow does not repair hold on it.
+- Every clock gate opens while ``scan_en`` is 1, so all chains shift whatever the gates'
+  functional enables are.
 - With ``test_mode`` 1 every SRAM is off and bypassed, so the logic around it is covered by
   scan. The SRAMs themselves are covered by memory BIST.
 

@@ -33,10 +33,9 @@ Names
      - ``REPLAY_STREAMS``, default 8, range 4 to 12
 
 The locked limits are ``signoff/tpf_top.limits.toml`` and ``signoff/tpf_slice.limits.toml``.
-Release 1.1's ECO on the top is signed off as ``tpf_top_eco`` under the top's limits, and the
-1 GHz grade as ``tpf_slice_1ghz`` and ``tpf_top_1ghz`` under
-``signoff/tpf_slice_1ghz.limits.toml`` and ``signoff/tpf_top_1ghz.limits.toml`` (section Speed
-grades).
+The 850 MHz grade is signed off as ``tpf_slice`` and ``tpf_top`` under them, and the 1 GHz
+grade as ``tpf_slice_1ghz`` and ``tpf_top_1ghz`` under ``signoff/tpf_slice_1ghz.limits.toml``
+and ``signoff/tpf_top_1ghz.limits.toml`` (section Speed grades).
 
 Data flow
 ---------
@@ -517,6 +516,411 @@ along the south margin and up the channel between slices 2 and 3. The top's tree
 against the slices' internal insertion delay taken from their timing views, and flat timing
 is the judge. ``hclk`` has its own small tree at the column's south end.
 
+Power
+-----
+
+The SRAMs draw about two thirds of the engine's power, and their figure is the stated one,
+whatever their activity: each macro is charged its Liberty power (about 2.4 mW at 850 MHz,
+2.8 mW at 1 GHz, almost all of it the clock pin's 2.69 pJ a cycle) plus the adders up to the
+stated figures. Their clocks are not gated, since the Liberty's clock-pin charge is the
+abstract model's and the stated figure stands for each macro at any activity. The rest, the
+standard cells, is where power is recovered.
+
+Power is measured by sign-off's power check at TT on the workload run, over the workload's
+sustained window only (from the bench's ``workload_start_ns`` to its ``workload_end_ns``, 4,000
+``clk_core`` cycles), so that reset, the ring sweep and the drain are not averaged in. A
+level's standard-cell power is sign-off's ``power_mw`` less its ``macro_power_mw``. At the
+top the slices are macros, charged their own run's power, so the engine's figure is the
+top's plus four times the slice's.
+
+Measurement
+~~~~~~~~~~~
+
+Release 1.2's layouts, measured over the window (``runs/power_1v2.rst``), drew 29.80 mW of
+standard cells in the engine at 850 MHz and 34.78 mW at 1 GHz. A slice's 5.68 mW (850 MHz)
+split into 1.53 mW of clock tree, 3.36 mW of sequential cells and 0.78 mW of combinational
+logic. A flop on a free-running clock draws about 1.0 uW whatever it loads (1.2 uW at
+1 GHz), and a gated one 0.03 uW. A slice held about 5,040 flops, of which 1,824 were behind
+clock gates, and the top about 4,620, of which 1,320 were. The register groups that drew
+most loaded in few cycles of the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - flop power at 850 MHz
+     - share of cycles it loads
+   * - page table offsets, a slice
+     - 720
+     - 0.71 mW
+     - 1.6%
+   * - close update queue, a slice
+     - 408
+     - 0.42 mW
+     - 6.2%
+   * - fine queue, a slice
+     - 248
+     - 0.25 mW
+     - 5.1%
+   * - close buffer, a slice
+     - 216
+     - 0.22 mW
+     - 6.2%
+   * - slice BIST engines
+     - 242
+     - 0.25 mW
+     - 0
+   * - collars' bypass registers, a slice
+     - 196
+     - 0.20 mW
+     - 0
+   * - walkers, top
+     - 600
+     - 0.61 mW
+     - open 10.8% of cycles with a busy-based enable
+   * - close buffer tails, top
+     - 208
+     - 0.21 mW
+     - 5.6%
+
+The measurement estimated the gain of gating the slices' queues and the page table's
+offsets alone at 7.2 mW of the engine (9.7 mW with the leaf clock behind them), more than
+the fifth asked for, and the test logic and the top's groups at about 3 mW more.
+
+Results
+~~~~~~~
+
+One round of gating met the target in both grades (``runs/power_1v3.rst``). Over the
+workload window at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz, 1.2
+     - 850 MHz, 1.3
+     - 1 GHz, 1.2
+     - 1 GHz, 1.3
+   * - slice, ``power_mw``
+     - 16.55 mW
+     - 13.63 mW
+     - 19.53 mW
+     - 16.09 mW
+   * - top with its slices, ``power_mw``
+     - 83.35 mW
+     - 69.08 mW
+     - 98.19 mW
+     - 81.88 mW
+   * - standard cells, slice / top
+     - 5.68 / 7.09 mW
+     - 2.75 / 4.53 mW
+     - 6.64 / 8.21 mW
+     - 3.20 / 5.67 mW
+   * - standard cells, engine
+     - 29.80 mW
+     - 15.53 (47.9% lower) mW
+     - 34.78 mW
+     - 18.46 (46.9% lower) mW
+
+In a slice the sequential group fell by two thirds and the clock tree by 44%. The
+combinational group and leakage stayed, since no switching logic was removed and threshold
+voltage was left alone. Each configuration holds its level's figure as a sign-off goal, and
+``make power-target`` holds the engine's standard-cell power at least 20% below release
+1.2's (``runs/power_1v2.csv``).
+
+Not done
+~~~~~~~~
+
+- The SRAMs' clocks are not gated, since the stated figure stands for each macro whatever
+  its activity, and their Liberty's clock-pin charge is the abstract model's.
+- Threshold voltage is timing work here, not power: at TT an LVT cell leaks 1 to 2 nW more
+  than its RVT twin, so the 850 MHz top's LVT cells are worth under 10 uW.
+- Registers that load in most cycles of traffic stay on free clocks (see below), and so do
+  the issue stage's output register and input buffer heads, whose gating would hold
+  ``pf_line`` while ``pf_valid`` is low, where release 1.2 shows the next line.
+
+Clock gates
+~~~~~~~~~~~
+
+Most of the engine's registers load in few of the cycles in which they are clocked, so the
+RTL gates their clocks. Every gate is an instance of ``tpf_clock_gate``, which wraps the
+kit's ``ICGx1_ASAP7_75t_R``, and synthesis keeps each one. A gate serves a group of at least
+28 flops, well above the eight at which a gate pays for its own clock pin. The slice has 83
+gates with 4,146 of its 5,040 flops behind them, and the top 77 with 3,458 of its 4,628.
+
+A gate's enable covers every cycle in which its registers can change, and may open in more.
+Where it may open in more, the registers keep their load muxes, so a gate that opens without
+a load changes nothing. Where the enable is the load itself, the gate is the load enable and
+the mux is left out, as in the issue stage's filter slots. That is so for the trigger
+registers, the link buffer tails, the feedback link registers, the configuration transfer
+register and the core's configuration copy and access registers. Every port and specified
+register has the same value in every cycle as without the gates.
+
+We take each enable from flops, or from a slice pin through a gate or two, never from the
+late logic that decides the load itself. Where the load waits for a late result (the page
+compare, the arbiter's grant, the fine lookup from the pins), the enable uses an early cover
+of it instead:
+
+- The offsets and count of a page table entry load on an open or an append, which wait for
+  the 34-bit page compare. Their gate opens for the entry that an open would take and for
+  valid entries whose low eight page bits match the observation.
+- A queue entry changes on a push that writes it or moves a full queue, or on a pop. Its gate
+  takes ``may_push`` and ``may_pop``, which leave out the page compare's ``coarse_valid`` and,
+  where they can, the fine lookup pins and the grant.
+
+Registers with a synchronous reset have their gate open while that reset is asserted, with
+the same reset signal in the enable (``!rst_n``, ``!rst_n || quiesce`` for the walkers,
+``!crossing_rst_n`` for the core access registers). Every gate takes ``scan_en`` on its test
+enable, so all gates are open while the chains shift. In capture the gates follow their
+functional enables.
+
+Gated groups
+^^^^^^^^^^^^
+
+Flops are counted in the synthesized netlist. Duty is the share of cycles in which the
+gate is open in the testbench's sustained workload, slice 0 for the slice.
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - module
+     - registers
+     - gates
+     - flops
+     - enable
+     - reset
+     - duty
+   * - ``tpf_page_table``
+     - ``page_q`` of each entry
+     - 12
+     - 408
+     - ``opened[e]``
+     - none
+     - 0.4 to 0.5%
+   * - ``tpf_page_table``
+     - ``position_q`` of each entry
+     - 12
+     - 192
+     - ``position_here``
+     - none
+     - 0.4 to 0.5%
+   * - ``tpf_page_table``
+     - ``offset_q``, ``count_q`` of each entry
+     - 12
+     - 768
+     - ``obs_valid_q && (target[e] || (valid_q[e] && page_q[7:0] == obs_page_q[7:0]))``
+     - none
+     - 2.7 to 4.2%
+   * - ``tpf_close``
+     - close buffer entries
+     - 4
+     - 216
+     - entry of ``may_push = (obs_valid_q && full) || sending``, ``may_pop = close_valid``
+     - none
+     - 0 to 23%
+   * - ``tpf_close``
+     - close update queue entries
+     - 4
+     - 408
+     - entry of ``may_push`` as above, ``may_pop = close_eligible``
+     - none
+     - 0 to 22%
+   * - ``tpf_index``
+     - coarse queue entries
+     - 2
+     - 132
+     - entry of ``may_push = obs_valid_q && obs_miss_q && !(banks_free && !coarse_head_valid)``,
+       ``may_pop = banks_free && coarse_head_valid``
+     - none
+     - 0.3 to 3.9%
+   * - ``tpf_index``
+     - fine queue entries
+     - 4
+     - 248
+     - entry of ``may_push = fine_take && (fine_head_valid || !fine_eligible || coarse_possible)``,
+       ``may_pop = fine_head_valid && fine_eligible``
+     - none
+     - 0.2 to 7.2%
+   * - ``tpf_index``
+     - feedback queue entries
+     - 4
+     - 112
+     - entry of ``may_push = fb_valid_q``, ``may_pop = feedback_eligible``
+     - none
+     - 1.2 to 9.7%
+   * - ``tpf_replay``
+     - page, confidence and depth of each slot
+     - 12
+     - 456
+     - ``loading``
+     - none
+     - 0.05 to 2.9%
+   * - ``tpf_replay``
+     - offset list and count of each slot
+     - 12
+     - 768
+     - ``loading || emitting``
+     - none
+     - 0.15 to 5.4%
+   * - ``tpf_bist_slice``
+     - the four March engines
+     - 1
+     - 242
+     - ``bist_start || bist_sel_q || !rst_n``
+     - open
+     - 0
+   * - ``tpf_sram_collar``
+     - ``bypass_q`` of the four collars
+     - 4
+     - 196
+     - ``test_mode``
+     - none
+     - 0
+
+An entry's gate in ``tpf_drop_queue`` opens on ``may_pop`` or when ``may_push`` can write it
+(every entry of a full queue, else the entry above the top), and the last entry's only on
+``may_push``, since a pop fills it from itself.
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - module
+     - registers
+     - gates
+     - flops
+     - enable
+     - reset
+     - duty
+   * - ``tpf_issue``
+     - ``line_q`` of the 33 filter slots
+     - 33
+     - 1,320
+     - ``staging[s]``
+     - none
+     - 1.4 to 16%
+   * - ``tpf_issue``
+     - ``tail_data`` of the four input buffers
+     - 4
+     - 176
+     - ``push``
+     - none
+     - 12 to 17%
+   * - ``tpf_history``
+     - ``head_data`` and ``tail_data`` of the four close buffers
+     - 8
+     - 416
+     - ``tail_valid || in_valid``, ``push``
+     - none
+     - 5 to 6%
+   * - ``tpf_history``
+     - ``trigger_page_q``, ``trigger_position_q`` of each slice
+     - 4
+     - 184
+     - ``trigger_load[s]``
+     - none
+     - 2.4 to 3.0%
+   * - ``tpf_history``
+     - each walker
+     - 12
+     - 600
+     - ``busy || depth != 1 || (trigger_any && free_lowest[w]) || !rst_n || quiesce``
+     - open
+     - 0 to 48%
+   * - ``tpf_intake``
+     - ``fb_link_set_q``, ``fb_link_tag_q``, ``fb_link_kind_q``
+     - 1
+     - 28
+     - ``fb_send``
+     - none
+     - 28%
+   * - ``tpf_core_regs``
+     - seven event counters (opened to feedback)
+     - 7
+     - 224
+     - event register not zero, ``|| !rst_n``
+     - open
+     - 5 to 35%
+   * - ``tpf_core_regs``
+     - ``cfg_ctrl_q``, ``cfg_source_mask_q``, ``cfg_walk_budget_q``
+     - 1
+     - 71
+     - ``cfg_take || !rst_n``
+     - open
+     - 0
+   * - ``tpf_core_regs``
+     - ``access_addr_q``, ``access_write_q``, ``access_wdata_q``, ``access_rdata_q``,
+       ``access_error_q``
+     - 1
+     - 43
+     - ``(access_req_sync && !access_ack_q) || !crossing_rst_n``
+     - open
+     - 0
+   * - ``tpf_ahb_regs`` (``hclk``)
+     - ``ctrl_q``, ``mask_lo_q``, ``mask_hi_q``, ``budget_q``
+     - 1
+     - 71
+     - ``state_q == DECODE || !rst_n``
+     - open
+     - 0
+   * - ``tpf_ahb_regs`` (``hclk``)
+     - ``cfg_data_q``
+     - 1
+     - 71
+     - ``cfg_send``
+     - none
+     - 0
+   * - ``tpf_bist_top``
+     - controller state and ``cycles_q``
+     - 1
+     - 28
+     - ``start || state_q != IDLE || !rst_n``
+     - open
+     - 0
+   * - ``tpf_bist_top``
+     - the two ring engines
+     - 1
+     - 148
+     - ``march_start_q || bist_sel_q || !rst_n``
+     - open
+     - 0
+   * - ``tpf_sram_collar``
+     - ``bypass_q`` of the two ring collars
+     - 2
+     - 78
+     - ``test_mode``
+     - none
+     - 0
+
+Three groups hold a value while idle where they used to follow their inputs. Nothing reads
+them in that state, so no port or specified register sees the difference:
+
+- An idle walker's position, distance and stop flags, until it can start. Its depth is
+  kept exact, because the fine lookup flops load it in every cycle and drive it to the
+  slices.
+- An empty close buffer head in the sequencer. The issue stage's input buffer heads stay on
+  the free clock, because an empty head reaches ``pf_line`` through the prefetch register.
+- The BIST engines' byte mismatch register, which followed the functional read data
+  between runs.
+
+Registers that load in nearly every cycle of traffic stay ungated: the port and link input
+registers, the index pipeline's operand registers, the fine lookup flops, the replay output
+buffer and the accepted and trained counters. The AHB-Lite read data register (32 flops on
+``hclk``) also stays on its free clock, in the block of the transfer state machine.
+
+Timing of the enables
+^^^^^^^^^^^^^^^^^^^^^
+
+A gate's clock arrives ahead of its registers' clocks by the depth of the tree behind it, so
+its enable must settle earlier than a data input. On the synthesized netlists with ideal
+clocks, the new enables keep at least 489 ps (850 MHz) and 313 ps (1 GHz) of setup slack in
+the slice, and 503 ps and 327 ps at the top, more than the replay slots' gates had before
+(377 ps and 201 ps). The slice's BIST gate, which takes ``rst_n`` from its pin, keeps 360 ps
+and 274 ps. The top's enables that come from slice outputs (``trig_valid``, ``close_valid``,
+``rpl_valid``) are not judged there, since the slice has no timing view before its layout.
+By the link budgets they arrive within about 700 ps (850 MHz) and 600 ps (1 GHz), through
+one or two gates.
+
 Cells and layers
 ----------------
 
@@ -546,12 +950,12 @@ Test
 Speed grades
 ------------
 
-Release 1.2 builds the engine in two speed grades, 850 MHz and 1 GHz. Both carry release
-1.1's RTL and testbench unchanged (the patched copy that ``make eco-src`` writes), so one
-verified function serves both, and the 1 GHz grade is reached by implementation alone. The
-850 MHz grade is release 1.1 as released, and nothing of its build changes. Each grade has
-its own synthesis, layout, views, sign-off runs and hand-off set, under ``build/`` and
-``build/1ghz/`` (``make GRADE=1ghz``), and a chip takes one grade's set whole.
+The engine is built in two speed grades, 850 MHz and 1 GHz, from one RTL and one testbench
+(``rtl/`` and ``tb/``), so one verified function serves both, and the 1 GHz grade is reached
+by implementation alone. Each grade has its own synthesis, layout, views, sign-off runs and
+hand-off set, under ``build/`` and ``build/1ghz/`` (``make GRADE=1ghz``), and a chip takes
+one grade's set whole. Release 1.2 introduced the 1 GHz grade; release 1.3 rebuilt both
+with the clock gates of section Power.
 
 What stays the same in both grades:
 
@@ -565,8 +969,8 @@ What stays the same in both grades:
   first prefetch within 14 cycles.
 - The outline: the same L (462.118 x 228.560 um), the same slice rectangle (104.706 x
   98.280 um) for all four instances, 10 um channels, and the top's pins where release 1.1
-  has them, so that the 1 GHz macro drops into the same place on the chip. Its top LEF
-  equals release 1.1's (``make GRADE=1ghz handoff-check``).
+  has them, so that either grade drops into the same place on the chip. Each grade's top
+  LEF has release 1.1's SHA-1 (``make handoff-check``).
 - The reset bounds of one ``hclk`` period (2,000 ps), which do not depend on ``clk_core``.
 
 Figures derived from the period are derived again by the same rules:
@@ -615,11 +1019,12 @@ keeps 685 ps inside the slice against the 600 ps it needs, where the 850 MHz bud
 
 What the 1 GHz grade changes in the implementation, each from the paths of a run before it:
 
-- Synthesis and repair run at 1.000 ns. The slice met timing with the 850 MHz grade's
-  settings, macro positions, pins and clock tree. Its netlist is 7.7 um\ :sup:`2` larger,
-  and the 54% rule would have made its core 0.162 um wider than the 850 MHz grade's, so the
-  grade gives the 850 MHz core (102.546 x 96.120 um) outright, at 54.09% starting
-  utilization.
+- Synthesis and repair run at 1.000 ns. The slice meets timing with the 850 MHz grade's
+  settings, macro positions, pins and clock tree. Both grades hold the core to release
+  1.2's 102.546 x 96.120 um, since the rule gives a larger one for the gated netlist
+  (54.08% starting utilization at 850 MHz, 54.21% at 1 GHz). The slice's flow mode bounds
+  its SRAM paths at the period less uncertainty and the 60 ps margin, because the gated
+  registers' later branches left the index SRAMs' inputs at 58.9 ps.
 - The top's pins are release 1.1's shapes, taken from its routed DEF
   (``flow/tpf_top/pins_1v1.tcl``), because the pin placer put the south and west pins of
   the new netlist elsewhere within their edge regions.
@@ -634,18 +1039,19 @@ What the 1 GHz grade changes in the implementation, each from the paths of a run
   its only path in comes from the first stage beside it.
 - ``scan_en`` is bounded in the flow by a ``set_max_delay`` of 1.0 ns from its port, with its
   hold left to the shift and capture modes, so that repair builds it as a buffer tree: 10
-  cells and 552.7 ps from the top's port to the latest scan flop in a slice. The 850 MHz
-  grade leaves it false-pathed in the flow, where it became a chain of about 2.2 ns.
+  cells and 552.7 ps from the top's port to the latest scan flop in a slice in release 1.2.
+  Since release 1.3 the 850 MHz grade's flow bounds it too, and it is a tree in both grades
+  (10 cells and 496.7 ps at 850 MHz, 15 cells and 621.0 ps at 1 GHz).
 - Cell mix: RVT and LVT, as in the 850 MHz grade, and no SLVT at either level. Synthesis maps
   RVT first and takes LVT where the period needs it, and repair swaps further cells to LVT.
-  LVT cells are 11.0% of the slice and 23.0% of the top at 1 GHz, against 2.9% and 19.4% at
+  LVT cells are 16.2% of the slice and 25.9% of the top at 1 GHz, against 1.6% and 16.4% at
   850 MHz (``make targets-slice``, ``make targets-top``).
 - Clock tree and skew budget: the same tree settings (40 ps skew bound, 50 ps slew aim, M5
-  wires) in both grades. Over both levels ``clk_core`` reaches the registers from 308.1 to
-  418.5 ps at SS in the 1 GHz grade, against 300.7 to 394.3 ps at 850 MHz; the wider spread
-  comes from the early ring banks and synchronizer and from the top's longer branches.
-- Power: 95.8 mW for the whole engine at TT with the workload (19.1 mW a slice), against
-  81.2 mW, and a drop of 0.941% at the top and 0.469% in the slice.
+  wires) in both grades. Over both levels ``clk_core`` reaches the registers from 354.6 to
+  475.7 ps at SS in the 1 GHz grade, against 362.7 to 464.1 ps at 850 MHz; the clock gates'
+  branches widen both spreads.
+- Power over the workload window: 81.9 mW for the whole engine at TT (16.1 mW a slice),
+  against 69.1 mW at 850 MHz, and a drop of 0.792% at the top and 0.436% in the slice.
 
 The 1 GHz grade's runs are recorded in ``runs/grade_1ghz.rst``.
 

@@ -99,8 +99,9 @@ Sign-off's power check over the workload window, stage-by-stage build of f76baa9
      - **29.796**
      - **15.525**
 
-The 1 GHz grade falls alike: a slice from 6.641 to 3.222 mW, the top from 8.213 to
-5.292 mW, the engine from 34.776 to 18.180 mW.
+The 1 GHz grade falls alike: a slice from 6.641 to 3.198 mW, the top from 8.213 to
+5.671 mW, the engine from 34.776 to 18.461 mW (46.9% lower). Before the SRAM margin its
+slice drew 3.222 mW and its top 5.292 mW.
 
 .. list-table:: Sign-off groups, 850 MHz slice (mW)
    :header-rows: 1
@@ -146,16 +147,22 @@ Timing
      - +199.9 / +8.6
      - +135.5 / +10.6
      - +67.9 / +10.2
-     - see runs/release_1v3.rst
+     - +79.9 / +10.1
    * - top setup / hold (ps)
      - +112.4 / +9.6
      - +79.7 / +9.3
      - +28.8 / +8.8
-     - see runs/release_1v3.rst
+     - +27.5 / +9.7
+   * - flat timing setup / hold (ps)
+     - +111.8 / +8.6
+     - +79.7 / +6.5
+     - +28.5 / +8.9
+     - +7.5 / +9.7
 
 The 850 MHz slice lost setup margin to the gates' clock-to-enable paths and the later
 gated branches, but keeps over 130 ps. Before the SRAM margin the 1 GHz levels read +54.2
-and +36.6 ps of setup and +9.1 and +8.4 ps of hold.
+and +36.6 ps of setup and +9.1 and +8.4 ps of hold. The 1 GHz grade's flat setup is thin
+(+7.5 ps in func and bist at SS), on a path across both levels.
 
 Not tried
 ---------

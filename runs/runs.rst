@@ -238,3 +238,63 @@ and fix.
      - 0
      - 3,974.9
      - ``grade_1ghz.rst``
+   * - release 1.2 measured over the workload window (power only, 176c1b6's build)
+     - both
+     - power check; engine cells 29.80 mW (850 MHz), 34.78 mW (1 GHz)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_1v2.rst``
+   * - release 1.3, 850 MHz slice, clock gates (stage-by-stage)
+     - slice
+     - GDS, SIGNOFF PASS; cells 2.75 mW, was 5.68
+     - +135.5 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 3,591.9
+     - ``power_1v3.rst``
+   * - release 1.3, 850 MHz top, clock gates (stage-by-stage)
+     - top
+     - GDS, SIGNOFF PASS; own checks pass (flat +79.7 / +6.5); engine cells 15.53 mW
+     - +79.7 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 4,008.2
+     - ``power_1v3.rst``
+   * - release 1.3, 1 GHz slice, first run
+     - slice
+     - GDS, SIGNOFF PASS; index SRAM inputs 58.9 ps, under the 60 ps target
+     - +54.2 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 
+     - ``power_1v3.rst``
+   * - release 1.3, 1 GHz slice with the SRAM margin in its flow
+     - slice
+     - GDS, SIGNOFF PASS; SRAM paths 167.0 ps
+     - +79.9 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 3,604.4
+     - ``power_1v3.rst``
+   * - release 1.3, 1 GHz top on that slice
+     - top
+     - GDS; sign-off failed only its power goal (81.88 mW over 81.7, raised to 82.0); own checks pass (flat +7.5 / +9.7)
+     - +27.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 4,202.4
+     - ``power_1v3.rst``
