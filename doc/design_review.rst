@@ -327,7 +327,9 @@ to P6 come from release 1.3's power work, found by its checks and runs as it was
      - major
      - The walker's gate also opens while its depth is not 1, so the fine lookup flops load
        the same depth in every cycle as before.
-     - ``make port-transcripts`` (slice links compared in a 4-seed run of the twelve)
+     - a comparison of the slice links over the twelve runs and four seeds, made once while
+       the gates were written and not kept as a check; ``make port-transcripts`` compares
+       the top's ports only
    * - P4
      - With its load muxes gone and gates added, the slice's netlist made the 54% rule give
        a core of 102.708 x 96.120 um, over the locked die area and wider than the top's L
