@@ -298,3 +298,13 @@ and fix.
      - 0
      - 4,202.4
      - ``power_1v3.rst``
+   * - release 1.3, make signoff --release in a fresh clone of a72a943
+     - both
+     - all four levels SIGNOFF PASS; every own check of both grades passes
+     - +27.5 (1 GHz top)
+     - 0
+     - +9.3 (850 MHz top)
+     - 0
+     - 0
+     - 
+     - ``release_1v3.rst``
