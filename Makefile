@@ -14,6 +14,30 @@ else
 $(error GRADE is 850 or 1ghz)
 endif
 
+# OUTLINE
+# The top is an L (OUTLINE=L) or the rectangular derivative (OUTLINE=rect), which is built
+# at 850 MHz under build/rect/ around the 850 MHz grade's slice, read by path from build/.
+# The rectangle never builds a slice of its own.
+OUTLINE ?= L
+ifeq ($(OUTLINE),L)
+SLICE_BUILD    := $(BUILD)
+TOP_LEVEL      := tpf_top$(GRADE_SUFFIX)
+TOP_CONFIG_TAG := $(GRADE_SUFFIX)
+else ifeq ($(OUTLINE),rect)
+ifneq ($(GRADE),850)
+$(error the rectangular top is built at 850 MHz only)
+endif
+SLICE_BUILD    := $(BUILD)
+BUILD          := build/rect
+TOP_LEVEL      := tpf_top_rect
+TOP_CONFIG_TAG := _rect
+else
+$(error OUTLINE is L or rect)
+endif
+SLICE_LEVEL := tpf_slice$(GRADE_SUFFIX)
+TOP_CONFIG  := flow/tpf_top/config$(TOP_CONFIG_TAG).mk
+TOP_OUTLINE := $(OUTLINE)
+
 REPLAY_STREAMS ?= 12
 SYNTH_DIR      ?= $(BUILD)/synth
 EQ_DIR         ?= $(BUILD)/eq
@@ -85,9 +109,9 @@ EARLY_TOP   ?= $(SYNTH_DIR)/tpf_top/synth.v
 
 .PHONY: early-slice early-top
 early-slice: $(EARLY_SLICE)
-	signoff run signoff/tpf_slice$(GRADE_SUFFIX).toml -j $(THREADS) --early $<
+	signoff run signoff/$(SLICE_LEVEL).toml -j $(THREADS) --early $<
 early-top: $(EARLY_TOP)
-	signoff run signoff/tpf_top$(GRADE_SUFFIX).toml -j $(THREADS) --early $<
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --early $<
 
 # PLACEMENT AND ROUTING
 -include flow/flow.mk

@@ -4,6 +4,7 @@
 FLOW_DIR      := $(abspath flow)
 FLOW_SCRIPTS  := $(FLOW_DIR)/scripts
 FLOW_BUILD    := $(abspath $(BUILD)/flow)
+SLICE_FLOW    := $(abspath $(SLICE_BUILD)/flow)
 FLOW_THREADS  ?= 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OPENROAD_VIEWER ?= openroad
@@ -20,27 +21,32 @@ PNR_EXE        = $(shell command -v $(PNR))
 # since the platform adds its decap cells to any list set in a configuration.
 FILL_tpf_slice := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
-flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-flow_logs    = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
-flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+# The slice's folders are the grade's, also for the rectangular top.
+flow_home    = $(if $(filter tpf_slice,$(1)),$(SLICE_FLOW),$(FLOW_BUILD))/$(1)
+flow_results = $(call flow_home,$(1))/results/asap7/$(1)/base
+flow_logs    = $(call flow_home,$(1))/logs/asap7/$(1)/base
+flow_reports = $(call flow_home,$(1))/reports/asap7/$(1)/base
 
 # $(1) level, $(2) netlist, $(3) SDC. The netlist and SDC are copied in by
 # the rules below, so the stock synthesis step is marked as done (-o).
 flow_make = test -n "$(PNR_EXE)" || { echo "no place and route tool: set PNR"; exit 1; }; \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config$(GRADE_SUFFIX).mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+    DESIGN_CONFIG=$(abspath $(CONFIG_$(1))) WORK_HOME=$(if $(filter tpf_slice,$(1)),$(SLICE_FLOW),$(FLOW_BUILD))/$(1) \
     FLOW_SCRIPTS=$(FLOW_SCRIPTS) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) \
     SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)' DONT_BUFFER_PORTS=1 SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
+    $(if $(filter rect,$(OUTLINE)),SLICE_GDS=$(SLICE_RESULTS)/6_final.gds) \
     $(if $(FILL_$(1)),FILL_CELLS='$(FILL_$(1))') \
     -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+CONFIG_tpf_slice := flow/tpf_slice/config$(GRADE_SUFFIX).mk
+CONFIG_tpf_top   := $(TOP_CONFIG)
 
 ASAP7_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 SLICE_LEFS := $(ASAP7_LEFS) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x34.lef fakeram_256x64.lef)
 
 SLICE_RESULTS  := $(call flow_results,tpf_slice)
-SLICE_ABSTRACT := $(FLOW_BUILD)/tpf_slice/abstract
+SLICE_ABSTRACT := $(SLICE_FLOW)/tpf_slice/abstract
 TOP_RESULTS    := $(call flow_results,tpf_top)
 
 # INPUTS
@@ -148,8 +154,20 @@ views-slice: route-slice
 	done
 	ls -l $(SLICE_ABSTRACT)
 
+# The rectangular top reads the 850 MHz grade's slice and never builds one.
+ifeq ($(OUTLINE),rect)
+$(SLICE_ABSTRACT)/tpf_slice.lef $(SLICE_RESULTS)/6_final.gds:
+	@echo "no $@: build the 850 MHz grade's slice first (make views-slice)"; exit 1
+SLICE_GOALS := synth-slice gpl-slice place-slice abstract-slice congestion-slice script-slice picture-slice \
+  cts-slice grt-slice route-slice views-slice gate-slice gate-slice-case equiv-slice equiv-slice-placed \
+  equiv-slice-placed-case check-floorplan early-slice
+ifneq ($(filter $(SLICE_GOALS),$(MAKECMDGOALS)),)
+$(error the rectangular top builds no slice: run $(filter $(SLICE_GOALS),$(MAKECMDGOALS)) without OUTLINE=rect)
+endif
+else
 $(SLICE_ABSTRACT)/tpf_slice.lef:
 	$(MAKE) --no-print-directory views-slice
+endif
 
 # TOP
 # The top reads the slice's views as abstract-slice or views-slice last wrote
@@ -222,6 +240,13 @@ path-classes-top:
 	  $(MAKE) --no-print-directory script-top SCRIPT=flow/scripts/path_classes.tcl > /dev/null 2>&1; \
 	  grep -h "^CLASS\|Error" $(call flow_logs,tpf_top)/path_classes.log
 
+# SLICE LINK LENGTHS
+# Routed length of the slice links and the top's port nets, for the plan's wire budgets.
+.PHONY: link-lengths-top
+link-lengths-top:
+	@$(MAKE) --no-print-directory script-top SCRIPT=flow/scripts/link_lengths.tcl > /dev/null 2>&1; \
+	  grep -h "^LINKS\|Error" $(call flow_logs,tpf_top)/link_lengths.log
+
 .PHONY: picture-top
 picture-top: place-top
 	$(call top_picture,$(FLOW_BUILD)/tpf_top/placed.def,$(FLOW_BUILD)/tpf_top/placed.png)
@@ -269,5 +294,6 @@ check-floorplan:
 	@echo "check_floorplan rejected the bad case $(FLOORPLAN_CASE), as it must"
 
 check-floorplan-top:
-	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_CONFIG=$(FLOW_DIR)/tpf_top/config$(GRADE_SUFFIX).mk CHECK_LEFS="$(TOP_LEFS)" \
+	CHECK_DEF=$(CHECK_TOP_DEF) CHECK_CONFIG=$(abspath $(TOP_CONFIG)) CHECK_LEFS="$(TOP_LEFS)" \
 	  $(OPENROAD_VIEWER) -no_splash -exit scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory floorplan-cases-top

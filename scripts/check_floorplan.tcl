@@ -1,18 +1,4 @@
-# SETTINGS
-# A grade's settings include the level's own and override some of them, so an include
-# is read in place and a later value wins, as in make.
-proc read_settings { path {settings {}} } {
-  set file [open $path]
-  foreach line [split [read $file] "\n"] {
-    if { [regexp {^\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$} $line -> name] } {
-      set settings [read_settings [file join [file dirname $path] $name] $settings]
-    } elseif { [regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value] } {
-      dict set settings $name $value
-    }
-  }
-  close $file
-  return $settings
-}
+source [file join [file dirname [info script]] flow_settings.tcl]
 
 set failures {}
 set passes 0
@@ -46,31 +32,32 @@ set design [$block getName]
 set die [$block getDieArea]
 
 # PLAN
-# Routing layers, allowed orientations and pin edges of each level.
-set plan {
-  tpf_slice {
-    max_layer M6
-    pins {{* east}}
-  }
-  tpf_top {
-    max_layer M7
-    pins {{obs_* notch_east} {pf_* notch_north} {fb_* west} {* south}}
+# Routing layers, outline and pin edges are the level's flow settings.
+foreach name {MAX_ROUTING_LAYER PIN_EDGES} {
+  if { ![dict exists $settings $name] } {
+    puts "FAIL settings: $::env(CHECK_CONFIG) sets no $name"
+    exit 1
   }
 }
-if { ![dict exists $plan $design] } {
-  puts "FAIL design: $design is not a level of the floorplan plan"
+if { [catch { pin_edge_rules [dict get $settings PIN_EDGES] } pin_rules] } {
+  puts "FAIL settings: $pin_rules"
   exit 1
 }
-set level [dict get $plan $design]
+set outline [expr { [dict exists $settings TOP_OUTLINE] ? [dict get $settings TOP_OUTLINE] : "" }]
+if { $outline ni {"" L rect} } {
+  puts "FAIL settings: TOP_OUTLINE is $outline, not L or rect"
+  exit 1
+}
 
 # ROUTING LAYERS
 set problems {}
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
-if { $max_layer != [dict get $level max_layer] } {
-  lappend problems "MAX_ROUTING_LAYER is $max_layer, the plan has [dict get $level max_layer]"
-}
 set tech [ord::get_db_tech]
-set top_level [[$tech findLayer [dict get $level max_layer]] getRoutingLevel]
+if { [$tech findLayer $max_layer] == "NULL" } {
+  puts "FAIL settings: MAX_ROUTING_LAYER $max_layer is no layer"
+  exit 1
+}
+set top_level [[$tech findLayer $max_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in {POWER GROUND} } {
     continue
@@ -84,6 +71,23 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict "routing layers" $problems
+
+# OUTLINE
+# The die must fit the top's slot on the chip.
+if { [dict exists $settings TOP_SLOT] } {
+  set slot [dict get $settings TOP_SLOT]
+  if { [llength $slot] != 2 || ![string is double -strict [lindex $slot 0]] || ![string is double -strict [lindex $slot 1]] } {
+    puts "FAIL settings: TOP_SLOT is \"$slot\", not a width and a height in um"
+    exit 1
+  }
+  lassign $slot slot_width slot_height
+  set problems {}
+  if { [$die dx] > [ord::microns_to_dbu $slot_width] || [$die dy] > [ord::microns_to_dbu $slot_height] } {
+    lappend problems [format "die %.3f x %.3f um is outside the slot %.3f x %.3f um" \
+      [um [$die dx]] [um [$die dy]] $slot_width $slot_height]
+  }
+  verdict "outline" $problems
+}
 
 # UTILIZATION
 # Cells, taps and macros over the core, which is the extent of the rows.
@@ -148,10 +152,10 @@ if { $macros == 0 } {
 verdict "macro orientation and keep-outs" $problems
 
 # NOTCH
-# The top's outline is a rectangle with hard placement and routing blockages
-# over its northeast quarter. Notch pins sit on the blockages' inner edges.
+# The L is a rectangle with hard placement and routing blockages over its
+# northeast quarter. Notch pins sit on the blockages' inner edges.
 set notch {}
-if { $design == "tpf_top" } {
+if { $outline == "L" } {
   set problems {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -180,6 +184,30 @@ if { $design == "tpf_top" } {
   verdict "notch keep-out" $problems
 }
 
+# NO NOTCH
+# The rectangle has no hard blockage over its northeast quarter, where the L has its notch.
+if { $outline == "rect" } {
+  set problems {}
+  set middle_x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+  set middle_y [expr { ([$die yMin] + [$die yMax]) / 2 }]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      lappend boxes "hard placement blockage" [$blockage getBBox]
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend boxes "obstruction on [[$box getTechLayer] getName]" $box
+  }
+  foreach { kind box } $boxes {
+    if { [$box xMax] > $middle_x && [$box yMax] > $middle_y } {
+      lappend problems "$kind from ([um [$box xMin]], [um [$box yMin]]) to ([um [$box xMax]], [um [$box yMax]])"
+    }
+  }
+  verdict "no notch" $problems
+}
+
 # PIN EDGES
 set problems {}
 foreach bterm [$block getBTerms] {
@@ -187,12 +215,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  foreach rule [dict get $level pins] {
-    lassign $rule pattern edge
-    if { [string match $pattern $name] } {
-      break
-    }
-  }
+  set edge [planned_edge $pin_rules $name]
   set box [$bterm getBBox]
   set sides {}
   if { [$box xMax] == [$die xMax] } { lappend sides east }
@@ -204,10 +227,12 @@ foreach bterm [$block getBTerms] {
     if { [$box xMax] == $notch_x && [$box yMin] >= $notch_y } { lappend sides notch_east }
     if { [$box yMax] == $notch_y && [$box xMin] >= $notch_x } { lappend sides notch_north }
   }
-  if { [$bterm getBPins] == {} } {
+  if { $edge == "" } {
+    lappend problems "$name matches no pattern of PIN_EDGES"
+  } elseif { [$bterm getBPins] == {} } {
     lappend problems "$name is not placed"
   } elseif { $edge ni $sides } {
-    lappend problems "$name is on [expr { $sides == {} ? {no edge} : $sides }], the plan has $edge"
+    lappend problems "$name is on [expr { $sides == {} ? {no edge} : $sides }], PIN_EDGES has $edge"
   }
 }
 verdict "pin edges" $problems

@@ -3,6 +3,10 @@
 # message named in its rule, so that a check that has stopped judging is seen at once.
 CHECKS_DIR    := $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
+
+# The top's outline and its flow configuration, unless the caller names them.
+TOP_CONFIG  ?= flow/tpf_top/config$(GRADE_SUFFIX).mk
+TOP_OUTLINE ?= L
 CHECK_PNR      = timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) -threads $(THREADS)
 
 ASAP7_DIR   = $(FLOW_HOME)/platforms/asap7
@@ -12,7 +16,7 @@ CHECK_LEFS  = $(addprefix $(ASAP7_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t
                 fakeram7_256x34.lef fakeram_256x64.lef fakeram7_2048x39.lef)
 SRAM_LIBS   = $(addprefix $(ASAP7_DIR)/lib/NLDM/,fakeram7_256x34.lib fakeram_256x64.lib fakeram7_2048x39.lib)
 RC_SCRIPT   = $(ASAP7_DIR)/setRC.tcl
-results_of  = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
+results_of  = $(if $(filter tpf_slice,$(1)),$(SLICE_BUILD),$(BUILD))/flow/$(1)/results/asap7/$(1)/base
 
 # Cell libraries of every threshold voltage at a corner (SS or FF), with the SRAMs.
 corner_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_, \
@@ -42,7 +46,7 @@ checks-top: scan-shift-top flat-timing targets-top feed-points-top drop-report-t
 # one (SCAN_SLICE_NETLIST=build/signoff/tpf_slice/layout/final.v).
 SCAN_SLICE_DB      ?= $(call results_of,tpf_slice)/3_place.odb
 SCAN_SLICE_NETLIST ?=
-SCAN_SLICE_CHAINS  ?= $(BUILD)/flow/tpf_slice/scan_chains.txt
+SCAN_SLICE_CHAINS  ?= $(SLICE_BUILD)/flow/tpf_slice/scan_chains.txt
 SCAN_TOP_DB        ?= $(call results_of,tpf_top)/3_place.odb
 SCAN_TOP_NETLIST   ?=
 SCAN_TOP_CHAINS    ?= $(BUILD)/flow/tpf_top/reports/asap7/tpf_top/base/scan_chains.txt
@@ -81,8 +85,8 @@ scan-shift-top:
 # The bench's BIST and planted-fault runs, with their plusargs from the run list, on the
 # top's routed netlist with the slice's in all four instances. The bad case ties one
 # slice's record way 1 fail flag high in a copy of the top's netlist.
-BIST_TOP_NETLIST   ?= build/signoff/tpf_top$(GRADE_SUFFIX)/layout/final.v
-BIST_SLICE_NETLIST ?= build/signoff/tpf_slice$(GRADE_SUFFIX)/layout/final.v
+BIST_TOP_NETLIST   ?= build/signoff/$(TOP_LEVEL)/layout/final.v
+BIST_SLICE_NETLIST ?= build/signoff/$(SLICE_LEVEL)/layout/final.v
 BIST_RUNS          ?= bist bist_fault
 BIST_DIR           := $(CHECKS_DIR)/bist_netlist
 BIST_CASE          := tests/cases/bist_netlist_tied_fail
@@ -160,11 +164,11 @@ port-transcripts:
 FLAT_MODES         ?= func bist shift capture
 FLAT_CORNERS       ?= slow fast
 FLAT_SLICES        ?= u_slice0 u_slice1 u_slice2 u_slice3
-FLAT_TOP_NETLIST   ?= build/signoff/tpf_top$(GRADE_SUFFIX)/layout/final.v
-FLAT_SLICE_NETLIST ?= build/signoff/tpf_slice$(GRADE_SUFFIX)/layout/final.v
-FLAT_TOP_SPEF      ?= build/signoff/tpf_top$(GRADE_SUFFIX)/parasitics/@CORNER@.spef
-FLAT_SLICE_SPEF    ?= build/signoff/tpf_slice$(GRADE_SUFFIX)/parasitics/@CORNER@.spef
-FLAT_SLICE_DEF     ?= $(BUILD)/flow/tpf_slice/placed.def
+FLAT_TOP_NETLIST   ?= build/signoff/$(TOP_LEVEL)/layout/final.v
+FLAT_SLICE_NETLIST ?= build/signoff/$(SLICE_LEVEL)/layout/final.v
+FLAT_TOP_SPEF      ?= build/signoff/$(TOP_LEVEL)/parasitics/@CORNER@.spef
+FLAT_SLICE_SPEF    ?= build/signoff/$(SLICE_LEVEL)/parasitics/@CORNER@.spef
+FLAT_SLICE_DEF     ?= $(SLICE_BUILD)/flow/tpf_slice/placed.def
 SETUP_CASE         := tests/cases/slice_setup_uncertainty
 SCAN_EN_CASE       := tests/cases/scan_en_held
 
@@ -216,8 +220,8 @@ TARGET_SLICE_START ?= $(call results_of,tpf_slice)/2_1_floorplan.odb
 TARGET_SLICE_DB    ?= $(call results_of,tpf_slice)/3_place.odb
 TARGET_TOP_DB      ?= $(call results_of,tpf_top)/3_place.odb
 TARGET_TOP_DEF     ?= $(BUILD)/flow/tpf_top/global_placed.def
-TARGET_SLICE_LEF   ?= $(BUILD)/flow/tpf_slice/abstract/tpf_slice.lef
-TARGET_SLICE_LIB   ?= $(BUILD)/flow/tpf_slice/abstract/tpf_slice_slow.lib
+TARGET_SLICE_LEF   ?= $(SLICE_BUILD)/flow/tpf_slice/abstract/tpf_slice.lef
+TARGET_SLICE_LIB   ?= $(SLICE_BUILD)/flow/tpf_slice/abstract/tpf_slice_slow.lib
 
 # Without a SPEF the clocks are ideal and parasitics are estimated from the placement.
 target_timing = TARGET_LIBS="$(call corner_libs,SS) $(2)" TARGET_SDC=$(1) TARGET_SRAMS="fakeram*" \
@@ -251,23 +255,46 @@ targets-top:
 	  ^FAIL channel width,$(CHECKS_DIR)/targets/channel_case.log) ) || failed=1; \
 	exit $$failed
 
+# FLOORPLAN OF THE RECTANGLE
+# The floorplan check of the top (make check-floorplan-top) must reject two copies of the
+# rectangle's globally placed DEF: one with obs_valid on the east edge, and one with the
+# die 350.048 um wide, past its slot. The L has no such cases.
+FLOORPLAN_CASES_DIR = $(CHECKS_DIR)/floorplan
+floorplan_top = CHECK_DEF=$(1) CHECK_CONFIG=$(TOP_CONFIG) CHECK_LEFS="$(TOP_LEFS)" \
+  $(OPENROAD_VIEWER) -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: floorplan-cases-top
+floorplan-cases-top:
+ifeq ($(TOP_OUTLINE),rect)
+	@mkdir -p $(FLOORPLAN_CASES_DIR)
+	@python3 tests/cases/rect_pin_east/pin_east.py $(CHECK_TOP_DEF) $(FLOORPLAN_CASES_DIR)/pin_east.def
+	@$(call reject,$(call floorplan_top,$(FLOORPLAN_CASES_DIR)/pin_east.def), \
+	  ^FAIL pin edges: obs_valid is on east,$(FLOORPLAN_CASES_DIR)/pin_east_case.log)
+	@sed -f tests/cases/rect_die_wide/die_wide.sed $(CHECK_TOP_DEF) > $(FLOORPLAN_CASES_DIR)/die_wide.def
+	@$(call reject,$(call floorplan_top,$(FLOORPLAN_CASES_DIR)/die_wide.def), \
+	  ^FAIL outline: die 350.048 x [0-9.]+ um is outside the slot,$(FLOORPLAN_CASES_DIR)/die_wide_case.log)
+	@rm -f $(FLOORPLAN_CASES_DIR)/pin_east.def $(FLOORPLAN_CASES_DIR)/die_wide.def
+endif
+
 # FEED POINTS
 # The drop analysis's sources in the top's sign-off configuration must be the plan's
-# points on the routed DEF's M9 straps. The bad case moves one VDD point to a strap that
-# is not the nearest.
+# points on the routed DEF's M9 straps, from as many bumps as the outline's FEED_BUMPS
+# gives. The bad case moves one VDD point to a strap that is not the nearest.
 comma   := ,
 FEED_DEF ?= $(call results_of,tpf_top)/6_final.def
+FEED_CONFIG ?= $(if $(filter rect,$(TOP_OUTLINE)),signoff/tpf_top_rect.bumps.toml,signoff/tpf_top.bumps.toml)
+FEED_CASE   ?= tests/cases/feed_points_moved$(if $(filter rect,$(TOP_OUTLINE)),_rect)
+feed_points = python3 scripts/feed_points.py $(FEED_DEF) --flow-config $(TOP_CONFIG) --config $(1)
+
 feed-points-top:
-	@$(call logged,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=13$(comma)VSS=13 \
-	  --config signoff/tpf_top.common.toml,$(CHECKS_DIR)/feed_points/top.log)
-	@$(call reject,python3 scripts/feed_points.py $(FEED_DEF) --expect VDD=13$(comma)VSS=13 \
-	  --config tests/cases/feed_points_moved/sources.toml,^FAIL feed points: feed points differ, \
-	  $(CHECKS_DIR)/feed_points/moved_case.log)
+	@$(call logged,$(call feed_points,$(FEED_CONFIG)),$(CHECKS_DIR)/feed_points/top.log)
+	@$(call reject,$(call feed_points,$(FEED_CASE)/sources.toml), \
+	  ^FAIL feed points: feed points differ,$(CHECKS_DIR)/feed_points/moved_case.log)
 
 # DROP OUTSIDE THE TOP COLUMN
 # The worst pin of each net inside and outside the top column, from sign-off's drop
 # analysis of the top. The bad case has a line cut short.
-DROP_IR  ?= build/signoff/tpf_top$(GRADE_SUFFIX)/ir
+DROP_IR  ?= build/signoff/$(TOP_LEVEL)/ir
 DROP_LOG ?= $(FLOW_BUILD)/tpf_top/logs/asap7/tpf_top/base/2_1_floorplan.log
 drop-report-top:
 	@$(call logged,python3 scripts/drop_report.py $(DROP_IR) $(DROP_LOG),$(CHECKS_DIR)/drop/top.log)
@@ -278,8 +305,8 @@ drop-report-top:
 # The engine's standard-cell power, from both levels' sign-off power over the workload's
 # window, must be at least POWER_MIN_DROP percent below release 1.2's windowed figure in
 # runs/power_1v2.csv. The bad case is a pair of reports with release 1.2's own figures.
-POWER_SLICE_REPORT ?= build/signoff/tpf_slice$(GRADE_SUFFIX)/report.json
-POWER_TOP_REPORT   ?= build/signoff/tpf_top$(GRADE_SUFFIX)/report.json
+POWER_SLICE_REPORT ?= build/signoff/$(SLICE_LEVEL)/report.json
+POWER_TOP_REPORT   ?= build/signoff/$(TOP_LEVEL)/report.json
 POWER_MIN_DROP     ?= 20
 POWER_CASE         := tests/cases/power_target_unchanged
 

@@ -45,9 +45,12 @@ slice_lane() {
 }
 
 # TOP CONSTRAINTS
+# The L and the rectangular top, each under its own configuration.
 top_lane() {
-  step top synth_top make synth-top THREADS="$LANE_THREADS"
-  step top early_top make early-top THREADS="$LANE_THREADS"
+  step top synth_top      make synth-top THREADS="$LANE_THREADS"
+  step top early_top      make early-top THREADS="$LANE_THREADS"
+  step top rect_synth_top make OUTLINE=rect synth-top THREADS="$LANE_THREADS"
+  step top rect_early_top make OUTLINE=rect early-top THREADS="$LANE_THREADS"
 }
 
 # 1 GHZ GRADE

@@ -8,16 +8,20 @@ outline. A pad feeds every M9 strap of its net that lies wholly under it, at fiv
 points 4 um apart along the strap, centred on the bump. This prints the [power] sources
 lines for the sign-off configuration and fails if a net has no M9 strap, if a pad covers
 no strap of its net or reaches beyond a strap's ends, or if the bump counts differ from
-the ones given (--expect VDD=13,VSS=13). --pattern rows gives the earlier array, VDD at
-(50 + 100 i, 50 + 100 j) um and VSS at (100 + 100 i, 50 + 100 j) um.
+FEED_BUMPS of the outline's flow configuration given with --flow-config (VDD=13,VSS=13
+for the L). The outline is the DEF's DIEAREA, a rectangle or a polygon such as the L.
+--pattern rows gives the earlier array, VDD at (50 + 100 i, 50 + 100 j) um and VSS at
+(100 + 100 i, 50 + 100 j) um.
 
 With --config, the sources lines of that sign-off configuration must equal the printed
 ones, else it fails with "FAIL feed points differ".
 
-usage: feed_points.py DEF [--expect NET=COUNT,...] [--config TOML] [--pattern checker|rows]
+usage: feed_points.py DEF [--flow-config MK] [--config TOML] [--pattern checker|rows]
 """
 import re
 import sys
+
+from flow_settings import read_settings
 
 PAD = 20.0
 STEP = 4.0
@@ -87,12 +91,18 @@ def inside(point, polygon):
 
 def main():
     if len(sys.argv) < 2:
-        fail("usage: feed_points.py DEF [--expect NET=COUNT,...] [--config TOML] [--pattern checker|rows]")
+        fail("usage: feed_points.py DEF [--flow-config MK] [--config TOML] [--pattern checker|rows]")
     expect = {}
-    if "--expect" in sys.argv:
-        for item in sys.argv[sys.argv.index("--expect") + 1].split(","):
-            name, count = item.split("=")
-            expect[name] = int(count)
+    if "--flow-config" in sys.argv:
+        flow_config = sys.argv[sys.argv.index("--flow-config") + 1]
+        bumps = read_settings(flow_config).get("FEED_BUMPS")
+        if not bumps:
+            fail(f"{flow_config} sets no FEED_BUMPS")
+        for item in bumps.split(","):
+            name, _, count = item.partition("=")
+            if not count.isdigit():
+                fail(f"FEED_BUMPS item {item} of {flow_config} is not NET=COUNT")
+            expect[name.strip()] = int(count)
     corners, straps = read_def(sys.argv[1])
     width = max(x for x, _ in corners)
     height = max(y for _, y in corners)

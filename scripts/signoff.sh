@@ -3,11 +3,11 @@
 # and runs the project's own checks on the grade's sign-off netlists and parasitics. A
 # grade stops at its first failure, never the other grade. GRADES picks the grades.
 # The 850 MHz grade is tpf_slice and tpf_top, the 1 GHz grade tpf_slice_1ghz and
-# tpf_top_1ghz.
+# tpf_top_1ghz, and rect the rectangular top tpf_top_rect on the 850 MHz grade's slice.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-GRADES=${GRADES:-850 1ghz}
+GRADES=${GRADES:-850 1ghz rect}
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 THREADS=${THREADS:-4}
 RESUME_FROM=${RESUME_FROM:-}
@@ -16,12 +16,14 @@ mkdir -p "$LOGS"
 rm -f "$LOGS"/*.steps "$LOGS"/*.verdict
 
 # PINNED THREADS
-# Layouts repeat exactly only at a fixed thread count: 8 for the 850 MHz grade and 6 for
-# the 1 GHz grade.
-declare -A FLOW_THREADS=([850]=8 [1ghz]=6)
-declare -A SIGNOFF_THREADS=([850]=6 [1ghz]=6)
+# Layouts repeat exactly only at a fixed thread count: 8 for the 850 MHz grade, 6 for
+# the 1 GHz grade and 4 for the rectangular top.
+declare -A FLOW_THREADS=([850]=8 [1ghz]=6 [rect]=4)
+declare -A SIGNOFF_THREADS=([850]=6 [1ghz]=6 [rect]=4)
 
-# Pending rows of a level (NAME:...) and own checks (a key without a colon).
+# Pending rows of a level (NAME:...) and own checks (CHECK@OUTLINE-GRADE, without a
+# colon), so that a row of one outline and grade never excuses another's failure.
+declare -A TAGS=([850]=L-850 [1ghz]=L-1ghz [rect]=rect-850)
 pending_rows() {
   grep -v '^\s*#' signoff/pending 2>/dev/null | awk 'NF {print $1}' | grep -E "$1" || true
 }
@@ -45,7 +47,7 @@ step() {
   start=$(date +%s)
   if "$@" > "$LOGS/${grade}_$name.log" 2>&1; then
     echo "PASS $name $(( $(date +%s) - start )) s" >> "$steps"
-  elif [ -n "$(pending_rows "^$name\$")" ]; then
+  elif [ -n "$(pending_rows "^$name@${TAGS[$grade]}\$")" ]; then
     echo "OPEN $name $(( $(date +%s) - start )) s (pending)" >> "$steps"
   else
     echo "FAIL $name $(( $(date +%s) - start )) s, log $LOGS/${grade}_$name.log" >> "$steps"
@@ -119,12 +121,73 @@ grade() {
   step $g handoff_check make "${make_args[@]}" handoff-check
 }
 
+# THE 850 MHZ SLICE FOR THE RECTANGLE
+# $1 step of the 850 MHz grade. Waits until that step has passed, and fails once it has
+# failed or will not run. Without the 850 MHz grade in this run, the slice's views and a
+# passed sign-off report of an earlier run must be there.
+wait_for_850() {
+  local name=$1
+  if [[ " $GRADES " != *" 850 "* ]]; then
+    case $name in
+      layout_slice)  test -f build/flow/tpf_slice/abstract/tpf_slice_fast.lib ;;
+      signoff_slice) python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+                       build/signoff/tpf_slice/report.json ;;
+    esac
+    return
+  fi
+  while true; do
+    if grep -qE "^(PASS|NOT RUN) $name( |$)" "$LOGS/850.steps" 2>/dev/null; then
+      echo "850 MHz $name passed"
+      return 0
+    fi
+    if grep -qE "^(FAIL|OPEN|SKIP) $name( |$)" "$LOGS/850.steps" 2>/dev/null || [ -e "$LOGS/850.verdict" ]; then
+      echo "850 MHz $name did not pass"
+      return 1
+    fi
+    sleep 20
+  done
+}
+
+# THE RECTANGULAR TOP
+# Its top is laid out once the 850 MHz slice's views are written, and signed off only once
+# that slice's sign-off has passed. Checks on the RTL alone are the L's.
+rect() {
+  local g=rect
+  local make_args=(--no-print-directory OUTLINE=rect FLOW_THREADS="${FLOW_THREADS[$g]}" THREADS="$THREADS")
+  local top_results=build/rect/flow/tpf_top/results/asap7/tpf_top/base
+  local slice_signoff=build/signoff/tpf_slice
+  local top_signoff=build/signoff/tpf_top_rect
+
+  step $g slice_views   wait_for_850 layout_slice
+  step $g synth_top     make "${make_args[@]}" synth-top
+  step $g layout_top    make "${make_args[@]}" route-top
+  step $g slice_signoff wait_for_850 signoff_slice
+  step $g signoff_top   signoff_level tpf_top_rect "${SIGNOFF_THREADS[$g]}"
+
+  step $g scan_shift_top make "${make_args[@]}" scan-shift-top SCAN_TOP_NETLIST=$top_signoff/layout/final.v \
+    SCAN_SLICE_NETLIST=$slice_signoff/layout/final.v
+  step $g bist_netlist   make "${make_args[@]}" bist-netlist BIST_TOP_NETLIST=$top_signoff/layout/final.v \
+    BIST_SLICE_NETLIST=$slice_signoff/layout/final.v BIST_DESIGN=designs/tpf_top.json
+  step $g flat_timing    make "${make_args[@]}" flat-timing FLAT_TOP_NETLIST=$top_signoff/layout/final.v \
+    FLAT_SLICE_NETLIST=$slice_signoff/layout/final.v FLAT_TOP_SPEF=$top_signoff/parasitics/@CORNER@.spef \
+    FLAT_SLICE_SPEF=$slice_signoff/parasitics/@CORNER@.spef
+  step $g targets_top    make "${make_args[@]}" targets-top TARGET_TOP_DB=$top_results/6_final.odb \
+    TARGET_TOP_SPEF=$top_signoff/parasitics/SS.spef
+  step $g feed_points    make "${make_args[@]}" feed-points-top FEED_DEF=$top_results/6_final.def
+  step $g drop_outside_column make "${make_args[@]}" drop-report-top DROP_IR=$top_signoff/ir
+  step $g power_target   make "${make_args[@]}" power-target
+
+  step $g handoff       make "${make_args[@]}" handoff
+  step $g handoff_check make "${make_args[@]}" handoff-check
+}
+
 # GRADES SIDE BY SIDE
 for grade in $GRADES; do
   case $grade in
     850)  grade 850 & ;;
     1ghz) grade 1ghz _1ghz & ;;
-    *) echo "unknown grade $grade (850 or 1ghz)"; exit 2 ;;
+    rect) rect & ;;
+    *) echo "unknown grade $grade (850, 1ghz or rect)"; exit 2 ;;
   esac
 done
 wait

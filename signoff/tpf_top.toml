@@ -1,4 +1,4 @@
-include = ["signoff/tpf_top.limits.toml", "signoff/tpf_top.common.toml", "signoff/tpf_top.modes.toml"]
+include = ["signoff/tpf_top.limits.toml", "signoff/tpf_top.common.toml", "signoff/tpf_top.modes.toml", "signoff/tpf_top.bumps.toml"]
 design = "designs/tpf_top.json"
 
 # The slice's views, as its layout run writes them.

@@ -1,4 +1,4 @@
-include = ["signoff/tpf_top_1ghz.limits.toml", "signoff/tpf_top.common.toml"]
+include = ["signoff/tpf_top_1ghz.limits.toml", "signoff/tpf_top.common.toml", "signoff/tpf_top.bumps.toml"]
 design = "designs/tpf_top_1ghz.json"
 
 # The 1 GHz grade, with clk_core at 1.000 ns in func and bist, on the 1 GHz slice's views.

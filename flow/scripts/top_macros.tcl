@@ -3,7 +3,7 @@
 # are mirrored (FN), so their pins face west, towards the column. Their
 # keep-out is as wide as the gap to the column, so no top cell stands between
 # a slice's pin edge and the column and the top's wires can step up there.
-source $::env(FLOW_SCRIPTS)/top_plan.tcl
+source $::env(TOP_PLAN)
 set block [ord::get_db_block]
 set halo_dbu [ord::microns_to_dbu $halo]
 set keepout_dbu [ord::microns_to_dbu $keepout]

@@ -6,16 +6,27 @@
 # on the west edge at the mouth of the channel between slices 0 and 1, and
 # AHB-Lite, the core reset and the test pins on the south edge under the top
 # column.
-source $::env(FLOW_SCRIPTS)/top_plan.tcl
+source $::env(TOP_PLAN)
 
 # A grade that must fit another grade's place on the chip takes that grade's pin shapes
-# as given (TOP_PIN_SHAPES), fixed, so that its LEF equals the other's.
+# as given (TOP_PIN_SHAPES), fixed, so that its LEF equals the other's. An outline of its
+# own places the ports that TOP_PIN_SHAPES_EXCEPT names itself.
+set except_patterns [expr { [info exists ::env(TOP_PIN_SHAPES_EXCEPT)] ? $::env(TOP_PIN_SHAPES_EXCEPT) : {} }]
 if { [info exists ::env(TOP_PIN_SHAPES)] } {
   source $::env(TOP_PIN_SHAPES)
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set count 0
   foreach { name layer x1 y1 x2 y2 } $pin_shapes {
+    set excepted 0
+    foreach pattern $except_patterns {
+      if { [string match $pattern $name] } {
+        set excepted 1
+      }
+    }
+    if { $excepted } {
+      continue
+    }
     set bterm [$block findBTerm $name]
     if { $bterm == "NULL" } {
       utl::error FLW 767 "No port $name for its pin shape."
@@ -30,7 +41,9 @@ if { [info exists ::env(TOP_PIN_SHAPES)] } {
     incr count
   }
   puts "PINS $count pins placed as in $::env(TOP_PIN_SHAPES)"
-  return
+  if { $except_patterns == {} } {
+    return
+  }
 }
 
 proc on_track { value offset pitch } {
@@ -53,6 +66,17 @@ proc pin_line { pattern layer start end fixed } {
     set position [expr { $position + $step }]
   }
   puts [format "PINS %-8s %3d pins on %s from %.2f to %.2f" $pattern $count $layer $start $end]
+}
+
+# NORTH PINS
+# Where the plan puts the observation and prefetch pins on the north edge, they
+# are placed one by one on M5 tracks, each interface in bit order.
+if { [info exists north_pins] } {
+  foreach line $north_pins {
+    lassign $line pattern start end
+    pin_line $pattern M5 $start $end $die_height
+  }
+  return
 }
 
 pin_line obs_* M4 [expr { $notch_y + 2.0 }] [expr { $die_height - 2.0 }] $notch_x

@@ -40,6 +40,8 @@ export MACRO_ROWS_HALO_Y   = $(MACRO_HALO)
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 
 # PINS
+# Every port on the east edge, which the floorplan check reads.
+export PIN_EDGES = *:east
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -15,6 +15,15 @@ export ADDITIONAL_LIBS = $(RING_LIB) $(SLICE_ABSTRACT)/tpf_slice_slow.lib
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RING_LIB) $(SLICE_ABSTRACT)/tpf_slice_slow.lib
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RING_LIB) $(SLICE_ABSTRACT)/tpf_slice_fast.lib
 
+# OUTLINE
+# The checks read the outline, its slot on the chip (width and height in um), the pin
+# edge of each port pattern (first match wins) and the bump count of each rail from here.
+export TOP_OUTLINE = L
+export TOP_SLOT    = 462.118 228.560
+export PIN_EDGES   = obs_*:notch_east pf_*:notch_north fb_*:west *:south
+export FEED_BUMPS  = VDD=13,VSS=13
+export TOP_PLAN    = $(FLOW_SCRIPTS)/top_plan.tcl
+
 # FLOORPLAN
 # In um. The die is an L, derived in the plan's floorplan section from the
 # slice outline: margins of top-level rows along the die's edges, a keep-out
