@@ -8,17 +8,19 @@
 HANDOFF_FROM      ?= $(BUILD)
 HANDOFF_DIR       ?= $(BUILD)/handoff
 HANDOFF_VARIANT   ?= base
-HANDOFF_TOP_RUN   ?= tpf_top$(GRADE_SUFFIX)
-HANDOFF_SLICE_RUN ?= tpf_slice$(GRADE_SUFFIX)
+HANDOFF_TOP_RUN   ?= $(TOP_LEVEL)
+HANDOFF_SLICE_RUN ?= $(SLICE_LEVEL)
 HANDOFF_SPEED     ?= $(if $(GRADE_SUFFIX),1 GHz,850 MHz)
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_PNR   = timeout $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) -threads $(THREADS)
 
 handoff_root     := $(abspath $(HANDOFF_FROM))
 HANDOFF_TOP       = $(handoff_root)/flow/tpf_top/results/asap7/tpf_top/$(HANDOFF_VARIANT)
-HANDOFF_SLICE     = $(handoff_root)/flow/tpf_slice/results/asap7/tpf_slice/base
-HANDOFF_VIEWS     = $(handoff_root)/flow/tpf_slice/abstract
-HANDOFF_SIGNOFF   = $(abspath $(HANDOFF_FROM)/$(if $(GRADE_SUFFIX),..)/signoff)
+# The rectangular top's slice is the 850 MHz grade's.
+handoff_slice_root := $(if $(filter rect,$(OUTLINE)),$(abspath $(SLICE_BUILD)),$(handoff_root))
+HANDOFF_SLICE     = $(handoff_slice_root)/flow/tpf_slice/results/asap7/tpf_slice/base
+HANDOFF_VIEWS     = $(handoff_slice_root)/flow/tpf_slice/abstract
+HANDOFF_SIGNOFF   = $(abspath $(HANDOFF_FROM)/$(if $(GRADE_SUFFIX)$(filter rect,$(OUTLINE)),..)/signoff)
 
 HANDOFF_CORNERS  := slow typical fast
 HANDOFF_MODES    := func bist shift capture
@@ -27,7 +29,7 @@ HANDOFF_LEVELS   := tpf_top tpf_slice
 spef_corner       = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 signoff_run       = $(HANDOFF_SIGNOFF)/$(if $(filter tpf_top,$(1)),$(HANDOFF_TOP_RUN),$(HANDOFF_SLICE_RUN))
 
-# Routing layers, all obstructed over the L. The supply pins are the M9 straps.
+# Routing layers, all obstructed over the die. The supply pins are the M9 straps.
 HANDOFF_OBS_LAYERS ?= M1 M2 M3 M4 M5 M6 M7 M8 M9
 HANDOFF_TECH_LEF    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -46,9 +48,13 @@ $(HANDOFF_DIR)/tpf_top.gds: $(HANDOFF_TOP)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
+TOP_CONFIG  ?= flow/tpf_top/config$(GRADE_SUFFIX).mk
+TOP_OUTLINE ?= L
+
 $(HANDOFF_DIR)/tpf_top.lef: $(HANDOFF_TOP)/6_final.def flow/scripts/handoff_lef.py
 	mkdir -p $(@D)
-	python3 flow/scripts/handoff_lef.py $< $@ --macro tpf_top --obstruct $(HANDOFF_OBS_LAYERS) --supply-layer M9
+	python3 flow/scripts/handoff_lef.py $< $@ --macro tpf_top --obstruct $(HANDOFF_OBS_LAYERS) --supply-layer M9 \
+	  --outline $(TOP_OUTLINE)
 
 $(HANDOFF_DIR)/tpf_slice.lef: $(HANDOFF_VIEWS)/tpf_slice.lef
 	mkdir -p $(@D)
@@ -108,6 +114,13 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach spef,$(HANDOFF_SPEFS),$(eval $(call 
 
 # MANIFEST
 # Written on every call, since it records the commit and whether the tree is clean.
+# The slice views are given as $(1) the abstract folder, $(2) the results and $(3) the
+# slice's sign-off run.
+handoff_slice_views = $(foreach file,tpf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),tpf_slice_$(corner).lib), \
+    --slice-view $(file)=$(1)/$(file)) --slice-view tpf_slice.gds=$(2)/6_final.gds \
+  --slice-view tpf_slice.v=$(3)/layout/final.v \
+  $(foreach spef,$(HANDOFF_SPEFS),--slice-view tpf_slice_$(spef).spef=$(3)/parasitics/$(spef).spef)
+
 $(HANDOFF_DIR)/MANIFEST.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/scripts/handoff_manifest.py \
   $(foreach level,$(HANDOFF_LEVELS),$(call signoff_run,$(level))/report.json) FORCE
 	python3 flow/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --from $(handoff_root) \
@@ -117,7 +130,8 @@ $(HANDOFF_DIR)/MANIFEST.rst: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/
 	  --outline $(HANDOFF_TOP)/6_final.def \
 	  --source tpf_top.gds=$(HANDOFF_TOP)/6_final.gds --source tpf_top.lef=$(HANDOFF_TOP)/6_final.def \
 	  $(foreach file,tpf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),tpf_slice_$(corner).lib), \
-	    --source $(file)=$(HANDOFF_VIEWS)/$(file))
+	    --source $(file)=$(HANDOFF_VIEWS)/$(file)) \
+	  $(call handoff_slice_views,$(HANDOFF_VIEWS),$(HANDOFF_SLICE),$(call signoff_run,tpf_slice))
 
 # INPUTS
 # What the project's own build lacks is made by the flow's targets, the slice's views
@@ -151,8 +165,13 @@ handoff_logged = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 
 .PHONY: handoff-check handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
         handoff-check-sdc handoff-check-arcs
+ifeq ($(OUTLINE),rect)
+HANDOFF_RELEASE_CHECKS ?= handoff-check-slice
+else
+HANDOFF_RELEASE_CHECKS ?= handoff-check-release handoff-check-views
+endif
 handoff-check: handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
-  handoff-check-sdc handoff-check-arcs handoff-check-release
+  handoff-check-sdc handoff-check-arcs $(HANDOFF_RELEASE_CHECKS)
 
 # SIGN-OFF
 # Every level passed sign-off, and every source of the views is the file it read.
@@ -170,28 +189,42 @@ handoff-check-manifest: $(handoff_views)
 	  ^FAIL handoff manifest: changed since sign-off read them: tpf_top.gds,$(HANDOFF_CHECK)/manifest_case.log)
 
 # LEF IN THE ROUTER
-# Size, obstructions and pins against the routed DEF. The bad cases put an obstruction
-# over the notch and move a pin to another edge.
+# Size, obstructions and pins against the routed DEF, and against the outline, slot and
+# pin edges of the top's flow configuration. The L's bad cases put an obstruction over
+# the notch and move a pin to another edge. The rectangle's move obs_valid to the east
+# edge and widen the macro past its slot.
 handoff_lef = CHECK_MACRO=tpf_top CHECK_SUPPLY_LAYER=M9 CHECK_TECH_LEF=$(HANDOFF_TECH_LEF) CHECK_LEF=$(1) \
-  CHECK_CELL_LEFS="$(HANDOFF_CELL_LEFS)" CHECK_DEF=$(HANDOFF_TOP)/6_final.def \
+  CHECK_CELL_LEFS="$(HANDOFF_CELL_LEFS)" CHECK_DEF=$(HANDOFF_TOP)/6_final.def CHECK_CONFIG=$(TOP_CONFIG) \
   $(HANDOFF_PNR) scripts/handoff_check_lef.tcl
 
 handoff-check-lef: $(handoff_views)
 	@$(call handoff_logged,$(call handoff_lef,$(HANDOFF_DIR)/tpf_top.lef),$(HANDOFF_CHECK)/lef.log)
+ifeq ($(TOP_OUTLINE),rect)
+	@python3 tests/cases/rect_pin_east/pin_east.py $(HANDOFF_DIR)/tpf_top.lef $(HANDOFF_CHECK)/pin_east.lef
+	@$(call reject,$(call handoff_lef,$(HANDOFF_CHECK)/pin_east.lef), \
+	  ^FAIL handoff lef: pin obs_valid is on the east edge in the LEF,$(HANDOFF_CHECK)/lef_pin_east_case.log)
+	@sed -f tests/cases/rect_die_wide/die_wide.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_CHECK)/die_wide.lef
+	@$(call reject,$(call handoff_lef,$(HANDOFF_CHECK)/die_wide.lef), \
+	  ^FAIL handoff lef: die 350.048 x [0-9.]+ um is outside the slot,$(HANDOFF_CHECK)/lef_die_wide_case.log)
+else
 	@sed -f tests/cases/handoff_lef_notch/notch.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_CHECK)/notch.lef
 	@$(call reject,$(call handoff_lef,$(HANDOFF_CHECK)/notch.lef), \
 	  ^FAIL handoff lef: obstruction on M5 over the notch,$(HANDOFF_CHECK)/lef_notch_case.log)
 	@sed -f tests/cases/handoff_lef_pin_edge/pin_edge.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_CHECK)/pin_edge.lef
 	@$(call reject,$(call handoff_lef,$(HANDOFF_CHECK)/pin_edge.lef), \
 	  ^FAIL handoff lef: pin pf_valid is on the west edge in the LEF,$(HANDOFF_CHECK)/lef_pin_case.log)
+endif
 
 # GDS AND LEF IN KLAYOUT
-# The stream's top, its partitions against their own stream, its SRAMs, nothing in the
-# notch, and the LEF's obstructions. The bad case is the stream with its partition
-# cell emptied, as before the merge.
+# The stream's top within the slot, its pins on their edges, its partitions against
+# their own stream, its SRAMs, nothing in the L's notch, and the LEF's obstructions. The
+# bad case is the stream with its partition cell emptied, as before the merge. The
+# rectangle's further bad cases move obs_valid to the east edge and widen the die
+# boundary past the slot.
 handoff_gds = $(KLAYOUT) -zz -rd gds=$(1) -rd lef=$(HANDOFF_DIR)/tpf_top.lef -rd def_file=$(HANDOFF_TOP)/6_final.def \
   -rd partition_gds=$(HANDOFF_SLICE)/6_final.gds -rd top_name=tpf_top -rd partition=tpf_slice -rd partitions=4 \
-  -rd srams=$(HANDOFF_SRAMS) -r scripts/handoff_check_gds.py
+  -rd srams=$(HANDOFF_SRAMS) -rd config=$(TOP_CONFIG) -rd pin_datatype=251 -rd label_datatype=2 \
+  -r scripts/handoff_check_gds.py
 
 handoff-check-gds: $(handoff_views) $(HANDOFF_SLICE)/6_final.gds
 	@$(call handoff_logged,$(call handoff_gds,$(HANDOFF_DIR)/tpf_top.gds),$(HANDOFF_CHECK)/gds.log)
@@ -200,6 +233,17 @@ handoff-check-gds: $(handoff_views) $(HANDOFF_SLICE)/6_final.gds
 	@$(call reject,$(call handoff_gds,$(HANDOFF_CHECK)/unmerged.gds), \
 	  ^FAIL handoff gds: tpf_slice is empty,$(HANDOFF_CHECK)/gds_case.log)
 	@rm -f $(HANDOFF_CHECK)/unmerged.gds
+ifeq ($(TOP_OUTLINE),rect)
+	@$(KLAYOUT) -zz -rd source=$(HANDOFF_DIR)/tpf_top.gds -rd target=$(HANDOFF_CHECK)/pin_east.gds \
+	  -r tests/cases/rect_pin_east/pin_east_gds.py
+	@$(call reject,$(call handoff_gds,$(HANDOFF_CHECK)/pin_east.gds), \
+	  ^FAIL handoff gds: pin obs_valid is on the east edge in the stream,$(HANDOFF_CHECK)/gds_pin_east_case.log)
+	@$(KLAYOUT) -zz -rd source=$(HANDOFF_DIR)/tpf_top.gds -rd target=$(HANDOFF_CHECK)/die_wide.gds \
+	  -r tests/cases/rect_die_wide/die_wide_gds.py
+	@$(call reject,$(call handoff_gds,$(HANDOFF_CHECK)/die_wide.gds), \
+	  ^FAIL handoff gds: extent 350.048 x [0-9.]+ um is outside the slot,$(HANDOFF_CHECK)/gds_die_wide_case.log)
+	@rm -f $(HANDOFF_CHECK)/pin_east.gds $(HANDOFF_CHECK)/die_wide.gds
+endif
 
 # LIBERTY IN STATIC TIMING
 # One model a session, its cell and pins against its level's LEF. The bad case renames
@@ -284,3 +328,67 @@ handoff-check-release: $(HANDOFF_DIR)/tpf_top.lef
 	@sed -f tests/cases/handoff_lef_notch/notch.sed $(HANDOFF_DIR)/tpf_top.lef > $(HANDOFF_RELEASE)/notch.lef
 	@$(call reject,$(call handoff_release,$(HANDOFF_RELEASE)/notch.lef), \
 	  ^FAIL handoff release: LEF differs from the recorded SHA-1,$(HANDOFF_RELEASE)/lef_case.log)
+
+# AGAINST RELEASE 1.3
+# Each grade's views must be release 1.3's, whose SHA-1 runs/release_1v3_views_850.sha1
+# and runs/release_1v3_views_1ghz.sha1 record from a build of that release. Every build
+# writes its own dates into the GDS and the SPEF, so those are zeroed or left out before
+# hashing. The bad case is the grade's views with one delay of the slow slice Liberty changed.
+HANDOFF_1V3_SHA1   ?= runs/release_1v3_views_$(GRADE).sha1
+HANDOFF_VIEWS_CHECK = $(HANDOFF_CHECK)/views
+HANDOFF_CHANGED     = $(HANDOFF_VIEWS_CHECK)/changed
+
+handoff_views_sha1 = python3 scripts/view_sha1.py --check $(2) $(1)
+
+.PHONY: handoff-check-views views-sha1-record
+# The folder is read as it stands and no view is remade, so that a view missing from it
+# fails by name.
+handoff-check-views:
+	@$(call handoff_logged,$(call handoff_views_sha1,$(HANDOFF_DIR),$(HANDOFF_1V3_SHA1)),$(HANDOFF_VIEWS_CHECK)/views.log)
+	@rm -rf $(HANDOFF_CHANGED) && mkdir -p $(HANDOFF_CHANGED)
+	@ln -s $(abspath $(filter-out %/tpf_slice_slow.lib,$(handoff_views))) $(HANDOFF_CHANGED)/
+	@sed -f tests/cases/handoff_views_changed/number.sed $(HANDOFF_DIR)/tpf_slice_slow.lib \
+	  > $(HANDOFF_CHANGED)/tpf_slice_slow.lib
+	@$(call reject,$(call handoff_views_sha1,$(HANDOFF_CHANGED),$(HANDOFF_1V3_SHA1)), \
+	  ^FAIL handoff views: tpf_slice_slow.lib differs,$(HANDOFF_VIEWS_CHECK)/changed_case.log)
+	@$(call reject,$(call handoff_views_sha1,$(HANDOFF_DIR),tests/cases/handoff_views_record/unread.sha1), \
+	  ^FAIL handoff views: .* line 3 is not,$(HANDOFF_VIEWS_CHECK)/record_case.log)
+	@rm -rf $(HANDOFF_CHANGED)
+
+# Both records at once, from the folder of a build of release 1.3 (VIEWS_1V3_BUILD).
+VIEWS_1V3_SOURCE ?= a build of commit a72a943 by make signoff SIGNOFF_FLAGS=--release in a fresh clone
+
+views-sha1-record:
+	@test -d "$(VIEWS_1V3_BUILD)" || { echo "views-sha1-record: VIEWS_1V3_BUILD names no build folder"; exit 1; }
+	python3 scripts/view_sha1.py $(VIEWS_1V3_BUILD)/handoff $(HANDOFF_FILES) \
+	  --record runs/release_1v3_views_850.sha1 --source "handoff/ of $(VIEWS_1V3_SOURCE)"
+	python3 scripts/view_sha1.py $(VIEWS_1V3_BUILD)/1ghz/handoff $(HANDOFF_FILES) \
+	  --record runs/release_1v3_views_1ghz.sha1 --source "1ghz/handoff/ of $(VIEWS_1V3_SOURCE)"
+
+# SLICE OF THE RECTANGLE
+# The rectangular top is built on the 850 MHz grade's slice, so every slice view its
+# manifest lists must have the SHA-1 of that grade's own view: its hand-off copy, or
+# the slice GDS that its top merged. The bad case is the rectangle's manifest written
+# again with the 1 GHz slice's views.
+HANDOFF_SLICE_GRADE     ?= build
+HANDOFF_SLICE_OTHER     ?= build/1ghz/flow/tpf_slice
+HANDOFF_SLICE_OTHER_RUN ?= $(HANDOFF_SIGNOFF)/tpf_slice_1ghz
+HANDOFF_SLICE_MANIFEST  ?= $(HANDOFF_DIR)/MANIFEST.rst
+HANDOFF_SLICE_CHECK      = $(HANDOFF_CHECK)/slice
+handoff_other           := $(abspath $(HANDOFF_SLICE_OTHER))
+
+handoff_slice_check = python3 flow/scripts/handoff_manifest.py check-slice $(1) --grade "850 MHz" \
+  $(foreach file,tpf_slice.lef $(foreach corner,$(HANDOFF_CORNERS),tpf_slice_$(corner).lib) tpf_slice.v \
+    $(foreach spef,$(HANDOFF_SPEFS),tpf_slice_$(spef).spef),--against $(file)=$(HANDOFF_SLICE_GRADE)/handoff/$(file)) \
+  --against tpf_slice.gds=$(HANDOFF_SLICE_GRADE)/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds
+
+.PHONY: handoff-check-slice
+# The manifest is read as make handoff last wrote it.
+handoff-check-slice:
+	@$(call handoff_logged,$(call handoff_slice_check,$(HANDOFF_SLICE_MANIFEST)),$(HANDOFF_SLICE_CHECK)/slice.log)
+	@python3 flow/scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --from $(handoff_root) \
+	  --outline $(HANDOFF_TOP)/6_final.def --out $(HANDOFF_SLICE_CHECK)/MANIFEST_1ghz.rst \
+	  $(call handoff_slice_views,$(handoff_other)/abstract,$(handoff_other)/results/asap7/tpf_slice/base,$(HANDOFF_SLICE_OTHER_RUN)) \
+	  > $(HANDOFF_SLICE_CHECK)/manifest_1ghz.log 2>&1 || { tail -5 $(HANDOFF_SLICE_CHECK)/manifest_1ghz.log; exit 1; }
+	@$(call reject,$(call handoff_slice_check,$(HANDOFF_SLICE_CHECK)/MANIFEST_1ghz.rst), \
+	  ^FAIL handoff slice: tpf_slice.lef differs,$(HANDOFF_SLICE_CHECK)/slice_1ghz_case.log)

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] flow_settings.tcl]
+
 set macro_name $::env(CHECK_MACRO)
 set supply_layer $::env(CHECK_SUPPLY_LAYER)
 
@@ -11,6 +13,32 @@ proc need { path } {
     fail "no file $path"
   }
   return $path
+}
+
+# OUTLINE SETTINGS
+# The outline, its slot and the pin edges come from the top's flow configuration.
+set settings [read_settings [need $::env(CHECK_CONFIG)]]
+foreach name {TOP_OUTLINE TOP_SLOT PIN_EDGES} {
+  if { ![dict exists $settings $name] } {
+    fail "$::env(CHECK_CONFIG) sets no $name"
+  }
+}
+set outline_kind [dict get $settings TOP_OUTLINE]
+if { $outline_kind ni {L rect} } {
+  fail "TOP_OUTLINE is $outline_kind, not L or rect"
+}
+set slot [dict get $settings TOP_SLOT]
+if { [llength $slot] != 2 || ![string is double -strict [lindex $slot 0]] || ![string is double -strict [lindex $slot 1]] } {
+  fail "TOP_SLOT is \"$slot\", not a width and a height in um"
+}
+if { [catch { pin_edge_rules [dict get $settings PIN_EDGES] } pin_rules] } {
+  fail $pin_rules
+}
+set shape_name [expr { $outline_kind == "L" ? "the L" : "the rectangle" }]
+
+# An edge inside the bounding box belongs to the notch.
+proc edge_text { edge } {
+  return [regsub {^notch_(.*)$} $edge {notch \1-facing}]
 }
 
 proc um { value } {
@@ -66,9 +94,12 @@ set block [ord::get_db_block]
 set units [[$db getTech] getDbUnitsPerMicron]
 
 # OUTLINE
-# The notch lies between the outline's one inner corner and the corner of the
-# bounding box that the outline lacks.
+# The L's notch lies between the outline's one inner corner and the corner of the
+# bounding box that the outline lacks. The rectangle has none.
 set outline [[$block getDieAreaPolygon] getPoints]
+if { [llength $outline] > 1 && [lindex $outline 0] == [lindex $outline end] } {
+  set outline [lrange $outline 0 end-1]
+}
 set xs [lmap point $outline { lindex $point 0 }]
 set ys [lmap point $outline { lindex $point 1 }]
 set xmin [tcl::mathfunc::min {*}$xs]
@@ -88,15 +119,23 @@ foreach corner [list [list $xmin $ymin] [list $xmin $ymax] [list $xmax $ymin] [l
     lappend missing $corner
   }
 }
-if { [llength $outline] != 6 || [llength $inner] != 1 || [llength $missing] != 1 } {
-  fail "the DEF's outline is no L: $outline"
-}
-lassign [lindex $inner 0] inner_x inner_y
-lassign [lindex $missing 0] corner_x corner_y
-set notch [list [expr { min($inner_x, $corner_x) }] [expr { min($inner_y, $corner_y) }] \
-             [expr { max($inner_x, $corner_x) }] [expr { max($inner_y, $corner_y) }]]
 set bounds [list $xmin $ymin $xmax $ymax]
-set l_area [expr { wide($xmax - $xmin) * ($ymax - $ymin) - [overlap $bounds $notch] }]
+if { $outline_kind == "rect" } {
+  if { [llength $outline] != 4 || [llength $missing] != 0 } {
+    fail "the DEF's outline is no rectangle: $outline"
+  }
+  set notch {}
+  set outline_area [expr { wide($xmax - $xmin) * ($ymax - $ymin) }]
+} else {
+  if { [llength $outline] != 6 || [llength $inner] != 1 || [llength $missing] != 1 } {
+    fail "the DEF's outline is no L: $outline"
+  }
+  lassign [lindex $inner 0] inner_x inner_y
+  lassign [lindex $missing 0] corner_x corner_y
+  set notch [list [expr { min($inner_x, $corner_x) }] [expr { min($inner_y, $corner_y) }] \
+               [expr { max($inner_x, $corner_x) }] [expr { max($inner_y, $corner_y) }]]
+  set outline_area [expr { wide($xmax - $xmin) * ($ymax - $ymin) - [overlap $bounds $notch] }]
+}
 
 # SIZE
 if { [$macro getType] != "BLOCK" } {
@@ -106,18 +145,22 @@ set width [$macro getWidth]
 set height [$macro getHeight]
 puts "handoff lef $macro_name: class BLOCK, size [um $width] x [um $height] um,\
   DEF bounding box [um [expr { $xmax - $xmin }]] x [um [expr { $ymax - $ymin }]] um"
+lassign $slot slot_width slot_height
+if { $width > round($slot_width * $units) || $height > round($slot_height * $units) } {
+  fail [format "die %s x %s um is outside the slot %.3f x %.3f um" [um $width] [um $height] $slot_width $slot_height]
+}
 if { $xmin != 0 || $ymin != 0 || $width != $xmax || $height != $ymax } {
   fail "size [um $width] x [um $height] um differs from the DEF's bounding box [box_text $bounds]"
 }
 
 # OBSTRUCTIONS
-# None may cover any part of the notch, and together they must cover the L on every
-# routing layer up to the supply pins' layer.
+# None may cover any part of the L's notch, and together they must cover the outline on
+# every routing layer up to the supply pins' layer.
 set by_layer [dict create]
 foreach obstruction [$macro getObstructions] {
   set layer [[$obstruction getTechLayer] getName]
   set box [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
-  if { [overlap $box $notch] > 0 } {
+  if { $notch != {} && [overlap $box $notch] > 0 } {
     fail "obstruction on $layer over the notch: [box_text $box]"
   }
   if { [overlap $box $bounds] != wide([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1]) } {
@@ -137,16 +180,20 @@ foreach layer $routing {
     fail "no obstruction on $layer"
   }
   set covered [union_area [dict get $by_layer $layer]]
-  if { $covered != $l_area } {
-    fail "the obstructions on $layer cover [format %.1f [expr { 100.0 * $covered / $l_area }]]% of the L"
+  if { $covered != $outline_area } {
+    fail "the obstructions on $layer cover [format %.1f [expr { 100.0 * $covered / $outline_area }]]% of $shape_name"
   }
 }
-puts "handoff lef notch: [box_text $notch], free of obstructions; the L covered on\
-  [llength $routing] routing layers ([join $routing { }])"
+if { $notch != {} } {
+  puts "handoff lef notch: [box_text $notch], free of obstructions; the L covered on\
+    [llength $routing] routing layers ([join $routing { }])"
+} else {
+  puts "handoff lef outline: rectangle [box_text $bounds], covered on\
+    [llength $routing] routing layers ([join $routing { }])"
+}
 
 # PIN EDGES
-# Each edge of the outline is named by the side it faces, and an edge inside the
-# bounding box belongs to the notch.
+# Each edge of the outline is named by the side it faces, as PIN_EDGES names it.
 set edges {}
 set area2 0
 foreach point $outline next [concat [lrange $outline 1 end] [list [lindex $outline 0]]] {
@@ -163,7 +210,7 @@ foreach point $outline next [concat [lrange $outline 1 end] [list [lindex $outli
     set facing [expr { ($x1 > $x0) == $clockwise ? "north" : "south" }]
     set inside [expr { $y0 != $ymin && $y0 != $ymax }]
   }
-  set name [expr { $inside ? "notch $facing-facing" : $facing }]
+  set name [expr { $inside ? "notch_$facing" : $facing }]
   lappend edges [list $name $x0 $y0 $x1 $y1]
 }
 
@@ -182,8 +229,8 @@ proc edge_of { box } {
 }
 
 # PINS
-# Names, directions, layers and shapes against the DEF's pins. A signal pin must
-# touch one edge of the L.
+# Each signal pin on its edge of PIN_EDGES, then names, directions, layers and shapes
+# against the DEF's pins. A signal pin must touch one edge of the outline.
 set lef_pins [dict create]
 foreach mterm [$macro getMTerms] {
   set shapes {}
@@ -233,18 +280,26 @@ dict for { name lef } $lef_pins {
     continue
   }
   incr signals
-  set layers [lsort -unique [lmap shape $shapes { lindex $shape 0 }]]
-  set def_layers [lsort -unique [lmap shape $def_shapes { lindex $shape 0 }]]
   set edge [lsort -unique [lmap shape $shapes { edge_of [lrange $shape 1 end] }]]
   set def_edge [lsort -unique [lmap shape $def_shapes { edge_of [lrange $shape 1 end] }]]
+  set planned [planned_edge $pin_rules $name]
+  if { $planned == "" } {
+    fail "pin $name matches no pattern of PIN_EDGES"
+  }
+  if { [llength $edge] == 1 && [lindex $edge 0] ni [list "no edge" $planned] } {
+    fail "pin $name is on the [edge_text [lindex $edge 0]] edge in the LEF, where PIN_EDGES has $planned"
+  }
+  set layers [lsort -unique [lmap shape $shapes { lindex $shape 0 }]]
+  set def_layers [lsort -unique [lmap shape $def_shapes { lindex $shape 0 }]]
   if { $layers != $def_layers } {
     fail "pin $name is on $layers in the LEF and on $def_layers in the DEF"
   }
   if { $edge != $def_edge } {
-    fail "pin $name is on the [join $edge {, }] edge in the LEF and on the [join $def_edge {, }] edge in the DEF"
+    fail "pin $name is on the [join [lmap side $edge { edge_text $side }] {, }] edge in the LEF and on the\
+      [join [lmap side $def_edge { edge_text $side }] {, }] edge in the DEF"
   }
   if { [llength $edge] != 1 || [lindex $edge 0] == "no edge" } {
-    fail "pin $name touches no single edge of the L: [join $edge {, }]"
+    fail "pin $name touches no single edge of $shape_name: [join [lmap side $edge { edge_text $side }] {, }]"
   }
   if { $shapes != $def_shapes } {
     fail "pin $name has other shapes in the LEF than in the DEF"
@@ -252,7 +307,7 @@ dict for { name lef } $lef_pins {
   dict incr on_edge [lindex $edge 0]
 }
 puts "handoff lef pins: [dict size $lef_pins] ([expr { [dict size $lef_pins] - $signals }] supply),\
-  by edge: [join [lmap { edge count } [lsort -stride 2 -index 0 $on_edge] { string cat $edge " " $count }] {, }]"
+  by edge: [join [lmap { edge count } [lsort -stride 2 -index 0 $on_edge] { string cat [edge_text $edge] " " $count }] {, }]"
 
 # SUPPLY PINS
 # Only on the supply layer, and covering every strap of their net on that layer.

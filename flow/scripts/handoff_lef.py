@@ -66,8 +66,25 @@ def um(value, units):
     return f"{value / units:.3f}".rstrip("0").rstrip(".")
 
 
-# L OUTLINE
-# The die's rectilinear outline, cut into rectangles along its distinct y values.
+# OUTLINE
+# The die's rectilinear outline, cut into rectangles along its distinct y values. A DEF
+# gives a rectangle by two corners.
+def outline_corners(die):
+    if len(die) == 2:
+        (x0, y0), (x1, y1) = die
+        return [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+    return die
+
+
+def is_shape(points, outline):
+    xs = {x for x, _ in points}
+    ys = {y for _, y in points}
+    inner = [(x, y) for x, y in points if x not in (min(xs), max(xs)) and y not in (min(ys), max(ys))]
+    if outline == "rect":
+        return len(points) == 4 and len(xs) == 2 and len(ys) == 2
+    return len(points) == 6 and len(inner) == 1
+
+
 def outline_rectangles(points):
     ys = sorted({y for _, y in points})
     rectangles = []
@@ -90,9 +107,13 @@ def main():
     parser.add_argument("--macro", required=True)
     parser.add_argument("--obstruct", nargs="+", required=True, help="layers obstructed over the outline")
     parser.add_argument("--supply-layer", required=True)
+    parser.add_argument("--outline", required=True, choices=("L", "rect"), help="TOP_OUTLINE of the flow")
     args = parser.parse_args()
 
     units, die, pins = read_def(args.def_file)
+    die = outline_corners(die)
+    if not is_shape(die, args.outline):
+        fail(f"the DEF's outline is no {args.outline}: {die}")
     xs = [x for x, _ in die]
     ys = [y for _, y in die]
     if min(xs) != 0 or min(ys) != 0:

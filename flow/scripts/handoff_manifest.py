@@ -8,7 +8,7 @@ import sys
 
 CONTENTS = [
     (r"tpf_top\.gds", "GDS of tpf_top with the four slices merged"),
-    (r"tpf_top\.lef", "abstract of tpf_top: edge pins, VDD and VSS on the M9 straps, obstructions over the L"),
+    (r"tpf_top\.lef", "abstract of tpf_top: edge pins, VDD and VSS on the M9 straps, obstructions over the die's outline"),
     (r"tpf_slice\.lef", "abstract of the slice partition"),
     (r"tpf_top_(slow|typical|fast)\.lib", "timing model of tpf_top at the {0} corner, with sign-off's parasitics"),
     (r"tpf_slice_(slow|typical|fast)\.lib", "timing model of tpf_slice at the {0} corner"),
@@ -45,8 +45,8 @@ def project_path(path, build):
     return os.path.relpath(os.path.abspath(path), os.path.dirname(root))
 
 
-def digest(path):
-    checksum = hashlib.sha256()
+def digest(path, algorithm=hashlib.sha256):
+    checksum = algorithm()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 22), b""):
             checksum.update(block)
@@ -65,6 +65,20 @@ def table(header, rows):
     return lines + [""]
 
 
+def fail_slice(message):
+    print(f"FAIL handoff slice: {message}")
+    sys.exit(1)
+
+
+# What sign-off made of a source, known by its path from the checkout's root.
+def sign_off_state(source, key, read):
+    if key in read:
+        return "as sign-off read it" if digest(source) == read[key] else "changed since sign-off read it"
+    if key.startswith("build/signoff/"):
+        return "written by sign-off"
+    return "not read by sign-off"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
@@ -78,6 +92,8 @@ def main():
     parser.add_argument("--speed", default="850 MHz", help="the grade's clk_core frequency")
     parser.add_argument("--signoff", help="folder of the sign-off runs, signoff in --from unless given")
     parser.add_argument("--suffix", default="", help="suffix of the grade's sign-off runs (_1ghz)")
+    parser.add_argument("--slice-view", action="append", default=[],
+                        help="NAME=a view of the slice that the top's flow or sign-off read")
     args = parser.parse_args()
 
     # SIGN-OFF RUNS
@@ -112,17 +128,23 @@ def main():
             continue
         source = sources.get(name, "")
         key = project_path(source, args.root) if source else ""
-        if key in read:
-            if digest(source) != read[key]:
-                changed.append(name)
-                state = "changed since sign-off read it"
-            else:
-                state = "as sign-off read it"
-        elif key.startswith("build/signoff/"):
-            state = "written by sign-off"
-        else:
-            state = "not read by sign-off"
+        state = sign_off_state(source, key, read) if key else ""
+        if state.startswith("changed"):
+            changed.append(name)
         rows.append([f"``{name}``", contents, f"``{key}`` ({state})" if key else ""])
+
+    # SLICE VIEWS
+    slice_rows = []
+    slice_changed = []
+    for entry in args.slice_view:
+        name, path = entry.split("=", 1)
+        if not os.path.isfile(path):
+            fail(f"no slice view {name} at {path}")
+        key = project_path(path, args.root)
+        state = sign_off_state(path, key, read)
+        if state.startswith("changed"):
+            slice_changed.append(name)
+        slice_rows.append([f"``{name}``", f"``{key}``", digest(path, hashlib.sha1), state])
 
     # COMMIT
     commit = git("rev-parse", "HEAD")
@@ -137,6 +159,9 @@ def main():
                 break
         else:
             fail(f"no DIEAREA in {args.outline}")
+    if len(corners) == 2:
+        (x0, y0), (x1, y1) = corners
+        corners = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
     width = max(x for x, _ in corners)
     height = max(y for _, y in corners)
 
@@ -151,12 +176,28 @@ def main():
         lines += [f"The layout has changed since sign-off read it: {', '.join(changed)}.", ""]
     lines += ["Files", "-----", ""]
     lines += table(["file", "contents", "from"], rows)
-    lines += ["Outline", "-------", "",
-              "The die is an L, the bounding box with its northeast quarter cut away. Its corners are, in um:", ""]
+    if slice_rows:
+        lines += ["Slice views", "-----------", "",
+                  "The top was built and signed off with these views of ``tpf_slice``, read at the paths",
+                  "given. Each SHA-1 is of the whole file.", ""]
+        lines += table(["view", "path", "SHA-1", "sign-off"], slice_rows)
+        if slice_changed:
+            lines += [f"These slice views have changed since sign-off read them: {', '.join(slice_changed)}.", ""]
+    rectangle = len(corners) == 4
+    lines += ["Outline", "-------", ""]
+    if rectangle:
+        lines += ["The die is a rectangle. Its corners are, in um:", ""]
+    else:
+        lines += ["The die is an L, the bounding box with its northeast quarter cut away. Its corners are, in um:", ""]
     lines += table(["x", "y"], [[f"{x:.3f}", f"{y:.3f}"] for x, y in corners])
-    lines += [f"The kit's technology LEF has no overlap layer, so the LEF gives the bounding box",
-              f"({width:.3f} x {height:.3f} um) as its size. Its obstructions cover the L alone on every",
-              "routing layer, so the notch stays free for routing.", "",
+    if rectangle:
+        lines += [f"The LEF gives the rectangle ({width:.3f} x {height:.3f} um) as its size, and its",
+                  "obstructions cover it on every routing layer.", ""]
+    else:
+        lines += [f"The kit's technology LEF has no overlap layer, so the LEF gives the bounding box",
+                  f"({width:.3f} x {height:.3f} um) as its size. Its obstructions cover the L alone on every",
+                  "routing layer, so the notch stays free for routing.", ""]
+    lines += [
               "Notes", "-----", "",
               "- The kit has no layout for its SRAMs, so their 18 instances (two ``fakeram7_2048x39`` at the",
               "  top, two ``fakeram7_256x34`` and two ``fakeram_256x64`` in each slice) are empty cells in the",
@@ -177,16 +218,88 @@ def main():
 
     with open(args.out or os.path.join(args.dir, "MANIFEST.rst"), "w") as stream:
         stream.write("\n".join(lines))
-    print(f"HANDOFF manifest: {len(rows)} files, commit {commit[:12]} ({tree}), sign-off "
+    print(f"HANDOFF manifest: {len(rows)} files, {len(slice_rows)} slice views, commit {commit[:12]} ({tree}), sign-off "
           + ", ".join(f"{run[0]} {run[1]}" for run in runs)
-          + (f", changed since sign-off: {' '.join(changed)}" if changed else ""))
+          + (f", changed since sign-off: {' '.join(changed + slice_changed)}" if changed or slice_changed else ""))
     if args.strict:
         for run in runs:
             if run[1] != "PASS":
                 fail(f"{run[0]} has sign-off verdict {run[1]}")
         if changed:
             fail(f"changed since sign-off read them: {', '.join(changed)}")
+        if slice_changed:
+            fail(f"slice views changed since sign-off read them: {', '.join(slice_changed)}")
         print("PASS handoff manifest")
 
 
-main()
+def read_slice_views(manifest):
+    try:
+        lines = open(manifest).read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        fail_slice(f"cannot read {manifest} ({error})")
+    if "Slice views" not in lines:
+        fail_slice(f"{manifest} lists no slice views")
+
+    section = lines[lines.index("Slice views") + 2:]
+    start = section.index(".. list-table::") + 1 if ".. list-table::" in section else len(section)
+    rows = []
+    for line in section[start:]:
+        if line and not line.startswith(" "):
+            break
+        if line.startswith("   * - "):
+            rows.append([line[7:]])
+        elif line.startswith("     - ") and rows:
+            rows[-1].append(line[7:])
+    if len(rows) < 2 or rows[0][:3] != ["view", "path", "SHA-1"]:
+        fail_slice(f"the slice views of {manifest} are not a table of view, path and SHA-1")
+
+    views = {}
+    for row in rows[1:]:
+        name, path, checksum = (cell.strip("`") for cell in (row + ["", "", ""])[:3])
+        if not re.fullmatch(r"[0-9a-f]{40}", checksum):
+            fail_slice(f"{manifest} gives slice view {name} no SHA-1 ('{checksum}')")
+        if name in views:
+            fail_slice(f"{manifest} lists slice view {name} twice")
+        views[name] = (path, checksum)
+    return views
+
+
+# The manifest's paths are from the checkout's root, where make runs.
+def check_slice(words):
+    parser = argparse.ArgumentParser(prog="handoff_manifest.py check-slice")
+    parser.add_argument("manifest")
+    parser.add_argument("--against", action="append", required=True, help="NAME=the same view of the reference grade")
+    parser.add_argument("--grade", default="850 MHz", help="the reference grade")
+    args = parser.parse_args(words)
+
+    views = read_slice_views(args.manifest)
+    references = dict(entry.split("=", 1) for entry in args.against)
+    problems = []
+    for name, reference in references.items():
+        if name not in views:
+            problems.append(f"{name} is not among the slice views of {args.manifest}")
+            continue
+        path, recorded = views[name]
+        if not os.path.isfile(reference):
+            problems.append(f"{name} of the {args.grade} grade is missing ({reference})")
+            continue
+        expected = digest(reference, hashlib.sha1)
+        print(f"  {name}: {recorded} from {path}, {expected} from {reference}")
+        if recorded != expected:
+            problems.append(f"{name} differs from the {args.grade} grade's")
+        elif not os.path.isfile(path) or digest(path, hashlib.sha1) != recorded:
+            problems.append(f"{name} at {path} is no longer the file the manifest records")
+    problems += [f"{name} has no view of the {args.grade} grade to compare with"
+                 for name in views if name not in references]
+
+    for problem in problems:
+        print(f"FAIL handoff slice: {problem}")
+    if problems:
+        sys.exit(1)
+    print(f"PASS handoff slice: {len(views)} slice views as the {args.grade} grade's")
+
+
+if sys.argv[1:2] == ["check-slice"]:
+    check_slice(sys.argv[2:])
+else:
+    main()
