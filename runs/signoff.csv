@@ -87,3 +87,21 @@ tpf_top_eco,setup_slack_ns,0.112433
 tpf_top_eco,synth_cells,18122
 tpf_top_eco,timed_endpoints,50864
 tpf_top_eco,wire_length_um,328530
+tpf_top_rect,bench_bist_cycles,20502
+tpf_top_rect,bench_first_prefetch_cycles,14
+tpf_top_rect,bench_obs_accepted_per_kcycle,1000
+tpf_top_rect,bench_workload_end_ns,7161
+tpf_top_rect,bench_workload_start_ns,2457
+tpf_top_rect,cell_area_um2,3842.14
+tpf_top_rect,core_area_um2,78109.9
+tpf_top_rect,die_area_um2,79404.5
+tpf_top_rect,excepted_endpoints,2140
+tpf_top_rect,exceptions,12
+tpf_top_rect,hold_slack_ns,0.005985
+tpf_top_rect,max_delays_ns,3.176
+tpf_top_rect,period_ns,1.176
+tpf_top_rect,power_mw,68.8325
+tpf_top_rect,setup_slack_ns,0.096914
+tpf_top_rect,synth_cells,16992
+tpf_top_rect,timed_endpoints,50805
+tpf_top_rect,wire_length_um,290410
