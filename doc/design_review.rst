@@ -10,6 +10,8 @@ review of release 1.1's change (``CTRL`` resets to 0x6), worked through the spec
 and the RTL before the patch was written. Rows G1 to G5 come from a review of the 1 GHz
 speed grade's request against the statement of work, the constraints and the build. Rows P1
 to P6 come from release 1.3's power work, found by its checks and runs as it was built.
+Rows D1 to D5 come from a review of the rectangular derivative's request against the
+statement of work, the top's scripts and constraints, and the build of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +354,55 @@ to P6 come from release 1.3's power work, found by its checks and runs as it was
      - minor
      - Each gated queue entry and page table record is a register of its own block.
      - sign-off's mutants
+   * - D1
+     - A rising-edge ``scan_en`` launch in the derivative. The flow's mode false-paths
+       ``scan_en`` hold and launches it from ``clk_core`` alone, so hold repair would not see
+       the ``hclk`` launch, which arrives 130 to 217 ps earlier at FF (flat timing about
+       -134.8 ps at FF and -226 ps at SS). The unchanged slice was also signed off against a
+       falling-edge window.
+     - major
+     - The derivative keeps the L's ``scan_en`` timing, a tree within 1.0 ns changed at the
+       test clocks' falling edge, and the integration notes give one timing for both
+       outlines.
+     - the derivative's flat timing in shift and capture at SS and FF
+       (``make OUTLINE=rect flat-timing``)
+   * - D2
+     - Both tops are the module ``tpf_top`` and the build names its folders after the level,
+       so the derivative in the 850 MHz folders overwrites the L's results and views, and in
+       folders of its own rebuilds a second slice. Sign-off's levels check needs the 850 MHz
+       slice's report, which nothing waited for.
+     - major
+     - The derivative builds under ``build/rect/``, reads the 850 MHz slice's views by path,
+       refuses every slice target, and signs off its top only after the slice's sign-off has
+       passed. Its manifest gives the path and SHA-1 of each slice view.
+     - ``make OUTLINE=rect handoff-check-slice``, which fails with the 1 GHz slice's views
+   * - D3
+     - The floorplan check chose its plan by the DEF's design name, ``tpf_top`` in both
+       outlines. A correct rectangle failed on the missing notch and its 96 north pins, and
+       adding the north edge to that rule would pass an L with misplaced pins. The feed-point
+       check expected 13 and 13 bumps, and the LEF comparison with release 1.1 cannot pass on
+       a rectangle.
+     - major
+     - Every check that depends on the outline reads the outline, the slot and the pin
+       edges from that outline's flow configuration. Only the L compares its LEF with
+       release 1.1's.
+     - bad cases ``tests/cases/rect_pin_east`` and ``tests/cases/rect_die_wide`` in the
+       floorplan, LEF and GDS checks, ``tests/cases/feed_points_moved_rect``
+   * - D4
+     - ``make signoff`` matched pending rows of its own checks by the bare check name, so a
+       row for the derivative's flat timing would have turned an L grade's flat-timing
+       failure into an open item.
+     - major
+     - Rows of own checks are keyed ``CHECK@OUTLINE-GRADE`` (for example
+       ``flat_timing@rect-850``), and a level's rows by its level name.
+     - the release run
+   * - D5
+     - A power goal set from the derivative's own first run would pass a derivative that
+       had lost its clock gating (release 1.2's 83.35 mW).
+     - minor
+     - The derivative's goal is the L's 69.2 mW, since the RTL, the slices and the ring banks
+       are the same.
+     - the derivative's sign-off power and ``make OUTLINE=rect power-target``
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.

@@ -10,7 +10,7 @@ macro as ``make signoff`` builds it and ``make handoff`` delivers it.
 Speed grades
 ------------
 
-Release 1.3 delivers the macro in two speed grades, 850 MHz and 1 GHz. Both have the same
+The macro comes in two speed grades, 850 MHz and 1 GHz. Both have the same
 function (one RTL, ports as in release 1.2 cycle for cycle), release 1.1's outline, pins and
 top LEF, the same port budgets and
 the same integration rules below. They differ in their layout, so each grade has its own GDS,
@@ -28,8 +28,29 @@ To choose a grade:
 - BIST takes 20,502 ``clk_core`` cycles in both grades, 20.5 us at 1 GHz and 24.1 us at
   850 MHz.
 
-Outline
--------
+Outlines
+--------
+
+Release 1.4 adds a second outline of the 850 MHz grade, the rectangular derivative
+``tpf_top_rect``, for a die on which the cache's tag pipeline stands beyond the cache and
+the engine's slot is a plain rectangle. It is the same module ``tpf_top`` with the same
+function, port budgets, clocks, reset and test rules, built around the 850 MHz grade's slice
+(the same ``tpf_slice`` views, which its manifest lists with their SHA-1). Its hand-off set
+is in ``build/rect/handoff/``.
+
+To choose an outline:
+
+- The L (462.118 x 228.560 um bounding box, notch to the northeast) needs the notch for the
+  tag pipeline, with the observation and prefetch wires entering at the notch's edges.
+- The rectangle (347.412 x 228.560 um) fits a slot of 350.000 x 228.560 um with nothing cut
+  away, and takes the observation and prefetch wires at its north edge.
+- The feedback, AHB-Lite, clock, reset and test pins are at the same places in both, on the
+  west edge and under the top column on the south edge, so the chip's routes to them do not
+  depend on the choice.
+- The rectangle exists at 850 MHz only. A chip at 1 GHz takes the L.
+
+Outline of the L
+----------------
 
 The macro is an L. Its bounding box is 462.118 x 228.560 um, and the northeast quarter is
 cut away for the cache's tag pipeline. The corners of the L, in um from the southwest
@@ -67,8 +88,19 @@ DEF carries the L as its die area. Inside the L, four slice partitions of 104.70
 um stand two on the west edge and two in the southeast quarter, with the engine column
 (intake, history sequencer with its two ring banks, issue stage) between them.
 
+Outline of the rectangle
+------------------------
+
+The rectangle is 347.412 x 228.560 um, from (0, 0) to (347.412, 228.560) um. Slices 0 and 1
+stand on the west edge as in the L, the engine column is 110 um wide from x = 118.706 um,
+and slices 2 and 3 stand east of it, one above the other. The macro's LEF covers the whole
+rectangle with obstructions on M1 to M9, and its DEF gives the rectangle as its die area.
+
 Pins
 ----
+
+The pins of both outlines are below. Where the rectangle differs, its edge is given after
+the L's.
 
 .. list-table::
    :header-rows: 1
@@ -81,12 +113,13 @@ Pins
      - ``obs_valid``, ``obs_ready``, ``obs_line[39:0]``, ``obs_hit``, ``obs_demand``,
        ``obs_source[5:0]``
      - 50
-     - notch, east-facing edge, M4
+     - L: notch, east-facing edge, M4. Rectangle: north edge, x = 120.7 to 171.7 um, M5
    * - prefetch
      - ``pf_valid``, ``pf_ready``, ``pf_line[39:0]``, ``pf_confidence[1:0]``,
        ``pf_depth[1:0]``
      - 46
-     - notch, north-facing edge near the inner corner, M5
+     - L: notch, north-facing edge near the inner corner, M5. Rectangle: north edge,
+       x = 175.7 to 226.7 um, M5
    * - feedback
      - ``fb_valid``, ``fb_ready``, ``fb_line[39:0]``, ``fb_kind[1:0]``
      - 44
@@ -107,10 +140,10 @@ Pins
      - south edge, M5
    * - supply
      - ``VDD``, ``VSS``
-     - 85 straps each
-     - M9, 1.6 um straps every 5.4 um over the whole L
+     - 85 straps each (L)
+     - M9, 1.6 um straps every 5.4 um over the whole macro
 
-The meaning of every port, the register map and the behaviour in each mode are in the
+Nothing is on the rectangle's east edge. The meaning of every port, the register map and the behaviour in each mode are in the
 interface specification.
 
 Clocks
@@ -150,16 +183,22 @@ netlists (func mode):
      - 850 MHz, FF
      - 1 GHz, SS
      - 1 GHz, FF
+     - rectangle, SS
+     - rectangle, FF
    * - ``clk_core``
      - 362.7 to 464.1 ps
      - 205.5 to 277.3 ps
      - 354.6 to 475.7 ps
      - 198.2 to 281.8 ps
+     - 327.5 to 425.1 ps
+     - 184.3 to 250.2 ps
    * - ``hclk``
      - 118.2 to 147.1 ps
      - 60.6 to 75.7 ps
      - 117.1 to 147.3 ps
      - 60.0 to 76.0 ps
+     - 123.1 to 154.4 ps
+     - 63.6 to 79.4 ps
 
 The spread of ``clk_core`` includes the clock gates' branches, which arrive after the free
 tree's leaves.
@@ -283,7 +322,7 @@ Power
 static drop budget (1.4% at the top, 0.6% inside a slice) only if the chip feeds it from a
 bump array at least as dense as the one that the drop analysis assumed: bumps on a 50 um
 grid in a VDD and VSS checkerboard, each on a pad of at least 20 um that covers the straps
-of its net.
+of its net. On the L that is 13 VDD and 13 VSS bumps, and on the rectangle 14 and 14.
 
 .. list-table::
    :header-rows: 1
@@ -291,9 +330,12 @@ of its net.
    * - feed
      - VDD drop
      - VSS drop
-   * - 50 um checkerboard, 20 um pads (the delivered analysis)
+   * - 50 um checkerboard, 20 um pads (the delivered analysis of the L)
      - 0.758%
      - 0.797%
+   * - 50 um checkerboard, 20 um pads, rectangle
+     - 0.546%
+     - 0.616%
    * - 100 um between bumps of each net, 20 um pads
      - 1.24%
      - 1.80%
@@ -331,10 +373,11 @@ Test
   interface specification, and all 60 must be connected.
 - Shift runs with ``test_mode`` 1 and ``scan_en`` 1, capture with ``test_mode`` 1 and
   ``scan_en`` 0. ``clk_core`` and ``hclk`` must be pulsed in separate cycles in capture.
-- ``scan_en`` must change at the falling edge of the test clocks and settle within 2.0 ns.
-  Inside the macro it is a buffer tree in both grades, bounded at 1.0 ns in the flow: 10
-  cells and 496.7 ps from the port to the latest scan flop at SS at 850 MHz, 15 cells and 621.0 ps at
-  1 GHz. Flat timing of both levels gives it +2,257.1 ps of setup and +4,774.2 ps of hold at
+- ``scan_en`` must change at the falling edge of the test clocks and settle within 2.0 ns,
+  in both outlines and both grades, because the slice is signed off against that window.
+  Inside the macro it is a buffer tree, bounded at 1.0 ns in the flow: 10 cells and
+  496.7 ps from the port to the latest scan flop at SS at 850 MHz, 15 cells and 621.0 ps at
+  1 GHz, and 11 cells and 516.8 ps in the rectangle. Flat timing of both levels gives it +2,257.1 ps of setup and +4,774.2 ps of hold at
   SS in the 850 MHz grade. Launched at the rising edge it would miss hold by 134.8 ps at
   FF into the ``hclk`` chain, since the flow does not repair hold on it.
 - Every clock gate opens while ``scan_en`` is 1, so all chains shift whatever the gates'
@@ -364,7 +407,8 @@ planted, on RTL and on the assembled final netlist (``make bist-netlist``).
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``, from the layouts that
+``make handoff`` writes the views below into ``build/handoff/`` (``build/1ghz/handoff/`` for
+the 1 GHz grade, ``build/rect/handoff/`` for the rectangle), from the layouts that
 ``make signoff`` signs off, and ``make handoff-check`` loads each in the tool that reads it.
 
 .. list-table::
@@ -377,7 +421,7 @@ Hand-off views
        name (the kit has no layout for its SRAMs)
    * - ``tpf_top.lef``
      - bounding box, signal pins from the routed DEF, ``VDD`` and ``VSS`` on the M9
-       straps, and obstructions on M1 to M9 over the L only
+       straps, and obstructions on M1 to M9 over the L only, or over the whole rectangle
    * - ``tpf_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models of the macro, written from the routed database and sign-off's
        parasitics, one corner a session, with the func mode's constraints and no driving cell
@@ -407,9 +451,9 @@ What rests on estimates
 What the integrator does
 ------------------------
 
-- Keep the notch for the tag pipeline.
-- Bring the observation and prefetch wires in at the notch edges and the feedback wires at
-  the west edge, within the port budgets.
+- With the L, keep the notch for the tag pipeline and bring the observation and prefetch
+  wires in at the notch edges. With the rectangle, bring them in at the north edge.
+- Bring the feedback wires in at the west edge, within the port budgets.
 - Feed ``VDD`` and ``VSS`` on M9 at least as densely as the drop analysis assumed.
 - Hold each reset for at least its minimum length with its clock running.
 - Change ``scan_en`` at the test clocks' falling edge, pulse ``clk_core`` and ``hclk``

@@ -516,6 +516,130 @@ along the south margin and up the channel between slices 2 and 3. The top's tree
 against the slices' internal insertion delay taken from their timing views, and flat timing
 is the judge. ``hclk`` has its own small tree at the column's south end.
 
+Rectangular derivative
+----------------------
+
+On the processor's second die the cache's tag pipeline stands beyond the cache, so the
+engine's slot there is a plain rectangle, 350.000 um wide and 228.560 um tall at most. The
+rectangular derivative ``tpf_top_rect`` fills it at 850 MHz. It is the module ``tpf_top``
+from the same RTL and testbench, around release 1.3's 850 MHz slice unchanged, and it is
+built under ``build/rect/`` (``make OUTLINE=rect``) from the slice's views in ``build/``.
+Its flow settings are ``flow/tpf_top/config_rect.mk`` and its plan script
+``flow/scripts/top_plan_rect.tcl``. Every other script of the top's layout is the L's.
+
+Outline
+~~~~~~~
+
+The L's margins, keep-outs, channels and column are kept: 11 um edge margins, a 3 um
+keep-out on each side of the 110 um top column, 10 um between the slices of a pair, and the
+slice outline of 104.706 x 98.280 um.
+
+- Height: two slices, the channel between them and two margins, 2 x 98.280 + 10 + 2 x 11 =
+  228.560 um, which is the slot's height exactly.
+- Width: the column between the two pairs of slices, 11 + 104.706 + 3 + 110 + 3 + 104.706 +
+  11 = 347.412 um, 2.588 um inside the slot.
+- A 2 x 2 block of slices with the column at one side would need 11 + 104.706 + 10 +
+  104.706 + 3 + 110 + 11 = 354.412 um, which is over the slot. The column therefore stands
+  between the pairs.
+- The die is 79,404 um\ :sup:`2`, against 105,622 um\ :sup:`2` for the L's bounding box.
+
+There is no notch and no corridor. The top's own cells have the column, the channels
+between the slices of each pair and the margins, about 1,200 um\ :sup:`2` less than in
+the L, where the corridor over slices 2 and 3 also held rows.
+
+.. list-table:: Placement of the rectangle, from the die's southwest corner (um)
+   :header-rows: 1
+
+   * - object
+     - orientation
+     - lower left
+     - size
+   * - slice 1
+     - N
+     - (11.000, 11.040)
+     - 104.706 x 98.280
+   * - slice 0
+     - N
+     - (11.000, 119.280)
+     - 104.706 x 98.280
+   * - top column
+     -
+     - (118.706, 0)
+     - 110.000 x 228.560
+   * - ring bank, even positions
+     - FN
+     - (120.706, 36.000)
+     - 20.33 x 166.60
+   * - ring bank, odd positions
+     - N
+     - (181.036, 36.000)
+     - 20.33 x 166.60
+   * - slice 2
+     - FN
+     - (231.706, 11.040)
+     - 104.706 x 98.280
+   * - slice 3
+     - FN
+     - (231.706, 119.280)
+     - 104.706 x 98.280
+
+Slices 0, 1 and 2 stand where they stand in the L. Slice 3 moves from beside slice 2 to
+above it, mirrored like slice 2 so that its pins face the column. Slices 0 and 3 then face
+each other across the column's north half, and slices 1 and 2 across its south half. The
+ring banks stand in the column as in the L, upright from y = 36 um with their pins facing
+the sequencer between them, clear of every channel.
+
+- The intake and the issue stage stand at the column's north end, above the ring banks and
+  below the observation and prefetch pins, between the pin edges of slices 0 and 3.
+- The AHB-Lite slave, the register file, ``tpf_bist_top``, the reset synchronizers and the
+  clock roots stay at the column's south end, above the AHB-Lite, clock, reset and test
+  pins.
+
+Pins
+~~~~
+
+- Observation (50 pins) and prefetch (46 pins) are on the north edge over the column, on
+  M5, each interface in bit order: observation over the column's west half (x = 120.7 to
+  171.7 um), where the intake takes it, and prefetch over its east half (x = 175.7 to
+  226.7 um), so the data flows from west to east across the column's north end.
+- Feedback (44 pins) is on the west edge at the mouth of the channel between slices 0 and 1,
+  and AHB-Lite, ``clk_core``, ``rst_core_n`` and the test pins (212 pins) on the south edge
+  under the column. These keep release 1.1's shapes, as in the L, so the chip's routes to
+  them are the same for both outlines.
+- Nothing is on the east edge.
+
+Wire lengths
+~~~~~~~~~~~~
+
+The slice's port budgets assume links of 230 to 270 um at the top (section Port budgets).
+In the routed rectangle every net on a slice pin is shorter: the longest is 130.7 um (a
+feedback link of slice 0), and the longest replay link 90.4 um, against 121.6 um and 80.2 um
+in the L (``make link-lengths-top``, repeaters counted as the ends of a net). Slice 3's
+links no longer take the corridor, and its replay links are 35.3 um at most. The
+first-prefetch path keeps its cycles: the replay flop in the slice, one wire to the issue
+stage, the merge and duplicate filter, and the prefetch register, which now stands under the
+north edge beside its pins.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the L's script over the rectangle: M1 and M2 rails, M5 and M6 straps over every
+top-level row, M7 over everything joined to the slices' M6 pins, and M8 and M9 as in the L.
+The 50 um bump array (section Power grid and IR drop) gives 14 VDD and 14 VSS bumps on the
+rectangle, whose feed points are generated from its routed DEF
+(``signoff/tpf_top_rect.bumps.toml``).
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters on the south edge under the spine between the ring banks, at the L's
+position, and the tree is built by the L's scripts. The spine runs up the column and taps
+the four slice clock pins across their keep-outs and the top's own tree. Since slice 3 now
+faces the column, no tap runs along the south margin and up a channel, and the slices' clock
+pins are reached 157 to 165 ps after the root at SS in the flow's final report, against 198
+to 208 ps in the L. The top's registers are balanced against the slices' internal insertion
+delay from their timing views, and flat timing is the judge.
+
 Power
 -----
 
