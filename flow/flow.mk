@@ -273,7 +273,7 @@ $(FLOW_BUILD)/tpf_slice/floorplan.png: $(FLOORPLAN_SLICE_DEF) $(FLOW_SCRIPTS)/fl
 	$(call floorplan_picture,$<,$(SLICE_LEFS),1000,$@)
 
 $(FLOW_BUILD)/tpf_top/floorplan.png: $(FLOORPLAN_TOP_DEF) $(FLOW_SCRIPTS)/floorplan_picture.tcl
-	$(call floorplan_picture,$<,$(TOP_LEFS),2600,$@,notch)
+	$(call floorplan_picture,$<,$(TOP_LEFS),2600,$@,$(if $(filter L,$(OUTLINE)),notch))
 
 # FLOORPLAN CHECK
 # The check is run once on a bad input as well, which it must reject.
