@@ -21,6 +21,32 @@ rm -f "$LOGS"/*.steps "$LOGS"/*.verdict
 declare -A FLOW_THREADS=([850]=8 [1ghz]=6 [rect]=4)
 declare -A SIGNOFF_THREADS=([850]=6 [1ghz]=6 [rect]=4)
 
+# CORES
+# The grades run side by side, and a step starts only when its threads fit beside those
+# of the steps running: synthesis and the own checks take THREADS, the layout steps the
+# grade's flow threads, sign-off its sign-off threads, and a wait none. A step larger
+# than the machine runs alone. The gate only delays a step; its thread count never changes.
+CORES=${CORES:-$(nproc)}
+echo 0 > "$LOGS/cores"
+step_threads() {
+  case $2 in
+    layout_*) echo "${FLOW_THREADS[$1]}" ;;
+    signoff_*) echo "${SIGNOFF_THREADS[$1]}" ;;
+    slice_views|slice_signoff) echo 0 ;;
+    port_transcripts) echo 6 ;;  # the simulator jobs of the port transcripts
+    *) echo "$THREADS" ;;
+  esac
+}
+# $1 threads to take (negative to give back); fails while they do not fit.
+cores() {
+  (
+    flock 9
+    used=$(cat "$LOGS/cores")
+    if (( $1 > 0 && used > 0 && used + $1 > CORES )); then exit 1; fi
+    echo $(( used + $1 )) > "$LOGS/cores"
+  ) 9> "$LOGS/cores.lock"
+}
+
 # Pending rows of a level (NAME:...) and own checks (CHECK@OUTLINE-GRADE, without a
 # colon), so that a row of one outline and grade never excuses another's failure.
 declare -A TAGS=([850]=L-850 [1ghz]=L-1ghz [rect]=rect-850)
@@ -44,8 +70,13 @@ step() {
     fi
     echo "RESUMED at $name" >> "$steps"
   fi
+  need=$(step_threads "$grade" "$name")
+  until cores "$need"; do sleep 15; done
   start=$(date +%s)
-  if "$@" > "$LOGS/${grade}_$name.log" 2>&1; then
+  "$@" > "$LOGS/${grade}_$name.log" 2>&1
+  result=$?
+  cores "-$need"
+  if [ "$result" -eq 0 ]; then
     echo "PASS $name $(( $(date +%s) - start )) s" >> "$steps"
   elif [ -n "$(pending_rows "^$name@${TAGS[$grade]}\$")" ]; then
     echo "OPEN $name $(( $(date +%s) - start )) s (pending)" >> "$steps"
