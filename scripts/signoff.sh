@@ -17,9 +17,11 @@ rm -f "$LOGS"/*.steps "$LOGS"/*.verdict
 
 # PINNED THREADS
 # Layouts repeat exactly only at a fixed thread count: 8 for the 850 MHz grade, 6 for
-# the 1 GHz grade and 4 for the rectangular top.
+# the 1 GHz grade and 4 for the rectangular top. Sign-off takes 5, 5 and 4, so that the
+# three levels' sign-offs fit the machine's 15 cores together (a thread count that the
+# layouts do not depend on).
 declare -A FLOW_THREADS=([850]=8 [1ghz]=6 [rect]=4)
-declare -A SIGNOFF_THREADS=([850]=6 [1ghz]=6 [rect]=4)
+declare -A SIGNOFF_THREADS=([850]=5 [1ghz]=5 [rect]=4)
 
 # CORES
 # The grades run side by side, and a step starts only when its threads fit beside those
