@@ -308,3 +308,33 @@ and fix.
      - 0
      - 
      - ``release_1v3.rst``
+   * - rectangular top, first layout (``make OUTLINE=rect route-top``) and sign-off
+     - top (rectangle)
+     - routed; sign-off passed every check but ``record``, which was then recorded
+     - +96.9 (sign-off)
+     - 0
+     - +6.0 (sign-off)
+     - 0
+     - 0
+     - 3,842.1
+     - ``rect_first.rst``
+   * - release run at 94cc16b, make signoff --release in a fresh clone
+     - all
+     - all five levels SIGNOFF PASS; the rectangle's hand-off manifest check passed its bad case, so its lane failed
+     - +27.5 (1 GHz top)
+     - 0
+     - +6.0 (rectangle)
+     - 0
+     - 0
+     -
+     - ``release_1v4.rst``
+   * - release 1.4, make signoff --release in a fresh clone of 9b955f1
+     - all
+     - all five levels SIGNOFF PASS; every own check of both grades and the rectangle passes
+     - +27.5 (1 GHz top)
+     - 0
+     - +6.0 (rectangle)
+     - 0
+     - 0
+     -
+     - ``release_1v4.rst``
