@@ -7,12 +7,17 @@ holds the intake, the history sequencer with its two 2048x39 ring banks, and the
 stage. Four copies of one hardened partition, `tpf_slice`, hold the open pages, the two-way
 index, the offset records and the replay streams, each with four SRAMs.
 
-Release 1.3 rebuilds both speed grades, 850 MHz and 1 GHz, from one RTL (`rtl/`, with
-release 1.1's change folded in) and one testbench (`tb/`). Its RTL gates the clocks of the
-register groups that load in few cycles, which cuts the engine's standard-cell power by
-about 48% in both grades with every port unchanged cycle for cycle. Both grades keep release
-1.1's outline, pins and top LEF, so either drops into the same place on the chip;
-`doc/integration.rst` says how to choose. Release 1.3 is commit a72a943: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it gave `SIGNOFF PASS` at all four levels (`tpf_slice`, `tpf_top`, `tpf_slice_1ghz`, `tpf_top_1ghz`) and passed every own check of both grades (`runs/release_1v3.rst`).
+The engine comes in two speed grades, 850 MHz and 1 GHz, built from one RTL (`rtl/`) and
+one testbench (`tb/`) in release 1.1's L-shaped outline, and since release 1.4 also as a
+rectangular derivative at 850 MHz, `tpf_top_rect`, for a slot of 350.000 x 228.560 um with
+no notch. The rectangle uses the 850 MHz grade's slice unchanged and differs only in the
+top's layout: slices 0 and 1 west of the top column, slices 2 and 3 stacked east of it,
+and the observation and prefetch pins on the north edge. Both L grades are exactly release
+1.3's, view for view. `doc/integration.rst` says how to choose a grade and an outline.
+Release 1.4 is commit 9b955f1: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+of it gave `SIGNOFF PASS` at all five levels (`tpf_slice`, `tpf_top`, `tpf_slice_1ghz`,
+`tpf_top_1ghz`, `tpf_top_rect`) and passed every own check of both grades and the rectangle
+(`runs/release_1v4.rst`).
 
 <img src="runs/tpf_top_floorplan.png" alt="Top floorplan" width="640">
 
@@ -20,41 +25,54 @@ about 48% in both grades with every port unchanged cycle for cycle. Both grades 
 the west edge, the two ring banks in the top column, slices 2 and 3 in the southeast
 quarter, and the notch.*
 
-## Targets of release 1.3
+<img src="runs/tpf_top_rect_routed.png" alt="Rectangular top, routed" width="640">
 
-Every figure is from the release run at a72a943 (`runs/release_1v3.rst`), and release 1.2's power from its layouts measured over the same window.
+*The routed rectangular top (`tpf_top_rect`, run: make signoff --release at 9b955f1):
+slices 0 and 1 west of the top column with its two ring banks, slices 2 and 3 stacked
+east of it, the observation and prefetch pins on the north edge, the feedback pins on the
+west edge and the AHB-Lite, clock, reset and test pins on the south edge.*
 
-| target | limit | 850 MHz | 1 GHz | run |
-|---|---|---|---|---|
-| sign-off, slice and top | SIGNOFF PASS | PASS (`tpf_slice`, `tpf_top`) | PASS (`tpf_slice_1ghz`, `tpf_top_1ghz`) | `signoff run` whole on each level |
-| `clk_core` period in func and bist | | 1.176 ns | 1.000 ns | sign-off sdc |
-| setup at SS, slice / top | >= 0 | +135.5 / +79.7 ps | +79.9 / +27.5 ps | sign-off slack |
-| hold at FF, slice / top | >= 0 | +10.6 / +9.3 ps | +10.1 / +9.7 ps | sign-off slack |
-| flat timing across both levels, 4 modes, SS and FF | >= 0 | setup +79.7 ps, hold +6.5 ps | setup +7.5 ps (func and bist SS), hold +9.7 ps (FF) | `make flat-timing` on the sign-off netlists and SPEF |
-| `scan_en` insertion, port to the latest scan flop, SS | <= 1.0 ns | 496.7 ps, 10 cells deep | 621.0 ps, 15 cells deep | `make flat-timing`, shift at SS |
-| SRAM path setup slack, slice / top | >= 60 ps | 142.6 / 84.4 ps | 167.0 / 97.3 ps | targets with sign-off's SS SPEF |
-| IR drop, slice share / top share | <= 0.6% / <= 1.4% | 0.308% / 0.671% | 0.436% / 0.792% | sign-off ir (worst rail) |
-| power at TT, workload window, slice / top with its slices | | 13.63 / 69.08 mW (1.2: 16.55 / 83.35) | 16.09 / 81.88 mW (1.2: 19.53 / 98.19) | sign-off power |
-| standard-cell power, slice / top's own cells | | 2.75 / 4.53 mW (1.2: 5.68 / 7.09) | 3.20 / 5.67 mW (1.2: 6.64 / 8.21) | sign-off power, `power_mw` less `macro_power_mw` |
-| standard-cell power of the engine (top and four slices) | 20% below release 1.2 | 15.53 mW, 47.9% below 29.80 | 18.46 mW, 46.9% below 34.78 | `make power-target` |
-| SLVT share, slice / top | <= 25% | 0% / 0% | 0% / 0% | `make targets-slice`, `make targets-top` |
-| LVT share, slice / top | | 1.6% / 16.4% | 16.2% / 25.9% | targets |
-| starting utilization of the slice | 54% | 54.08% (release 1.2's core; the rule gives 54% at 102.708 x 96.120 um) | 54.21% (the same core) | `make targets-slice` |
-| channels between partitions | <= 12 um | 10.0 um | 10.0 um | `make targets-top` |
-| top LEF against release 1.1's | SHA-1 equal | equal | equal | `make handoff-check` |
-| scan chains | 12 a level, <= 500 flops | 60 shift, longest 420 | 60 shift, longest 420 | `make scan-shift-top` |
-| observations accepted per 1,000 cycles | >= 1000 | 1000 | 1000 | sign-off bench, `+test=workload` |
-| first prefetch after a trigger | <= 14 cycles | 14 | 14 | sign-off bench, `+test=latency` |
-| BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | 20,502 | sign-off bench; `make bist-netlist` on the final netlist |
-| every port as in release 1.2, cycle for cycle | equal transcripts | 12 runs equal | 12 runs equal | `make port-transcripts` |
-| no control output, register read or gated register unknown after reset | four-state simulation | pass | pass | `make xcheck` |
-| coverage, lines and branches | >= 90% | slice 100% / 99.7%, top 100% / 99.8% | as 850 MHz (same RTL) | sign-off coverage |
-| mutants (all, control) | 26 of 30, 14 of 20 | slice 29, 15; top 28, 17 | as 850 MHz | sign-off mutants |
+## Targets of release 1.4
+
+Every figure is from the release run at 9b955f1 (`runs/release_1v4.rst`). Both L grades'
+figures are release 1.3's, since their views are. Release 1.2's power is from its layouts
+measured over the same window.
+
+| target | limit | 850 MHz, L | 1 GHz, L | 850 MHz, rectangle | run |
+|---|---|---|---|---|---|
+| sign-off, slice and top | SIGNOFF PASS | PASS (`tpf_slice`, `tpf_top`) | PASS (`tpf_slice_1ghz`, `tpf_top_1ghz`) | PASS (`tpf_slice`, `tpf_top_rect`) | `signoff run` whole on each level |
+| outline | L: 462.118 x 228.560 um box; rectangle: within 350.000 x 228.560 um | L, 105,622 um2 box | L, 105,622 um2 box | 347.412 x 228.560 um, 79,404 um2 | sign-off's goals, `make check-floorplan-top` |
+| `clk_core` period in func and bist | | 1.176 ns | 1.000 ns | 1.176 ns | sign-off sdc |
+| placed cells, slice / top / engine (4 slices and top) | about 111,000 for the engine | 22,089 / 28,033 / 116,389 | 22,501 / 29,466 / 119,470 | 22,089 / 25,966 / 114,322 | sign-off placement (`placed_cells`) |
+| setup at SS, slice / top | >= 0 | +135.5 / +79.7 ps | +79.9 / +27.5 ps | +135.5 / +96.9 ps | sign-off slack |
+| hold at FF, slice / top | >= 0 | +10.6 / +9.3 ps | +10.1 / +9.7 ps | +10.6 / +6.0 ps | sign-off slack |
+| flat timing across both levels, 4 modes, SS and FF | >= 0 | setup +79.7 ps, hold +6.5 ps | setup +7.5 ps (func and bist SS), hold +9.7 ps (FF) | setup +96.8 ps, hold +6.0 ps | `make flat-timing` on the sign-off netlists and SPEF |
+| `scan_en` insertion, port to the latest scan flop, SS | <= 1.0 ns | 496.7 ps, 10 cells deep | 621.0 ps, 15 cells deep | 516.8 ps, 11 cells deep | `make flat-timing`, shift at SS |
+| SRAM path setup slack, slice / top | >= 60 ps | 142.6 / 84.4 ps | 167.0 / 97.3 ps | 142.6 / 140.1 ps | targets with sign-off's SS SPEF |
+| IR drop, slice share / top share | <= 0.6% / <= 1.4% | 0.308% / 0.671% | 0.436% / 0.792% | 0.308% / 0.616% | sign-off ir (worst rail) |
+| bumps of the drop analysis, VDD / VSS, 50 um array | | 13 / 13 | 13 / 13 | 14 / 14 | `make feed-points-top` |
+| power at TT, workload window, slice / top with its slices | top: 69.2 mW (850 MHz), 82.0 mW (1 GHz) | 13.63 / 69.08 mW (1.2: 16.55 / 83.35) | 16.09 / 81.88 mW (1.2: 19.53 / 98.19) | 13.63 / 68.83 mW | sign-off power |
+| standard-cell power, slice / top's own cells | | 2.75 / 4.53 mW (1.2: 5.68 / 7.09) | 3.20 / 5.67 mW (1.2: 6.64 / 8.21) | 2.75 / 4.27 mW | sign-off power, `power_mw` less `macro_power_mw` |
+| standard-cell power of the engine (top and four slices) | 20% below release 1.2 | 15.53 mW, 47.9% below 29.80 | 18.46 mW, 46.9% below 34.78 | 15.27 mW, 48.7% below 29.80 | `make power-target` |
+| SLVT share, slice / top | <= 25% | 0% / 0% | 0% / 0% | 0% / 0% | `make targets-slice`, `make targets-top` |
+| LVT share, slice / top | | 1.6% / 16.4% | 16.2% / 25.9% | 1.6% / 13.5% | targets |
+| starting utilization of the slice | 54% | 54.08% (release 1.2's core; the rule gives 54% at 102.708 x 96.120 um) | 54.21% (the same core) | the 850 MHz slice | `make targets-slice` |
+| channels between partitions | <= 12 um | 10.0 um | 10.0 um | 9.96 um | `make targets-top` |
+| hand-off views against release 1.3's | SHA-1 equal | 19 of 19 equal | 19 of 19 equal | slice views equal the 850 MHz grade's (8 of 8) | `make handoff-check` |
+| top LEF against release 1.1's | SHA-1 equal | equal | equal | not compared (another outline) | `make handoff-check` |
+| scan chains | 12 a level, <= 500 flops | 60 shift, longest 420 | 60 shift, longest 420 | 60 shift, longest 420 | `make scan-shift-top` |
+| observations accepted per 1,000 cycles | >= 1000 | 1000 | 1000 | 1000 | sign-off bench, `+test=workload` |
+| first prefetch after a trigger | <= 14 cycles | 14 | 14 | 14 | sign-off bench, `+test=latency` |
+| BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | 20,502 | 20,502 | sign-off bench; `make bist-netlist` on the final netlist |
+| every port as in release 1.2, cycle for cycle | equal transcripts | 12 runs equal | 12 runs equal | as 850 MHz (same RTL) | `make port-transcripts` |
+| no control output, register read or gated register unknown after reset | four-state simulation | pass | pass | as 850 MHz (same RTL) | `make xcheck` |
+| coverage, lines and branches | >= 90% | slice 100% / 99.7%, top 100% / 99.8% | as 850 MHz (same RTL) | as 850 MHz, top run again: 100% / 99.8% | sign-off coverage |
+| mutants (all, control) | 26 of 30, 14 of 20 | slice 29, 15; top 28, 17 | as 850 MHz | top run again: 28, 17 | sign-off mutants |
 
 SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
 Release 1.2's power figures are its own layouts measured again over the same window
-(`runs/power_1v2.rst`). The targets of releases 1.0 to 1.2 are in their records,
-`runs/release.rst`, `runs/release_1v1.rst` and `runs/release_1v2.rst`.
+(`runs/power_1v2.rst`). The targets of releases 1.0 to 1.3 are in their records,
+`runs/release.rst`, `runs/release_1v1.rst`, `runs/release_1v2.rst` and `runs/release_1v3.rst`.
 
 ## Building
 
@@ -65,15 +83,15 @@ The test command, which CI runs through `.ci/run`, is:
 It runs five lanes side by side at pinned thread counts: sign-off's lock, design, bench,
 coverage and mutant checks on the 850 MHz top; the slice's synthesis and global placement
 with its gates, its placed netlist proved equal to the RTL, and sign-off's early check; the
-top's synthesis and early check; and for the 1 GHz grade the lock, design and bench checks
+synthesis and early check of the L top and of the rectangle; and for the 1 GHz grade the lock, design and bench checks
 of both levels, the slice through global placement with its floorplan and constraint gates,
 and the early check of both levels. It prints each step's time and one line of totals, and
 took 491 s (8.2 minutes) on a clean checkout of e02806d with an empty `HOME`, with a sign-off run of the 1 GHz top beside it.
 
 The sign-off of both grades, outside CI, is:
 
-    make signoff                          # both grades side by side
-    make signoff GRADES=1ghz              # one grade alone (850 or 1ghz)
+    make signoff                          # both grades and the rectangle side by side
+    make signoff GRADES=1ghz              # one lane alone (850, 1ghz or rect)
     make signoff SIGNOFF_FLAGS=--release  # with sign-off's release bars
     make signoff RESUME_FROM=flat_timing  # from one step, on a build whose earlier steps passed
 
@@ -83,19 +101,31 @@ the assembled netlist, the four-state reset check, the port transcripts against 
 1.2's RTL, flat timing of both levels in every mode at SS and FF with clock arrival and
 `scan_en`, the targets, the feed points, the drop outside the top column and the engine's
 power against release 1.2's. Then the grade's hand-off views are written and checked, its
-top LEF against release 1.1's SHA-1. A grade stops at its first failure without stopping
-the other, and the run ends with each grade's verdict. A grade with rows in
-`signoff/pending` runs without the release bars and ends open.
+top LEF against release 1.1's SHA-1 and every view against release 1.3's. The rectangle
+runs as a third lane: its top is laid out once the 850 MHz slice's views exist, signed off
+once that slice's sign-off has passed, and given the checks that read its layout (scan
+shift, BIST on the netlist, flat timing, targets, feed points, drop, power, hand-off, with
+its slice views compared with the 850 MHz grade's). A lane stops at its first failure
+without stopping the others, and the run ends with each lane's verdict. A level with rows
+in `signoff/pending` runs without the release bars and ends open; rows of own checks are
+keyed by check, outline and grade (`flat_timing@rect-850`).
+The layouts run at 8, 6 and 4 threads (850 MHz, 1 GHz, rectangle), since they repeat
+exactly only at a fixed count, and sign-off at 5, 5 and 4. A step starts only when its
+threads fit beside those of the running steps on the machine's cores (`CORES`, `nproc` by
+default); the gate delays a step and never changes its thread count. The release run took
+1 h 46 min (`runs/release_1v4.rst`).
 
 Each grade builds alone with `GRADE` (`850` by default, or `1ghz`), in `build/` or
-`build/1ghz/`:
+`build/1ghz/`, and the rectangle with `OUTLINE=rect` in `build/rect/`, from the 850 MHz
+slice in `build/` (it builds no slice of its own):
 
 | target | what it does |
 |---|---|
 | `make synth-slice`, `make views-slice`, `make synth-top`, `make route-top` | synthesis, layout and views of one level |
 | `make path-classes-slice`, `make path-classes-top` | the worst setup path of each class at a stage (`CLASS_STAGE=3_place`) |
 | `make checks-slice`, `make checks-top`, `make xcheck`, `make port-transcripts`, `make power-target` | the project's own checks |
-| `make handoff`, `make handoff-check` | the grade's hand-off views and their checks, in `build/handoff/` or `build/1ghz/handoff/` |
+| `make handoff`, `make handoff-check` | the hand-off views and their checks, in `build/handoff/`, `build/1ghz/handoff/` or `build/rect/handoff/` |
+| `make link-lengths-top` | routed length of the slice links and port nets |
 | `make model` | the Murphi protocol models (outside CI) |
 
 Earlier releases build from their own commits, each in a fresh clone with its own
@@ -108,10 +138,17 @@ files.
 
 ## Open
 
-- `scan_en` is a buffer tree of 10 cells in both grades (496.7 ps at 850 MHz), but the
+- The rectangle's hold at FF is its thinnest figure: +6.0 ps at sign-off and +6.0 ps
+  in flat timing (shift and capture), against +9.3 and +6.5 ps in the L. Nothing was done
+  to widen it.
+- The rectangle's layout was tried once. Its floorplan met every target at the first
+  placement and route, so no alternative (ring banks lower, another pin order) was run.
+- `scan_en` is a buffer tree in all three tops (496.7 ps and 10 cells deep at 850 MHz,
+  621.0 ps and 15 at 1 GHz, 516.8 ps and 11 in the rectangle), but the
   tester must still change it at the test clocks' falling edge: launched at the rising
   edge it misses hold by 134.8 ps at FF into the `hclk` chain (flat timing of the 850 MHz
-  grade), since the flow does not repair hold on it.
+  grade; not measured in the rectangle, which keeps the same window), since the flow does
+  not repair hold on it.
 - Hold at FF stays thin: +10.6 / +9.3 ps at 850 MHz (slice / top) and +6.5 ps in flat
   timing; +10.1 / +9.7 ps at 1 GHz. The 1 GHz grade's flat setup is +7.5 ps (func and bist at SS), its top LVT share 25.9% (only SLVT is capped).
 - The clock gates' enables that come from slice outputs at the top are judged only by
@@ -145,9 +182,9 @@ the simulator and the equivalence checker are reached through the make variables
 
 | document | content |
 |---|---|
-| `doc/plan.rst` | the specification: units, pipeline, memories, floorplan, clocking, power, test, speed grades |
+| `doc/plan.rst` | the specification: units, pipeline, memories, floorplan, the rectangular derivative, clocking, power, test, speed grades |
 | `doc/interface.rst` | ports, links, registers and the outcome wherever requests meet |
 | `doc/design_review.rst` | the review findings with their fixes and tests |
 | `doc/verification.rst` | the testbench's runs and what each covers |
-| `doc/integration.rst` | notes for chip integration, and how to choose a grade |
+| `doc/integration.rst` | notes for chip integration, and how to choose a grade and an outline |
 | `runs/` | the run table and a record of each run that decided something |
