@@ -137,4 +137,5 @@ sign-off, the four-state reset check, the port transcripts) ran in the L lanes a
 repeated. Every own check also rejected its bad case.
 
 Not run here: the Murphi models (``make model``), and CI, which ran separately on a clean
-clone (``README.md``, Building).
+clone of 92614be (the release's sources with this record and the README) in 695 s with an
+empty ``HOME`` and nothing beside it.

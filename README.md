@@ -86,7 +86,8 @@ with its gates, its placed netlist proved equal to the RTL, and sign-off's early
 synthesis and early check of the L top and of the rectangle; and for the 1 GHz grade the lock, design and bench checks
 of both levels, the slice through global placement with its floorplan and constraint gates,
 and the early check of both levels. It prints each step's time and one line of totals, and
-took 491 s (8.2 minutes) on a clean checkout of e02806d with an empty `HOME`, with a sign-off run of the 1 GHz top beside it.
+took 695 s (11.6 minutes) on a clean checkout of 92614be with an empty `HOME`, with nothing
+beside it.
 
 The sign-off of both grades, outside CI, is:
 
