@@ -166,7 +166,7 @@ handoff_logged = mkdir -p $(dir $(2)); $(1) > $(2) 2>&1; status=$$?; \
 .PHONY: handoff-check handoff-check-manifest handoff-check-lef handoff-check-gds handoff-check-liberty \
         handoff-check-sdc handoff-check-arcs
 ifeq ($(OUTLINE),rect)
-HANDOFF_RELEASE_CHECKS ?= handoff-check-slice
+HANDOFF_RELEASE_CHECKS ?= handoff-check-slice handoff-check-views
 else
 HANDOFF_RELEASE_CHECKS ?= handoff-check-release handoff-check-views
 endif
@@ -329,12 +329,14 @@ handoff-check-release: $(HANDOFF_DIR)/tpf_top.lef
 	@$(call reject,$(call handoff_release,$(HANDOFF_RELEASE)/notch.lef), \
 	  ^FAIL handoff release: LEF differs from the recorded SHA-1,$(HANDOFF_RELEASE)/lef_case.log)
 
-# AGAINST RELEASE 1.3
-# Each grade's views must be release 1.3's, whose SHA-1 runs/release_1v3_views_850.sha1
-# and runs/release_1v3_views_1ghz.sha1 record from a build of that release. Every build
+# AGAINST THE RECORDED VIEWS
+# Each L grade's views must be release 1.3's, whose SHA-1 runs/release_1v3_views_850.sha1
+# and runs/release_1v3_views_1ghz.sha1 record from a build of that release, and the
+# rectangle's must be release 1.4's (runs/release_1v4_views_rect.sha1). Every build
 # writes its own dates into the GDS and the SPEF, so those are zeroed or left out before
-# hashing. The bad case is the grade's views with one delay of the slow slice Liberty changed.
-HANDOFF_1V3_SHA1   ?= runs/release_1v3_views_$(GRADE).sha1
+# hashing. The bad cases are the views with one delay of the slow slice Liberty changed,
+# and a record that cannot be read.
+HANDOFF_VIEWS_SHA1   ?= $(if $(filter rect,$(OUTLINE)),runs/release_1v4_views_rect.sha1,runs/release_1v3_views_$(GRADE).sha1)
 HANDOFF_VIEWS_CHECK = $(HANDOFF_CHECK)/views
 HANDOFF_CHANGED     = $(HANDOFF_VIEWS_CHECK)/changed
 
@@ -344,12 +346,12 @@ handoff_views_sha1 = python3 scripts/view_sha1.py --check $(2) $(1)
 # The folder is read as it stands and no view is remade, so that a view missing from it
 # fails by name.
 handoff-check-views:
-	@$(call handoff_logged,$(call handoff_views_sha1,$(HANDOFF_DIR),$(HANDOFF_1V3_SHA1)),$(HANDOFF_VIEWS_CHECK)/views.log)
+	@$(call handoff_logged,$(call handoff_views_sha1,$(HANDOFF_DIR),$(HANDOFF_VIEWS_SHA1)),$(HANDOFF_VIEWS_CHECK)/views.log)
 	@rm -rf $(HANDOFF_CHANGED) && mkdir -p $(HANDOFF_CHANGED)
 	@ln -s $(abspath $(filter-out %/tpf_slice_slow.lib,$(handoff_views))) $(HANDOFF_CHANGED)/
 	@sed -f tests/cases/handoff_views_changed/number.sed $(HANDOFF_DIR)/tpf_slice_slow.lib \
 	  > $(HANDOFF_CHANGED)/tpf_slice_slow.lib
-	@$(call reject,$(call handoff_views_sha1,$(HANDOFF_CHANGED),$(HANDOFF_1V3_SHA1)), \
+	@$(call reject,$(call handoff_views_sha1,$(HANDOFF_CHANGED),$(HANDOFF_VIEWS_SHA1)), \
 	  ^FAIL handoff views: tpf_slice_slow.lib differs,$(HANDOFF_VIEWS_CHECK)/changed_case.log)
 	@$(call reject,$(call handoff_views_sha1,$(HANDOFF_DIR),tests/cases/handoff_views_record/unread.sha1), \
 	  ^FAIL handoff views: .* line 3 is not,$(HANDOFF_VIEWS_CHECK)/record_case.log)
