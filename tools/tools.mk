@@ -5,6 +5,7 @@ PNR           ?= laypnr
 PNR_FLAGS     ?= -exit -no_init
 SIM           ?= poppy
 SIM_FLAGS     ?= sim
+SIM_JOB_FLAGS ?= --threads 1 --build-threads 1  # one thread a simulation where checks run several
 EQCHECK       ?= eqcheck
 EQCHECK_FLAGS ?=
 
