@@ -37,7 +37,8 @@ reject = mkdir -p $(dir $(3)); \
   echo "bad case rejected, as it must be"
 
 .PHONY: checks-slice checks-top scan-shift-slice scan-shift-top xcheck flat-timing-slice flat-timing \
-        targets-slice targets-top feed-points-top drop-report-top bist-netlist port-transcripts
+        targets-slice targets-top feed-points-top drop-report-top bist-netlist port-transcripts \
+        port-transcripts-record
 checks-slice: scan-shift-slice xcheck flat-timing-slice targets-slice
 checks-top: scan-shift-top flat-timing targets-top feed-points-top drop-report-top bist-netlist
 
@@ -140,22 +141,48 @@ xcheck:
 
 # PORT TRANSCRIPTS
 # Every bench run on the reference release's RTL, a git revision, and on rtl/, each port of
-# the top recorded at every edge of its clock; the two transcripts must agree at every edge.
-# The bad case holds the prefetch data register while no beat loads, which the bench's own
-# checks do not see.
-PORT_REFERENCE ?= 0d1a8d7
-PORT_JOBS      ?= 6
-PORT_DIR       := $(CHECKS_DIR)/port_transcripts
-PORT_CASE      := tests/cases/port_transcript_data_held
+# the top recorded at every edge of its clock and each port of every slice instance at every
+# clk_core edge; the transcripts must agree at every edge. The first bad case holds the
+# prefetch data register while no beat loads, which the bench's own checks do not see. The
+# second keeps a walker's clock gate shut while its depth is not 1, which holds fine_depth at
+# the slices while fine_valid is low and shows at no port of the top. The third leaves the
+# trained counter without a reset, which the bench sees only from an unknown start. The
+# fourth adds an output to the slice.
+PORT_REFERENCE  ?= 0d1a8d7
+PORT_JOBS       ?= 6
+PORT_AGAINST    ?=
+PORT_DIR        := $(CHECKS_DIR)/port_transcripts
+PORT_RECORD     ?= $(PORT_DIR)/transcripts.sha1
+PORT_CASE       := tests/cases/port_transcript_data_held
+PORT_DEPTH_CASE := tests/cases/port_transcript_depth_held
+PORT_RESET_CASE := tests/cases/port_transcript_counter_unreset
+PORT_PORT_CASE  := tests/cases/port_transcript_slice_port
 
-port_transcripts = python3 scripts/port_transcripts.py --design designs/tpf_top$(GRADE_SUFFIX).json \
-  --reference $(PORT_REFERENCE) --models $(CELL_MODELS) $(addprefix --model ,$(SCAN_SRAM_MODELS)) \
-  --sim "$(SIM) $(SIM_FLAGS)" -j $(PORT_JOBS) --timeout $(CHECK_TIMEOUT)
+port_transcripts_new = python3 scripts/port_transcripts.py --design designs/tpf_top$(GRADE_SUFFIX).json \
+  --models $(CELL_MODELS) $(addprefix --model ,$(SCAN_SRAM_MODELS)) \
+  --sim "$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" -j $(PORT_JOBS) --timeout $(CHECK_TIMEOUT)
+port_transcripts = $(port_transcripts_new) --reference $(PORT_REFERENCE)
 
 port-transcripts:
-	$(port_transcripts) --work $(PORT_DIR)/rtl
+	$(port_transcripts) $(if $(PORT_AGAINST),--against $(PORT_AGAINST)) --work $(PORT_DIR)/rtl
 	@$(call reject,$(port_transcripts) --patch $(PORT_CASE)/tpf_issue.patch --work $(PORT_DIR)/case, \
 	  ^FAIL port_transcripts workload: clk_core edge [0-9]+ .*: pf_line reference,$(PORT_DIR)/case.log)
+	@$(call reject,$(port_transcripts) --patch $(PORT_DEPTH_CASE)/tpf_history.patch --work $(PORT_DIR)/depth_case, \
+	  ^FAIL port_transcripts workload: clk_core edge [0-9]+ .*: u_slice[0-3]\.fine_depth reference, \
+	  $(PORT_DIR)/depth_case.log)
+	@$(call reject,$(port_transcripts) --patch $(PORT_RESET_CASE)/tpf_core_regs.patch --run workload \
+	  --work $(PORT_DIR)/reset_case, \
+	  ^FAIL port_transcripts workload: new: the bench failed with [0-9]+ errors,$(PORT_DIR)/reset_case.log)
+	@$(call reject,$(port_transcripts) --patch $(PORT_PORT_CASE)/tpf_slice.patch --work $(PORT_DIR)/port_case, \
+	  ^FAIL port_transcripts: the ports of tpf_slice changed,$(PORT_DIR)/port_case.log)
+
+# The new RTL's transcripts of every run, as a record for later releases to compare with
+# (PORT_AGAINST). The bad case compares the held fine_depth with the record.
+port-transcripts-record:
+	$(port_transcripts_new) --record $(PORT_RECORD) --work $(PORT_DIR)/record
+	@$(call reject,$(port_transcripts_new) --patch $(PORT_DEPTH_CASE)/tpf_history.patch --against $(PORT_RECORD) \
+	  --run workload --work $(PORT_DIR)/record_case, \
+	  ^FAIL port_transcripts workload: u_slice[0-3]/clk_core differs from the record,$(PORT_DIR)/record_case.log)
 
 # FLAT TIMING
 # Every mode at both corners, one session each, from the netlists and SPEF files that

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -26,13 +27,13 @@ DOMAINS = (("clk_core", "clk_core"), ("hclk", "hclk"))
 # has run. A bench input driven at the edge and an output that the edge updates can then
 # never race the recorder, whatever order the simulator runs processes in.
 RECORDER = """`timescale 1ns/1ps
-module tpf_port_transcript (
+module @RECORDER@ (
 @PORTS@
 );
 @DOMAINS@
 endmodule
 
-bind @TOP@ tpf_port_transcript u_port_transcript (.*);
+bind @MODULE@ @RECORDER@ u_@RECORDER@ (.*);
 """
 
 DOMAIN = """
@@ -40,7 +41,7 @@ DOMAIN = """
   longint @CLOCK@_edges = 0;
 
   initial begin
-    @CLOCK@_file = $fopen("@CLOCK@.txt", "w");
+    @CLOCK@_file = $fopen(@FILE@, "w");
     $fwrite(@CLOCK@_file, "PORTS @NAMES@\\n");
   end
 
@@ -55,6 +56,11 @@ DOMAIN = """
     $fclose(@CLOCK@_file);
   end
 """
+
+# The slice recorder is bound into every instance, which names its own file after itself.
+SLICE = "tpf_slice"
+SLICE_RECORDER = "tpf_slice_transcript"
+SLICE_SUFFIX = f".u_{SLICE_RECORDER}.clk_core.txt"
 
 
 def fail(message):
@@ -102,37 +108,60 @@ def tree_files(folder, design_name, fallback):
     return files
 
 
-def top_ports(files, top, work):
-    """Ports of the top as [(name, direction, width)], read by the open synthesis tool."""
-    source = next((path for path in files if re.search(rf"^\s*module\s+{top}\b", path.read_text(), flags=re.M)), None)
+def module_ports(files, module, work):
+    """Ports of a module as [(name, direction, width)], read by the open synthesis tool."""
+    source = next((path for path in files if re.search(rf"^\s*module\s+{module}\b", path.read_text(), flags=re.M)),
+                  None)
     if source is None:
-        fail(f"no file defines module {top}")
-    output = work / f"{top}_ports.json"
+        fail(f"no file defines module {module}")
+    output = work / f"{module}_ports.json"
     result = subprocess.run(["yosys", "-q", "-p", f"read_verilog -lib -sv {source}; write_json {output}"],
                             capture_output=True, text=True)
     if result.returncode != 0 or not output.is_file():
-        fail(f"the ports of {top} in {source} could not be read: {result.stderr.strip()[:300]}")
-    module = json.loads(output.read_text())["modules"].get(top)
-    if not module or not module.get("ports"):
-        fail(f"{source} gives {top} no ports")
-    return [(name, port["direction"], len(port["bits"])) for name, port in module["ports"].items()]
+        fail(f"the ports of {module} in {source} could not be read: {result.stderr.strip()[:300]}")
+    found = json.loads(output.read_text())["modules"].get(module)
+    if not found or not found.get("ports"):
+        fail(f"{source} gives {module} no ports")
+    return [(name, port["direction"], len(port["bits"])) for name, port in found["ports"].items()]
 
 
-# RECORDER
-def write_recorder(path, top, ports):
+def same_ports(module, ports):
+    if ports["reference"] == ports["new"]:
+        return
+    gone = sorted(set(ports["reference"]) - set(ports["new"]))
+    added = sorted(set(ports["new"]) - set(ports["reference"]))
+    fail(f"the ports of {module} changed: reference only {gone}, new only {added}")
+
+
+# RECORDERS
+def recorder(module, name, ports, domains):
+    """A recorder bound into module, with domains as [(clock, file name expression, members)]."""
+    declarations = ",\n".join(f"  input {f'[{width - 1}:0] ' if width > 1 else ''}{port}" for port, _, width in ports)
+    text = ""
+    for clock, file_name, members in domains:
+        text += (DOMAIN.replace("@CLOCK@", clock).replace("@FILE@", file_name)
+                 .replace("@NAMES@", " ".join(f"{port}:{width}" for port, width in members))
+                 .replace("@FORMATS@", " ".join("%b" for _ in members))
+                 .replace("@SAMPLES@", ", ".join(f"$sampled({port})" for port, _ in members)))
+    return (RECORDER.replace("@PORTS@", declarations).replace("@DOMAINS@", text)
+            .replace("@MODULE@", module).replace("@RECORDER@", name))
+
+
+def write_recorders(folder, top, ports, slice_ports):
     names = [name for name, _, _ in ports]
     missing = [name for name in AHB_PORTS + TEST_PORTS + ("clk_core",) if name not in names]
     if missing:
         fail(f"{top} has no port {', '.join(missing)}")
-    declarations = ",\n".join(f"  input {f'[{width - 1}:0] ' if width > 1 else ''}{name}" for name, _, width in ports)
-    domains = ""
-    for clock, _ in DOMAINS:
-        members = domain_ports(ports, clock)
-        domains += (DOMAIN.replace("@CLOCK@", clock)
-                    .replace("@NAMES@", " ".join(f"{name}:{width}" for name, width in members))
-                    .replace("@FORMATS@", " ".join("%b" for _ in members))
-                    .replace("@SAMPLES@", ", ".join(f"$sampled({name})" for name, _ in members)))
-    path.write_text(RECORDER.replace("@PORTS@", declarations).replace("@DOMAINS@", domains).replace("@TOP@", top))
+    if "clk_core" not in [name for name, _, _ in slice_ports]:
+        fail(f"{SLICE} has no port clk_core")
+    top_path = folder / "tpf_port_transcript.sv"
+    top_path.write_text(recorder(top, "tpf_port_transcript", ports,
+                                 [(clock, f'"{clock}.txt"', domain_ports(ports, clock)) for clock, _ in DOMAINS]))
+    slice_path = folder / f"{SLICE_RECORDER}.sv"
+    slice_path.write_text(recorder(SLICE, SLICE_RECORDER, slice_ports,
+                                   [("clk_core", '$sformatf("%m.clk_core.txt")',
+                                     [(name, width) for name, _, width in slice_ports])]))
+    return [top_path, slice_path]
 
 
 def domain_ports(ports, clock):
@@ -142,11 +171,11 @@ def domain_ports(ports, clock):
 
 
 # RUNS
-def run_name(words):
-    test = next((word.split("=", 1)[1] for word in words if word.startswith("+test=")), None)
-    if not test:
-        fail(f"run '{' '.join(words)}' names no +test=")
-    return test
+def run_name(words, plusarg):
+    name = next((word.split("=", 1)[1] for word in words if word.startswith(f"+{plusarg}=")), None)
+    if not name:
+        fail(f"run '{' '.join(words)}' names no +{plusarg}=")
+    return name
 
 
 def simulate(command, folder, timeout):
@@ -167,19 +196,36 @@ def simulate(command, folder, timeout):
     seconds = time.monotonic() - start
     output = log.read_text(errors="replace")
     summary = re.search(r"^(\d+) errors, (\d+) core cycles", output, flags=re.M)
-    lines = output.splitlines()
+    lines = [line.strip() for line in output.splitlines() if line.strip()]
     if summary is None:
         problem = f"the bench did not finish (simulator exit {status})"
     elif status != 0:
         problem = f"simulator exit {status}"
-    elif "BENCH PASS" not in lines or "BENCH FAIL" in lines:
+    elif "BENCH FAIL" in lines:
         problem = f"the bench failed with {summary[1]} errors"
+    elif lines[-1] != "BENCH PASS":
+        problem = f"the bench did not end with BENCH PASS but with '{lines[-1][:80]}'"
     else:
         problem = ""
     return {"problem": problem, "seconds": seconds, "cycles": int(summary[2]) if summary else None}
 
 
 # TRANSCRIPTS
+def run_transcripts(folder, top):
+    """{level: path} of a run's transcripts, the top's and one a slice instance, and a problem."""
+    levels = {f"{top}/{clock}": folder / f"{clock}.txt" for clock, _ in DOMAINS}
+    problem = ""
+    for path in sorted(folder.glob(f"*{SLICE_SUFFIX}")):
+        instance = path.name[:-len(SLICE_SUFFIX)].rsplit(".", 1)[-1]
+        level = f"{instance}/clk_core"
+        if level in levels:
+            problem = f"two {SLICE} instances are named {instance}"
+        levels[level] = path
+    if not any(path.name.endswith(SLICE_SUFFIX) for path in levels.values()):
+        problem = f"no {SLICE} instance wrote a transcript"
+    return levels, problem
+
+
 def read_header(path):
     with open(path) as text:
         first = text.readline().split()
@@ -202,26 +248,34 @@ def transcript_end(path):
     return edges, end
 
 
-def check_transcript(path, who, clock):
+def digest(path):
+    sha1 = hashlib.sha1()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            sha1.update(block)
+    return sha1.hexdigest()
+
+
+def check_transcript(path, who, level):
     if not path.is_file():
-        return f"{who} wrote no {clock} transcript"
+        return f"{who} wrote no {level} transcript"
     if read_header(path) is None:
-        return f"{who}'s {clock} transcript has no port list"
+        return f"{who}'s {level} transcript has no port list"
     edges, end = transcript_end(path)
     if edges == 0:
-        return f"{who}'s {clock} transcript is empty"
+        return f"{who}'s {level} transcript is empty"
     if end is None:
-        return f"{who}'s {clock} transcript is cut short after edge {edges - 1} (no END line)"
+        return f"{who}'s {level} transcript is cut short after edge {edges - 1} (no END line)"
     if end[0] != edges:
-        return f"{who}'s {clock} transcript holds {edges} edges, its END line {end[0]}"
+        return f"{who}'s {level} transcript holds {edges} edges, its END line {end[0]}"
     return ""
 
 
-def first_difference(reference, new, clock):
+def first_difference(reference, new, clock, prefix=""):
     """The first edge at which the two transcripts differ, as a message, or ''."""
     names = read_header(reference)
     if names != read_header(new):
-        return f"{clock} port lists differ"
+        return f"{clock} port lists of {prefix or 'the top'} differ"
     with open(reference) as left, open(new) as right:
         left.readline()
         right.readline()
@@ -233,7 +287,7 @@ def first_difference(reference, new, clock):
                 return ""
             if one.startswith("END") or two.startswith("END"):
                 longer = "new RTL" if one.startswith("END") else "reference"
-                return (f"{clock} edge {edge}: the {longer}'s transcript goes on, the other ends "
+                return (f"{clock} edge {edge}: {prefix}the {longer}'s transcript goes on, the other ends "
                         f"({one.split()[2] if one.startswith('END') else two.split()[2]} ps)")
             if one == two:
                 edge += 1
@@ -241,21 +295,62 @@ def first_difference(reference, new, clock):
             left_fields = one.split()
             right_fields = two.split()
             if left_fields[1] != right_fields[1]:
-                return f"{clock} edge {edge} at {left_fields[1]} ps in the reference, {right_fields[1]} ps in the new RTL"
+                return (f"{clock} edge {edge} at {left_fields[1]} ps in the reference, {right_fields[1]} ps "
+                        f"in the new RTL")
             differing = [(name, a, b) for (name, _), a, b in zip(names, left_fields[2:], right_fields[2:]) if a != b]
             name, a, b = differing[0]
             others = f" (and {', '.join(item[0] for item in differing[1:])})" if len(differing) > 1 else ""
-            return (f"{clock} edge {edge} ({int(left_fields[1]) / 1000:.3f} ns): {name} reference {a} "
+            return (f"{clock} edge {edge} ({int(left_fields[1]) / 1000:.3f} ns): {prefix}{name} reference {a} "
                     f"new {b}{others}")
+
+
+# RECORDS
+# A record holds the setup, each run's plusargs, and for each run and level the SHA-1 of the
+# new RTL's transcript and its number of edges. It names no path and no date.
+def read_record(path):
+    if not Path(path).is_file():
+        fail(f"no record {path}")
+    setup = None
+    plusargs = {}
+    entries = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "setup":
+            setup = " ".join(fields[1:])
+        elif fields[0] == "plusargs" and len(fields) >= 2:
+            plusargs[fields[1]] = " ".join(fields[2:])
+        elif len(fields) == 4 and re.fullmatch(r"[0-9a-f]{40}", fields[2]) and fields[3].isdigit():
+            entries[(fields[0], fields[1])] = (fields[2], int(fields[3]))
+        else:
+            fail(f"{path} line {number} is not a record line: {line.strip()[:120]}")
+    if setup is None or not entries:
+        fail(f"{path} holds no setup line or no transcript")
+    return setup, plusargs, entries
+
+
+def write_record(path, setup, runs, entries):
+    lines = [f"setup {setup}"] + [f"plusargs {name} {shlex.join(words)}" for name, words in runs.items()]
+    lines += [f"{run} {level} {sha1} {edges}" for (run, level), (sha1, edges) in entries.items()]
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design description with the clocks and the bench's run list")
-    parser.add_argument("--reference", required=True, help="git revision whose rtl/ is the reference")
+    parser.add_argument("--reference", help="git revision whose rtl/ is the reference")
+    parser.add_argument("--against", help="record of an earlier run to compare the new RTL's transcripts with")
+    parser.add_argument("--record", help="write the new RTL's transcripts as a record to this file")
     parser.add_argument("--repo", default=".", help="checkout whose rtl/ is the new RTL and whose history holds the reference")
     parser.add_argument("--patch", help="patch applied to the copy of the new RTL")
-    parser.add_argument("--run", action="append", default=[], help="+test= value of a run, all runs without it")
+    parser.add_argument("--bench-design", help="design description whose bench runs, in place of --design's")
+    parser.add_argument("--bench-top", help="bench top module in place of the description's")
+    parser.add_argument("--bench-file", action="append", default=[], help="bench file, in place of the description's")
+    parser.add_argument("--plusargs", action="append", default=[], help="plusargs of a run, in place of the run list")
+    parser.add_argument("--name-plusarg", default="test", help="plusarg whose value names a run")
+    parser.add_argument("--run", action="append", default=[], help="name of a run, all runs without it")
     parser.add_argument("--period-ns", type=float, help="clk_core period in place of the design's")
     parser.add_argument("--models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--model", action="append", default=[], help="SRAM simulation model")
@@ -263,16 +358,26 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command line, files added")
     parser.add_argument("-j", "--jobs", type=int, default=4, help="simulations side by side")
     parser.add_argument("--timeout", type=int, default=900, help="seconds a simulation")
+    parser.add_argument("--keep", action="store_true", help="keep the transcripts of runs that passed")
     args = parser.parse_args()
     start = time.monotonic()
+    if not (args.reference or args.against or args.record):
+        fail("give a reference revision, a record to compare with or a record to write")
 
-    for path in args.model + [args.design]:
+    # BENCH AND RUNS
+    for path in args.model + [args.design] + ([args.bench_design] if args.bench_design else []):
         if not Path(path).is_file():
             fail(f"no file {path}")
     design = json.loads(Path(args.design).read_text())
-    bench = design.get("bench")
-    if not bench or not bench.get("files") or not bench.get("top") or not bench.get("plusargs"):
-        fail(f"{args.design} describes no bench or no runs")
+    bench = dict(json.loads(Path(args.bench_design or args.design).read_text()).get("bench") or {})
+    if args.bench_top:
+        bench["top"] = args.bench_top
+    if args.bench_file:
+        bench["files"] = args.bench_file
+    if args.plusargs:
+        bench["plusargs"] = args.plusargs
+    if not bench.get("files") or not bench.get("top") or not bench.get("plusargs"):
+        fail("no bench top, bench files or runs are given")
     if bench.get("data"):
         fail(f"the bench reads data files ({', '.join(bench['data'])}), which this check does not stage")
     for path in bench["files"]:
@@ -289,51 +394,76 @@ def main():
     runs = {}
     for entry in bench["plusargs"]:
         words = shlex.split(entry)
-        runs[run_name(words)] = words
+        name = run_name(words, args.name_plusarg)
+        if name in runs:
+            fail(f"two runs are named {name}")
+        runs[name] = words
     for name in args.run:
         if name not in runs:
-            fail(f"the run list holds no +test={name}")
+            fail(f"the run list holds no +{args.name_plusarg}={name}")
     if args.run:
         runs = {name: runs[name] for name in args.run}
+
+    # The setup names what a transcript depends on besides the RTL and the plusargs.
+    setup = f"bench {bench['top']} clk_core_ns {core_period:g} hclk_ns {clocks['hclk']:g}"
+    if args.against:
+        record_setup, record_plusargs, record = read_record(args.against)
+        if record_setup != setup:
+            fail(f"{args.against} was made with '{record_setup}', this run is '{setup}'")
+        recorded_runs = {run for run, _ in record}
+        unknown = sorted(set(runs) - recorded_runs)
+        if unknown:
+            fail(f"{args.against} holds no run {', '.join(unknown)}")
+        if not args.run and recorded_runs != set(runs):
+            fail(f"{args.against} also holds {', '.join(sorted(recorded_runs - set(runs)))}, which the run list lacks")
+        for name, words in runs.items():
+            if record_plusargs.get(name) != shlex.join(words):
+                fail(f"{args.against} ran {name} with '{record_plusargs.get(name)}', the run list with "
+                     f"'{shlex.join(words)}'")
 
     # RTL TREES
     work = Path(args.work).resolve()
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    commit = extract_reference(args.repo, args.reference, work / "reference")
-    copy_new(args.repo, work / "new", args.patch)
     design_name = Path(args.design).name
-    trees = {"reference": tree_files(work / "reference", design_name, design["files"]),
-             "new": tree_files(work / "new", design_name, design["files"])}
-    changed = sorted({path.name for path in trees["reference"]} ^ {path.name for path in trees["new"]}
-                     | {new.name for new in trees["new"] for old in trees["reference"]
-                        if new.name == old.name and new.read_bytes() != old.read_bytes()})
-    print(f"port_transcripts: reference {args.reference} ({commit[:12]}) against the new RTL"
-          f"{' with ' + args.patch if args.patch else ''}, {len(changed)} RTL files differ"
-          f"{': ' + ' '.join(changed) if changed else ''}")
+    trees = {}
+    if args.reference:
+        commit = extract_reference(args.repo, args.reference, work / "reference")
+        trees["reference"] = tree_files(work / "reference", design_name, design["files"])
+    copy_new(args.repo, work / "new", args.patch)
+    trees["new"] = tree_files(work / "new", design_name, design["files"])
+    if args.reference:
+        changed = sorted({path.name for path in trees["reference"]} ^ {path.name for path in trees["new"]}
+                         | {new.name for new in trees["new"] for old in trees["reference"]
+                            if new.name == old.name and new.read_bytes() != old.read_bytes()})
+        print(f"port_transcripts: reference {args.reference} ({commit[:12]}) against the new RTL"
+              f"{' with ' + args.patch if args.patch else ''}, {len(changed)} RTL files differ"
+              f"{': ' + ' '.join(changed) if changed else ''}")
+    if args.against:
+        print(f"port_transcripts: the new RTL{' with ' + args.patch if args.patch else ''} against the record "
+              f"{args.against}")
 
-    ports = {}
-    for tree, files in trees.items():
-        ports[tree] = top_ports(files, design["top"], work / tree)
-    if ports["reference"] != ports["new"]:
-        gone = sorted(set(ports["reference"]) - set(ports["new"]))
-        added = sorted(set(ports["new"]) - set(ports["reference"]))
-        fail(f"the ports of {design['top']} changed: reference only {gone}, new only {added}")
+    ports = {tree: module_ports(files, design["top"], work / tree) for tree, files in trees.items()}
+    slice_ports = {tree: module_ports(files, SLICE, work / tree) for tree, files in trees.items()}
+    if args.reference:
+        same_ports(design["top"], ports)
+        same_ports(SLICE, slice_ports)
     print(f"port_transcripts: {len(ports['new'])} ports of {design['top']}, "
-          f"{sum(width for _, _, width in ports['new'])} bits, clk_core {core_period} ns, hclk {clocks['hclk']} ns, "
-          f"{len(runs)} runs, {args.jobs} side by side")
+          f"{sum(width for _, _, width in ports['new'])} bits, {len(slice_ports['new'])} ports of each {SLICE}, "
+          f"{sum(width for _, _, width in slice_ports['new'])} bits, clk_core {core_period} ns, "
+          f"hclk {clocks['hclk']} ns, bench {bench['top']}, {len(runs)} runs, {args.jobs} side by side")
 
     # FILE LISTS
     timescale = work / "timescale.v"
     timescale.write_text(f"`timescale {bench.get('timescale', '1ns/1ps')}\n")
-    recorder = work / "tpf_port_transcript.sv"
-    write_recorder(recorder, design["top"], ports["new"])
+    recorders = write_recorders(work, design["top"], ports["new"], slice_ports["new"])
     lists = {}
     for tree, files in trees.items():
         lines = [f"+incdir+{os.path.abspath(path)}" for path in bench.get("inc", [])]
         lines += [str(path) for path in [timescale] + seq_models] + [os.path.abspath(path) for path in args.model]
-        lines += [str(path) for path in files] + [os.path.abspath(path) for path in bench["files"]] + [str(recorder)]
+        lines += [str(path) for path in files] + [os.path.abspath(path) for path in bench["files"]]
+        lines += [str(path) for path in recorders]
         lists[tree] = work / tree / "files.f"
         lists[tree].write_text("\n".join(lines) + "\n")
 
@@ -353,33 +483,63 @@ def main():
 
     # COMPARISON
     failed = 0
+    written = {}
     for name in runs:
         problems = []
         differences = []
-        counts = []
         for tree in trees:
             if results[(name, tree)]["problem"]:
                 problems.append(f"{tree}: {results[(name, tree)]['problem']}, log {work / tree / name / 'sim.log'}")
-        for clock, _ in DOMAINS:
-            paths = {tree: work / tree / name / f"{clock}.txt" for tree in trees}
-            broken = [check_transcript(paths[tree], tree, clock) for tree in trees]
+        levels = {}
+        for tree in trees:
+            levels[tree], problem = run_transcripts(work / tree / name, design["top"])
+            if problem:
+                problems.append(f"{tree}: {problem}")
+        if args.reference and set(levels["reference"]) != set(levels["new"]):
+            problems.append(f"the reference wrote {' '.join(sorted(levels['reference']))}, the new RTL "
+                            f"{' '.join(sorted(levels['new']))}")
+        if args.against:
+            recorded = sorted(level for run, level in record if run == name)
+            if recorded != sorted(levels["new"]):
+                problems.append(f"the record holds {' '.join(recorded)}, the new RTL wrote "
+                                f"{' '.join(sorted(levels['new']))}")
+        for level in sorted(levels["new"], key=lambda item: (not item.startswith(design["top"] + "/"), item)):
+            clock = level.split("/")[1]
+            instance = level.split("/")[0]
+            paths = {tree: levels[tree].get(level, work / tree / name / "absent") for tree in trees}
+            broken = [check_transcript(paths[tree], tree, level) for tree in trees]
             problems += [problem for problem in broken if problem]
             if any(broken):
                 continue
-            difference = first_difference(paths["reference"], paths["new"], clock)
-            if difference:
-                differences.append(difference)
-            edges = transcript_end(paths["reference"])[0]
-            counts.append(f"{edges} {clock} edges")
+            if args.reference:
+                prefix = "" if instance == design["top"] else f"{instance}."
+                difference = first_difference(paths["reference"], paths["new"], clock, prefix)
+                if difference:
+                    differences.append(difference)
+            edges = transcript_end(paths["new"])[0]
+            written[(name, level)] = (digest(paths["new"]), edges)
+            if args.against and (name, level) in record and record[(name, level)] != written[(name, level)]:
+                sha1, count = record[(name, level)]
+                differences.append(f"{level} differs from the record: SHA-1 {written[(name, level)][0][:12]} of "
+                                   f"{edges} edges, recorded {sha1[:12]} of {count}")
             # The bench counts its own clk_core edges, and may stop one short of the recorder.
             for tree in trees:
                 cycles = results[(name, tree)].get("cycles")
-                if clock == "clk_core" and cycles is not None and abs(transcript_end(paths[tree])[0] - cycles) > 1:
-                    problems.append(f"{tree}'s clk_core transcript holds {transcript_end(paths[tree])[0]} edges, "
-                                    f"the bench counted {cycles}")
+                count = transcript_end(paths[tree])[0]
+                if clock == "clk_core" and cycles is not None and abs(count - cycles) > 1:
+                    problems.append(f"{tree}'s {level} transcript holds {count} edges, the bench counted {cycles}")
         seconds = max(results[(name, tree)]["seconds"] for tree in trees)
         if not problems and not differences:
-            print(f"PASS port_transcripts {name}: {' and '.join(counts)} equal, {seconds:.0f} s")
+            slices = sorted(level.split("/")[0] for level in levels["new"] if not level.startswith(design["top"] + "/"))
+            judged = " and ".join(["the reference"] * bool(args.reference) + ["the record"] * bool(args.against))
+            top = design["top"]
+            print(f"PASS port_transcripts {name}: {written[(name, top + '/clk_core')][1]} clk_core edges "
+                  f"and {written[(name, top + '/hclk')][1]} hclk edges of {top} and "
+                  f"{' '.join(slices)}{' equal to ' + judged if judged else ' recorded'}, {seconds:.0f} s")
+            if not args.keep:
+                for tree in trees:
+                    for path in levels[tree].values():
+                        path.unlink(missing_ok=True)
             continue
         failed += 1
         for difference in differences:
@@ -392,7 +552,11 @@ def main():
     if failed:
         print(f"FAIL port_transcripts: {failed} of {len(runs)} runs differ or did not finish")
         sys.exit(1)
-    print(f"PASS port_transcripts: {len(runs)} runs, every port equal at every edge")
+    if args.record:
+        write_record(args.record, setup, runs, written)
+        print(f"port_transcripts: {len(written)} transcripts of {len(runs)} runs recorded in {args.record}")
+    print(f"PASS port_transcripts: {len(runs)} runs, every port of {design['top']} and of each {SLICE} "
+          f"{'equal at every edge' if args.reference or args.against else 'recorded'}")
 
 
 if __name__ == "__main__":
