@@ -329,9 +329,9 @@ statement of work, the top's scripts and constraints, and the build of release 1
      - major
      - The walker's gate also opens while its depth is not 1, so the fine lookup flops load
        the same depth in every cycle as before.
-     - a comparison of the slice links over the twelve runs and four seeds, made once while
-       the gates were written and not kept as a check; ``make port-transcripts`` compares
-       the top's ports only
+     - ``make port-transcripts``, which compares every slice instance's ports, and its bad
+       case ``tests/cases/port_transcript_depth_held``, rejected in 10 of the 12 runs at
+       ``u_slice0.fine_depth`` (the top's ports alone pass it)
    * - P4
      - With its load muxes gone and gates added, the slice's netlist made the 54% rule give
        a core of 102.708 x 96.120 um, over the locked die area and wider than the top's L

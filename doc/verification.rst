@@ -605,59 +605,178 @@ grades all 369 registers were in use at some check, and none was unknown while i
 The same replay patch with the gate's enable widened by ``!rst_n`` passes. The check with its
 four bad cases takes 25 to 33 seconds a grade.
 
+The bench's own runs are checked from an unknown start by ``make port-transcripts`` (see
+"Unknown start" under "Port transcripts between releases").
+
 Port transcripts between releases
 ---------------------------------
 
-A release that changes the RTL for power must leave every port as it was, cycle for cycle.
-``make port-transcripts`` runs every run of the bench's run list on two RTL trees, the
-reference release's (``PORT_REFERENCE``, a git revision, 0d1a8d7 for release 1.2) and the
-checkout's ``rtl/``, at the grade's clock periods (``GRADE=1ghz`` for the 1 GHz grade). Both
-trees get the same bench, SRAM models and simulator, and up to ``PORT_JOBS`` simulations run
-side by side.
+A release that changes the RTL for power must leave every port as it was, cycle for cycle,
+at the top and at the links between the top and its slices. ``make port-transcripts`` runs
+every run of the bench's run list on two RTL trees, the reference release's
+(``PORT_REFERENCE``, a git revision, 0d1a8d7 for release 1.2) and the checkout's ``rtl/``, at
+the grade's clock periods (``GRADE=1ghz`` for the 1 GHz grade). Both trees get the same
+bench, SRAM models and simulator, and up to ``PORT_JOBS`` simulations run side by side, each
+on one simulator thread.
 
 A module bound into ``tpf_top`` records every port, inputs and outputs, all bits in four
 states: the AHB-Lite ports at each rising ``hclk`` edge, the other ports at each rising
-``clk_core`` edge, and the test ports at both. Each value is the one sampled just before the
-edge (``$sampled``), which is what the edge's flops take, so neither a bench input driven at
-the edge nor an output that the edge updates can race the recorder. Every output of the RTL
-changes at a rising edge or with an input, so sampling at falling edges too would only add
-the points at which the bench changes its own inputs.
+``clk_core`` edge, and the test ports at both. A second module is bound into ``tpf_slice``,
+so each instance (``u_slice0`` to ``u_slice3``) records all 53 of its ports (428 bits, the
+links in both directions and the test ports) at each rising ``clk_core`` edge into a
+transcript of its own. Each value is the one sampled just before the edge (``$sampled``),
+which is what the edge's flops take, so neither a bench input driven at the edge nor an
+output that the edge updates can race the recorder. Every output of the RTL changes at a
+rising edge or with an input, so sampling at falling edges too would only add the points at
+which the bench changes its own inputs.
 
-The two transcripts of a run must agree at every edge. The check prints the first differing
-edge, the port and both values, and fails on any difference, on a changed port list, on a
-run that timed out or did not end with the bench's summary and ``BENCH PASS``, and on a
-transcript that is empty, lacks its closing line, or holds another number of ``clk_core``
-edges than the bench counted.
+The transcripts of a run must agree at every edge, the top's and each slice instance's. The
+check prints the first differing edge of each transcript with the port and both values, a
+slice port by instance and name::
 
-.. list-table:: Release 1.2 (0d1a8d7) against the same RTL
+   FAIL port_transcripts workload: clk_core edge 2629 (3092.292 ns): u_slice0.fine_depth reference 01 new 11
+
+It also fails on a changed port list of ``tpf_top`` or ``tpf_slice``, on a slice instance
+that one tree has and the other lacks, on a run that timed out, exited with an error or did
+not end with the bench's summary and ``BENCH PASS`` as its last line, and on a transcript that
+is empty, lacks its closing line, or holds another number of ``clk_core`` edges than the
+bench counted. The transcripts of a run that passes are deleted, because the four slice
+transcripts of ``resets`` alone take 73 MB in each tree. Those of a failing run are kept
+under ``build/checks/port_transcripts/``.
+
+Unknown start
+~~~~~~~~~~~~~
+
+The simulator starts every register unknown. We confirmed this with a probe of one 8-bit
+register that no reset reaches: it read ``xxxxxxxx`` at 1 ns and again after a clock edge,
+while the simulator's zero-start option gave ``00000000`` and then ``00000001``. In the bench,
+``pf_valid`` and ``pf_line`` are sampled unknown at the first ``clk_core`` edge of all twelve
+runs.
+
+The check runs the same twelve runs as the sign-off bench, with its plusargs and at the same
+clock periods (``+period_ns`` of the grade's ``clk_core``, and the bench's ``hclk`` of
+2.0 ns), and fails every run that does not end with ``BENCH PASS``. It is therefore also our
+four-state check of every sign-off bench run from an unknown start. The bad case
+``port_transcript_counter_unreset`` shows the difference. It takes the reset away from the
+trained counter. From a zero start ``workload`` passes with the counter reading 3,876, but
+from the unknown start the counter reads back unknown and the bench ends with
+``BENCH FAIL``. Because the case is rejected only from an unknown start, a simulator setting
+that started registers at zero would fail the check's own bad case.
+
+Records
+~~~~~~~
+
+``make port-transcripts-record`` runs the twelve runs on ``rtl/`` alone, at the grade's
+clocks, and writes ``build/checks/port_transcripts/transcripts.sha1`` (``build/1ghz/...``
+for the 1 GHz grade, or ``PORT_RECORD``). A later release compares its transcripts with a
+committed record through ``make port-transcripts PORT_AGAINST=<record>``, which fails a run
+whose transcript differs from the record, and a record whose setup or plusargs differ from
+the run list. A record names no path or date, so the same RTL gives the same file.
+
+.. list-table:: Lines of a record
    :header-rows: 1
 
-   * - grade
-     - runs
-     - ``clk_core`` edges a run
-     - result
-     - wall time on a shared machine (check, with bad case)
-   * - 850 MHz
-     - 12
-     - 5,019 to 36,993
-     - every port equal at every edge
-     - 11 to 15 s, 23 to 30 s
-   * - 1 GHz
-     - 12
-     - 5,049 to 37,385
-     - every port equal at every edge
-     - 10 to 17 s, 19 to 34 s
+   * - line
+     - fields
+   * - ``setup``
+     - bench top and both clock periods in ns (``setup bench tpf_tb clk_core_ns 1.176 hclk_ns 2``)
+   * - ``plusargs``
+     - run name and its plusargs
+   * - transcript
+     - run name, level (``tpf_top/clk_core``, ``tpf_top/hclk``, ``u_slice0/clk_core`` to
+       ``u_slice3/clk_core``), SHA-1 of the transcript and its number of edges
 
-The bad case (``tests/cases/port_transcript_data_held``) loads the prefetch data register
-only when a beat moves into it. The bench passes all twelve runs on it, since it reads
-``pf_line`` only with ``pf_valid``. The check rejects ten of them, ``workload`` first at
-``clk_core`` edge 2,655 on ``pf_line``.
+The run list can come from another design description (``--bench-design``) or be given
+(``--plusargs``, once a run, with ``--bench-top`` and ``--bench-file``), and
+``--name-plusarg`` names the plusarg that names a run. A bench must print the summary line
+``N errors, N core cycles`` and end with ``BENCH PASS``. Its top may hold ``tpf_top`` under
+any instance name, since both recorders are bound by module. A record only tells that a
+transcript differs. The edge and port are found by running the comparison against the
+release's git revision.
+
+The bad case of the record compares the held ``fine_depth`` below with the record in
+``workload``, and is rejected with ``u_slice0/clk_core differs from the record`` for each
+slice instance. We recorded release 1.4's RTL twice in each grade, and both records were
+the same file (SHA-1 ``6c44fcdd97e4`` at 850 MHz, ``3da2afeece59`` at 1 GHz). They are kept
+as ``runs/release_1v4_transcripts_850.sha1`` and ``runs/release_1v4_transcripts_1ghz.sha1``.
+``rtl/`` was compared with the 850 MHz record and with release 1.2 in one run, which passed
+in 19 s (59 s with the bad cases).
+
+Bad cases
+~~~~~~~~~
+
+Each bad case is a patch to a copy of the RTL under ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - case
+     - change
+     - rejected with
+   * - ``port_transcript_data_held``
+     - the prefetch data register loads only when a beat moves into it
+     - ``workload: clk_core edge 2655 ...: pf_line reference`` (10 of 12 runs)
+   * - ``port_transcript_depth_held``
+     - a walker's clock gate no longer opens while its depth is not 1 (review row P3)
+     - ``workload: clk_core edge 2629 ...: u_slice0.fine_depth reference 01 new 11`` (10 of
+       12 runs)
+   * - ``port_transcript_counter_unreset``
+     - the trained counter has no reset (``workload`` only)
+     - ``workload: new: the bench failed with 1 errors``
+   * - ``port_transcript_slice_port``
+     - ``tpf_slice`` gains an output ``init_busy``
+     - ``the ports of tpf_slice changed``
+
+The bench passes all twelve runs on the first two cases. For ``port_transcript_data_held``
+it reads ``pf_line`` only with ``pf_valid``. In ``port_transcript_depth_held`` the idle
+walker's depth is not clocked back to 1, so the fine lookup flops load its last depth. In
+``workload`` the slices see ``fine_depth`` 3 at edge 2,629, where release 1.2 shows 1, with
+``fine_valid`` low. No port of the top shows it. The top-port comparison as it stood at
+fbf17ba passed all twelve runs of this case, and the present check reports only
+``fine_depth``, at all four instances. ``bist_fault`` and ``release`` show no difference on
+it in either grade.
 
 Release 1.2 drives ``pf_line``, ``pf_confidence`` and ``pf_depth`` unknown in four states while
 ``pf_valid`` is low, because the data register follows the merge stage's candidate, valid or
 not. The specification does not say what these ports carry while ``pf_valid`` is low, and
 the check compares them bit for bit, so a clock gate that holds the register between beats
 is reported as a port change.
+
+Results
+~~~~~~~
+
+We ran both grades at commit 95de9cf with ``PORT_JOBS=4`` on a shared machine, one after the
+other.
+
+.. list-table:: Release 1.2 (0d1a8d7) against ``rtl/`` (release 1.3's and 1.4's RTL)
+   :header-rows: 1
+
+   * - grade
+     - runs
+     - ``clk_core`` edges a run
+     - result
+     - wall time (check, with four bad cases)
+   * - 850 MHz
+     - 12
+     - 5,019 to 36,993
+     - every port of the top and of the four slices equal at every edge
+     - 20 s, 61 s
+   * - 1 GHz
+     - 12
+     - 5,049 to 37,385
+     - every port of the top and of the four slices equal at every edge
+     - 21 s, 69 s
+
+Each simulation took 1 to 4 seconds. ``make port-transcripts-record`` took 13 s in each
+grade, its bad case included. Each simulation keeps about two cores busy even on one
+simulator thread, so ``PORT_JOBS=4`` used 5.4 cores on average (CPU time over wall time).
+``PORT_JOBS=2`` used 3.4 and took 31 s and 92 s in the 850 MHz grade. The release run's
+core gate counts six cores for the step.
+
+Not run: a bench other than ``tpf_tb``. The run list options were tried only on
+``tpf_tb`` with two runs given explicitly. ``+test=latency`` gave the full record's lines,
+and ``+test=ahb +seed=3`` gave lines of its own, since the seed changes the stimulus.
 
 Limits
 ------

@@ -125,6 +125,7 @@ slice in `build/` (it builds no slice of its own):
 | `make synth-slice`, `make views-slice`, `make synth-top`, `make route-top` | synthesis, layout and views of one level |
 | `make path-classes-slice`, `make path-classes-top` | the worst setup path of each class at a stage (`CLASS_STAGE=3_place`) |
 | `make checks-slice`, `make checks-top`, `make xcheck`, `make port-transcripts`, `make power-target` | the project's own checks |
+| `make port-transcripts-record` | the port transcripts of the bench's runs as a record for later releases (`PORT_AGAINST`) |
 | `make handoff`, `make handoff-check` | the hand-off views and their checks, in `build/handoff/`, `build/1ghz/handoff/` or `build/rect/handoff/` |
 | `make link-lengths-top` | routed length of the slice links and port nets |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -155,8 +156,9 @@ files.
 - The clock gates' enables that come from slice outputs at the top are judged only by
   sign-off's gating check on the routed top, and `scan_en` is never raised in a bench
   run, so the gates' test enables are covered by scan shift alone.
-- `make port-transcripts` compares the top's ports; the slices' link ports were compared
-  with release 1.2's once while the gates were written, and that comparison is not kept.
+- `make port-transcripts` compares the top's ports and every slice instance's ports with
+  release 1.2's, the slice links since 95de9cf, after release 1.4's run. It is run with the
+  bench's own twelve runs only.
 - Control mutants fell to 15 of 20 in the slice and 17 in the top (bar 14): two survivors
   widen a gate's enable, which no port shows.
 - Three cases of the 1.1 specification have no directed test (rows E4 to E6 of
