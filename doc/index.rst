@@ -10,6 +10,7 @@ Okra-TPF is a temporal-correlation prefetch engine for a memory-side cache, in A
    plan
    interface
    integration
+   building
    verification
    design_review
    model_checking
