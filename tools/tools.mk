@@ -5,6 +5,8 @@ PNR           ?= laypnr
 PNR_FLAGS     ?= -exit -no_init
 SIM           ?= poppy
 SIM_FLAGS     ?= sim
+# Two-state from a random start, as sign-off runs the bench. $(1) seed, $(2) the design's top.
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 EQCHECK       ?= eqcheck
 EQCHECK_FLAGS ?=
 
