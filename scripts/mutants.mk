@@ -1,0 +1,61 @@
+# MUTANT CHECKS
+# Checks bound into the design for what the ports do not show: the March sequence of
+# every BIST engine, the slices' BIST done flags, coarse lookups after a core reset, the
+# trained counter's carry into bit 29 and the clock gates of the BIST engines and walkers
+# in traffic. They run in the bench's workload and bist runs, two-state from a random start
+# as sign-off runs the bench. make -j 4 mutant-kills runs every case of a surviving mutant.
+MUTANT_DIR      := $(CHECKS_DIR)/mutants
+MUTANT_CHECKS   := scripts/mutant_checks.sv
+MUTANT_TIMEOUT  ?= 300
+MUTANT_PRESETS  := +check_gates_in_traffic +preset_trained_counter +preset_coarse_queue
+
+mutant_run = SIM="$(SIM) $(SIM_FLAGS)" SIM_START="$(call sim_random_start,1,tpf_top)" MUTANT_MODELS=$(CELL_MODELS) \
+  MUTANT_DESIGN=designs/tpf_top$(GRADE_SUFFIX).json MUTANT_TIMEOUT=$(MUTANT_TIMEOUT) scripts/mutant_run.sh
+
+# $(1) run, $(2) work folder, $(3) more arguments
+mutant_check_run = $(mutant_run) $(2) $(1) --checks $(MUTANT_CHECKS) $(if $(filter workload,$(1)),$(MUTANT_PRESETS)) $(3)
+
+.PHONY: mutant-checks mutant-kills
+mutant-checks: mutant-check-workload mutant-check-bist
+
+mutant-check-%:
+	@$(call logged,$(call mutant_check_run,$*,$(MUTANT_DIR)/rtl_$*),$(MUTANT_DIR)/rtl_$*.log)
+
+# KILLED MUTANTS
+# Each case is sign-off's mutant as a patch to a copy of the RTL, the run that kills it, and
+# the line it must be rejected with. A case killed by the bench runs the bench alone, one
+# killed by a check runs the checks. The killing bench run must pass on rtl/ as well.
+MUTANT_CASES := slice_97 slice_98 slice_100 slice_107 top_5 top_12 top_90 top_93 top_105
+
+MUTANT_RUN_slice_97  := workload
+MUTANT_LINE_slice_97 := ^FAIL coarse lookups .*: lookup 1 started with 0 requested since reset
+MUTANT_RUN_slice_98  := workload
+MUTANT_LINE_slice_98 := ^FAIL gates in traffic: u_slice0.u_bist open in
+MUTANT_RUN_slice_100  := collisions
+MUTANT_LINE_slice_100 := ^ERROR .*feedback queue overflow: [0-9]+ pages raised, but 16 beats were accepted
+MUTANT_BENCH_slice_100 := 1
+MUTANT_RUN_slice_107  := bist
+MUTANT_LINE_slice_107 := ^FAIL march tpf_tb.dut.u_slice0.u_bist.u_rec0.u_march_check: operation 1:
+MUTANT_RUN_top_5  := workload
+MUTANT_LINE_top_5 := ^FAIL trained counter .*no carry into bit 29
+MUTANT_RUN_top_12  := workload
+MUTANT_LINE_top_12 := ^FAIL slice BIST done tpf_tb.dut.u_slice3.u_bist.u_done_check: done high with no start since reset
+MUTANT_RUN_top_90  := workload
+MUTANT_LINE_top_90 := ^FAIL gates in traffic: walker 0 open in
+MUTANT_RUN_top_93  := collisions
+MUTANT_LINE_top_93 := ^ERROR .*feedback queue overflow: [0-9]+ pages raised, but 16 beats were accepted
+MUTANT_BENCH_top_93 := 1
+MUTANT_RUN_top_105  := bist
+MUTANT_LINE_top_105 := ^FAIL march tpf_tb.dut.u_bist.u_odd.u_march_check: done after
+
+mutant_case_run = $(if $(MUTANT_BENCH_$(1)), \
+  $(mutant_run) $(MUTANT_DIR)/$(1) $(MUTANT_RUN_$(1)) --patch tests/cases/mutant_$(1)/rtl.patch, \
+  $(call mutant_check_run,$(MUTANT_RUN_$(1)),$(MUTANT_DIR)/$(1),--patch tests/cases/mutant_$(1)/rtl.patch))
+
+mutant-kills: mutant-checks mutant-bench-collisions $(addprefix mutant-kill-,$(MUTANT_CASES))
+
+mutant-bench-%:
+	@$(call logged,$(mutant_run) $(MUTANT_DIR)/rtl_bench_$* $*,$(MUTANT_DIR)/rtl_bench_$*.log)
+
+mutant-kill-%:
+	@$(call reject,$(call mutant_case_run,$*),$(MUTANT_LINE_$*),$(MUTANT_DIR)/$*.log)
