@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 set -uo pipefail
-usage="usage: SIM=SIMULATOR SIM_START='OPTIONS' MUTANT_MODELS='CELL MODEL FOLDER' mutant_run.sh WORK_DIR RUN [--patch PATCH] [--checks FILE] [+PLUSARG ...]"
+usage="usage: SIM=SIMULATOR SIM_START='OPTIONS' MUTANT_MODELS='CELL MODEL FOLDER' mutant_run.sh WORK_DIR RUN [--patch PATCH] [--checks FILE] [--stimulus FILE TOP] [+PLUSARG ...]"
 if [ $# -lt 2 ] || [ -z "${SIM:-}" ] || [ -z "${MUTANT_MODELS:-}" ]; then
   echo "$usage"
   exit 1
@@ -10,11 +10,14 @@ run=$2
 shift 2
 patch_file=""
 checks=""
+stimulus=""
+top=""
 plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
     --patch) patch_file=$2; shift 2 ;;
     --checks) checks=$2; shift 2 ;;
+    --stimulus) stimulus=$2; top=$3; shift 3 ;;
     +*) plusargs+=("$1"); shift ;;
     *) echo "$usage"; exit 1 ;;
   esac
@@ -32,7 +35,8 @@ mkdir -p "$work"
 [ -f "$design" ] || fail "no design description $design"
 
 # RUN FROM THE DESIGN DESCRIPTION
-# The run's plusargs as the bench list gives them, and both clock periods.
+# The run's plusargs as the bench list gives them, and both clock periods. A stimulus of
+# its own replaces the bench and its run list.
 read_design() {
   python3 - "$design" "$run" "$1" <<'EOF'
 import json, sys
@@ -42,6 +46,8 @@ if what == "files":
     print("\n".join(design["files"]))
 elif what == "bench":
     print("\n".join(design["bench"]["files"]))
+elif what == "top":
+    print(design["bench"]["top"])
 elif what == "plusargs":
     runs = [words for words in design["bench"]["plusargs"] if words.split()[0] == f"+test={run}"]
     if len(runs) != 1:
@@ -49,13 +55,20 @@ elif what == "plusargs":
     print(runs[0])
 else:
     periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
-    print(f"+period_ns={periods['clk_core']} +hclk_period_ns={periods['hclk']}")
+    print(" ".join(f"+{name}={periods[port]}" for name, port in [("period_ns", "clk_core"), ("hclk_period_ns", "hclk")]
+                   if port in periods))
 EOF
 }
 mapfile -t rtl < <(read_design files) || fail "no RTL files in $design"
-mapfile -t bench < <(read_design bench) || fail "no bench files in $design"
-run_words=$(read_design plusargs) || fail "no run $run in $design"
 clock_words=$(read_design clocks) || fail "no clock periods in $design"
+if [ -n "$stimulus" ]; then
+  bench=("$stimulus")
+  run_words=""
+else
+  mapfile -t bench < <(read_design bench) || fail "no bench files in $design"
+  top=$(read_design top) || fail "no bench top in $design"
+  run_words=$(read_design plusargs) || fail "no run $run in $design"
+fi
 
 # PATCHED COPY
 if [ -n "$patch_file" ]; then
@@ -85,16 +98,20 @@ done < "$work/files.f"
 
 # SIMULATION
 # shellcheck disable=SC2086
-timeout "$timeout_s" $SIM -f "$work/files.f" --top tpf_tb $run_words $clock_words ${SIM_START:-} "${plusargs[@]}" \
+timeout "$timeout_s" $SIM -f "$work/files.f" --top "$top" $run_words $clock_words ${SIM_START:-} "${plusargs[@]}" \
   > "$work/sim.log" 2>&1
 status=$?
 grep -E "^(ERROR|FAIL|CHECK)" "$work/sim.log" | head -40
 [ $status -eq 124 ] && fail "simulation ran past $timeout_s s, log $work/sim.log"
-grep -qE "^[0-9]+ errors, [0-9]+ core cycles" "$work/sim.log" || fail "the bench ended early (exit $status), log $work/sim.log"
 grep -q "^FAIL" "$work/sim.log" && fail "a check failed, log $work/sim.log"
-# The checks report after the bench's last line, from their final blocks.
-[ $status -eq 0 ] && grep -q "^BENCH PASS$" "$work/sim.log" && ! grep -q "^BENCH FAIL" "$work/sim.log" \
-  || fail "the bench failed (exit $status), log $work/sim.log"
+if [ -n "$stimulus" ]; then
+  [ $status -eq 0 ] && grep -q "^CHECK " "$work/sim.log" || fail "the stimulus ended early (exit $status), log $work/sim.log"
+else
+  grep -qE "^[0-9]+ errors, [0-9]+ core cycles" "$work/sim.log" || fail "the bench ended early (exit $status), log $work/sim.log"
+  # The checks report after the bench's last line, from their final blocks.
+  [ $status -eq 0 ] && grep -q "^BENCH PASS$" "$work/sim.log" && ! grep -q "^BENCH FAIL" "$work/sim.log" \
+    || fail "the bench failed (exit $status), log $work/sim.log"
+fi
 
 # Every check must have reported, and in BIST every engine must have marched.
 if [ -n "$checks" ]; then

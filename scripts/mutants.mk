@@ -3,20 +3,30 @@
 # every BIST engine, the slices' BIST done flags, coarse lookups after a core reset, the
 # trained counter's carry into bit 29 and the clock gates of the BIST engines and walkers
 # in traffic. They run in the bench's workload and bist runs, two-state from a random start
-# as sign-off runs the bench. make -j 4 mutant-kills runs every case of a surviving mutant.
+# as sign-off runs the bench. A slice alone, its links driven by a stimulus of its own,
+# checks when a forced close is decided. make -j 4 mutant-kills runs every case of a
+# surviving mutant.
 MUTANT_DIR      := $(CHECKS_DIR)/mutants
 MUTANT_CHECKS   := scripts/mutant_checks.sv
 MUTANT_TIMEOUT  ?= 300
 MUTANT_PRESETS  := +check_gates_in_traffic +preset_trained_counter +preset_coarse_queue
 
-mutant_run = SIM="$(SIM) $(SIM_FLAGS)" SIM_START="$(call sim_random_start,1,tpf_top)" MUTANT_MODELS=$(CELL_MODELS) \
-  MUTANT_DESIGN=designs/tpf_top$(GRADE_SUFFIX).json MUTANT_TIMEOUT=$(MUTANT_TIMEOUT) scripts/mutant_run.sh
+MUTANT_SLICE_TB := scripts/slice_close_tb.sv
+
+# $(1) level
+mutant_run_at = SIM="$(SIM) $(SIM_FLAGS)" SIM_START="$(call sim_random_start,1,$(1))" MUTANT_MODELS=$(CELL_MODELS) \
+  MUTANT_DESIGN=designs/$(1)$(GRADE_SUFFIX).json MUTANT_TIMEOUT=$(MUTANT_TIMEOUT) scripts/mutant_run.sh
+mutant_run = $(call mutant_run_at,tpf_top)
+mutant_slice_run = $(call mutant_run_at,tpf_slice) $(1) slice_close --stimulus $(MUTANT_SLICE_TB) tpf_slice_close_tb
 
 # $(1) run, $(2) work folder, $(3) more arguments
 mutant_check_run = $(mutant_run) $(2) $(1) --checks $(MUTANT_CHECKS) $(if $(filter workload,$(1)),$(MUTANT_PRESETS)) $(3)
 
-.PHONY: mutant-checks mutant-kills
-mutant-checks: mutant-check-workload mutant-check-bist
+.PHONY: mutant-checks mutant-kills mutant-check-slice-close
+mutant-checks: mutant-check-workload mutant-check-bist mutant-check-slice-close
+
+mutant-check-slice-close:
+	@$(call logged,$(call mutant_slice_run,$(MUTANT_DIR)/rtl_slice_close),$(MUTANT_DIR)/rtl_slice_close.log)
 
 mutant-check-%:
 	@$(call logged,$(call mutant_check_run,$*,$(MUTANT_DIR)/rtl_$*),$(MUTANT_DIR)/rtl_$*.log)
@@ -25,8 +35,11 @@ mutant-check-%:
 # Each case is sign-off's mutant as a patch to a copy of the RTL, the run that kills it, and
 # the line it must be rejected with. A case killed by the bench runs the bench alone, one
 # killed by a check runs the checks. The killing bench run must pass on rtl/ as well.
-MUTANT_CASES := slice_97 slice_98 slice_100 slice_107 top_5 top_12 top_90 top_93 top_105
+MUTANT_CASES := slice_8 slice_97 slice_98 slice_100 slice_107 top_5 top_12 top_90 top_93 top_105
 
+MUTANT_RUN_slice_8    := slice_close
+MUTANT_LINE_slice_8   := ^FAIL slice close: page 0 opened again
+MUTANT_SLICE_slice_8  := 1
 MUTANT_RUN_slice_97  := workload
 MUTANT_LINE_slice_97 := ^FAIL coarse lookups .*: lookup 1 started with 0 requested since reset
 MUTANT_RUN_slice_98  := workload
@@ -48,9 +61,11 @@ MUTANT_BENCH_top_93 := 1
 MUTANT_RUN_top_105  := bist
 MUTANT_LINE_top_105 := ^FAIL march tpf_tb.dut.u_bist.u_odd.u_march_check: done after
 
-mutant_case_run = $(if $(MUTANT_BENCH_$(1)), \
+mutant_case_run = $(if $(MUTANT_SLICE_$(1)), \
+  $(call mutant_slice_run,$(MUTANT_DIR)/$(1)) --patch tests/cases/mutant_$(1)/rtl.patch, \
+  $(if $(MUTANT_BENCH_$(1)), \
   $(mutant_run) $(MUTANT_DIR)/$(1) $(MUTANT_RUN_$(1)) --patch tests/cases/mutant_$(1)/rtl.patch, \
-  $(call mutant_check_run,$(MUTANT_RUN_$(1)),$(MUTANT_DIR)/$(1),--patch tests/cases/mutant_$(1)/rtl.patch))
+  $(call mutant_check_run,$(MUTANT_RUN_$(1)),$(MUTANT_DIR)/$(1),--patch tests/cases/mutant_$(1)/rtl.patch)))
 
 mutant-kills: mutant-checks mutant-bench-collisions $(addprefix mutant-kill-,$(MUTANT_CASES))
 
@@ -59,3 +74,20 @@ mutant-bench-%:
 
 mutant-kill-%:
 	@$(call reject,$(call mutant_case_run,$*),$(MUTANT_LINE_$*),$(MUTANT_DIR)/$*.log)
+
+# EQUIVALENCE OF A SURVIVOR
+# The case's level synthesized from its patched copy and proved against rtl/ with the
+# level's own job (make mutant-proof MUTANT_PROOF=slice_110). Only a pass proves the
+# mutant equivalent.
+MUTANT_PROOF     ?= slice_110
+MUTANT_PROOF_LVL  = tpf_$(firstword $(subst _, ,$(MUTANT_PROOF)))
+MUTANT_PROOF_DIR  = $(MUTANT_DIR)/proof_$(MUTANT_PROOF)
+
+.PHONY: mutant-proof
+mutant-proof:
+	rm -rf $(MUTANT_PROOF_DIR)
+	mkdir -p $(MUTANT_PROOF_DIR)/copy/rtl
+	cp $(call design_files,$(MUTANT_PROOF_LVL)) $(MUTANT_PROOF_DIR)/copy/rtl/
+	patch -p1 -F0 --no-backup-if-mismatch -d $(MUTANT_PROOF_DIR)/copy < tests/cases/mutant_$(MUTANT_PROOF)/rtl.patch
+	$(call synthesize,$(MUTANT_PROOF_LVL),$(MUTANT_PROOF_DIR)/synth,$(addprefix $(MUTANT_PROOF_DIR)/copy/,$(call design_files,$(MUTANT_PROOF_LVL))))
+	$(call prove,$(MUTANT_PROOF_LVL),$(MUTANT_PROOF_DIR)/synth,$(MUTANT_PROOF_DIR)/eq)
