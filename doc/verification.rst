@@ -182,7 +182,10 @@ Runs
        behind close updates at eight distances; a coarse lookup behind a close update of
        its own slice, in every slice at four distances; four evictions behind four coarse
        lookups, which fill a close update queue exactly. Then a close that takes over a
-       way 0 to 4 cycles before a trigger on the way's old page, checked as legal.
+       way 0 to 4 cycles before a trigger on the way's old page, checked as legal. Last,
+       useful feedback for sixteen pages of slice 0 at confidence 1, one beat a cycle,
+       which overflows the slice's feedback queue: each page's own-page replay must show 1
+       or 2, and as many pages at 2 as beats were accepted less the drops counted.
      - walker, queue and set arbitration
 
 The fault run takes the SRAM models' own plusargs for *N* = 0 to 3:
@@ -378,7 +381,9 @@ copy of the RTL carrying its mutant:
 - a ring BIST engine whose running flag is inverted reports done soon after the start and
   marches on at half speed, so it records a failure from functional read data once BIST
   has ended. The results read again at the end of ``bist`` show it in ``BIST_FAIL`` and
-  ``BIST_ADDR``;
+  ``BIST_ADDR``. Since release 1.3 the ring engines' clock gate closes when BIST ends, so
+  the engine no longer reads functional data afterwards, and the mutant survived again
+  (top mutant 105 below);
 - the index set lock without its cycle A+2 term lets a feedback update start right after
   a missing one on its set, one cycle too early, which the lock cases of ``feedback`` see;
 - a slice BIST engine whose down elements stop after one word (the test ``addr_q == 0``
@@ -387,29 +392,183 @@ copy of the RTL carrying its mutant:
   then reads as passing, with ``BIST_ADDR`` 0 where 60 is expected. The same change in the even ring bank's
   engine and in record way 0's engine fails on the even ring bank and every record way 0.
 
-The mutants that still survive change nothing that the ports show within the
-specification, or need more traffic than a run can give:
+Survivors of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-- bit 29 of the training counter stuck at 0, which takes 2^29 training observations to
-  reach;
-- a slice BIST controller's done flag toggling while held. The top samples the slice done
-  flags only once both ring engines are done, long after the slices' marches end, so at
-  most the cycle in which BIST ends moves by one, and the specification does not fix
-  ``BIST_CYCLES`` to the cycle;
-- in the slice, a BIST engine that writes every word twice in its first element. The
-  second write of 0 leaves the SRAM as the first did, and the slice engines end long
-  before the ring's, so the extra cycles do not reach ``BIST_CYCLES``;
-- the slice's coarse lookup queue not cleared by reset. The lookups it keeps start as soon
-  as the index sweep ends, against an index with no valid entry, so they miss and are not
-  counted, well before ``obs_ready`` rises;
-- the free test of index way 1. A set with way 0 valid and not recently used and way 1
-  invalid cannot be reached, because only the sweep invalidates entries, in both ways, and
-  the first close of a set takes way 0 and sets its recently used bit;
-- the close buffer's room test for forced closes. The mutant lets a forced close be
-  decided while the slice's one buffered close waits for a ring bank, a cycle earlier than
-  the design does. The bench can neither see the buffer nor cause ring bank contention in
-  a chosen cycle, and the specification does not fix the cycle in which a page becomes
-  stale, so the earlier close looks like a count that arrived a cycle sooner.
+Sign-off's default draw left eleven survivors in release 1.4's run, six at the slice and five
+at the top. Two of them are one expression, the feedback queue's shift, drawn in different
+entries. Each survivor is kept as a patch to a copy of the RTL under
+``tests/cases/mutant_<level>_<number>``. Sign-off's bench now kills the feedback queue pair.
+Eight more change nothing that the top's ports show in a run, or need more than a run can
+give, and a check of the project's own kills each of them. One survives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 6 37 35 15
+
+   * - level
+     - number
+     - change
+     - killing test
+     - kind
+   * - slice
+     - 8
+     - room test of the close buffer for forced closes stuck at 1, so a forced close is
+       decided while the one held close is not leaving
+     - slice close stimulus: ``page 0 opened again``
+     - project check
+   * - slice
+     - 97
+     - coarse lookup queue not cleared by reset
+     - coarse lookups after reset, with a lookup queued during reset: ``lookup 1 started
+       with 0 requested since reset``
+     - project check
+   * - slice
+     - 98
+     - slice BIST engine gate open in every cycle
+     - gates in traffic, ``workload``: ``u_slice0.u_bist open in``
+     - project check
+   * - slice
+     - 100
+     - feedback queue entry 1 keeps its value on a push to a full queue, and takes the one
+       above in any other cycle that opens its gate
+     - ``collisions``: ``feedback queue overflow: 9 pages raised, but 16 beats were
+       accepted``
+     - sign-off's bench
+   * - slice
+     - 107
+     - record way 0's March engine writes every word twice in its first element
+     - March sequence, ``bist``: ``operation 1``
+     - project check
+   * - slice
+     - 110
+     - index way 1 never seen as free when a close update chooses its way
+     - none, see below
+     - survivor
+   * - top
+     - 5
+     - bit 29 of the trained counter stuck at 0
+     - trained counter carry, ``workload`` with the counter preset: ``no carry into bit 29``
+     - project check
+   * - top
+     - 12
+     - slice 3's BIST done flag toggles while it is held
+     - slice BIST done, ``workload``: ``done high with no start since reset``
+     - project check
+   * - top
+     - 90
+     - walker 0's clock gate stays open while the walker is idle with depth 1
+     - gates in traffic, ``workload``: ``walker 0 open in``
+     - project check
+   * - top
+     - 93
+     - slice 0's feedback queue entry 2, as slice mutant 100
+     - ``collisions``: ``feedback queue overflow: 8 pages raised, but 16 beats were
+       accepted``
+     - sign-off's bench
+   * - top
+     - 105
+     - the odd ring bank's March engine reads its running flag inverted, its hold
+       included, so it reports done at once and marches at half speed
+     - March sequence, ``bist``: ``done after 0 of 20480 operations``
+     - project check
+
+The feedback queue mutant keeps an entry where a full queue that is pushed without a pop
+must move down, so the entry below it is applied twice and the one above it is lost. Only a
+full queue shows it, and no earlier run filled one while its results were checked line by
+line. The new case in ``collisions`` pushes sixteen beats into slice 0's queue, which
+drains at most every other cycle because each hit writes back two cycles later. Five are
+dropped. The mutant leaves pages at 3 and too few at 2.
+
+Project checks
+~~~~~~~~~~~~~~
+
+``scripts/mutant_checks.sv`` is bound into the design and run with the bench's own
+stimulus, two-state from a random start as sign-off runs the bench. ``make mutant-checks``
+runs it in ``workload`` and ``bist`` on ``rtl/``, and a slice stimulus of its own
+(``scripts/slice_close_tb.sv``). A run fails when the bench fails, a check prints ``FAIL``,
+or a check gives no summary. Each rule comes from the interface specification or the
+plan's power model:
+
+- March sequence, bound to every BIST engine. March C- at one operation a cycle, the first
+  within four cycles of the start, done within eight cycles of the last and never before
+  it. Only written data is compared, since a read's expected value is internal.
+- Slice BIST done, bound to each slice's controller. The slice link's done flag is low from
+  reset until a start, then rises once and stays high until the next start or reset.
+- Coarse lookups, bound to each slice's index. A coarse lookup starts only for a trigger
+  candidate taken since the core reset. No run resets the core in the cycle in which a
+  lookup waits for the banks, so with ``+preset_coarse_queue`` the check puts one lookup
+  into the queue while the initial reset is held.
+- Trained counter, bound to the core registers. With ``+preset_trained_counter`` the
+  counter is moved to 32 below 2^29 after the 64th training observation and moved back
+  after another 512, and it must have carried into bit 29 in between. The bench reads the
+  counters after that, so its own count still holds.
+- Gates in traffic, bound to the top, with ``+check_gates_in_traffic``. From the first cycle
+  with ``obs_ready`` high, in cycles without reset, BIST or test mode, the BIST engines'
+  and BIST controller's gates stay shut, because those registers change only in reset and
+  BIST. A walker's gate may be open in no more cycles than the walker is busy, a trigger
+  waits for a walker, and one more for each walk, in which its depth returns to 1. In
+  ``workload`` the walkers were open in at most 1,790 of 4,462 cycles, against 4,462 for
+  mutant 90.
+- Slice close. A slice alone, its links driven as the sequencer drives them. The close
+  link is held not ready while the slice holds the close of an eviction, and a page is then
+  made 3,840 positions old. Its forced close must wait until the held close leaves, so an
+  observation of the page in between appends and the page's close carries three lines.
+
+The checks have limits, which we note here:
+
+- The walker rule is a count over the run. A gate that opens in other cycles than the
+  rule's, but no more often, passes. Gates other than the BIST engines' and the walkers'
+  are not judged.
+- The coarse lookup check and the counter check rest on presets, not on states that the
+  bench reaches.
+- No run of the top reached a slice that holds one close while its close link is not ready,
+  which needs two closes of one slice to wait for a ring bank. The slice close stimulus
+  drives that state at the slice's pins, and whether ring bank contention can bring it
+  about at the top was not shown.
+- In four states, without a random start, mutants 97 and 100 also drive ``pf_valid``
+  unknown in most runs, from queue entries that were never written. Sign-off's two-state
+  bench does not see that.
+
+``make -j 4 mutant-kills`` runs the project checks and the ``collisions`` run on ``rtl/``,
+then every killed case on its patched copy, each of which must fail with the line in
+``scripts/mutants.mk``. On a shared machine it took 39 seconds, and 37 seconds with
+``GRADE=1ghz``, whose design descriptions give the 1 GHz clock. CI runs it in the 1 GHz
+grade's function lane.
+
+Sign-off judges only from its bench, so its figures still count the mutants that project
+checks kill as survivors. With the new ``collisions`` case, ``signoff run
+signoff/tpf_slice.toml --only lock,design,bench,mutants -j 4`` at 13a567d and the same run
+of the top at 4933069 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutants, all
+     - mutants, control
+     - survivors
+   * - ``tpf_slice``
+     - 29 of 30 (two more proved equivalent)
+     - 16 of 20 (one more proved equivalent)
+     - 8, 97, 98, 107, 110
+   * - ``tpf_top``
+     - 28 of 30 (three more proved equivalent)
+     - 18 of 20
+     - 5, 12, 90, 105
+
+Both grades' bench checks (``signoff run signoff/tpf_top.toml --only lock,design,bench``
+and the same for ``signoff/tpf_top_1ghz.toml``) passed with all twelve runs, in 9.4 and 7.8
+seconds of simulation.
+
+Mutant 110 needs a set whose way 0 is valid and not recently used while way 1 is invalid.
+The sweep invalidates both ways together and nothing else invalidates an entry. The first
+close of a set takes way 0 and sets its recently used bit, and only a close that takes way 1
+clears that bit, which leaves way 1 valid. The state therefore cannot be reached, and with
+the index SRAMs bypassed in test mode their read data is not specified. The equivalence
+checker compares the SRAM macros at their pins, with their read data free, so it cannot see
+this, and ``make mutant-proof MUTANT_PROOF=slice_110`` ends with a difference
+(``runs/mutant_proofs.rst``). The mutant stays a survivor.
 
 Random start states
 -------------------

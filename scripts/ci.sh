@@ -55,12 +55,13 @@ top_lane() {
 
 # 1 GHZ GRADE
 # Function of both levels' configurations, then the slice through global placement with
-# its gates, and both levels' early sign-off.
+# its gates, and both levels' early sign-off. The mutant checks share the function lane.
 grade_function_lane() {
   step grade_function grade_slice_function signoff run signoff/tpf_slice_1ghz.toml --only lock,design,bench \
     -j "$LANE_THREADS" --out build/ci/slice_1ghz_function
   step grade_function grade_top_function  signoff run signoff/tpf_top_1ghz.toml --only lock,design,bench \
     -j "$LANE_THREADS" --out build/ci/top_1ghz_function
+  step grade_function mutant_kills make -j "$LANE_THREADS" mutant-kills
 }
 
 grade_layout_lane() {

@@ -84,7 +84,7 @@ It runs five lanes side by side at pinned thread counts: sign-off's lock, design
 coverage and mutant checks on the 850 MHz top; the slice's synthesis and global placement
 with its gates, its placed netlist proved equal to the RTL, and sign-off's early check; the
 synthesis and early check of the L top and of the rectangle; and for the 1 GHz grade the lock, design and bench checks
-of both levels, the slice through global placement with its floorplan and constraint gates,
+of both levels with the project's mutant checks after them, the slice through global placement with its floorplan and constraint gates,
 and the early check of both levels. It prints each step's time and one line of totals, and
 took 695 s (11.6 minutes) on a clean checkout of 92614be with an empty `HOME`, with nothing
 beside it.
@@ -158,7 +158,10 @@ files.
 - `make port-transcripts` compares the top's ports; the slices' link ports were compared
   with release 1.2's once while the gates were written, and that comparison is not kept.
 - Control mutants fell to 15 of 20 in the slice and 17 in the top (bar 14): two survivors
-  widen a gate's enable, which no port shows.
+  widen a gate's enable, which no port shows. Of release 1.4's eleven survivors the bench
+  now kills the feedback queue pair, and checks bound into the design (`make mutant-kills`)
+  kill eight more, these two among them. Slice mutant 110 survives, because no input
+  reaches the index state it changes.
 - Three cases of the 1.1 specification have no directed test (rows E4 to E6 of
   `doc/design_review.rst`), and the bench cannot see whether a configuration transfer is
   in flight.
