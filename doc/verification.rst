@@ -526,9 +526,9 @@ The checks have limits, which we note here:
   which needs two closes of one slice to wait for a ring bank. The slice close stimulus
   drives that state at the slice's pins, and whether ring bank contention can bring it
   about at the top was not shown.
-- In four states, without a random start, mutants 97 and 100 also drive ``pf_valid``
-  unknown in most runs, from queue entries that were never written. Sign-off's two-state
-  bench does not see that.
+- In four states, without a random start, mutant 97 also drives ``pf_valid`` unknown in
+  every run and mutant 100 in ``contention``, from queue entries that were never written.
+  Sign-off's two-state bench does not see that.
 
 ``make -j 4 mutant-kills`` runs the project checks and the ``collisions`` run on ``rtl/``,
 then every killed case on its patched copy, each of which must fail with the line in

@@ -338,3 +338,13 @@ and fix.
      - 0
      -
      - ``release_1v4.rst``
+   * - surviving slice mutant 110 against the RTL, at 4933069
+     - slice
+     - synthesis and equivalence, a difference at the index macros' pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutant_proofs.rst``
