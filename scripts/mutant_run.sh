@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 set -uo pipefail
-usage="usage: SIM=SIMULATOR SIM_START='OPTIONS' MUTANT_MODELS='CELL MODEL FOLDER' mutant_run.sh WORK_DIR RUN [--patch PATCH] [--checks FILE] [--stimulus FILE TOP] [+PLUSARG ...]"
+usage="usage: SIM=SIMULATOR SIM_START='OPTIONS' MUTANT_MODELS='CELL MODEL FOLDER' mutant_run.sh WORK_DIR RUN [--patch PATCH] [--checks FILE] [--stimulus FILE TOP] [--bench-patch PATCH] [+PLUSARG ...]"
 if [ $# -lt 2 ] || [ -z "${SIM:-}" ] || [ -z "${MUTANT_MODELS:-}" ]; then
   echo "$usage"
   exit 1
@@ -12,12 +12,14 @@ patch_file=""
 checks=""
 stimulus=""
 top=""
+bench_patch=""
 plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
     --patch) patch_file=$2; shift 2 ;;
     --checks) checks=$2; shift 2 ;;
     --stimulus) stimulus=$2; top=$3; shift 3 ;;
+    --bench-patch) bench_patch=$2; shift 2 ;;
     +*) plusargs+=("$1"); shift ;;
     *) echo "$usage"; exit 1 ;;
   esac
@@ -36,7 +38,8 @@ mkdir -p "$work"
 
 # RUN FROM THE DESIGN DESCRIPTION
 # The run's plusargs as the bench list gives them, and both clock periods. A stimulus of
-# its own replaces the bench and its run list.
+# its own replaces the bench and its run list, and a run that a bench patch adds is named
+# by its test alone.
 read_design() {
   python3 - "$design" "$run" "$1" <<'EOF'
 import json, sys
@@ -67,7 +70,11 @@ if [ -n "$stimulus" ]; then
 else
   mapfile -t bench < <(read_design bench) || fail "no bench files in $design"
   top=$(read_design top) || fail "no bench top in $design"
-  run_words=$(read_design plusargs) || fail "no run $run in $design"
+  if [ -n "$bench_patch" ]; then
+    run_words=+test=$run
+  else
+    run_words=$(read_design plusargs) || fail "no run $run in $design"
+  fi
 fi
 
 # PATCHED COPY
@@ -80,6 +87,17 @@ if [ -n "$patch_file" ]; then
   done
   patch -p1 -F0 --forward --no-backup-if-mismatch -d "$work/copy" < "$patch_file" > "$work/patch.log" 2>&1 \
     || { cat "$work/patch.log"; fail "$patch_file does not apply to the RTL"; }
+fi
+
+if [ -n "$bench_patch" ]; then
+  [ -f "$bench_patch" ] || fail "no patch $bench_patch"
+  mkdir -p "$work/copy/tb"
+  for index in "${!bench[@]}"; do
+    cp "${bench[$index]}" "$work/copy/tb/" || fail "no file ${bench[$index]}"
+    bench[$index]=$work/copy/tb/$(basename "${bench[$index]}")
+  done
+  patch -p1 -F0 --forward --no-backup-if-mismatch -d "$work/copy" < "$bench_patch" > "$work/bench_patch.log" 2>&1 \
+    || { cat "$work/bench_patch.log"; fail "$bench_patch does not apply to the bench"; }
 fi
 
 # FILE LIST
