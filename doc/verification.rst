@@ -522,10 +522,11 @@ The checks have limits, which we note here:
   are not judged.
 - The coarse lookup check and the counter check rest on presets, not on states that the
   bench reaches.
-- No run of the top reached a slice that holds one close while its close link is not ready,
-  which needs two closes of one slice to wait for a ring bank. The slice close stimulus
-  drives that state at the slice's pins, and whether ring bank contention can bring it
-  about at the top was not shown.
+- No run of the bench reaches a slice that holds one close while its close link is not
+  ready and a page of it is stale, the state in which mutant 8 decides early. The close
+  contention run below reaches it at the top. What the ports then show depends on the
+  cycle in which the sequencer takes the held close, which the specification does not
+  give at the slice link, so the state is checked at the slice's pins instead.
 - In four states, without a random start, mutant 97 also drives ``pf_valid`` unknown in
   every run and mutant 100 in ``contention``, from queue entries that were never written.
   Sign-off's two-state bench does not see that.
@@ -560,6 +561,41 @@ of the top at 4933069 gave:
 Both grades' bench checks (``signoff run signoff/tpf_top.toml --only lock,design,bench``
 and the same for ``signoff/tpf_top_1ghz.toml``) passed with all twelve runs, in 9.4 and 7.8
 seconds of simulation.
+
+Close path under ring bank contention
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While looking for the state of mutant 8 at the top we found that the RTL can drop a ring
+write, which the interface specification rules out (Page table: the ring write is never
+dropped, and Slice links: ``close_`` is never dropped). ``make close-contention`` runs the
+case from ``tests/cases/close_ring_contention``, a patch to a copy of the bench that adds
+one run:
+
+- slice 2 and slice 1 open twelve pages each, at positions of one parity, interleaved with
+  pages of slice 3;
+- slice 3 alone opens pages until slice 2's pages are 3,840 positions behind the count;
+- slice 1 then opens twelve pages in twelve cycles, so it evicts its twelve old pages, one a
+  cycle, while slice 2's stale pages are closed by force, one every two cycles.
+
+Every one of these closes wants the same ring bank, which writes one word a cycle and takes
+slices in turn. Slice 1's closes back up through the sequencer's two-entry link buffer into
+the slice's four-entry close buffer, and a fifth waiting close pushes the oldest out. The
+close unit's assertion then stops the run:
+
+.. code-block:: text
+
+   ERROR: rtl/tpf_close.v:81: [ProcAssertFail] immediate assertion failed
+          Time: 7022484  Scope: tpf_tb.dut.u_slice1.u_close
+
+Slice 1 handed 11 of its 12 closes to the sequencer. We moved the start of slice 1's
+evictions against slice 2's first stale position: starting with 4, 5, 6, 8 or 10 of slice 2's
+positions already stale dropped a close every time, and with 2 or fewer, or before the
+first, none was dropped. Nothing in the bench's own checks failed, since the same traffic
+also drops index updates, which the specification allows, and no trigger was checked line
+by line over those pages. Sign-off's build command for the bench does not turn assertions
+on, so the run would pass there. The RTL is left as it is, the case stays out of CI and
+fails today, and the fix (room for the evictions that can wait behind a ring bank, or an
+eviction held back while the buffer is full) is open.
 
 Mutant 110 needs a set whose way 0 is valid and not recently used while way 1 is invalid.
 The sweep invalidates both ways together and nothing else invalidates an entry. The first
