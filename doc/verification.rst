@@ -589,8 +589,8 @@ close unit's assertion then stops the run:
 
 Slice 1 handed 11 of its 12 closes to the sequencer. We moved the start of slice 1's
 evictions against slice 2's first stale position: starting with 4, 5, 6, 8 or 10 of slice 2's
-positions already stale dropped a close every time, and with 2 or fewer, or before the
-first, none was dropped. Nothing in the bench's own checks failed, since the same traffic
+positions already stale dropped a close every time, and with 2, or with none yet stale,
+none was dropped (3 and 1 were not tried). Nothing in the bench's own checks failed, since the same traffic
 also drops index updates, which the specification allows, and no trigger was checked line
 by line over those pages. Sign-off's build command for the bench does not turn assertions
 on, so the run would pass there. The RTL is left as it is, the case stays out of CI and

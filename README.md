@@ -162,6 +162,10 @@ files.
   now kills the feedback queue pair, and checks bound into the design (`make mutant-kills`)
   kill eight more, these two among them. Slice mutant 110 survives, because no input
   reaches the index state it changes.
+- A slice's close buffer can drop a ring write when its evictions wait behind another
+  slice's forced closes at one ring bank, which the specification rules out. `make
+  close-contention` shows it with the close unit's assertion, and the fix is open
+  (Verification, section Coverage and mutants).
 - Three cases of the 1.1 specification have no directed test (rows E4 to E6 of
   `doc/design_review.rst`), and the bench cannot see whether a configuration transfer is
   in flight.
