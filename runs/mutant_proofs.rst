@@ -9,15 +9,11 @@ prove the mutant equivalent.
 
 ``make mutant-proof MUTANT_PROOF=slice_110`` synthesizes the slice from a copy of the RTL
 with the case's patch and proves it against ``rtl/`` with the slice's own equivalence job,
-as ``make equiv-slice`` proves the synthesized slice. The run at 4933069 found a difference
-in 16 seconds:
-
-.. code-block:: text
-
-   Found difference for PO: u_index.u_way0.u_sram.g_macro.u_macro.wd_in[22] (index 0)
-   diagnosis: suspect: u_close/write_way_q$_DFF_P_ (DFFHQNx1_ASAP7_75t_R) net at its data,
-     should be the complement of the golden's u_close.chosen_way; a change here can mend all
-   Verdict: NOT-EQUIVALENT (exit 1)
+as ``make equiv-slice`` proves the synthesized slice. The run at 4933069 ended in 16
+seconds with a difference (exit 1). It found the first differing output at bit 22 of index
+way 0's write data (``u_index.u_way0.u_sram.g_macro.u_macro.wd_in[22]``), and named the
+close unit's way register (``u_close/write_way_q``) as the point where the two designs part.
+The checker's own lines are kept with its job in the tools folder.
 
 The checker compares the SRAM macros at their pins and takes their read data as free
 inputs. A read word of way 0 valid and not recently used, with way 1 invalid, is therefore
