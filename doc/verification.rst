@@ -604,7 +604,7 @@ clears that bit, which leaves way 1 valid. The state therefore cannot be reached
 the index SRAMs bypassed in test mode their read data is not specified. The equivalence
 checker compares the SRAM macros at their pins, with their read data free, so it cannot see
 this, and ``make mutant-proof MUTANT_PROOF=slice_110`` ends with a difference
-(``runs/mutant_proofs.rst``). The mutant stays a survivor.
+(run record Equivalence of surviving mutants). The mutant stays a survivor.
 
 Random start states
 -------------------
