@@ -474,7 +474,7 @@ give, and a check of the project's own kills each of them. One survives.
      - project check
 
 The feedback queue mutant keeps an entry where a full queue that is pushed without a pop
-must move down, so the entry below it is applied twice and the one above it is lost. Only a
+must move down, so the entry's own beat is applied twice and the beat above it is lost. Only a
 full queue shows it, and no earlier run filled one while its results were checked line by
 line. The new case in ``collisions`` pushes sixteen beats into slice 0's queue, which
 drains at most every other cycle because each hit writes back two cycles later. Five are
