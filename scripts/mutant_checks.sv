@@ -367,6 +367,71 @@ module tpf_gate_check #(
 
 endmodule
 
+// CLOSE UPDATE WAY
+// A close update writes the way that holds the page's tag, else an invalid way (way 0
+// first), else the way whose recently used bit is 0. The way is judged against the two
+// words read in cycle A, where the rule gives one way. Both resets and test mode are
+// judged alike, since in test mode the words come from the collars' capture registers.
+module tpf_close_way_check (
+  input        clk,
+  input        rst_n,
+  input        b_valid_q,
+  input [1:0]  b_kind_q,
+  input [17:0] b_tag_q,
+  input [33:0] read_word0,
+  input [33:0] read_word1,
+  input        write_valid,
+  input        write_way
+);
+
+  bit reset_seen = 1'b0;
+  bit pending = 1'b0;
+  bit expected = 1'b0;
+  int judged = 0;
+  int failures = 0;
+
+  function automatic int rule(bit [33:0] word0, bit [33:0] word1, bit [17:0] tag);
+    bit hit0 = word0[33] && word0[32:15] == tag;
+    bit hit1 = word1[33] && word1[32:15] == tag;
+    if (hit0)
+      return 0;
+    if (hit1)
+      return 1;
+    if (!word0[33])
+      return 0;
+    if (!word1[33])
+      return 1;
+    if (word0[0] != word1[0])
+      return word0[0] ? 1 : 0;
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin
+    int way;
+    if (!rst_n) begin
+      reset_seen = 1'b1;
+      pending = 1'b0;
+    end else if (reset_seen) begin
+      if (pending) begin
+        judged++;
+        if (!write_valid || write_way != expected) begin
+          failures++;
+          if (failures <= 3)
+            $display("FAIL close way %m: write of way %0d (valid %0d), the words read give way %0d", write_way,
+                     write_valid, expected);
+        end
+      end
+      way = rule(read_word0, read_word1, b_tag_q);
+      pending = b_valid_q && b_kind_q == 2'd1 && way >= 0;
+      expected = (way == 1);
+    end
+  end
+
+  final
+    $display("CHECK close way %m: %0d closes judged, %0d failures", judged, failures);
+
+endmodule
+
 // BINDINGS
 bind tpf_bist_engine tpf_march_check #(
   .ADDR_BITS (ADDR_BITS),
@@ -410,4 +475,16 @@ bind tpf_top tpf_gate_check #(
   .hresetn    (hresetn),
   .test_mode  (test_mode),
   .obs_ready  (obs_ready)
+);
+
+bind tpf_slice tpf_close_way_check u_close_way_check (
+  .clk         (clk_core),
+  .rst_n       (rst_n),
+  .b_valid_q   (u_index.b_valid_q),
+  .b_kind_q    (u_index.b_kind_q),
+  .b_tag_q     (u_index.b_tag_q),
+  .read_word0  (u_index.read_word0),
+  .read_word1  (u_index.read_word1),
+  .write_valid (u_close.write_valid),
+  .write_way   (u_close.write_way)
 );

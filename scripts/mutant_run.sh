@@ -133,7 +133,7 @@ fi
 
 # Every check must have reported, and in BIST every engine must have marched.
 if [ -n "$checks" ]; then
-  for kind in "march" "slice BIST done" "coarse lookups" "trained counter" "gates in traffic"; do
+  for kind in "march" "slice BIST done" "coarse lookups" "trained counter" "gates in traffic" "close way"; do
     grep -q "^CHECK $kind " "$work/sim.log" || fail "the $kind check did not report, log $work/sim.log"
   done
   if [ "$run" = bist ] && grep -q "^CHECK march .*: 0 marches" "$work/sim.log"; then

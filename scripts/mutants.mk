@@ -1,9 +1,9 @@
 # MUTANT CHECKS
 # Checks bound into the design for what the ports do not show: the March sequence of
 # every BIST engine, the slices' BIST done flags, coarse lookups after a core reset, the
-# trained counter's carry into bit 29 and the clock gates of the BIST engines and walkers
-# in traffic. They run in the bench's workload and bist runs, two-state from a random start
-# as sign-off runs the bench. A slice alone, its links driven by a stimulus of its own,
+# trained counter's carry into bit 29, the clock gates of the BIST engines and walkers in
+# traffic and the way each close update writes. They run in the bench's workload, bist and
+# resets runs, two-state from a random start as sign-off runs the bench. A slice alone, its links driven by a stimulus of its own,
 # checks when a forced close is decided. make -j 4 mutant-kills runs every case of a
 # surviving mutant.
 MUTANT_DIR      := $(CHECKS_DIR)/mutants
@@ -23,7 +23,7 @@ mutant_slice_run = $(call mutant_run_at,tpf_slice) $(1) slice_close --stimulus $
 mutant_check_run = $(mutant_run) $(2) $(1) --checks $(MUTANT_CHECKS) $(if $(filter workload,$(1)),$(MUTANT_PRESETS)) $(3)
 
 .PHONY: mutant-checks mutant-kills mutant-check-slice-close
-mutant-checks: mutant-check-workload mutant-check-bist mutant-check-slice-close
+mutant-checks: mutant-check-workload mutant-check-bist mutant-check-resets mutant-check-slice-close
 
 mutant-check-slice-close:
 	@$(call logged,$(call mutant_slice_run,$(MUTANT_DIR)/rtl_slice_close),$(MUTANT_DIR)/rtl_slice_close.log)
@@ -35,7 +35,7 @@ mutant-check-%:
 # Each case is sign-off's mutant as a patch to a copy of the RTL, the run that kills it, and
 # the line it must be rejected with. A case killed by the bench runs the bench alone, one
 # killed by a check runs the checks. The killing bench run must pass on rtl/ as well.
-MUTANT_CASES := slice_8 slice_97 slice_98 slice_100 slice_107 top_5 top_12 top_90 top_93 top_105
+MUTANT_CASES := slice_8 slice_97 slice_98 slice_100 slice_107 slice_110 top_5 top_12 top_90 top_93 top_105
 
 MUTANT_RUN_slice_8    := slice_close
 MUTANT_LINE_slice_8   := ^FAIL slice close: page 0 opened again
@@ -49,6 +49,8 @@ MUTANT_LINE_slice_100 := ^ERROR .*feedback queue overflow: [0-9]+ pages raised, 
 MUTANT_BENCH_slice_100 := 1
 MUTANT_RUN_slice_107  := bist
 MUTANT_LINE_slice_107 := ^FAIL march tpf_tb.dut.u_slice0.u_bist.u_rec0.u_march_check: operation 1:
+MUTANT_RUN_slice_110  := resets
+MUTANT_LINE_slice_110 := ^FAIL close way .*: write of way 0 \(valid 1\), the words read give way 1
 MUTANT_RUN_top_5  := workload
 MUTANT_LINE_top_5 := ^FAIL trained counter .*no carry into bit 29
 MUTANT_RUN_top_12  := workload
