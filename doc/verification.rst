@@ -399,8 +399,8 @@ Sign-off's default draw left eleven survivors in release 1.4's run, six at the s
 at the top. Two of them are one expression, the feedback queue's shift, drawn in different
 entries. Each survivor is kept as a patch to a copy of the RTL under
 ``tests/cases/mutant_<level>_<number>``. Sign-off's bench now kills the feedback queue pair.
-Eight more change nothing that the top's ports show in a run, or need more than a run can
-give, and a check of the project's own kills each of them. One survives.
+The other nine change nothing that the top's ports show in a run, or need more than a run
+can give, and a check of the project's own kills each of them.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +443,9 @@ give, and a check of the project's own kills each of them. One survives.
    * - slice
      - 110
      - index way 1 never seen as free when a close update chooses its way
-     - none, see below
-     - survivor
+     - close update way, ``resets`` in test mode: ``write of way 0 (valid 1), the words read
+       give way 1``
+     - project check
    * - top
      - 5
      - bit 29 of the trained counter stuck at 0
@@ -485,7 +486,7 @@ Project checks
 
 ``scripts/mutant_checks.sv`` is bound into the design and run with the bench's own
 stimulus, two-state from a random start as sign-off runs the bench. ``make mutant-checks``
-runs it in ``workload`` and ``bist`` on ``rtl/``, and a slice stimulus of its own
+runs it in ``workload``, ``bist`` and ``resets`` on ``rtl/``, and a slice stimulus of its own
 (``scripts/slice_close_tb.sv``). A run fails when the bench fails, a check prints ``FAIL``,
 or a check gives no summary. Each rule comes from the interface specification or the
 plan's power model:
@@ -510,6 +511,9 @@ plan's power model:
   waits for a walker, and one more for each walk, in which its depth returns to 1. In
   ``workload`` the walkers were open in at most 1,790 of 4,462 cycles, against 4,462 for
   mutant 90.
+- Close update way, bound to each slice. A close update writes the way that holds the
+  page's tag, else an invalid way (way 0 first), else the way whose recently used bit is
+  0, judged against the two words read in its cycle A wherever the rule names one way.
 - Slice close. A slice alone, its links driven as the sequencer drives them. The close
   link is held not ready while the slice holds the close of an eviction, and a page is then
   made 3,840 positions old. Its forced close must wait until the held close leaves, so an
@@ -533,7 +537,7 @@ The checks have limits, which we note here:
 
 ``make -j 4 mutant-kills`` runs the project checks and the ``collisions`` run on ``rtl/``,
 then every killed case on its patched copy, each of which must fail with the line in
-``scripts/mutants.mk``. On a shared machine it took 39 seconds, and 37 seconds with
+``scripts/mutants.mk``. On a shared machine it took 62 seconds, and 59 seconds with
 ``GRADE=1ghz``, whose design descriptions give the 1 GHz clock. CI runs it in the 1 GHz
 grade's function lane.
 
@@ -598,13 +602,17 @@ fails today, and the fix (room for the evictions that can wait behind a ring ban
 eviction held back while the buffer is full) is open.
 
 Mutant 110 needs a set whose way 0 is valid and not recently used while way 1 is invalid.
-The sweep invalidates both ways together and nothing else invalidates an entry. The first
-close of a set takes way 0 and sets its recently used bit, and only a close that takes way 1
-clears that bit, which leaves way 1 valid. The state therefore cannot be reached, and with
-the index SRAMs bypassed in test mode their read data is not specified. The equivalence
-checker compares the SRAM macros at their pins, with their read data free, so it cannot see
-this, and ``make mutant-proof MUTANT_PROOF=slice_110`` ends with a difference
-(run record Equivalence of surviving mutants). The mutant stays a survivor.
+In functional mode no input reaches it. The sweep invalidates both ways together and
+nothing else invalidates an entry. The first close of a set takes way 0 and sets its
+recently used bit, and only a close that takes way 1 clears that bit, which leaves way 1
+valid. We first tried to prove the mutant equivalent. The equivalence checker compares the
+SRAM macros at their pins, with their read data free, so ``make mutant-proof
+MUTANT_PROOF=slice_110`` ended with a difference (run record Equivalence of surviving
+mutants). In test mode, though, the index reads come from the collars' capture registers,
+and the test mode part of ``resets`` gives a close update such words in three of the four
+slices. The close update way check sees the mutant write way 0 there. Whether the
+bench's later changes to ``resets`` keep that traffic is not known, and ``make
+mutant-kills`` fails if the case is no longer rejected.
 
 Random start states
 -------------------

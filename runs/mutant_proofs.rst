@@ -1,8 +1,8 @@
 Equivalence of surviving mutants
 ================================
 
-Of release 1.4's surviving mutants, slice mutant 110 is the one that no test of ours
-kills. It leaves index way 1 never free when a close update chooses its way, which matters
+Of release 1.4's surviving mutants, slice mutant 110 was the one that no test of ours
+killed at first. It leaves index way 1 never free when a close update chooses its way, which matters
 only for a set whose way 0 is valid and not recently used while way 1 is invalid. No input
 reaches that state (Verification, section Coverage and mutants), so we tried to
 prove the mutant equivalent.
@@ -31,4 +31,7 @@ into the SRAMs, which the proof does not model.
      - slice from the patched copy against ``rtl/``, SRAM macros at their pins
      - difference at index way 0's write data (exit 1), so not proved
 
-The mutant stays a survivor. A proof that modelled the SRAMs' contents was not tried.
+The mutant was not proved equivalent, and a proof that modelled the SRAMs' contents was
+not tried. It is killed instead by a check of the close update's way in test mode, where
+the index reads come from the collars' capture registers (Verification, section Coverage
+and mutants).

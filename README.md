@@ -160,7 +160,8 @@ files.
 - Control mutants fell to 15 of 20 in the slice and 17 in the top (bar 14): two survivors
   widen a gate's enable, which no port shows. Of release 1.4's eleven survivors the bench
   now kills the feedback queue pair, and checks bound into the design (`make mutant-kills`)
-  kill eight more, these two among them. Slice mutant 110 survives, because no input
+  kill the other nine, these two among them. Sign-off's own figures still count those nine,
+  and slice mutant 110 is killed only through test-mode traffic, since no functional input
   reaches the index state it changes.
 - A slice's close buffer can drop a ring write when its evictions wait behind another
   slice's forced closes at one ring bank, which the specification rules out. `make
