@@ -2,10 +2,10 @@ Equivalence of surviving mutants
 ================================
 
 Of release 1.4's surviving mutants, slice mutant 110 was the one that no test of ours
-killed at first. It leaves index way 1 never free when a close update chooses its way, which matters
-only for a set whose way 0 is valid and not recently used while way 1 is invalid. No input
-reaches that state (Verification, section Coverage and mutants), so we tried to
-prove the mutant equivalent.
+killed at first. It leaves index way 1 never free when a close update chooses its way,
+which matters only for a set whose way 0 is valid and not recently used while way 1 is
+invalid. No functional input reaches that state (Verification, section Coverage and
+mutants), so we tried to prove the mutant equivalent.
 
 ``make mutant-proof MUTANT_PROOF=slice_110`` synthesizes the slice from a copy of the RTL
 with the case's patch and proves it against ``rtl/`` with the slice's own equivalence job,
