@@ -519,6 +519,19 @@ plan's power model:
   made 3,840 positions old. Its forced close must wait until the held close leaves, so an
   observation of the page in between appends and the page's close carries three lines.
 
+Mutant 110 needs a set whose way 0 is valid and not recently used while way 1 is invalid.
+In functional mode no input reaches it. The sweep invalidates both ways together and
+nothing else invalidates an entry. The first close of a set takes way 0 and sets its
+recently used bit, and only a close that takes way 1 clears that bit, which leaves way 1
+valid. We first tried to prove the mutant equivalent. The equivalence checker compares the
+SRAM macros at their pins, with their read data free, so ``make mutant-proof
+MUTANT_PROOF=slice_110`` ended with a difference (run record Equivalence of surviving
+mutants). In test mode, though, the index reads come from the collars' capture registers,
+and the test mode part of ``resets`` gives a close update such words in three of the four
+slices. The close update way check sees the mutant write way 0 there. Whether the
+bench's later changes to ``resets`` keep that traffic is not known, and ``make
+mutant-kills`` fails if the case is no longer rejected.
+
 The checks have limits, which we note here:
 
 - The walker rule is a count over the run. A gate that opens in other cycles than the
@@ -584,14 +597,8 @@ one run:
 Every one of these closes wants the same ring bank, which writes one word a cycle and takes
 slices in turn. Slice 1's closes back up through the sequencer's two-entry link buffer into
 the slice's four-entry close buffer, and a fifth waiting close pushes the oldest out. The
-close unit's assertion then stops the run:
-
-.. code-block:: text
-
-   ERROR: rtl/tpf_close.v:81: [ProcAssertFail] immediate assertion failed
-          Time: 7022484  Scope: tpf_tb.dut.u_slice1.u_close
-
-Slice 1 handed 11 of its 12 closes to the sequencer. We moved the start of slice 1's
+close unit's assertion that no ring write is dropped then fails in slice 1, at 7,022 ns,
+and the simulator ends the run. Slice 1 handed 11 of its 12 closes to the sequencer. We moved the start of slice 1's
 evictions against slice 2's first stale position: starting with 4, 5, 6, 8 or 10 of slice 2's
 positions already stale dropped a close every time, and with 2, or with none yet stale,
 none was dropped (3 and 1 were not tried). Nothing in the bench's own checks failed, since the same traffic
@@ -600,19 +607,6 @@ by line over those pages. Sign-off's build command for the bench does not turn a
 on, so the run would pass there. The RTL is left as it is, the case stays out of CI and
 fails today, and the fix (room for the evictions that can wait behind a ring bank, or an
 eviction held back while the buffer is full) is open.
-
-Mutant 110 needs a set whose way 0 is valid and not recently used while way 1 is invalid.
-In functional mode no input reaches it. The sweep invalidates both ways together and
-nothing else invalidates an entry. The first close of a set takes way 0 and sets its
-recently used bit, and only a close that takes way 1 clears that bit, which leaves way 1
-valid. We first tried to prove the mutant equivalent. The equivalence checker compares the
-SRAM macros at their pins, with their read data free, so ``make mutant-proof
-MUTANT_PROOF=slice_110`` ended with a difference (run record Equivalence of surviving
-mutants). In test mode, though, the index reads come from the collars' capture registers,
-and the test mode part of ``resets`` gives a close update such words in three of the four
-slices. The close update way check sees the mutant write way 0 there. Whether the
-bench's later changes to ``resets`` keep that traffic is not known, and ``make
-mutant-kills`` fails if the case is no longer rejected.
 
 Random start states
 -------------------
