@@ -84,7 +84,7 @@ It runs five lanes side by side at pinned thread counts: sign-off's lock, design
 coverage and mutant checks on the 850 MHz top; the slice's synthesis and global placement
 with its gates, its placed netlist proved equal to the RTL, and sign-off's early check; the
 synthesis and early check of the L top and of the rectangle; and for the 1 GHz grade the lock, design and bench checks
-of both levels, the slice through global placement with its floorplan and constraint gates,
+of both levels with the project's mutant checks after them, the slice through global placement with its floorplan and constraint gates,
 and the early check of both levels. It prints each step's time and one line of totals, and
 took 695 s (11.6 minutes) on a clean checkout of 92614be with an empty `HOME`, with nothing
 beside it.
@@ -160,7 +160,15 @@ files.
   release 1.2's, the slice links since 95de9cf, after release 1.4's run. It is run with the
   bench's own twelve runs only.
 - Control mutants fell to 15 of 20 in the slice and 17 in the top (bar 14): two survivors
-  widen a gate's enable, which no port shows.
+  widen a gate's enable, which no port shows. Of release 1.4's eleven survivors the bench
+  now kills the feedback queue pair, and checks bound into the design (`make mutant-kills`)
+  kill the other nine, these two among them. Sign-off's own figures still count those nine,
+  and slice mutant 110 is killed only through test-mode traffic, since no functional input
+  reaches the index state it changes.
+- A slice's close buffer can drop a ring write when its evictions wait behind another
+  slice's forced closes at one ring bank, which the specification rules out. `make
+  close-contention` shows it with the close unit's assertion, and the fix is open
+  (Verification, section Coverage and mutants).
 - Three cases of the 1.1 specification have no directed test (rows E4 to E6 of
   `doc/design_review.rst`), and the bench cannot see whether a configuration transfer is
   in flight.
