@@ -5,6 +5,9 @@ PNR           ?= laypnr
 PNR_FLAGS     ?= -exit -no_init
 SIM           ?= poppy
 SIM_FLAGS     ?= sim
+# One worker thread a simulation, for checks that run several side by side. A simulation
+# still keeps about two cores busy.
+SIM_SERIAL_FLAGS ?= --threads 1 --build-threads 1
 EQCHECK       ?= eqcheck
 EQCHECK_FLAGS ?=
 
