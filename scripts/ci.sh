@@ -44,13 +44,16 @@ slice_lane() {
   step slice early_slice  make early-slice THREADS="$LANE_THREADS" EARLY_SLICE=build/flow/tpf_slice/global_placed.def
 }
 
-# TOP CONSTRAINTS
-# The L and the rectangular top, each under its own configuration.
+# TOP CONSTRAINTS AND CROSSINGS
+# The L and the rectangular top, each under its own configuration, then the crossing
+# matrix of both grades on the RTL, one simulation at a time (each keeps two cores busy).
 top_lane() {
   step top synth_top      make synth-top THREADS="$LANE_THREADS"
   step top early_top      make early-top THREADS="$LANE_THREADS"
   step top rect_synth_top make OUTLINE=rect synth-top THREADS="$LANE_THREADS"
   step top rect_early_top make OUTLINE=rect early-top THREADS="$LANE_THREADS"
+  step top crossing       make crossing-matrix CROSSING_JOBS=1
+  step top grade_crossing make GRADE=1ghz crossing-matrix CROSSING_JOBS=1
 }
 
 # 1 GHZ GRADE

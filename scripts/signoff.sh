@@ -136,6 +136,8 @@ grade() {
     SCAN_SLICE_NETLIST=$slice_signoff/layout/final.v
   step $g bist_netlist     make "${make_args[@]}" bist-netlist BIST_TOP_NETLIST=$top_signoff/layout/final.v \
     BIST_SLICE_NETLIST=$slice_signoff/layout/final.v BIST_DESIGN=designs/tpf_top$suffix.json
+  step $g crossing_netlist make "${make_args[@]}" crossing-matrix-netlist \
+    CROSSING_TOP_NETLIST=$top_signoff/layout/final.v CROSSING_SLICE_NETLIST=$slice_signoff/layout/final.v
   step $g reset_xcheck     make "${make_args[@]}" xcheck
   step $g port_transcripts make "${make_args[@]}" port-transcripts
   step $g flat_timing      make "${make_args[@]}" flat-timing FLAT_TOP_NETLIST=$top_signoff/layout/final.v \
@@ -201,6 +203,8 @@ rect() {
     SCAN_SLICE_NETLIST=$slice_signoff/layout/final.v
   step $g bist_netlist   make "${make_args[@]}" bist-netlist BIST_TOP_NETLIST=$top_signoff/layout/final.v \
     BIST_SLICE_NETLIST=$slice_signoff/layout/final.v BIST_DESIGN=designs/tpf_top.json
+  step $g crossing_netlist make "${make_args[@]}" crossing-matrix-netlist \
+    CROSSING_TOP_NETLIST=$top_signoff/layout/final.v CROSSING_SLICE_NETLIST=$slice_signoff/layout/final.v
   step $g flat_timing    make "${make_args[@]}" flat-timing FLAT_TOP_NETLIST=$top_signoff/layout/final.v \
     FLAT_SLICE_NETLIST=$slice_signoff/layout/final.v FLAT_TOP_SPEF=$top_signoff/parasitics/@CORNER@.spef \
     FLAT_SLICE_SPEF=$slice_signoff/parasitics/@CORNER@.spef

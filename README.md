@@ -83,7 +83,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs five lanes side by side at pinned thread counts: sign-off's lock, design, bench,
 coverage and mutant checks on the 850 MHz top; the slice's synthesis and global placement
 with its gates, its placed netlist proved equal to the RTL, and sign-off's early check; the
-synthesis and early check of the L top and of the rectangle; and for the 1 GHz grade the lock, design and bench checks
+synthesis and early check of the L top and of the rectangle, then the clock-domain crossing matrix of both grades on the RTL; and for the 1 GHz grade the lock, design and bench checks
 of both levels, the slice through global placement with its floorplan and constraint gates,
 and the early check of both levels. It prints each step's time and one line of totals, and
 took 695 s (11.6 minutes) on a clean checkout of 92614be with an empty `HOME`, with nothing
@@ -97,15 +97,15 @@ The sign-off of both grades, outside CI, is:
     make signoff RESUME_FROM=flat_timing  # from one step, on a build whose earlier steps passed
 
 Each grade is rebuilt from synthesis to GDS, signed off level by level, and checked by the
-project's own scripts on its sign-off netlists: scan shift through all 60 chains, BIST on
-the assembled netlist, the four-state reset check, the port transcripts against release
+project's own scripts on its sign-off netlists: scan shift through all 60 chains, BIST and
+the clock-domain crossing matrix on the assembled netlist, the four-state reset check, the port transcripts against release
 1.2's RTL, flat timing of both levels in every mode at SS and FF with clock arrival and
 `scan_en`, the targets, the feed points, the drop outside the top column and the engine's
 power against release 1.2's. Then the grade's hand-off views are written and checked, its
 top LEF against release 1.1's SHA-1 and every view against release 1.3's. The rectangle
 runs as a third lane: its top is laid out once the 850 MHz slice's views exist, signed off
 once that slice's sign-off has passed, and given the checks that read its layout (scan
-shift, BIST on the netlist, flat timing, targets, feed points, drop, power, hand-off, with
+shift, BIST and the crossing matrix on the netlist, flat timing, targets, feed points, drop, power, hand-off, with
 its slice views compared with the 850 MHz grade's). A lane stops at its first failure
 without stopping the others, and the run ends with each lane's verdict. A level with rows
 in `signoff/pending` runs without the release bars and ends open; rows of own checks are
