@@ -11,7 +11,8 @@ and the RTL before the patch was written. Rows G1 to G5 come from a review of th
 speed grade's request against the statement of work, the constraints and the build. Rows P1
 to P6 come from release 1.3's power work, found by its checks and runs as it was built.
 Rows D1 to D5 come from a review of the rectangular derivative's request against the
-statement of work, the top's scripts and constraints, and the build of release 1.3.
+statement of work, the top's scripts and constraints, and the build of release 1.3. Rows C1 to
+C3 come from the clock-domain crossing matrix, run on the RTL of both grades.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +404,30 @@ statement of work, the top's scripts and constraints, and the build of release 1
      - The derivative's goal is the L's 69.2 mW, since the RTL, the slices and the ring banks
        are the same.
      - the derivative's sign-off power and ``make OUTLINE=rect power-target``
+   * - C1
+     - A ``BIST_CTRL`` write interrupted by ``hresetn`` alone started BIST in some cycles of
+       its handshake and not in others, and the specification did not say which outcome
+       is right.
+     - minor
+     - The interface specification states that BIST starts when the write reached the core
+       before the reset, and that ``STATUS.BIST_BUSY`` shows it after the reset.
+     - ``make crossing-matrix``, ``bist_start`` with ``hresetn``
+   * - C2
+     - A read of ``BIST_CYCLES`` in the first cycle after ``hresetn``, with a start that had
+       reached the core, gave a small count, not the reset value or an earlier result.
+     - minor
+     - The interface specification states that ``BIST_CYCLES`` counts up while BIST runs.
+     - ``make crossing-matrix``, ``bist_start`` with ``hresetn``
+   * - C3
+     - Both resets fall together and the slave sees the core reset end exactly one
+       ``hclk`` edge after its own. A ``CTRL`` write held from the first cycle after
+       ``hresetn`` then goes in a second transfer, after one with the reset values, where
+       the specification (Training after reset) has the single transfer after the resets
+       carry it. No port shows the difference, since the core initializes for 2,048
+       cycles and both transfers are applied before ``obs_ready`` rises.
+     - minor
+     - None yet. The RTL is unchanged, and the check stays in the matrix as a listed miss.
+     - ``make crossing-matrix``, ``cfg`` with both resets (30 of 40 cases at 850 MHz)
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.

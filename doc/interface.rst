@@ -664,6 +664,13 @@ From the start:
    AHB-Lite registers and the core's copy of the configuration as they were, so an engine
    that was training trains again without a write.
 
+While BIST runs, ``BIST_CYCLES`` reads the cycles counted so far from the start. A write of
+``BIST_CTRL`` that ``hresetn`` interrupts starts BIST when the write has reached the core
+before the reset did, which can happen before the write's data phase has ended. After the
+reset ``STATUS.BIST_BUSY`` then reads 1, and the run ends and reports as any other. When
+the reset reached the core first, nothing starts and the results of an earlier run are
+kept.
+
 Test mode
 ---------
 
