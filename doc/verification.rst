@@ -681,3 +681,275 @@ Limits
   observations discarded from the intake registers may or may not have been counted.
 - Stream slot order within a slice is not checked, since the specification does not say
   which free slot a record takes.
+
+Clock-domain crossings
+----------------------
+
+Every signal between ``hclk`` and ``clk_core`` passes through one of the crossings below. The
+two handshakes are four-phase: the request rises and is held, its two-flop copy lets the
+other side answer, and the request falls only once the synchronized acknowledge is seen.
+Either reset clears both ends of every handshake, through the reset synchronizer of its
+own domain or the copy of the other reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - crossing
+     - direction
+     - registers (``tpf_top`` paths)
+   * - configuration transfer
+     - ``hclk`` to ``clk_core``
+     - request ``u_ahb.cfg_req_q``, pending flag ``u_ahb.cfg_dirty_q``, data
+       ``u_ahb.cfg_data_q[70:0]`` (loaded with the request), its synchronizer
+       ``u_core_regs.u_cfg_req_sync.stage1_q`` and ``stage2_q``, acknowledge
+       ``u_core_regs.cfg_ack_q`` with ``cfg_valid_q`` and the core's copy
+       ``cfg_ctrl_q``, ``cfg_source_mask_q``, ``cfg_walk_budget_q``, and
+       ``u_ahb.u_cfg_ack_sync.stage1_q`` and ``stage2_q``
+   * - core access
+     - both
+     - request ``u_ahb.access_req_q`` with ``access_addr_q``, ``access_write_q`` and
+       ``access_wdata_q``, ``u_core_regs.u_access_req_sync.stage1_q`` and ``stage2_q``,
+       ``u_core_regs.access_taken_q``, answer ``u_core_regs.access_ack_q`` with
+       ``access_rdata_q`` and ``access_error_q``, and
+       ``u_ahb.u_access_ack_sync.stage1_q`` and ``stage2_q``
+   * - BIST start
+     - ``hclk`` to ``clk_core``
+     - a core access writing ``BIST_CTRL``, whose answer pulses
+       ``u_core_regs.bist_start_q``
+   * - BIST results and status
+     - ``clk_core`` to ``hclk``
+     - ``BIST_CYCLES``, ``BIST_FAIL`` and ``BIST_ADDR`` are read by core accesses; ready,
+       BIST busy, done and fail go as levels from ``u_core_regs.status_q[3:0]`` through
+       ``u_ahb.u_status_sync.stage1_q`` and ``stage2_q``
+   * - resets
+     - both
+     - ``u_core_reset_sync`` and the register ``core_rst_n`` (``rst_core_n`` in
+       ``clk_core``), ``u_ahb_reset_sync`` (``hresetn`` in ``hclk``),
+       ``u_core_reset_in_hclk`` and ``u_ahb_reset_in_core`` (each reset in the other
+       domain), and ``u_ahb.u_early.flag_q``, which ``hresetn`` clears without a clock
+
+Monitor
+~~~~~~~
+
+``scripts/crossing_monitor.sv`` is bound into ``tpf_top`` and sees only the clock and reset
+ports and the registers above. For each handshake it knows whether a transfer is in flight
+(any of its request, synchronizer or acknowledge registers set), numbers the transfers,
+and counts the ``hclk`` and ``clk_core`` edges since the edge at which the request rose. It
+logs every request, take, answer or apply, acknowledge, release and end with those counts,
+and every change of the status levels and of each reset synchronizer.
+
+The monitor fails a transfer whose data the core applies differently from the data
+register at the request, with ``CROSSING FAIL cfg transfer N applied ..., its request
+carried ...: a write made while the transfer was in flight was sent with it``. The
+stimulus tells it the crossing, transfer, clock and cycle in which it means a reset to
+fall, and the monitor judges that at the falling edge of the reset from its own state
+(``CROSSING PLACED`` or ``CROSSING MISPLACED``).
+
+On the RTL the ports are wired by register path. On a netlist ``scripts/crossing_matrix.py``
+finds each bit's flop by the name that synthesis gives it (``\u_ahb/cfg_req_q$_DFFE_PP_``,
+``\u_ahb/cfg_data_q[5]$_DFF_P_``) among the flops of the kit's models, and takes its
+``QN`` inverted. A register bit with no flop, or with more than one, fails the run with
+``crossing registers not found`` and the names.
+
+Matrix
+~~~~~~
+
+``make crossing-matrix`` runs the stimulus ``scripts/crossing_tb.sv`` (``crossing_tb``,
+with the design as ``dut``) in the four-state simulator at the grade's periods from its
+design description, with ``test_mode`` and ``scan_en`` held at 0. One simulation covers one
+crossing and one reset (``rst_core_n`` alone, ``hresetn`` alone, or both falling
+together), and ``CROSSING_SEEDS`` (2) simulations with their own seeds run for each. The
+seed sets the ``hclk`` phase against ``clk_core`` and every random choice of the bench, so
+a seed repeats a run exactly. Each case:
+
+- starts from a random state: observations and feedback at random, zero to two random
+  configuration writes and up to 23 idle ``hclk`` cycles;
+- makes the crossing's transfer: two configuration writes back to back, so that the
+  second is made at the edge at which the first one's transfer starts; a read of the
+  accepted counter; a ``BIST_CTRL`` start; or a read of ``BIST_CYCLES`` or ``BIST_FAIL``
+  after a BIST run since the last core reset;
+- waits for the request, then for the chosen number of edges of the chosen clock, and
+  asserts the reset at a random point of that cycle, each reset for its minimum length
+  (8 ``clk_core`` or 4 ``hclk`` cycles) and released at a random point of the next;
+- makes an access whose address phase is on the first ``hclk`` edge after the reset ends
+  (after ``hresetn`` when both fell), a ``CTRL`` write for the configuration transfer and a
+  core read otherwise, while observations are offered through the reset and in the first
+  ``clk_core`` cycle after it.
+
+The cycle runs from 0 up, first in ``hclk`` and then in ``clk_core``, until the transfer's
+acknowledge has fallen before the reset's cycle. That cycle is not a case.
+
+Then the case checks the outcome against the interface specification:
+
+- ``obs_ready``, ``fb_ready`` and ``pf_valid`` fall with ``rst_core_n`` and stay low through
+  it, ``obs_ready`` and ``fb_ready`` are low from the third ``clk_core`` edge after
+  ``hresetn`` falls, and neither rises before a configuration transfer has been applied
+  after the reset ended;
+- ``obs_ready`` rises within 2,100 cycles of ``rst_core_n`` rising when no BIST runs;
+- ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low;
+- a core access that ``rst_core_n`` interrupts before its answer ends with ERROR, one
+  answered before it ends OKAY with its data, and one that ``hresetn`` interrupts never
+  ends with ERROR;
+- the access after the reset ends OKAY after ``hresetn`` alone (held, then made), and a
+  core read ends with ERROR when the slave still sees the core in reset at its address
+  phase;
+- after ``hresetn`` the reset's transfer carries the reset values and the held write
+  follows in a second one, unless the slave sees the core reset end after its own, when
+  the single transfer carries the write; after a core reset alone with only reads, one
+  transfer carries the registers as they were;
+- once ready, ``CTRL``, both source masks and ``WALK_BUDGET`` read as written or reset,
+  the core's copy equals them, ``STATUS`` reads READY with BIST_DONE as expected, and the
+  accepted counter equals the beats the bench saw taken since the last core reset;
+- ``BIST_CYCLES`` and ``BIST_FAIL`` read 0 and BIST_DONE 0 after a core reset, and keep
+  their values after ``hresetn`` alone. A start that reached the core before ``hresetn``
+  runs to the end and passes.
+
+BIST runs are cases of their own: at three points of a run (in its first 16 cycles, at a
+random cycle and in its last 200 cycles) a configuration write, ``rst_core_n``,
+``hresetn``, or both. The write is applied during BIST and the run passes, a core reset
+ends the run and clears its results, and ``hresetn`` alone lets it finish and pass.
+
+A row fails on a failed case, on a reset that the monitor did not see in its intended
+cycle, and on zero cases. A case whose only failed check is named in ``CROSSING_MISSES``
+is counted as a listed miss and does not fail the run. The target prints one line for each
+crossing and reset with its case count, the totals and the wall time.
+
+.. list-table:: Cases a run (two seeds), RTL
+   :header-rows: 1
+
+   * - crossing
+     - ``rst_core_n``
+     - ``hresetn``
+     - both
+     - cycles (``hclk``, ``clk_core``) at 850 MHz, at 1 GHz
+   * - configuration transfer
+     - 39, 43
+     - 39, 43
+     - 40, 43
+     - 0 to 6 and 0 to 12, 0 to 6 and 0 to 14
+   * - core access
+     - 42, 43
+     - 42, 43
+     - 41, 44
+     - 0 to 7 and 0 to 13, 0 to 6 and 0 to 14
+   * - BIST start
+     - 42, 43
+     - 42, 43
+     - 41, 44
+     - 0 to 7 and 0 to 13, 0 to 6 and 0 to 14
+   * - BIST results
+     - 43, 43
+     - 41, 43
+     - 44, 44
+     - 0 to 7 and 0 to 13, 0 to 6 and 0 to 14
+   * - while BIST runs
+     - 6, 6
+     - 6, 6
+     - 6, 6
+     - and 6, 6 with a configuration write
+
+A total of 520 cases at 850 MHz and 543 at 1 GHz.
+
+Bad cases
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - case
+     - change
+     - rejected with
+   * - ``crossing_write_in_flight``
+     - ``cfg_data`` driven straight from the configuration registers, so the core takes a
+       write made after the request
+     - ``CROSSING FAIL cfg transfer ... a write made while the transfer was in flight was
+       sent with it``, in every row of the configuration transfer
+   * - ``crossing_register_renamed`` (netlist)
+     - the request flop ``\u_ahb/cfg_req_q$_DFFE_PP_`` renamed in a copy of the top's
+       netlist
+     - ``crossing registers not found ...: u_ahb/cfg_req_q (0 flops)``
+
+A first version of the bad case kept ``cfg_data_q`` and only opened its clock gate while
+the request was high. It passed every row but one, because the register then reloads a
+cycle after the second write, when the core has already taken the data. The bad case was
+therefore changed to one whose data reaches the core.
+
+Results
+~~~~~~~
+
+On the RTL every reset fell in its intended cycle and every case passed but the listed
+misses below. Times are wall-clock seconds on a shared machine, each simulation on one
+worker thread (about two cores).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade and design
+     - cases
+     - listed misses
+     - simulations side by side
+     - wall time
+   * - 850 MHz, RTL
+     - 520
+     - 30
+     - 2, 1
+     - 67 s, 113 s
+   * - 1 GHz, RTL
+     - 543
+     - 0
+     - 2
+     - 62 s
+   * - ``tpf_top`` on ``tpf_slice``, release 1.4's final netlists
+     - 520
+     - 30
+     - 2
+     - 455 s, 468 s
+   * - ``tpf_top_1ghz`` on ``tpf_slice_1ghz``, release 1.4's final netlists
+     - 543
+     - 0
+     - 2
+     - 352 s
+   * - ``tpf_top_rect`` on ``tpf_slice``, release 1.4's final netlists
+     - 520
+     - 30
+     - 2
+     - 456 s
+
+The netlists were copies of release 1.4's sign-off netlists, run through
+``make crossing-matrix-netlist`` with ``CROSSING_TOP_NETLIST`` and
+``CROSSING_SLICE_NETLIST``, not from a ``make signoff`` run (the 850 MHz top twice, the
+second time with the renamed-flop bad case). They gave the same case lines
+and the same misses as the RTL of their grade, seed for seed.
+Each bad case adds a few seconds.
+
+The listed miss is ``held_write_transfer``. When both resets fall together and the slave
+sees the core reset end exactly one ``hclk`` edge after its own reset, a ``CTRL`` write held
+from the first cycle after ``hresetn`` is made in the cycle after the reset's own transfer
+has been loaded with the reset values, so a second transfer carries it. The interface
+specification (Training after reset) has the single transfer after the resets carry it
+whenever ``STATUS.CORE_RESET`` is still 1 when the slave's reset ends. At 850 MHz this is
+30 of 40 cases of the configuration transfer with both resets, in every cycle of the
+handshake, since the lengths of the two resets put their ends one edge apart. At 1 GHz it
+did not occur with seeds 1 and 2, and in 2 of 175 cases with seeds 3 to 10. The core
+initializes for 2,048 cycles after the reset, so both transfers are applied before
+``obs_ready`` rises and no port differs.
+
+Two outcomes that the specification did not state were written into it: a BIST start that
+``hresetn`` interrupts starts BIST when the write reached the core first (15 of 21 cases a
+seed at 850 MHz, from ``hclk`` cycle 2 and ``clk_core`` cycle 4), and ``BIST_CYCLES``
+counts up during the run.
+
+Limits
+~~~~~~
+
+- Each case puts the reset at one random point of its cycle. The status levels have no
+  handshake, so they are covered by the cases of the other crossings and the checks of
+  ``STATUS``, not by a window of their own.
+- The netlist runs use zero-delay cell models, as the BIST run does, so they check the
+  netlist's function and its flop names, not its timing across the crossings.
+- The bench reads the monitor's state, so the port transcripts' recorder can record it only
+  with the monitor bound as well.
+- CI runs both grades on the RTL in its top lane, one simulation at a time. CI's total time
+  with them was not measured.
