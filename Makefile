@@ -159,6 +159,7 @@ gate-slice-case:
 # OWN CHECKS
 -include scripts/checks.mk
 -include scripts/mutants.mk
+-include scripts/crossing.mk
 
 # HAND-OFF
 -include flow/handoff.mk
