@@ -23,7 +23,15 @@ crossing_matrix = python3 scripts/crossing_matrix.py --design designs/tpf_top$(G
   --models $(CELL_MODELS) $(addprefix --model ,$(SCAN_SRAM_MODELS)) --sim "$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" \
   --seeds $(CROSSING_SEEDS) -j $(CROSSING_JOBS) --timeout $(CHECK_TIMEOUT) $(addprefix --listed-miss ,$(CROSSING_MISSES))
 
-.PHONY: crossing-matrix crossing-matrix-netlist
+# The listed miss alone, judged: the configuration transfer under both resets with no
+# check excused. It fails wherever the matrix finds the second transfer, and stands in
+# make signoff under its own pending row.
+crossing_strict = $(subst $(addprefix --listed-miss ,$(CROSSING_MISSES)),,$(crossing_matrix))
+
+.PHONY: crossing-matrix crossing-matrix-netlist crossing-held-write
+crossing-held-write:
+	$(crossing_strict) --crossing cfg --reset both --work $(CROSSING_DIR)/held_write
+
 crossing-matrix:
 	$(crossing_matrix) --work $(CROSSING_DIR)/rtl
 	@$(call reject,$(crossing_matrix) --crossing cfg --seeds 1 --patch $(CROSSING_CASE)/tpf_ahb_regs.patch \

@@ -36,6 +36,7 @@ step_threads() {
     signoff_*) echo "${SIGNOFF_THREADS[$1]}" ;;
     slice_views|slice_signoff) echo 0 ;;
     port_transcripts) echo 6 ;;  # the simulator jobs of the port transcripts
+    crossing_*|held_write_transfer) echo 4 ;;  # two simulations, each keeping two cores busy
     *) echo "$THREADS" ;;
   esac
 }
@@ -140,6 +141,15 @@ grade() {
     CROSSING_TOP_NETLIST=$top_signoff/layout/final.v CROSSING_SLICE_NETLIST=$slice_signoff/layout/final.v
   step $g reset_xcheck     make "${make_args[@]}" xcheck
   step $g port_transcripts make "${make_args[@]}" port-transcripts
+  step $g crossing_matrix  make "${make_args[@]}" crossing-matrix CROSSING_JOBS=2
+  step $g mutant_kills     make "${make_args[@]}" -j "$THREADS" mutant-kills
+
+  # LISTED MISSES
+  # Cases that show the RTL against the specification, each failing under its own
+  # pending row until the RTL is mended in a release of its own.
+  step $g held_write_transfer make "${make_args[@]}" crossing-held-write CROSSING_JOBS=2
+  step $g close_contention    make "${make_args[@]}" close-contention
+
   step $g flat_timing      make "${make_args[@]}" flat-timing FLAT_TOP_NETLIST=$top_signoff/layout/final.v \
     FLAT_SLICE_NETLIST=$slice_signoff/layout/final.v FLAT_TOP_SPEF=$top_signoff/parasitics/@CORNER@.spef \
     FLAT_SLICE_SPEF=$slice_signoff/parasitics/@CORNER@.spef
