@@ -158,6 +158,7 @@ gate-slice-case:
 
 # OWN CHECKS
 -include scripts/checks.mk
+-include scripts/directed.mk
 
 # HAND-OFF
 -include flow/handoff.mk

@@ -124,7 +124,7 @@ slice in `build/` (it builds no slice of its own):
 |---|---|
 | `make synth-slice`, `make views-slice`, `make synth-top`, `make route-top` | synthesis, layout and views of one level |
 | `make path-classes-slice`, `make path-classes-top` | the worst setup path of each class at a stage (`CLASS_STAGE=3_place`) |
-| `make checks-slice`, `make checks-top`, `make xcheck`, `make port-transcripts`, `make power-target` | the project's own checks |
+| `make checks-slice`, `make checks-top`, `make xcheck`, `make port-transcripts`, `make power-target`, `make directed-cases` | the project's own checks |
 | `make handoff`, `make handoff-check` | the hand-off views and their checks, in `build/handoff/`, `build/1ghz/handoff/` or `build/rect/handoff/` |
 | `make link-lengths-top` | routed length of the slice links and port nets |
 | `make model` | the Murphi protocol models (outside CI) |
