@@ -246,21 +246,23 @@ statement of work, the top's scripts and constraints, and the build of release 1
        goes first and the single transfer carries 0x7, not the draft's two transfers.
      - major
      - The specification gives both orders, by ``STATUS.CORE_RESET``.
-     - ``release`` (core out of reset); the other order has no directed test
+     - ``release``: the held write with the core out of reset, with ``rst_core_n`` still
+       low, and with ``rst_core_n`` released on either side of the edge
    * - E5
      - OWN_REPLAY and ``WALK_BUDGET`` are read when a coarse lookup compares tags and
        when a walker starts, so a trigger taken two cycles before the apply edge got the
        new OWN_REPLAY with the old ENABLE.
      - minor
      - The specification states when each field is read. The RTL is unchanged.
-     - no directed test
+     - ``ahb``: a trigger at each offset from -8 to 3 around the apply edge; a walk that
+       the apply edge overtakes is in ``directed_open``
    * - E6
      - A transfer that ``hresetn`` interrupts can still be applied at the edge where the
        reset reaches the core, so two beats train while ``CTRL`` reads 0x6.
      - minor
      - The specification states the case. The RTL is unchanged, since release 1.1 changes
        only the reset value.
-     - no directed test
+     - ``release``: ``hresetn`` in each core cycle of the transfer's flight
    * - E7
      - The specification did not say whether BIST keeps ``CTRL``; "initializes as after
        reset" could be read as ENABLE 0.

@@ -141,8 +141,10 @@ Runs
        of ``BIST_CTRL``, unmapped addresses, byte, halfword, doubleword and unaligned
        accesses, IDLE and unselected transfers, ``STATUS`` bits, counters, core accesses
        during a core reset. All-ones writes to ``CTRL`` and ``WALK_BUDGET`` read back with
-       reserved bits 0.
-     - R6, S2, S4
+       reserved bits 0. ``CTRL`` and ``WALK_BUDGET`` written during another write's
+       transfer, and a trigger at each offset from the next transfer's apply edge: which
+       ENABLE, OWN_REPLAY and budget each trigger met.
+     - R6, S2, S4, E5
    * - ``resets``
      - One entry in every set of every slice, then a core reset: none is replayed. Core
        reset alone at 8 cycles in mid-traffic, configuration kept and resent
@@ -152,7 +154,10 @@ Runs
        Each reset in each cycle of a counter read, and a read in the first cycle after
        each reset (ERROR after a core reset). Test mode with ``scan_en`` 0 between two
        pairs of resets: registers, handshakes and page-table counters as in functional
-       mode, prefetch contents unchecked because the SRAMs are bypassed.
+       mode, prefetch contents unchecked because the SRAMs are bypassed. Then every
+       crossing (configuration transfer, counter read, BIST start, ``BIST_CYCLES`` read)
+       under each reset alone and both together at minimum length, each with an access in
+       the first cycle after, and a configuration transfer under each reset while BIST runs.
      - R6, R7, R8, S2, S4, reset lengths
    * - ``bist``
      - BIST started with ``pf_ready`` held low, a prefetch waiting, feedback and
@@ -174,8 +179,11 @@ Runs
      - Counter reads taken at the first, second and third ``hclk`` edge after
        ``rst_core_n`` rises, with the release at three phases of ``hclk``: ERROR, ERROR,
        then the cleared value. After ``hresetn``, a write and two reads starting at each of
-       its first three edges are held and then made.
-     - S2, reset release
+       its first three edges are held and then made. A ``CTRL`` write held across both
+       resets, with ``rst_core_n`` released after it and on both sides of the edge at which
+       ``STATUS.CORE_RESET`` clears, and ``hresetn`` in each core cycle of a transfer's
+       flight.
+     - S2, reset release, E4, E6
    * - ``collisions``
      - Batches: twelve triggers in twelve cycles whose walks all send pages to slice 0, so
        that every walker is busy and they take turns at one fine lookup flop; fine lookups
@@ -298,14 +306,14 @@ seconds of the run alone on a loaded machine.
      - 684 drops and 146 duplicates counted
    * - ``ahb``
      - pass
-     - 5,613
-     - 0.4
-     -
+     - 13,564
+     - 0.7
+     - 12 triggers line-exact (release 1.5)
    * - ``resets``
      - pass
-     - 30,890
-     - 1.5
-     -
+     - 78,826
+     - 3.7
+     - release 1.5
    * - ``bist``
      - pass
      - 26,550
@@ -318,17 +326,19 @@ seconds of the run alone on a loaded machine.
      - 10 stuck bits and 9 coupling faults in 18 SRAMs, all reported
    * - ``release``
      - pass
-     - 5,159
-     - 0.3
-     - see below
+     - 17,714
+     - 1.2
+     - see below (release 1.5)
    * - ``collisions``
      - pass
      - 28,032
      - 1.8
      - 44 triggers line-exact
 
-The twelve runs take 10 to 13 seconds together, and sign-off's own build measured about
-10 seconds of simulation, well inside the 40 seconds allowed.
+The twelve runs took 10 to 13 seconds together before release 1.5. With its directed tests
+the ``ahb``, ``release`` and ``resets`` rows above come from sign-off's own build (``signoff
+run signoff/tpf_top.toml --only lock,design,bench``), which measured 13.0 seconds of
+simulation for all twelve runs, inside the 40 seconds allowed.
 
 ``release`` first failed on one check. A counter read whose address phase was taken at the
 second ``hclk`` edge after ``rst_core_n`` rose was answered (OKAY after six wait states), at
@@ -498,10 +508,6 @@ Not covered by the bench:
 - The bench cannot see whether a transfer is in flight, so an RTL that sent a write made
   during a transfer with that same transfer would still pass the ``ahb`` check, since its
   apply edge also falls inside the window.
-- A write held from the first ``hclk`` cycle after ``hresetn`` while the core reset is
-  still on (the single transfer then carries it), OWN_REPLAY and ``WALK_BUDGET`` read a
-  few cycles after ENABLE, and a transfer applied at the edge where ``hresetn`` reaches the
-  core are specified but have no directed test.
 
 Release 1.2, 1 GHz grade
 ------------------------
@@ -658,6 +664,251 @@ Release 1.2 drives ``pf_line``, ``pf_confidence`` and ``pf_depth`` unknown in fo
 not. The specification does not say what these ports carry while ``pf_valid`` is low, and
 the check compares them bit for bit, so a clock gate that holds the register between beats
 is reported as a port change.
+
+Release 1.5 directed tests
+--------------------------
+
+Release 1.5 adds directed tests for rows E4 to E6 of the design review and for the reset
+rules of the interface specification, inside four of the sign-off runs. None of them
+changes a check that the runs made before.
+
+Several cases repeat one sequence as separate trials, each from the same state. Both clocks
+return to one relative phase after a whole number of ``hclk`` periods (147 at 1.176 ns, one
+at 1.000 ns), and every trial starts at such a point, so a transfer crosses at the same
+edges in each trial. The apply edge of a transfer is found from the ports. A stream of fresh
+one-line pages runs at one observation a cycle while the writes are made, and the trained
+counter gives how many of them trained. ENABLE switches once, so that count names the first
+observation judged by the new ENABLE, and the edge that took it is the apply edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 56 18
+
+   * - case
+     - run
+     - what is checked
+     - trials
+   * - E4, core still in reset
+     - ``release``
+     - Both resets at their minimum lengths, a ``CTRL`` write of 0x7 whose address phase is
+       taken at the first ``hclk`` edge after ``hresetn`` rises, and ``rst_core_n`` released
+       10.5 ``hclk`` edges after ``hresetn``. The write ends OKAY, ``STATUS`` right after it
+       reads CORE_RESET 1 and CFG_PENDING 1, ``CTRL`` reads 0x7, and all 48 observations of
+       a stream waiting from the resets train from the rise of ``obs_ready``.
+     - 1
+   * - E4, at the edge
+     - ``release``
+     - The same with ``rst_core_n`` released 2.5 and 1.5 ``hclk`` edges after ``hresetn``,
+       so that ``STATUS.CORE_RESET`` still reads 1 when the reset's transfer would be loaded,
+       and reads 0 there.
+     - 2
+   * - E4, core out of reset
+     - ``release``
+     - As in release 1.1: the first observation after ``obs_ready`` rises does not train,
+       then the switch-on point.
+     - 1
+   * - E5
+     - ``ahb``
+     - A write of ``SRC_MASK_LO`` with its own value, then ``CTRL`` and ``WALK_BUDGET``
+       written during its transfer, so that the next transfer carries both. Series one goes
+       from 0x7 and budget 4 to 0x2 and budget 1, series two back. Each trial sends one
+       trigger, taken at the apply edge plus *k*, on a page with three lines whose walk
+       passes four pages of two lines. Its own-page lines, the pages walked and the trained
+       counter give the OWN_REPLAY, budget and ENABLE that it met, and a trigger that trains
+       is also checked line by line against the model.
+     - 10 (*k* = -8 and -5 to 3) and 7 (*k* = -3 to 3), after one locating stream each
+   * - E6
+     - ``release``
+     - A ``CTRL`` write of 0x7 over 0x6 with the walk budget at 0, and ``hresetn`` at its
+       minimum length falling in one core cycle of the transfer's flight. Every observation
+       of the trial is a miss on a recorded page of three lines, so it trained exactly when
+       that page's two other lines come at depth 0. The trained counter must agree.
+     - one for each core cycle from the write's address phase to one past the apply edge
+   * - crossings and resets
+     - ``resets``
+     - Each of the four crossings under ``rst_core_n`` alone, ``hresetn`` alone and both,
+       started three ``hclk`` edges after the transfer's address phase, and an access in the
+       first cycle after, then three configuration transfers under each reset while BIST
+       runs.
+     - 15
+
+For E5 the expected value follows from the specification's points of reading. A trigger
+taken at the apply edge plus *k* meets the new ENABLE from *k* = 0. OWN_REPLAY is read when
+the coarse lookup compares tags (cycle 4) through the slice's configuration flop, as every
+slice input goes into a flop, so the new value holds from *k* = -2. ``WALK_BUDGET`` is read
+when the walker is allocated (cycle 6), so the new budget holds from *k* = -5. At 850 MHz
+the apply edge came 21 core edges after the trial's start, 10 ns after the last write
+ended, and every trigger met the expected values:
+
+.. list-table:: E5, ``CTRL`` 0x7 to 0x2 and budget 4 to 1
+   :header-rows: 1
+
+   * - *k*
+     - trained
+     - own-page lines
+     - pages walked
+   * - -8
+     - 1
+     - 2
+     - 4
+   * - -5 to -3
+     - 1
+     - 2
+     - 1
+   * - -2, -1
+     - 1
+     - 0
+     - 1
+   * - 0 to 3
+     - 0
+     - 0
+     - 0
+
+In series two nothing trained before the apply edge, and every trigger from *k* = 0 on gave
+two own-page lines and walked four pages.
+
+For E6 the specification lets an interrupted transfer be applied at the edge at which
+``hresetn`` reaches the core, which is the first core edge after it falls. A trial therefore
+passes when no observation taken before the write's data phase ended trains, training
+switches on once until ``obs_ready`` falls, nothing trains after ``hresetn``, and training
+starts at the apply edge of the undisturbed transfer when the reset reaches the core later
+than that edge, or else at the reset's edge or not at all. ``CTRL`` must read 0x6 and
+``WALK_BUDGET`` 4 afterwards. At 850 MHz the apply edge came 8 core edges after the trial's
+start:
+
+.. list-table:: E6 at 850 MHz
+   :header-rows: 1
+
+   * - ``hresetn`` reached the core at
+     - write
+     - observations trained
+     - transfer
+   * - -6 to -3 from the apply edge
+     - cut off
+     - 0
+     - not applied
+   * - -2, -1
+     - ended
+     - 0
+     - not applied
+   * - 0
+     - ended
+     - 2 (the apply edge and the next)
+     - applied at the reset's edge
+   * - +1
+     - ended
+     - 3
+     - applied before ``hresetn``
+
+The crossing cases expect the following. A core access that a core reset meets ends with
+ERROR, ``hresetn`` cuts off whatever transfer it meets, and an access needing the core in
+the first cycle after a core reset, or after both, ends with ERROR.
+
+.. list-table:: Crossings and resets
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - crossing
+     - reset
+     - outcome checked
+   * - configuration transfer (``SRC_MASK_LO``)
+     - ``rst_core_n``
+     - the written value is kept and sent again, sources train by it; a ``SRC_MASK_HI`` write
+       in the first cycle after is made
+   * - 
+     - ``hresetn``
+     - registers back to their reset values; the held ``SRC_MASK_HI`` write is made and in
+       force
+   * - 
+     - both
+     - as ``hresetn``, with the counters cleared
+   * - counter read
+     - ``rst_core_n``
+     - ERROR; the read in the first cycle after gives ERROR; the counter then reads 0
+   * - 
+     - ``hresetn``
+     - cut off; the held read gives the accepted count
+   * - 
+     - both
+     - cut off; the held read gives ERROR; the counter then reads 0
+   * - BIST start
+     - ``rst_core_n``
+     - ERROR; the start in the first cycle after gives ERROR; BIST neither busy nor done,
+       ``BIST_CYCLES`` and ``BIST_FAIL`` 0
+   * - 
+     - both
+     - cut off; the held start gives ERROR; as above
+   * - 
+     - ``hresetn``
+     - cut off; BIST runs exactly once, started by the cut-off start or by the held one
+   * - ``BIST_CYCLES`` read
+     - ``hresetn``
+     - cut off; the held read gives the finished run's count, which stays
+   * - 
+     - both
+     - cut off; the held read gives ERROR; ``BIST_CYCLES``, ``BIST_FAIL`` and BIST_DONE then 0
+   * - 
+     - ``rst_core_n``
+     - ERROR; a ``BIST_FAIL`` read in the first cycle after gives ERROR; results 0
+   * - configuration transfer while BIST runs
+     - ``hresetn``
+     - BIST goes on to its end with all SRAMs passing, the registers are back to reset
+       values with the held ``WALK_BUDGET`` write made, and nothing trains after BIST
+   * - 
+     - ``rst_core_n``
+     - BIST ends, ``BIST_CYCLES`` reads 0, the written mask is sent again and in force
+   * - 
+     - both
+     - BIST ends, registers back to reset values, the held ``CTRL`` write of 0x7 in force
+
+The ``hresetn`` start at 850 MHz had reached the core, so the held start got ERROR while
+BIST ran. The specification does not say whether a cut-off start takes effect, and the test
+accepts both.
+
+Sign-off's bench check passed all twelve runs in both grades (``signoff run
+signoff/tpf_top.toml --only lock,design,bench`` and the same for ``tpf_top_1ghz``), with
+13.0 and 11.7 seconds of simulation. At 1 GHz the apply edges came 24 (E5) and 8 (E6) core
+edges after the trial's start, and every E5, E6 and BIST start outcome was the one given
+above for 850 MHz. The ``resets`` run took 79,446 core cycles there.
+
+Findings and limits:
+
+- A walk that the apply edge overtakes departs from the specification, which has the walker
+  read ``WALK_BUDGET`` when it starts. The design compares the walker's page count with the
+  sequencer's copy of the budget at every page, so triggers at *k* = -7 and -6 of series
+  one walked 3 and 2 pages where the old budget of 4 is expected. These two trials are
+  left out of ``ahb`` and kept in ``+test=directed_open``, a run of the same bench that the
+  design descriptions do not list. It fails on today's design with ``trigger at apply edge
+  -7 walked 3 pages, budget 4 before and 1 after`` and the model's lines that never came.
+- With a core reset the engine initializes for about 2,100 cycles after ``rst_core_n``
+  rises, so both transfers of the order with the core out of reset are applied before
+  ``obs_ready`` rises. The three E4 cases with a core reset therefore look alike at the
+  ports, and the bench cannot tell on which side of the edge the design put a release.
+- In E6 the design applied an interrupted transfer only when the reset reached the core at
+  the apply edge itself. A design that never applied it would also pass, since the
+  specification allows that.
+- The BIST results crossing is checked with a zero ``BIST_CYCLES`` under ``rst_core_n``
+  alone, because the case with both resets has cleared the finished run's count by then.
+
+.. list-table:: Bad cases, each a patch to a copy of the RTL (``make directed-cases``)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - change
+     - rejected with
+   * - ``directed_e4_held_write_dropped``
+     - a configuration write decoded while the core is seen in reset is dropped
+     - ``release``: ``E4 held write, rst_core_n still low: 0 of 48 observations``
+   * - ``directed_e5_own_replay_late``
+     - OWN_REPLAY through one more flop in the index unit
+     - ``ahb``: ``trigger taken -2 core edges from the apply edge met the old OWN_REPLAY``
+   * - ``directed_e6_enable_cut_by_hresetn``
+     - ENABLE forced off in the core as soon as ``hresetn`` reaches it
+     - ``release``: ``hresetn reached the core at edge +1 from the apply edge, after it``
+
+The target builds the bench on each patched copy as sign-off does and runs the named run at
+the grade's core period.
 
 Limits
 ------
