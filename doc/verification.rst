@@ -908,7 +908,10 @@ Findings and limits:
      - ``release``: ``hresetn reached the core at edge +1 from the apply edge, after it``
 
 The target builds the bench on each patched copy as sign-off does and runs the named run at
-the grade's core period.
+the grade's core period. At 850 MHz all three were rejected with their messages in 20
+minutes on a shared machine, nearly all of it the three builds. ``make port-transcripts``
+(``PORT_JOBS=4``) passed in both grades with the new runs, every one ending in ``BENCH
+PASS`` in the four-state simulator from an unknown start.
 
 Limits
 ------
