@@ -11,7 +11,8 @@ and the RTL before the patch was written. Rows G1 to G5 come from a review of th
 speed grade's request against the statement of work, the constraints and the build. Rows P1
 to P6 come from release 1.3's power work, found by its checks and runs as it was built.
 Rows D1 to D5 come from a review of the rectangular derivative's request against the
-statement of work, the top's scripts and constraints, and the build of release 1.3.
+statement of work, the top's scripts and constraints, and the build of release 1.3. Rows V1
+to V3 come from release 1.5's directed tests.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +256,7 @@ statement of work, the top's scripts and constraints, and the build of release 1
      - minor
      - The specification states when each field is read. The RTL is unchanged.
      - ``ahb``: a trigger at each offset from -8 to 3 around the apply edge; a walk that
-       the apply edge overtakes is in ``directed_open``
+       the apply edge overtakes is in ``directed_open`` (row V3)
    * - E6
      - A transfer that ``hresetn`` interrupts can still be applied at the edge where the
        reset reaches the core, so two beats train while ``CTRL`` reads 0x6.
@@ -405,6 +406,30 @@ statement of work, the top's scripts and constraints, and the build of release 1
      - The derivative's goal is the L's 69.2 mW, since the RTL, the slices and the ring banks
        are the same.
      - the derivative's sign-off power and ``make OUTLINE=rect power-target``
+   * - V1
+     - A BIST start that ``hresetn`` cut off three ``hclk`` edges after its address phase
+       had already started BIST, so the start held from the first cycle after the reset got
+       ERROR. The specification did not say whether a cut-off start takes effect.
+     - minor
+     - The specification says that it does when its request reached the core first, and
+       that ``STATUS.BIST_BUSY`` tells which. The RTL is unchanged.
+     - ``resets`` (BIST runs once after a start cut off by ``hresetn``)
+   * - V2
+     - The specification did not say whether a configuration transfer made while BIST runs
+       is applied, or what ``hresetn`` alone does to a running BIST.
+     - minor
+     - It now says that the write is sent as usual, that BIST runs to its end under
+       ``hresetn``, and that the engine trains by the configuration in force when
+       ``obs_ready`` rises again.
+     - ``resets`` (a configuration transfer under each reset while BIST runs)
+   * - V3
+     - A walk that the apply edge overtakes: with ``WALK_BUDGET`` going from 4 to 1, triggers
+       taken 7 and 6 core edges before the apply edge walked 3 and 2 pages. The walker
+       compares its page count with the sequencer's copy of the budget at every page, where
+       the specification reads the budget once, when the walker starts.
+     - minor
+     - Open. The RTL is unchanged, and the two trials stay out of sign-off.
+     - ``+test=directed_open`` (fails on today's RTL)
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.

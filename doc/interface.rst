@@ -664,6 +664,16 @@ From the start:
    AHB-Lite registers and the core's copy of the configuration as they were, so an engine
    that was training trains again without a write.
 
+A configuration write made while BIST runs is sent to the core as usual, and the engine
+trains by the configuration in force when it raises ``obs_ready`` again. ``hresetn`` alone
+while BIST runs returns the registers to their reset values and leaves BIST running to its
+end.
+
+A BIST start that ``hresetn`` cuts off has started BIST if its request reached the core
+before the reset did, and has not otherwise. ``STATUS.BIST_BUSY`` tells which, so a start
+made in the first cycle after the reset either starts BIST or gets ERROR because BIST is
+busy. Either way BIST runs once.
+
 Test mode
 ---------
 
