@@ -698,9 +698,9 @@ observation judged by the new ENABLE, and the edge that took it is the apply edg
      - 1
    * - E4, at the edge
      - ``release``
-     - The same with ``rst_core_n`` released 2.5 and 1.5 ``hclk`` edges after ``hresetn``,
-       so that ``STATUS.CORE_RESET`` still reads 1 when the reset's transfer would be loaded,
-       and reads 0 there.
+     - The same with ``rst_core_n`` released 2.5 ``hclk`` edges after ``hresetn``, so that
+       ``STATUS.CORE_RESET`` still reads 1 where the reset's own transfer would be loaded,
+       and 1.5 edges after it, so that it reads 0 there.
      - 2
    * - E4, core out of reset
      - ``release``
@@ -724,6 +724,7 @@ observation judged by the new ENABLE, and the edge that took it is the apply edg
        of the trial is a miss on a recorded page of three lines, so it trained exactly when
        that page's two other lines come at depth 0. The trained counter must agree.
      - one for each core cycle from the write's address phase to one past the apply edge
+       (8 in both grades)
    * - crossings and resets
      - ``resets``
      - Each of the four crossings under ``rst_core_n`` alone, ``hresetn`` alone and both,
@@ -770,9 +771,9 @@ two own-page lines and walked four pages.
 For E6 the specification lets an interrupted transfer be applied at the edge at which
 ``hresetn`` reaches the core, which is the first core edge after it falls. A trial therefore
 passes when no observation taken before the write's data phase ended trains, training
-switches on once until ``obs_ready`` falls, nothing trains after ``hresetn``, and training
-starts at the apply edge of the undisturbed transfer when the reset reaches the core later
-than that edge, or else at the reset's edge or not at all. ``CTRL`` must read 0x6 and
+switches on once until ``obs_ready`` falls, nothing taken after ``hresetn`` rises trains, and
+training starts at the apply edge of the undisturbed transfer when the reset reaches the
+core later than that edge, or else at the reset's edge or not at all. ``CTRL`` must read 0x6 and
 ``WALK_BUDGET`` 4 afterwards. At 850 MHz the apply edge came 8 core edges after the trial's
 start:
 
@@ -878,8 +879,9 @@ Findings and limits:
   sequencer's copy of the budget at every page, so triggers at *k* = -7 and -6 of series
   one walked 3 and 2 pages where the old budget of 4 is expected. These two trials are
   left out of ``ahb`` and kept in ``+test=directed_open``, a run of the same bench that the
-  design descriptions do not list. It fails on today's design with ``trigger at apply edge
-  -7 walked 3 pages, budget 4 before and 1 after`` and the model's lines that never came.
+  design descriptions do not list. Run at 850 MHz only, it fails on today's design with
+  ``trigger at apply edge -7 walked 3 pages, budget 4 before and 1 after`` and the model's
+  lines that never came.
 - With a core reset the engine initializes for about 2,100 cycles after ``rst_core_n``
   rises, so both transfers of the order with the core out of reset are applied before
   ``obs_ready`` rises. The three E4 cases with a core reset therefore look alike at the
