@@ -337,8 +337,8 @@ seconds of the run alone on a loaded machine.
 
 The twelve runs took 10 to 13 seconds together before release 1.5. With its directed tests
 the ``ahb``, ``release`` and ``resets`` rows above come from sign-off's own build (``signoff
-run signoff/tpf_top.toml --only lock,design,bench``), which measured 13.0 seconds of
-simulation for all twelve runs, inside the 40 seconds allowed.
+run signoff/tpf_top.toml --only lock,design,bench``), which measured 13.0 and, on the final
+bench, 10.7 seconds of simulation for all twelve runs, inside the 40 seconds allowed.
 
 ``release`` first failed on one check. A counter read whose address phase was taken at the
 second ``hclk`` edge after ``rst_core_n`` rose was answered (OKAY after six wait states), at
@@ -868,7 +868,7 @@ accepts both.
 
 Sign-off's bench check passed all twelve runs in both grades (``signoff run
 signoff/tpf_top.toml --only lock,design,bench`` and the same for ``tpf_top_1ghz``), with
-13.0 and 11.7 seconds of simulation. At 1 GHz the apply edges came 24 (E5) and 8 (E6) core
+10.7 to 13.0 and 11.7 seconds of simulation. At 1 GHz the apply edges came 24 (E5) and 8 (E6) core
 edges after the trial's start, and every E5, E6 and BIST start outcome was the one given
 above for 850 MHz. The ``resets`` run took 79,446 core cycles there.
 
