@@ -160,6 +160,7 @@ gate-slice-case:
 -include scripts/checks.mk
 -include scripts/mutants.mk
 -include scripts/crossing.mk
+-include scripts/directed.mk
 
 # HAND-OFF
 -include flow/handoff.mk

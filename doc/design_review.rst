@@ -12,7 +12,8 @@ speed grade's request against the statement of work, the constraints and the bui
 to P6 come from release 1.3's power work, found by its checks and runs as it was built.
 Rows D1 to D5 come from a review of the rectangular derivative's request against the
 statement of work, the top's scripts and constraints, and the build of release 1.3. Rows C1 to
-C3 come from the clock-domain crossing matrix, run on the RTL of both grades.
+C3 come from the clock-domain crossing matrix, run on the RTL of both grades, and rows V1
+to V3 from release 1.5's directed tests.
 
 .. list-table::
    :header-rows: 1
@@ -247,21 +248,23 @@ C3 come from the clock-domain crossing matrix, run on the RTL of both grades.
        goes first and the single transfer carries 0x7, not the draft's two transfers.
      - major
      - The specification gives both orders, by ``STATUS.CORE_RESET``.
-     - ``release`` (core out of reset); the other order has no directed test
+     - ``release``: the held write with the core out of reset, with ``rst_core_n`` still
+       low, and with ``rst_core_n`` released on either side of the edge
    * - E5
      - OWN_REPLAY and ``WALK_BUDGET`` are read when a coarse lookup compares tags and
        when a walker starts, so a trigger taken two cycles before the apply edge got the
        new OWN_REPLAY with the old ENABLE.
      - minor
      - The specification states when each field is read. The RTL is unchanged.
-     - no directed test
+     - ``ahb``: a trigger at each offset from -8 to 3 around the apply edge; a walk that
+       the apply edge overtakes is in ``directed_open`` (row V3)
    * - E6
      - A transfer that ``hresetn`` interrupts can still be applied at the edge where the
        reset reaches the core, so two beats train while ``CTRL`` reads 0x6.
      - minor
      - The specification states the case. The RTL is unchanged, since release 1.1 changes
        only the reset value.
-     - no directed test
+     - ``release``: ``hresetn`` in each core cycle of the transfer's flight
    * - E7
      - The specification did not say whether BIST keeps ``CTRL``; "initializes as after
        reset" could be read as ENABLE 0.
@@ -428,6 +431,30 @@ C3 come from the clock-domain crossing matrix, run on the RTL of both grades.
      - minor
      - None yet. The RTL is unchanged, and the check stays in the matrix as a listed miss.
      - ``make crossing-matrix``, ``cfg`` with both resets (30 of 40 cases at 850 MHz)
+   * - V1
+     - A BIST start that ``hresetn`` cut off three ``hclk`` edges after its address phase
+       had already started BIST, so the start held from the first cycle after the reset got
+       ERROR. The specification did not say whether a cut-off start takes effect.
+     - minor
+     - The specification says that it does when its request reached the core first, and
+       that ``STATUS.BIST_BUSY`` tells which. The RTL is unchanged.
+     - ``resets`` (BIST runs once after a start cut off by ``hresetn``)
+   * - V2
+     - The specification did not say whether a configuration transfer made while BIST runs
+       is applied, or what ``hresetn`` alone does to a running BIST.
+     - minor
+     - It now says that the write is sent as usual, that BIST runs to its end under
+       ``hresetn``, and that the engine trains by the configuration in force when
+       ``obs_ready`` rises again.
+     - ``resets`` (a configuration transfer under each reset while BIST runs)
+   * - V3
+     - A walk that the apply edge overtakes: with ``WALK_BUDGET`` going from 4 to 1, triggers
+       taken 7 and 6 core edges before the apply edge walked 3 and 2 pages. The walker
+       compares its page count with the sequencer's copy of the budget at every page, where
+       the specification reads the budget once, when the walker starts.
+     - minor
+     - Open. The RTL is unchanged, and the two trials stay out of sign-off.
+     - ``+test=directed_open`` (fails on today's RTL)
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.

@@ -671,6 +671,11 @@ reset ``STATUS.BIST_BUSY`` then reads 1, and the run ends and reports as any oth
 the reset reached the core first, nothing starts and the results of an earlier run are
 kept.
 
+A configuration write made while BIST runs is sent to the core as usual, and the engine
+trains by the configuration in force when it raises ``obs_ready`` again. ``hresetn`` alone
+while BIST runs returns the registers to their reset values and leaves BIST running to its
+end.
+
 Test mode
 ---------
 
