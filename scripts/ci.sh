@@ -65,6 +65,8 @@ grade_function_lane() {
   step grade_function grade_top_function  signoff run signoff/tpf_top_1ghz.toml --only lock,design,bench \
     -j "$LANE_THREADS" --out build/ci/top_1ghz_function
   step grade_function mutant_kills make -j "$LANE_THREADS" mutant-kills
+  step grade_function directed_cases make directed-cases
+  step grade_function grade_directed_cases make GRADE=1ghz directed-cases
 }
 
 grade_layout_lane() {

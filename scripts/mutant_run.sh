@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 set -uo pipefail
-usage="usage: SIM=SIMULATOR SIM_START='OPTIONS' MUTANT_MODELS='CELL MODEL FOLDER' mutant_run.sh WORK_DIR RUN [--patch PATCH] [--checks FILE] [--stimulus FILE TOP] [--bench-patch PATCH] [+PLUSARG ...]"
+usage="usage: SIM=SIMULATOR SIM_START='OPTIONS' MUTANT_MODELS='CELL MODEL FOLDER' mutant_run.sh WORK_DIR RUN [--patch PATCH] [--checks FILE] [--stimulus FILE TOP] [--bench-patch PATCH] [--own-run] [+PLUSARG ...]"
 if [ $# -lt 2 ] || [ -z "${SIM:-}" ] || [ -z "${MUTANT_MODELS:-}" ]; then
   echo "$usage"
   exit 1
@@ -13,6 +13,7 @@ checks=""
 stimulus=""
 top=""
 bench_patch=""
+own_run=""
 plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -20,6 +21,7 @@ while [ $# -gt 0 ]; do
     --checks) checks=$2; shift 2 ;;
     --stimulus) stimulus=$2; top=$3; shift 3 ;;
     --bench-patch) bench_patch=$2; shift 2 ;;
+    --own-run) own_run=1; shift ;;
     +*) plusargs+=("$1"); shift ;;
     *) echo "$usage"; exit 1 ;;
   esac
@@ -38,8 +40,8 @@ mkdir -p "$work"
 
 # RUN FROM THE DESIGN DESCRIPTION
 # The run's plusargs as the bench list gives them, and both clock periods. A stimulus of
-# its own replaces the bench and its run list, and a run that a bench patch adds is named
-# by its test alone.
+# its own replaces the bench and its run list, and a run that a bench patch adds, or one of
+# the project's own outside sign-off's list (--own-run), is named by its test alone.
 read_design() {
   python3 - "$design" "$run" "$1" <<'EOF'
 import json, sys
@@ -70,7 +72,7 @@ if [ -n "$stimulus" ]; then
 else
   mapfile -t bench < <(read_design bench) || fail "no bench files in $design"
   top=$(read_design top) || fail "no bench top in $design"
-  if [ -n "$bench_patch" ]; then
+  if [ -n "$bench_patch" ] || [ -n "$own_run" ]; then
     run_words=+test=$run
   else
     run_words=$(read_design plusargs) || fail "no run $run in $design"

@@ -142,6 +142,7 @@ grade() {
   step $g reset_xcheck     make "${make_args[@]}" xcheck
   step $g port_transcripts make "${make_args[@]}" port-transcripts
   step $g crossing_matrix  make "${make_args[@]}" crossing-matrix CROSSING_JOBS=2
+  step $g directed_cases   make "${make_args[@]}" directed-cases
   step $g mutant_kills     make "${make_args[@]}" -j "$THREADS" mutant-kills
 
   # LISTED MISSES
@@ -149,6 +150,7 @@ grade() {
   # pending row until the RTL is mended in a release of its own.
   step $g held_write_transfer make "${make_args[@]}" crossing-held-write CROSSING_JOBS=2
   step $g close_contention    make "${make_args[@]}" close-contention
+  step $g walk_budget_read    make "${make_args[@]}" directed-open
 
   step $g flat_timing      make "${make_args[@]}" flat-timing FLAT_TOP_NETLIST=$top_signoff/layout/final.v \
     FLAT_SLICE_NETLIST=$slice_signoff/layout/final.v FLAT_TOP_SPEF=$top_signoff/parasitics/@CORNER@.spef \
