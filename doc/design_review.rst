@@ -12,8 +12,9 @@ speed grade's request against the statement of work, the constraints and the bui
 to P6 come from release 1.3's power work, found by its checks and runs as it was built.
 Rows D1 to D5 come from a review of the rectangular derivative's request against the
 statement of work, the top's scripts and constraints, and the build of release 1.3. Rows C1 to
-C3 come from the clock-domain crossing matrix, run on the RTL of both grades, and rows V1
-to V3 from release 1.5's directed tests.
+C3 come from the clock-domain crossing matrix, run on the RTL of both grades, rows V1 to V4
+from release 1.5's directed tests and mutant checks, and rows W1 to W5 from the review of
+release 1.5's request.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +431,8 @@ to V3 from release 1.5's directed tests.
        cycles and both transfers are applied before ``obs_ready`` rises.
      - minor
      - None yet. The RTL is unchanged, and the check stays in the matrix as a listed miss.
-     - ``make crossing-matrix``, ``cfg`` with both resets (30 of 40 cases at 850 MHz)
+     - ``make crossing-matrix``, ``cfg`` with both resets (30 of 40 cases at 850 MHz);
+       ``make crossing-held-write`` fails on it, pending row ``held_write_transfer``
    * - V1
      - A BIST start that ``hresetn`` cut off three ``hclk`` edges after its address phase
        had already started BIST, so the start held from the first cycle after the reset got
@@ -454,7 +456,51 @@ to V3 from release 1.5's directed tests.
        the specification reads the budget once, when the walker starts.
      - minor
      - Open. The RTL is unchanged, and the two trials stay out of sign-off.
-     - ``+test=directed_open`` (fails on today's RTL)
+     - ``+test=directed_open``, ``make directed-open`` (fails on today's RTL), pending row
+       ``walk_budget_read``
+   * - V4
+     - Three slices' closes contend for one ring bank: slice 2's stale pages are force-closed
+       while slice 1 evicts one page a cycle onto the same bank. Slice 1's closes back up
+       through the sequencer's link buffer into its close buffer, whose oldest entry is
+       pushed out, so one ring write of twelve is lost. The specification never drops a
+       ring write (Page table, Slice links).
+     - major
+     - Open. The RTL is unchanged in release 1.5, whose request leaves the RTL as it is. No
+       port shows the loss in the bench's checks; the close unit's own assertion fails.
+     - ``make close-contention`` (fails on today's RTL), pending row ``close_contention``
+   * - W1
+     - Sign-off's bench may not reach inside the design and has at most twelve runs, so a
+       transfer in flight and a clock gate's activity cannot be judged there.
+     - major
+     - The crossing monitor and the gate checks are project runs bound to the design, and
+       the new cases went into the existing runs.
+     - ``make crossing-matrix``, ``make mutant-kills``
+   * - W2
+     - New cases in ``workload`` or ``latency`` would move the power window and the power
+       goals, whose margins are 0.15% to 0.7%.
+     - major
+     - No case was added to either run. Their transcripts and figures are unchanged.
+     - sign-off bench figures, ``make port-transcripts``
+   * - W3
+     - A slice link comparison with release 1.3's RTL compares ``rtl/`` with itself and
+       cannot fail.
+     - major
+     - The slice links are compared with release 1.2's RTL, with the P3 bad case.
+     - ``make port-transcripts``, ``tests/cases/port_transcript_depth_held``
+   * - W4
+     - A failing case in a sign-off run would fail the bench, gate-level, mutant and
+       transcript checks of all five levels at once.
+     - major
+     - A case that shows the RTL against the specification stays in a project run and
+       fails there under a pending row keyed by check, outline and grade. Sign-off's runs
+       keep only passing cases.
+     - ``make directed-open``, ``make crossing-held-write``, ``make close-contention``
+   * - W5
+     - CI has no final netlist.
+     - minor
+     - The crossing matrix runs on the RTL in CI and on each top's assembled final netlist in
+       ``make signoff`` only.
+     - ``make crossing-matrix-netlist`` in ``make signoff``
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.
