@@ -899,11 +899,12 @@ release's git revision.
 
 The bad case of the record compares the held ``fine_depth`` below with the record in
 ``workload``, and is rejected with ``u_slice0/clk_core differs from the record`` for each
-slice instance. We recorded release 1.4's RTL twice in each grade, and both records were
-the same file (SHA-1 ``6c44fcdd97e4`` at 850 MHz, ``3da2afeece59`` at 1 GHz). They are kept
-as ``runs/release_1v4_transcripts_850.sha1`` and ``runs/release_1v4_transcripts_1ghz.sha1``.
-``rtl/`` was compared with the 850 MHz record and with release 1.2 in one run, which passed
-in 19 s (59 s with the bad cases).
+slice instance. Release 1.5's RTL and bench are recorded in each grade, the twelve runs with
+their new cases, as ``runs/release_1v5_transcripts_850.sha1`` and
+``runs/release_1v5_transcripts_1ghz.sha1`` (``make port-transcripts-record
+PORT_RECORD=...``, each 85 lines). The crossing matrix is not recorded, since its bench
+reads the monitor bound into the design, and ``+test=directed_open`` is not, since it fails
+on today's RTL.
 
 Bad cases
 ~~~~~~~~~

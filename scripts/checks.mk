@@ -147,10 +147,11 @@ xcheck:
 # second keeps a walker's clock gate shut while its depth is not 1, which holds fine_depth at
 # the slices while fine_valid is low and shows at no port of the top. The third leaves the
 # trained counter without a reset, which the bench sees only from an unknown start. The
-# fourth adds an output to the slice.
+# fourth adds an output to the slice. The transcripts are also compared with release 1.5's
+# record of the grade (PORT_AGAINST, empty to leave it out).
 PORT_REFERENCE  ?= 0d1a8d7
 PORT_JOBS       ?= 6
-PORT_AGAINST    ?=
+PORT_AGAINST    ?= runs/release_1v5_transcripts_$(GRADE).sha1
 PORT_DIR        := $(CHECKS_DIR)/port_transcripts
 PORT_RECORD     ?= $(PORT_DIR)/transcripts.sha1
 PORT_CASE       := tests/cases/port_transcript_data_held
