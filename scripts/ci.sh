@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 rm -f build/ci/*.steps
 
-FUNCTION_THREADS=${FUNCTION_THREADS:-6}
+FUNCTION_THREADS=${FUNCTION_THREADS:-8}
 LANE_THREADS=${LANE_THREADS:-2}
 
 # $1 lane, $2 step, then the command. A lane stops at its first failure.
