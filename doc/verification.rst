@@ -538,9 +538,9 @@ SRAM macros at their pins, with their read data free, so ``make mutant-proof
 MUTANT_PROOF=slice_110`` ended with a difference (run record Equivalence of surviving
 mutants). In test mode, though, the index reads come from the collars' capture registers,
 and the test mode part of ``resets`` gives a close update such words in three of the four
-slices. The close update way check sees the mutant write way 0 there. Whether the
-bench's later changes to ``resets`` keep that traffic is not known, and ``make
-mutant-kills`` fails if the case is no longer rejected.
+slices. The close update way check sees the mutant write way 0 there. The directed cases
+that release 1.5 added to ``resets`` keep that traffic (``make mutant-kills`` passed on the
+merged bench), and ``make mutant-kills`` fails if the case is no longer rejected.
 
 The checks have limits, which we note here:
 
