@@ -341,7 +341,9 @@ seconds of the run alone on a loaded machine.
 The twelve runs took 10 to 13 seconds together before release 1.5. With its directed tests
 the ``ahb``, ``release`` and ``resets`` rows above come from sign-off's own build (``signoff
 run signoff/tpf_top.toml --only lock,design,bench``), which measured 13.0 and, on the final
-bench, 10.7 seconds of simulation for all twelve runs, inside the 40 seconds allowed.
+bench, 10.7 seconds of simulation for all twelve runs, inside the 40 seconds allowed. The
+feedback queue case that release 1.5 added to ``collisions`` takes it to 28,879 core cycles
+in the four-state simulator (``make port-transcripts``); its other rows are unchanged.
 
 ``release`` first failed on one check. A counter read whose address phase was taken at the
 second ``hclk`` edge after ``rst_core_n`` rose was answered (OKAY after six wait states), at
