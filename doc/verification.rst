@@ -357,10 +357,8 @@ Coverage and mutants
 
 Sign-off's coverage and mutant checks run all twelve runs. Figures are for the design's own
 lines and branches, and for the mutant draw of sign-off's default seed, from the whole
-sign-off runs of each level. The slice's control mutants were counted again after the
-coupling faults were added, by ``signoff run signoff/tpf_slice.toml --only
-lock,design,bench,mutants``. The same run for the top gave its figures below again, since
-its draw holds no mutant of a down element. Coverage was not run again.
+sign-off runs of each level in release 1.5's run (``runs/release_1v5.rst``). Both grades
+gave the same figures and the same survivors, since their RTL is one.
 
 .. list-table::
    :header-rows: 1
@@ -370,16 +368,23 @@ its draw holds no mutant of a down element. Coverage was not run again.
      - branches
      - mutants, all
      - mutants, control
+     - survivors, each killed by a project check
    * - ``tpf_top``
-     - 100 % (1,006 of 1,006)
-     - 100 % (558 of 558, 2 points excluded)
-     - 28 of 30 (two more proved equivalent)
-     - 20 of 20
+     - 100 % (1,018 of 1,018)
+     - 99.8 % (569 of 570, 2 points excluded)
+     - 28 of 30 (three more proved equivalent)
+     - 18 of 20
+     - 5, 12, 90, 105
    * - ``tpf_slice``
-     - 100 % (468 of 468)
-     - 100 % (289 of 289)
-     - 29 of 30 (one more proved equivalent)
-     - 17 of 20 (16 before the coupling faults)
+     - 100 % (465 of 465)
+     - 99.7 % (290 of 291)
+     - 29 of 30 (two more proved equivalent)
+     - 16 of 20 (one more proved equivalent)
+     - 8, 97, 98, 107, 110
+
+The branch not reached at either level is the hold arm of the SRAM collar's capture
+register (``if (test_mode)``, ``tpf_sram_collar.v`` line 70). Its clock gate opens in test
+mode or with ``scan_en``, and no bench run raises ``scan_en`` outside test mode.
 
 The two points excluded at the top are the hold of the fine lookup flop's data in the
 sequencer when the flop is full. A slice's fine lookup ready is low only while it initializes, and
@@ -567,29 +572,10 @@ then every killed case on its patched copy, each of which must fail with the lin
 grade's function lane.
 
 Sign-off judges only from its bench, so its figures still count the mutants that project
-checks kill as survivors. With the new ``collisions`` case, ``signoff run
-signoff/tpf_slice.toml --only lock,design,bench,mutants -j 4`` at 13a567d and the same run
-of the top at 4933069 gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - mutants, all
-     - mutants, control
-     - survivors
-   * - ``tpf_slice``
-     - 29 of 30 (two more proved equivalent)
-     - 16 of 20 (one more proved equivalent)
-     - 8, 97, 98, 107, 110
-   * - ``tpf_top``
-     - 28 of 30 (three more proved equivalent)
-     - 18 of 20
-     - 5, 12, 90, 105
-
-Both grades' bench checks (``signoff run signoff/tpf_top.toml --only lock,design,bench``
-and the same for ``signoff/tpf_top_1ghz.toml``) passed with all twelve runs, in 9.4 and 7.8
-seconds of simulation.
+checks kill as survivors (the table above, from release 1.5's run). Before that run,
+``signoff run signoff/tpf_slice.toml --only lock,design,bench,mutants -j 4`` at 13a567d and
+the same run of the top at 4933069 gave the same figures and survivors with the new
+``collisions`` case.
 
 Close path under ring bank contention
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
