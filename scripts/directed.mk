@@ -23,4 +23,4 @@ directed-cases:
 # WALK_BUDGET once, when the walker starts, and the RTL compares with it at every page. It
 # fails on the RTL and stands in make signoff under its pending row.
 directed-open:
-	@$(call logged,$(mutant_run) $(DIRECTED_DIR)/open directed_open --own-run,$(DIRECTED_DIR)/open.log)
+	$(mutant_run) $(DIRECTED_DIR)/open directed_open --own-run

@@ -101,5 +101,5 @@ mutant-proof:
 # mended.
 .PHONY: close-contention
 close-contention:
-	@$(call logged,$(mutant_run) $(MUTANT_DIR)/close_contention close_contention \
-	  --bench-patch tests/cases/close_ring_contention/tpf_tb.patch,$(MUTANT_DIR)/close_contention.log)
+	$(mutant_run) $(MUTANT_DIR)/close_contention close_contention \
+	  --bench-patch tests/cases/close_ring_contention/tpf_tb.patch
