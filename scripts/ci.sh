@@ -44,6 +44,27 @@ slice_lane() {
   step slice early_slice  make early-slice THREADS="$LANE_THREADS" EARLY_SLICE=build/flow/tpf_slice/global_placed.def
 }
 
+# LISTED MISSES
+# Each case that shows the RTL against the specification must still fail, and on its own
+# fault's line, so that a case which stopped running is not taken for the known miss.
+listed_misses() {
+  local failed=0
+  while IFS='|' read -r target line; do
+    if output=$(make --no-print-directory $target 2>&1); then
+      echo "PASS? $target passed; its fault is mended or the case no longer runs"; failed=1
+    elif grep -qE "$line" <<< "$output"; then
+      echo "listed miss $target fails on its fault, as expected"
+    else
+      echo "$output" | tail -15; echo "$target failed without its fault's line: $line"; failed=1
+    fi
+  done <<'MISSES'
+close-contention|tpf_close.v:81: \[ProcAssertFail\]
+directed-open|^ERROR .*E5 walk overtaken by the apply edge
+crossing-held-write CROSSING_JOBS=1|\[held_write_transfer\]
+MISSES
+  return $failed
+}
+
 # TOP CONSTRAINTS AND CROSSINGS
 # The L and the rectangular top, each under its own configuration, then the crossing
 # matrix of both grades on the RTL, one simulation at a time (each keeps two cores busy).
@@ -54,6 +75,7 @@ top_lane() {
   step top rect_early_top make OUTLINE=rect early-top THREADS="$LANE_THREADS"
   step top crossing       make crossing-matrix CROSSING_JOBS=1
   step top grade_crossing make GRADE=1ghz crossing-matrix CROSSING_JOBS=1
+  step top listed_misses  listed_misses
 }
 
 # 1 GHZ GRADE
