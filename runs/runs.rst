@@ -348,3 +348,24 @@ and fix.
      -
      -
      - ``mutant_proofs.rst``
+   * - release 1.5, make signoff --release in a fresh clone of 963114c
+     - all
+     - all five levels SIGNOFF PASS; every own check passes but the three listed misses, open
+       under their pending rows (close_contention failed on a stale bench patch)
+     - +27.5 (1 GHz top)
+     - 0
+     - +6.0 (rectangle)
+     - 0
+     - 0
+     -
+     - ``release_1v5.rst``
+   * - release 1.5's build, both L lanes from close_contention at a600174
+     - all
+     - close_contention and walk_budget_read fail on their faults (pending); the rest pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1v5.rst``
