@@ -18,8 +18,9 @@ each step's time and one line of totals:
 - for the 1 GHz grade, the lock, design and bench checks of both levels, the slice through
   global placement with its floorplan and constraint gates, and the early check of both
   levels;
-- the project's function checks on the RTL at both grades' clocks: the directed cases' bad
-  cases, the mutant kills and the crossing matrix.
+- the project's function checks on the RTL: the crossing matrix and the directed tests' bad
+  cases at both grades' clocks, the mutant kills, and the three listed misses, each of which
+  must still fail on its own fault's line.
 
 Sign-off
 --------
