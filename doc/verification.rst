@@ -1214,9 +1214,12 @@ Findings and limits:
      - ENABLE forced off in the core as soon as ``hresetn`` reaches it
      - ``release``: ``hresetn reached the core at edge +1 from the apply edge, after it``
 
-The target builds the bench on each patched copy as sign-off does and runs the named run at
-the grade's core period. At 850 MHz all three were rejected with their messages in 20
-minutes on a shared machine, nearly all of it the three builds. ``make port-transcripts``
+The target runs the named run on each patched copy in the simulator, two-state from a
+random start as sign-off runs the bench, at the grade's clock periods. A first version
+built the bench in Verilator for each copy and took 20 minutes, nearly all of it the three
+builds. In release 1.5's run all three were rejected with their messages in 29 s at
+850 MHz and 28 s at 1 GHz. ``+test=directed_open`` (``make directed-open``) holds the budget
+case of review row V3 outside sign-off's runs, and fails on today's RTL. ``make port-transcripts``
 (``PORT_JOBS=4``) passed in both grades with the new runs, every one ending in ``BENCH
 PASS`` in the four-state simulator from an unknown start.
 
