@@ -76,8 +76,8 @@ CI runs it through `.ci/run` on a clean checkout: sign-off's lock, design, bench
 and mutant checks on the 850 MHz top, sign-off's bench of both 1 GHz levels, the slices
 through global placement with their gates and equivalence proof, the early checks of every
 level, the crossing matrix of both grades, the directed bad cases of both grades and the
-mutant kills, each lane at a pinned thread count. It took 1,070 s (17.8 minutes) on a clean checkout of
-a600174 with an empty `HOME` and nothing beside it, within its 20 minutes.
+mutant kills, each lane at a pinned thread count. It took 1,042 s (17.4 minutes) on a clean checkout of
+65c08cb with an empty `HOME` and nothing beside it, within its 20 minutes.
 
 ## Sign-off command
 
