@@ -77,6 +77,16 @@ module tpf_ahb_regs (
     .q     (status_sync)
   );
 
+  // CORE RESET AS DATA
+  // core_rst_n asserts without a clock, so it reaches the transfer registers at different
+  // moments. They read this copy instead, which asserts at an hclk edge. Only the crossing
+  // ends and STATUS.CORE_RESET take core_rst_n itself.
+  reg core_reset_q;
+
+  always @(posedge hclk) begin
+    core_reset_q <= !core_rst_n;
+  end
+
   // ADDRESS PHASE
   reg  [11:0] phase_addr_q;
   reg         phase_write_q;
@@ -94,7 +104,7 @@ module tpf_ahb_regs (
       phase_addr_q <= haddr;
       phase_write_q <= hwrite;
       phase_size_q <= hsize;
-      phase_core_reset_q <= !core_rst_n;
+      phase_core_reset_q <= core_reset_q;
     end
   end
 
@@ -208,7 +218,7 @@ module tpf_ahb_regs (
           end
         end
         DECODE: begin
-          if (bad || (needs_core && (phase_core_reset_q || !core_rst_n))) begin
+          if (bad || (needs_core && (phase_core_reset_q || core_reset_q))) begin
             state_q <= ERROR;
             hresp_q <= 1'b1;
             hrdata_q <= 32'd0;
@@ -222,7 +232,7 @@ module tpf_ahb_regs (
           end
         end
         CORE: begin
-          if (!core_rst_n) begin
+          if (core_reset_q) begin
             state_q <= ERROR;
             hresp_q <= 1'b1;
             hrdata_q <= 32'd0;

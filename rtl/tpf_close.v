@@ -8,6 +8,7 @@ module tpf_close (
   // CLOSED PAGE FROM THE PAGE TABLE
   input         event_valid,
   input         event_possible,        // covers event_valid, from flops
+  input         event_forced,
   input  [33:0] event_page,
   input  [15:0] event_position,
   input  [63:0] event_record,
@@ -19,6 +20,7 @@ module tpf_close (
   output [33:0] close_page,
   output [15:0] close_position,
   output [3:0]  close_count,
+  output        close_forced,
 
   // UPDATE QUEUE HEAD TO THE ARBITER
   output        update_valid,
@@ -47,18 +49,18 @@ module tpf_close (
   // CLOSE BUFFER
   wire        buffer_drop;
   wire [3:0]  buffer_occupied;         // thermometer code
-  wire [53:0] buffer_head;
+  wire [54:0] buffer_head;
 
   tpf_drop_queue #(
     .DEPTH (4),
-    .WIDTH (54)
+    .WIDTH (55)
   ) u_buffer (
     .clk        (clk),
     .scan_en    (scan_en),
     .clear      (!rst_n || flush),
     .push       (event_valid),
     .may_push   (event_possible),
-    .push_data  ({event_page, event_position, event_record[3:0]}),
+    .push_data  ({event_forced, event_page, event_position, event_record[3:0]}),
     .pop        (close_valid && close_ready),
     .may_pop    (close_valid),
     .head_valid (close_valid),
@@ -67,13 +69,16 @@ module tpf_close (
     .drop       (buffer_drop)
   );
 
+  assign close_forced = buffer_head[54];
   assign close_page = buffer_head[53:20];
   assign close_position = buffer_head[19:4];
   assign close_count = buffer_head[3:0];
 
-  // A forced close joins the buffer the cycle after it is decided, and only an empty
-  // one. Room therefore means one close held at most, and that one leaving now.
-  assign close_room = !buffer_occupied[1] && (!buffer_occupied[0] || close_ready);
+  // A forced close joins the buffer the cycle after it is decided, and is decided only
+  // with the buffer empty and room at the sequencer, so that it passes straight on.
+  // Every close that waits behind it is then in the sequencer's view, which lets the
+  // sequencer give the forced close the priority of the evictions behind it.
+  assign close_room = !buffer_occupied[0] && close_ready;
 
   // The ring write of a close is never dropped.
   always @(posedge clk) begin

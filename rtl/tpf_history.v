@@ -27,6 +27,7 @@ module tpf_history #(
   input  [135:0] close_page,
   input  [63:0]  close_position,
   input  [15:0]  close_count,
+  input  [3:0]   close_forced,
 
   // TRIGGER
   input  [3:0]   trig_valid,
@@ -146,6 +147,8 @@ module tpf_history #(
   wire [63:0]  head_position;
   wire [15:0]  head_count;
   wire [3:0]   head_skip;
+  wire [3:0]   head_forced;
+  wire [3:0]   head_first;
   wire [3:0]   even_write_request;
   wire [3:0]   odd_write_request;
 
@@ -156,10 +159,11 @@ module tpf_history #(
     for (s = 0; s < 4; s = s + 1) begin : gen_close
       wire [15:0] behind = count - close_position[16*s +: 16];
       wire        skip = behind >= 16'd4096;
+      wire        push = close_valid[s] && close_ready[s];
 
       // The ring reads an empty buffer's data nowhere, so its head is gated too.
       tpf_link_buffer #(
-        .WIDTH     (55),
+        .WIDTH     (56),
         .HEAD_GATE (1)
       ) u_close_buffer (
         .clk       (clk),
@@ -168,19 +172,42 @@ module tpf_history #(
         .flush     (quiesce),
         .in_valid  (close_valid[s]),
         .in_ready  (close_ready[s]),
-        .in_data   ({skip, close_page[34*s +: 34], close_position[16*s +: 16], close_count[4*s +: 4]}),
+        .in_data   ({close_forced[s], skip, close_page[34*s +: 34], close_position[16*s +: 16], close_count[4*s +: 4]}),
         .out_valid (head_valid[s]),
         .out_ready (head_pop[s]),
-        .out_data  ({head_skip[s], head_page[34*s +: 34], head_position[16*s +: 16], head_count[4*s +: 4]})
+        .out_data  ({head_forced[s], head_skip[s], head_page[34*s +: 34], head_position[16*s +: 16], head_count[4*s +: 4]})
       );
 
+      // Evictions held behind the head, in the buffer or on the link. A forced close
+      // with an eviction behind it takes the evictions' turn, so that no eviction waits
+      // on a forced close. The link is seen a cycle late, from a flop.
+      reg [1:0] evictions_held;
+      reg       eviction_on_link;
+
+      always @(posedge clk) begin
+        if (!rst_n || quiesce) begin
+          evictions_held <= 2'd0;
+          eviction_on_link <= 1'b0;
+        end else begin
+          evictions_held <= evictions_held + {1'b0, push && !close_forced[s]}
+                            - {1'b0, head_pop[s] && !head_forced[s]};
+          eviction_on_link <= close_valid[s] && !close_forced[s];
+        end
+      end
+
+      wire eviction_waits = (evictions_held != 2'd0) || eviction_on_link;
+
       wire wants_bank = head_valid[s] && !head_skip[s] && !quiesce && !sweep_active;
+      assign head_first[s] = !head_forced[s] || eviction_waits;
       assign even_write_request[s] = wants_bank && !head_position[16*s];
       assign odd_write_request[s] = wants_bank && head_position[16*s];
     end
   endgenerate
 
-  // RING WRITE ARBITRATION, ROUND ROBIN BY SLICE IN EACH BANK
+  // RING WRITE ARBITRATION
+  // In each bank, evictions' closes go first and forced closes take what is left, each
+  // round robin by slice. Evictions come at most one a cycle for the whole engine, so
+  // a forced close never holds back a slice that evicts in every cycle.
   reg  [1:0] even_write_last;
   reg  [1:0] odd_write_last;
   wire       even_write;
@@ -188,15 +215,18 @@ module tpf_history #(
   wire [1:0] even_write_pick;
   wire [1:0] odd_write_pick;
 
+  wire [3:0] even_eviction_request = even_write_request & head_first;
+  wire [3:0] odd_eviction_request = odd_write_request & head_first;
+
   tpf_round_robin u_even_write_arbiter (
-    .request (even_write_request),
+    .request (|even_eviction_request ? even_eviction_request : even_write_request),
     .last    (even_write_last),
     .any     (even_write),
     .pick    (even_write_pick)
   );
 
   tpf_round_robin u_odd_write_arbiter (
-    .request (odd_write_request),
+    .request (|odd_eviction_request ? odd_eviction_request : odd_write_request),
     .last    (odd_write_last),
     .any     (odd_write),
     .pick    (odd_write_pick)

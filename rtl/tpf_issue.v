@@ -2,6 +2,7 @@
 module tpf_issue (
   input          clk,
   input          rst_n,
+  input          rst_async_n,   // reset synchronizer output, falls without a clock edge
   input          scan_en,
   input          quiesce,
 
@@ -137,7 +138,10 @@ module tpf_issue (
     end
   endgenerate
 
-  wire pf_load = !pf_valid_q || pf_ready;
+  // The beat is withdrawn as the core reset asserts, before the registered reset clears
+  // pf_valid_q, so no handshake completes while rst_core_n is low.
+  wire pf_taken = pf_valid_q && pf_ready && rst_async_n;
+  wire pf_load = !pf_valid_q || pf_taken;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +162,7 @@ module tpf_issue (
       spare_data_q <= candidate;
   end
 
-  assign pf_valid = pf_valid_q;
+  assign pf_valid = pf_valid_q && rst_async_n;
   assign pf_line = pf_data_q[43:4];
   assign pf_confidence = pf_data_q[3:2];
   assign pf_depth = pf_data_q[1:0];
@@ -172,7 +176,7 @@ module tpf_issue (
       issued_q <= 1'b0;
       duplicate_q <= 1'b0;
     end else begin
-      issued_q <= pf_valid_q && pf_ready;
+      issued_q <= pf_taken;
       duplicate_q <= drop;
     end
   end

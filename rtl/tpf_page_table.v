@@ -33,9 +33,10 @@ module tpf_page_table (
   output     [5:0]  coarse_offset,
 
   // CLOSE
-  input             close_room,         // the close buffer will be empty next cycle
+  input             close_room,         // the close path holds no close of this slice but one at the sequencer
   output            close_valid,
   output            close_possible,     // covers close_valid, from flops
+  output            close_forced,
   output reg [33:0] close_page,
   output reg [15:0] close_position,
   output reg [63:0] close_record
@@ -162,6 +163,7 @@ module tpf_page_table (
   end
 
   assign close_valid = evict || sending;
+  assign close_forced = sending;
   assign close_possible = (obs_valid_q && full) || sending;
 
   // LRU AGE OF THE TOUCHED ENTRY

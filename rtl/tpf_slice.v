@@ -41,6 +41,7 @@ module tpf_slice #(
   output [33:0] close_page,
   output [15:0] close_position,
   output [3:0]  close_count,
+  output        close_forced,
 
   // TRIGGER TO THE HISTORY SEQUENCER
   output        trig_valid,
@@ -129,6 +130,7 @@ module tpf_slice #(
   wire        close_room;
   wire        event_valid;
   wire        event_possible;
+  wire        event_forced;
   wire [33:0] event_page;
   wire [15:0] event_position;
   wire [63:0] event_record;
@@ -162,6 +164,7 @@ module tpf_slice #(
     .close_room     (close_room),
     .close_valid    (event_valid),
     .close_possible (event_possible),
+    .close_forced   (event_forced),
     .close_page     (event_page),
     .close_position (event_position),
     .close_record   (event_record)
@@ -192,6 +195,7 @@ module tpf_slice #(
     .scan_en             (scan_en),
     .event_valid         (event_valid),
     .event_possible      (event_possible),
+    .event_forced        (event_forced),
     .event_page          (event_page),
     .event_position      (event_position),
     .event_record        (event_record),
@@ -201,6 +205,7 @@ module tpf_slice #(
     .close_page          (close_page),
     .close_position      (close_position),
     .close_count         (close_count),
+    .close_forced        (close_forced),
     .update_valid        (update_valid),
     .update_set          (update_set),
     .update_tag          (update_tag),

@@ -160,6 +160,7 @@ module tpf_top #(
   wire [135:0] close_page;
   wire [63:0]  close_position;
   wire [15:0]  close_count;
+  wire [3:0]   close_forced;
   wire [3:0]   trig_valid;
   wire [3:0]   trig_ready;
   wire [135:0] trig_page;
@@ -245,6 +246,7 @@ module tpf_top #(
     .close_page      (close_page),
     .close_position  (close_position),
     .close_count     (close_count),
+    .close_forced    (close_forced),
     .trig_valid      (trig_valid),
     .trig_ready      (trig_ready),
     .trig_page       (trig_page),
@@ -276,6 +278,7 @@ module tpf_top #(
   tpf_issue u_issue (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .rst_async_n    (core_rst_sync_n),
     .scan_en        (scan_en),
     .quiesce        (quiesce),
     .rpl_valid      (rpl_valid),
@@ -293,7 +296,9 @@ module tpf_top #(
   );
 
   // SLICES
-  tpf_slice u_slice0 (
+  tpf_slice #(
+    .REPLAY_STREAMS (REPLAY_STREAMS)
+  ) u_slice0 (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
@@ -325,6 +330,7 @@ module tpf_top #(
     .close_page     (close_page[33:0]),
     .close_position (close_position[15:0]),
     .close_count    (close_count[3:0]),
+    .close_forced   (close_forced[0]),
     .trig_valid     (trig_valid[0]),
     .trig_ready     (trig_ready[0]),
     .trig_page      (trig_page[33:0]),
@@ -349,7 +355,9 @@ module tpf_top #(
     .init_done      (slice_init_done[0])
   );
 
-  tpf_slice u_slice1 (
+  tpf_slice #(
+    .REPLAY_STREAMS (REPLAY_STREAMS)
+  ) u_slice1 (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
@@ -381,6 +389,7 @@ module tpf_top #(
     .close_page     (close_page[67:34]),
     .close_position (close_position[31:16]),
     .close_count    (close_count[7:4]),
+    .close_forced   (close_forced[1]),
     .trig_valid     (trig_valid[1]),
     .trig_ready     (trig_ready[1]),
     .trig_page      (trig_page[67:34]),
@@ -405,7 +414,9 @@ module tpf_top #(
     .init_done      (slice_init_done[1])
   );
 
-  tpf_slice u_slice2 (
+  tpf_slice #(
+    .REPLAY_STREAMS (REPLAY_STREAMS)
+  ) u_slice2 (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
@@ -437,6 +448,7 @@ module tpf_top #(
     .close_page     (close_page[101:68]),
     .close_position (close_position[47:32]),
     .close_count    (close_count[11:8]),
+    .close_forced   (close_forced[2]),
     .trig_valid     (trig_valid[2]),
     .trig_ready     (trig_ready[2]),
     .trig_page      (trig_page[101:68]),
@@ -461,7 +473,9 @@ module tpf_top #(
     .init_done      (slice_init_done[2])
   );
 
-  tpf_slice u_slice3 (
+  tpf_slice #(
+    .REPLAY_STREAMS (REPLAY_STREAMS)
+  ) u_slice3 (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
@@ -493,6 +507,7 @@ module tpf_top #(
     .close_page     (close_page[135:102]),
     .close_position (close_position[63:48]),
     .close_count    (close_count[15:12]),
+    .close_forced   (close_forced[3]),
     .trig_valid     (trig_valid[3]),
     .trig_ready     (trig_ready[3]),
     .trig_page      (trig_page[135:102]),

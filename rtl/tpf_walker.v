@@ -33,6 +33,7 @@ module tpf_walker (
   reg [13:0] behind_q;              // count less position, -1 when one beyond the count
   reg        stop_count_q;          // behind_q is 0, 4,096 or more, or -1
   reg [3:0]  sent_q;
+  reg [3:0]  budget_q;              // WALK_BUDGET as the walk started
   reg        spent_q;               // sent_q has reached the budget
 
   // STOP RULES
@@ -49,7 +50,7 @@ module tpf_walker (
   wire stop_start = (start_behind == 14'd0) || (start_behind[13:12] != 2'd0);
 
   wire [3:0] sent_next = sent_q + 4'd1;
-  wire last_page = sent_next >= budget;
+  wire last_page = sent_next >= budget_q;
   wire done_sending = won && last_page;
   wire stop = stop_count_q || spent_q;
 
@@ -89,12 +90,13 @@ module tpf_walker (
       behind_q <= start_behind;
       stop_count_q <= stop_start;
       sent_q <= 4'd0;
+      budget_q <= budget;
       spent_q <= 1'b0;
     end else begin
       back_q <= position_q - 16'd1;
       if (won)
         sent_q <= sent_next;
-      spent_q <= won ? last_page : (sent_q >= budget);
+      spent_q <= won ? last_page : (sent_q >= budget_q);
       if (rollback_q)
         position_q <= back_q;
       else if (grant)
