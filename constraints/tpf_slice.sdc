@@ -102,7 +102,7 @@ set data_inputs [get_ports {obs_valid obs_page* obs_offset* obs_set* obs_tag* ob
 set control_inputs [get_ports {rst_n open_ready close_ready trig_ready rpl_ready fine_valid
                                fine_page* fine_set* fine_tag* fine_depth*}]
 set link_outputs [get_ports {obs_ready fb_ready open_valid open_entry* pos_ready close_valid
-                             close_page* close_position* close_count* trig_valid trig_page*
+                             close_page* close_position* close_count* close_forced trig_valid trig_page*
                              trig_position* fine_ready rpl_valid rpl_line* rpl_confidence*
                              rpl_depth* bist_done bist_fail* stat_* init_done}]
 

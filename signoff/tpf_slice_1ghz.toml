@@ -24,7 +24,7 @@ input_ns = [0.0, 0.28]
 
 [[timing.port]]
 name = ["obs_ready", "fb_ready", "open_valid", "open_entry", "pos_ready", "close_valid",
-        "close_page", "close_position", "close_count", "trig_valid", "trig_page", "trig_position",
+        "close_page", "close_position", "close_count", "close_forced", "trig_valid", "trig_page", "trig_position",
         "fine_ready", "rpl_valid", "rpl_line", "rpl_confidence", "rpl_depth", "bist_done",
         "bist_fail", "bist_fail_addr", "stat_drops", "init_done"]
 output_ns = [0.0, 0.54]
