@@ -26,6 +26,7 @@ define synthesize
 	  $(foreach macro,$(MACROS_$(1)),macro_lib=$(NLDM_DIR)/$(macro).lib) \
 	  $(foreach box,$(BOXES_$(1)),blackbox=$(box)) \
 	  -- $(or $(3),$(call design_files,$(1))) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	$(if $(BOXES_$(1)),python3 scripts/box_parameters.py $(2)/synth.v REPLAY_STREAMS=$(REPLAY_STREAMS))
 	grep -h "^Note: \[FLOW-040\]" $(2)/synth.log
 	cat $(2)/cells.txt
 endef
