@@ -21,6 +21,7 @@ module tpf_close (
   output [15:0] close_position,
   output [3:0]  close_count,
   output        close_forced,
+  input         close_forced_ready,    // the sequencer holds no forced close of this slice
 
   // UPDATE QUEUE HEAD TO THE ARBITER
   output        update_valid,
@@ -74,11 +75,10 @@ module tpf_close (
   assign close_position = buffer_head[19:4];
   assign close_count = buffer_head[3:0];
 
-  // A forced close joins the buffer the cycle after it is decided, and is decided only
-  // with the buffer empty and room at the sequencer, so that it passes straight on.
-  // Every close that waits behind it is then in the sequencer's view, which lets the
-  // sequencer give the forced close the priority of the evictions behind it.
-  assign close_room = !buffer_occupied[0] && close_ready;
+  // A forced close joins the buffer the cycle after it is decided, and only an empty
+  // one. Room therefore means one close held at most, and that one leaving now, and the
+  // sequencer's forced close register free.
+  assign close_room = !buffer_occupied[1] && (!buffer_occupied[0] || close_ready) && close_forced_ready;
 
   // The ring write of a close is never dropped.
   always @(posedge clk) begin

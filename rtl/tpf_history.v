@@ -28,6 +28,7 @@ module tpf_history #(
   input  [63:0]  close_position,
   input  [15:0]  close_count,
   input  [3:0]   close_forced,
+  output [3:0]   close_forced_ready,
 
   // TRIGGER
   input  [3:0]   trig_valid,
@@ -140,17 +141,23 @@ module tpf_history #(
   assign pos_position = pos_position_q;
   assign pos_count = count;
 
-  // CLOSE BUFFERS
-  wire [3:0]   head_valid;
-  wire [3:0]   head_pop;
-  wire [135:0] head_page;
-  wire [63:0]  head_position;
-  wire [15:0]  head_count;
-  wire [3:0]   head_skip;
-  wire [3:0]   head_forced;
-  wire [3:0]   head_first;
-  wire [3:0]   even_write_request;
-  wire [3:0]   odd_write_request;
+  // CLOSE LANES
+  // Each slice's closes arrive on one link. Evictions' closes go into a two-entry buffer,
+  // and a forced close into a register of its own, so that an eviction never waits behind
+  // a forced close. The slice decides a forced close only while that register is empty
+  // (close_forced_ready).
+  wire [3:0]   evict_valid;
+  wire [3:0]   evict_pop;
+  wire [135:0] evict_page;
+  wire [63:0]  evict_position;
+  wire [15:0]  evict_count;
+  wire [3:0]   evict_skip;
+  wire [3:0]   forced_valid;
+  wire [135:0] forced_page;
+  wire [63:0]  forced_position;
+  wire [15:0]  forced_count;
+  wire [3:0]   forced_skip;
+  wire [3:0]   forced_pop;
 
   // A close 4,096 or more behind the count is dropped without a write. The rule is
   // applied with the count of the cycle in which the close arrives, which keeps the
@@ -159,95 +166,151 @@ module tpf_history #(
     for (s = 0; s < 4; s = s + 1) begin : gen_close
       wire [15:0] behind = count - close_position[16*s +: 16];
       wire        skip = behind >= 16'd4096;
-      wire        push = close_valid[s] && close_ready[s];
+      wire        take_forced = close_valid[s] && close_ready[s] && close_forced[s];
 
       // The ring reads an empty buffer's data nowhere, so its head is gated too.
       tpf_link_buffer #(
-        .WIDTH     (56),
+        .WIDTH     (55),
         .HEAD_GATE (1)
       ) u_close_buffer (
         .clk       (clk),
         .scan_en   (scan_en),
         .rst_n     (rst_n),
         .flush     (quiesce),
-        .in_valid  (close_valid[s]),
+        .in_valid  (close_valid[s] && !close_forced[s]),
         .in_ready  (close_ready[s]),
-        .in_data   ({close_forced[s], skip, close_page[34*s +: 34], close_position[16*s +: 16], close_count[4*s +: 4]}),
-        .out_valid (head_valid[s]),
-        .out_ready (head_pop[s]),
-        .out_data  ({head_forced[s], head_skip[s], head_page[34*s +: 34], head_position[16*s +: 16], head_count[4*s +: 4]})
+        .in_data   ({skip, close_page[34*s +: 34], close_position[16*s +: 16], close_count[4*s +: 4]}),
+        .out_valid (evict_valid[s]),
+        .out_ready (evict_pop[s]),
+        .out_data  ({evict_skip[s], evict_page[34*s +: 34], evict_position[16*s +: 16], evict_count[4*s +: 4]})
       );
 
-      // Evictions held behind the head, in the buffer or on the link. A forced close
-      // with an eviction behind it takes the evictions' turn, so that no eviction waits
-      // on a forced close. The link is seen a cycle late, from a flop.
-      reg [1:0] evictions_held;
-      reg       eviction_on_link;
+      reg        forced_valid_q;
+      reg        forced_skip_q;
+      reg [53:0] forced_data_q;
 
       always @(posedge clk) begin
-        if (!rst_n || quiesce) begin
-          evictions_held <= 2'd0;
-          eviction_on_link <= 1'b0;
-        end else begin
-          evictions_held <= evictions_held + {1'b0, push && !close_forced[s]}
-                            - {1'b0, head_pop[s] && !head_forced[s]};
-          eviction_on_link <= close_valid[s] && !close_forced[s];
+        if (!rst_n || quiesce)
+          forced_valid_q <= 1'b0;
+        else if (take_forced)
+          forced_valid_q <= 1'b1;
+        else if (forced_pop[s])
+          forced_valid_q <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (take_forced) begin
+          forced_skip_q <= skip;
+          forced_data_q <= {close_page[34*s +: 34], close_position[16*s +: 16], close_count[4*s +: 4]};
         end
       end
 
-      wire eviction_waits = (evictions_held != 2'd0) || eviction_on_link;
+      assign forced_valid[s] = forced_valid_q;
+      assign forced_skip[s] = forced_skip_q;
+      assign {forced_page[34*s +: 34], forced_position[16*s +: 16], forced_count[4*s +: 4]} = forced_data_q;
 
-      wire wants_bank = head_valid[s] && !head_skip[s] && !quiesce && !sweep_active;
-      assign head_first[s] = !head_forced[s] || eviction_waits;
-      assign even_write_request[s] = wants_bank && !head_position[16*s];
-      assign odd_write_request[s] = wants_bank && head_position[16*s];
+      // The slice sends a forced close only into an empty register.
+      always @(posedge clk) begin
+        if (rst_n && !quiesce)
+          assert (!(take_forced && forced_valid_q));
+      end
     end
   endgenerate
 
+  assign close_forced_ready = ~forced_valid;
+
   // RING WRITE ARBITRATION
   // In each bank, evictions' closes go first and forced closes take what is left, each
-  // round robin by slice. Evictions come at most one a cycle for the whole engine, so
-  // a forced close never holds back a slice that evicts in every cycle.
-  reg  [1:0] even_write_last;
-  reg  [1:0] odd_write_last;
-  wire       even_write;
-  wire       odd_write;
-  wire [1:0] even_write_pick;
-  wire [1:0] odd_write_pick;
+  // round robin by slice. A training observation evicts one page at most, so evictions'
+  // closes come one a cycle at most and are written as they arrive.
+  wire       writes_open = !quiesce && !sweep_active;
+  wire [3:0] evict_want = evict_valid & ~evict_skip & {4{writes_open}};
+  wire [3:0] forced_want = forced_valid & ~forced_skip & {4{writes_open}};
+  wire [3:0] even_evict_request;
+  wire [3:0] odd_evict_request;
+  wire [3:0] even_forced_request;
+  wire [3:0] odd_forced_request;
 
-  wire [3:0] even_eviction_request = even_write_request & head_first;
-  wire [3:0] odd_eviction_request = odd_write_request & head_first;
+  generate
+    for (s = 0; s < 4; s = s + 1) begin : gen_request
+      assign even_evict_request[s] = evict_want[s] && !evict_position[16*s];
+      assign odd_evict_request[s] = evict_want[s] && evict_position[16*s];
+      assign even_forced_request[s] = forced_want[s] && !forced_position[16*s];
+      assign odd_forced_request[s] = forced_want[s] && forced_position[16*s];
+    end
+  endgenerate
 
-  tpf_round_robin u_even_write_arbiter (
-    .request (|even_eviction_request ? even_eviction_request : even_write_request),
-    .last    (even_write_last),
-    .any     (even_write),
-    .pick    (even_write_pick)
+  reg  [1:0] even_evict_last;
+  reg  [1:0] odd_evict_last;
+  reg  [1:0] even_forced_last;
+  reg  [1:0] odd_forced_last;
+  wire       even_evict_any;
+  wire       odd_evict_any;
+  wire       even_forced_any;
+  wire       odd_forced_any;
+  wire [1:0] even_evict_pick;
+  wire [1:0] odd_evict_pick;
+  wire [1:0] even_forced_pick;
+  wire [1:0] odd_forced_pick;
+
+  tpf_round_robin u_even_evict_arbiter (
+    .request (even_evict_request),
+    .last    (even_evict_last),
+    .any     (even_evict_any),
+    .pick    (even_evict_pick)
   );
 
-  tpf_round_robin u_odd_write_arbiter (
-    .request (|odd_eviction_request ? odd_eviction_request : odd_write_request),
-    .last    (odd_write_last),
-    .any     (odd_write),
-    .pick    (odd_write_pick)
+  tpf_round_robin u_odd_evict_arbiter (
+    .request (odd_evict_request),
+    .last    (odd_evict_last),
+    .any     (odd_evict_any),
+    .pick    (odd_evict_pick)
   );
+
+  tpf_round_robin u_even_forced_arbiter (
+    .request (even_forced_request),
+    .last    (even_forced_last),
+    .any     (even_forced_any),
+    .pick    (even_forced_pick)
+  );
+
+  tpf_round_robin u_odd_forced_arbiter (
+    .request (odd_forced_request),
+    .last    (odd_forced_last),
+    .any     (odd_forced_any),
+    .pick    (odd_forced_pick)
+  );
+
+  wire even_write = even_evict_any || even_forced_any;
+  wire odd_write = odd_evict_any || odd_forced_any;
+  wire even_forced_write = !even_evict_any && even_forced_any;
+  wire odd_forced_write = !odd_evict_any && odd_forced_any;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      even_write_last <= 2'd3;
-      odd_write_last <= 2'd3;
+      even_evict_last <= 2'd3;
+      odd_evict_last <= 2'd3;
+      even_forced_last <= 2'd3;
+      odd_forced_last <= 2'd3;
     end else begin
-      if (even_write)
-        even_write_last <= even_write_pick;
-      if (odd_write)
-        odd_write_last <= odd_write_pick;
+      if (even_evict_any)
+        even_evict_last <= even_evict_pick;
+      if (odd_evict_any)
+        odd_evict_last <= odd_evict_pick;
+      if (even_forced_write)
+        even_forced_last <= even_forced_pick;
+      if (odd_forced_write)
+        odd_forced_last <= odd_forced_pick;
     end
   end
 
-  wire [3:0] even_write_grant = even_write ? (4'b0001 << even_write_pick) : 4'b0000;
-  wire [3:0] odd_write_grant = odd_write ? (4'b0001 << odd_write_pick) : 4'b0000;
+  wire [3:0] even_evict_grant = even_evict_any ? (4'b0001 << even_evict_pick) : 4'b0000;
+  wire [3:0] odd_evict_grant = odd_evict_any ? (4'b0001 << odd_evict_pick) : 4'b0000;
+  wire [3:0] even_forced_grant = even_forced_write ? (4'b0001 << even_forced_pick) : 4'b0000;
+  wire [3:0] odd_forced_grant = odd_forced_write ? (4'b0001 << odd_forced_pick) : 4'b0000;
 
-  assign head_pop = head_valid & (head_skip | even_write_grant | odd_write_grant);
+  assign evict_pop = evict_valid & (evict_skip | even_evict_grant | odd_evict_grant);
+  assign forced_pop = forced_valid & (forced_skip | even_forced_grant | odd_forced_grant);
 
   reg [10:0] even_write_addr;
   reg [38:0] even_write_data;
@@ -260,13 +323,21 @@ module tpf_history #(
     odd_write_addr = 11'd0;
     odd_write_data = 39'd0;
     for (i = 0; i < 4; i = i + 1) begin
-      if (even_write_grant[i]) begin
-        even_write_addr = even_write_addr | head_position[16*i+1 +: 11];
-        even_write_data = even_write_data | {head_page[34*i +: 34], head_position[16*i+12], head_count[4*i +: 4]};
+      if (even_evict_grant[i]) begin
+        even_write_addr = even_write_addr | evict_position[16*i+1 +: 11];
+        even_write_data = even_write_data | {evict_page[34*i +: 34], evict_position[16*i+12], evict_count[4*i +: 4]};
       end
-      if (odd_write_grant[i]) begin
-        odd_write_addr = odd_write_addr | head_position[16*i+1 +: 11];
-        odd_write_data = odd_write_data | {head_page[34*i +: 34], head_position[16*i+12], head_count[4*i +: 4]};
+      if (odd_evict_grant[i]) begin
+        odd_write_addr = odd_write_addr | evict_position[16*i+1 +: 11];
+        odd_write_data = odd_write_data | {evict_page[34*i +: 34], evict_position[16*i+12], evict_count[4*i +: 4]};
+      end
+      if (even_forced_grant[i]) begin
+        even_write_addr = even_write_addr | forced_position[16*i+1 +: 11];
+        even_write_data = even_write_data | {forced_page[34*i +: 34], forced_position[16*i+12], forced_count[4*i +: 4]};
+      end
+      if (odd_forced_grant[i]) begin
+        odd_write_addr = odd_write_addr | forced_position[16*i+1 +: 11];
+        odd_write_data = odd_write_data | {forced_page[34*i +: 34], forced_position[16*i+12], forced_count[4*i +: 4]};
       end
     end
   end

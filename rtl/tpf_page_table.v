@@ -33,7 +33,7 @@ module tpf_page_table (
   output     [5:0]  coarse_offset,
 
   // CLOSE
-  input             close_room,         // the close path holds no close of this slice but one at the sequencer
+  input             close_room,         // a forced close can pass to the sequencer next cycle
   output            close_valid,
   output            close_possible,     // covers close_valid, from flops
   output            close_forced,

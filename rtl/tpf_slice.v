@@ -42,6 +42,7 @@ module tpf_slice #(
   output [15:0] close_position,
   output [3:0]  close_count,
   output        close_forced,
+  input         close_forced_ready,
 
   // TRIGGER TO THE HISTORY SEQUENCER
   output        trig_valid,
@@ -206,6 +207,7 @@ module tpf_slice #(
     .close_position      (close_position),
     .close_count         (close_count),
     .close_forced        (close_forced),
+    .close_forced_ready  (close_forced_ready),
     .update_valid        (update_valid),
     .update_set          (update_set),
     .update_tag          (update_tag),

@@ -161,6 +161,7 @@ module tpf_top #(
   wire [63:0]  close_position;
   wire [15:0]  close_count;
   wire [3:0]   close_forced;
+  wire [3:0]   close_forced_ready;
   wire [3:0]   trig_valid;
   wire [3:0]   trig_ready;
   wire [135:0] trig_page;
@@ -247,6 +248,7 @@ module tpf_top #(
     .close_position  (close_position),
     .close_count     (close_count),
     .close_forced    (close_forced),
+    .close_forced_ready (close_forced_ready),
     .trig_valid      (trig_valid),
     .trig_ready      (trig_ready),
     .trig_page       (trig_page),
@@ -331,6 +333,7 @@ module tpf_top #(
     .close_position (close_position[15:0]),
     .close_count    (close_count[3:0]),
     .close_forced   (close_forced[0]),
+    .close_forced_ready (close_forced_ready[0]),
     .trig_valid     (trig_valid[0]),
     .trig_ready     (trig_ready[0]),
     .trig_page      (trig_page[33:0]),
@@ -390,6 +393,7 @@ module tpf_top #(
     .close_position (close_position[31:16]),
     .close_count    (close_count[7:4]),
     .close_forced   (close_forced[1]),
+    .close_forced_ready (close_forced_ready[1]),
     .trig_valid     (trig_valid[1]),
     .trig_ready     (trig_ready[1]),
     .trig_page      (trig_page[67:34]),
@@ -449,6 +453,7 @@ module tpf_top #(
     .close_position (close_position[47:32]),
     .close_count    (close_count[11:8]),
     .close_forced   (close_forced[2]),
+    .close_forced_ready (close_forced_ready[2]),
     .trig_valid     (trig_valid[2]),
     .trig_ready     (trig_ready[2]),
     .trig_page      (trig_page[101:68]),
@@ -508,6 +513,7 @@ module tpf_top #(
     .close_position (close_position[63:48]),
     .close_count    (close_count[15:12]),
     .close_forced   (close_forced[3]),
+    .close_forced_ready (close_forced_ready[3]),
     .trig_valid     (trig_valid[3]),
     .trig_ready     (trig_ready[3]),
     .trig_page      (trig_page[135:102]),
