@@ -99,7 +99,7 @@ proc link_budget {period outside inside} {
 set data_inputs [get_ports {obs_valid obs_page* obs_offset* obs_set* obs_tag* obs_miss
                             fb_valid fb_set* fb_tag* fb_kind* pos_valid pos_entry* pos_position*
                             pos_count* cfg_* bist_start}]
-set control_inputs [get_ports {rst_n open_ready close_ready trig_ready rpl_ready fine_valid
+set control_inputs [get_ports {rst_n open_ready close_ready close_forced_ready trig_ready rpl_ready fine_valid
                                fine_page* fine_set* fine_tag* fine_depth*}]
 set link_outputs [get_ports {obs_ready fb_ready open_valid open_entry* pos_ready close_valid
                              close_page* close_position* close_count* close_forced trig_valid trig_page*

@@ -18,7 +18,7 @@ name = ["obs_valid", "obs_page", "obs_offset", "obs_set", "obs_tag", "obs_miss",
 input_ns = [0.0, 0.56]
 
 [[timing.port]]
-name = ["rst_n", "open_ready", "close_ready", "trig_ready", "rpl_ready", "fine_valid", "fine_page",
+name = ["rst_n", "open_ready", "close_ready", "close_forced_ready", "trig_ready", "rpl_ready", "fine_valid", "fine_page",
         "fine_set", "fine_tag", "fine_depth"]
 input_ns = [0.0, 0.28]
 
