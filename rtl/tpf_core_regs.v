@@ -328,13 +328,20 @@ module tpf_core_regs (
       access_addr_q <= 8'd0;
       access_write_q <= 1'b0;
       access_wdata_q <= 1'b0;
-      access_rdata_q <= 32'd0;
-      access_error_q <= 1'b0;
     end else if (!access_taken_q) begin
       access_addr_q <= access_addr;
       access_write_q <= access_write;
       access_wdata_q <= access_wdata;
-    end else begin
+    end
+  end
+
+  // The answer outlives a core reset. The slave can still take an acknowledge that it
+  // synchronized before the reset, and then reads this data up to an hclk cycle later.
+  always @(posedge access_clk) begin
+    if (!ahb_rst_n) begin
+      access_rdata_q <= 32'd0;
+      access_error_q <= 1'b0;
+    end else if (crossing_rst_n && access_taken_q) begin
       access_rdata_q <= access_write_q ? 32'd0 : read_data;
       access_error_q <= access_write_q && access_wdata_q && bist_busy;
     end
