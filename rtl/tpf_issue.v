@@ -138,9 +138,7 @@ module tpf_issue (
     end
   endgenerate
 
-  // The beat is withdrawn as the core reset asserts, before the registered reset clears
-  // pf_valid_q, so no handshake completes while rst_core_n is low.
-  wire pf_taken = pf_valid_q && pf_ready && rst_async_n;
+  wire pf_taken = pf_valid_q && pf_ready;
   wire pf_load = !pf_valid_q || pf_taken;
 
   always @(posedge clk) begin
@@ -162,6 +160,9 @@ module tpf_issue (
       spare_data_q <= candidate;
   end
 
+  // The beat is withdrawn as the core reset asserts, ahead of the registered reset that
+  // clears pf_valid_q, so no beat is handed over while rst_core_n is low. The stage itself
+  // does not read the asynchronous reset, and is cleared within two edges.
   assign pf_valid = pf_valid_q && rst_async_n;
   assign pf_line = pf_data_q[43:4];
   assign pf_confidence = pf_data_q[3:2];
