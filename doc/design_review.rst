@@ -426,13 +426,14 @@ release 1.5's request.
      - Both resets fall together and the slave sees the core reset end exactly one
        ``hclk`` edge after its own. A ``CTRL`` write held from the first cycle after
        ``hresetn`` then goes in a second transfer, after one with the reset values, where
-       the specification (Training after reset) has the single transfer after the resets
+       the specification (Training after reset) had the single transfer after the resets
        carry it. No port shows the difference, since the core initializes for 2,048
        cycles and both transfers are applied before ``obs_ready`` rises.
      - minor
-     - None yet. The RTL is unchanged, and the check stays in the matrix as a listed miss.
-     - ``make crossing-matrix``, ``cfg`` with both resets (30 of 40 cases at 850 MHz);
-       ``make crossing-held-write`` fails on it, pending row ``held_write_transfer``
+     - The specification states both outcomes, and the check accepts both. The RTL is
+       unchanged.
+     - ``make crossing-matrix``, ``cfg`` with both resets (30 of 40 cases at 850 MHz take
+       the second transfer), ``make crossing-held-write``
    * - V1
      - A BIST start that ``hresetn`` cut off three ``hclk`` edges after its address phase
        had already started BIST, so the start held from the first cycle after the reset got

@@ -171,6 +171,9 @@ Clocks
   macro's Liberty carries the insertion delay in its arcs.
 - Both clocks must run while their resets are asserted, because the minimum reset lengths are
   counted in cycles of a running clock.
+- ``hclk`` may be slower than 2.0 ns, and may stop while ``hresetn`` is high and no AHB-Lite
+  transfer is in progress. After a core reset, ``obs_ready`` rises only once ``hclk`` has
+  run to send the configuration.
 
 Clock arrival over every register of both levels, from flat timing of each grade's sign-off
 netlists (func mode):

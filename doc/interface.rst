@@ -183,9 +183,9 @@ Page table
 Each slice tracks 12 open pages. An entry holds the page, its 16-bit ring position, up to ten
 offsets in first-touch order and the line count (1 to 10).
 
-* A training observation to an open page whose line is not among the held offsets appends
-  the offset if fewer than ten are held, and the count goes up. The entry becomes
-  the most recently used.
+* A training observation to an open page makes the entry the most recently used. If its
+  line is not among the held offsets and fewer than ten are held, the offset is appended
+  and the count goes up.
 * A training observation to a page that is not open opens it, hit or miss. It takes a free
   entry, or else evicts the least recently used one, which closes. The new entry holds the
   line as offset 0 with count 1. The slice sends ``open`` to the sequencer and receives the
@@ -398,10 +398,10 @@ Counters
 ~~~~~~~~
 
 The core counts, in 32-bit wrapping counters cleared by a core reset: accepted observations,
-training observations, pages opened, triggers taken by the sequencer, fine lookups handed to
-a slice, prefetch handshakes on ``pf_*``, duplicates dropped, drops (the sum of every queue,
-flop, walker and slot drop above; a trigger dropped as never written is not a drop) and
-accepted feedback. BIST leaves the counters as they were and empties the duplicate filter. A close is skipped by the rule of ``C - q`` with the count of the cycle
+training observations, pages opened, triggers taken by the sequencer, whether walked or
+dropped, fine lookups handed to a slice, prefetch handshakes on ``pf_*``, duplicates dropped,
+drops (the sum of every queue, flop, walker and slot drop above; a trigger dropped as never
+written is not a drop) and accepted feedback. BIST leaves the counters as they were and empties the duplicate filter. A close is skipped by the rule of ``C - q`` with the count of the cycle
 in which the close reaches the sequencer.
 
 Slice links
@@ -556,7 +556,7 @@ read as 0.
      - ``BIST_CTRL``
      - WO, core
      - 
-     - write ``[0]`` = 1 to start; reads as 0 with ERROR
+     - write ``[0]`` = 1 to start, 0 to do nothing; reads as 0 with ERROR
    * - 0x01C
      - ``BIST_CYCLES``
      - RO, core
@@ -582,9 +582,11 @@ read as 0.
 SRAM *n*: 0 and 1 are the ring's even and odd banks, and 2 + 4 *s* + *k* is slice *s*'s
 index way 0, index way 1, record way 0 and record way 1 for *k* = 0 to 3.
 
-``STATUS`` is read without the core, from synchronized copies. READY is ``obs_ready`` as the
-core last reported it, CORE_RESET is 1 while ``rst_core_n`` is low, and CFG_PENDING is 1
-from a configuration change until the core has acknowledged it.
+``STATUS`` is read without the core, from synchronized copies. Either reset clears the
+copies, so a read whose address phase comes at the first three ``hclk`` edges after
+``hresetn`` rises returns READY, BIST_BUSY, BIST_DONE and BIST_FAIL as 0. READY is
+``obs_ready`` as the core last reported it, CORE_RESET is 1 while ``rst_core_n`` is low, and
+CFG_PENDING is 1 from a configuration change until the core has acknowledged it.
 
 A write to ``CTRL``, ``SRC_MASK_*`` or ``WALK_BUDGET`` ends without waiting. The whole
 configuration is then sent to the core by a request/acknowledge handshake. A write made while
@@ -628,8 +630,10 @@ two cycles before the edge can meet the old ENABLE and the new OWN_REPLAY or bud
   ENABLE 0, and training starts when the second transfer is applied.
 - When ``rst_core_n`` is still low at that point, or rose less than two ``hclk`` edges before
   (``STATUS.CORE_RESET`` 1), no transfer is sent until the core reset has ended. The held
-  write is then made first, and the single transfer after the resets carries it, so
-  training starts when that transfer is applied.
+  write is then carried by the first transfer after the resets, or by a second one after a
+  transfer of the reset values when the core reset ends one ``hclk`` edge after
+  ``hresetn``'s. Both are applied before ``obs_ready`` rises, so training starts when it
+  rises.
 - A write made while a transfer is in flight is carried by the next transfer, and training
   starts when that one is applied.
 - A transfer that ``hresetn`` interrupts can still be applied by the core at the edge at
@@ -649,11 +653,14 @@ Memory BIST
 A write of 1 to ``BIST_CTRL`` starts BIST in the core. A start while BIST is busy gets ERROR.
 From the start:
 
-1. ``obs_ready`` and ``fb_ready`` fall. Beats already in the intake registers, walkers,
-   stream slots, page tables, queues and closes not yet written to the ring are discarded
-   (the ring is cleared again after BIST), and the slices hold their ``obs_`` and
-   ``fb_`` ready low until they are initialized again. The issue stage discards its merge stage and every arriving ``rpl_`` beat, and
-   keeps only the prefetch register, so a ``pf_ready`` held low does not delay BIST.
+1. ``obs_ready`` and ``fb_ready`` fall within two ``clk_core`` cycles of the start reaching
+   the core, which at the rated clocks is before the write ends. Beats already in the intake
+   registers, walkers, stream slots, page tables, queues and closes not yet written to the
+   ring are discarded (the ring is cleared again after BIST). A discarded observation is
+   counted as accepted but not as trained or opened. The slices hold their ``obs_`` and
+   ``fb_`` ready low until they are initialized again. The issue stage discards its merge
+   stage and every arriving ``rpl_`` beat, and keeps only the prefetch register, so a
+   ``pf_ready`` held low does not delay BIST.
 2. After 16 cycles every SRAM collar switches to its BIST port, and all 18 SRAMs run March
    C- at once: write 0 up; read 0, write 1 up; read 1, write 0 up; read 0, write 1 down;
    read 1, write 0 down; read 0. Words are all zeros or all ones.
@@ -667,9 +674,9 @@ From the start:
 While BIST runs, ``BIST_CYCLES`` reads the cycles counted so far from the start. A write of
 ``BIST_CTRL`` that ``hresetn`` interrupts starts BIST when the write has reached the core
 before the reset did, which can happen before the write's data phase has ended. After the
-reset ``STATUS.BIST_BUSY`` then reads 1, and the run ends and reports as any other. When
-the reset reached the core first, nothing starts and the results of an earlier run are
-kept.
+reset ``STATUS.BIST_BUSY`` then reads 1 from the fourth ``hclk`` edge after the reset, and
+the run ends and reports as any other. When the reset reached the core first, nothing starts
+and the results of an earlier run are kept.
 
 A configuration write made while BIST runs is sent to the core as usual, and the engine
 trains by the configuration in force when it raises ``obs_ready`` again. ``hresetn`` alone

@@ -30,7 +30,7 @@ Names
    * - modes
      - ``func``, ``bist``, ``shift``, and the project's own ``capture``
    * - sizing parameter
-     - ``REPLAY_STREAMS``, default 8, range 4 to 12
+     - ``REPLAY_STREAMS``, default 12, range 4 to 12
 
 The locked limits are ``signoff/tpf_top.limits.toml`` and ``signoff/tpf_slice.limits.toml``.
 The 850 MHz grade is signed off as ``tpf_slice`` and ``tpf_top`` under them, and the 1 GHz
