@@ -12,9 +12,9 @@ speed grade's request against the statement of work, the constraints and the bui
 to P6 come from release 1.3's power work, found by its checks and runs as it was built.
 Rows D1 to D5 come from a review of the rectangular derivative's request against the
 statement of work, the top's scripts and constraints, and the build of release 1.3. Rows C1 to
-C3 come from the clock-domain crossing matrix, run on the RTL of both grades, rows V1 to V4
-from release 1.5's directed tests and mutant checks, and rows W1 to W5 from the review of
-release 1.5's request.
+C3 come from the clock-domain crossing matrix, run on the RTL of both grades, rows V1 to V6
+from checks of the RTL against the specification (V1 to V4 from release 1.5's directed
+tests and mutant checks), and rows W1 to W5 from the review of release 1.5's request.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ release 1.5's request.
      - minor
      - The specification states when each field is read. The RTL is unchanged.
      - ``ahb``: a trigger at each offset from -8 to 3 around the apply edge; a walk that
-       the apply edge overtakes is in ``directed_open`` (row V3)
+       the apply edge overtakes is in ``make walk-budget`` (row V3)
    * - E6
      - A transfer that ``hresetn`` interrupts can still be applied at the edge where the
        reset reaches the core, so two beats train while ``CTRL`` reads 0x6.
@@ -453,12 +453,12 @@ release 1.5's request.
    * - V3
      - A walk that the apply edge overtakes: with ``WALK_BUDGET`` going from 4 to 1, triggers
        taken 7 and 6 core edges before the apply edge walked 3 and 2 pages. The walker
-       compares its page count with the sequencer's copy of the budget at every page, where
+       compared its page count with the sequencer's copy of the budget at every page, where
        the specification reads the budget once, when the walker starts.
      - minor
-     - Open. The RTL is unchanged, and the two trials stay out of sign-off.
-     - ``+test=directed_open``, ``make directed-open`` (fails on today's RTL), pending row
-       ``walk_budget_read``
+     - The walker loads the budget into a register of its own when it starts and ends the
+       walk by that copy, so a write applied later does not change a running walk.
+     - ``make walk-budget``
    * - V4
      - Three slices' closes contend for one ring bank: slice 2's stale pages are force-closed
        while slice 1 evicts one page a cycle onto the same bank. Slice 1's closes back up
@@ -466,9 +466,35 @@ release 1.5's request.
        pushed out, so one ring write of twelve is lost. The specification never drops a
        ring write (Page table, Slice links).
      - major
-     - Open. The RTL is unchanged in release 1.5, whose request leaves the RTL as it is. No
-       port shows the loss in the bench's checks; the close unit's own assertion fails.
-     - ``make close-contention`` (fails on today's RTL), pending row ``close_contention``
+     - Fixed at the cause, the order on a ring bank. Evictions' closes go first and forced
+       closes after them, each round robin by slice, and a forced close with an eviction of
+       its own slice behind it counts as an eviction's close. A slice decides a forced close
+       only with its close buffer empty and ``close_ready`` high, so every close behind it
+       is in the sequencer's view. At most one eviction is made a cycle in the whole engine,
+       so a slice that evicts in every cycle loses its bank only to another slice's
+       eviction, never to a forced close.
+     - ``make close-ring``
+   * - V5
+     - ``tpf_top`` did not pass ``REPLAY_STREAMS`` to its slices, so every slice kept its
+       own default of 12 stream slots whatever the top's value, while the sequencer had the
+       top's number of walkers. The specification gives each slice ``REPLAY_STREAMS`` slots.
+     - major
+     - ``tpf_top`` passes the parameter to every slice instance. The flow builds the slice
+       and the top with one value, and synthesis of the top fails when a slice instance
+       carries another.
+     - ``make replay-streams``
+   * - V6
+     - The AHB-Lite slave's transfer state machine used the core reset synchronized into
+       ``hclk`` as a next-state input of its state, response and read data registers. That
+       output asserts without a clock, so one ``hclk`` edge could capture split decisions:
+       an access ending OKAY with wrong data, or ``hresp`` high with ``hreadyout`` low ahead
+       of the ERROR pair.
+     - major
+     - The transfer logic reads a copy of the synchronized core reset taken at each
+       ``hclk`` edge. Only the crossing ends and ``STATUS.CORE_RESET`` take the
+       synchronizer's output itself. The specification gives the edges (AHB-Lite
+       registers).
+     - ``make reset-data``
    * - W1
      - Sign-off's bench may not reach inside the design and has at most twelve runs, so a
        transfer in flight and a clock gate's activity cannot be judged there.

@@ -194,15 +194,21 @@ offsets in first-touch order and the line count (1 to 10).
 * A page whose position is 3,840 or more behind the reservation count (``pos_count`` minus
   position, modulo 2^16) is closed by force, at most one every two cycles, in a cycle with
   no eviction. The close is decided in one cycle, which frees the entry, and joins the close
-  buffer in the next, so it is decided only when the buffer will then be empty (it holds at
-  most one close, and that one is leaving). An observation that touches the page in the
-  deciding cycle does not hold the close back: the close carries the record with the touch
-  applied, and the page's next observation opens it again. This bounds how long a position
-  can stay unwritten, and no close is ever skipped at the ring.
+  buffer in the next. It is decided only when the slice's close buffer is empty and the
+  sequencer can take a close (``close_ready`` high), so it passes straight on to the
+  sequencer. An observation that touches the page in the deciding cycle does not hold the
+  close back: the close carries the record with the touch applied, and the page's next
+  observation opens it again. This bounds how long a position can stay unwritten, and no
+  close is ever skipped at the ring.
 
-Closing a page sends its page, position and line count to the sequencer on ``close_``, and
-queues a close update for the index and record banks. The ring write is never dropped. The
-index update may be, as below.
+Closing a page sends its page, position and line count to the sequencer on ``close_``,
+marked as forced or not, and queues a close update for the index and record banks. The ring
+write is never dropped. The index update may be, as below.
+
+A slice's close buffer holds four closes, and the sequencer's close buffer holds two for
+each slice.
+
+.. DEPTH-DERIVATION: the reasoning for these two depths goes here.
 
 History ring and positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,10 +218,12 @@ open reserves position ``C`` and adds one. Opens in one cycle from several slice
 positions in slice order. The ring word for position *q* is at ring slot ``q[11:0]``, in the
 even bank for ``q[0]`` = 0 (address ``q[11:1]``) and the odd bank otherwise.
 
-A close writes ``{page, q[12], count}`` into slot ``q[11:0]``, unless ``C - q`` is 4,096 or
-more (modulo 2^16), in which case it is skipped. A word is *current* for position *q* when
-its lap bit equals ``q[12]``. Initialization writes zero words, so every word of the first
-lap (4,096 to 8,191) reads as not current until written.
+A close waits in the sequencer's close buffer of its slice until its bank takes the write,
+in the order given under Triggers and walkers. It writes ``{page, q[12], count}`` into slot
+``q[11:0]``, unless ``C - q`` is 4,096 or more (modulo 2^16), in which case it is skipped. A
+word is *current* for position *q* when its lap bit equals ``q[12]``. Initialization writes
+zero words, so every word of the first lap (4,096 to 8,191) reads as not current until
+written.
 
 Index and record banks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -305,7 +313,8 @@ in one cycle) and checks that the word at *P* is current and holds the trigger's
 the walk ends. From *P* + 1 on it takes one position *q* a cycle, while the bank is free:
 
 * it ends when *q* has reached ``C``, when ``C - q`` is 4,096 or more, or once it has sent
-  the walk budget's number of pages (``WALK_BUDGET``, default 4);
+  the walk budget's number of pages (``WALK_BUDGET`` as it stood when the walker started,
+  default 4);
 * a word that is not current is skipped (its page is still open, or its close was skipped);
 * a current word's page is sent to its home slice as a fine lookup, with depth 1 for the first
   page sent, 2 for the second, and 3 for every later one.
@@ -314,8 +323,11 @@ Each slice has one fine lookup flop in the sequencer. Walkers that want the same
 turns, lowest walker number first, and a waiting walker reads no further positions.
 
 On each ring bank the order is: the zero sweep, a close's write, a new trigger's read of *P*
-and *P* + 1, then walker reads, lowest walker first. Closes that want the same bank in one
-cycle take turns round robin by slice.
+and *P* + 1, then walker reads, lowest walker first. Among closes that want the same bank
+in one cycle, evictions' closes go first, round robin by slice, and forced closes after
+them, round robin by slice. A forced close counts as an eviction's close when an eviction
+of its own slice waits behind it, in the sequencer's close buffer or on the ``close_`` link
+since the cycle before.
 
 A fine lookup that hits an entry with confidence above 0 loads a replay stream with that
 page's record at the lookup's depth, skipping nothing.
@@ -323,11 +335,11 @@ page's record at the lookup's depth, skipping nothing.
 Replay streams and issue
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has ``REPLAY_STREAMS`` stream slots. A record load takes a free slot. With no slot
-free it is dropped and counted. A slot emits the page's lines in recorded order, one line a
-cycle for the whole slice, into the slice's ``rpl_`` flop. A newly loaded record's first line
-goes into the flop first, then slots take turns round robin. A record whose only line is
-skipped loads nothing.
+Each slice has ``REPLAY_STREAMS`` stream slots, since ``tpf_top`` passes its parameter to
+every slice. A record load takes a free slot. With no slot free it is dropped and counted. A
+slot emits the page's lines in recorded order, one line a cycle for the whole slice, into the
+slice's ``rpl_`` flop. A newly loaded record's first line goes into the flop first, then
+slots take turns round robin. A record whose only line is skipped loads nothing.
 
 The issue stage takes the four slices' lines round robin. Its output stage is two registers
 deep: the prefetch register, which drives ``pf_*``, and one spare register behind it, so
@@ -435,7 +447,7 @@ Every slice output comes from a flop. Every slice input goes into a flop, except
      - arrives two cycles after ``open_``
    * - ``close_``
      - out
-     - ``page[33:0]``, ``position[15:0]``, ``count[3:0]``
+     - ``page[33:0]``, ``position[15:0]``, ``count[3:0]``, ``forced`` (1 for a forced close)
      - held until taken, never dropped; the slice buffers four
    * - ``trig_``
      - out
@@ -482,9 +494,10 @@ that domain's end of every crossing.
      - alone, it does
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles with ``clk_core`` running
-     - clears the engine, counters and BIST results; ``obs_ready`` and ``fb_ready`` fall at
-       once; a pending AHB-Lite core access ends with ERROR; the AHB-Lite registers keep their
-       values and are sent to the core again before ``obs_ready`` rises
+     - clears the engine, counters and BIST results; ``obs_ready``, ``fb_ready`` and
+       ``pf_valid`` fall at once; a pending AHB-Lite core access ends with ERROR; the
+       AHB-Lite registers keep their values and are sent to the core again before
+       ``obs_ready`` rises
    * - ``hresetn``
      - 4 ``hclk`` cycles with ``hclk`` running
      - returns the AHB-Lite registers to their reset values; ``hreadyout`` is high and
@@ -508,10 +521,24 @@ Only 32-bit accesses (``hsize`` = 2) to the addresses below are supported. Any o
 and a write to a read-only register, gets an ERROR response (two cycles, ``hresp`` high).
 Every transfer has one wait state. Registers marked *core* need the core: the transfer waits
 (``hreadyout`` low) until the core answers, and ends with ERROR if the core is in reset when
-it starts or enters reset before the answer. The AHB-Lite side sees the core in reset from
-``rst_core_n`` falling until two ``hclk`` edges after it rises, through its reset
-synchronizer, so an access in those first two cycles also ends with ERROR. Reserved bits
-read as 0.
+it starts or enters reset before the answer. Reserved bits read as 0.
+
+The slave takes ``rst_core_n`` through a reset synchronizer into ``hclk`` (asynchronous
+assertion, two-flop release). Its transfer logic reads the synchronizer's output through
+one more register, loaded at every ``hclk`` edge, so it treats the core as in reset at each
+edge from the second after ``rst_core_n`` falls to the third after ``rst_core_n`` rises.
+
+- An access to a *core* register ends with ERROR when the core is treated as in reset at
+  the edge of its address phase, at the next edge (its decode), or at any edge while it
+  waits for the answer.
+- An access that passes its decode at the first edge after ``rst_core_n`` falls therefore
+  still goes on to wait for the core, and its ERROR response starts one edge later, at the
+  second edge.
+- An access whose address phase comes at any of the first three edges after ``rst_core_n``
+  rises ends with ERROR.
+- ``STATUS.CORE_RESET`` is the synchronizer's output itself, without the register. A read
+  takes ``STATUS`` at the edge after its address phase, so CORE_RESET reads 1 from the
+  first edge after ``rst_core_n`` falls until the second edge after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -585,8 +612,8 @@ index way 0, index way 1, record way 0 and record way 1 for *k* = 0 to 3.
 ``STATUS`` is read without the core, from synchronized copies. Either reset clears the
 copies, so a read whose address phase comes at the first three ``hclk`` edges after
 ``hresetn`` rises returns READY, BIST_BUSY, BIST_DONE and BIST_FAIL as 0. READY is
-``obs_ready`` as the core last reported it, CORE_RESET is 1 while ``rst_core_n`` is low, and
-CFG_PENDING is 1 from a configuration change until the core has acknowledged it.
+``obs_ready`` as the core last reported it, CORE_RESET follows the core reset as given
+above, and CFG_PENDING is 1 from a configuration change until the core has acknowledged it.
 
 A write to ``CTRL``, ``SRC_MASK_*`` or ``WALK_BUDGET`` ends without waiting. The whole
 configuration is then sent to the core by a request/acknowledge handshake. A write made while
@@ -611,7 +638,9 @@ after the edge at which it is taken, so one taken at that edge or later trains w
 the training conditions, and none taken before it does. The edge lies after the write's data
 phase and before ``STATUS.CFG_PENDING`` next reads 0. OWN_REPLAY and ``WALK_BUDGET`` are read
 later, when a coarse lookup compares tags and when a walker starts, so a trigger taken in the
-two cycles before the edge can meet the old ENABLE and the new OWN_REPLAY or budget.
+two cycles before the edge can meet the old ENABLE and the new OWN_REPLAY or budget. A
+walker keeps the budget it took at its start, so a write applied later does not change a
+running walk.
 
 - ``rst_core_n`` alone does not change ``CTRL``. The configuration sent after the reset
   carries the value last written, so an engine that was training trains again as soon as
@@ -722,7 +751,10 @@ Where requests meet
    * - a ring write and a walker read on one bank in one cycle
      - the write goes first, and the read follows with the new word
    * - two closes to one bank in one cycle
-     - round robin by slice
+     - evictions' closes first, then forced closes, each round robin by slice; a forced close
+       with an eviction of its own slice behind it counts as an eviction's close
+   * - a forced close and an eviction's close of other slices for one bank
+     - the eviction's close goes first
    * - two walkers with pages for one slice
      - lowest walker first
    * - triggers from several slices in one cycle

@@ -32,6 +32,11 @@ Names
    * - sizing parameter
      - ``REPLAY_STREAMS``, default 12, range 4 to 12
 
+``tpf_top`` passes ``REPLAY_STREAMS`` to every slice instance, and the hardened flow builds
+the slice and the top with one value. The layout tools read no parameter on an instance, so
+synthesis of the top drops the slice instances' overrides and fails if one differs from the
+value the slice was built with.
+
 The locked limits are ``signoff/tpf_top.limits.toml`` and ``signoff/tpf_slice.limits.toml``.
 The 850 MHz grade is signed off as ``tpf_slice`` and ``tpf_top`` under them, and the 1 GHz
 grade as ``tpf_slice_1ghz`` and ``tpf_top_1ghz`` under ``signoff/tpf_slice_1ghz.limits.toml``
@@ -202,8 +207,15 @@ Resets are built as follows.
   release) and in the other domain, where it clears that domain's end of every crossing.
 - Logic behind the synchronizers uses synchronous resets, because no ASAP7 scan flop has an
   asynchronous one.
-- ``obs_ready`` and ``fb_ready`` are gated by the asynchronously asserted synchronizer
-  output, so no beat is taken at the edge where the reset asserts.
+- ``obs_ready``, ``fb_ready`` and ``pf_valid`` are gated by the asynchronously asserted
+  synchronizer output, and so is the prefetch handshake, so no beat is taken or handed over
+  at the edge where the reset asserts.
+- In the AHB-Lite slave the core reset's synchronizer output clears the ``hclk`` end of the
+  crossings and drives ``STATUS.CORE_RESET`` directly. The transfer state machine reads it
+  only through a register loaded at every ``hclk`` edge, because the output asserts without
+  a clock and could reach the state, response and read data registers on different sides
+  of one edge. The interface specification (AHB-Lite registers) gives the edges at which a
+  transfer sees the reset.
 - The top sends the core reset to the slices through two register stages, the second beside
   each slice's pins, so all four slices leave reset in the same cycle.
 - In test mode each reset synchronizer passes its input straight through.
