@@ -174,8 +174,9 @@ tests and mutant checks), and rows W1 to W5 from the review of release 1.5's req
      - With forced closes of other slices on one ring bank, a slice evicting every cycle
        could fill its close buffer of four.
      - major
-     - A forced close goes only while the slice's close buffer is empty; the RTL asserts
-       that the buffer never overflows.
+     - A forced close goes only while the slice's close buffer is empty and the
+       sequencer's forced close register is free; the RTL asserts that the buffer never
+       overflows.
      - ``+test=contention``, the RTL assertion in every run
    * - M3
      - A lookup that starts one cycle after a close update on its set reads the old index
@@ -466,13 +467,13 @@ tests and mutant checks), and rows W1 to W5 from the review of release 1.5's req
        pushed out, so one ring write of twelve is lost. The specification never drops a
        ring write (Page table, Slice links).
      - major
-     - Fixed at the cause, the order on a ring bank. Evictions' closes go first and forced
-       closes after them, each round robin by slice, and a forced close with an eviction of
-       its own slice behind it counts as an eviction's close. A slice decides a forced close
-       only with its close buffer empty and ``close_ready`` high, so every close behind it
-       is in the sequencer's view. At most one eviction is made a cycle in the whole engine,
-       so a slice that evicts in every cycle loses its bank only to another slice's
-       eviction, never to a forced close.
+     - Fixed at the cause, the order on a ring bank. The sequencer keeps a slice's forced
+       close in a register of its own, apart from the evictions' closes, and each bank
+       writes evictions' closes first and forced closes after them, each round robin by
+       slice. A slice decides a forced close only while that register is empty
+       (``close_forced_ready``). At most one eviction is made a cycle in the whole engine,
+       so evictions' closes are written as they arrive, and no close waits behind a forced
+       one.
      - ``make close-ring``
    * - V5
      - ``tpf_top`` did not pass ``REPLAY_STREAMS`` to its slices, so every slice kept its

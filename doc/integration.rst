@@ -280,7 +280,8 @@ slice's Liberty.
    * - ``obs_*``, ``fb_*``, ``pos_*``, ``cfg_*``, ``bist_start``
      - in
      - 650 ps
-   * - ``rst_n``, ``open_ready``, ``close_ready``, ``trig_ready``, ``rpl_ready``, ``fine_*``
+   * - ``rst_n``, ``open_ready``, ``close_ready``, ``close_forced_ready``, ``trig_ready``,
+       ``rpl_ready``, ``fine_*``
      - in
      - 370 ps
    * - every output except ``scan_out``

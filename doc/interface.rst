@@ -194,9 +194,9 @@ offsets in first-touch order and the line count (1 to 10).
 * A page whose position is 3,840 or more behind the reservation count (``pos_count`` minus
   position, modulo 2^16) is closed by force, at most one every two cycles, in a cycle with
   no eviction. The close is decided in one cycle, which frees the entry, and joins the close
-  buffer in the next. It is decided only when the slice's close buffer is empty and the
-  sequencer can take a close (``close_ready`` high), so it passes straight on to the
-  sequencer. An observation that touches the page in the deciding cycle does not hold the
+  buffer in the next. It is decided only when the buffer will then be empty (it holds at
+  most one close, and that one is leaving) and the sequencer holds no forced close of the
+  slice (``close_forced_ready`` high), so it passes straight on. An observation that touches the page in the deciding cycle does not hold the
   close back: the close carries the record with the touch applied, and the page's next
   observation opens it again. This bounds how long a position can stay unwritten, and no
   close is ever skipped at the ring.
@@ -205,10 +205,23 @@ Closing a page sends its page, position and line count to the sequencer on ``clo
 marked as forced or not, and queues a close update for the index and record banks. The ring
 write is never dropped. The index update may be, as below.
 
-A slice's close buffer holds four closes, and the sequencer's close buffer holds two for
-each slice.
+The sequencer keeps each slice's closes apart: an eviction's close goes into a close buffer
+of two entries, and a forced close into a register of its own. A slice's close buffer holds
+four closes. These depths follow from the evictions' rate.
 
-.. DEPTH-DERIVATION: the reasoning for these two depths goes here.
+* One training observation opens one page at most, so the slices together evict one page
+  a cycle at most.
+* Nothing in a slice waits ahead of an eviction's close: a forced close passes straight on
+  into its empty register. An eviction's close therefore reaches the sequencer a fixed
+  number of cycles after the eviction, and evictions' closes arrive one a cycle at most.
+* Each bank writes an eviction's close before any other close, so it is written in the
+  cycle it arrives. The sequencer's buffer then holds one close at most, ``close_ready``
+  stays high, and the slice's buffer holds the close that leaves and the one that arrives.
+* The second entry of each buffer covers the cycle in which two slices open pages together
+  (Where requests meet), after which one eviction's close waits a cycle.
+
+A forced close waits in its register while evictions' closes take its bank, and its slice
+decides no further forced close until it is written.
 
 History ring and positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,10 +337,8 @@ turns, lowest walker number first, and a waiting walker reads no further positio
 
 On each ring bank the order is: the zero sweep, a close's write, a new trigger's read of *P*
 and *P* + 1, then walker reads, lowest walker first. Among closes that want the same bank
-in one cycle, evictions' closes go first, round robin by slice, and forced closes after
-them, round robin by slice. A forced close counts as an eviction's close when an eviction
-of its own slice waits behind it, in the sequencer's close buffer or on the ``close_`` link
-since the cycle before.
+in one cycle, evictions' closes go first, round robin by slice, and forced closes take a
+bank that no eviction's close wants, round robin by slice.
 
 A fine lookup that hits an entry with confidence above 0 loads a replay stream with that
 page's record at the lookup's depth, skipping nothing.
@@ -448,7 +459,8 @@ Every slice output comes from a flop. Every slice input goes into a flop, except
    * - ``close_``
      - out
      - ``page[33:0]``, ``position[15:0]``, ``count[3:0]``, ``forced`` (1 for a forced close)
-     - held until taken, never dropped; the slice buffers four
+     - held until taken, never dropped; the slice buffers four; ``close_forced_ready`` (in)
+       is high while the sequencer holds no forced close of the slice
    * - ``trig_``
      - out
      - ``page[33:0]``, ``position[11:0]``
@@ -751,8 +763,7 @@ Where requests meet
    * - a ring write and a walker read on one bank in one cycle
      - the write goes first, and the read follows with the new word
    * - two closes to one bank in one cycle
-     - evictions' closes first, then forced closes, each round robin by slice; a forced close
-       with an eviction of its own slice behind it counts as an eviction's close
+     - evictions' closes first, then forced closes, each round robin by slice
    * - a forced close and an eviction's close of other slices for one bank
      - the eviction's close goes first
    * - two walkers with pages for one slice
