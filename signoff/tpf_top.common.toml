@@ -83,9 +83,42 @@ from = ["rst_core_n"]
 to = ["u_intake/obs_in_valid*", "u_intake/fb_in_valid*"]
 reason = "rst_core_n takes obs_ready and fb_ready low at once, and the intake takes a beat only when its ready is high; a beat cut short by the assertion is cleared by the registered core reset within two cycles"
 
+# The synchronizers' outputs assert without a clock, so each register that reads one is
+# listed with its own reason. Any other is reported.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["core_rst_n"]
+modes = ["func", "bist"]
+reason = "the registered core reset: one register takes the synchronizer's output at a clk_core edge and resets all core logic and the slices from it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_ahb/core_reset_q"]
+modes = ["func", "bist"]
+reason = "the AHB-Lite slave's copy of the core reset: one register takes the hclk synchronizer's output at an hclk edge, and the address phase and transfer states read only this copy"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_ahb/hrdata_q[1]"]
+modes = ["func", "bist"]
+reason = "STATUS.CORE_RESET, one bit taken from the hclk synchronizer's output into the read data; in the cycle where the core reset asserts either value is a correct answer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_ahb/access_req_q", "u_ahb/access_addr_q", "u_ahb/access_write_q", "u_ahb/access_wdata_q",
+      "u_ahb/cfg_req_q", "u_ahb/cfg_dirty_q", "u_ahb/u_access_ack_sync/*", "u_ahb/u_cfg_ack_sync/*",
+      "u_ahb/u_status_sync/*"]
+modes = ["func", "bist"]
+reason = "the hclk ends of the register crossings, which either reset clears synchronously; the core end is cleared by the same reset, so both ends restart idle, the request is sent again and the status copies read as in reset"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "hresetn"]
+to = ["u_core_reset_sync/*", "u_ahb_reset_sync/*", "u_core_reset_in_hclk/*", "u_ahb_reset_in_core/*"]
 modes = ["func", "bist"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in both clock domains"
 
