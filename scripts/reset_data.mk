@@ -1,0 +1,29 @@
+# RESET AS DATA
+# Every register that takes an asynchronously asserted reset into its D pin or a clock
+# gate's enable, traced through the synthesized top and slice in functional mode, must be
+# allowed with its reason in scripts/reset_data.toml, and so must every output port that
+# such a reset reaches. The bad case is release 1.5's tpf_ahb_regs, whose transfer
+# registers read core_rst_n as data.
+RESET_DATA_DIR    := $(CHECKS_DIR)/reset_data
+RESET_DATA_CONFIG ?= scripts/reset_data.toml
+RESET_DATA_TOP    ?= $(SYNTH_DIR)/tpf_top/synth.v
+RESET_DATA_SLICE  ?= $(SYNTH_DIR)/tpf_slice/synth.v
+RESET_DATA_CASE   := tests/cases/reset_data_core_reset_as_data
+RESET_DATA_COPY    = $(RESET_DATA_DIR)/case/copy
+
+reset_data = python3 scripts/reset_data.py --top tpf_top --config $(RESET_DATA_CONFIG) \
+  $(addprefix --liberty ,$(EQ_LIBS) $(SRAM_LIBS)) --netlist $(1) --netlist $(RESET_DATA_SLICE) --report $(2)
+
+.PHONY: reset-data
+reset-data: $(RESET_DATA_TOP) $(RESET_DATA_SLICE)
+	@$(call logged,$(call reset_data,$(RESET_DATA_TOP),$(RESET_DATA_DIR)/top.txt),$(RESET_DATA_DIR)/top.log)
+	@rm -rf $(RESET_DATA_COPY)
+	@mkdir -p $(RESET_DATA_COPY)/rtl
+	@cp $(call design_files,tpf_top) $(RESET_DATA_COPY)/rtl/
+	@patch -p1 -F0 --forward --no-backup-if-mismatch -d $(RESET_DATA_COPY) \
+	  < $(RESET_DATA_CASE)/tpf_ahb_regs.patch > $(RESET_DATA_DIR)/case/patch.log 2>&1 \
+	  || { cat $(RESET_DATA_DIR)/case/patch.log; echo "$(RESET_DATA_CASE) does not apply to the RTL"; exit 1; }
+	$(call synthesize,tpf_top,$(RESET_DATA_DIR)/case/synth,$(addprefix $(RESET_DATA_COPY)/,$(call design_files,tpf_top)))
+	@$(call reject,$(call reset_data,$(RESET_DATA_DIR)/case/synth/synth.v,$(RESET_DATA_DIR)/case.txt), \
+	  ^FAIL reset_data: u_core_reset_in_hclk/stage2_q reaches the D pin of .*u_ahb/hresp_q u_ahb/phase_core_reset_q u_ahb/state_q, \
+	  $(RESET_DATA_DIR)/case.log)
