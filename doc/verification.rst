@@ -1517,3 +1517,95 @@ Limits
   with the monitor bound as well.
 - CI runs both grades on the RTL in its top lane, one simulation at a time. CI's total time
   with them was not measured.
+
+Resets used as data
+-------------------
+
+A reset that asserts without a clock edge can reach the registers of one decision at
+different moments, so one edge can capture a split decision. Release 1.5's AHB-Lite slave
+had this: its transfer state, response and read data took ``core_rst_n`` (``rst_core_n``
+through ``u_core_reset_in_hclk``) as data, and a core access could end OKAY with read data
+0, or raise ``hresp`` one cycle before the ERROR pair. Sign-off does not judge
+reset-domain crossings, so ``make reset-data`` checks the synthesized netlists for them.
+
+The check reads the top's and the slice's netlists with the cells' Liberty views and holds
+``test_mode`` and ``scan_en`` at 0. Its sources are the signals that assert without a clock:
+the two reset ports and every flop whose clear or preset is not tied off (both stages of
+the four reset synchronizers and ``u_ahb.u_early.flag_q``). From each source it follows
+every cell input that can still change the cell's output, with pins on one net taking one
+value, so the synchronizers' test muxes pass only the stage-2 flop. It stops at flop D
+pins, clock gate enables, clock and macro pins and output ports. Asynchronous clear and
+preset pins are listed and not judged.
+
+Every endpoint reached must match an entry of ``scripts/reset_data.toml``, each with its
+reason, and every entry must be reached, so an entry that a later change makes stale fails
+as well. The sources found must equal the file's list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - source
+     - allowed endpoints
+     - why no decision splits
+   * - ``u_core_reset_sync``
+     - ``core_rst_n``, ``obs_ready``, ``fb_ready``, ``pf_valid``,
+       ``u_intake.obs_in_valid`` and ``fb_in_valid``
+     - one flop, the gated ports, and flags that the registered reset clears within two
+       edges
+   * - ``u_core_reset_in_hclk``
+     - ``u_ahb.core_reset_q``, the ``hclk`` end of every crossing, ``u_ahb.hrdata_q[1]``
+     - one flop each, and crossing ends that the next edge clears with the other end
+   * - ``u_ahb_reset_sync``
+     - every ``u_ahb`` register with a synchronous reset, the configuration clock gate,
+       the ``hclk`` end of every crossing
+     - the raw ``hresetn`` holds ``hreadyout`` high and ``hresp`` low meanwhile
+   * - ``u_ahb_reset_in_core``
+     - the ``clk_core`` end of every crossing and the access clock gate
+     - the specification lets an interrupted transfer be applied at the edge the reset
+       arrives
+   * - ``hresetn``, ``u_ahb.u_early.flag_q``
+     - ``hreadyout``, ``hresp``, ``u_ahb.state_q``, ``hreadyout_q``
+     - as for ``u_ahb_reset_sync``
+   * - stage-1 flops
+     - their own stage 2
+     - the same reset clears the stage-2 flop
+
+The bad case synthesizes a copy of the RTL with release 1.5's ``tpf_ahb_regs``
+(``tests/cases/reset_data_core_reset_as_data``) and must fail with
+``u_core_reset_in_hclk/stage2_q`` reaching the D pins of ``hresp_q``,
+``phase_core_reset_q`` and ``state_q``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - endpoints judged
+     - result
+     - time
+   * - 850 MHz synthesis (also the rectangle's RTL)
+     - 231
+     - pass
+     - 6 s
+   * - 1 GHz synthesis
+     - 230
+     - pass
+     - 6 s
+   * - bad case, either grade
+     - 266, 36 of them not allowed
+     - fails on ``hrdata_q[0,2-31]``, ``hreadyout_q``, ``hresp_q``,
+       ``phase_core_reset_q``, ``state_q[0-1]``
+     - 14 s with its synthesis
+
+The grades differ by one endpoint: the 1 GHz synthesis builds ``u_ahb.state_q[1]`` without
+the early flag.
+
+Limits:
+
+- The trace is structural. Logic that reconverges over several cells is not resolved, so
+  the check can name an endpoint that does not depend on the source, never the reverse.
+- ``u_ahb.hrdata_q[1]`` (``STATUS.CORE_RESET``) takes ``core_rst_n`` itself and can go
+  metastable when a read meets the assertion. It is one flop and either value is a correct
+  answer, so it is allowed, but its settling time was not computed.
+- Only the synthesized netlists were checked, not the netlists after scan insertion and
+  routing.
