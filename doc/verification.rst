@@ -1600,6 +1600,31 @@ The bad case synthesizes a copy of the RTL with release 1.5's ``tpf_ahb_regs``
 The grades differ by one endpoint: the 1 GHz synthesis builds ``u_ahb.state_q[1]`` without
 the early flag.
 
+``make reset-split`` shows the same fault in simulation, on the slave alone. A core read
+is answered, and ``core_rst_n`` asserts at the edge where the slave takes the synchronized
+acknowledge, half a cycle before it in one copy of the slave and just after it in another.
+In 64 more copies, ``state_q``, ``hreadyout_q``, ``hresp_q``, ``hrdata_q`` and
+``phase_core_reset_q`` each take their value after that edge from either copy, in every
+combination, and the copy's own reset follows either timing. Each copy's response must be
+OKAY with the answer or the two-cycle ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slave
+     - broken responses of 64
+     - as
+   * - RTL
+     - 0
+     - every copy ends OKAY with the answer, since ``core_reset_q`` is still 0 at that edge
+   * - release 1.5 (the bad case's patch)
+     - 40
+     - 16 OKAY with read data 0, 16 ``hresp`` high with ``hreadyout`` high and no first
+       ERROR cycle, 8 a first ERROR cycle followed by OKAY
+
+The run takes under a second. It models a split as whole registers taking one side of
+the edge or the other, not single bits of ``hrdata_q``.
+
 Limits:
 
 - The trace is structural. Logic that reconverges over several cells is not resolved, so
