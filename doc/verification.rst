@@ -1583,7 +1583,11 @@ The bad case synthesizes a copy of the RTL with release 1.5's ``tpf_ahb_regs``
      - endpoints judged
      - result
      - time
-   * - 850 MHz synthesis (also the rectangle's RTL)
+   * - 850 MHz synthesis
+     - 231
+     - pass
+     - 6 s
+   * - the rectangle's synthesis (``OUTLINE=rect``)
      - 231
      - pass
      - 6 s
@@ -1595,7 +1599,7 @@ The bad case synthesizes a copy of the RTL with release 1.5's ``tpf_ahb_regs``
      - 266, 36 of them not allowed
      - fails on ``hrdata_q[0,2-31]``, ``hreadyout_q``, ``hresp_q``,
        ``phase_core_reset_q``, ``state_q[0-1]``
-     - 14 s with its synthesis
+     - 8 s after its own synthesis
 
 The grades differ by one endpoint: the 1 GHz synthesis builds ``u_ahb.state_q[1]`` without
 the early flag.

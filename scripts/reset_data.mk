@@ -7,7 +7,7 @@
 RESET_DATA_DIR    := $(CHECKS_DIR)/reset_data
 RESET_DATA_CONFIG ?= scripts/reset_data.toml
 RESET_DATA_TOP    ?= $(SYNTH_DIR)/tpf_top/synth.v
-RESET_DATA_SLICE  ?= $(SYNTH_DIR)/tpf_slice/synth.v
+RESET_DATA_SLICE  ?= $(SLICE_BUILD)/synth/tpf_slice/synth.v
 RESET_DATA_CASE   := tests/cases/reset_data_core_reset_as_data
 RESET_DATA_COPY    = $(RESET_DATA_DIR)/case/copy
 
