@@ -1599,10 +1599,10 @@ The bad case synthesizes a copy of the RTL with release 1.5's ``tpf_ahb_regs``
      - 266, 36 of them not allowed
      - fails on ``hrdata_q[0,2-31]``, ``hreadyout_q``, ``hresp_q``,
        ``phase_core_reset_q``, ``state_q[0-1]``
-     - 8 s after its own synthesis
+     - 9 s with its synthesis
 
-The grades differ by one endpoint: the 1 GHz synthesis builds ``u_ahb.state_q[1]`` without
-the early flag.
+The whole target takes 14 s for one grade with two synthesis threads. The grades differ
+by one endpoint: the 1 GHz synthesis builds ``u_ahb.state_q[1]`` without the early flag.
 
 ``make reset-split`` shows the same fault in simulation, on the slave alone. A core read
 is answered, and ``core_rst_n`` asserts at the edge where the slave takes the synchronized
