@@ -194,9 +194,9 @@ offsets in first-touch order and the line count (1 to 10).
 * A page whose position is 3,840 or more behind the reservation count (``pos_count`` minus
   position, modulo 2^16) is closed by force, at most one every two cycles, in a cycle with
   no eviction. The close is decided in one cycle, which frees the entry, and joins the close
-  buffer in the next. It is decided only when the buffer will then be empty (it holds at
-  most one close, and that one is leaving) and the sequencer holds no forced close of the
-  slice (``close_forced_ready`` high), so it passes straight on. An observation that touches the page in the deciding cycle does not hold the
+  buffer in the next. It is decided only when the buffer is empty and the sequencer holds
+  no forced close of the slice (``close_forced_ready`` high), so it passes straight on. An
+  observation that touches the page in the deciding cycle does not hold the
   close back: the close carries the record with the touch applied, and the page's next
   observation opens it again. This bounds how long a position can stay unwritten, and no
   close is ever skipped at the ring.

@@ -76,9 +76,9 @@ module tpf_close (
   assign close_count = buffer_head[3:0];
 
   // A forced close joins the buffer the cycle after it is decided, and only an empty
-  // one. Room therefore means one close held at most, and that one leaving now, and the
-  // sequencer's forced close register free.
-  assign close_room = !buffer_occupied[1] && (!buffer_occupied[0] || close_ready) && close_forced_ready;
+  // one. Room therefore means an empty buffer, so that no earlier forced close is still
+  // on its way, and the sequencer's forced close register free.
+  assign close_room = !buffer_occupied[0] && close_forced_ready;
 
   // The ring write of a close is never dropped.
   always @(posedge clk) begin
