@@ -8,6 +8,8 @@ SIM_FLAGS     ?= sim
 SIM_JOB_FLAGS ?= --threads 1 --build-threads 1  # one thread a simulation where checks run several
 # Two-state from a random start, as sign-off runs the bench. $(1) seed, $(2) the design's top.
 sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+# A parameter of a top module: $(1) name, $(2) value.
+sim_top_parameter = -G$(1)=$(2)
 EQCHECK       ?= eqcheck
 EQCHECK_FLAGS ?=
 
