@@ -7,7 +7,7 @@ DIRECTED_DIR := $(CHECKS_DIR)/directed
 # $(1) case, $(2) patch file, $(3) run
 directed_case = $(mutant_run) $(DIRECTED_DIR)/$(1) $(3) --patch tests/cases/$(1)/$(2)
 
-.PHONY: directed-cases directed-open
+.PHONY: directed-cases directed-open pf-reset
 directed-cases:
 	@$(call reject,$(call directed_case,directed_e4_held_write_dropped,tpf_ahb_regs.patch,release), \
 	  ^ERROR cycle [0-9]+ .*E4 held write$(comma) rst_core_n still low: 0 of 48 observations, \
@@ -24,3 +24,20 @@ directed-cases:
 # fails on the RTL and stands in make signoff under its pending row.
 directed-open:
 	$(mutant_run) $(DIRECTED_DIR)/open directed_open --own-run
+
+# PREFETCH PORT IN A CORE RESET
+# pf_valid must be low and no beat handed over while rst_core_n is low. The run holds a
+# beat with pf_ready low when the core reset falls between edges, from several random
+# starts, and must fail on a copy that drives pf_valid from its register alone.
+PF_RESET_SEEDS ?= 1 2 3 4
+PF_RESET_CASE  := tests/cases/pf_valid_held_in_core_reset
+
+pf-reset:
+	@for seed in $(PF_RESET_SEEDS); do \
+	  $(call mutant_run_at,tpf_top,$$seed) $(DIRECTED_DIR)/pf_reset_$$seed pf_reset --own-run || exit 1; \
+	done
+	@$(call reject,$(mutant_run) $(DIRECTED_DIR)/pf_reset_case pf_reset --own-run --patch $(PF_RESET_CASE)/tpf_issue.patch, \
+	  ^ERROR cycle [0-9]+ .*pf_valid 1 while rst_core_n is low$(comma) between clk_core edges, \
+	  $(DIRECTED_DIR)/pf_reset_case.log)
+	@grep -E "^ERROR cycle [0-9]+ .*prefetch beat [0-9a-f]+ handed over at a clk_core edge while rst_core_n is low" \
+	  $(DIRECTED_DIR)/pf_reset_case.log || { echo "the bad case handed over no beat in the reset"; exit 1; }

@@ -13,8 +13,8 @@ MUTANT_PRESETS  := +check_gates_in_traffic +preset_trained_counter +preset_coars
 
 MUTANT_SLICE_TB := scripts/slice_close_tb.sv
 
-# $(1) level
-mutant_run_at = SIM="$(SIM) $(SIM_FLAGS)" SIM_START="$(call sim_random_start,1,$(1))" MUTANT_MODELS=$(CELL_MODELS) \
+# $(1) level, $(2) seed of the random start (1 if not given), $(3) more simulator options
+mutant_run_at = SIM="$(SIM) $(SIM_FLAGS)" SIM_START="$(call sim_random_start,$(or $(2),1),$(1))$(if $(3), $(3))" MUTANT_MODELS=$(CELL_MODELS) \
   MUTANT_DESIGN=designs/$(1)$(GRADE_SUFFIX).json MUTANT_TIMEOUT=$(MUTANT_TIMEOUT) scripts/mutant_run.sh
 mutant_run = $(call mutant_run_at,tpf_top)
 mutant_slice_run = $(call mutant_run_at,tpf_slice) $(1) slice_close --stimulus $(MUTANT_SLICE_TB) tpf_slice_close_tb
