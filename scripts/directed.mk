@@ -7,7 +7,7 @@ DIRECTED_DIR := $(CHECKS_DIR)/directed
 # $(1) case, $(2) patch file, $(3) run
 directed_case = $(mutant_run) $(DIRECTED_DIR)/$(1) $(3) --patch tests/cases/$(1)/$(2)
 
-.PHONY: directed-cases directed-open pf-reset
+.PHONY: directed-cases pf-reset walk-budget
 directed-cases:
 	@$(call reject,$(call directed_case,directed_e4_held_write_dropped,tpf_ahb_regs.patch,release), \
 	  ^ERROR cycle [0-9]+ .*E4 held write$(comma) rst_core_n still low: 0 of 48 observations, \
@@ -18,12 +18,6 @@ directed-cases:
 	@$(call reject,$(call directed_case,directed_e6_enable_cut_by_hresetn,tpf_core_regs.patch,release), \
 	  ^ERROR cycle [0-9]+ .*E6 hresetn after core edge [0-9]+: hresetn reached the core at edge \+1 from the apply edge$(comma) after it, \
 	  $(DIRECTED_DIR)/directed_e6_enable_cut_by_hresetn.log)
-
-# The walk that the apply edge overtakes, outside sign-off's runs: the specification reads
-# WALK_BUDGET once, when the walker starts, and the RTL compares with it at every page. It
-# fails on the RTL and stands in make signoff under its pending row.
-directed-open:
-	$(mutant_run) $(DIRECTED_DIR)/open directed_open --own-run
 
 # PREFETCH PORT IN A CORE RESET
 # pf_valid must be low and no beat handed over while rst_core_n is low. The run holds a
@@ -41,3 +35,17 @@ pf-reset:
 	  $(DIRECTED_DIR)/pf_reset_case.log)
 	@grep -E "^ERROR cycle [0-9]+ .*prefetch beat [0-9a-f]+ handed over at a clk_core edge while rst_core_n is low" \
 	  $(DIRECTED_DIR)/pf_reset_case.log || { echo "the bad case handed over no beat in the reset"; exit 1; }
+
+# WALK BUDGET
+# WALK_BUDGET goes from 15 to 2 at an apply edge swept over a running walk. A walk keeps the
+# budget in force when it started, so the case that compares with the new budget at every
+# page must fail.
+WALK_BUDGET_CASE := tests/cases/walk_budget_read_per_page
+
+walk-budget:
+	$(mutant_run) $(DIRECTED_DIR)/walk_budget walk_budget --own-run
+	@grep -h "^walk budget: apply edge" $(DIRECTED_DIR)/walk_budget/sim.log
+	@$(call reject,$(mutant_run) $(DIRECTED_DIR)/walk_budget_case walk_budget --own-run \
+	  --patch $(WALK_BUDGET_CASE)/tpf_walker.patch, \
+	  ^ERROR cycle [0-9]+ .*walk budget: apply edge [0-9]+ core edges after the miss: [0-9]+ fine lookups$(comma) expected 15, \
+	  $(DIRECTED_DIR)/walk_budget_case.log)
