@@ -7,7 +7,7 @@ DIRECTED_DIR := $(CHECKS_DIR)/directed
 # $(1) case, $(2) patch file, $(3) run
 directed_case = $(mutant_run) $(DIRECTED_DIR)/$(1) $(3) --patch tests/cases/$(1)/$(2)
 
-.PHONY: directed-cases pf-reset walk-budget
+.PHONY: directed-cases pf-reset walk-budget replay-streams
 directed-cases:
 	@$(call reject,$(call directed_case,directed_e4_held_write_dropped,tpf_ahb_regs.patch,release), \
 	  ^ERROR cycle [0-9]+ .*E4 held write$(comma) rst_core_n still low: 0 of 48 observations, \
@@ -49,3 +49,23 @@ walk-budget:
 	  --patch $(WALK_BUDGET_CASE)/tpf_walker.patch, \
 	  ^ERROR cycle [0-9]+ .*walk budget: apply edge [0-9]+ core edges after the miss: [0-9]+ fine lookups$(comma) expected 15, \
 	  $(DIRECTED_DIR)/walk_budget_case.log)
+
+# REPLAY STREAMS
+# tpf_top elaborated with each value of REPLAY_STREAMS_CHECKED through a second top module
+# that sets the parameter. The case in which the top does not pass it to the slices, which
+# then keep their default of 12, must fail at 4.
+REPLAY_STREAMS_CHECKED ?= 4 12
+REPLAY_STREAMS_CASE    := tests/cases/replay_streams_not_passed
+
+# $(1) REPLAY_STREAMS, $(2) work folder
+replay_streams_run = $(call mutant_run_at,tpf_top,1,$(call sim_top_parameter,STREAMS,$(1))) $(2) replay_streams \
+  --own-run --second-top scripts/replay_streams.sv tpf_tb_replay_streams
+
+replay-streams:
+	@$(foreach streams,$(REPLAY_STREAMS_CHECKED), \
+	  $(call replay_streams_run,$(streams),$(DIRECTED_DIR)/replay_streams_$(streams)) || exit 1; \
+	  grep -h "^replay streams: REPLAY_STREAMS" $(DIRECTED_DIR)/replay_streams_$(streams)/sim.log;)
+	@$(call reject,$(call replay_streams_run,4,$(DIRECTED_DIR)/replay_streams_case) \
+	  --patch $(REPLAY_STREAMS_CASE)/tpf_top.patch, \
+	  ^ERROR cycle [0-9]+ .*replay streams: 12 records replayed from 12 pages$(comma) expected 4 with REPLAY_STREAMS 4, \
+	  $(DIRECTED_DIR)/replay_streams_case.log)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 set -uo pipefail
-usage="usage: SIM=SIMULATOR SIM_START='OPTIONS' MUTANT_MODELS='CELL MODEL FOLDER' mutant_run.sh WORK_DIR RUN [--patch PATCH] [--checks FILE] [--stimulus FILE TOP] [--bench-patch PATCH] [--own-run] [+PLUSARG ...]"
+usage="usage: SIM=SIMULATOR SIM_START='OPTIONS' MUTANT_MODELS='CELL MODEL FOLDER' mutant_run.sh WORK_DIR RUN [--patch PATCH] [--checks FILE] [--stimulus FILE TOP] [--bench-patch PATCH] [--own-run] [--second-top FILE MODULE] [+PLUSARG ...]"
 if [ $# -lt 2 ] || [ -z "${SIM:-}" ] || [ -z "${MUTANT_MODELS:-}" ]; then
   echo "$usage"
   exit 1
@@ -14,6 +14,8 @@ stimulus=""
 top=""
 bench_patch=""
 own_run=""
+second_file=""
+second_top=""
 plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -22,6 +24,7 @@ while [ $# -gt 0 ]; do
     --stimulus) stimulus=$2; top=$3; shift 3 ;;
     --bench-patch) bench_patch=$2; shift 2 ;;
     --own-run) own_run=1; shift ;;
+    --second-top) second_file=$2; second_top=$3; shift 3 ;;
     +*) plusargs+=("$1"); shift ;;
     *) echo "$usage"; exit 1 ;;
   esac
@@ -111,6 +114,7 @@ echo '`timescale 1ns/1ps' > "$work/timescale.v"
   printf '%s\n' "${sequential[@]}" tb/sram/fakeram7_2048x39.v tb/sram/fakeram7_256x34.v tb/sram/fakeram_256x64.v
   printf '%s\n' "${rtl[@]}" "${bench[@]}"
   [ -n "$checks" ] && echo "$checks"
+  [ -n "$second_file" ] && echo "$second_file"
 } > "$work/files.f"
 while read -r source; do
   [ -f "$source" ] || fail "no file $source"
@@ -118,7 +122,7 @@ done < "$work/files.f"
 
 # SIMULATION
 # shellcheck disable=SC2086
-timeout "$timeout_s" $SIM -f "$work/files.f" --top "$top" $run_words $clock_words ${SIM_START:-} "${plusargs[@]}" \
+timeout "$timeout_s" $SIM -f "$work/files.f" --top "$top" ${second_top:+--top "$second_top"} $run_words $clock_words ${SIM_START:-} "${plusargs[@]}" \
   > "$work/sim.log" 2>&1
 status=$?
 grep -E "^(ERROR|FAIL|CHECK)" "$work/sim.log" | head -40
