@@ -55,8 +55,11 @@ another one's walk or sets, and so that no queue, walker or stream slot can over
 
 Always checked:
 
-- a prefetch never repeats one of the 32 before it, a held ``pf_*`` beat does not change
-  before ``pf_ready``, and ``pf_valid`` is low from the third edge of a core reset;
+- a prefetch never repeats one of the 32 before it, and a held ``pf_*`` beat does not change
+  before ``pf_ready``;
+- ``pf_valid`` is low while ``rst_core_n`` is low, judged 1 ps after ``rst_core_n`` falls or
+  ``pf_valid`` rises and at every ``clk_core`` edge, so no beat is handed over in a core
+  reset, that of power-up included;
 - ``obs_ready`` and ``fb_ready`` fall with ``rst_core_n``, stay low through it and in the
   first cycle after;
 - ``hreadyout`` is high while ``hresetn`` is low, and control outputs are never unknown
@@ -154,7 +157,8 @@ Runs
        Each reset in each cycle of a counter read, and a read in the first cycle after
        each reset (ERROR after a core reset). Test mode with ``scan_en`` 0 between two
        pairs of resets: registers, handshakes and page-table counters as in functional
-       mode, prefetch contents unchecked because the SRAMs are bypassed. Then every
+       mode, prefetch contents unchecked because the SRAMs are bypassed. A core reset
+       falling between edges while a beat waits with ``pf_ready`` low. Then every
        crossing (configuration transfer, counter read, BIST start, ``BIST_CYCLES`` read)
        under each reset alone and both together at minimum length, each with an access in
        the first cycle after, and a configuration transfer under each reset while BIST runs.
@@ -891,8 +895,8 @@ slice instance. Release 1.5's RTL and bench are recorded in each grade, the twel
 their new cases, as ``runs/release_1v5_transcripts_850.sha1`` and
 ``runs/release_1v5_transcripts_1ghz.sha1`` (``make port-transcripts-record
 PORT_RECORD=...``, each 85 lines). The crossing matrix is not recorded, since its bench
-reads the monitor bound into the design, and ``+test=directed_open`` is not, since it fails
-on today's RTL.
+reads the monitor bound into the design, and neither are the runs of the bench outside
+sign-off's list (release 1.6's ``pf_reset``, ``walk_budget`` and ``replay_streams``).
 
 Bad cases
 ~~~~~~~~~
@@ -1021,7 +1025,8 @@ observation judged by the new ENABLE, and the edge that took it is the apply edg
        passes four pages of two lines. Its own-page lines, the pages walked and the trained
        counter give the OWN_REPLAY, budget and ENABLE that it met, and a trigger that trains
        is also checked line by line against the model.
-     - 10 (*k* = -8 and -5 to 3) and 7 (*k* = -3 to 3), after one locating stream each
+     - 11 (*k* = -8 to -6 and -4 to 3) and 7 (*k* = -3 to 3), after one locating stream
+       each
    * - E6
      - ``release``
      - A ``CTRL`` write of 0x7 over 0x6 with the walk budget at 0, and ``hresetn`` at its
@@ -1042,9 +1047,11 @@ For E5 the expected value follows from the specification's points of reading. A 
 taken at the apply edge plus *k* meets the new ENABLE from *k* = 0. OWN_REPLAY is read when
 the coarse lookup compares tags (cycle 4) through the slice's configuration flop, as every
 slice input goes into a flop, so the new value holds from *k* = -2. ``WALK_BUDGET`` is read
-when the walker is allocated (cycle 6), so the new budget holds from *k* = -5. At 850 MHz
-the apply edge came 21 core edges after the trial's start, 10 ns after the last write
-ended, and every trigger met the expected values:
+when the walker is allocated (cycle 6). The old budget holds up to *k* = -6 and the new one
+from *k* = -4. At *k* = -5 the walker starts at the first edge after the apply edge, where
+either budget is accepted (see Walk budget under Release 1.6 tests), so E5 puts no trigger
+there. At 850 MHz the apply edge came 21 core edges after the trial's start, 10 ns after the
+last write ended, and on release 1.6's RTL every trigger met the expected values:
 
 .. list-table:: E5, ``CTRL`` 0x7 to 0x2 and budget 4 to 1
    :header-rows: 1
@@ -1053,11 +1060,11 @@ ended, and every trigger met the expected values:
      - trained
      - own-page lines
      - pages walked
-   * - -8
+   * - -8 to -6
      - 1
      - 2
      - 4
-   * - -5 to -3
+   * - -4, -3
      - 1
      - 2
      - 1
@@ -1179,14 +1186,11 @@ above for 850 MHz. The ``resets`` run took 79,446 core cycles there.
 
 Findings and limits:
 
-- A walk that the apply edge overtakes departs from the specification, which has the walker
-  read ``WALK_BUDGET`` when it starts. The design compares the walker's page count with the
-  sequencer's copy of the budget at every page, so triggers at *k* = -7 and -6 of series
-  one walked 3 and 2 pages where the old budget of 4 is expected. These two trials are
-  left out of ``ahb`` and kept in ``+test=directed_open``, a run of the same bench that the
-  design descriptions do not list. Run at 850 MHz only, it fails on today's design with
-  ``trigger at apply edge -7 walked 3 pages, budget 4 before and 1 after`` and the model's
-  lines that never came.
+- On release 1.5's RTL a walk that the apply edge overtakes departed from the
+  specification, which has the walker read ``WALK_BUDGET`` when it starts. The design
+  compared the walker's page count with the sequencer's copy of the budget at every page,
+  so triggers at *k* = -7 and -6 of series one walked 3 and 2 pages where the old budget of
+  4 is expected. Release 1.6 mends the walker, and both trials are back in ``ahb``.
 - With a core reset the engine initializes for about 2,100 cycles after ``rst_core_n``
   rises, so both transfers of the order with the core out of reset are applied before
   ``obs_ready`` rises. The three E4 cases with a core reset therefore look alike at the
@@ -1218,10 +1222,126 @@ The target runs the named run on each patched copy in the simulator, two-state f
 random start as sign-off runs the bench, at the grade's clock periods. A first version
 built the bench in Verilator for each copy and took 20 minutes, nearly all of it the three
 builds. In release 1.5's run all three were rejected with their messages in 29 s at
-850 MHz and 28 s at 1 GHz. ``+test=directed_open`` (``make directed-open``) holds the budget
-case of review row V3 outside sign-off's runs, and fails on today's RTL. ``make port-transcripts``
+850 MHz and 28 s at 1 GHz. ``make port-transcripts``
 (``PORT_JOBS=4``) passed in both grades with the new runs, every one ending in ``BENCH
 PASS`` in the four-state simulator from an unknown start.
+
+Release 1.6 tests
+-----------------
+
+Release 1.6 mends three behaviours of the RTL that the bench now checks in full: the
+prefetch port in a core reset, the walk budget over a running walk, and the number of stream
+slots in each slice. Each has a make target that runs a bench run outside sign-off's list in
+the simulator, two-state from a random start at the grade's clocks, and then a bad case, a
+patch that brings back release 1.5's behaviour, which must be rejected with the line given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - target and run
+     - what is checked
+     - bad case, rejected with
+   * - ``make pf-reset``, ``pf_reset``
+     - The port rule above from four random starts (``PF_RESET_SEEDS``, 1 to 4), and a beat
+       held in the core reset. The same case runs in ``resets``.
+     - ``pf_valid_held_in_core_reset``, ``pf_valid`` driven from its register alone:
+       ``pf_valid 1 while rst_core_n is low, between clk_core edges`` and ``prefetch beat ...
+       handed over at a clk_core edge while rst_core_n is low``
+   * - ``make walk-budget``, ``walk_budget``
+     - ``WALK_BUDGET`` from 15 to 2 with its apply edge 3 core edges before to 24 after the
+       miss that starts a walk of 15 pages.
+     - ``walk_budget_read_per_page``, the walker compares with the live budget at every page:
+       ``walk budget: apply edge 6 core edges after the miss: 2 fine lookups, expected 15``
+   * - ``make replay-streams``, ``replay_streams``
+     - ``tpf_top`` elaborated with ``REPLAY_STREAMS`` 4 and 12, sixteen own-page replays
+       in one slice with ``pf_ready`` low.
+     - ``replay_streams_not_passed``, the top gives the slices no ``REPLAY_STREAMS``:
+       ``replay streams: 12 records replayed from 12 pages, expected 4 with REPLAY_STREAMS 4``
+
+Prefetch port in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A page of slice 0 with eight lines is recorded and triggered with ``pf_ready`` low. After 24
+cycles the prefetch register and the spare register behind it hold a beat each. ``rst_core_n``
+falls 0.4 of a period after a ``clk_core`` edge, ``pf_ready`` is high from the next edge on,
+and the reset is held for 8 cycles. A design that keeps ``pf_valid`` up into the reset fails
+the port rule 1 ps after ``rst_core_n`` falls, and again with the beat taken at the second
+edge. At power-up both resets fall at 0.05 ns with both clocks running,
+so every run of the bench checks the port from a random state as well.
+
+Walk budget
+~~~~~~~~~~~
+
+Seventeen one-line pages, one in each of four slices in turn, are recorded at consecutive
+ring positions with ``WALK_BUDGET`` 15, so that a walk from the first stops at the budget.
+As in E5, ``SRC_MASK_LO`` is written with its own value and ``CTRL`` (0x7, unchanged) and
+``WALK_BUDGET`` (2) during its transfer. The apply edge of the next transfer is located once
+from ENABLE with ``CTRL`` 0x6 in its place. Each trial then records the pages again and takes
+a miss on the first page at the apply edge less *d*, for *d* from -3 to 24, queued before the
+writes where *d* is large. The fine lookup counter must move by 2 for *d* up to 4 and by 15
+from *d* = 6, the trigger counter by 1, and the trigger is checked line by line against the
+model with that budget.
+
+At *d* = 5 the walker is allocated at the first edge after the apply edge. The specification
+gives the edge at which the core applies a transfer, but not when the budget reaches the
+walkers, and the design takes it into the sequencer through a register, so the walk there
+sends 15 pages. The trial therefore accepts 2 or 15, checked as legal only. A walk that
+ended at any other count fails in every trial.
+
+Replay streams
+~~~~~~~~~~~~~~
+
+A second top module sets ``REPLAY_STREAMS`` of ``tpf_top`` from the simulator's command line
+and tells the bench its value, since a bench parameter would not elaborate against a
+netlist. Sixteen pages of slice 0 with eight lines each are recorded and closed. With
+``WALK_BUDGET`` 0 and ``pf_ready`` low, each is triggered by a miss 20 cycles apart, and
+``pf_ready`` rises 200 cycles after the last. A replay holds its slot while its lines wait,
+so exactly the first ``REPLAY_STREAMS`` pages must be replayed, each with its seven lines
+besides the trigger line, at depth 0. The drop counter must move by the sixteen triggers
+that the budget of 0 drops plus the loads that found no slot, and the issued counter by the
+beats taken.
+
+Results
+~~~~~~~
+
+Wall times are for the target at 850 MHz, bad case included, one simulator thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - target
+     - release 1.6's RTL, both grades
+     - time
+     - release 1.5's RTL (3e20c8d), 850 MHz
+   * - ``pf-reset``
+     - passes from all four starts
+     - 19 s
+     - fails from all four on the held beat (``pf_valid`` high between edges and at the
+       first edge, a beat handed over at the second), and at power-up from starts 1 and 2
+   * - ``walk-budget``
+     - 2 fine lookups for *d* = -3 to 4, 15 for *d* = 5 to 24
+     - 24 s
+     - 2 for *d* = -3 to 6, then 3 to 14 for *d* = 7 to 18, one more a cycle, and 15 from
+       *d* = 19
+   * - ``replay-streams``
+     - at 4, four records (28 lines) and 28 drops; at 12, twelve records (84 lines) and
+       20 drops
+     - 8 s
+     - twelve records and 20 drops at both, so 4 fails (and both fail the port rule at
+       power-up from start 1)
+
+At 1 GHz the three targets took 44 s together, and the walk's apply edge came 24 core edges
+after the trial's start (21 at 850 MHz). The old RTL was run with the bench's error limit
+raised, so that the whole sweep was printed.
+
+Not covered:
+
+- The three runs are not in sign-off's list, so they run on the RTL only, never on a netlist
+  or in Verilator.
+- The power-up check rests on the random start. Release 1.5's RTL showed ``pf_valid`` high
+  at power-up from two starts of four.
 
 Limits
 ------
@@ -1233,9 +1353,6 @@ Limits
   counted, since the order in which full queues drop is left open.
 - Lines missing as duplicates are excused when issued within the 32 beats before their
   trigger or during it, which is slightly wider than the filter's own window.
-- ``pf_valid`` may stay high for two edges into a core reset, which the design does from a
-  random start. The specification does not say when it falls, and the bench ignores beats
-  taken in those edges.
 - We read "one wait state" as one cycle with ``hreadyout`` low and ``hresp`` low, and an
   ERROR response as the two cycles with ``hresp`` high that follow it. A configuration
   write that "ends without waiting" is taken to mean one that does not wait for the core.
