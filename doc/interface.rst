@@ -649,9 +649,12 @@ transfer that carries it. An observation is judged by ENABLE and the source mask
 after the edge at which it is taken, so one taken at that edge or later trains when it meets
 the training conditions, and none taken before it does. The edge lies after the write's data
 phase and before ``STATUS.CFG_PENDING`` next reads 0. OWN_REPLAY and ``WALK_BUDGET`` are read
-later, when a coarse lookup compares tags and when a walker starts, so a trigger taken in the
-two cycles before the edge can meet the old ENABLE and the new OWN_REPLAY or budget. A
-walker keeps the budget it took at its start, so a write applied later does not change a
+later. OWN_REPLAY is read when a coarse lookup compares tags, so a trigger taken in the two
+cycles before the edge can meet the old ENABLE and the new OWN_REPLAY. ``WALK_BUDGET`` is read
+once, when a walker starts, from the sequencer's copy, which follows the register one edge
+after the apply edge. A trigger taken in the four cycles before the edge therefore walks with
+the new budget, and a walker that starts at the first edge after it still takes the old one.
+A walker keeps the budget it took at its start, so a write applied later does not change a
 running walk.
 
 - ``rst_core_n`` alone does not change ``CTRL``. The configuration sent after the reset
