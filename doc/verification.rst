@@ -67,7 +67,7 @@ Always checked:
 - every AHB-Lite transfer that needs no core has exactly one wait state, an OKAY cycle
   with ``hreadyout`` low, and ends OKAY or with the two-cycle ERROR response after it;
 - a core access whose address phase is taken while ``rst_core_n`` is low, or at the first
-  or second ``hclk`` edge after it rises, ends with ERROR after one wait state;
+  three ``hclk`` edges after it rises, ends with ERROR after one wait state;
 - reserved bits of ``CTRL``, ``WALK_BUDGET``, ``STATUS``, ``BIST_FAIL`` and ``BIST_ADDR``
   read as 0.
 
@@ -1357,7 +1357,7 @@ Limits
   ERROR response as the two cycles with ``hresp`` high that follow it. A configuration
   write that "ends without waiting" is taken to mean one that does not wait for the core.
 - A core access is taken to start at the edge that takes its address phase, so a core
-  access taken at the second ``hclk`` edge after ``rst_core_n`` rises must end with ERROR.
+  access taken at the third ``hclk`` edge after ``rst_core_n`` rises must end with ERROR.
 - Under BIST the trained and opened counters are checked only within bounds, because
   observations discarded from the intake registers may or may not have been counted.
 - Stream slot order within a slice is not checked, since the specification does not say
