@@ -1,0 +1,850 @@
+`timescale 1ns/1ps
+
+// CLOSE RING MONITOR
+// Every close that a page table decides must leave its slice on the close link, in the
+// order decided and unchanged, and reach the sequencer less than 4,096 positions behind the
+// count. Its ring word {page, position[12], count} must then be written into its slot, the
+// even bank for position[0] = 0 at address position[11:1] and the odd bank otherwise,
+// within WRITE_BOUND cycles of the decision. The bound is the 256 positions that a forced
+// close decided 3,840 behind the count has before the ring would skip it, at one open a
+// cycle. A shadow of the ring, kept from the closes, gives the pages that a walk must send.
+module tpf_close_ring_monitor #(
+  parameter int WRITE_BOUND = 256
+) (
+  input          clk,
+  input          rst_n,
+  input          ring_ready,
+  input  [15:0]  count,
+
+  // CLOSE EVENTS OF THE PAGE TABLES, SLICE s AT [s]
+  input  [3:0]   event_valid,
+  input  [3:0]   event_forced,
+  input  [135:0] event_page,
+  input  [63:0]  event_position,
+  input  [15:0]  event_count,
+
+  // CLOSE LINKS
+  input  [3:0]   close_valid,
+  input  [3:0]   close_ready,
+  input  [135:0] close_page,
+  input  [63:0]  close_position,
+  input  [15:0]  close_count,
+
+  // RING MACRO PINS
+  input          even_ce,
+  input          even_we,
+  input  [10:0]  even_addr,
+  input  [38:0]  even_wdata,
+  input          odd_ce,
+  input          odd_we,
+  input  [10:0]  odd_addr,
+  input  [38:0]  odd_wdata,
+
+  // TRIGGERS AND FINE LOOKUPS
+  input  [3:0]   trig_valid,
+  input  [3:0]   trig_ready,
+  input  [135:0] trig_page,
+  input  [3:0]   fine_valid,
+  input  [3:0]   fine_ready,
+  input  [135:0] fine_page,
+
+  // SLICE CLOSE BUFFERS
+  input  [15:0]  slice_buffer           // thermometer code, four bits a slice
+);
+
+  typedef struct {
+    int        slice;
+    bit [33:0] page;
+    bit [15:0] position;
+    bit [3:0]  lines;
+    bit        forced;
+    longint    decided;
+    longint    handed;
+    bit        late;                    // reported past the bound
+  } close_t;
+
+  localparam int PRINT_LIMIT = 20;
+
+  longint    cycle = 0;
+  bit        armed = 1'b0;
+  close_t    in_slice[4][$];            // decided, not yet on the link
+  close_t    at_ring[$];                // handed over, not yet written
+  bit [38:0] shadow[4096];
+  bit [15:0] last_position[bit [33:0]];
+
+  // FIGURES
+  int        failures = 0;
+  int        decided[4];
+  int        forced[4];
+  int        handed[4];
+  int        written[4];
+  int        dropped[4];
+  int        skipped = 0;
+  longint    worst_latency = 0;
+  int        slice_peak[4];
+  int        sequencer_peak[4];         // closes handed over and not yet written
+  int        waited[4];                 // closes not written in the cycle after they reached the sequencer
+  longint    worst_wait = 0;
+  longint    last_event = 0;            // last close decided, trigger or fine lookup
+
+  // WALK RECORD
+  bit        recording = 1'b0;
+  bit [33:0] fine_seen[$];
+  bit [33:0] trig_seen[$];
+  int        walks = 0;
+  int        walk_pages = 0;
+
+  initial begin
+    foreach (shadow[i])
+      shadow[i] = '0;
+    for (int s = 0; s < 4; s++) begin
+      decided[s] = 0;
+      forced[s] = 0;
+      handed[s] = 0;
+      written[s] = 0;
+      dropped[s] = 0;
+      slice_peak[s] = 0;
+      sequencer_peak[s] = 0;
+      waited[s] = 0;
+    end
+  end
+
+  function automatic void report(string text);
+    failures++;
+    if (failures <= PRINT_LIMIT)
+      $display("FAIL close ring: cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic string named(close_t close);
+    return $sformatf("slice %0d page %h position %0d (%s, decided at cycle %0d)", close.slice, close.page,
+                     close.position, close.forced ? "forced" : "eviction", close.decided);
+  endfunction
+
+  function automatic bit [38:0] word_of(close_t close);
+    return {close.page, close.position[12], close.lines};
+  endfunction
+
+  // A write must match the slot and the word of a close waiting at the ring
+  function automatic void ring_write(bit odd, bit [10:0] addr, bit [38:0] data);
+    for (int i = 0; i < at_ring.size(); i++) begin
+      if (at_ring[i].position[0] == odd && at_ring[i].position[11:1] == addr && word_of(at_ring[i]) == data) begin
+        written[at_ring[i].slice]++;
+        if (cycle - at_ring[i].decided > worst_latency)
+          worst_latency = cycle - at_ring[i].decided;
+        if (cycle - at_ring[i].handed > 1)
+          waited[at_ring[i].slice]++;
+        if (cycle - at_ring[i].handed > worst_wait)
+          worst_wait = cycle - at_ring[i].handed;
+        at_ring.delete(i);
+        return;
+      end
+    end
+    report($sformatf("%s bank write at address %0d, word %h, matches no close waiting at the ring",
+                     odd ? "odd" : "even", addr, data));
+  endfunction
+
+  // A close on the link must be the oldest one that its slice decided. Older ones were dropped.
+  function automatic void hand_over(int s, bit [33:0] page, bit [15:0] position, bit [3:0] lines);
+    int     found = -1;
+    close_t close;
+    for (int i = 0; i < in_slice[s].size(); i++) begin
+      if (in_slice[s][i].page == page && in_slice[s][i].position == position && in_slice[s][i].lines == lines) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      report($sformatf("slice %0d handed over page %h position %0d with %0d lines, which no close of the slice carried",
+                       s, page, position, lines));
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      dropped[s]++;
+      report($sformatf("close dropped before the ring: %s, and a later close of the slice was handed over",
+                       named(in_slice[s][0])));
+      void'(in_slice[s].pop_front());
+    end
+    close = in_slice[s].pop_front();
+    close.handed = cycle;
+    handed[s]++;
+    if (16'(count - position) >= 16'd4096) begin
+      skipped++;
+      report($sformatf("close skipped at the ring: %s reached the sequencer %0d positions behind the count",
+                       named(close), 16'(count - position)));
+      return;
+    end
+    shadow[position[11:0]] = word_of(close);
+    at_ring.push_back(close);
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      armed = 1'b0;
+      for (int s = 0; s < 4; s++)
+        in_slice[s].delete();
+      at_ring.delete();
+    end else if (!armed) begin
+      armed = ring_ready;
+    end else begin
+      // ring writes
+      if (even_ce && even_we)
+        ring_write(1'b0, even_addr, even_wdata);
+      if (odd_ce && odd_we)
+        ring_write(1'b1, odd_addr, odd_wdata);
+
+      // handovers, then the closes decided at this edge
+      for (int s = 0; s < 4; s++)
+        if (close_valid[s] && close_ready[s])
+          hand_over(s, close_page[34*s +: 34], close_position[16*s +: 16], close_count[4*s +: 4]);
+      for (int s = 0; s < 4; s++) begin
+        if (event_valid[s]) begin
+          close_t close;
+          close.slice = s;
+          close.page = event_page[34*s +: 34];
+          close.position = event_position[16*s +: 16];
+          close.lines = event_count[4*s +: 4];
+          close.forced = event_forced[s];
+          close.decided = cycle;
+          close.handed = -1;
+          close.late = 1'b0;
+          in_slice[s].push_back(close);
+          last_event = cycle;
+          last_position[close.page] = close.position;
+          decided[s]++;
+          if (close.forced)
+            forced[s]++;
+        end
+      end
+
+      // bound
+      for (int s = 0; s < 4; s++)
+        if (in_slice[s].size() > 0 && !in_slice[s][0].late && cycle - in_slice[s][0].decided > WRITE_BOUND) begin
+          in_slice[s][0].late = 1'b1;
+          report($sformatf("%s not handed over within %0d cycles", named(in_slice[s][0]), WRITE_BOUND));
+        end
+      foreach (at_ring[i])
+        if (!at_ring[i].late && cycle - at_ring[i].decided > WRITE_BOUND) begin
+          at_ring[i].late = 1'b1;
+          report($sformatf("%s, handed over at cycle %0d, not written into its ring slot within %0d cycles",
+                           named(at_ring[i]), at_ring[i].handed, WRITE_BOUND));
+        end
+
+      // occupancy
+      for (int s = 0; s < 4; s++) begin
+        int held;
+        held = 0;
+        if ($countones(slice_buffer[4*s +: 4]) > slice_peak[s])
+          slice_peak[s] = $countones(slice_buffer[4*s +: 4]);
+        foreach (at_ring[i])
+          if (at_ring[i].slice == s)
+            held++;
+        if (held > sequencer_peak[s])
+          sequencer_peak[s] = held;
+      end
+
+      // walks
+      for (int s = 0; s < 4; s++) begin
+        if (trig_valid[s] && trig_ready[s]) begin
+          last_event = cycle;
+          if (recording)
+            trig_seen.push_back(trig_page[34*s +: 34]);
+        end
+        if (fine_valid[s] && fine_ready[s]) begin
+          last_event = cycle;
+          if (recording)
+            fine_seen.push_back(fine_page[34*s +: 34]);
+        end
+      end
+    end
+  end
+
+  // BENCH ACCESS
+  // No close in flight, and no close, trigger or fine lookup for a while
+  function automatic bit settled(int quiet);
+    if (cycle - last_event < quiet || at_ring.size() > 0)
+      return 1'b0;
+    for (int s = 0; s < 4; s++)
+      if (in_slice[s].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int behind(bit [15:0] position);
+    return int'(16'(count - position));
+  endfunction
+
+  function automatic int position_of(bit [33:0] page);
+    return last_position.exists(page) ? int'(last_position[page]) : -1;
+  endfunction
+
+  function automatic int closes(bit only_forced);
+    int total = 0;
+    for (int s = 0; s < 4; s++)
+      total += only_forced ? forced[s] : decided[s];
+    return total;
+  endfunction
+
+  function automatic void begin_walk();
+    fine_seen.delete();
+    trig_seen.delete();
+    recording = 1'b1;
+  endfunction
+
+  // Pages that a walk from position start must send, as the ring stands now: the current
+  // words after it, up to the count, 4,096 behind it, or the budget
+  function automatic void expected_walk(bit [15:0] start, int budget, ref bit [15:0] positions[$]);
+    bit [15:0] position = start + 16'd1;
+    positions.delete();
+    while (position != count && 16'(count - position) < 16'd4096 && positions.size() < budget) begin
+      if (shadow[position[11:0]][4] == position[12])
+        positions.push_back(position);
+      position++;
+    end
+  endfunction
+
+  // The trigger page's own word must hold it, and the walk must send exactly the pages
+  // that the shadow gives. Returns the last position the walk reached.
+  function automatic int end_walk(bit [33:0] page, bit [15:0] start, int budget);
+    bit [15:0] positions[$];
+    bit [38:0] word;
+    bit        triggered = 1'b0;
+    recording = 1'b0;
+    walks++;
+    foreach (trig_seen[i])
+      if (trig_seen[i] == page)
+        triggered = 1'b1;
+    if (!triggered) begin
+      report($sformatf("no trigger for page %h at position %0d, so no walk crossed the slots after it", page, start));
+      return int'(start);
+    end
+    word = shadow[start[11:0]];
+    if (word[38:5] != page || word[4] != start[12])
+      report($sformatf("page %h at position %0d was never written into its ring slot", page, start));
+    expected_walk(start, budget, positions);
+    foreach (positions[i]) begin
+      int found = -1;
+      word = shadow[positions[i][11:0]];
+      foreach (fine_seen[k])
+        if (fine_seen[k] == word[38:5]) begin
+          found = k;
+          break;
+        end
+      if (found < 0)
+        report($sformatf("the walk from page %h at position %0d did not send page %h (position %0d, %0d lines)", page,
+                         start, word[38:5], positions[i], word[3:0]));
+      else
+        fine_seen.delete(found);
+    end
+    foreach (fine_seen[k])
+      report($sformatf("the walk from page %h at position %0d sent page %h, which no slot it crossed holds", page, start,
+                       fine_seen[k]));
+    walk_pages += positions.size();
+    return positions.size() > 0 ? int'(positions[positions.size() - 1]) : int'(start);
+  endfunction
+
+  function automatic void finish_report();
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < in_slice[s].size(); i++)
+        report($sformatf("%s never handed over", named(in_slice[s][i])));
+    foreach (at_ring[i])
+      report($sformatf("%s, handed over at cycle %0d, never written into its ring slot", named(at_ring[i]),
+                       at_ring[i].handed));
+    // A probe that the simulator could not resolve may read 0 without an error.
+    for (int s = 0; s < 4; s++)
+      if (handed[s] > 0 && slice_peak[s] == 0)
+        report($sformatf("slice %0d handed over %0d closes, but its close buffer never read occupied", s, handed[s]));
+    for (int s = 0; s < 4; s++)
+      $display("CHECK close ring slice %0d: %0d closes decided (%0d forced), %0d handed over, %0d written (%0d after waiting for a bank), %0d dropped",
+               s, decided[s], forced[s], handed[s], written[s], waited[s], dropped[s]);
+    $display("CHECK close buffers: peak occupancy of the slice close buffers %0d %0d %0d %0d (of 4), peak closes held at the sequencer %0d %0d %0d %0d",
+             slice_peak[0], slice_peak[1], slice_peak[2], slice_peak[3], sequencer_peak[0], sequencer_peak[1],
+             sequencer_peak[2], sequencer_peak[3]);
+    $display("CHECK close ring: %0d skipped, worst decision to ring write %0d cycles (bound %0d), worst wait at the sequencer %0d cycles, %0d walks sent %0d pages, %0d failures",
+             skipped, worst_latency, WRITE_BOUND, worst_wait, walks, walk_pages, failures);
+  endfunction
+
+endmodule
+
+bind tpf_top tpf_close_ring_monitor u_close_ring (
+  .clk            (clk_core),
+  .rst_n          (core_rst_n),
+  .ring_ready     (ring_init_done && !quiesce),
+  .count          (pos_count),
+  .event_valid    ({u_slice3.u_page_table.close_valid, u_slice2.u_page_table.close_valid,
+                    u_slice1.u_page_table.close_valid, u_slice0.u_page_table.close_valid}),
+  .event_forced   ({u_slice3.u_page_table.sending, u_slice2.u_page_table.sending,
+                    u_slice1.u_page_table.sending, u_slice0.u_page_table.sending}),
+  .event_page     ({u_slice3.u_page_table.close_page, u_slice2.u_page_table.close_page,
+                    u_slice1.u_page_table.close_page, u_slice0.u_page_table.close_page}),
+  .event_position ({u_slice3.u_page_table.close_position, u_slice2.u_page_table.close_position,
+                    u_slice1.u_page_table.close_position, u_slice0.u_page_table.close_position}),
+  .event_count    ({u_slice3.u_page_table.close_record[3:0], u_slice2.u_page_table.close_record[3:0],
+                    u_slice1.u_page_table.close_record[3:0], u_slice0.u_page_table.close_record[3:0]}),
+  .close_valid    (close_valid),
+  .close_ready    (close_ready),
+  .close_page     (close_page),
+  .close_position (close_position),
+  .close_count    (close_count),
+  .even_ce        (u_history.u_ring_even.u_sram.g_macro.u_macro.ce_in),
+  .even_we        (u_history.u_ring_even.u_sram.g_macro.u_macro.we_in),
+  .even_addr      (u_history.u_ring_even.u_sram.g_macro.u_macro.addr_in),
+  .even_wdata     (u_history.u_ring_even.u_sram.g_macro.u_macro.wd_in),
+  .odd_ce         (u_history.u_ring_odd.u_sram.g_macro.u_macro.ce_in),
+  .odd_we         (u_history.u_ring_odd.u_sram.g_macro.u_macro.we_in),
+  .odd_addr       (u_history.u_ring_odd.u_sram.g_macro.u_macro.addr_in),
+  .odd_wdata      (u_history.u_ring_odd.u_sram.g_macro.u_macro.wd_in),
+  .trig_valid     (trig_valid),
+  .trig_ready     (trig_ready),
+  .trig_page      (trig_page),
+  .fine_valid     (fine_valid),
+  .fine_ready     (fine_ready),
+  .fine_page      (fine_page),
+  .slice_buffer   ({u_slice3.u_close.u_buffer.occupied, u_slice2.u_close.u_buffer.occupied,
+                    u_slice1.u_close.u_buffer.occupied, u_slice0.u_close.u_buffer.occupied})
+);
+
+// CLOSE PATH UNDER RING BANK CONTENTION
+// The engine alone, trained from the first observation, with one observation a cycle and
+// the monitor above on every close. +test names the workload.
+module tpf_close_ring_tb;
+
+  localparam int PAGES = 12;
+  localparam int FORCE_BEHIND = 3840;
+  localparam int BUDGET = 15;
+  localparam int SETTLE_LIMIT = 1000;
+  localparam int SETTLE_QUIET = 100;
+  localparam int WALK_WAIT = 120;
+  localparam int WALK_WINDOW = 4096 - 2 * BUDGET;  // a walk from further behind the count ends early
+
+  localparam bit [11:0] CTRL = 12'h004;
+  localparam bit [11:0] WALK_BUDGET = 12'h010;
+  localparam bit [11:0] STATUS = 12'h014;
+
+  // CLOCKS AND PORTS
+  real         core_period = 1.176;
+  real         ahb_period = 2.0;
+  logic        clk_core = 1'b0;
+  logic        hclk = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        hresetn = 1'b1;
+  logic        obs_valid = 1'b0;
+  wire         obs_ready;
+  logic [39:0] obs_line = '0;
+  logic        obs_hit = 1'b0;
+  wire         pf_valid;
+  wire         fb_ready;
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = '0;
+  logic        hwrite = 1'b0;
+  logic [31:0] hwdata = '0;
+  wire  [31:0] hrdata;
+  wire         hreadyout;
+  wire         hresp;
+
+  tpf_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .obs_valid     (obs_valid),
+    .obs_ready     (obs_ready),
+    .obs_line      (obs_line),
+    .obs_hit       (obs_hit),
+    .obs_demand    (1'b1),
+    .obs_source    (6'd0),
+    .pf_valid      (pf_valid),
+    .pf_ready      (1'b1),
+    .pf_line       (),
+    .pf_confidence (),
+    .pf_depth      (),
+    .fb_valid      (1'b0),
+    .fb_ready      (fb_ready),
+    .fb_line       (40'd0),
+    .fb_kind       (2'd0),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (3'd2),
+    .hwdata        (hwdata),
+    .hready        (hreadyout),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (60'd0),
+    .scan_out      ()
+  );
+
+  // STATE
+  string     test_name = "";
+  longint    cycle = 0;
+  longint    watchdog_cycles = 40000;
+  int        errors = 0;
+  bit        trained = 1'b0;
+  bit [63:0] random_state = 64'h9E3779B97F4A7C15;
+  bit [17:0] next_tag = 18'h00400;
+  bit [39:0] obs_q[$];
+  bit        hit_q[$];
+  bit        presenting = 1'b0;
+  bit [33:0] stale_pages[$];              // pages left to be closed by force
+  int        expected_forced = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("FAIL close ring bench: cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int unsigned rnd();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int pick(int n);
+    return int'(rnd() % n);
+  endfunction
+
+  // PAGES
+  // A page below 2^28 with the home slice, set and partial tag given, by the hashes of the
+  // interface specification
+  function automatic bit [33:0] page_in(int slice, bit [7:0] set);
+    bit [33:0] page = '0;
+    bit [1:0]  slice_bits = 2'(slice);
+    next_tag++;
+    page[27:10] = next_tag;
+    page[9:2] = set ^ page[19:12] ^ page[29:22];
+    page[1:0] = slice_bits ^ page[11:10] ^ page[21:20] ^ page[31:30];
+    return page;
+  endfunction
+
+  function automatic bit [33:0] new_page(int slice);
+    return page_in(slice, 8'(rnd()));
+  endfunction
+
+  // Row r of an array with 16 KB rows, one line a row, in slice 0. Each run of 256 rows
+  // takes the 4 KB column block that keeps its pages at home in slice 0.
+  function automatic bit [33:0] array_page(int row);
+    bit [33:0] page = {2'b10, 32'(row) << 2};
+    page[1:0] = page[11:10] ^ page[21:20] ^ page[31:30];
+    return page;
+  endfunction
+
+  // OBSERVATIONS, ONE A CYCLE
+  function automatic void push(bit [33:0] page, bit [5:0] offset, bit hit);
+    obs_q.push_back({page, offset});
+    hit_q.push_back(hit);
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the test did not finish, %0d observations queued", obs_q.size()));
+      finish();
+    end
+    if (trained && (!obs_ready || !fb_ready))
+      fail($sformatf("obs_ready %b fb_ready %b after initialization", obs_ready, fb_ready));
+    if (obs_valid && obs_ready) begin
+      void'(obs_q.pop_front());
+      void'(hit_q.pop_front());
+    end
+    presenting = obs_q.size() > 0;
+    obs_valid <= presenting;
+    if (presenting) begin
+      obs_line <= obs_q[0];
+      obs_hit <= hit_q[0];
+    end
+  end
+
+  task automatic tick(int n = 1);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  task automatic drain();
+    while (obs_q.size() > 0 || obs_valid)
+      tick();
+  endtask
+
+  task automatic settle();
+    int waited = 0;
+    drain();
+    while (!dut.u_close_ring.settled(SETTLE_QUIET) && waited < SETTLE_LIMIT) begin
+      tick();
+      waited++;
+    end
+    tick(8);
+  endtask
+
+  // AHB-LITE
+  task automatic ahb(bit write, bit [11:0] address, bit [31:0] data, output bit [31:0] rdata);
+    @(posedge hclk);
+    hsel <= 1'b1;
+    htrans <= 2'd2;
+    haddr <= address;
+    hwrite <= write;
+    @(posedge hclk);
+    hsel <= 1'b0;
+    htrans <= 2'd0;
+    hwrite <= 1'b0;
+    hwdata <= data;
+    @(negedge hclk);
+    while (hreadyout !== 1'b1)
+      @(negedge hclk);
+    rdata = hrdata;
+    if (hresp !== 1'b0)
+      fail($sformatf("ERROR response at %h", address));
+  endtask
+
+  task automatic start_up();
+    bit [31:0] status;
+    repeat (16) @(posedge clk_core);
+    @(posedge hclk);
+    #(ahb_period * 0.25);
+    hresetn = 1'b1;
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b1;
+    $asserton;
+    ahb(1'b1, CTRL, 32'h7, status);
+    ahb(1'b1, WALK_BUDGET, BUDGET, status);
+    do
+      ahb(1'b0, STATUS, 32'd0, status);
+    while (status[5] || !status[0]);
+    tick();
+    trained = 1'b1;
+  endtask
+
+  // WALK CHECKS
+  // Each stale page, once closed, is a trigger page: a miss on it hits its index entry and
+  // starts a walk from its position. Pages are taken in position order, each from where the
+  // last walk ended, so the walks cross every slot behind the stale pages that a budget of
+  // 15 reaches.
+  task automatic walk_checks(bit [33:0] pages[$]);
+    typedef struct {
+      bit [33:0] page;
+      int        position;
+    } stale_t;
+    stale_t ordered[$];
+    stale_t one;
+    int     reached = -1;
+    foreach (pages[i]) begin
+      one.page = pages[i];
+      one.position = dut.u_close_ring.position_of(pages[i]);
+      if (one.position < 0)
+        fail($sformatf("stale page %h was never closed", one.page));
+      else
+        ordered.push_back(one);
+    end
+    ordered.sort() with (item.position);
+    foreach (ordered[i]) begin
+      if (i + 1 < ordered.size() && ordered[i + 1].position <= reached)
+        continue;
+      if (dut.u_close_ring.behind(16'(ordered[i].position)) >= WALK_WINDOW) begin
+        fail($sformatf("page %h at position %0d is too old for a walk check", ordered[i].page, ordered[i].position));
+        continue;
+      end
+      dut.u_close_ring.begin_walk();
+      push(ordered[i].page, 6'd63, 1'b0);
+      drain();
+      tick(WALK_WAIT);
+      reached = dut.u_close_ring.end_walk(ordered[i].page, 16'(ordered[i].position), BUDGET);
+    end
+  endtask
+
+  // WORKLOAD 1: STRIDE
+  // Twelve pages of each idle slice at consecutive positions, interleaved over the slices,
+  // then one new page of slice 0 a cycle. Slice 0 evicts in every cycle, to the two banks in
+  // turn, while the idle pages go stale and are closed by force.
+  task automatic stride(bit [3:1] idle, int opens, bit array);
+    int opened = 0;
+    for (int i = 0; i < PAGES; i++)
+      for (int s = 1; s < 4; s++)
+        if (idle[s]) begin
+          bit [33:0] page = page_in(s, 8'(20 * i + s));
+          stale_pages.push_back(page);
+          push(page, 6'(rnd()), 1'b1);
+          opened++;
+        end
+    if (array)
+      foreach (stale_pages[i])
+        for (int k = pick(3); k > 0; k--)
+          push(stale_pages[i], 6'(rnd()), 1'b1);
+    expected_forced = stale_pages.size();
+    for (int row = 0; opened < opens; row++, opened++)
+      push(array ? array_page(row) : new_page(0), array ? 6'd5 : 6'(rnd()), 1'b1);
+    settle();
+    walk_checks(stale_pages);
+  endtask
+
+  // WORKLOAD 2: THE CONTENTION CASE OF THE DESIGN REVIEW (V4)
+  // Slice 2's and slice 1's pages at positions of one parity, then slice 3 alone until slice
+  // 2's pages are 3,844 positions old. Slice 1 then evicts its twelve pages in twelve cycles
+  // while slice 2's pages are closed by force, all on one bank.
+  task automatic review_case();
+    bit [33:0] page;
+    int        first = -1;
+    int        opened = 0;
+    for (int i = 0; i < PAGES; i++) begin
+      page = page_in(2, 8'(20 * i + 2));
+      stale_pages.push_back(page);
+      push(page, 6'd1, 1'b1);
+      push(new_page(3), 6'd1, 1'b1);
+    end
+    for (int i = 0; i < PAGES; i++) begin
+      push(page_in(1, 8'(20 * i + 1)), 6'd1, 1'b1);
+      push(new_page(3), 6'd1, 1'b1);
+    end
+    opened = 4 * PAGES;
+    for (; opened < FORCE_BEHIND + 4; opened++)
+      push(new_page(3), 6'd1, 1'b1);
+    for (int i = 0; i < PAGES; i++)
+      push(new_page(1), 6'd1, 1'b1);
+    for (int i = 0; i < PAGES; i++)
+      push(new_page(3), 6'd1, 1'b1);
+    expected_forced = PAGES;
+    settle();
+    walk_checks(stale_pages);
+  endtask
+
+  // WORKLOAD 3: RANDOM STRESS
+  // Rounds of about 4,000 opens. In each, a random set of slices is idle and the others
+  // evict, at a rate of 70 to 100% of cycles: mostly new pages, some lines of open pages,
+  // and now and then a miss on a closed page, which starts a walk. Early in the round each
+  // idle slice opens 1 to 12 pages. Those, and the pages the slice left open when it last
+  // evicted, go stale late in the round and are closed by force among the evictions, and
+  // the round ends with walks from the idle pages.
+  task automatic stress(int rounds);
+    bit [33:0] recent[4][$];
+    bit [33:0] closed_pages[$];
+    bit [33:0] idle_pages[$];
+    bit [33:0] walk_pages[$];
+    bit        reopened[bit [33:0]];      // touched near or after its forced close, so it may be open again
+    int        idle_due[$];
+    bit [3:0]  idle;
+    int        rate;
+    int        opened;
+    int        length;
+    int        slice;
+    int        choice;
+    bit [33:0] page;
+    for (int round = 0; round < rounds; round++) begin
+      do
+        idle = 4'(rnd());
+      while (idle == 4'h0 || idle == 4'hF);
+      rate = 70 + pick(31);
+      length = FORCE_BEHIND + 100 + pick(60);
+      idle_due.delete();
+      for (int s = 0; s < 4; s++)
+        if (idle[s])
+          for (int k = 1 + pick(PAGES); k > 0; k--)
+            idle_due.insert(pick(idle_due.size() + 1), s);
+      expected_forced += idle_due.size();
+      idle_pages.delete();
+      reopened.delete();
+      opened = 0;
+      for (int step = 0; opened < length; step++) begin
+        tick();
+        if (idle_due.size() > 0 && (step >= 60 || pick(3) > 0)) begin
+          slice = idle_due.pop_front();
+          page = page_in(slice, 8'(20 * idle_pages.size() + slice));
+          idle_pages.push_back(page);
+          push(page, 6'(rnd()), 1'b1);
+          opened++;
+          continue;
+        end
+        if (idle_pages.size() > 0 && pick(100) == 0) begin
+          int touched = pick(idle_pages.size());
+          push(idle_pages[touched], 6'(rnd()), 1'b1);
+          if (opened > FORCE_BEHIND - 100)
+            reopened[idle_pages[touched]] = 1'b1;
+          continue;
+        end
+        if (pick(100) >= rate)
+          continue;
+        do
+          slice = pick(4);
+        while (idle[slice]);
+        choice = pick(100);
+        if (choice < 10 && recent[slice].size() > 0)
+          push(recent[slice][pick(recent[slice].size())], 6'(rnd()), 1'b1);
+        else if (choice < 13 && closed_pages.size() > 0) begin
+          push(closed_pages[pick(closed_pages.size())], 6'(rnd()), 1'b0);
+          opened++;
+        end else begin
+          page = new_page(slice);
+          push(page, 6'(rnd()), 1'b1);
+          opened++;
+          recent[slice].push_back(page);
+          if (recent[slice].size() > PAGES)
+            closed_pages.push_back(recent[slice].pop_front());
+          if (closed_pages.size() > 64)
+            void'(closed_pages.pop_front());
+        end
+      end
+      settle();
+      walk_pages = idle_pages.find(page) with (!reopened.exists(page));
+      walk_checks(walk_pages);
+    end
+  endtask
+
+  task automatic finish();
+    dut.u_close_ring.finish_report();
+    if (dut.u_close_ring.closes(1'b1) < expected_forced)
+      fail($sformatf("%0d forced closes, the workload makes at least %0d", dut.u_close_ring.closes(1'b1),
+                     expected_forced));
+    $display("CHECK close ring bench %s: %0d core cycles, %0d failures", test_name, cycle,
+             errors + dut.u_close_ring.failures);
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    string  text;
+    longint seed;
+    if ($value$plusargs("period_ns=%s", text))
+      core_period = text.atoreal();
+    if ($value$plusargs("hclk_period_ns=%s", text))
+      ahb_period = text.atoreal();
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 1);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "";
+    // A random start state can trip the design's assertions before the resets act.
+    $assertoff;
+
+    fork
+      forever begin
+        #(core_period / 2.0);
+        clk_core = ~clk_core;
+      end
+      begin
+        #(0.37);
+        forever begin
+          #(ahb_period / 2.0);
+          hclk = ~hclk;
+        end
+      end
+    join_none
+
+    #(0.05);
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    start_up();
+
+    case (test_name)
+      "stride":       stride(3'b001, 4000, 1'b0);
+      "stride_three": stride(3'b111, 4000, 1'b0);
+      "stride_array": stride(3'b111, 4000, 1'b1);
+      "review_case":  review_case();
+      "stress":       begin watchdog_cycles = 60000; stress(3); end
+      default:        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish();
+  end
+
+endmodule
