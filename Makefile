@@ -161,6 +161,7 @@ gate-slice-case:
 -include scripts/mutants.mk
 -include scripts/crossing.mk
 -include scripts/directed.mk
+-include scripts/close_ring.mk
 
 # HAND-OFF
 -include flow/handoff.mk

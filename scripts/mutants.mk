@@ -93,13 +93,3 @@ mutant-proof:
 	patch -p1 -F0 --no-backup-if-mismatch -d $(MUTANT_PROOF_DIR)/copy < tests/cases/mutant_$(MUTANT_PROOF)/rtl.patch
 	$(call synthesize,$(MUTANT_PROOF_LVL),$(MUTANT_PROOF_DIR)/synth,$(addprefix $(MUTANT_PROOF_DIR)/copy/,$(call design_files,$(MUTANT_PROOF_LVL))))
 	$(call prove,$(MUTANT_PROOF_LVL),$(MUTANT_PROOF_DIR)/synth,$(MUTANT_PROOF_DIR)/eq)
-
-# CLOSE PATH UNDER RING BANK CONTENTION
-# A run that a bench patch adds, in which one slice's evictions wait behind another slice's
-# forced closes at one ring bank. It fails on today's RTL: the slice's close buffer drops a
-# close and the close unit's assertion stops the run. It stays out of CI until the RTL is
-# mended.
-.PHONY: close-contention
-close-contention:
-	$(mutant_run) $(MUTANT_DIR)/close_contention close_contention \
-	  --bench-patch tests/cases/close_ring_contention/tpf_tb.patch

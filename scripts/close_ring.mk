@@ -1,0 +1,36 @@
+# CLOSE PATH UNDER RING BANK CONTENTION
+# The engine from a random two-state start at the grade's clocks, with a monitor on every
+# close from the page table's decision to its ring word, and walks across the closed
+# slots. Each workload runs in its own simulation, one at a time, and the random stress
+# over several seeds. The bad case puts evictions' closes and forced closes under one
+# round robin by slice at each ring bank, so that a slice evicting in every cycle loses
+# bank turns, and the monitor must name the eviction that its close buffer drops.
+CLOSE_RING_DIR   := $(CHECKS_DIR)/close_ring
+CLOSE_RING_TB    := scripts/close_ring_tb.sv
+CLOSE_RING_RUNS  ?= stride stride_three stride_array review_case
+CLOSE_RING_SEEDS ?= 1 2 3
+CLOSE_RING_CASE  := tests/cases/close_ring_round_robin
+CLOSE_RING_LINE  := ^FAIL close ring: cycle [0-9]+: close dropped before the ring: slice 0 page [0-9a-f]+ position [0-9]+ \(eviction
+
+# $(1) work folder, $(2) workload, $(3) seed, $(4) more arguments
+close_ring_run = SIM="$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" SIM_START="$(call sim_random_start,$(3),tpf_top)" \
+  MUTANT_MODELS=$(CELL_MODELS) MUTANT_DESIGN=designs/tpf_top$(GRADE_SUFFIX).json MUTANT_TIMEOUT=$(MUTANT_TIMEOUT) \
+  scripts/mutant_run.sh $(1) close_ring --stimulus $(CLOSE_RING_TB) tpf_close_ring_tb +test=$(2) +seed=$(3) $(4)
+
+# $(1) log
+close_ring_logged = mkdir -p $(CLOSE_RING_DIR); $(2) > $(1) 2>&1; status=$$?; \
+  grep -E "^(FAIL|ERROR)" $(1) | head -8; grep -E "^(CHECK|PASS)" $(1); exit $$status
+
+.PHONY: close-ring close-ring-case
+close-ring: $(addprefix close-ring-,$(CLOSE_RING_RUNS)) $(addprefix close-ring-stress-,$(CLOSE_RING_SEEDS)) \
+  close-ring-case
+
+close-ring-stress-%:
+	@$(call close_ring_logged,$(CLOSE_RING_DIR)/stress_$*.log,$(call close_ring_run,$(CLOSE_RING_DIR)/stress_$*,stress,$*))
+
+close-ring-%:
+	@$(call close_ring_logged,$(CLOSE_RING_DIR)/$*.log,$(call close_ring_run,$(CLOSE_RING_DIR)/$*,$*,1))
+
+close-ring-case:
+	@$(call reject,$(call close_ring_run,$(CLOSE_RING_DIR)/case,stride,1,--patch $(CLOSE_RING_CASE)/tpf_history.patch), \
+	  $(CLOSE_RING_LINE),$(CLOSE_RING_DIR)/case.log)
