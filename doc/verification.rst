@@ -557,10 +557,11 @@ The checks have limits, which we note here:
 - The coarse lookup check and the counter check rest on presets, not on states that the
   bench reaches.
 - No run of the bench reaches a slice that holds one close while its close link is not
-  ready and a page of it is stale, the state in which mutant 8 decides early. The close
-  contention run below reaches it at the top. What the ports then show depends on the
-  cycle in which the sequencer takes the held close, which the specification does not
-  give at the slice link, so the state is checked at the slice's pins instead.
+  ready and a page of it is stale, the state in which mutant 8 decides early. The
+  ``review_case`` run of ``make close-ring`` below builds the traffic that reached it at
+  the top on release 1.5's RTL. What the ports then show depends on the cycle in which
+  the sequencer takes the held close, which the specification does not give at the slice
+  link, so the state is checked at the slice's pins instead.
 - In four states, without a random start, mutant 97 also drives ``pf_valid`` unknown in
   every run and mutant 100 in ``contention``, from queue entries that were never written.
   Sign-off's two-state bench does not see that.
@@ -580,31 +581,83 @@ the same run of the top at 4933069 gave the same figures and survivors with the 
 Close path under ring bank contention
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While looking for the state of mutant 8 at the top we found that the RTL can drop a ring
-write, which the interface specification rules out (Page table: the ring write is never
-dropped, and Slice links: ``close_`` is never dropped). ``make close-contention`` runs the
-case from ``tests/cases/close_ring_contention``, a patch to a copy of the bench that adds
-one run:
+The interface specification never drops a ring write (Page table: the ring write is never
+dropped and no close is skipped at the ring, and Slice links: ``close_`` is held until
+taken). ``make close-ring`` checks that rule at the ring itself. It runs
+``scripts/close_ring_tb.sv``, the engine alone, trained from the first observation, with one
+observation a cycle, from a random two-state start at the grade's clocks. A monitor bound
+into ``tpf_top`` follows every close:
 
-- slice 2 and slice 1 open twelve pages each, at positions of one parity, interleaved with
-  pages of slice 3;
-- slice 3 alone opens pages until slice 2's pages are 3,840 positions behind the count;
-- slice 1 then opens twelve pages in twelve cycles, so it evicts its twelve old pages, one a
-  cycle, while slice 2's stale pages are closed by force, one every two cycles.
+- each close that a page table decides must leave its slice on the close link, in the
+  order decided, with its page, position and line count unchanged;
+- it must reach the sequencer less than 4,096 positions behind the count;
+- its word ``{page, position[12], count}`` must be written at the ring bank's pins into its
+  slot within 256 cycles of the decision, which is the margin that a forced close decided
+  3,840 behind the count has at one open a cycle;
+- a walk from a forced-closed page must send exactly the pages that a shadow of the ring,
+  kept from the closes, gives for the slots after it (``WALK_BUDGET`` 15).
 
-Every one of these closes wants the same ring bank, which writes one word a cycle and takes
-slices in turn. Slice 1's closes back up through the sequencer's two-entry link buffer into
-the slice's four-entry close buffer, and a fifth waiting close pushes the oldest out. The
-close unit's assertion that no ring write is dropped then fails in slice 1, at 7,022 ns,
-and the simulator ends the run. Slice 1 handed 11 of its 12 closes to the sequencer. We moved the start of slice 1's
-evictions against slice 2's first stale position: starting with 4, 5, 6, 8 or 10 of slice 2's
-positions already stale dropped a close every time, and with 2, or with none yet stale,
-none was dropped (3 and 1 were not tried). Nothing in the bench's own checks failed, since the same traffic
-also drops index updates, which the specification allows, and no trigger was checked line
-by line over those pages. Sign-off's build command for the bench does not turn assertions
-on, so the run would pass there. The RTL is left as it is, the case stays out of CI and
-fails today, and the fix (room for the evictions that can wait behind a ring bank, or an
-eviction held back while the buffer is full) is open.
+A close lost anywhere fails with its slice, page and position. ``obs_ready`` and ``fb_ready``
+must stay high after initialization. Each run prints the peak occupancy of each slice's
+close buffer and the most closes that each slice had waiting at the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - workload
+   * - ``stride``
+     - twelve pages of slice 1 at consecutive positions, then a new page of slice 0 every
+       cycle (hits), so that slice 0 evicts in every cycle to the two banks in turn while
+       slice 1's pages go stale and are closed by force, to 4,000 opens
+   * - ``stride_three``
+     - as ``stride``, with twelve idle pages in each of slices 1, 2 and 3, interleaved
+   * - ``stride_array``
+     - as ``stride_three``, with one line in each page of runs of 256 pages 16 KB apart in
+       slice 0, and one to three lines in each idle page
+   * - ``review_case``
+     - review row V4: slice 1 evicts twelve pages in twelve cycles while slice 2's pages are
+       closed by force, all on one bank
+   * - ``stress``
+     - three rounds of about 4,000 opens, each with a random set of idle slices holding 1 to 12
+       pages while the others evict at 70 to 100% of cycles, with touches and misses that
+       start walks; seeds 1, 2 and 3
+
+The bad case ``tests/cases/close_ring_round_robin`` puts evictions' closes and forced closes
+under one round robin by slice at each bank. In ``stride`` slice 0 then loses bank turns, and
+the monitor must report its dropped evictions. One grade takes about 90 seconds.
+
+Results at the head of this branch, and on two earlier RTLs with the same bench, were the
+same at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - 3084556 (evictions first, forced close decided only with the slice's buffer empty)
+     - every run passes; peak slice buffer occupancy 1, at most 2 closes of a slice waiting
+       at the sequencer, worst decision to ring write 14 cycles (``review_case``)
+   * - release 1.5 (3e20c8d)
+     - ``stride`` drops 4 of slice 0's evictions and ``review_case`` one of slice 1's; the
+       slice buffers reach 4 of 4. ``stride_three``, ``stride_array`` and ``stress`` pass, so
+       whether a close is lost depends on the parity of the stale positions
+   * - head (d4445fa, a forced close register at the sequencer)
+     - forced closes are lost in ``stride_three``, ``stride_array``, ``review_case`` and
+       every stress seed, and the sequencer's assertion that a forced close only enters an
+       empty register fails in every run
+
+The loss at the head comes from ``close_forced_ready``. A slice decides a forced close while
+its previous forced close is being handed over in the same cycle, because the register still
+reads empty. The second close then overwrites the first in the register while the first waits
+for a bank. In ``stride`` the register is freed in the cycle it is overwritten, so no write
+is lost, but the assertion still fails. ``make close-ring`` therefore fails at the head until
+the RTL is mended.
+
+The walks can only start from pages whose index entries are certain to be there, so they
+cover the slots after the idle pages and not every close. The ring write check covers every
+close. The stride workloads make few closes wait for a bank on 3084556 (none in ``stride``),
+and the waits come from ``review_case`` and ``stress``.
 
 Random start states
 -------------------
