@@ -162,6 +162,7 @@ gate-slice-case:
 -include scripts/crossing.mk
 -include scripts/directed.mk
 -include scripts/reset_data.mk
+-include scripts/close_ring.mk
 
 # HAND-OFF
 -include flow/handoff.mk
