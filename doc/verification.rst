@@ -161,7 +161,8 @@ Runs
        falling between edges while a beat waits with ``pf_ready`` low. Then every
        crossing (configuration transfer, counter read, BIST start, ``BIST_CYCLES`` read)
        under each reset alone and both together at minimum length, each with an access in
-       the first cycle after, and a configuration transfer under each reset while BIST runs.
+       the first free cycle after, and a configuration transfer under each reset while BIST
+       runs.
      - R6, R7, R8, S2, S4, reset lengths
    * - ``bist``
      - BIST started with ``pf_ready`` held low, a prefetch waiting, feedback and
@@ -1168,7 +1169,10 @@ start:
 
 The crossing cases expect the following. A core access that a core reset meets ends with
 ERROR, ``hresetn`` cuts off whatever transfer it meets, and an access needing the core in
-the first cycle after a core reset, or after both, ends with ERROR.
+the first cycle after a core reset, or after both, ends with ERROR. The ERROR of a core
+access that a core reset cuts ends four ``hclk`` edges after the reset falls, which at the 1
+GHz grade is as a reset of minimum length ends, so the next access waits for the first free
+cycle, at most two edges.
 
 .. list-table:: Crossings and resets
    :header-rows: 1
