@@ -42,27 +42,9 @@ slice_lane() {
   step slice equiv_case   make equiv-slice-placed-case THREADS="$LANE_THREADS" FLOW_THREADS="$LANE_THREADS"
   step slice floorplan    make check-floorplan
   step slice early_slice  make early-slice THREADS="$LANE_THREADS" EARLY_SLICE=build/flow/tpf_slice/global_placed.def
-}
-
-# LISTED MISSES
-# Each case that shows the RTL against the specification must still fail, and on its own
-# fault's line, so that a case which stopped running is not taken for the known miss.
-listed_misses() {
-  local failed=0
-  while IFS='|' read -r target line; do
-    if output=$(make --no-print-directory $target 2>&1); then
-      echo "PASS? $target passed; its fault is mended or the case no longer runs"; failed=1
-    elif grep -qE "$line" <<< "$output"; then
-      echo "listed miss $target fails on its fault, as expected"
-    else
-      echo "$output" | tail -15; echo "$target failed without its fault's line: $line"; failed=1
-    fi
-  done <<'MISSES'
-close-contention|tpf_close.v:81: \[ProcAssertFail\]
-directed-open|^ERROR .*E5 walk overtaken by the apply edge
-crossing-held-write CROSSING_JOBS=1|\[held_write_transfer\]
-MISSES
-  return $failed
+  step slice pf_reset       make pf-reset
+  step slice walk_budget    make walk-budget
+  step slice replay_streams make replay-streams
 }
 
 # TOP CONSTRAINTS AND CROSSINGS
@@ -73,9 +55,12 @@ top_lane() {
   step top early_top      make early-top THREADS="$LANE_THREADS"
   step top rect_synth_top make OUTLINE=rect synth-top THREADS="$LANE_THREADS"
   step top rect_early_top make OUTLINE=rect early-top THREADS="$LANE_THREADS"
+  step top reset_data     make reset-data THREADS="$LANE_THREADS"
+  step top reset_split    make reset-split
   step top crossing       make crossing-matrix CROSSING_JOBS=1
   step top grade_crossing make GRADE=1ghz crossing-matrix CROSSING_JOBS=1
-  step top listed_misses  listed_misses
+  step top held_write     make crossing-held-write CROSSING_JOBS=1
+  step top close_ring     make close-ring
 }
 
 # 1 GHZ GRADE
@@ -89,6 +74,9 @@ grade_function_lane() {
   step grade_function mutant_kills make -j "$LANE_THREADS" mutant-kills
   step grade_function directed_cases make directed-cases
   step grade_function grade_directed_cases make GRADE=1ghz directed-cases
+  step grade_function grade_pf_reset make GRADE=1ghz pf-reset
+  step grade_function grade_walk_budget make GRADE=1ghz walk-budget
+  step grade_function grade_replay_streams make GRADE=1ghz replay-streams
 }
 
 grade_layout_lane() {
@@ -100,6 +88,8 @@ grade_layout_lane() {
     EARLY_SLICE=build/1ghz/flow/tpf_slice/global_placed.def
   step grade_layout grade_synth_top   make GRADE=1ghz synth-top THREADS="$LANE_THREADS"
   step grade_layout grade_early_top   make GRADE=1ghz early-top THREADS="$LANE_THREADS"
+  step grade_layout grade_reset_data  make GRADE=1ghz reset-data THREADS="$LANE_THREADS"
+  step grade_layout grade_close_ring  make GRADE=1ghz close-ring
 }
 
 start=$(date +%s)
