@@ -18,9 +18,12 @@ each step's time and one line of totals:
 - for the 1 GHz grade, the lock, design and bench checks of both levels, the slice through
   global placement with its floorplan and constraint gates, and the early check of both
   levels;
-- the project's function checks on the RTL: the crossing matrix and the directed tests' bad
-  cases at both grades' clocks, the mutant kills, and the three listed misses, each of which
-  must still fail on its own fault's line.
+- the project's function checks on the RTL at both grades' clocks: the crossing matrix with
+  the held write after both resets, the directed tests' bad cases, the mutant kills, the
+  prefetch port in a core reset, the walk budget sweep, ``REPLAY_STREAMS`` at 4 and 12 and
+  the close ring test, each with its bad case;
+- the reset-as-data check on both grades' synthesized tops, and the AHB-Lite slave's
+  split-decision simulation.
 
 Sign-off
 --------

@@ -522,7 +522,7 @@ tests and mutant checks), and rows W1 to W5 from the review of release 1.5's req
      - A case that shows the RTL against the specification stays in a project run and
        fails there under a pending row keyed by check, outline and grade. Sign-off's runs
        keep only passing cases.
-     - ``make directed-open``, ``make crossing-held-write``, ``make close-contention``
+     - ``make walk-budget``, ``make crossing-held-write``, ``make close-ring``
    * - W5
      - CI has no final netlist.
      - minor
