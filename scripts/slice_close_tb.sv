@@ -75,6 +75,8 @@ module tpf_slice_close_tb;
     .close_page     (close_page),
     .close_position (close_position),
     .close_count    (close_count),
+    .close_forced   (),
+    .close_forced_ready (1'b1),
     .trig_valid     (),
     .trig_ready     (1'b1),
     .trig_page      (),
