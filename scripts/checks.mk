@@ -147,22 +147,35 @@ xcheck:
 # second keeps a walker's clock gate shut while its depth is not 1, which holds fine_depth at
 # the slices while fine_valid is low and shows at no port of the top. The third leaves the
 # trained counter without a reset, which the bench sees only from an unknown start. The
-# fourth adds an output to the slice. The transcripts are also compared with release 1.5's
-# record of the grade (PORT_AGAINST, empty to leave it out).
-PORT_REFERENCE  ?= 0d1a8d7
+# fourth adds an output to the slice.
+# Release 1.6 changes the comparison in three ways. The slice ports that it added
+# (PORT_ADDED) are left out, and the fourth case must still fail. pf_valid must be 0 at
+# every edge with rst_core_n low, where release 1.2 kept it until its registered reset
+# (PORT_LOW_IN_RESET). The fifth case takes that gate away again. A transcript that a mend
+# alters is named in PORT_CHANGED and must differ from the reference, which the sixth case
+# checks. The AHB-Lite slave takes a core's answer at the first hclk edge after rst_core_n
+# falls, so in resets an access that release 1.2 ended with ERROR ends OKAY with its data.
+# Every transcript is also compared with release 1.6's record of the grade (PORT_AGAINST,
+# empty to leave it out).
+PORT_REFERENCE    ?= 0d1a8d7
+PORT_ADDED        ?= tpf_slice.close_forced tpf_slice.close_forced_ready
+PORT_LOW_IN_RESET ?= pf_valid:rst_core_n
+PORT_CHANGED      ?= resets:tpf_top/hclk
 PORT_JOBS       ?= 6
-PORT_AGAINST    ?= runs/release_1v5_transcripts_$(GRADE).sha1
+PORT_AGAINST    ?= runs/release_1v6_transcripts_$(GRADE).sha1
 PORT_DIR        := $(CHECKS_DIR)/port_transcripts
 PORT_RECORD     ?= $(PORT_DIR)/transcripts.sha1
 PORT_CASE       := tests/cases/port_transcript_data_held
 PORT_DEPTH_CASE := tests/cases/port_transcript_depth_held
 PORT_RESET_CASE := tests/cases/port_transcript_counter_unreset
 PORT_PORT_CASE  := tests/cases/port_transcript_slice_port
+PORT_VALID_CASE := tests/cases/port_transcript_valid_in_reset
 
 port_transcripts_new = python3 scripts/port_transcripts.py --design designs/tpf_top$(GRADE_SUFFIX).json \
   --models $(CELL_MODELS) $(addprefix --model ,$(SCAN_SRAM_MODELS)) \
   --sim "$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" -j $(PORT_JOBS) --timeout $(CHECK_TIMEOUT)
-port_transcripts = $(port_transcripts_new) --reference $(PORT_REFERENCE)
+port_transcripts = $(port_transcripts_new) --reference $(PORT_REFERENCE) $(addprefix --added-port ,$(PORT_ADDED)) \
+  $(addprefix --low-in-reset ,$(PORT_LOW_IN_RESET)) $(addprefix --changed ,$(PORT_CHANGED))
 
 port-transcripts:
 	$(port_transcripts) $(if $(PORT_AGAINST),--against $(PORT_AGAINST)) --work $(PORT_DIR)/rtl
@@ -176,6 +189,12 @@ port-transcripts:
 	  ^FAIL port_transcripts workload: new: the bench failed with [0-9]+ errors,$(PORT_DIR)/reset_case.log)
 	@$(call reject,$(port_transcripts) --patch $(PORT_PORT_CASE)/tpf_slice.patch --work $(PORT_DIR)/port_case, \
 	  ^FAIL port_transcripts: the ports of tpf_slice changed,$(PORT_DIR)/port_case.log)
+	@$(call reject,$(port_transcripts) --patch $(PORT_VALID_CASE)/tpf_issue.patch --run workload \
+	  --work $(PORT_DIR)/valid_case, \
+	  ^FAIL port_transcripts workload: clk_core edge [0-9]+ .*: pf_valid reference 0 new [1x],$(PORT_DIR)/valid_case.log)
+	@$(call reject,$(port_transcripts) --run workload --changed workload:tpf_top/clk_core --work $(PORT_DIR)/changed_case, \
+	  ^FAIL port_transcripts workload: tpf_top/clk_core is named as changed but equals the reference, \
+	  $(PORT_DIR)/changed_case.log)
 
 # The new RTL's transcripts of every run, as a record for later releases to compare with
 # (PORT_AGAINST). The bad case compares the held fine_depth with the record.

@@ -125,12 +125,19 @@ def module_ports(files, module, work):
     return [(name, port["direction"], len(port["bits"])) for name, port in found["ports"].items()]
 
 
-def same_ports(module, ports):
-    if ports["reference"] == ports["new"]:
+def same_ports(module, ports, added):
+    """The ports of both trees must agree, but for the ports named as added in the new RTL."""
+    reference_names = {name for name, _, _ in ports["reference"]}
+    new_names = {name for name, _, _ in ports["new"]}
+    stale = sorted(name for name in added if name in reference_names or name not in new_names)
+    if stale:
+        fail(f"{', '.join(stale)} named as added to {module}, but not a port of the new RTL alone")
+    kept = [port for port in ports["new"] if port[0] not in added]
+    if ports["reference"] == kept:
         return
-    gone = sorted(set(ports["reference"]) - set(ports["new"]))
-    added = sorted(set(ports["new"]) - set(ports["reference"]))
-    fail(f"the ports of {module} changed: reference only {gone}, new only {added}")
+    gone = sorted(set(ports["reference"]) - set(kept))
+    new_only = sorted(set(kept) - set(ports["reference"]))
+    fail(f"the ports of {module} changed: reference only {gone}, new only {new_only}")
 
 
 # RECORDERS
@@ -271,11 +278,20 @@ def check_transcript(path, who, level):
     return ""
 
 
-def first_difference(reference, new, clock, prefix=""):
-    """The first edge at which the two transcripts differ, as a message, or ''."""
+def first_difference(reference, new, clock, prefix="", added=(), low_in_reset=()):
+    """The first edge at which the two transcripts differ, as a message, or ''. Columns of
+    ports that the new RTL adds are left out, and a port held low in reset is compared with
+    0, not with the reference, at each edge at which its reset is sampled low."""
     names = read_header(reference)
-    if names != read_header(new):
+    new_names = read_header(new)
+    kept = [index for index, (name, _) in enumerate(new_names) if name not in added]
+    if names != [new_names[index] for index in kept]:
         return f"{clock} port lists of {prefix or 'the top'} differ"
+    if len(kept) != len(new_names):
+        new = project(new, kept)
+    columns = [name for name, _ in names]
+    held = [(columns.index(port), columns.index(reset)) for port, reset in low_in_reset
+            if port in columns and reset in columns]
     with open(reference) as left, open(new) as right:
         left.readline()
         right.readline()
@@ -289,7 +305,7 @@ def first_difference(reference, new, clock, prefix=""):
                 longer = "new RTL" if one.startswith("END") else "reference"
                 return (f"{clock} edge {edge}: {prefix}the {longer}'s transcript goes on, the other ends "
                         f"({one.split()[2] if one.startswith('END') else two.split()[2]} ps)")
-            if one == two:
+            if one == two and not held:
                 edge += 1
                 continue
             left_fields = one.split()
@@ -297,11 +313,30 @@ def first_difference(reference, new, clock, prefix=""):
             if left_fields[1] != right_fields[1]:
                 return (f"{clock} edge {edge} at {left_fields[1]} ps in the reference, {right_fields[1]} ps "
                         f"in the new RTL")
+            for port, reset in held:
+                if right_fields[2 + reset] == "0":
+                    left_fields[2 + port] = "0"
             differing = [(name, a, b) for (name, _), a, b in zip(names, left_fields[2:], right_fields[2:]) if a != b]
+            if not differing:
+                edge += 1
+                continue
             name, a, b = differing[0]
             others = f" (and {', '.join(item[0] for item in differing[1:])})" if len(differing) > 1 else ""
             return (f"{clock} edge {edge} ({int(left_fields[1]) / 1000:.3f} ns): {prefix}{name} reference {a} "
                     f"new {b}{others}")
+
+
+def project(path, kept):
+    """A copy of a transcript with only the columns kept, beside it."""
+    copy = path.with_name(path.name + ".common")
+    with open(path) as source, open(copy, "w") as target:
+        for line in source:
+            fields = line.split()
+            if fields[0] in ("PORTS", "END"):
+                target.write(line)
+            else:
+                target.write(" ".join(fields[:2] + [fields[2 + index] for index in kept]) + "\n")
+    return copy
 
 
 # RECORDS
@@ -346,6 +381,15 @@ def main():
     parser.add_argument("--record", help="write the new RTL's transcripts as a record to this file")
     parser.add_argument("--repo", default=".", help="checkout whose rtl/ is the new RTL and whose history holds the reference")
     parser.add_argument("--patch", help="patch applied to the copy of the new RTL")
+    parser.add_argument("--low-in-reset", action="append", default=[], metavar="PORT:RESET",
+                        help="port of the top that the new RTL holds low while RESET is low, compared with 0 at "
+                             "those edges")
+    parser.add_argument("--changed", action="append", default=[], metavar="RUN:LEVEL",
+                        help="transcript that a change of the new RTL alters: it is not compared with the reference, "
+                             "must differ from it, and is still compared with the record")
+    parser.add_argument("--added-port", action="append", default=[], metavar="MODULE.PORT",
+                        help="port that the new RTL adds to the top or the slice, left out of the comparison with "
+                             "the reference")
     parser.add_argument("--bench-design", help="design description whose bench runs, in place of --design's")
     parser.add_argument("--bench-top", help="bench top module in place of the description's")
     parser.add_argument("--bench-file", action="append", default=[], help="bench file, in place of the description's")
@@ -364,6 +408,24 @@ def main():
     start = time.monotonic()
     if not (args.reference or args.against or args.record):
         fail("give a reference revision, a record to compare with or a record to write")
+    low_in_reset = []
+    for item in args.low_in_reset:
+        port, _, reset = item.partition(":")
+        if not reset:
+            fail(f"--low-in-reset {item} is not PORT:RESET")
+        low_in_reset.append((port, reset))
+    changed_levels = set()
+    for item in args.changed:
+        run, _, level = item.partition(":")
+        if not level:
+            fail(f"--changed {item} is not RUN:LEVEL")
+        changed_levels.add((run, level))
+    added = {}
+    for item in args.added_port:
+        module, _, port = item.partition(".")
+        if not port:
+            fail(f"--added-port {item} is not MODULE.PORT")
+        added.setdefault(module, set()).add(port)
 
     # BENCH AND RUNS
     for path in args.model + [args.design] + ([args.bench_design] if args.bench_design else []):
@@ -402,6 +464,10 @@ def main():
     for name in args.run:
         if name not in runs:
             fail(f"the run list holds no +{args.name_plusarg}={name}")
+    unknown = sorted(f"{run}:{level}" for run, level in changed_levels if run not in runs
+                     or not re.fullmatch(rf"({re.escape(design['top'])}/(clk_core|hclk)|u_\w+/clk_core)", level))
+    if unknown:
+        fail(f"--changed names runs that the run list lacks or levels that no transcript has: {', '.join(unknown)}")
     if args.run:
         runs = {name: runs[name] for name in args.run}
 
@@ -447,9 +513,19 @@ def main():
 
     ports = {tree: module_ports(files, design["top"], work / tree) for tree, files in trees.items()}
     slice_ports = {tree: module_ports(files, SLICE, work / tree) for tree, files in trees.items()}
+    unknown = sorted(set(added) - {design["top"], SLICE})
+    if unknown:
+        fail(f"--added-port names {', '.join(unknown)}, neither {design['top']} nor {SLICE}")
     if args.reference:
-        same_ports(design["top"], ports)
-        same_ports(SLICE, slice_ports)
+        names = [name for name, _, _ in ports["new"]]
+        missing = sorted({name for pair in low_in_reset for name in pair} - set(names))
+        if missing:
+            fail(f"--low-in-reset names {', '.join(missing)}, not ports of {design['top']}")
+        same_ports(design["top"], ports, added.get(design["top"], set()))
+        same_ports(SLICE, slice_ports, added.get(SLICE, set()))
+        for module, names in sorted(added.items()):
+            print(f"port_transcripts: {', '.join(sorted(names))} of {module}, which the reference lacks, left out "
+                  f"of the comparison with it")
     print(f"port_transcripts: {len(ports['new'])} ports of {design['top']}, "
           f"{sum(width for _, _, width in ports['new'])} bits, {len(slice_ports['new'])} ports of each {SLICE}, "
           f"{sum(width for _, _, width in slice_ports['new'])} bits, clk_core {core_period} ns, "
@@ -458,9 +534,9 @@ def main():
     # FILE LISTS
     timescale = work / "timescale.v"
     timescale.write_text(f"`timescale {bench.get('timescale', '1ns/1ps')}\n")
-    recorders = write_recorders(work, design["top"], ports["new"], slice_ports["new"])
     lists = {}
     for tree, files in trees.items():
+        recorders = write_recorders(work / tree, design["top"], ports[tree], slice_ports[tree])
         lines = [f"+incdir+{os.path.abspath(path)}" for path in bench.get("inc", [])]
         lines += [str(path) for path in [timescale] + seq_models] + [os.path.abspath(path) for path in args.model]
         lines += [str(path) for path in files] + [os.path.abspath(path) for path in bench["files"]]
@@ -488,6 +564,7 @@ def main():
     for name in runs:
         problems = []
         differences = []
+        notes = []
         for tree in trees:
             if results[(name, tree)]["problem"]:
                 problems.append(f"{tree}: {results[(name, tree)]['problem']}, log {work / tree / name / 'sim.log'}")
@@ -514,8 +591,15 @@ def main():
                 continue
             if args.reference:
                 prefix = "" if instance == design["top"] else f"{instance}."
-                difference = first_difference(paths["reference"], paths["new"], clock, prefix)
-                if difference:
+                difference = first_difference(paths["reference"], paths["new"], clock, prefix,
+                                              added.get(design["top"] if instance == design["top"] else SLICE, ()),
+                                              low_in_reset if instance == design["top"] else ())
+                if (name, level) in changed_levels:
+                    if difference:
+                        notes.append(f"{level} changed, first at {difference}")
+                    else:
+                        problems.append(f"{level} is named as changed but equals the reference")
+                elif difference:
                     differences.append(difference)
             edges = transcript_end(paths["new"])[0]
             written[(name, level)] = (digest(paths["new"]), edges)
@@ -530,9 +614,13 @@ def main():
                 if clock == "clk_core" and cycles is not None and abs(count - cycles) > 1:
                     problems.append(f"{tree}'s {level} transcript holds {count} edges, the bench counted {cycles}")
         seconds = max(results[(name, tree)]["seconds"] for tree in trees)
+        for note in notes:
+            print(f"CHANGED port_transcripts {name}: {note}")
         if not problems and not differences:
             slices = sorted(level.split("/")[0] for level in levels["new"] if not level.startswith(design["top"] + "/"))
-            judged = " and ".join(["the reference"] * bool(args.reference) + ["the record"] * bool(args.against))
+            judged = " and ".join(["the reference"] * bool(args.reference and not notes)
+                                  + ["the reference but the changed transcripts"] * bool(args.reference and notes)
+                                  + ["the record"] * bool(args.against))
             top = design["top"]
             print(f"PASS port_transcripts {name}: {written[(name, top + '/clk_core')][1]} clk_core edges "
                   f"and {written[(name, top + '/hclk')][1]} hclk edges of {top} and "
@@ -541,6 +629,7 @@ def main():
                 for tree in trees:
                     for path in levels[tree].values():
                         path.unlink(missing_ok=True)
+                        path.with_name(path.name + ".common").unlink(missing_ok=True)
             continue
         failed += 1
         for difference in differences:
