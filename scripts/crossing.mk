@@ -4,13 +4,10 @@
 # into tpf_top follows each crossing's registers and confirms the cycle in which each reset
 # fell. The bad case sends the configuration registers across without their transfer
 # register, so a write made while a transfer is in flight travels with it.
-# The RTL sends a configuration write held from the first hclk cycle after hresetn in a
-# second transfer, after one with the reset values, when the core reset ends inside the
-# slave exactly one hclk edge after the slave's own reset. The interface specification
-# (Training after reset) has the single transfer after the resets carry it. The cases
-# stay in the matrix and fail on that check, listed here, so any other failure still
-# fails the run.
-CROSSING_MISSES ?= held_write_transfer
+# CROSSING_MISSES names checks of the bench that the RTL is known to miss, so that a case
+# failing on them alone is counted apart and any other failure still fails the run. None
+# is listed.
+CROSSING_MISSES ?=
 CROSSING_SEEDS  ?= 2
 CROSSING_JOBS   ?= 2
 CROSSING_DIR    := $(CHECKS_DIR)/crossing
@@ -23,14 +20,25 @@ crossing_matrix = python3 scripts/crossing_matrix.py --design designs/tpf_top$(G
   --models $(CELL_MODELS) $(addprefix --model ,$(SCAN_SRAM_MODELS)) --sim "$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" \
   --seeds $(CROSSING_SEEDS) -j $(CROSSING_JOBS) --timeout $(CHECK_TIMEOUT) $(addprefix --listed-miss ,$(CROSSING_MISSES))
 
-# The listed miss alone, judged: the configuration transfer under both resets with no
-# check excused. It fails wherever the matrix finds the second transfer, and stands in
-# make signoff under its own pending row.
-crossing_strict = $(subst $(addprefix --listed-miss ,$(CROSSING_MISSES)),,$(crossing_matrix))
+# The configuration write held from the first hclk cycle after hresetn, under both resets.
+# The first bad case drops a configuration write decoded while the slave sees the core in
+# reset, so the held write is lost when the core reset ends after the slave's own. The
+# second raises obs_ready without waiting for initialization, so the held write's second
+# transfer is applied after it.
+CROSSING_HELD_CASE  := tests/cases/crossing_held_write_lost
+CROSSING_READY_CASE := tests/cases/crossing_ready_before_init
 
 .PHONY: crossing-matrix crossing-matrix-netlist crossing-held-write
 crossing-held-write:
-	$(crossing_strict) --crossing cfg --reset both --work $(CROSSING_DIR)/held_write
+	$(crossing_matrix) --crossing cfg --reset both --work $(CROSSING_DIR)/held_write
+	@$(call reject,$(crossing_matrix) --crossing cfg --reset both --patch $(CROSSING_HELD_CASE)/tpf_ahb_regs.patch \
+	  --work $(CROSSING_DIR)/held_write_case, \
+	  ^ +cfg both seed [0-9]+: .*ERROR cfg both .*: after both [0-9]+ transfers, the first with .*\[held_write_transfer\], \
+	  $(CROSSING_DIR)/held_write_case.log)
+	@$(call reject,$(crossing_matrix) --crossing cfg --reset both --patch $(CROSSING_READY_CASE)/tpf_intake.patch \
+	  --work $(CROSSING_DIR)/held_ready_case, \
+	  ^ +cfg both seed [0-9]+: .*ERROR cfg both .*transfers were applied after obs_ready rose .*\[held_write_transfer\], \
+	  $(CROSSING_DIR)/held_ready_case.log)
 
 crossing-matrix:
 	$(crossing_matrix) --work $(CROSSING_DIR)/rtl

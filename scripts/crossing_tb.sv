@@ -251,6 +251,30 @@ module crossing_tb;
       core_release_edge = -1;
     end
 
+  // The slave reads the core reset from a copy taken at each hclk edge, so it still takes a
+  // core's answer at the first hclk edge after rst_core_n falls.
+  longint core_fall_hclk = -1;
+
+  always @(negedge rst_core_n)
+    core_fall_hclk = dut.u_crossing_monitor.hclk_edges;
+
+  // Configuration transfers applied after obs_ready rose, counted from the end of each reset
+  longint ready_core_edge = -1;
+  integer applied_after_ready = 0;
+
+  always @(posedge rst_core_n or posedge hresetn) begin
+    ready_core_edge = -1;
+    applied_after_ready = 0;
+  end
+
+  always @(posedge obs_ready)
+    if (ready_core_edge < 0)
+      ready_core_edge = dut.u_crossing_monitor.core_edges;
+
+  always @(posedge dut.u_crossing_monitor.cfg_ack)
+    if (ready_core_edge >= 0 && dut.u_crossing_monitor.core_edges > ready_core_edge)
+      applied_after_ready = applied_after_ready + 1;
+
   always @(negedge rst_core_n) begin
     #0.001;
     if (ready_checks && (obs_ready !== 1'b0 || fb_ready !== 1'b0 || pf_valid !== 1'b0))
@@ -260,6 +284,8 @@ module crossing_tb;
   // AHB-LITE TRANSFER
   // A transfer that hresetn interrupts is abandoned, as the master is reset with the slave.
   // Response 0 OKAY, 1 ERROR, 2 abandoned.
+  longint end_hclk = 0;                  // the hclk edge at which the last data phase ended
+
   task automatic ahb_transfer(input write, input [11:0] address, input [31:0] wdata, output [31:0] rdata,
                               output integer response, input bit at_edge = 0);
     integer waits;
@@ -282,6 +308,7 @@ module crossing_tb;
       waits = waits + 1;
     end
     rdata = hrdata;
+    end_hclk = dut.u_crossing_monitor.hclk_edges;
     response = hresetn !== 1'b1 ? 2 : hresp === 1'b1 ? 1 : 0;
     if (hresetn === 1'b1 && hreadyout !== 1'b1)
       error($sformatf("transfer at %h did not end in %0d hclk cycles", address, AHB_WAIT_LIMIT));
@@ -394,32 +421,52 @@ module crossing_tb;
   // TRANSFERS AFTER THE RESET
   // A configuration write held from the first cycle after hresetn is made after the reset's
   // own transfer has been loaded with the reset values, so a second transfer carries it,
-  // unless the slave still sees the core in reset when its own reset ends. Then the write
-  // is made first, and the single transfer after the resets carries it. With only reads
-  // after the reset, the one transfer carries the registers as they are.
+  // unless the slave still sees the core in reset when its own reset ends. Then the first
+  // transfer after the resets carries it, or a second one after a transfer of the reset
+  // values when the core reset ends one hclk edge after the slave's own, and both are
+  // applied before obs_ready rises. With only reads after the reset, the one transfer
+  // carries the registers as they are.
   task automatic check_transfers(input string name, input string which);
-    integer applied;
-    integer expected_transfers;
+    integer    applied;
+    integer    expected_transfers;
     reg [70:0] first;
+    reg [70:0] last;
     reg [70:0] expected;
+    reg [70:0] reset_values;
+    longint    ahb_release;
+    longint    core_release;
+    string     check;
     applied = dut.u_crossing_monitor.applied_since_release;
     first = dut.u_crossing_monitor.first_applied;
+    last = dut.u_crossing_monitor.applied_data;
+    ahb_release = dut.u_crossing_monitor.ahb_release_hclk;
+    core_release = dut.u_crossing_monitor.core_release_hclk;
+    reset_values = {4'd4, 64'hFFFFFFFF_FFFFFFFF, 3'b110};
     expected = model_config();
     expected_transfers = 1;
+    check = name == "cfg" ? "held_write_transfer" : "reset_transfer";
     if (name == "cfg" && which == "rst_core_n") begin
       if (applied < 1)
         error("no configuration transfer after rst_core_n");
       return;
     end
-    if (name == "cfg" && (which == "hresetn"
-        || dut.u_crossing_monitor.core_release_hclk <= dut.u_crossing_monitor.ahb_release_hclk)) begin
-      expected = {4'd4, 64'hFFFFFFFF_FFFFFFFF, 3'b110};
+    if (name == "cfg" && (which == "hresetn" || core_release <= ahb_release)) begin
+      expected = reset_values;
       expected_transfers = 2;
+    end else if (name == "cfg" && core_release == ahb_release + 1 && applied == 2) begin
+      expected = reset_values;
+      expected_transfers = 2;
+      $display("NOTE %s: the held write came in a second transfer, the core reset seen one hclk edge after the slave's",
+               case_name);
     end
     if (applied != expected_transfers || first !== expected)
       error($sformatf("after %s %0d transfers, the first with %h; expected %0d, the first with %h (slave reset ended at hclk %0d, core reset seen at hclk %0d)",
-                      which, applied, first, expected_transfers, expected, dut.u_crossing_monitor.ahb_release_hclk,
-                      dut.u_crossing_monitor.core_release_hclk), name == "cfg" ? "held_write_transfer" : "reset_transfer");
+                      which, applied, first, expected_transfers, expected, ahb_release, core_release), check);
+    if (last !== model_config())
+      error($sformatf("after %s the last transfer carried %h, not the registers' %h", which, last, model_config()), check);
+    if (name == "cfg" && which == "both" && core_release > ahb_release && applied_after_ready != 0)
+      error($sformatf("after both %0d of %0d transfers were applied after obs_ready rose (slave reset ended at hclk %0d, core reset seen at hclk %0d)",
+                      applied_after_ready, applied, ahb_release, core_release), check);
   endtask
 
   // BIST
@@ -496,7 +543,8 @@ module crossing_tb;
   // FIRST CYCLE AFTER THE RESETS
   // An access whose address phase is on the first hclk edge after the reset ends, after
   // hresetn when both fell. A core read gets ERROR when the slave sees the core in reset at
-  // its address phase, which lasts until two hclk edges after rst_core_n rises.
+  // its address phase, which lasts until three hclk edges after rst_core_n rises: two in
+  // the reset synchronizer and one in the slave's copy of it.
   reg busy = 1'b0;
 
   task automatic first_access(input string name, input string which);
@@ -507,7 +555,8 @@ module crossing_tb;
     reset_models(which);
     if (busy)
       error("the interrupted transfer still held the bus when the reset ended");
-    core_in_reset = dut.u_crossing_monitor.core_reset_in_hclk2 !== 1'b1;
+    core_in_reset = dut.u_crossing_monitor.core_reset_in_hclk2 !== 1'b1
+                    || dut.u_crossing_monitor.core_release_hclk == dut.u_crossing_monitor.hclk_edges;
     if (name == "cfg") begin
       wdata = draw(8);
       ahb_transfer(1'b1, CTRL, wdata, data, response, 1'b1);
@@ -550,6 +599,8 @@ module crossing_tb;
     reg [31:0] wdata;
     reg        write;
     reg        answered;
+    reg        taken_at_fall;
+    longint    transfer_end;
     reg        aborted;
     reg [11:0] second_address;
     reg [31:0] second_wdata;
@@ -600,6 +651,7 @@ module crossing_tb;
     expected_read = address == BIST_CYCLES ? {16'd0, model_bist_cycles} : 32'd0;
     answered = 1'b0;
     aborted = 1'b0;
+    transfer_end = -1;
     in_window = 1;
 
     busy = 1'b1;
@@ -613,6 +665,7 @@ module crossing_tb;
           end
         end else begin
           ahb_transfer(write, address, wdata, rdata, response);
+          transfer_end = end_hclk;
         end
         busy = 1'b0;
       end
@@ -665,9 +718,12 @@ module crossing_tb;
     end
 
     // OUTCOME OF THE INTERRUPTED TRANSFER
+    // An answer that the slave takes at the first hclk edge after rst_core_n falls ends OKAY.
+    taken_at_fall = response == 0 && transfer_end == core_fall_hclk + 1;
     if (which == "rst_core_n" && (name != "cfg")) begin
-      if (!answered && response != 1)
-        error($sformatf("core access interrupted by rst_core_n before its answer ended with response %0d, not ERROR", response));
+      if (!answered && !taken_at_fall && response != 1)
+        error($sformatf("core access interrupted by rst_core_n before its answer ended with response %0d at hclk edge %0d after the fall, not ERROR",
+                        response, transfer_end - core_fall_hclk));
       if (answered && response != 0)
         error($sformatf("core access answered before rst_core_n ended with response %0d", response));
     end else if (which != "rst_core_n" && response == 1) begin
@@ -675,8 +731,10 @@ module crossing_tb;
     end else if (which == "rst_core_n" && response != 0) begin
       error($sformatf("configuration write ended with response %0d", response));
     end
-    if (which == "rst_core_n" && name == "bist_results" && answered && response == 0 && rdata !== expected_read)
-      error($sformatf("BIST result read before the reset gave %h, expected %h", rdata, expected_read));
+    if (which == "rst_core_n" && name == "bist_results" && (answered || taken_at_fall) && response == 0
+        && rdata !== expected_read)
+      error($sformatf("BIST result read %s gave %h, expected %h", answered ? "before the reset" : "at the reset's first hclk edge",
+                      rdata, expected_read));
 
     // RECOVERY
     if (name == "bist_start" && which == "hresetn" && dut.u_crossing_monitor.bist_starts != starts_before) begin
