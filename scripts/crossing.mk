@@ -21,10 +21,11 @@ crossing_matrix = python3 scripts/crossing_matrix.py --design designs/tpf_top$(G
   --seeds $(CROSSING_SEEDS) -j $(CROSSING_JOBS) --timeout $(CHECK_TIMEOUT) $(addprefix --listed-miss ,$(CROSSING_MISSES))
 
 # The configuration write held from the first hclk cycle after hresetn, under both resets.
-# The first bad case drops a configuration write decoded while the slave sees the core in
-# reset, so the held write is lost when the core reset ends after the slave's own. The
+# The first bad case keeps no flag for a configuration write made while a transfer is in
+# flight, so the held write is lost wherever the reset's own transfer goes first. The
 # second raises obs_ready without waiting for initialization, so the held write's second
-# transfer is applied after it.
+# transfer is applied after it. It needs a core reset that ends after the slave's own,
+# which at 1 GHz seeds 1 and 2 never give, so it runs ten seeds.
 CROSSING_HELD_CASE  := tests/cases/crossing_held_write_lost
 CROSSING_READY_CASE := tests/cases/crossing_ready_before_init
 
@@ -33,10 +34,10 @@ crossing-held-write:
 	$(crossing_matrix) --crossing cfg --reset both --work $(CROSSING_DIR)/held_write
 	@$(call reject,$(crossing_matrix) --crossing cfg --reset both --patch $(CROSSING_HELD_CASE)/tpf_ahb_regs.patch \
 	  --work $(CROSSING_DIR)/held_write_case, \
-	  ^ +cfg both seed [0-9]+: .*ERROR cfg both .*: after both [0-9]+ transfers, the first with .*\[held_write_transfer\], \
+	  ^ +cfg both seed [0-9]+: .*ERROR cfg both .*: after both [0-9]+ transfers$(comma) the first with .*\[held_write_transfer\], \
 	  $(CROSSING_DIR)/held_write_case.log)
-	@$(call reject,$(crossing_matrix) --crossing cfg --reset both --patch $(CROSSING_READY_CASE)/tpf_intake.patch \
-	  --work $(CROSSING_DIR)/held_ready_case, \
+	@$(call reject,$(crossing_matrix) --crossing cfg --reset both --seeds 10 \
+	  --patch $(CROSSING_READY_CASE)/tpf_intake.patch --work $(CROSSING_DIR)/held_ready_case, \
 	  ^ +cfg both seed [0-9]+: .*ERROR cfg both .*transfers were applied after obs_ready rose .*\[held_write_transfer\], \
 	  $(CROSSING_DIR)/held_ready_case.log)
 
