@@ -531,7 +531,8 @@ plan's power model:
 - Close update way, bound to each slice. A close update writes the way that holds the
   page's tag, else an invalid way (way 0 first), else the way whose recently used bit is
   0, judged against the two words read in its cycle A wherever the rule names one way.
-- Slice close. A slice alone, its links driven as the sequencer drives them. The close
+- Slice close. A slice alone, its links driven as the sequencer drives them, with
+  ``close_forced_ready`` held high (the sequencer's forced close register empty). The close
   link is held not ready while the slice holds the close of an eviction, and a page is then
   made 3,840 positions old. Its forced close must wait until the held close leaves, so an
   observation of the page in between appends and the page's close carries three lines.
@@ -570,6 +571,17 @@ then every killed case on its patched copy, each of which must fail with the lin
 ``scripts/mutants.mk``. On a shared machine it took 62 seconds, and 59 seconds with
 ``GRADE=1ghz``, whose design descriptions give the 1 GHz clock. CI runs it in the 1 GHz
 grade's function lane.
+
+Release 1.6 moved the context of three patches, which were made again on the new RTL and
+inject the same mutants. In slice mutant 8 the close room condition has gained
+``close_forced_ready``, and the mutant still replaces ``(!buffer_occupied[0] ||
+close_ready)`` with ``1'b1``. In top mutants 12 and 93 ``tpf_top`` now passes
+``REPLAY_STREAMS`` to every slice, and the mutant's parameter joins that list. The slice
+stimulus drives the new ``close_forced_ready`` input high. With one simulation at a time on
+two threads, on a machine that other jobs kept busy, ``make mutant-kills`` passed in 237 s at
+850 MHz. At 1 GHz it stops at the project checks' ``resets`` run, where the bench fails
+with ``the bus was busy when rst_core_n rose, so the first-cycle access is late``, since the
+slave's ERROR response to a core access cut off by ``rst_core_n`` now starts an edge later.
 
 Sign-off judges only from its bench, so its figures still count the mutants that project
 checks kill as survivors (the table above, from release 1.5's run). Before that run,
@@ -970,6 +982,96 @@ Not run: a bench other than ``tpf_tb``. The run list options were tried only on
 ``tpf_tb`` with two runs given explicitly. ``+test=latency`` gave the full record's lines,
 and ``+test=ahb +seed=3`` gave lines of its own, since the seed changes the stimulus.
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 mends five RTL defects, and three of them change what the ports show. The
+comparison with release 1.2 therefore holds less than equality at every edge:
+
+- The slice's new link ports ``close_forced`` and ``close_forced_ready`` are left out of
+  the comparison with the reference (``PORT_ADDED``), and the check names them in its
+  output. Any other change of a port list still fails, as ``port_transcript_slice_port``
+  shows.
+- ``pf_valid`` must be 0 at every ``clk_core`` edge at which ``rst_core_n`` is sampled low,
+  and is compared with the reference at the other edges (``PORT_LOW_IN_RESET``). Release
+  1.2 kept it high until its registered reset, and left it unknown at the first edge of
+  every run.
+- A transcript that a mend alters is named in ``PORT_CHANGED`` as run and level. It is not
+  compared with the reference, but it must differ from it, and it is still compared with
+  the record.
+
+With these rules we ran both grades at the merge of the RTL mends (a14aa01's RTL), one
+simulation at a time. The table gives every transcript that still differs from release
+1.2, and why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run
+     - first difference (850 MHz, 1 GHz)
+     - cause
+   * - ``workload``, ``latency``, ``bist``, ``bist_fault``, ``feedback``,
+       ``contention``, ``loop``, ``collisions``
+     - none
+     - 
+   * - ``resets``
+     - ``tpf_top/hclk``: ``hrdata`` 0x000000A5 and ``hresp`` 0 at ``hclk`` edge 16,989 and
+       14,594, where release 1.2 gave ERROR
+     - The slave takes a counter read's answer at the first ``hclk`` edge after
+       ``rst_core_n`` falls, and ends it OKAY with the data. Named in ``PORT_CHANGED``. At
+       1 GHz the bench then fails with ``the bus was busy when rst_core_n rose``.
+   * - ``ahb``
+     - ``fine_valid`` and ``fine_page`` at all four slices from ``clk_core`` edge 9,199
+       (9,277), then ``pf_line``
+     - A walk that a ``WALK_BUDGET`` write overtakes keeps the budget it started with. The
+       bench fails with 7 errors, among them ``E5 ... met the old WALK_BUDGET, expected the
+       new``, since it still expects the budget to be read at every page.
+   * - ``release``
+     - ``tpf_top/hclk``: ``hresp`` 1 at ``hclk`` edge 1,408 (1,199), then the bench's own
+       stimulus
+     - A counter read whose address phase is at the third ``hclk`` edge after ``rst_core_n``
+       rises ends with ERROR. The bench fails with 3 errors, ``counter read taken at hclk
+       edge 3 after rst_core_n rose: error 1``, since it still expects OKAY there.
+   * - ``ring_wrap``
+     - ``u_slice0/clk_core``: ``close_valid`` at ``clk_core`` edge 10,062 (10,068)
+     - Slice 0's forced closes leave through the sequencer's forced close register. Three
+       edges later the assertion in ``tpf_history`` that a forced close arrives only at an
+       empty register fails (11,837 ns at 850 MHz, 10,071.5 ns at 1 GHz), and the run ends.
+       The slice decided the second forced close while its first was leaving on the link,
+       which ``close_forced_ready`` does not yet show.
+
+So the check fails in both grades on ``ahb``, ``release`` and ``ring_wrap``, the first two
+on the bench's own checks and the third on the RTL's assertion, and at 1 GHz also on
+``resets``. The other nine runs at 850 MHz and eight at 1 GHz agree with release 1.2,
+``resets`` at 850 MHz with its changed transcript named. Each grade's comparison took 80 s
+and 76 s with one simulation at a time. At 850 MHz the four existing bad cases are rejected
+as before, and the two new ones below are rejected too.
+
+Release 1.6's record is not written. The record run must pass every run, and it will be
+written with ``make port-transcripts-record PORT_RECORD=runs/release_1v6_transcripts_850.sha1``
+(and ``GRADE=1ghz`` with ``runs/release_1v6_transcripts_1ghz.sha1``) once the bench and the
+RTL pass them. ``PORT_AGAINST`` already names those files, so until then ``make
+port-transcripts`` fails for want of a record, and ``PORT_AGAINST=`` runs the comparison
+with the reference alone. Release 1.5's records stay for reference. Every slice transcript
+differs from them, because the slice's added ports are recorded, and every top transcript
+because of ``pf_valid`` at the first edge.
+
+.. list-table:: Bad cases of release 1.6's rules
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - change
+     - rejected with
+   * - ``port_transcript_valid_in_reset``
+     - ``pf_valid`` driven from its register alone, as release 1.5 drove it (``workload``
+       only)
+     - ``workload: clk_core edge 0 ...: pf_valid reference 0 new x``
+   * - none (``--changed workload:tpf_top/clk_core``)
+     - a transcript named as changed that equals the reference (``workload`` only)
+     - ``workload: tpf_top/clk_core is named as changed but equals the reference``
+
 Release 1.5 directed tests
 --------------------------
 
@@ -1339,7 +1441,10 @@ a seed repeats a run exactly. Each case:
 - makes an access whose address phase is on the first ``hclk`` edge after the reset ends
   (after ``hresetn`` when both fell), a ``CTRL`` write for the configuration transfer and a
   core read otherwise, while observations are offered through the reset and in the first
-  ``clk_core`` cycle after it.
+  ``clk_core`` cycle after it. The ERROR response to a core access that ``rst_core_n``
+  cuts off starts at the second ``hclk`` edge after the fall, so at 1 GHz it can still hold
+  the bus when a reset of minimum length ends. The access then follows at the first edge
+  after the response, and the log notes by how many edges it was late.
 
 The cycle runs from 0 up, first in ``hclk`` and then in ``clk_core``, until the transfer's
 acknowledge has fallen before the reset's cycle. That cycle is not a case.
@@ -1354,14 +1459,20 @@ Then the case checks the outcome against the interface specification:
 - ``hreadyout`` is high and ``hresp`` low while ``hresetn`` is low;
 - a core access that ``rst_core_n`` interrupts before its answer ends with ERROR, one
   answered before it ends OKAY with its data, and one that ``hresetn`` interrupts never
-  ends with ERROR;
+  ends with ERROR. The slave reads the core reset through a register loaded at each
+  ``hclk`` edge, so an answer that it takes at the first ``hclk`` edge after
+  ``rst_core_n`` falls also ends OKAY, and a ``BIST_CYCLES`` or ``BIST_FAIL`` read must
+  then carry the value from before the reset;
 - the access after the reset ends OKAY after ``hresetn`` alone (held, then made), and a
-  core read ends with ERROR when the slave still sees the core in reset at its address
-  phase;
+  core read ends with ERROR when the slave still treats the core as in reset at its
+  address phase, which lasts until the third ``hclk`` edge after ``rst_core_n`` rises;
 - after ``hresetn`` the reset's transfer carries the reset values and the held write
-  follows in a second one, unless the slave sees the core reset end after its own, when
-  the single transfer carries the write; after a core reset alone with only reads, one
-  transfer carries the registers as they were;
+  follows in a second one. When the slave sees the core reset end after its own, the
+  first transfer carries the write, or, when the core reset ends exactly one ``hclk``
+  edge after the slave's, a transfer of the reset values is followed by a second one with
+  the write. With both resets every such transfer must be applied before ``obs_ready``
+  rises, and the last must carry the registers. After a core reset alone with only reads,
+  one transfer carries the registers as they were;
 - once ready, ``CTRL``, both source masks and ``WALK_BUDGET`` read as written or reset,
   the core's copy equals them, ``STATUS`` reads READY with BIST_DONE as expected, and the
   accepted counter equals the beats the bench saw taken since the last core reset;
@@ -1376,8 +1487,13 @@ ends the run and clears its results, and ``hresetn`` alone lets it finish and pa
 
 A row fails on a failed case, on a reset that the monitor did not see in its intended
 cycle, and on zero cases. A case whose only failed check is named in ``CROSSING_MISSES``
-is counted as a listed miss and does not fail the run. The target prints one line for each
-crossing and reset with its case count, the totals and the wall time.
+is counted as a listed miss and does not fail the run. No check is listed. The target
+prints one line for each crossing and reset with its case count, the totals and the wall
+time.
+
+``make crossing-held-write`` runs the configuration transfer with both resets alone, and
+then its two bad cases below. The second runs ten seeds, because it needs a core reset that
+ends after the slave's own, and at 1 GHz only seeds 3 and 7 of the first ten give one.
 
 .. list-table:: Cases a run (two seeds), RTL
    :header-rows: 1
@@ -1430,6 +1546,16 @@ Bad cases
        write made after the request
      - ``CROSSING FAIL cfg transfer ... a write made while the transfer was in flight was
        sent with it``, in every row of the configuration transfer
+   * - ``crossing_held_write_lost``
+     - a configuration write made while a transfer is in flight sets no flag for the next
+       one, so the held write is lost where the reset's own transfer goes first
+     - ``after both 1 transfers, the first with 27fffffffffffffffe; expected 2, ...``, in
+       ``make crossing-held-write``
+   * - ``crossing_ready_before_init``
+     - ``obs_ready`` rises at the first configuration transfer, without waiting for the
+       slices and the ring to initialize
+     - ``after both 1 of 2 transfers were applied after obs_ready rose``, in ``make
+       crossing-held-write``
    * - ``crossing_register_renamed`` (netlist)
      - the request flop ``\u_ahb/cfg_req_q$_DFFE_PP_`` renamed in a copy of the top's
        netlist
@@ -1443,9 +1569,9 @@ therefore changed to one whose data reaches the core.
 Results
 ~~~~~~~
 
-On the RTL every reset fell in its intended cycle and every case passed but the listed
-misses below. Times are wall-clock seconds on a shared machine, each simulation on one
-worker thread (about two cores).
+On the RTL every reset fell in its intended cycle and every case passed. Times are
+wall-clock seconds on a shared machine, each simulation on one worker thread (about two
+cores).
 
 .. list-table::
    :header-rows: 1
@@ -1455,12 +1581,22 @@ worker thread (about two cores).
      - listed misses
      - simulations side by side
      - wall time
-   * - 850 MHz, RTL
+   * - 850 MHz, RTL (release 1.6)
+     - 520
+     - 0
+     - 1
+     - 165 s
+   * - 1 GHz, RTL (release 1.6)
+     - 543
+     - 0
+     - 1
+     - 170 s
+   * - 850 MHz, RTL (release 1.5)
      - 520
      - 30
      - 2, 1
      - 67 s, 113 s
-   * - 1 GHz, RTL
+   * - 1 GHz, RTL (release 1.5)
      - 543
      - 0
      - 2
@@ -1485,20 +1621,32 @@ The netlists were copies of release 1.4's sign-off netlists, run through
 ``make crossing-matrix-netlist`` with ``CROSSING_TOP_NETLIST`` and
 ``CROSSING_SLICE_NETLIST``, not from a ``make signoff`` run (the 850 MHz top twice, the
 second time with the renamed-flop bad case). They gave the same case lines
-and the same misses as the RTL of their grade, seed for seed.
-Each bad case adds a few seconds.
+and the same misses as the RTL of their grade, seed for seed. Release 1.6's netlists have
+not been run. Each bad case adds a few seconds.
 
-The listed miss is ``held_write_transfer``. When both resets fall together and the slave
-sees the core reset end exactly one ``hclk`` edge after its own reset, a ``CTRL`` write held
-from the first cycle after ``hresetn`` is made in the cycle after the reset's own transfer
-has been loaded with the reset values, so a second transfer carries it. The interface
-specification (Training after reset) has the single transfer after the resets carry it
-whenever ``STATUS.CORE_RESET`` is still 1 when the slave's reset ends. At 850 MHz this is
-30 of 40 cases of the configuration transfer with both resets, in every cycle of the
-handshake, since the lengths of the two resets put their ends one edge apart. At 1 GHz it
-did not occur with seeds 1 and 2, and in 2 of 175 cases with seeds 3 to 10. The core
-initializes for 2,048 cycles after the reset, so both transfers are applied before
-``obs_ready`` rises and no port differs.
+Release 1.6's RTL changed two outcomes that the matrix judges:
+
+- The slave reads the core reset through a register loaded at each ``hclk`` edge. In 18
+  of the 127 cases at 850 MHz with ``rst_core_n`` alone on a core access, a ``BIST_CTRL``
+  start or a BIST result read, the slave took the core's answer at the first ``hclk`` edge
+  after ``rst_core_n`` fell and ended the access OKAY, where release 1.5 gave ERROR. The
+  core keeps its answer through the reset, and every BIST result read among them carried
+  its value from before the reset. At 1 GHz a reset of minimum length lasts four ``hclk``
+  cycles, and in one case of each of these rows the ERROR response was still on the bus
+  for one edge after the reset ended, so the first access followed one edge late.
+- When both resets fall together and the slave sees the core reset end exactly one
+  ``hclk`` edge after its own, a ``CTRL`` write held from the first cycle after
+  ``hresetn`` is made in the cycle after the reset's own transfer has been loaded with
+  the reset values, so a second transfer carries it. Release 1.5 listed this as the miss
+  ``held_write_transfer`` (review row C3), and the interface specification (Training after
+  reset) now allows it. At 850 MHz this is 30 of 40 cases of the configuration transfer
+  with both resets, in every cycle of the handshake, since the lengths of the two resets
+  put their ends one edge apart. At 1 GHz it did not occur with seeds 1 and 2. The core
+  initializes for 2,048 cycles after the reset, so both transfers were applied before
+  ``obs_ready`` rose in every case.
+
+``make crossing-held-write`` took 16 s at 850 MHz and 19 s at 1 GHz with its two bad
+cases.
 
 Two outcomes that the specification did not state were written into it: a BIST start that
 ``hresetn`` interrupts starts BIST when the write reached the core first (15 of 21 cases a
