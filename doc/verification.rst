@@ -1057,63 +1057,53 @@ comparison with release 1.2 therefore holds less than equality at every edge:
 - A transcript that a mend alters is named in ``PORT_CHANGED`` as run and level. It is not
   compared with the reference, but it must differ from it, and it is still compared with
   the record.
+- A run that a mend alters as a whole is named in ``PORT_UNREFERENCED`` and compared with
+  the record alone. The reference runs without the bench's check of ``pf_valid`` in a core
+  reset (``+pf_reset_unchecked``), which release 1.2 does not meet, and its beats in a core
+  reset are not taken.
 
-With these rules we ran both grades at the merge of the RTL mends (a14aa01's RTL), one
-simulation at a time. The table gives every transcript that still differs from release
-1.2, and why.
+The table gives every run that differs from release 1.2, and why.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 40 46
 
    * - run
-     - first difference (850 MHz, 1 GHz)
+     - how it is judged
      - cause
    * - ``workload``, ``latency``, ``bist``, ``bist_fault``, ``feedback``,
        ``contention``, ``loop``, ``collisions``
-     - none
+     - equal to release 1.2 and to the record
      - 
    * - ``resets``
-     - ``tpf_top/hclk``: ``hrdata`` 0x000000A5 and ``hresp`` 0 at ``hclk`` edge 16,989 and
-       14,594, where release 1.2 gave ERROR
+     - at 850 MHz, ``tpf_top/hclk`` changed (``hrdata`` 0x000000A5 and ``hresp`` 0 at
+       ``hclk`` edge 16,989, where release 1.2 gave ERROR) and the rest equal; at 1 GHz, the
+       record alone
      - The slave takes a counter read's answer at the first ``hclk`` edge after
-       ``rst_core_n`` falls, and ends it OKAY with the data. Named in ``PORT_CHANGED``. At
-       1 GHz the bench then fails with ``the bus was busy when rst_core_n rose``.
+       ``rst_core_n`` falls, and ends it OKAY with the data. At 1 GHz the ERROR of a core
+       access that the reset cuts outlasts a reset of minimum length, so the bench's next
+       access and everything after it come later.
    * - ``ahb``
-     - ``fine_valid`` and ``fine_page`` at all four slices from ``clk_core`` edge 9,199
-       (9,277), then ``pf_line``
-     - A walk that a ``WALK_BUDGET`` write overtakes keeps the budget it started with. The
-       bench fails with 7 errors, among them ``E5 ... met the old WALK_BUDGET, expected the
-       new``, since it still expects the budget to be read at every page.
+     - the record alone
+     - A walk that a ``WALK_BUDGET`` write overtakes keeps the budget it started with, and
+       the bench expects that.
    * - ``release``
-     - ``tpf_top/hclk``: ``hresp`` 1 at ``hclk`` edge 1,408 (1,199), then the bench's own
-       stimulus
-     - A counter read whose address phase is at the third ``hclk`` edge after ``rst_core_n``
-       rises ends with ERROR. The bench fails with 3 errors, ``counter read taken at hclk
-       edge 3 after rst_core_n rose: error 1``, since it still expects OKAY there.
+     - the record alone
+     - A counter read whose address phase is at the third ``hclk`` edge after
+       ``rst_core_n`` rises ends with ERROR, and the bench's stimulus follows its own
+       timing from there.
    * - ``ring_wrap``
-     - ``u_slice0/clk_core``: ``close_valid`` at ``clk_core`` edge 10,062 (10,068)
-     - Slice 0's forced closes leave through the sequencer's forced close register. Three
-       edges later the assertion in ``tpf_history`` that a forced close arrives only at an
-       empty register fails (11,837 ns at 850 MHz, 10,071.5 ns at 1 GHz), and the run ends.
-       The slice decided the second forced close while its first was leaving on the link,
-       which ``close_forced_ready`` does not yet show.
+     - the record alone
+     - A slice decides a forced close only with its close buffer empty and the sequencer's
+       forced close register free, so slice 0's forced closes leave at other edges.
 
-So the check fails in both grades on ``ahb``, ``release`` and ``ring_wrap``, the first two
-on the bench's own checks and the third on the RTL's assertion, and at 1 GHz also on
-``resets``. The other nine runs at 850 MHz and eight at 1 GHz agree with release 1.2,
-``resets`` at 850 MHz with its changed transcript named. Each grade's comparison took 80 s
-and 76 s with one simulation at a time. At 850 MHz the four existing bad cases are rejected
-as before, and the two new ones below are rejected too.
-
-Release 1.6's record is not written. The record run must pass every run, and it will be
-written with ``make port-transcripts-record PORT_RECORD=runs/release_1v6_transcripts_850.sha1``
-(and ``GRADE=1ghz`` with ``runs/release_1v6_transcripts_1ghz.sha1``) once the bench and the
-RTL pass them. ``PORT_AGAINST`` already names those files, so until then ``make
-port-transcripts`` fails for want of a record, and ``PORT_AGAINST=`` runs the comparison
-with the reference alone. Release 1.5's records stay for reference. Every slice transcript
-differs from them, because the slice's added ports are recorded, and every top transcript
-because of ``pf_valid`` at the first edge.
+Release 1.6's records, ``runs/release_1v6_transcripts_850.sha1`` and
+``runs/release_1v6_transcripts_1ghz.sha1``, are written by ``make port-transcripts-record``
+from the release's RTL and bench, and ``PORT_AGAINST`` names them. Release 1.5's records stay
+for reference. Every slice transcript differs from them, because the slice's added ports are
+recorded, and every top transcript because of ``pf_valid`` at the first edge. Both grades
+pass with every bad case rejected (12 runs each, 14 s a grade with six simulations side by
+side, bad cases included).
 
 .. list-table:: Bad cases of release 1.6's rules
    :header-rows: 1

@@ -151,16 +151,22 @@ xcheck:
 # Release 1.6 changes the comparison in three ways. The slice ports that it added
 # (PORT_ADDED) are left out, and the fourth case must still fail. pf_valid must be 0 at
 # every edge with rst_core_n low, where release 1.2 kept it until its registered reset
-# (PORT_LOW_IN_RESET). The fifth case takes that gate away again. A transcript that a mend
+# (PORT_LOW_IN_RESET), and the reference runs without the bench's own check of it
+# (+pf_reset_unchecked). The fifth case takes that gate away again. A transcript that a mend
 # alters is named in PORT_CHANGED and must differ from the reference, which the sixth case
-# checks. The AHB-Lite slave takes a core's answer at the first hclk edge after rst_core_n
+# checks. A run that a mend alters as a whole is compared with the record alone
+# (PORT_UNREFERENCED): in ahb a running walk keeps its budget, in ring_wrap a slice decides
+# a forced close only with its close buffer empty, and in release, and in resets at the
+# 1 GHz grade, the slave sees the core reset an hclk edge later, which moves the bench's
+# own stimulus. The AHB-Lite slave takes a core's answer at the first hclk edge after rst_core_n
 # falls, so in resets an access that release 1.2 ended with ERROR ends OKAY with its data.
 # Every transcript is also compared with release 1.6's record of the grade (PORT_AGAINST,
 # empty to leave it out).
 PORT_REFERENCE    ?= 0d1a8d7
 PORT_ADDED        ?= tpf_slice.close_forced tpf_slice.close_forced_ready
 PORT_LOW_IN_RESET ?= pf_valid:rst_core_n
-PORT_CHANGED      ?= resets:tpf_top/hclk
+PORT_CHANGED      ?= $(if $(filter 1ghz,$(GRADE)),,resets:tpf_top/hclk)
+PORT_UNREFERENCED ?= ahb ring_wrap release $(if $(filter 1ghz,$(GRADE)),resets)
 PORT_JOBS       ?= 6
 PORT_AGAINST    ?= runs/release_1v6_transcripts_$(GRADE).sha1
 PORT_DIR        := $(CHECKS_DIR)/port_transcripts
@@ -175,7 +181,8 @@ port_transcripts_new = python3 scripts/port_transcripts.py --design designs/tpf_
   --models $(CELL_MODELS) $(addprefix --model ,$(SCAN_SRAM_MODELS)) \
   --sim "$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" -j $(PORT_JOBS) --timeout $(CHECK_TIMEOUT)
 port_transcripts = $(port_transcripts_new) --reference $(PORT_REFERENCE) $(addprefix --added-port ,$(PORT_ADDED)) \
-  $(addprefix --low-in-reset ,$(PORT_LOW_IN_RESET)) $(addprefix --changed ,$(PORT_CHANGED))
+  $(addprefix --low-in-reset ,$(PORT_LOW_IN_RESET)) $(addprefix --changed ,$(PORT_CHANGED)) \
+  $(addprefix --unreferenced ,$(PORT_UNREFERENCED)) --reference-plusarg +pf_reset_unchecked
 
 port-transcripts:
 	$(port_transcripts) $(if $(PORT_AGAINST),--against $(PORT_AGAINST)) --work $(PORT_DIR)/rtl

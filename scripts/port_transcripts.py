@@ -394,6 +394,10 @@ def main():
     parser.add_argument("--bench-top", help="bench top module in place of the description's")
     parser.add_argument("--bench-file", action="append", default=[], help="bench file, in place of the description's")
     parser.add_argument("--plusargs", action="append", default=[], help="plusargs of a run, in place of the run list")
+    parser.add_argument("--unreferenced", action="append", default=[],
+                        help="run that a mend of the new RTL alters as a whole: compared with the record only")
+    parser.add_argument("--reference-plusarg", action="append", default=[],
+                        help="plusarg given to the reference's runs only, for a check that the reference predates")
     parser.add_argument("--name-plusarg", default="test", help="plusarg whose value names a run")
     parser.add_argument("--run", action="append", default=[], help="name of a run, all runs without it")
     parser.add_argument("--period-ns", type=float, help="clk_core period in place of the design's")
@@ -468,6 +472,9 @@ def main():
                      or not re.fullmatch(rf"({re.escape(design['top'])}/(clk_core|hclk)|u_\w+/clk_core)", level))
     if unknown:
         fail(f"--changed names runs that the run list lacks or levels that no transcript has: {', '.join(unknown)}")
+    unknown_runs = sorted(set(args.unreferenced) - set(runs))
+    if unknown_runs:
+        fail(f"--unreferenced names {', '.join(unknown_runs)}, not runs of the bench")
     if args.run:
         runs = {name: runs[name] for name in args.run}
 
@@ -547,11 +554,15 @@ def main():
     # SIMULATIONS
     clock_args = [f"+period_ns={core_period}", f"+hclk_period_ns={clocks['hclk']}"]
     jobs = []
+    run_trees = {name: [tree for tree in trees if tree != "reference" or name not in args.unreferenced]
+                 for name in runs}
     for name, words in runs.items():
-        for tree in trees:
+        for tree in run_trees[name]:
             folder = work / tree / name
             folder.mkdir(parents=True)
-            command = shlex.split(args.sim) + ["-f", str(lists[tree]), "--top", bench["top"]] + words + clock_args
+            extra = args.reference_plusarg if tree == "reference" else []
+            command = (shlex.split(args.sim) + ["-f", str(lists[tree]), "--top", bench["top"]] + words + extra
+                       + clock_args)
             (folder / "sim.cmd").write_text(shlex.join(command) + "\n")
             jobs.append((name, tree, command, folder))
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
@@ -562,18 +573,19 @@ def main():
     failed = 0
     written = {}
     for name in runs:
+        referenced = bool(args.reference) and name not in args.unreferenced
         problems = []
         differences = []
         notes = []
-        for tree in trees:
+        for tree in run_trees[name]:
             if results[(name, tree)]["problem"]:
                 problems.append(f"{tree}: {results[(name, tree)]['problem']}, log {work / tree / name / 'sim.log'}")
         levels = {}
-        for tree in trees:
+        for tree in run_trees[name]:
             levels[tree], problem = run_transcripts(work / tree / name, design["top"])
             if problem:
                 problems.append(f"{tree}: {problem}")
-        if args.reference and set(levels["reference"]) != set(levels["new"]):
+        if referenced and set(levels["reference"]) != set(levels["new"]):
             problems.append(f"the reference wrote {' '.join(sorted(levels['reference']))}, the new RTL "
                             f"{' '.join(sorted(levels['new']))}")
         if args.against:
@@ -584,12 +596,12 @@ def main():
         for level in sorted(levels["new"], key=lambda item: (not item.startswith(design["top"] + "/"), item)):
             clock = level.split("/")[1]
             instance = level.split("/")[0]
-            paths = {tree: levels[tree].get(level, work / tree / name / "absent") for tree in trees}
-            broken = [check_transcript(paths[tree], tree, level) for tree in trees]
+            paths = {tree: levels[tree].get(level, work / tree / name / "absent") for tree in run_trees[name]}
+            broken = [check_transcript(paths[tree], tree, level) for tree in run_trees[name]]
             problems += [problem for problem in broken if problem]
             if any(broken):
                 continue
-            if args.reference:
+            if referenced:
                 prefix = "" if instance == design["top"] else f"{instance}."
                 difference = first_difference(paths["reference"], paths["new"], clock, prefix,
                                               added.get(design["top"] if instance == design["top"] else SLICE, ()),
@@ -608,25 +620,25 @@ def main():
                 differences.append(f"{level} differs from the record: SHA-1 {written[(name, level)][0][:12]} of "
                                    f"{edges} edges, recorded {sha1[:12]} of {count}")
             # The bench counts its own clk_core edges, and may stop one short of the recorder.
-            for tree in trees:
+            for tree in run_trees[name]:
                 cycles = results[(name, tree)].get("cycles")
                 count = transcript_end(paths[tree])[0]
                 if clock == "clk_core" and cycles is not None and abs(count - cycles) > 1:
                     problems.append(f"{tree}'s {level} transcript holds {count} edges, the bench counted {cycles}")
-        seconds = max(results[(name, tree)]["seconds"] for tree in trees)
+        seconds = max(results[(name, tree)]["seconds"] for tree in run_trees[name])
         for note in notes:
             print(f"CHANGED port_transcripts {name}: {note}")
         if not problems and not differences:
             slices = sorted(level.split("/")[0] for level in levels["new"] if not level.startswith(design["top"] + "/"))
-            judged = " and ".join(["the reference"] * bool(args.reference and not notes)
-                                  + ["the reference but the changed transcripts"] * bool(args.reference and notes)
+            judged = " and ".join(["the reference"] * bool(referenced and not notes)
+                                  + ["the reference but the changed transcripts"] * bool(referenced and notes)
                                   + ["the record"] * bool(args.against))
             top = design["top"]
             print(f"PASS port_transcripts {name}: {written[(name, top + '/clk_core')][1]} clk_core edges "
                   f"and {written[(name, top + '/hclk')][1]} hclk edges of {top} and "
                   f"{' '.join(slices)}{' equal to ' + judged if judged else ' recorded'}, {seconds:.0f} s")
             if not args.keep:
-                for tree in trees:
+                for tree in run_trees[name]:
                     for path in levels[tree].values():
                         path.unlink(missing_ok=True)
                         path.with_name(path.name + ".common").unlink(missing_ok=True)
