@@ -1102,8 +1102,7 @@ Release 1.6's records, ``runs/release_1v6_transcripts_850.sha1`` and
 from the release's RTL and bench, and ``PORT_AGAINST`` names them. Release 1.5's records stay
 for reference. Every slice transcript differs from them, because the slice's added ports are
 recorded, and every top transcript because of ``pf_valid`` at the first edge. Both grades
-pass with every bad case rejected (12 runs each, 14 s a grade with six simulations side by
-side, bad cases included).
+pass with every bad case rejected (12 runs each).
 
 .. list-table:: Bad cases of release 1.6's rules
    :header-rows: 1
