@@ -48,6 +48,9 @@
       "tb/tpf_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "TPF_SLICE_ALONE": "1"
+    },
     "data": [],
     "seconds": 40,
     "plusargs": [

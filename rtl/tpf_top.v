@@ -1,4 +1,13 @@
 // Temporal-correlation prefetch engine for one memory channel's cache.
+
+// The slice's own sign-off runs this top as its bench, which may not set the slice's
+// parameters. It defines TPF_SLICE_ALONE, and the slices keep their default, the value
+// that the hardened slice is built with.
+`ifdef TPF_SLICE_ALONE
+`define TPF_SLICE_PARAMETERS
+`else
+`define TPF_SLICE_PARAMETERS #(.REPLAY_STREAMS (REPLAY_STREAMS))
+`endif
 module tpf_top #(
   parameter REPLAY_STREAMS = 12
 ) (
@@ -298,9 +307,7 @@ module tpf_top #(
   );
 
   // SLICES
-  tpf_slice #(
-    .REPLAY_STREAMS (REPLAY_STREAMS)
-  ) u_slice0 (
+  tpf_slice `TPF_SLICE_PARAMETERS u_slice0 (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
@@ -358,9 +365,7 @@ module tpf_top #(
     .init_done      (slice_init_done[0])
   );
 
-  tpf_slice #(
-    .REPLAY_STREAMS (REPLAY_STREAMS)
-  ) u_slice1 (
+  tpf_slice `TPF_SLICE_PARAMETERS u_slice1 (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
@@ -418,9 +423,7 @@ module tpf_top #(
     .init_done      (slice_init_done[1])
   );
 
-  tpf_slice #(
-    .REPLAY_STREAMS (REPLAY_STREAMS)
-  ) u_slice2 (
+  tpf_slice `TPF_SLICE_PARAMETERS u_slice2 (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
@@ -478,9 +481,7 @@ module tpf_top #(
     .init_done      (slice_init_done[2])
   );
 
-  tpf_slice #(
-    .REPLAY_STREAMS (REPLAY_STREAMS)
-  ) u_slice3 (
+  tpf_slice `TPF_SLICE_PARAMETERS u_slice3 (
     .clk_core       (clk_core),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
