@@ -330,13 +330,12 @@ handoff-check-release: $(HANDOFF_DIR)/tpf_top.lef
 	  ^FAIL handoff release: LEF differs from the recorded SHA-1,$(HANDOFF_RELEASE)/lef_case.log)
 
 # AGAINST THE RECORDED VIEWS
-# Each L grade's views must be release 1.3's, whose SHA-1 runs/release_1v3_views_850.sha1
-# and runs/release_1v3_views_1ghz.sha1 record from a build of that release, and the
-# rectangle's must be release 1.4's (runs/release_1v4_views_rect.sha1). Every build
-# writes its own dates into the GDS and the SPEF, so those are zeroed or left out before
-# hashing. The bad cases are the views with one delay of the slow slice Liberty changed,
-# and a record that cannot be read.
-HANDOFF_VIEWS_SHA1   ?= $(if $(filter rect,$(OUTLINE)),runs/release_1v4_views_rect.sha1,runs/release_1v3_views_$(GRADE).sha1)
+# Every grade's views must be release 1.6's, whose SHA-1 runs/release_1v6_views_850.sha1,
+# runs/release_1v6_views_1ghz.sha1 and runs/release_1v6_views_rect.sha1 record from one
+# build of that release. Every build writes its own dates into the GDS and the SPEF, so
+# those are zeroed or left out before hashing. The bad cases are the views with one delay
+# of the slow slice Liberty changed, and a record that cannot be read.
+HANDOFF_VIEWS_SHA1   ?= runs/release_1v6_views_$(if $(filter rect,$(OUTLINE)),rect,$(GRADE)).sha1
 HANDOFF_VIEWS_CHECK = $(HANDOFF_CHECK)/views
 HANDOFF_CHANGED     = $(HANDOFF_VIEWS_CHECK)/changed
 
@@ -357,15 +356,18 @@ handoff-check-views:
 	  ^FAIL handoff views: .* line 3 is not,$(HANDOFF_VIEWS_CHECK)/record_case.log)
 	@rm -rf $(HANDOFF_CHANGED)
 
-# Both records at once, from the folder of a build of release 1.3 (VIEWS_1V3_BUILD).
-VIEWS_1V3_SOURCE ?= a build of commit a72a943 by make signoff SIGNOFF_FLAGS=--release in a fresh clone
+# The three records at once, from the build folder of a make signoff of the release
+# (VIEWS_BUILD), described by VIEWS_SOURCE.
+VIEWS_SOURCE ?= a build by make signoff
 
 views-sha1-record:
-	@test -d "$(VIEWS_1V3_BUILD)" || { echo "views-sha1-record: VIEWS_1V3_BUILD names no build folder"; exit 1; }
-	python3 scripts/view_sha1.py $(VIEWS_1V3_BUILD)/handoff $(HANDOFF_FILES) \
-	  --record runs/release_1v3_views_850.sha1 --source "handoff/ of $(VIEWS_1V3_SOURCE)"
-	python3 scripts/view_sha1.py $(VIEWS_1V3_BUILD)/1ghz/handoff $(HANDOFF_FILES) \
-	  --record runs/release_1v3_views_1ghz.sha1 --source "1ghz/handoff/ of $(VIEWS_1V3_SOURCE)"
+	@test -d "$(VIEWS_BUILD)" || { echo "views-sha1-record: VIEWS_BUILD names no build folder"; exit 1; }
+	python3 scripts/view_sha1.py $(VIEWS_BUILD)/handoff $(HANDOFF_FILES) \
+	  --record runs/release_1v6_views_850.sha1 --source "handoff/ of $(VIEWS_SOURCE)"
+	python3 scripts/view_sha1.py $(VIEWS_BUILD)/1ghz/handoff $(HANDOFF_FILES) \
+	  --record runs/release_1v6_views_1ghz.sha1 --source "1ghz/handoff/ of $(VIEWS_SOURCE)"
+	python3 scripts/view_sha1.py $(VIEWS_BUILD)/rect/handoff $(HANDOFF_FILES) \
+	  --record runs/release_1v6_views_rect.sha1 --source "rect/handoff/ of $(VIEWS_SOURCE)"
 
 # SLICE OF THE RECTANGLE
 # The rectangular top is built on the 850 MHz grade's slice, so every slice view its
