@@ -436,7 +436,7 @@ can give, and a check of the project's own kills each of them.
    * - slice
      - 8
      - room test of the close buffer for forced closes stuck at 1, so a forced close is
-       decided while the one held close is not leaving
+       decided while the buffer holds a close
      - slice close stimulus: ``page 0 opened again``
      - project check
    * - slice
@@ -578,16 +578,12 @@ then every killed case on its patched copy, each of which must fail with the lin
 ``GRADE=1ghz``, whose design descriptions give the 1 GHz clock. CI runs it in the 1 GHz
 grade's function lane.
 
-Release 1.6 moved the context of three patches, which were made again on the new RTL and
-inject the same mutants. In slice mutant 8 the close room condition has gained
-``close_forced_ready``, and the mutant still replaces ``(!buffer_occupied[0] ||
-close_ready)`` with ``1'b1``. In top mutants 12 and 93 ``tpf_top`` now passes
-``REPLAY_STREAMS`` to every slice, and the mutant's parameter joins that list. The slice
-stimulus drives the new ``close_forced_ready`` input high. With one simulation at a time on
-two threads, on a machine that other jobs kept busy, ``make mutant-kills`` passed in 237 s at
-850 MHz. At 1 GHz it stops at the project checks' ``resets`` run, where the bench fails
-with ``the bus was busy when rst_core_n rose, so the first-cycle access is late``, since the
-slave's ERROR response to a core access cut off by ``rst_core_n`` now starts an edge later.
+Release 1.6 changed the lines of three patches, which were made again on the new RTL. In
+slice mutant 8 the close room condition is now an empty buffer and a free forced close
+register at the sequencer, and the mutant replaces the buffer's term,
+``!buffer_occupied[0]``, with ``1'b1``, as it replaced the buffer's term of release 1.5's
+condition. In top mutants 12 and 93 the slices' parameter list gains the mutant's
+parameter. The slice stimulus drives the new ``close_forced_ready`` input high.
 
 Sign-off judges only from its bench, so its figures still count the mutants that project
 checks kill as survivors (the table above, from release 1.5's run). Before that run,
