@@ -74,9 +74,6 @@ grade_function_lane() {
   step grade_function mutant_kills make -j "$LANE_THREADS" mutant-kills
   step grade_function directed_cases make directed-cases
   step grade_function grade_directed_cases make GRADE=1ghz directed-cases
-  step grade_function grade_pf_reset make GRADE=1ghz pf-reset
-  step grade_function grade_walk_budget make GRADE=1ghz walk-budget
-  step grade_function grade_replay_streams make GRADE=1ghz replay-streams
 }
 
 grade_layout_lane() {
@@ -90,6 +87,9 @@ grade_layout_lane() {
   step grade_layout grade_early_top   make GRADE=1ghz early-top THREADS="$LANE_THREADS"
   step grade_layout grade_reset_data  make GRADE=1ghz reset-data THREADS="$LANE_THREADS"
   step grade_layout grade_close_ring  make GRADE=1ghz close-ring
+  step grade_layout grade_pf_reset    make GRADE=1ghz pf-reset
+  step grade_layout grade_walk_budget make GRADE=1ghz walk-budget
+  step grade_layout grade_replay_streams make GRADE=1ghz replay-streams
 }
 
 start=$(date +%s)
