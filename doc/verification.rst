@@ -1188,10 +1188,10 @@ For E5 the expected value follows from the specification's points of reading. A 
 taken at the apply edge plus *k* meets the new ENABLE from *k* = 0. OWN_REPLAY is read when
 the coarse lookup compares tags (cycle 4) through the slice's configuration flop, as every
 slice input goes into a flop, so the new value holds from *k* = -2. ``WALK_BUDGET`` is read
-when the walker is allocated (cycle 6). The old budget holds up to *k* = -6 and the new one
-from *k* = -4. At *k* = -5 the walker starts at the first edge after the apply edge, where
-either budget is accepted (see Walk budget under Release 1.6 tests), so E5 puts no trigger
-there. At 850 MHz the apply edge came 21 core edges after the trial's start, 10 ns after the
+when the walker is allocated (cycle 6), from the sequencer's copy, which follows the
+register one edge after the apply edge. The old budget therefore holds up to *k* = -5, where
+the walker starts at the first edge after the apply edge, and the new one from *k* = -4. At
+850 MHz the apply edge came 21 core edges after the trial's start, 10 ns after the
 last write ended, and on release 1.6's RTL every trigger met the expected values:
 
 .. list-table:: E5, ``CTRL`` 0x7 to 0x2 and budget 4 to 1
@@ -1201,7 +1201,7 @@ last write ended, and on release 1.6's RTL every trigger met the expected values
      - trained
      - own-page lines
      - pages walked
-   * - -8 to -6
+   * - -8 to -5
      - 1
      - 2
      - 4
@@ -1424,14 +1424,10 @@ As in E5, ``SRC_MASK_LO`` is written with its own value and ``CTRL`` (0x7, uncha
 from ENABLE with ``CTRL`` 0x6 in its place. Each trial then records the pages again and takes
 a miss on the first page at the apply edge less *d*, for *d* from -3 to 24, queued before the
 writes where *d* is large. The fine lookup counter must move by 2 for *d* up to 4 and by 15
-from *d* = 6, the trigger counter by 1, and the trigger is checked line by line against the
-model with that budget.
-
-At *d* = 5 the walker is allocated at the first edge after the apply edge. The specification
-gives the edge at which the core applies a transfer, but not when the budget reaches the
-walkers, and the design takes it into the sequencer through a register, so the walk there
-sends 15 pages. The trial therefore accepts 2 or 15, checked as legal only. A walk that
-ended at any other count fails in every trial.
+from *d* = 5, where the walker starts at the first edge after the apply edge and takes the
+old budget from the sequencer's copy (interface specification, Training after reset). The
+trigger counter must move by 1, and the trigger is checked line by line against the model
+with that budget. A walk that ends at any other count fails.
 
 Replay streams
 ~~~~~~~~~~~~~~
