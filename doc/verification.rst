@@ -503,6 +503,33 @@ line. The new case in ``collisions`` pushes sixteen beats into slice 0's queue, 
 drains at most every other cycle because each hit writes back two cycles later. Five are
 dropped. The mutant leaves pages at 3 and too few at 2.
 
+Survivors of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6's RTL moves sign-off's draw where it changed. In the stage-by-stage build of the
+release (``runs/release_1v6.rst``) the slice's draw left survivors 97, 98, 107 and 110, all
+of the control draw, and the top's left 5, 9 and 13 of the full draw and 90 and 106 of the
+control draw, the same in both grades. Slice 8 and 100 and top 93 are no longer survivors.
+Top 13 and 106 are release 1.4's top 12 and 105 under new numbers (slice 3's BIST done flag
+inverted, and the odd ring bank engine's running flag inverted), which the cases above kill.
+Top 9 is new: walker 5's budget register reads bit 0 inverted. Only a walk on walker 5 whose
+count reaches the budget shows it, and no run starts six walks at once with such pages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 6 37 35 15
+
+   * - level
+     - number
+     - change
+     - killing test
+     - kind
+   * - top
+     - 9
+     - walker 5's budget register read with bit 0 inverted
+     - walker budget, ``workload``: ``FAIL walker budget ... gen_walker[5]``
+     - project check
+
 Project checks
 ~~~~~~~~~~~~~~
 
@@ -513,6 +540,9 @@ runs it in ``workload``, ``bist`` and ``resets`` on ``rtl/``, and a slice stimul
 or a check gives no summary. Each rule comes from the interface specification or the
 plan's power model:
 
+- Walker budget, bound to every walker. After an edge of the walker's clock at which it
+  was idle, its budget register holds the budget that the sequencer gave at that edge, so
+  that a walk keeps the budget of its start.
 - March sequence, bound to every BIST engine. March C- at one operation a cycle, the first
   within four cycles of the start, done within eight cycles of the last and never before
   it. Only written data is compared, since a read's expected value is internal.

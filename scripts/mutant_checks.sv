@@ -432,6 +432,42 @@ module tpf_close_way_check (
 
 endmodule
 
+// WALKER BUDGET
+// An idle walker loads the sequencer's budget at each edge of its clock, so that a walk
+// keeps the budget of the edge at which it starts. After an edge at which the walker was
+// idle, its budget register must hold the budget that it saw there.
+module tpf_walker_budget_check (
+  input       clk,
+  input       rst_n,
+  input       idle_q,
+  input [3:0] budget,
+  input [3:0] budget_q
+);
+
+  bit       armed = 1'b0;
+  bit [3:0] expected;
+  int       judged = 0;
+  int       failures = 0;
+
+  always @(posedge clk) begin
+    if (armed && rst_n) begin
+      judged++;
+      if (budget_q !== expected) begin
+        failures++;
+        if (failures <= 3)
+          $display("FAIL walker budget %m: budget %0d, the sequencer gave %0d at the edge before", budget_q,
+                   expected);
+      end
+    end
+    armed = idle_q === 1'b1;
+    expected = budget;
+  end
+
+  final
+    $display("CHECK walker budget %m: %0d edges judged, %0d failures", judged, failures);
+
+endmodule
+
 // BINDINGS
 bind tpf_bist_engine tpf_march_check #(
   .ADDR_BITS (ADDR_BITS),
@@ -487,4 +523,12 @@ bind tpf_slice tpf_close_way_check u_close_way_check (
   .read_word1  (u_index.read_word1),
   .write_valid (u_close.write_valid),
   .write_way   (u_close.write_way)
+);
+
+bind tpf_walker tpf_walker_budget_check u_budget_check (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .idle_q   (idle_q),
+  .budget   (budget),
+  .budget_q (budget_q)
 );

@@ -35,7 +35,7 @@ mutant-check-%:
 # Each case is sign-off's mutant as a patch to a copy of the RTL, the run that kills it, and
 # the line it must be rejected with. A case killed by the bench runs the bench alone, one
 # killed by a check runs the checks. The killing bench run must pass on rtl/ as well.
-MUTANT_CASES := slice_8 slice_97 slice_98 slice_100 slice_107 slice_110 top_5 top_12 top_90 top_93 top_105
+MUTANT_CASES := slice_8 slice_97 slice_98 slice_100 slice_107 slice_110 top_5 top_9 top_12 top_90 top_93 top_105
 
 MUTANT_RUN_slice_8    := slice_close
 MUTANT_LINE_slice_8   := ^FAIL slice close: page 0 opened again
@@ -53,6 +53,8 @@ MUTANT_RUN_slice_110  := resets
 MUTANT_LINE_slice_110 := ^FAIL close way .*: write of way 0 \(valid 1\), the words read give way 1
 MUTANT_RUN_top_5  := workload
 MUTANT_LINE_top_5 := ^FAIL trained counter .*no carry into bit 29
+MUTANT_RUN_top_9  := workload
+MUTANT_LINE_top_9 := ^FAIL walker budget .*gen_walker\[5\]
 MUTANT_RUN_top_12  := workload
 MUTANT_LINE_top_12 := ^FAIL slice BIST done tpf_tb.dut.u_slice3.u_bist.u_done_check: done high with no start since reset
 MUTANT_RUN_top_90  := workload
