@@ -42,7 +42,8 @@ transcripts against release 1.2's RTL, flat timing of both levels in every mode 
 FF with clock arrival and ``scan_en``, the targets, the feed points, the drop outside the
 top column and the engine's power against release 1.2's. Then the grade's hand-off views
 are written and checked, the L's top LEF against release 1.1's SHA-1 and every view against
-its record (release 1.3's for both L grades, release 1.4's for the rectangle).
+its record (release 1.6's, written from one build of the release by ``make
+views-sha1-record VIEWS_BUILD=...``).
 
 The rectangle runs as a third lane. Its top is laid out once the 850 MHz slice's views
 exist, signed off once that slice's sign-off has passed, and given the checks that read its
@@ -78,7 +79,9 @@ Each grade builds alone with ``GRADE`` (``850`` by default, or ``1ghz``), in ``b
    * - ``make port-transcripts-record``
      - the port transcripts of the bench's runs as a record for later releases
        (``PORT_AGAINST`` compares with one)
-   * - ``make directed-cases``, ``make mutant-kills``, ``make crossing-matrix``
+   * - ``make directed-cases``, ``make mutant-kills``, ``make crossing-matrix``,
+       ``make crossing-held-write``, ``make pf-reset``, ``make walk-budget``,
+       ``make replay-streams``, ``make close-ring``, ``make reset-data``, ``make reset-split``
      - the project's own function checks (Verification)
    * - ``make handoff``, ``make handoff-check``
      - the hand-off views and their checks, in ``build/handoff/``, ``build/1ghz/handoff/``
@@ -94,4 +97,5 @@ Earlier releases
 Earlier releases build from their own commits, each in a fresh clone with its own
 ``make signoff``: release 1.0 is ede74b4, release 1.1 bb513fb (1.0's top with its ECO,
 ``make eco-top``), release 1.2 176c1b6 (both grades, 1.1's RTL as a patched copy),
-release 1.3 a72a943 and release 1.4 9b955f1. Their records stay in ``runs/``.
+release 1.3 a72a943, release 1.4 9b955f1 and release 1.5 963114c. Their records stay in
+``runs/``.
