@@ -12,9 +12,10 @@ speed grade's request against the statement of work, the constraints and the bui
 to P6 come from release 1.3's power work, found by its checks and runs as it was built.
 Rows D1 to D5 come from a review of the rectangular derivative's request against the
 statement of work, the top's scripts and constraints, and the build of release 1.3. Rows C1 to
-C3 come from the clock-domain crossing matrix, run on the RTL of both grades, rows V1 to V6
+C3 come from the clock-domain crossing matrix, run on the RTL of both grades, rows V1 to V7
 from checks of the RTL against the specification (V1 to V4 from release 1.5's directed
-tests and mutant checks), and rows W1 to W5 from the review of release 1.5's request.
+tests and mutant checks), and rows W1 to W7 from the reviews of release 1.5's and 1.6's
+requests.
 
 .. list-table::
    :header-rows: 1
@@ -494,8 +495,18 @@ tests and mutant checks), and rows W1 to W5 from the review of release 1.5's req
      - The transfer logic reads a copy of the synchronized core reset taken at each
        ``hclk`` edge. Only the crossing ends and ``STATUS.CORE_RESET`` take the
        synchronizer's output itself. The specification gives the edges (AHB-Lite
-       registers).
-     - ``make reset-data``
+       registers). The core keeps its answer through a core reset, so an acknowledge that
+       the slave synchronized before the reset still reads its data.
+     - ``make reset-data``, ``make reset-split``
+   * - V7
+     - ``tpf_issue`` drove ``pf_valid`` from its register, which only the registered core
+       reset clears, so a beat waiting on ``pf_*`` stayed valid for one or two edges into a
+       core reset and was handed over there, and at power-up ``pf_valid`` could be high with
+       an arbitrary line.
+     - major
+     - ``pf_valid`` is the register gated with the core reset synchronizer's output, which
+       falls without a clock edge, as ``obs_ready`` and ``fb_ready`` are.
+     - sign-off's bench, ``make pf-reset``
    * - W1
      - Sign-off's bench may not reach inside the design and has at most twelve runs, so a
        transfer in flight and a clock gate's activity cannot be judged there.
@@ -529,6 +540,25 @@ tests and mutant checks), and rows W1 to W5 from the review of release 1.5's req
      - The crossing matrix runs on the RTL in CI and on each top's assembled final netlist in
        ``make signoff`` only.
      - ``make crossing-matrix-netlist`` in ``make signoff``
+   * - W6
+     - The testbench let ``pf_valid`` stay high for two edges into a core reset and left the
+       beats taken there unjudged, where the interface specification (Top ports) has it fall
+       at once with ``rst_core_n``. The check hid row V7's defect.
+     - major
+     - Every run checks that ``pf_valid`` is low whenever ``rst_core_n`` is low, from the
+       instant it falls and at every edge, and that no beat is handed over then, from a
+       random state at power-up too.
+     - sign-off's bench, ``make pf-reset``
+   * - W7
+     - Sign-off's reset crossing waiver covered every endpoint of both resets, while its
+       reason covers only the release through the synchronizers. It hid the core reset's
+       assertion used as data by the ``hclk`` transfer state machine (row V6).
+     - major
+     - The reset scheme names the four reset synchronizers. The registered core reset, the
+       slave's copy of the core reset, ``STATUS.CORE_RESET`` and the ``hclk`` ends of the
+       register crossings each have an entry with their own reason, and any other register
+       that a reset reaches is reported.
+     - sign-off's crossings on each top, ``make reset-data``
 
 The review also asked for each reset's minimum length. The interface specification states
 it, and ``+test=resets`` applies every reset at that length.
