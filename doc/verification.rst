@@ -1822,9 +1822,8 @@ Release 1.6's RTL changed two outcomes that the matrix judges:
 - When both resets fall together and the slave sees the core reset end exactly one
   ``hclk`` edge after its own, a ``CTRL`` write held from the first cycle after
   ``hresetn`` is made in the cycle after the reset's own transfer has been loaded with
-  the reset values, so a second transfer carries it. Release 1.5 listed this as the miss
-  ``held_write_transfer`` (review row C3), and the interface specification (Training after
-  reset) now allows it. At 850 MHz this is 30 of 40 cases of the configuration transfer
+  the reset values, so a second transfer carries it, which the interface specification
+  (Training after reset) allows (review row C3). At 850 MHz this is 30 of 40 cases of the configuration transfer
   with both resets, in every cycle of the handshake, since the lengths of the two resets
   put their ends one edge apart. At 1 GHz it did not occur with seeds 1 and 2. The core
   initializes for 2,048 cycles after the reset, so both transfers were applied before

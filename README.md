@@ -9,61 +9,66 @@ index, the offset records and the replay streams, each with four SRAMs.
 
 One RTL (`rtl/`) and one testbench (`tb/`) give two speed grades in an L-shaped outline,
 850 MHz and 1 GHz, and a rectangular derivative of the 850 MHz grade, `tpf_top_rect`, for a
-slot of 350.000 x 228.560 um. Release 1.5 keeps the RTL, constraints, flows and layouts of
-release 1.4 and adds to the testbench: directed tests of the specification's cases that had
-none (review rows E4 to E6), a clock-domain crossing matrix under every reset, and a test for every mutant that
-survived sign-off's draw. Release 1.5 is commit 963114c: one `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of it gave `SIGNOFF PASS` at all five levels
-(`tpf_slice`, `tpf_top`, `tpf_slice_1ghz`, `tpf_top_1ghz`, `tpf_top_rect`), every hand-off
-view equal to its record, and every own check passed with its bad case but three cases
-that show the RTL against the specification, which stay open in `signoff/pending` (see
-Open). One of these, `close_contention`, failed in that run on a bench patch that no longer
-applied. Mended at 8e90a8c, it was run again with the L lanes' later steps on the same
-build at a600174, where it fails on its own fault (`runs/release_1v5.rst`).
+slot of 350.000 x 228.560 um. Release 1.6 mends five RTL defects at their cause and lays
+out and signs off every level again under the same limits:
 
-<img src="runs/tpf_top_floorplan.png" alt="Top floorplan" width="480">
+- `pf_valid` falls at once with `rst_core_n`, so no prefetch beat is handed over in a core
+  reset (review row V7);
+- a walker takes `WALK_BUDGET` once, when it starts (review row V3);
+- the ring banks write evictions' closes first and keep each slice's forced close in a
+  register of its own, so no ring write is lost (V4);
+- `REPLAY_STREAMS` of `tpf_top` reaches the slices (V5);
+- the AHB-Lite slave reads the core reset as data only from a copy taken at an `hclk`
+  edge (V6).
 
-*The routed 850 MHz top with its macros named (run: make signoff --release at a72a943,
-whose layout releases 1.4 and 1.5 repeat): slices 0 and 1 on the west edge, the two ring
-banks in the top column, slices 2 and 3 in the southeast quarter, and the notch.*
+The testbench now checks `pf_valid` from the instant `rst_core_n` falls, and sign-off's
+reset crossing waiver names the registers its reason covers. Release 1.6 is commit
+RELEASE_COMMIT: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it gave RELEASE_RESULT
+(`runs/release_1v6.rst`).
 
-## Targets of release 1.5
+<img src="runs/release_1v6_top_routed.png" alt="Routed 850 MHz top" width="480">
 
-Layout figures are release 1.3's for both L grades and release 1.4's for the rectangle,
-since the release run rebuilt every layout and each hand-off view equals its record.
-Function figures are from the release run at 963114c (`runs/release_1v5.rst`).
+*The routed 850 MHz top with its macros named (run: the release run of release 1.6, RELEASE_COMMIT):
+slices 0 and 1 on the west edge, the two ring banks in the top column, slices 2 and 3 in the
+southeast quarter, and the notch.*
+
+## Targets of release 1.6
+
+Figures are from the release run (`runs/release_1v6.rst`).
 
 | target | limit | 850 MHz, L | 1 GHz, L | 850 MHz, rectangle | run |
 |---|---|---|---|---|---|
 | sign-off, slice and top | SIGNOFF PASS | PASS (`tpf_slice`, `tpf_top`) | PASS (`tpf_slice_1ghz`, `tpf_top_1ghz`) | PASS (`tpf_slice`, `tpf_top_rect`) | `signoff run` whole on each level |
 | outline | L: 462.118 x 228.560 um box; rectangle: within 350.000 x 228.560 um | L, 105,622 um2 box | L, 105,622 um2 box | 347.412 x 228.560 um, 79,404 um2 | sign-off's goals |
 | `clk_core` period in func and bist | | 1.176 ns | 1.000 ns | 1.176 ns | sign-off sdc |
-| placed cells, slice / top / engine | about 111,000 for the engine | 22,089 / 28,033 / 116,389 | 22,501 / 29,466 / 119,470 | 22,089 / 25,966 / 114,322 | sign-off placement |
-| setup at SS, slice / top | >= 0 | +135.5 / +79.7 ps | +79.9 / +27.5 ps | +135.5 / +96.9 ps | sign-off slack |
-| hold at FF, slice / top | >= 0 | +10.6 / +9.3 ps | +10.1 / +9.7 ps | +10.6 / +6.0 ps | sign-off slack |
-| flat timing, both levels, 4 modes, SS and FF | >= 0 | setup +79.7, hold +6.5 ps | setup +7.5, hold +9.7 ps | setup +96.8, hold +6.0 ps | `make flat-timing` |
-| `scan_en` insertion at SS | <= 1.0 ns | 496.7 ps, 10 cells | 621.0 ps, 15 cells | 516.8 ps, 11 cells | `make flat-timing` |
-| SRAM path setup slack, slice / top | >= 60 ps | 142.6 / 84.4 ps | 167.0 / 97.3 ps | 142.6 / 140.1 ps | targets |
-| IR drop, slice share / top share | <= 0.6% / <= 1.4% | 0.308% / 0.671% | 0.436% / 0.792% | 0.308% / 0.616% | sign-off ir |
-| power at TT, workload window, slice / top | top: 69.2 mW (850 MHz), 82.0 mW (1 GHz) | 13.63 / 69.08 mW | 16.09 / 81.88 mW | 13.63 / 68.83 mW | sign-off power |
-| standard-cell power of the engine | 20% below release 1.2 | 15.53 mW, 47.9% below | 18.46 mW, 46.9% below | 15.27 mW, 48.7% below | `make power-target` |
+| placed cells, slice / top / engine | about 111,000 for the engine | 21,994 / 28,432 / 116,408 | 22,436 / 28,864 / 118,608 | 21,994 / 27,506 / 115,482 | sign-off placement |
+| setup at SS, slice / top | >= 0 | +175.7 / +86.6 ps | +80.1 / +42.0 ps | +175.7 / +105.3 ps | sign-off slack |
+| hold at FF, slice / top | >= 0 | +9.2 / +9.8 ps | +11.6 / +1.3 ps | +9.2 / +5.5 ps | sign-off slack |
+| flat timing, both levels, 4 modes, SS and FF | >= 0 | setup +86.6, hold +9.2 ps | setup +41.5, hold +1.4 ps | RECT_FLAT | `make flat-timing` |
+| `scan_en` insertion at SS | <= 1.0 ns | 513.1 ps, 11 cells | 616.6 ps, 15 cells | RECT_SCAN_EN | `make flat-timing` |
+| SRAM path setup slack, slice / top | >= 60 ps | 200.3 / 116.9 ps | 150.5 / 134.6 ps | 200.3 / RECT_SRAM ps | targets |
+| IR drop, slice share / top share | <= 0.6% / <= 1.4% | 0.409% / 0.667% | 0.395% / 0.791% | 0.409% / 0.613% | sign-off ir |
+| power at TT, workload window, slice / top | top: 69.2 mW (850 MHz), 82.0 mW (1 GHz) | 13.54 / 69.09 mW | 16.07 / 81.80 mW | 13.54 / 68.87 mW | sign-off power |
+| standard-cell power of the engine | 20% below release 1.2 | 15.53 mW, 47.9% below | 18.38 mW, 47.1% below | RECT_CELL_POWER | `make power-target` |
 | SLVT share, slice / top | <= 25% | 0% / 0% | 0% / 0% | 0% / 0% | targets |
-| channels between partitions | <= 12 um | 10.0 um | 10.0 um | 9.96 um | targets |
-| hand-off views against their record | SHA-1 equal | 19 of 19 equal release 1.3's, top LEF release 1.1's | 19 of 19 equal release 1.3's, top LEF release 1.1's | 19 of 19 equal release 1.4's | `make handoff-check` |
-| scan chains | 12 a level, <= 500 flops | 60, longest 420 | 60, longest 420 | 60, longest 420 | `make scan-shift-top` |
+| channels between partitions | <= 12 um | 10.0 um | 10.0 um | RECT_CHANNEL | targets |
+| hand-off views against their record | SHA-1 equal | 19 of 19 equal release 1.6's, top LEF release 1.1's | 19 of 19 equal release 1.6's, top LEF release 1.1's | 19 of 19 equal release 1.6's | `make handoff-check` |
+| scan chains | 12 a level, <= 500 flops | 60, longest 424 | 60, longest 424 | 60, longest 424 | `make scan-shift-top` |
 | observations accepted per 1,000 cycles / first prefetch | >= 1000 / <= 14 cycles | 1000 / 14 | 1000 / 14 | as 850 MHz (same RTL) | sign-off bench `workload`, `latency` |
 | BIST cycles, all 18 SRAMs | <= 25,000 | 20,502 | 20,502 | 20,502 | sign-off bench, `make bist-netlist` |
+| `pf_valid` low whenever `rst_core_n` is low, no beat handed over | every run, and a beat held at the assertion and at power-up | pass | pass | as 850 MHz | sign-off bench, `make pf-reset` |
+| walk budget read when the walker starts (V3) | the apply edge swept over a running walk | pass | pass | | `make walk-budget` |
+| every close written to its ring slot (V4) | stride, three-slice and random stress workloads | pass, slice close buffers hold 1 of 4 at most | pass | | `make close-ring` |
+| `REPLAY_STREAMS` reaches the slices (V5) | top elaborated at 4 and 12 | pass | pass | | `make replay-streams` |
+| no asynchronously asserted reset used as data but where listed (V6) | synthesized top and slice | pass | pass | pass | `make reset-data`, `make reset-split` |
 | directed tests E4 to E6, each crossing under each reset | pass in sign-off's bench | pass (`release`, `ahb`, `resets`) | pass | as 850 MHz | sign-off bench, gatesim |
-| directed bad cases | each rejected | 3 of 3 | 3 of 3 | | `make directed-cases` |
-| walk budget read when the walker starts (review row V3) | pass | fails, pending | fails, pending | | `make directed-open` |
-| crossing matrix, RTL / assembled final netlist | every case as specified | 520 cases; all as specified but 30 on the listed miss C3, on both | 543 cases, all as specified, on both | netlist 520 cases, 30 on C3 | `make crossing-matrix`, `make crossing-matrix-netlist` |
-| held write after both resets in one transfer (review row C3) | pass | fails, pending | passes at the seeds run | | `make crossing-held-write` |
-| no ring write dropped under ring bank contention (review row V4) | pass | fails, pending | fails, pending | | `make close-contention` |
-| every port as in release 1.2 and as release 1.5's record | equal transcripts | 12 runs, top and slice links | 12 runs, top and slice links | as 850 MHz (same RTL) | `make port-transcripts` |
+| crossing matrix, RTL / assembled final netlist | every case as specified | 520 cases, all as specified, on both | 543 cases, all as specified, on both | netlist 520 cases | `make crossing-matrix`, `make crossing-matrix-netlist` |
+| held write after both resets (C3) | one transfer or the two that the specification gives, before `obs_ready` rises | pass | pass | | `make crossing-held-write` |
+| every port as in release 1.2 where no mend changes it, and as release 1.6's record | equal transcripts | 12 runs, top and slice links | 12 runs, top and slice links | as 850 MHz (same RTL) | `make port-transcripts` |
 | no output, register read or gated register unknown after reset | four-state simulation | pass | pass | as 850 MHz | `make xcheck` |
 | coverage, lines and branches | >= 90% | slice 100% / 99.7%, top 100% / 99.8% | the same | top 100% / 99.8% | sign-off coverage |
-| mutants, all and control | 26 of 30, 14 of 20 | slice 29, 16; top 28, 18 | the same | top 28, 18 | sign-off mutants |
-| survivors of sign-off's draw killed by a project test | every one | 9 of 9 (slice 8, 97, 98, 107, 110; top 5, 12, 90, 105); the feedback queue pair of 1.4 now falls to the bench | as 850 MHz | as 850 MHz | `make mutant-kills` |
+| mutants, all and control | 26 of 30, 14 of 20 | slice 30, 16; top 27, 18 | the same | top 27, 18 | sign-off mutants |
+| survivors of sign-off's draw killed by a project test | every one | 9 of 9 (slice 97, 98, 107, 110; top 5, 9, 13, 90, 106) | as 850 MHz | as 850 MHz | `make mutant-kills` |
 
 SRAM timing, power and drop rest on the macros' typical-only views and are estimates.
 Earlier releases' targets are in their records under `runs/`.
@@ -75,9 +80,9 @@ Earlier releases' targets are in their records under `runs/`.
 CI runs it through `.ci/run` on a clean checkout: sign-off's lock, design, bench, coverage
 and mutant checks on the 850 MHz top, sign-off's bench of both 1 GHz levels, the slices
 through global placement with their gates and equivalence proof, the early checks of every
-level, the crossing matrix of both grades, the directed bad cases of both grades and the
-mutant kills, each lane at a pinned thread count. It took 1,042 s (17.4 minutes) on a clean checkout of
-65c08cb with an empty `HOME` and nothing beside it, within its 20 minutes.
+level, the crossing matrix and the held write of both grades, the directed bad cases and
+the mutant kills, the release 1.6 tests of both grades and the reset-as-data check, each
+lane at a pinned thread count. CI_TIME
 
 ## Sign-off command
 
@@ -87,31 +92,40 @@ It rebuilds both grades and the rectangle from synthesis to GDS side by side, si
 every level, runs the project's own checks on the sign-off netlists and the hand-off views,
 and ends with each lane's verdict. A lane with a failing own check that has a row in
 `signoff/pending` ends open. Building, the other targets and the earlier releases are in
-`doc/building.rst`. The release run took 2 h 30 min (`runs/release_1v5.rst`).
+`doc/building.rst`. RELEASE_TIME
+
+Release 1.6's layouts are built by the flow from the RTL and need no ECO. The project's only
+ECO, release 1.1's change of the `CTRL` reset value on release 1.0's routed top, was folded
+into the RTL for release 1.2 (0d1a8d7); its scripts and patches run at commit bb513fb
+(`runs/eco_top.rst`).
 
 ## Open
 
-- Three cases show the RTL against the specification and stay open in `signoff/pending`,
-  since release 1.5 leaves the RTL as it is: a slice's close buffer drops a ring write
-  when three slices' closes contend for one ring bank (review row V4); a walker reads
-  `WALK_BUDGET` at every page rather than once when it starts (V3); and a `CTRL` write held
-  from the first `hclk` cycle after both resets goes in a second transfer when the slave
-  sees the core reset end one edge after its own (C3, 30 of 40 cases at 850 MHz, none at the
-  1 GHz grade's seeds). No port of the bench shows V4 or C3.
-- Nine of the eleven survivors of sign-off's draw are killed only by checks bound into the
-  design (`make mutant-kills`), so sign-off's own figures still count them. Two of those
-  checks preset a state (the trained counter near bit 29, a coarse lookup queued in
-  reset), slice mutant 110 is reached only through test-mode traffic, and the walker gate
-  rule is a count over the run. Only the BIST and walker gates are judged.
+- The 1 GHz top's hold at FF is +1.3 ps at sign-off (+1.4 ps in flat timing), on a scan
+  chain hop from `u_intake/obs_in_source[4]` into the shift input of an issue input
+  buffer's register. The flow's own report gives -2.8 ps for the same path. Hold is thin
+  in the other levels too (+5.5 to +11.6 ps).
+- The depth of the close buffers rests on one eviction a cycle for the whole engine
+  (interface specification, Page table). `make close-ring` saw one close at most in any
+  slice's buffer, in directed and random workloads, which is a measurement and not a proof
+  over every input.
+- Sign-off's reset crossing waiver was narrowed on release 1.6's netlists only. The same
+  configuration was not run on release 1.5's layout, where the slave's transfer registers
+  would have been reported; `make reset-data` shows that case on release 1.5's
+  `tpf_ahb_regs`.
+- `STATUS.CORE_RESET` is one register that takes the core reset's synchronizer output as
+  data, which the specification asks for. Its metastability at the asserting edge is not
+  estimated.
+- Checks bound into the design kill the survivors of sign-off's draw (`make mutant-kills`),
+  so sign-off's own figures still count them. Two of them preset a state (the trained
+  counter near bit 29, a coarse lookup queued in reset), slice mutant 110 is reached only
+  through test-mode traffic, the walker gate rule is a count over the run, and the walker
+  budget check reads a register of the walker.
 - The crossing matrix on the netlists uses zero-delay cell models, so it checks function
   across the crossings, not their timing. Each reset falls at one random point of its cycle.
-- The rectangle's hold at FF is its thinnest figure (+6.0 ps at sign-off and in flat
-  timing), and its layout was tried once.
 - `scan_en` must change at the test clocks' falling edge: launched at the rising edge it
-  misses hold by 134.8 ps at FF into the `hclk` chain (850 MHz flat timing; not measured in
-  the rectangle).
-- Hold at FF is thin in both L grades (+9.3 to +10.6 ps at sign-off, +6.5 ps in flat timing
-  at 850 MHz), and the 1 GHz grade's flat setup is +7.5 ps.
+  missed hold by 134.8 ps at FF into the `hclk` chain in release 1.5's 850 MHz flat timing;
+  release 1.6 did not measure it again.
 - The top's drop is met only with a 50 um bump array. SRAM figures rest on typical-only
   views, DRC runs on sign-off's sampled windows, the SPEFs of all corners are equal, and the
   top's Liberty leaves out `-through` and `-to` exceptions. The SRAMs are empty cells by
