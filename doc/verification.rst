@@ -1859,6 +1859,10 @@ had this: its transfer state, response and read data took ``core_rst_n`` (``rst_
 through ``u_core_reset_in_hclk``) as data, and a core access could end OKAY with read data
 0, or raise ``hresp`` one cycle before the ERROR pair. Sign-off does not judge
 reset-domain crossings, so ``make reset-data`` checks the synthesized netlists for them.
+Sign-off's crossings check, with its reset waiver narrowed to the four synchronizers, was
+run on release 1.5's routed 850 MHz top as well (3e20c8d with release 1.6's configuration).
+It found no crossing from ``rst_core_n`` into the slave there, so the slave's three entries
+matched nothing and the transfer registers were not reported.
 
 The check reads the top's and the slice's netlists with the cells' Liberty views and holds
 ``test_mode`` and ``scan_en`` at 0. Its sources are the signals that assert without a clock:
