@@ -670,37 +670,26 @@ The bad case ``tests/cases/close_ring_round_robin`` puts evictions' closes and f
 under one round robin by slice at each bank. In ``stride`` slice 0 then loses bank turns, and
 the monitor must report its dropped evictions. One grade takes about 90 seconds.
 
-Results at the head of this branch, and on two earlier RTLs with the same bench, were the
-same at both grades:
+The results were the same at both grades:
 
 .. list-table::
    :header-rows: 1
 
    * - RTL
      - result
-   * - 3084556 (evictions first, forced close decided only with the slice's buffer empty)
-     - every run passes; peak slice buffer occupancy 1, at most 2 closes of a slice waiting
-       at the sequencer, worst decision to ring write 14 cycles (``review_case``)
+   * - release 1.6
+     - every run passes; peak slice buffer occupancy 1 of 4, at most one close of a slice
+       waiting at the sequencer, worst decision to ring write 4 cycles and worst wait at
+       the sequencer 3 cycles (``stress``)
    * - release 1.5 (3e20c8d)
      - ``stride`` drops 4 of slice 0's evictions and ``review_case`` one of slice 1's; the
        slice buffers reach 4 of 4. ``stride_three``, ``stride_array`` and ``stress`` pass, so
        whether a close is lost depends on the parity of the stale positions
-   * - head (d4445fa, a forced close register at the sequencer)
-     - forced closes are lost in ``stride_three``, ``stride_array``, ``review_case`` and
-       every stress seed, and the sequencer's assertion that a forced close only enters an
-       empty register fails in every run
-
-The loss at the head comes from ``close_forced_ready``. A slice decides a forced close while
-its previous forced close is being handed over in the same cycle, because the register still
-reads empty. The second close then overwrites the first in the register while the first waits
-for a bank. In ``stride`` the register is freed in the cycle it is overwritten, so no write
-is lost, but the assertion still fails. ``make close-ring`` therefore fails at the head until
-the RTL is mended.
 
 The walks can only start from pages whose index entries are certain to be there, so they
 cover the slots after the idle pages and not every close. The ring write check covers every
-close. The stride workloads make few closes wait for a bank on 3084556 (none in ``stride``),
-and the waits come from ``review_case`` and ``stress``.
+close. The stride workloads make few closes wait for a bank, and the waits come from
+``review_case`` and ``stress``.
 
 Random start states
 -------------------

@@ -44,14 +44,14 @@ Figures are from the release run (`runs/release_1v6.rst`).
 | placed cells, slice / top / engine | about 111,000 for the engine | 21,994 / 28,432 / 116,408 | 22,436 / 28,864 / 118,608 | 21,994 / 27,506 / 115,482 | sign-off placement |
 | setup at SS, slice / top | >= 0 | +175.7 / +86.6 ps | +80.1 / +42.0 ps | +175.7 / +105.3 ps | sign-off slack |
 | hold at FF, slice / top | >= 0 | +9.2 / +9.8 ps | +11.6 / +1.3 ps | +9.2 / +5.5 ps | sign-off slack |
-| flat timing, both levels, 4 modes, SS and FF | >= 0 | setup +86.6, hold +9.2 ps | setup +41.5, hold +1.4 ps | RECT_FLAT | `make flat-timing` |
-| `scan_en` insertion at SS | <= 1.0 ns | 513.1 ps, 11 cells | 616.6 ps, 15 cells | RECT_SCAN_EN | `make flat-timing` |
-| SRAM path setup slack, slice / top | >= 60 ps | 200.3 / 116.9 ps | 150.5 / 134.6 ps | 200.3 / RECT_SRAM ps | targets |
+| flat timing, both levels, 4 modes, SS and FF | >= 0 | setup +86.6, hold +9.2 ps | setup +41.5, hold +1.4 ps | setup +99.9, hold +5.5 ps | `make flat-timing` |
+| `scan_en` insertion at SS | <= 1.0 ns | 513.1 ps, 11 cells | 616.6 ps, 15 cells | 513.6 ps, 11 cells | `make flat-timing` |
+| SRAM path setup slack, slice / top | >= 60 ps | 200.3 / 116.9 ps | 150.5 / 134.6 ps | 200.3 / 143.1 ps | targets |
 | IR drop, slice share / top share | <= 0.6% / <= 1.4% | 0.409% / 0.667% | 0.395% / 0.791% | 0.409% / 0.613% | sign-off ir |
 | power at TT, workload window, slice / top | top: 69.2 mW (850 MHz), 82.0 mW (1 GHz) | 13.54 / 69.09 mW | 16.07 / 81.80 mW | 13.54 / 68.87 mW | sign-off power |
-| standard-cell power of the engine | 20% below release 1.2 | 15.53 mW, 47.9% below | 18.38 mW, 47.1% below | RECT_CELL_POWER | `make power-target` |
+| standard-cell power of the engine | 20% below release 1.2 | 15.53 mW, 47.9% below | 18.38 mW, 47.1% below | 15.31 mW, 48.6% below | `make power-target` |
 | SLVT share, slice / top | <= 25% | 0% / 0% | 0% / 0% | 0% / 0% | targets |
-| channels between partitions | <= 12 um | 10.0 um | 10.0 um | RECT_CHANNEL | targets |
+| channels between partitions | <= 12 um | 10.0 um | 10.0 um | 9.96 um | targets |
 | hand-off views against their record | SHA-1 equal | 19 of 19 equal release 1.6's, top LEF release 1.1's | 19 of 19 equal release 1.6's, top LEF release 1.1's | 19 of 19 equal release 1.6's | `make handoff-check` |
 | scan chains | 12 a level, <= 500 flops | 60, longest 424 | 60, longest 424 | 60, longest 424 | `make scan-shift-top` |
 | observations accepted per 1,000 cycles / first prefetch | >= 1000 / <= 14 cycles | 1000 / 14 | 1000 / 14 | as 850 MHz (same RTL) | sign-off bench `workload`, `latency` |
@@ -109,10 +109,11 @@ into the RTL for release 1.2 (0d1a8d7); its scripts and patches run at commit bb
   (interface specification, Page table). `make close-ring` saw one close at most in any
   slice's buffer, in directed and random workloads, which is a measurement and not a proof
   over every input.
-- Sign-off's reset crossing waiver was narrowed on release 1.6's netlists only. The same
-  configuration was not run on release 1.5's layout, where the slave's transfer registers
-  would have been reported; `make reset-data` shows that case on release 1.5's
-  `tpf_ahb_regs`.
+- Sign-off's reset crossing waiver now names the four synchronizers, and passes on every
+  top. Run on release 1.5's routed 850 MHz top with the same configuration, sign-off found
+  no crossing from `rst_core_n` into the AHB-Lite slave at all, so it did not report the
+  transfer registers of row V6 there. Sign-off does not judge reset-domain crossings, and
+  `make reset-data` is the check that shows that case.
 - `STATUS.CORE_RESET` is one register that takes the core reset's synchronizer output as
   data, which the specification asks for. Its metastability at the asserting edge is not
   estimated.
