@@ -125,7 +125,9 @@ done < "$work/files.f"
 timeout "$timeout_s" $SIM -f "$work/files.f" --top "$top" ${second_top:+--top "$second_top"} $run_words $clock_words ${SIM_START:-} "${plusargs[@]}" \
   > "$work/sim.log" 2>&1
 status=$?
-grep -E "^(ERROR|FAIL|CHECK)" "$work/sim.log" | head -40
+# Failures first, so that a long list of summaries never hides them.
+grep -E "^(ERROR|FAIL)" "$work/sim.log" | head -40
+grep -E "^CHECK" "$work/sim.log" | head -40
 [ $status -eq 124 ] && fail "simulation ran past $timeout_s s, log $work/sim.log"
 grep -q "^FAIL" "$work/sim.log" && fail "a check failed, log $work/sim.log"
 if [ -n "$stimulus" ]; then
