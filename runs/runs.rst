@@ -369,3 +369,35 @@ and fix.
      -
      -
      - ``release_1v5.rst``
+   * - release 1.6's build, make signoff SIGNOFF_FLAGS=--record in a fresh clone of db5c302
+     - all
+     - all five levels SIGNOFF PASS and every own check passes; the hand-off checks wanted
+       release 1.6's view records, written from this build
+     - +42.0 (1 GHz top)
+     - 0
+     - +1.3 (1 GHz top)
+     - 0
+     - 0
+     -
+     - ``release_1v6.rst``
+   * - release 1.6, make signoff --release in a fresh clone of 04a4e29
+     - all
+     - all five levels SIGNOFF PASS; the L lanes stop at the mutant kills on a cut-off result
+       line, and the rectangle's hand-off check on the missing 850 MHz hand-off
+     - +42.0 (1 GHz top)
+     - 0
+     - +1.3 (1 GHz top)
+     - 0
+     - 0
+     -
+     - ``release_1v6.rst``
+   * - release 1.6's build, the L lanes from mutant_kills and the rectangle's hand-off check at be4a672
+     - all
+     - every step passes; every hand-off view equals release 1.6's record
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1v6.rst``

@@ -22,13 +22,20 @@ out and signs off every level again under the same limits:
   edge (V6).
 
 The testbench now checks `pf_valid` from the instant `rst_core_n` falls, and sign-off's
-reset crossing waiver names the registers its reason covers. Release 1.6 is commit
-RELEASE_COMMIT: one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of it gave RELEASE_RESULT
-(`runs/release_1v6.rst`).
+reset crossing waiver names the registers its reason covers.
+
+Release 1.6 is commit be4a672. One `make signoff SIGNOFF_FLAGS=--release` in a fresh clone
+of 04a4e29 gave `SIGNOFF PASS` at all five levels (`tpf_slice`, `tpf_top`,
+`tpf_slice_1ghz`, `tpf_top_1ghz`, `tpf_top_rect`), and every own check passed up to the
+mutant kills of both L lanes. There a check script cut off the failure line of slice
+mutant 98's case. be4a672 mends that script and changes nothing else outside the
+documents. The L lanes' remaining steps and the rectangle's hand-off check, which reads the
+850 MHz hand-off, were run again on the release build at be4a672, and all passed, with
+every hand-off view equal to its record (`runs/release_1v6.rst`).
 
 <img src="runs/release_1v6_top_routed.png" alt="Routed 850 MHz top" width="480">
 
-*The routed 850 MHz top with its macros named (run: the release run of release 1.6, RELEASE_COMMIT):
+*The routed 850 MHz top with its macros named (run: release 1.6's `make signoff` at 04a4e29):
 slices 0 and 1 on the west edge, the two ring banks in the top column, slices 2 and 3 in the
 southeast quarter, and the notch.*
 
@@ -92,7 +99,7 @@ It rebuilds both grades and the rectangle from synthesis to GDS side by side, si
 every level, runs the project's own checks on the sign-off netlists and the hand-off views,
 and ends with each lane's verdict. A lane with a failing own check that has a row in
 `signoff/pending` ends open. Building, the other targets and the earlier releases are in
-`doc/building.rst`. RELEASE_TIME
+`doc/building.rst`. The release run took 2 h 1 min (`runs/release_1v6.rst`).
 
 Release 1.6's layouts are built by the flow from the RTL and need no ECO. The project's only
 ECO, release 1.1's change of the `CTRL` reset value on release 1.0's routed top, was folded
