@@ -782,8 +782,9 @@ Clock gates
 Most of the engine's registers load in few of the cycles in which they are clocked, so the
 RTL gates their clocks. Every gate is an instance of ``tpf_clock_gate``, which wraps the
 kit's ``ICGx1_ASAP7_75t_R``, and synthesis keeps each one. A gate serves a group of at least
-28 flops, well above the eight at which a gate pays for its own clock pin. The slice has 83
-gates with 4,146 of its 5,040 flops behind them, and the top 77 with 3,458 of its 4,628.
+28 flops, well above the eight at which a gate pays for its own clock pin. In release 1.3's
+synthesis the slice had 83 gates with 4,146 of its 5,040 flops behind them, and the top 77
+with 3,458 of its 4,628.
 
 A gate's enable covers every cycle in which its registers can change, and may open in more.
 Where it may open in more, the registers keep their load muxes, so a gate that opens without
@@ -814,8 +815,12 @@ functional enables.
 Gated groups
 ^^^^^^^^^^^^
 
-Flops are counted in the synthesized netlist. Duty is the share of cycles in which the
-gate is open in the testbench's sustained workload, slice 0 for the slice.
+Flops are counted in release 1.3's synthesized netlist. Duty is the share of cycles in which
+the gate is open in the testbench's sustained workload, slice 0 for the slice. Release 1.6
+adds a budget register of 4 flops to each walker, behind the walker's gate, a forced close
+register of 56 flops for each slice in the sequencer and one flop in the AHB-Lite slave,
+both ungated with load enables, and the forced bit to each entry of the slice's close
+buffer.
 
 .. list-table:: Slice
    :header-rows: 1
