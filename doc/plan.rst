@@ -818,8 +818,8 @@ Gated groups
 Flops are counted in release 1.3's synthesized netlist. Duty is the share of cycles in which
 the gate is open in the testbench's sustained workload, slice 0 for the slice. Release 1.6
 adds a budget register of 4 flops to each walker, behind the walker's gate, a forced close
-register of 56 flops for each slice in the sequencer and one flop in the AHB-Lite slave,
-both ungated with load enables, and the forced bit to each entry of the slice's close
+register of 56 flops for each slice in the sequencer, ungated with a load enable, one
+ungated flop in the AHB-Lite slave, and the forced bit to each entry of the slice's close
 buffer.
 
 .. list-table:: Slice
