@@ -89,7 +89,8 @@ and mutant checks on the 850 MHz top, sign-off's bench of both 1 GHz levels, the
 through global placement with their gates and equivalence proof, the early checks of every
 level, the crossing matrix and the held write of both grades, the directed bad cases and
 the mutant kills, the release 1.6 tests of both grades and the reset-as-data check, each
-lane at a pinned thread count. CI_TIME
+lane at a pinned thread count. It took 815 s (13.6 minutes) on a clean checkout of be4a672
+with an empty `HOME` and nothing beside it, within its 20 minutes.
 
 ## Sign-off command
 
