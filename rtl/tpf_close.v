@@ -76,9 +76,12 @@ module tpf_close (
   assign close_count = buffer_head[3:0];
 
   // A forced close joins the buffer the cycle after it is decided, and only an empty
-  // one. Room therefore means an empty buffer, so that no earlier forced close is still
-  // on its way, and the sequencer's forced close register free.
-  assign close_room = !buffer_occupied[0] && close_forced_ready;
+  // one. Room therefore means an empty buffer, or one that holds only an eviction's close
+  // leaving now, so that no earlier forced close is still on its way, and the sequencer's
+  // forced close register free. A slice that evicts in every other cycle then still finds
+  // room in the cycles between.
+  assign close_room = close_forced_ready && !buffer_occupied[1]
+                      && (!buffer_occupied[0] || (close_ready && !close_forced));
 
   // The ring write of a close is never dropped.
   always @(posedge clk) begin
