@@ -532,8 +532,8 @@ AHB-Lite registers
 Only 32-bit accesses (``hsize`` = 2) to the addresses below are supported. Any other access,
 and a write to a read-only register, gets an ERROR response (two cycles, ``hresp`` high).
 Every transfer has one wait state. Registers marked *core* need the core: the transfer waits
-(``hreadyout`` low) until the core answers, and ends with ERROR if the core is in reset when
-it starts or enters reset before the answer. Reserved bits read as 0.
+(``hreadyout`` low) until the core answers, and ends with ERROR when the slave treats the
+core as in reset at one of the edges given below. Reserved bits read as 0.
 
 The slave takes ``rst_core_n`` through a reset synchronizer into ``hclk`` (asynchronous
 assertion, two-flop release). Its transfer logic reads the synchronizer's output through
@@ -546,6 +546,8 @@ edge from the second after ``rst_core_n`` falls to the third after ``rst_core_n`
 - An access that passes its decode at the first edge after ``rst_core_n`` falls therefore
   still goes on to wait for the core, and its ERROR response starts one edge later, at the
   second edge.
+- An access whose answer is taken at the first edge after ``rst_core_n`` falls ends OKAY
+  with the value that the core read before the reset.
 - An access whose address phase comes at any of the first three edges after ``rst_core_n``
   rises ends with ERROR.
 - ``STATUS.CORE_RESET`` is the synchronizer's output itself, without the register. A read
