@@ -49,7 +49,16 @@ module tpf_close_ring_monitor #(
   input  [135:0] fine_page,
 
   // SLICE CLOSE BUFFERS
-  input  [15:0]  slice_buffer           // thermometer code, four bits a slice
+  input  [15:0]  slice_buffer,          // thermometer code, four bits a slice
+
+  // TOUCHES AND POSITIONS IN THE PAGE TABLES
+  input  [3:0]   touch_valid,
+  input  [3:0]   touch_open,
+  input  [135:0] touch_page,
+  input  [15:0]  touch_entry,
+  input  [3:0]   place_valid,
+  input  [15:0]  place_entry,
+  input  [63:0]  place_position
 );
 
   typedef struct {
@@ -94,6 +103,23 @@ module tpf_close_ring_monitor #(
   int        walks = 0;
   int        walk_pages = 0;
 
+  // WATCHED PAGE
+  bit        watching = 1'b0;
+  bit [33:0] watched = '0;
+  int        watch_slice = 0;
+  bit [3:0]  watch_entry = '0;
+  bit        watch_open = 1'b0;
+  int        watch_position = -1;       // -1 until the open's position arrives
+  int        watch_first = -1;
+  longint    touch_cycle[$];
+  bit        touch_opened[$];
+  int        touch_held[$];             // behind the count for a touch of the open page, else -1
+  int        touch_from_first[$];       // first position behind the count, -1 before it arrives
+  longint    forced_cycle[$];
+  int        forced_position[$];
+  int        forced_behind[$];
+  longint    written_at[bit [49:0]];    // {page, position} to the cycle of its ring write
+
   initial begin
     foreach (shadow[i])
       shadow[i] = '0;
@@ -135,6 +161,7 @@ module tpf_close_ring_monitor #(
           waited[at_ring[i].slice]++;
         if (cycle - at_ring[i].handed > worst_wait)
           worst_wait = cycle - at_ring[i].handed;
+        written_at[{at_ring[i].page, at_ring[i].position}] = cycle;
         at_ring.delete(i);
         return;
       end
@@ -214,7 +241,37 @@ module tpf_close_ring_monitor #(
           decided[s]++;
           if (close.forced)
             forced[s]++;
+          if (watching && close.page == watched) begin
+            watch_open = 1'b0;
+            if (close.forced) begin
+              forced_cycle.push_back(cycle);
+              forced_position.push_back(int'(close.position));
+              forced_behind.push_back(behind(close.position));
+            end
+          end
         end
+      end
+
+      // watched page
+      for (int s = 0; s < 4; s++) begin
+        if (watching && touch_valid[s] && touch_page[34*s +: 34] == watched) begin
+          touch_cycle.push_back(cycle);
+          touch_opened.push_back(touch_open[s]);
+          touch_held.push_back(!touch_open[s] && watch_position >= 0 ? behind(16'(watch_position)) : -1);
+          touch_from_first.push_back(watch_first >= 0 ? behind(16'(watch_first)) : -1);
+          if (touch_open[s]) begin
+            watch_slice = s;
+            watch_entry = touch_entry[4*s +: 4];
+            watch_open = 1'b1;
+            watch_position = -1;
+          end
+        end
+      end
+      if (watch_open && watch_position < 0 && place_valid[watch_slice]
+          && place_entry[4*watch_slice +: 4] == watch_entry) begin
+        watch_position = int'(place_position[16*watch_slice +: 16]);
+        if (watch_first < 0)
+          watch_first = watch_position;
       end
 
       // bound
@@ -283,6 +340,50 @@ module tpf_close_ring_monitor #(
     for (int s = 0; s < 4; s++)
       total += only_forced ? forced[s] : decided[s];
     return total;
+  endfunction
+
+  // Touches, forced closes and ring writes of one page from now on
+  function automatic void watch(bit [33:0] page);
+    watching = 1'b1;
+    watched = page;
+    watch_open = 1'b0;
+    watch_position = -1;
+    watch_first = -1;
+    touch_cycle.delete();
+    touch_opened.delete();
+    touch_held.delete();
+    touch_from_first.delete();
+    forced_cycle.delete();
+    forced_position.delete();
+    forced_behind.delete();
+  endfunction
+
+  function automatic bit watched_touch(int n, output longint at, output bit opened, output int held,
+                                       output int from_first);
+    if (n >= touch_cycle.size())
+      return 1'b0;
+    at = touch_cycle[n];
+    opened = touch_opened[n];
+    held = touch_held[n];
+    from_first = touch_from_first[n];
+    return 1'b1;
+  endfunction
+
+  function automatic bit watched_forced(int n, output longint at, output int position, output int distance);
+    if (n >= forced_cycle.size())
+      return 1'b0;
+    at = forced_cycle[n];
+    position = forced_position[n];
+    distance = forced_behind[n];
+    return 1'b1;
+  endfunction
+
+  function automatic int watched_position();
+    return watch_first;
+  endfunction
+
+  function automatic longint written_cycle(bit [33:0] page, bit [15:0] position);
+    return written_at.exists({page, position}) ? written_at[{page, position}] : -1;
   endfunction
 
   function automatic void begin_walk();
@@ -401,7 +502,21 @@ bind tpf_top tpf_close_ring_monitor u_close_ring (
   .fine_ready     (fine_ready),
   .fine_page      (fine_page),
   .slice_buffer   ({u_slice3.u_close.u_buffer.occupied, u_slice2.u_close.u_buffer.occupied,
-                    u_slice1.u_close.u_buffer.occupied, u_slice0.u_close.u_buffer.occupied})
+                    u_slice1.u_close.u_buffer.occupied, u_slice0.u_close.u_buffer.occupied}),
+  .touch_valid    ({u_slice3.u_page_table.obs_valid_q, u_slice2.u_page_table.obs_valid_q,
+                    u_slice1.u_page_table.obs_valid_q, u_slice0.u_page_table.obs_valid_q}),
+  .touch_open     ({u_slice3.u_page_table.open, u_slice2.u_page_table.open,
+                    u_slice1.u_page_table.open, u_slice0.u_page_table.open}),
+  .touch_page     ({u_slice3.u_page_table.obs_page_q, u_slice2.u_page_table.obs_page_q,
+                    u_slice1.u_page_table.obs_page_q, u_slice0.u_page_table.obs_page_q}),
+  .touch_entry    ({u_slice3.u_page_table.target_index, u_slice2.u_page_table.target_index,
+                    u_slice1.u_page_table.target_index, u_slice0.u_page_table.target_index}),
+  .place_valid    ({u_slice3.u_page_table.pos_valid_q, u_slice2.u_page_table.pos_valid_q,
+                    u_slice1.u_page_table.pos_valid_q, u_slice0.u_page_table.pos_valid_q}),
+  .place_entry    ({u_slice3.u_page_table.pos_entry_q, u_slice2.u_page_table.pos_entry_q,
+                    u_slice1.u_page_table.pos_entry_q, u_slice0.u_page_table.pos_entry_q}),
+  .place_position ({u_slice3.u_page_table.pos_position_q, u_slice2.u_page_table.pos_position_q,
+                    u_slice1.u_page_table.pos_position_q, u_slice0.u_page_table.pos_position_q})
 );
 
 // CLOSE PATH UNDER RING BANK CONTENTION
@@ -420,6 +535,11 @@ module tpf_close_ring_tb;
   localparam bit [11:0] CTRL = 12'h004;
   localparam bit [11:0] WALK_BUDGET = 12'h010;
   localparam bit [11:0] STATUS = 12'h014;
+  localparam bit [11:0] OPENED = 12'h108;
+
+  localparam int SKIP_BEHIND = 4096;
+  localparam int HOT_BEHIND = 4156;
+  localparam int HOT_NEW_PAGES = 4160;
 
   // CLOCKS AND PORTS
   real         core_period = 1.176;
@@ -792,6 +912,108 @@ module tpf_close_ring_tb;
     end
   endtask
 
+  // WORKLOAD 4: A PAGE KEPT OPEN IN A BUSY SLICE
+  // Page X of slice 0, then new pages of slice 0 with X after every spacing - 1 of them,
+  // all hits, until X's first position is 4,156 behind the count. Past the eleventh new
+  // page every new page evicts, yet X must be closed by force before the ring would skip
+  // it, and open again at its next touch.
+  task automatic hot_page(int spacing);
+    bit [33:0] hot;
+    bit [31:0] opened_start;
+    bit [31:0] opened_end;
+    longint    at;
+    longint    first_at = -1;
+    longint    first_written = -1;
+    longint    held_at = -1;
+    bit        opened;
+    int        held;
+    int        from_first;
+    int        position;
+    int        distance;
+    int        first_position = -1;
+    int        first_distance = -1;
+    int        held_most = -1;
+    int        reach = -1;
+    int        touches = 0;
+    int        reopened = 0;
+    int        forced_count = 0;
+    int        new_pages = 0;
+
+    // first open, then the counter before the busy stretch
+    hot = new_page(0);
+    dut.u_close_ring.watch(hot);
+    push(hot, 6'd0, 1'b1);
+    settle();
+    ahb(1'b0, OPENED, 32'd0, opened_start);
+
+    while (new_pages < HOT_NEW_PAGES) begin
+      for (int i = 1; i < spacing; i++, new_pages++)
+        push(new_page(0), 6'(rnd()), 1'b1);
+      push(hot, 6'(rnd()), 1'b1);
+    end
+    expected_forced = 1;
+    settle();
+    ahb(1'b0, OPENED, 32'd0, opened_end);
+
+    // touches of X
+    while (dut.u_close_ring.watched_touch(touches, at, opened, held, from_first)) begin
+      if (touches > 0 && opened)
+        reopened++;
+      if (held > held_most) begin
+        held_most = held;
+        held_at = at;
+      end
+      reach = from_first;
+      touches++;
+    end
+    if (touches == 0 || !dut.u_close_ring.watched_touch(0, at, opened, held, from_first) || !opened) begin
+      fail($sformatf("page X %h: the page tables showed no open of it, so its touches cannot be judged", hot));
+      return;
+    end
+    if (reach < HOT_BEHIND)
+      fail($sformatf("page X %h: its first position was %0d behind the count at its last touch, the workload must reach %0d",
+                     hot, reach, HOT_BEHIND));
+
+    // first forced close within the window
+    if (dut.u_close_ring.watched_forced(0, first_at, first_position, first_distance))
+      first_written = dut.u_close_ring.written_cycle(hot, 16'(first_position));
+    if (first_distance < FORCE_BEHIND || first_distance >= SKIP_BEHIND)
+      fail($sformatf("page X %h of slice 0 was still open %0d positions behind the count at its touch in cycle %0d, and %s; expected a forced close from %0d to %0d behind and an open at its next touch",
+                     hot, held_most, held_at,
+                     first_at >= 0 ? $sformatf("was closed by force at cycle %0d, %0d behind", first_at, first_distance)
+                                   : "was never closed by force",
+                     FORCE_BEHIND, SKIP_BEHIND - 1));
+
+    // every forced close written, and opened again by the next touch
+    while (dut.u_close_ring.watched_forced(forced_count, at, position, distance)) begin
+      longint next_at = -1;
+      bit     next_opened = 1'b0;
+      forced_count++;
+      for (int n = 0; dut.u_close_ring.watched_touch(n, next_at, next_opened, held, from_first); n++)
+        if (next_at >= at)
+          break;
+      if (next_at < at)
+        fail($sformatf("page X %h, closed by force at cycle %0d, was not touched again", hot, at));
+      else if (!next_opened)
+        fail($sformatf("page X %h, closed by force at cycle %0d %0d behind the count, was still open at its next touch in cycle %0d, expected an open",
+                       hot, at, distance, next_at));
+      if (dut.u_close_ring.written_cycle(hot, 16'(position)) < 0)
+        fail($sformatf("page X %h, closed by force at cycle %0d %0d behind the count, was never written at ring slot %0d",
+                       hot, at, distance, 12'(position)));
+    end
+
+    // pages opened, by the counter
+    if (opened_end - opened_start != 32'(new_pages + reopened))
+      fail($sformatf("the pages opened counter rose by %0d, expected %0d for %0d new pages and %0d reopenings of page X %h",
+                     opened_end - opened_start, new_pages + reopened, new_pages, reopened, hot));
+
+    $display("CHECK close ring hot page %s: page X %h at position %0d, %0d touches, open at most %0d behind the count, %0d closes by force",
+             test_name, hot, dut.u_close_ring.watched_position(), touches, held_most, forced_count);
+    $display("CHECK close ring hot page %s: first close by force at cycle %0d, %0d behind the count, ring slot %0d written at cycle %0d; first position %0d behind at the last touch; pages opened rose by %0d (%0d new pages, %0d reopenings)",
+             test_name, first_at, first_distance, 12'(first_position), first_written, reach,
+             opened_end - opened_start, new_pages, reopened);
+  endtask
+
   task automatic finish();
     dut.u_close_ring.finish_report();
     if (dut.u_close_ring.closes(1'b1) < expected_forced)
@@ -841,6 +1063,8 @@ module tpf_close_ring_tb;
       "stride_three": stride(3'b111, 4000, 1'b0);
       "stride_array": stride(3'b111, 4000, 1'b1);
       "review_case":  review_case();
+      "hot_sixth":    hot_page(6);
+      "hot_second":   hot_page(2);
       "stress":       begin watchdog_cycles = 60000; stress(3); end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
