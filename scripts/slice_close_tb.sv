@@ -182,7 +182,7 @@ module tpf_slice_close_tb;
     observe(page_of(0), 6'd2);
     tick(4);
     if (opens != opens_before)
-      report("page 0 opened again: its forced close was decided while the close buffer held a close");
+      report("page 0 opened again: its forced close was decided while the close buffer held a close that did not leave");
 
     close_ready = 1'b1;
     tick(16);
