@@ -8,6 +8,8 @@
 // within WRITE_BOUND cycles of the decision. The bound is the 256 positions that a forced
 // close decided 3,840 behind the count has before the ring would skip it, at one open a
 // cycle. A shadow of the ring, kept from the closes, gives the pages that a walk must send.
+// For forced closes it keeps the worst distance behind the count at the decision, at the
+// sequencer and at the ring write.
 module tpf_close_ring_monitor #(
   parameter int WRITE_BOUND = 256
 ) (
@@ -69,6 +71,8 @@ module tpf_close_ring_monitor #(
     bit        forced;
     longint    decided;
     longint    handed;
+    int        decided_behind;          // count minus position in the deciding cycle
+    int        handed_behind;
     bit        late;                    // reported past the bound
   } close_t;
 
@@ -95,6 +99,13 @@ module tpf_close_ring_monitor #(
   int        waited[4];                 // closes not written in the cycle after they reached the sequencer
   longint    worst_wait = 0;
   longint    last_event = 0;            // last close decided, trigger or fine lookup
+  bit [15:0] count_before = '0;         // count in the cycle before, the deciding cycle of a close on the link
+
+  // WORST FORCED CLOSES
+  close_t    worst_decided;
+  close_t    worst_handed;
+  int        worst_written = -1;
+  bit [15:0] forced_behind_of[bit [33:0]];  // page to the distance at its last forced decision
 
   // WALK RECORD
   bit        recording = 1'b0;
@@ -133,6 +144,8 @@ module tpf_close_ring_monitor #(
       sequencer_peak[s] = 0;
       waited[s] = 0;
     end
+    worst_decided.decided_behind = -1;
+    worst_handed.handed_behind = -1;
   end
 
   function automatic void report(string text);
@@ -162,6 +175,8 @@ module tpf_close_ring_monitor #(
         if (cycle - at_ring[i].handed > worst_wait)
           worst_wait = cycle - at_ring[i].handed;
         written_at[{at_ring[i].page, at_ring[i].position}] = cycle;
+        if (at_ring[i].forced && int'(16'(count - at_ring[i].position)) > worst_written)
+          worst_written = int'(16'(count - at_ring[i].position));
         at_ring.delete(i);
         return;
       end
@@ -193,7 +208,10 @@ module tpf_close_ring_monitor #(
     end
     close = in_slice[s].pop_front();
     close.handed = cycle;
+    close.handed_behind = int'(16'(count - position));
     handed[s]++;
+    if (close.forced && close.handed_behind > worst_handed.handed_behind)
+      worst_handed = close;
     if (16'(count - position) >= 16'd4096) begin
       skipped++;
       report($sformatf("close skipped at the ring: %s reached the sequencer %0d positions behind the count",
@@ -234,13 +252,19 @@ module tpf_close_ring_monitor #(
           close.forced = event_forced[s];
           close.decided = cycle;
           close.handed = -1;
+          close.decided_behind = int'(16'(count_before - close.position));
+          close.handed_behind = -1;
           close.late = 1'b0;
           in_slice[s].push_back(close);
           last_event = cycle;
           last_position[close.page] = close.position;
           decided[s]++;
-          if (close.forced)
+          if (close.forced) begin
             forced[s]++;
+            forced_behind_of[close.page] = 16'(close.decided_behind);
+            if (close.decided_behind > worst_decided.decided_behind)
+              worst_decided = close;
+          end
           if (watching && close.page == watched) begin
             watch_open = 1'b0;
             if (close.forced) begin
@@ -314,6 +338,7 @@ module tpf_close_ring_monitor #(
         end
       end
     end
+    count_before = count;
   end
 
   // BENCH ACCESS
@@ -329,6 +354,19 @@ module tpf_close_ring_monitor #(
 
   function automatic int behind(bit [15:0] position);
     return int'(16'(count - position));
+  endfunction
+
+  // Distance behind the count at the page's last forced close decision, -1 if never forced
+  function automatic int forced_behind_at(bit [33:0] page);
+    return forced_behind_of.exists(page) ? int'(forced_behind_of[page]) : -1;
+  endfunction
+
+  function automatic int worst_forced_decided();
+    return worst_decided.decided_behind;
+  endfunction
+
+  function automatic int worst_forced_handed();
+    return worst_handed.handed_behind;
   endfunction
 
   function automatic int position_of(bit [33:0] page);
@@ -461,6 +499,13 @@ module tpf_close_ring_monitor #(
     $display("CHECK close buffers: peak occupancy of the slice close buffers %0d %0d %0d %0d (of 4), peak closes held at the sequencer %0d %0d %0d %0d",
              slice_peak[0], slice_peak[1], slice_peak[2], slice_peak[3], sequencer_peak[0], sequencer_peak[1],
              sequencer_peak[2], sequencer_peak[3]);
+    if (worst_decided.decided_behind < 0)
+      $display("CHECK close ring forced closes: none decided");
+    else
+      $display("CHECK close ring forced closes: worst %0d behind the count at the decision (slice %0d page %h position %0d, cycle %0d), %0d at the sequencer (slice %0d page %h position %0d, cycle %0d), %0d at the ring write, of 4096 at which the ring skips",
+               worst_decided.decided_behind, worst_decided.slice, worst_decided.page, worst_decided.position,
+               worst_decided.decided - 1, worst_handed.handed_behind, worst_handed.slice, worst_handed.page,
+               worst_handed.position, worst_handed.handed, worst_written);
     $display("CHECK close ring: %0d skipped, worst decision to ring write %0d cycles (bound %0d), worst wait at the sequencer %0d cycles, %0d walks sent %0d pages, %0d failures",
              skipped, worst_latency, WRITE_BOUND, worst_wait, walks, walk_pages, failures);
   endfunction
