@@ -6,15 +6,20 @@
 # round robin by slice at each ring bank, so that a slice evicting in every cycle loses
 # bank turns, and the monitor must name the eviction that its close buffer drops. The
 # second bad case lets a slice decide a forced close only with its close buffer empty, so
-# that a page kept open by touches in a busy slice is never closed by force in time.
+# that a page kept open by touches in a busy slice is never closed by force in time. The
+# third closes pages by force only 4,060 behind the count, so that the last page of a pile
+# closed one by one while evictions hold its bank reaches the sequencer 4,096 or more
+# behind and is skipped at the ring.
 CLOSE_RING_DIR   := $(CHECKS_DIR)/close_ring
 CLOSE_RING_TB    := scripts/close_ring_tb.sv
-CLOSE_RING_RUNS  ?= stride stride_three stride_array review_case hot_sixth hot_second
+CLOSE_RING_RUNS  ?= stride stride_three stride_array review_case hot_sixth hot_second pile_bank pile_runs
 CLOSE_RING_SEEDS ?= 1 2 3
 CLOSE_RING_CASE  := tests/cases/close_ring_round_robin
 CLOSE_RING_LINE  := ^FAIL close ring: cycle [0-9]+: close dropped before the ring: slice 0 page [0-9a-f]+ position [0-9]+ \(eviction
 CLOSE_BUSY_CASE  := tests/cases/close_ring_busy_slice
 CLOSE_BUSY_LINE  := ^FAIL close ring bench: cycle [0-9]+: page X [0-9a-f]+ of slice 0 was still open 41[0-9]{2} positions behind the count
+CLOSE_PILE_CASE  := tests/cases/close_ring_pile_late
+CLOSE_PILE_LINE  := ^FAIL close ring: cycle [0-9]+: close skipped at the ring: slice 2 page [0-9a-f]+ position [0-9]+ \(forced, decided at cycle [0-9]+\) reached the sequencer 4[0-9]{3} positions behind
 
 # $(1) work folder, $(2) workload, $(3) seed, $(4) more arguments
 close_ring_run = SIM="$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" SIM_START="$(call sim_random_start,$(3),tpf_top)" \
@@ -25,9 +30,9 @@ close_ring_run = SIM="$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" SIM_START="$(call si
 close_ring_logged = mkdir -p $(CLOSE_RING_DIR); $(2) > $(1) 2>&1; status=$$?; \
   grep -E "^(FAIL|ERROR)" $(1) | head -8; grep -E "^(CHECK|PASS)" $(1); exit $$status
 
-.PHONY: close-ring close-ring-case close-ring-busy-case
+.PHONY: close-ring close-ring-case close-ring-busy-case close-ring-pile-case
 close-ring: $(addprefix close-ring-,$(CLOSE_RING_RUNS)) $(addprefix close-ring-stress-,$(CLOSE_RING_SEEDS)) \
-  close-ring-case close-ring-busy-case
+  close-ring-case close-ring-busy-case close-ring-pile-case
 
 close-ring-stress-%:
 	@$(call close_ring_logged,$(CLOSE_RING_DIR)/stress_$*.log,$(call close_ring_run,$(CLOSE_RING_DIR)/stress_$*,stress,$*))
@@ -42,3 +47,7 @@ close-ring-case:
 close-ring-busy-case:
 	@$(call reject,$(call close_ring_run,$(CLOSE_RING_DIR)/busy_case,hot_sixth,1,--patch $(CLOSE_BUSY_CASE)/tpf_close.patch), \
 	  $(CLOSE_BUSY_LINE),$(CLOSE_RING_DIR)/busy_case.log)
+
+close-ring-pile-case:
+	@$(call reject,$(call close_ring_run,$(CLOSE_RING_DIR)/pile_case,pile_bank,1,--patch $(CLOSE_PILE_CASE)/tpf_page_table.patch), \
+	  $(CLOSE_PILE_LINE),$(CLOSE_RING_DIR)/pile_case.log)

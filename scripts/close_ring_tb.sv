@@ -585,6 +585,7 @@ module tpf_close_ring_tb;
   localparam int SKIP_BEHIND = 4096;
   localparam int HOT_BEHIND = 4156;
   localparam int HOT_NEW_PAGES = 4160;
+  localparam int PLAN_LIMIT = 40000;
 
   // CLOCKS AND PORTS
   real         core_period = 1.176;
@@ -657,6 +658,7 @@ module tpf_close_ring_tb;
   bit        presenting = 1'b0;
   bit [33:0] stale_pages[$];              // pages left to be closed by force
   int        expected_forced = 0;
+  bit        planned = 1'b0;              // the stream was laid out with the page table model
 
   function automatic void fail(string text);
     errors++;
@@ -1059,11 +1061,475 @@ module tpf_close_ring_tb;
              opened_end - opened_start, new_pages, reopened);
   endtask
 
+  // PAGE TABLE MODEL
+  // The four page tables and the forced close path as an unbroken stream of observations
+  // reaches them, one a cycle: LRU ages, opens and their positions, the forced close
+  // decision and its three cycles to the sequencer's register, and the ring bank turns,
+  // evictions' closes first and forced closes round robin. A pile workload chooses each
+  // observation from this state and queues the whole stream before it starts, so the model
+  // starts from the state after reset. Its forced close distance is the page table's own,
+  // so that a page table that closes late still meets the stream built for it.
+  bit        model_valid[4][PAGES];
+  bit [33:0] model_page[4][PAGES];
+  int        model_position[4][PAGES];
+  int        model_age[4][PAGES];
+  longint    model_known[4][PAGES];       // first cycle with the position in the entry
+  bit        model_stale[4][PAGES];
+  longint    model_cycle;
+  int        model_distance;
+  int        model_base;
+  int        model_count;
+  int        model_count_before;
+  int        model_opens;
+  bit        model_opened[2];             // opens one and two cycles back
+  int        model_decided[2][4];         // position decided one and two cycles back, else -1
+  bit [33:0] model_decided_page[2][4];
+  int        model_register[4];           // position in the sequencer's forced close register, else -1
+  bit [33:0] model_register_page[4];
+  bit        model_register_skip[4];      // leaves in the next cycle without a bank
+  int        model_evicted[2];            // bank of an eviction's close one and two cycles back, else -1
+  int        model_last[2];               // round robin of each bank
+  int        model_forced;                // forced closes decided in every slice
+  bit        model_watched[bit [33:0]];   // pile pages
+  int        model_watched_done;          // written, skipped or evicted
+  int        model_worst_decided;         // of the pile pages, count minus position
+  int        model_worst_handed;
+
+  function automatic void model_reset();
+    for (int y = 0; y < 4; y++) begin
+      for (int e = 0; e < PAGES; e++) begin
+        model_valid[y][e] = 1'b0;
+        model_page[y][e] = '0;
+        model_position[y][e] = 0;
+        model_age[y][e] = e;
+        model_known[y][e] = 0;
+        model_stale[y][e] = 1'b0;
+      end
+      for (int k = 0; k < 2; k++) begin
+        model_decided[k][y] = -1;
+        model_decided_page[k][y] = '0;
+      end
+      model_register[y] = -1;
+      model_register_page[y] = '0;
+      model_register_skip[y] = 1'b0;
+    end
+    for (int k = 0; k < 2; k++) begin
+      model_opened[k] = 1'b0;
+      model_evicted[k] = -1;
+      model_last[k] = 3;
+    end
+    planned = 1'b1;
+    model_cycle = 0;
+    model_distance = int'(dut.u_slice0.u_page_table.FORCE_DISTANCE);
+    model_base = int'(dut.u_close_ring.count);
+    model_count = model_base;
+    model_count_before = model_base;
+    model_opens = 0;
+    model_forced = 0;
+    model_watch_clear();
+  endfunction
+
+  function automatic void model_watch_clear();
+    model_watched.delete();
+    model_watched_done = 0;
+    model_worst_decided = -1;
+    model_worst_handed = -1;
+  endfunction
+
+  function automatic int model_next_position();
+    return model_base + model_opens;
+  endfunction
+
+  // One cycle, with an observation of page in slice
+  function automatic void model_step(int slice, bit [33:0] page);
+    int hit = -1;
+    int free_entry = -1;
+    int victim = -1;
+    int target;
+    int touched_age;
+    bit open;
+    bit evict;
+    int evicted_bank = -1;
+    int forced[4];
+    bit stale_next[4][PAGES];
+
+    // page compare and target
+    for (int e = 0; e < PAGES; e++) begin
+      if (model_valid[slice][e] && model_page[slice][e] == page)
+        hit = e;
+      if (!model_valid[slice][e] && free_entry < 0)
+        free_entry = e;
+      if (model_age[slice][e] == PAGES - 1)
+        victim = e;
+    end
+    open = hit < 0;
+    evict = open && free_entry < 0;
+    target = hit >= 0 ? hit : free_entry >= 0 ? free_entry : victim;
+    if (evict) begin
+      evicted_bank = model_position[slice][victim] % 2;
+      if (model_watched.exists(model_page[slice][victim]))
+        model_watched_done++;
+    end
+
+    // forced close decisions, lowest stale entry first
+    for (int y = 0; y < 4; y++) begin
+      forced[y] = -1;
+      if (!(evict && y == slice) && model_decided[0][y] < 0 && model_decided[1][y] < 0 && model_register[y] < 0)
+        for (int e = PAGES - 1; e >= 0; e--)
+          if (model_stale[y][e] && model_valid[y][e] && model_cycle >= model_known[y][e])
+            forced[y] = e;
+    end
+
+    // skipped closes leave, then each bank takes an eviction's close from two cycles back
+    // or else a forced close
+    for (int y = 0; y < 4; y++)
+      if (model_register_skip[y]) begin
+        model_register[y] = -1;
+        model_register_skip[y] = 1'b0;
+      end
+    for (int bank = 0; bank < 2; bank++) begin
+      bit granted = 1'b0;
+      if (model_evicted[1] != bank)
+        for (int k = 1; k <= 4; k++) begin
+          int y = (model_last[bank] + k) % 4;
+          if (!granted && model_register[y] >= 0 && model_register[y] % 2 == bank) begin
+            granted = 1'b1;
+            if (model_watched.exists(model_register_page[y]))
+              model_watched_done++;
+            model_register[y] = -1;
+            model_last[bank] = y;
+          end
+        end
+    end
+
+    // registers take the closes decided two cycles back
+    for (int y = 0; y < 4; y++)
+      if (model_decided[1][y] >= 0) begin
+        int behind = model_count - model_decided[1][y];
+        bit watched = model_watched.exists(model_decided_page[1][y]);
+        if (watched && behind > model_worst_handed)
+          model_worst_handed = behind;
+        if (watched && behind >= SKIP_BEHIND)
+          model_watched_done++;
+        model_register[y] = model_decided[1][y];
+        model_register_page[y] = model_decided_page[1][y];
+        model_register_skip[y] = behind >= SKIP_BEHIND;
+      end
+
+    // stale flags from the registered count
+    for (int y = 0; y < 4; y++)
+      for (int e = 0; e < PAGES; e++)
+        stale_next[y][e] = model_valid[y][e] && model_cycle >= model_known[y][e]
+                           && model_count_before - model_position[y][e] >= model_distance;
+
+    // ages and entries
+    touched_age = model_age[slice][target];
+    for (int e = 0; e < PAGES; e++)
+      if (e == target)
+        model_age[slice][e] = 0;
+      else if (model_age[slice][e] < touched_age)
+        model_age[slice][e]++;
+    if (open) begin
+      model_valid[slice][target] = 1'b1;
+      model_page[slice][target] = page;
+      model_position[slice][target] = model_next_position();
+      model_known[slice][target] = model_cycle + 5;
+    end
+    for (int y = 0; y < 4; y++) begin
+      model_decided[1][y] = model_decided[0][y];
+      model_decided_page[1][y] = model_decided_page[0][y];
+      model_decided[0][y] = -1;
+      if (forced[y] >= 0) begin
+        int behind = model_count - model_position[y][forced[y]];
+        model_forced++;
+        model_decided[0][y] = model_position[y][forced[y]];
+        model_decided_page[0][y] = model_page[y][forced[y]];
+        model_valid[y][forced[y]] = 1'b0;
+        if (model_watched.exists(model_page[y][forced[y]]) && behind > model_worst_decided)
+          model_worst_decided = behind;
+      end
+    end
+
+    // the count takes an open three cycles later
+    model_evicted[1] = model_evicted[0];
+    model_evicted[0] = evicted_bank;
+    model_stale = stale_next;
+    model_count_before = model_count;
+    model_count += model_opened[1];
+    model_opened[1] = model_opened[0];
+    model_opened[0] = open;
+    if (open)
+      model_opens++;
+    model_cycle++;
+  endfunction
+
+  // Bank of the slice's forced close if it is still in the sequencer's register two
+  // cycles on, where the observation queued now can take its bank, else -1
+  function automatic int model_waiting_bank(int slice);
+    int registers[4];
+    int last[2];
+    registers = model_register;
+    last = model_last;
+    for (int step = 0; step < 2; step++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bit granted = 1'b0;
+        if (model_evicted[1 - step] != bank)
+          for (int k = 1; k <= 4; k++) begin
+            int y = (last[bank] + k) % 4;
+            if (!granted && registers[y] >= 0 && registers[y] % 2 == bank) begin
+              granted = 1'b1;
+              registers[y] = -1;
+              last[bank] = y;
+            end
+          end
+      end
+      for (int y = 0; y < 4; y++)
+        if (model_decided[1 - step][y] >= 0)
+          registers[y] = model_decided[1 - step][y];
+    end
+    return registers[slice] >= 0 ? registers[slice] % 2 : -1;
+  endfunction
+
+  // The slice decides a forced close in this cycle unless it evicts
+  function automatic bit model_deciding(int slice);
+    if (model_decided[0][slice] >= 0 || model_decided[1][slice] >= 0 || model_register[slice] >= 0)
+      return 1'b0;
+    for (int e = 0; e < PAGES; e++)
+      if (model_stale[slice][e] && model_valid[slice][e] && model_cycle >= model_known[slice][e])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit model_full(int slice);
+    for (int e = 0; e < PAGES; e++)
+      if (!model_valid[slice][e])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Entry of the slice at the given age, -1 if that entry is free
+  function automatic int model_at_age(int slice, int age);
+    for (int e = 0; e < PAGES; e++)
+      if (model_age[slice][e] == age)
+        return model_valid[slice][e] ? e : -1;
+    return -1;
+  endfunction
+
+  // A new page in the slice evicts one whose position has this parity
+  function automatic bit model_evicts_at(int slice, int parity);
+    int lru = model_at_age(slice, PAGES - 1);
+    return model_full(slice) && lru >= 0 && model_position[slice][lru] % 2 == parity;
+  endfunction
+
+  function automatic bit model_evicts_own(int slice);
+    int lru = model_at_age(slice, PAGES - 1);
+    return model_full(slice) && lru >= 0 && !model_watched.exists(model_page[slice][lru]);
+  endfunction
+
+  function automatic int model_pages_at(int slice, int parity);
+    int total = 0;
+    for (int e = 0; e < PAGES; e++)
+      if (model_valid[slice][e] && model_position[slice][e] % 2 == parity)
+        total++;
+    return total;
+  endfunction
+
+  // Pile pages not yet closed, with a limit on the stream, so that a workload that never
+  // closes them fails instead of planning forever
+  function automatic bit model_piles_open();
+    if (model_watched_done >= model_watched.num())
+      return 1'b0;
+    if (model_cycle < PLAN_LIMIT)
+      return 1'b1;
+    fail($sformatf("the model's pile pages were not all closed within %0d cycles", PLAN_LIMIT));
+    return 1'b0;
+  endfunction
+
+  // Queue one observation, a hit, and step the model with it
+  function automatic void queue_step(int slice, bit [33:0] page);
+    model_step(slice, page);
+    push(page, 6'(rnd()), 1'b1);
+  endfunction
+
+  function automatic void queue_new(int slice);
+    queue_step(slice, new_page(slice));
+  endfunction
+
+  // The slice's page at the given age again, which changes no LRU order at age 0
+  function automatic void queue_touch(int slice, int age);
+    int e = model_at_age(slice, age);
+    if (e < 0)
+      queue_new(slice);
+    else
+      queue_step(slice, model_page[slice][e]);
+  endfunction
+
+  // Pile figures against the model's, after the stream
+  function automatic void pile_report(string shape, int slice);
+    int decided = dut.u_close_ring.worst_forced_decided();
+    int handed = dut.u_close_ring.worst_forced_handed();
+    foreach (stale_pages[i])
+      if (dut.u_close_ring.forced_behind_at(stale_pages[i]) < 0)
+        fail($sformatf("pile page %h of slice %0d was never closed by force", stale_pages[i], slice));
+    if (decided != model_worst_decided || handed != model_worst_handed)
+      fail($sformatf("the worst forced close was %0d behind the count at the decision and %0d at the sequencer, the model of the stream gives %0d and %0d",
+                     decided, handed, model_worst_decided, model_worst_handed));
+    $display("CHECK close ring pile %s: %0d pages of slice %0d %s, the worst forced close %0d behind the count at the decision and %0d at the sequencer, the model %0d and %0d",
+             test_name, stale_pages.size(), slice, shape, decided, handed, model_worst_decided, model_worst_handed);
+  endfunction
+
+  // WORKLOAD 5: A PILE OF STALE PAGES ON ONE RING BANK
+  // Twelve pages of one slice at positions of one parity, two apart. Junk pages touched in
+  // order first put the oldest pile page into entry 10 and the next into entry 11, so that
+  // the oldest goes stale and is closed alone, and the second oldest is closed last. The
+  // other slices churn until 72 positions before the pile goes stale, then take twelve
+  // pages each at the pile's parity, the last slice with its churn pages touched behind
+  // them. While a forced close of the pile waits at the sequencer, every observation evicts
+  // a page of that parity from another slice. A page that opens at a position of that
+  // parity goes to the slice with the fewest such pages, any other to the slice with the
+  // most, which brings pages of the parity back to the LRU ends sooner. The observations
+  // in between evict pages of the other parity, fill the pile's slice or touch it. With
+  // runs, the slice fills its free entries first, touches the stale pages at its LRU end
+  // when it can then evict at least twice as many of its own newer pages, and evicts those
+  // in the cycles where it would decide its next forced close.
+  function automatic int pile_evict(int slice, int parity, bit same);
+    int chosen = -1;
+    int pages_chosen = 0;
+    bit fewest = (model_next_position() % 2 == parity) == same;
+    for (int x = 0; x < 4; x++)
+      if (x != slice && model_evicts_at(x, same ? parity : 1 - parity)) begin
+        int pages = model_pages_at(x, parity);
+        if (chosen < 0 || (fewest ? pages < pages_chosen : pages > pages_chosen)) begin
+          chosen = x;
+          pages_chosen = pages;
+        end
+      end
+    return chosen;
+  endfunction
+
+  // The oldest of the stale pages nearest the LRU end, if the newer pages right behind
+  // them are at least twice as many, else -1
+  function automatic int pile_touch(int slice);
+    int stale = 0;
+    int newer = 0;
+    int oldest = -1;
+    bit ended = 1'b0;
+    if (!model_full(slice))
+      return -1;
+    for (int age = PAGES - 1; age >= 0; age--) begin
+      int e = model_at_age(slice, age);
+      bit stale_page = model_watched.exists(model_page[slice][e]);
+      if (stale_page && newer > 0)
+        ended = 1'b1;
+      else if (stale_page && !ended) begin
+        if (oldest < 0)
+          oldest = e;
+        stale++;
+      end else if (!stale_page && stale > 0 && !ended)
+        newer++;
+    end
+    return stale > 0 && newer >= 2 * stale ? oldest : -1;
+  endfunction
+
+  function automatic void pile_slot(int slice, int parity, bit runs);
+    int touched = runs ? pile_touch(slice) : -1;
+    int x = pile_evict(slice, parity, 1'b0);
+    if (touched >= 0)
+      queue_step(slice, model_page[slice][touched]);
+    else if (runs && !model_full(slice))
+      queue_new(slice);
+    else if (x >= 0)
+      queue_new(x);
+    else if (!model_full(slice))
+      queue_new(slice);
+    else
+      queue_touch(slice, 0);
+  endfunction
+
+  task automatic pile(int slice, bit runs);
+    int        others[3];
+    bit [33:0] junk[PAGES];
+    bit [33:0] page;
+    int        parity;
+    int        first;
+    int        churn = 0;
+    int        count = 0;
+    for (int y = 0; y < 4; y++)
+      if (y != slice)
+        others[count++] = y;
+    model_reset();
+
+    // junk pages, LRU order 10, 11, 9 down to 0
+    for (int i = 0; i < PAGES; i++) begin
+      junk[i] = new_page(slice);
+      queue_step(slice, junk[i]);
+    end
+    queue_step(slice, junk[10]);
+    queue_step(slice, junk[11]);
+    for (int i = PAGES - 3; i >= 0; i--)
+      queue_step(slice, junk[i]);
+
+    // the pile, other slices' pages between
+    parity = model_next_position() % 2;
+    first = model_next_position();
+    while (stale_pages.size() < PAGES) begin
+      if (model_next_position() % 2 == parity) begin
+        page = new_page(slice);
+        stale_pages.push_back(page);
+        model_watched[page] = 1'b1;
+        queue_step(slice, page);
+      end else
+        queue_new(others[churn++ % 3]);
+    end
+    expected_forced = PAGES;
+
+    // churn, then twelve pages of the pile's parity in each other slice, the first two
+    // with the other parity's pages in the third, which then keeps them behind its own
+    while (model_next_position() < first + model_distance - 6 * PAGES)
+      queue_new(others[churn++ % 3]);
+    for (int stage = 2; stage >= 0; stage--) begin
+      bit [33:0] stock[$];
+      while (stock.size() < PAGES) begin
+        if (model_next_position() % 2 == parity) begin
+          page = new_page(others[stage]);
+          stock.push_back(page);
+          queue_step(others[stage], page);
+        end else begin
+          queue_new(others[0]);
+          if (stage == 0)
+            foreach (stock[i])
+              queue_step(others[0], stock[i]);
+        end
+      end
+    end
+
+    // up to the pile going stale, then one forced close after another
+    while (model_piles_open()) begin
+      int x = pile_evict(slice, parity, 1'b1);
+      if (model_waiting_bank(slice) == parity && x >= 0)
+        queue_new(x);
+      else if (model_waiting_bank(slice) == parity)
+        pile_slot(slice, parity, runs);
+      else if (model_watched_done == 0 && model_next_position() < first + model_distance)
+        queue_new(x >= 0 ? x : others[0]);
+      else if (runs && model_deciding(slice) && model_evicts_own(slice))
+        queue_new(slice);
+      else
+        pile_slot(slice, parity, runs);
+    end
+    settle();
+    pile_report($sformatf("at %s positions from %0d", parity ? "odd" : "even", first), slice);
+    walk_checks(stale_pages);
+  endtask
+
   task automatic finish();
     dut.u_close_ring.finish_report();
     if (dut.u_close_ring.closes(1'b1) < expected_forced)
       fail($sformatf("%0d forced closes, the workload makes at least %0d", dut.u_close_ring.closes(1'b1),
                      expected_forced));
+    if (planned && dut.u_close_ring.closes(1'b1) != model_forced)
+      fail($sformatf("%0d forced closes, the model of the stream makes %0d", dut.u_close_ring.closes(1'b1),
+                     model_forced));
     $display("CHECK close ring bench %s: %0d core cycles, %0d failures", test_name, cycle,
              errors + dut.u_close_ring.failures);
     $finish;
@@ -1110,6 +1576,8 @@ module tpf_close_ring_tb;
       "review_case":  review_case();
       "hot_sixth":    hot_page(6);
       "hot_second":   hot_page(2);
+      "pile_bank":    pile(2, 1'b0);
+      "pile_runs":    pile(2, 1'b1);
       "stress":       begin watchdog_cycles = 60000; stress(3); end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
