@@ -2,18 +2,19 @@
 # The engine from a random two-state start at the grade's clocks, with a monitor on every
 # close from the page table's decision to its ring word, and walks across the closed
 # slots. Each workload runs in its own simulation, one at a time, and the random stress
-# over several seeds. The bad case puts evictions' closes and forced closes under one
-# round robin by slice at each ring bank, so that a slice evicting in every cycle loses
-# bank turns, and the monitor must name the eviction that its close buffer drops. The
-# second bad case lets a slice decide a forced close only with its close buffer empty, so
-# that a page kept open by touches in a busy slice is never closed by force in time. The
-# third closes pages by force only 4,060 behind the count, so that the last page of a pile
-# closed one by one while evictions hold its bank reaches the sequencer 4,096 or more
-# behind and is skipped at the ring.
+# and random piles over several seeds. The bad case puts evictions' closes and forced
+# closes under one round robin by slice at each ring bank, so that a slice evicting in
+# every cycle loses bank turns, and the monitor must name the eviction that its close
+# buffer drops. The second bad case lets a slice decide a forced close only with its close
+# buffer empty, so that a page kept open by touches in a busy slice is never closed by
+# force in time. The third closes pages by force only 4,060 behind the count, so that the
+# last page of a pile closed one by one while evictions hold its bank reaches the
+# sequencer 4,096 or more behind and is skipped at the ring.
 CLOSE_RING_DIR   := $(CHECKS_DIR)/close_ring
 CLOSE_RING_TB    := scripts/close_ring_tb.sv
 CLOSE_RING_RUNS  ?= stride stride_three stride_array review_case hot_sixth hot_second pile_bank pile_runs
 CLOSE_RING_SEEDS ?= 1 2 3
+CLOSE_PILE_SEEDS ?= 1 2 3 4
 CLOSE_RING_CASE  := tests/cases/close_ring_round_robin
 CLOSE_RING_LINE  := ^FAIL close ring: cycle [0-9]+: close dropped before the ring: slice 0 page [0-9a-f]+ position [0-9]+ \(eviction
 CLOSE_BUSY_CASE  := tests/cases/close_ring_busy_slice
@@ -32,10 +33,13 @@ close_ring_logged = mkdir -p $(CLOSE_RING_DIR); $(2) > $(1) 2>&1; status=$$?; \
 
 .PHONY: close-ring close-ring-case close-ring-busy-case close-ring-pile-case
 close-ring: $(addprefix close-ring-,$(CLOSE_RING_RUNS)) $(addprefix close-ring-stress-,$(CLOSE_RING_SEEDS)) \
-  close-ring-case close-ring-busy-case close-ring-pile-case
+  $(addprefix close-ring-pile-search-,$(CLOSE_PILE_SEEDS)) close-ring-case close-ring-busy-case close-ring-pile-case
 
 close-ring-stress-%:
 	@$(call close_ring_logged,$(CLOSE_RING_DIR)/stress_$*.log,$(call close_ring_run,$(CLOSE_RING_DIR)/stress_$*,stress,$*))
+
+close-ring-pile-search-%:
+	@$(call close_ring_logged,$(CLOSE_RING_DIR)/pile_search_$*.log,$(call close_ring_run,$(CLOSE_RING_DIR)/pile_search_$*,pile_search,$*))
 
 close-ring-%:
 	@$(call close_ring_logged,$(CLOSE_RING_DIR)/$*.log,$(call close_ring_run,$(CLOSE_RING_DIR)/$*,$*,1))

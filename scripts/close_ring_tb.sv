@@ -658,6 +658,7 @@ module tpf_close_ring_tb;
   bit        presenting = 1'b0;
   bit [33:0] stale_pages[$];              // pages left to be closed by force
   int        expected_forced = 0;
+  longint    seed_value = 0;
   bit        planned = 1'b0;              // the stream was laid out with the page table model
 
   function automatic void fail(string text);
@@ -1092,7 +1093,7 @@ module tpf_close_ring_tb;
   int        model_forced;                // forced closes decided in every slice
   bit        model_watched[bit [33:0]];   // pile pages
   int        model_watched_done;          // written, skipped or evicted
-  int        model_worst_decided;         // of the pile pages, count minus position
+  int        model_worst_decided;         // of every forced close, count minus position
   int        model_worst_handed;
 
   function automatic void model_reset();
@@ -1206,10 +1207,9 @@ module tpf_close_ring_tb;
     for (int y = 0; y < 4; y++)
       if (model_decided[1][y] >= 0) begin
         int behind = model_count - model_decided[1][y];
-        bit watched = model_watched.exists(model_decided_page[1][y]);
-        if (watched && behind > model_worst_handed)
+        if (behind > model_worst_handed)
           model_worst_handed = behind;
-        if (watched && behind >= SKIP_BEHIND)
+        if (model_watched.exists(model_decided_page[1][y]) && behind >= SKIP_BEHIND)
           model_watched_done++;
         model_register[y] = model_decided[1][y];
         model_register_page[y] = model_decided_page[1][y];
@@ -1245,7 +1245,7 @@ module tpf_close_ring_tb;
         model_decided[0][y] = model_position[y][forced[y]];
         model_decided_page[0][y] = model_page[y][forced[y]];
         model_valid[y][forced[y]] = 1'b0;
-        if (model_watched.exists(model_page[y][forced[y]]) && behind > model_worst_decided)
+        if (behind > model_worst_decided)
           model_worst_decided = behind;
       end
     end
@@ -1522,6 +1522,129 @@ module tpf_close_ring_tb;
     walk_checks(stale_pages);
   endtask
 
+  // WORKLOAD 6: RANDOM PILES ON ONE RING BANK
+  // Rounds of about 4,200 positions in one unbroken stream. In each, one slice opens a
+  // pile of 4 to 12 pages at positions of one parity, and each other slice with
+  // probability 1/3 a pile of twelve at that parity too, which competes for the bank's
+  // turns. The remaining slices churn and, over the last 24 to 80 positions before the
+  // piles go stale, take pages of the pile's parity at random. While a pile page's forced
+  // close waits at the sequencer, most observations evict a page of its bank's parity. In
+  // between they evict other pages, fill, touch, or, when the pile's slice would decide,
+  // evict its own newer pages.
+  function automatic int search_evict(int slice, int parity, bit same);
+    int candidates[$];
+    for (int x = 0; x < 4; x++)
+      if (x != slice && model_evicts_at(x, same ? parity : 1 - parity))
+        candidates.push_back(x);
+    if (candidates.size() == 0)
+      return -1;
+    if (pick(2) == 0)
+      return pile_evict(slice, parity, same);
+    return candidates[pick(candidates.size())];
+  endfunction
+
+  function automatic void search_slot(int slice, int parity);
+    int x = -1;
+    int choice = pick(100);
+    if (choice < 50)
+      x = search_evict(slice, parity, 1'b0);
+    else if (choice < 70) begin
+      for (int y = 0; y < 4; y++)
+        if (x < 0 && !model_full(y))
+          x = y;
+    end else if (choice < 80)
+      x = search_evict(slice, parity, 1'b1);
+    else if (choice < 90)
+      x = pick(4);
+    if (x >= 0)
+      queue_new(x);
+    else
+      queue_touch(pick(100) < 70 ? slice : pick(4), pick(PAGES));
+  endfunction
+
+  task automatic pile_search(int rounds);
+    int worst_decided = -1;
+    int worst_handed = -1;
+    model_reset();
+    for (int round = 0; round < rounds; round++) begin
+      int slice = pick(4);
+      int size = 4 + pick(PAGES - 3);
+      int parity = model_next_position() % 2;
+      int first = model_next_position();
+      int stock = 24 + pick(57);
+      int wanted[4];
+      int churning[$];
+      int piled[$];
+      model_watch_clear();
+      for (int y = 0; y < 4; y++)
+        wanted[y] = y == slice ? size : pick(3) == 0 ? PAGES : 0;
+      if (wanted[0] + wanted[1] + wanted[2] + wanted[3] == size + 3 * PAGES)
+        wanted[(slice + 1 + pick(3)) % 4] = 0;
+      for (int y = 0; y < 4; y++)
+        if (wanted[y] == 0)
+          churning.push_back(y);
+        else
+          piled.push_back(y);
+
+      // piles at one parity, churn between
+      while (piled.size() > 0) begin
+        if (model_next_position() % 2 == parity) begin
+          int k = pick(piled.size());
+          bit [33:0] page = new_page(piled[k]);
+          model_watched[page] = 1'b1;
+          queue_step(piled[k], page);
+          if (--wanted[piled[k]] == 0)
+            piled.delete(k);
+        end else
+          queue_new(churning[pick(churning.size())]);
+      end
+
+      // churn, then pages of the parity at random in the churning slices, the other
+      // parity's mostly into the first
+      while (model_next_position() < first + model_distance - stock)
+        queue_new(churning[pick(churning.size())]);
+      while (model_next_position() < first + model_distance) begin
+        int y = churning[pick(churning.size())];
+        if (churning.size() > 1 && model_next_position() % 2 == parity)
+          y = churning[1 + pick(churning.size() - 1)];
+        else if (churning.size() > 1 && pick(4) > 0)
+          y = churning[0];
+        queue_new(y);
+      end
+
+      // the piles go stale and close
+      while (model_piles_open()) begin
+        int bank = model_waiting_bank(slice);
+        int x = -1;
+        for (int y = 0; y < 4; y++)
+          if (bank < 0)
+            bank = model_waiting_bank(y);
+        if (bank >= 0 && pick(100) < 85)
+          x = search_evict(slice, bank, 1'b1);
+        if (x >= 0)
+          queue_new(x);
+        else if (model_deciding(slice) && model_evicts_own(slice) && pick(2) == 0)
+          queue_new(slice);
+        else
+          search_slot(slice, parity);
+      end
+      $display("CHECK close ring pile search seed %0d round %0d: %0d pages of slice %0d and %0d other piles of %0d at %s positions from %0d, the worst forced close %0d behind the count at the decision and %0d at the sequencer in the model",
+               seed_value, round, size, slice, 3 - churning.size(), PAGES, parity ? "odd" : "even", first,
+               model_worst_decided, model_worst_handed);
+      if (model_worst_decided > worst_decided)
+        worst_decided = model_worst_decided;
+      if (model_worst_handed > worst_handed)
+        worst_handed = model_worst_handed;
+    end
+    settle();
+    if (dut.u_close_ring.worst_forced_decided() != worst_decided || dut.u_close_ring.worst_forced_handed() != worst_handed)
+      fail($sformatf("the worst forced close was %0d behind the count at the decision and %0d at the sequencer, the model of the stream gives %0d and %0d",
+                     dut.u_close_ring.worst_forced_decided(), dut.u_close_ring.worst_forced_handed(), worst_decided,
+                     worst_handed));
+    $display("CHECK close ring pile search seed %0d: %0d rounds, the worst forced close %0d behind the count at the decision and %0d at the sequencer",
+             seed_value, rounds, dut.u_close_ring.worst_forced_decided(), dut.u_close_ring.worst_forced_handed());
+  endtask
+
   task automatic finish();
     dut.u_close_ring.finish_report();
     if (dut.u_close_ring.closes(1'b1) < expected_forced)
@@ -1543,8 +1666,10 @@ module tpf_close_ring_tb;
       core_period = text.atoreal();
     if ($value$plusargs("hclk_period_ns=%s", text))
       ahb_period = text.atoreal();
-    if ($value$plusargs("seed=%d", seed))
+    if ($value$plusargs("seed=%d", seed)) begin
       random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) << 1);
+      seed_value = seed;
+    end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
     // A random start state can trip the design's assertions before the resets act.
@@ -1578,6 +1703,7 @@ module tpf_close_ring_tb;
       "hot_second":   hot_page(2);
       "pile_bank":    pile(2, 1'b0);
       "pile_runs":    pile(2, 1'b1);
+      "pile_search":  pile_search(2);
       "stress":       begin watchdog_cycles = 60000; stress(3); end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
