@@ -1645,6 +1645,79 @@ module tpf_close_ring_tb;
              seed_value, rounds, dut.u_close_ring.worst_forced_decided(), dut.u_close_ring.worst_forced_handed());
   endtask
 
+  // WORKLOAD 7: A PILE WHOSE FORCED CLOSES ALTERNATE BETWEEN THE BANKS
+  // Twelve pages of one slice at consecutive positions, put into entries by junk pages so
+  // that the oldest is closed alone and the others then alternate between the banks, the
+  // second oldest last. One other slice keeps pages at the pile's parity, one at the other
+  // parity, and the third starts with the pile's parity. While a forced close waits, each
+  // observation evicts a page of its bank's parity: from the keeper of that parity when
+  // the new page takes the same parity, else from the third slice, which so turns over to
+  // the other parity in time for the next close. Other observations go to the keeper of
+  // their own parity and change nothing.
+  task automatic pile_mixed(int slice);
+    int        others[3];
+    int        keeper[2];
+    int        turning;
+    int        order[PAGES];
+    bit [33:0] junk[PAGES];
+    bit [33:0] page;
+    int        parity;
+    int        first;
+    int        count = 0;
+    for (int y = 0; y < 4; y++)
+      if (y != slice)
+        others[count++] = y;
+    model_reset();
+
+    // junk pages, LRU order so that the pile takes entries 10, 11, 1, 0, 3, 2 and so on
+    order = '{10, 11, 1, 0, 3, 2, 5, 4, 7, 6, 9, 8};
+    for (int i = 0; i < PAGES; i++) begin
+      junk[i] = new_page(slice);
+      queue_step(slice, junk[i]);
+    end
+    foreach (order[i])
+      queue_step(slice, junk[order[i]]);
+    parity = model_next_position() % 2;
+    first = model_next_position();
+    for (int i = 0; i < PAGES; i++) begin
+      page = new_page(slice);
+      stale_pages.push_back(page);
+      model_watched[page] = 1'b1;
+      queue_step(slice, page);
+    end
+    expected_forced = PAGES;
+
+    // keepers and the turning slice
+    keeper[parity] = others[0];
+    keeper[1 - parity] = others[1];
+    turning = others[2];
+    while (model_next_position() < first + model_distance - 3) begin
+      int now = model_next_position() % 2;
+      queue_new(now != parity || (model_next_position() / 2) % 2 ? keeper[now] : turning);
+    end
+
+    while (model_piles_open()) begin
+      int now = model_next_position() % 2;
+      int bank = model_waiting_bank(slice);
+      int x = -1;
+      if (bank >= 0 && now == bank && model_evicts_at(keeper[bank], bank))
+        x = keeper[bank];
+      else if (bank >= 0 && model_evicts_at(turning, bank))
+        x = turning;
+      else if (bank < 0 && model_evicts_at(keeper[now], now))
+        x = keeper[now];
+      for (int y = 0; y < 3; y++)
+        if (x < 0 && model_full(others[y]) && !model_evicts_at(others[y], bank))
+          x = others[y];
+      if (x >= 0)
+        queue_new(x);
+      else
+        queue_touch(slice, 0);
+    end
+    settle();
+    pile_report($sformatf("at positions %0d to %0d", first, first + PAGES - 1), slice);
+  endtask
+
   task automatic finish();
     dut.u_close_ring.finish_report();
     if (dut.u_close_ring.closes(1'b1) < expected_forced)
@@ -1704,6 +1777,7 @@ module tpf_close_ring_tb;
       "pile_bank":    pile(2, 1'b0);
       "pile_runs":    pile(2, 1'b1);
       "pile_search":  pile_search(2);
+      "pile_mixed":   pile_mixed(2);
       "stress":       begin watchdog_cycles = 60000; stress(3); end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
