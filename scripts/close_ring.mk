@@ -9,7 +9,9 @@
 # buffer empty, so that a page kept open by touches in a busy slice is never closed by
 # force in time. The third closes pages by force only 4,060 behind the count, so that the
 # last page of a pile closed one by one while evictions hold its bank reaches the
-# sequencer 4,096 or more behind and is skipped at the ring.
+# sequencer 4,096 or more behind and is skipped at the ring. pile_mixed, a pile on
+# alternating banks, runs alone (make close-ring-pile_mixed): it skips two forced closes,
+# a listed miss.
 CLOSE_RING_DIR   := $(CHECKS_DIR)/close_ring
 CLOSE_RING_TB    := scripts/close_ring_tb.sv
 CLOSE_RING_RUNS  ?= stride stride_three stride_array review_case hot_sixth hot_second pile_bank pile_runs
