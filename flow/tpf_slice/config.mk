@@ -61,11 +61,14 @@ export OUTPUT_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # Timing is repaired in POST_CTS_TCL, once the SRAMs are on the tree and the
 # port budgets have been read again against its mean arrival. The skew bound
 # keeps the registers at the ports near that mean, and the slew aim keeps the
-# clock pins under their typical-corner limit.
+# clock pins under their typical-corner limit. Leaves drive clusters of up to 30
+# sinks within 60 um and may be BUFx6f, whose internal power is about half of a
+# BUFx12f's: the leaves on the free-running branches toggle every cycle.
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS        = -buf_list BUFx12f_ASAP7_75t_R -root_buf BUFx16f_ASAP7_75t_R -max_skew 40 -max_slew 50
+export CTS_ARGS        = -buf_list "BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R" -root_buf BUFx16f_ASAP7_75t_R -max_skew 40 -max_slew 50 \
+                         -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60
 export SRAM_CELLS      = fakeram*
 export SRAM_CLOCK_PIN  = clk
 export CONSTRAINTS_SDC = $(STAGE_RESULTS)/1_2_yosys.sdc
