@@ -12,7 +12,7 @@ speed grade's request against the statement of work, the constraints and the bui
 to P6 come from release 1.3's power work, found by its checks and runs as it was built.
 Rows D1 to D5 come from a review of the rectangular derivative's request against the
 statement of work, the top's scripts and constraints, and the build of release 1.3. Rows C1 to
-C3 come from the clock-domain crossing matrix, run on the RTL of both grades, rows V1 to V7
+C3 come from the clock-domain crossing matrix, run on the RTL of both grades, rows V1 to V8
 from checks of the RTL against the specification (V1 to V4 from release 1.5's directed
 tests and mutant checks), and rows W1 to W7 from the reviews of release 1.5's and 1.6's
 requests.
@@ -169,15 +169,19 @@ requests.
        skipped and a stale word would read as current.
      - major
      - A forced close may go in a cycle whose observation touches the page, carrying the
-       record with the touch applied.
-     - ``make model`` (history), ``+test=ring_wrap``
+       record with the touch applied, and while the slice's close buffer holds only an
+       eviction's close that leaves in that cycle, so a slice that evicts in every other
+       cycle still closes the page by force.
+     - ``make model`` (history), ``+test=ring_wrap``, ``make close-ring`` (``hot_sixth``,
+       ``hot_second``)
    * - M2
      - With forced closes of other slices on one ring bank, a slice evicting every cycle
        could fill its close buffer of four.
      - major
-     - A forced close goes only while the slice's close buffer is empty and the
-       sequencer's forced close register is free; the RTL asserts that the buffer never
-       overflows.
+     - A forced close goes only while the slice's close buffer is empty or holds only an
+       eviction's close that leaves in that cycle, and the sequencer's forced close
+       register is free, so it always joins an empty buffer; the RTL asserts that the
+       buffer never overflows.
      - ``+test=contention``, the RTL assertion in every run
    * - M3
      - A lookup that starts one cycle after a close update on its set reads the old index
@@ -472,9 +476,10 @@ requests.
        close in a register of its own, apart from the evictions' closes, and each bank
        writes evictions' closes first and forced closes after them, each round robin by
        slice. A slice decides a forced close only while that register is empty
-       (``close_forced_ready``). At most one eviction is made a cycle in the whole engine,
-       so evictions' closes are written as they arrive, and no close waits behind a forced
-       one.
+       (``close_forced_ready``) and its close buffer is empty or holds only an eviction's
+       close that leaves in that cycle (row M1). At most one eviction is made a cycle in
+       the whole engine, so evictions' closes are written as they arrive, and no close
+       waits behind a forced one.
      - ``make close-ring``
    * - V5
      - ``tpf_top`` did not pass ``REPLAY_STREAMS`` to its slices, so every slice kept its
@@ -507,6 +512,19 @@ requests.
      - ``pf_valid`` is the register gated with the core reset synchronizer's output, which
        falls without a clock edge, as ``obs_ready`` and ``fb_ready`` are.
      - sign-off's bench, ``make pf-reset``
+   * - V8
+     - Twelve stale pages of one slice at consecutive positions are closed by force one after
+       another, alternately on the two ring banks, each once the sequencer has written the
+       one before. The other slices evict pages of each parity in turn, so that every
+       close's bank is taken by evictions' closes while it waits, about 28 cycles a close.
+       The last two reach the sequencer 4,123 and 4,136 behind the count and are skipped at
+       the ring, on release 1.6's RTL as on release 1.7's.
+     - major
+     - None yet. Evictions' closes must keep their bank turns, so a bound needs the forced
+       closes of one slice to wait side by side at the sequencer, or a slice that knows which
+       bank is free, and each is a change of the sequencer's storage or of the slice links.
+       The case stays a listed miss.
+     - ``make close-ring-pile_mixed`` (listed miss)
    * - W1
      - Sign-off's bench may not reach inside the design and has at most twelve runs, so a
        transfer in flight and a clock gate's activity cannot be judged there.

@@ -192,14 +192,16 @@ offsets in first-touch order and the line count (1 to 10).
   entry's ring position two cycles later.
 * A page that opens with ``obs_miss`` 1 is a trigger candidate and makes a coarse lookup.
 * A page whose position is 3,840 or more behind the reservation count (``pos_count`` minus
-  position, modulo 2^16) is closed by force, at most one every two cycles, in a cycle with
-  no eviction. The close is decided in one cycle, which frees the entry, and joins the close
-  buffer in the next. It is decided only when the buffer is empty and the sequencer holds
-  no forced close of the slice (``close_forced_ready`` high), so it passes straight on. An
-  observation that touches the page in the deciding cycle does not hold the
-  close back: the close carries the record with the touch applied, and the page's next
-  observation opens it again. This bounds how long a position can stay unwritten, and no
-  close is ever skipped at the ring.
+  position, modulo 2^16) is closed by force, in a cycle with no eviction. The close is
+  decided in one cycle, which frees the entry, and joins the close buffer in the next. It is
+  decided only while no forced close of the slice is on its way (decided in the cycle
+  before, at the head of the buffer, or held by the sequencer with ``close_forced_ready``
+  low), and while the buffer is empty or holds only an eviction's close that leaves in
+  that cycle. The forced close therefore joins an empty buffer and passes straight on. An
+  observation that touches the page in the deciding cycle does not hold the close back:
+  the close carries the record with the touch applied, and the page's next observation
+  opens it again. This bounds how long a position can stay unwritten (Forced close timing
+  below).
 
 Closing a page sends its page, position and line count to the sequencer on ``close_``,
 marked as forced or not, and queues a close update for the index and record banks. The ring
@@ -222,6 +224,35 @@ four closes. These depths follow from the evictions' rate.
 
 A forced close waits in its register while evictions' closes take its bank, and its slice
 decides no further forced close until it is written.
+
+Forced close timing
+~~~~~~~~~~~~~~~~~~~
+
+Positions advance only with opens, one a cycle at most, so the time that a page due for a
+forced close waits is counted in opens. For a page that is the only one of its slice due,
+the links' worst case gives the following.
+
+* The page is seen as due two cycles after it is 3,840 behind, since ``pos_count`` and the
+  page's distance are both registered in the slice.
+* From then on, the first cycle in which the slice makes no eviction decides the close. The
+  slice's close buffer then holds at most the eviction's close that leaves in that cycle
+  (the depths above), and no forced close of the slice is on its way.
+* Twelve evictions in a row, with no other observation of the slice between them, close
+  every page that the slice held, the due page among them. At most eleven evictions, each
+  an open, therefore come before the decision.
+* The close reaches the sequencer two cycles after the decision, and the ``C - q`` rule is
+  applied there.
+
+Its close therefore reaches the sequencer at most 3,840 + 2 + 11 + 1 + 2 = 3,856 positions
+behind the count, and is written. Pages of one slice that are due together are closed one
+after another, each once the sequencer has written the one before. Each adds its decision,
+its two cycles to the sequencer and its wait in the register, in which every cycle that an
+eviction's close takes from its bank is an open, and the slice's evictions before the next
+decision. While the due pages are all on one bank, only evictions of pages of that bank's
+parity hold it, and the other slices hold at most 36 of those. Once they alternate between
+the banks, evictions of pages of each parity in turn can hold every close's bank, and no
+bound below 4,096 holds: twelve such pages, with the other slices evicting to that pattern,
+bring the last closes to the sequencer more than 4,096 behind, where they are skipped.
 
 History ring and positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,6 +808,10 @@ Where requests meet
      - round robin by slice; the others wait in the sequencer's trigger registers
    * - a forced close and an eviction in one slice and cycle
      - the eviction goes first
+   * - a page due for a forced close while an eviction's close leaves the slice's close
+       buffer
+     - the forced close is decided in that cycle and joins the buffer once the eviction's
+       close has left
    * - a record load with a line waiting in the ``rpl_`` flop
      - the flop's line goes first, then the new record's first line
    * - two streams with one line

@@ -151,10 +151,11 @@ Findings
 #. The interface did not bound the close buffer. A slice drains one close a cycle and can
    evict one page a cycle, so a cycle sketch (not model-checked) with six forced closes of
    other slices on one bank took slice 0's buffer to seven. Without forced closes it never
-   held more than two. The interface sends a forced close only while the slice's buffer is
-   empty, keeps it apart from evictions' closes at the sequencer, and writes evictions'
-   closes first at each bank (Page table), so the buffer holds two at most. The RTL asserts
-   that it never overflows.
+   held more than two. The interface decides a forced close only while the slice's buffer
+   is empty or holds only an eviction's close that leaves in that cycle, so the forced
+   close joins an empty buffer, keeps it apart from evictions' closes at the sequencer,
+   and writes evictions' closes first at each bank (Page table), so the buffer holds two
+   at most. The RTL asserts that it never overflows.
 #. Walkers among themselves on the ring banks had no rule. The interface now orders each
    bank as zero sweep, close write, a new trigger's read of *P* and *P* + 1, then walkers,
    lowest first.

@@ -765,6 +765,12 @@ voltage was left alone. Each configuration holds its level's figure as a sign-of
 ``make power-target`` holds the engine's standard-cell power at least 20% below release
 1.2's (``runs/power_1v2.csv``).
 
+The goals leave about 0.2% of margin, and release 1.7's first layout of the mended slice put
+18 more leaf buffers on free-running branches than release 1.6's, 0.09 mW more a slice. The
+slice's tree therefore takes BUFx6f as well as BUFx12f at its leaves, in
+clusters of up to 30 sinks within 60 um. The leaves on free-running branches switch every
+cycle, and a BUFx6f draws about half of a BUFx12f's internal power there.
+
 Not done
 ~~~~~~~~
 

@@ -592,12 +592,13 @@ The checks have limits, which we note here:
   are not judged.
 - The coarse lookup check and the counter check rest on presets, not on states that the
   bench reaches.
-- No run of the bench reaches a slice that holds one close while its close link is not
-  ready and a page of it is stale, the state in which mutant 8 decides early. The
-  ``review_case`` run of ``make close-ring`` below builds the traffic that reached it at
-  the top on release 1.5's RTL. What the ports then show depends on the cycle in which
-  the sequencer takes the held close, which the specification does not give at the slice
-  link, so the state is checked at the slice's pins instead.
+- No run of the bench reaches a slice that holds an eviction's close while its close
+  link is not ready and a page of it is stale, one of the states in which mutant 8
+  decides early. Sign-off's ``ring_wrap`` run catches the mutant in release 1.7's draw,
+  in which it also decides with a forced close at the head of the buffer. What the ports
+  show in the first state depends on the cycle in which the sequencer takes the held
+  close, which the specification does not give at the slice link, so that state is
+  checked at the slice's pins.
 - In four states, without a random start, mutant 97 also drives ``pf_valid`` unknown in
   every run and mutant 100 in ``contention``, from queue entries that were never written.
   Sign-off's two-state bench does not see that.
@@ -608,12 +609,12 @@ then every killed case on its patched copy, each of which must fail with the lin
 ``GRADE=1ghz``, whose design descriptions give the 1 GHz clock. CI runs it in the 1 GHz
 grade's function lane.
 
-Release 1.6 changed the lines of three patches, which were made again on the new RTL. In
-slice mutant 8 the close room condition is now an empty buffer and a free forced close
-register at the sequencer, and the mutant replaces the buffer's term,
-``!buffer_occupied[0]``, with ``1'b1``, as it replaced the buffer's term of release 1.5's
-condition. In top mutants 12 and 93 the slices' parameter list gains the mutant's
-parameter. The slice stimulus drives the new ``close_forced_ready`` input high.
+Patches follow the RTL's lines and are made again when it changes. In slice mutant 8 the
+close room condition is a free forced close register at the sequencer and a close buffer
+that is empty or holds only an eviction's close that leaves, and the mutant replaces the
+buffer's empty term, ``!buffer_occupied[0]``, with ``1'b1``, which is sign-off's draw of
+release 1.7's RTL. In top mutants 12 and 93 the slices' parameter list carries the
+mutant's parameter. The slice stimulus drives ``close_forced_ready`` high.
 
 Sign-off judges only from its bench, so its figures still count the mutants that project
 checks kill as survivors (the table above, from release 1.5's run). Before that run,
@@ -661,14 +662,46 @@ close buffer and the most closes that each slice had waiting at the sequencer.
    * - ``review_case``
      - review row V4: slice 1 evicts twelve pages in twelve cycles while slice 2's pages are
        closed by force, all on one bank
+   * - ``hot_sixth``
+     - review row M1: one page X of slice 0 touched after every five new pages of slice 0,
+       one observation a cycle and every one a hit, to 4,160 new pages. X must be closed by
+       force from 3,840 to 4,095 behind the count, its ring word written, opened again at
+       its next touch, and the pages opened counter must rise by the new pages and X's
+       reopenings
+   * - ``hot_second``
+     - as ``hot_sixth``, with X touched after every new page
+   * - ``pile_bank``
+     - twelve pages of slice 2 at even positions two apart go stale together and are closed
+       by force one after another, while the other slices evict pages of even positions in
+       every cycle in which one of them waits. A model of the page tables in the bench lays
+       out the stream cycle by cycle, and the measured distances must equal the model's
+   * - ``pile_runs``
+     - as ``pile_bank``, with slice 2 touching its stale pages and evicting its own newer
+       pages in the cycles in which it would decide
+   * - ``pile_search``
+     - piles of 4 to 12 pages of one parity, now and then full piles of that parity in other
+       slices, and a random mix of evictions that hold the waiting close's bank, other
+       evictions, fills, touches and the pile slice's own evictions; seeds 1 to 4
    * - ``stress``
      - three rounds of about 4,000 opens, each with a random set of idle slices holding 1 to 12
        pages while the others evict at 70 to 100% of cycles, with touches and misses that
        start walks; seeds 1, 2 and 3
 
-The bad case ``tests/cases/close_ring_round_robin`` puts evictions' closes and forced closes
-under one round robin by slice at each bank. In ``stride`` slice 0 then loses bank turns, and
-the monitor must report its dropped evictions. One grade takes about 90 seconds.
+Every run prints the worst distance behind the count of a forced close at its decision, at
+the sequencer and at its ring write. ``pile_mixed`` runs alone (``make
+close-ring-pile_mixed``), in ``make signoff`` under its rows in ``signoff/pending``: twelve
+pages of slice 2 at consecutive positions, so that their forced closes alternate between
+the banks, while one other slice keeps pages of even positions, one of odd positions and
+the third turns from one to the other in time for each close.
+
+There are three bad cases. ``tests/cases/close_ring_round_robin`` puts evictions' closes and
+forced closes under one round robin by slice at each bank; in ``stride`` slice 0 then loses
+bank turns, and the monitor must report its dropped evictions.
+``tests/cases/close_ring_busy_slice`` puts back release 1.6's close room condition (an empty
+buffer), and ``hot_sixth`` must report X still open 4,1xx behind the count.
+``tests/cases/close_ring_pile_late`` closes pages by force only 4,060 behind the count, and
+``pile_bank`` must report a forced close skipped at the ring. One grade takes about 30
+seconds with four jobs.
 
 The results were the same at both grades:
 
@@ -677,10 +710,16 @@ The results were the same at both grades:
 
    * - RTL
      - result
-   * - release 1.6
-     - every run passes; peak slice buffer occupancy 1 of 4, at most one close of a slice
-       waiting at the sequencer, worst decision to ring write 4 cycles and worst wait at
-       the sequencer 3 cycles (``stress``)
+   * - release 1.7
+     - every run of ``make close-ring`` passes. The worst forced close was decided 3,844 and
+       3,841 behind the count in ``hot_sixth`` and ``hot_second``, 3,949 in ``pile_bank``,
+       3,967 in ``pile_runs`` and at most 3,883 in ``pile_search``, and reached the sequencer
+       two cycles later. ``pile_mixed`` fails: two forced closes reach the sequencer 4,123
+       and 4,136 behind the count and are skipped at the ring
+   * - release 1.6 (801d5d1)
+     - ``hot_sixth`` and ``hot_second`` fail: X is never closed by force during the stream
+       and is still open 4,159 and 4,160 behind the count, and ``pile_runs`` leaves two pages
+       of the pile open. ``pile_mixed`` fails as on release 1.7. The other runs pass
    * - release 1.5 (3e20c8d)
      - ``stride`` drops 4 of slice 0's evictions and ``review_case`` one of slice 1's; the
        slice buffers reach 4 of 4. ``stride_three``, ``stride_array`` and ``stress`` pass, so
