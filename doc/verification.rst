@@ -1148,15 +1148,19 @@ The table gives every run that differs from release 1.2, and why.
        timing from there.
    * - ``ring_wrap``
      - the record alone
-     - A slice decides a forced close only with its close buffer empty and the sequencer's
-       forced close register free, so slice 0's forced closes leave at other edges.
+     - A slice decides a forced close only while the sequencer's forced close register is
+       free and its close buffer is empty or holds only an eviction's close that leaves, so
+       slice 0's forced closes leave at other edges.
 
 Release 1.6's records, ``runs/release_1v6_transcripts_850.sha1`` and
 ``runs/release_1v6_transcripts_1ghz.sha1``, are written by ``make port-transcripts-record``
 from the release's RTL and bench, and ``PORT_AGAINST`` names them. Release 1.5's records stay
 for reference. Every slice transcript differs from them, because the slice's added ports are
 recorded, and every top transcript because of ``pf_valid`` at the first edge. Both grades
-pass with every bad case rejected (12 runs each).
+pass with every bad case rejected (12 runs each). Release 1.7's RTL gives transcripts equal
+to release 1.6's records in all twelve runs of both grades, since no run of the bench makes
+a slice evict in every other cycle while a page of it is due, so ``PORT_AGAINST`` still
+names them.
 
 .. list-table:: Bad cases of release 1.6's rules
    :header-rows: 1
