@@ -401,3 +401,47 @@ and fix.
      -
      -
      - ``release_1v6.rst``
+   * - release 1.7's first layout at e44f362, every level signed off in part
+     - all
+     - every check run passes; the slice's clock tree at 0.79 mW puts the tops over their
+       power goals (69.55 and 82.16 mW from the parts)
+     - +30.9 (1 GHz top)
+     - 0
+     - +6.4 (850 MHz top)
+     - 0
+     - 0
+     - 3,619.1 (850 MHz slice)
+     - ``release_1v7.rst``
+   * - release 1.7's slice clock tree, three settings from the first layout's placement
+     - tpf_slice
+     - power alone; BUFx6f leaves with clusters of 30 sinks within 60 um give 13.46 mW
+       against 13.64 mW
+     - +139.4 (flow)
+     -
+     - +10.5 (flow)
+     - 0
+     -
+     - 3,585.2
+     - ``release_1v7.rst``
+   * - release 1.7's build at e5e97b6, every level signed off in part with --record
+     - all
+     - every check run passes; flat timing, targets and hand-off pass; release 1.7's view
+       records written from this build
+     - +40.5 (1 GHz slice)
+     - 0
+     - +1.4 (rectangle top)
+     - 0
+     - 0
+     -
+     - ``release_1v7.rst``
+   * - release 1.7, make signoff --release in a fresh clone of b98b10c
+     - all
+     - all five levels SIGNOFF PASS; every own check passes but the listed miss
+       close_ring_pile_mixed (pending), so both L lanes end open and the rectangle passes
+     - +40.5 (1 GHz slice)
+     - 0
+     - +1.4 (rectangle top)
+     - 0
+     - 0
+     -
+     - ``release_1v7.rst``
