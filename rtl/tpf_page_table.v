@@ -44,7 +44,7 @@ module tpf_page_table (
 
   localparam ENTRIES = 12;
   localparam [3:0] OLDEST = 4'd11;
-  localparam [15:0] FORCE_DISTANCE = 16'd3840;
+  localparam [15:0] FORCE_DISTANCE = 16'd2048;
 
   // SLICE INPUT REGISTER
   reg        obs_valid_q;
@@ -71,8 +71,9 @@ module tpf_page_table (
   end
 
   // POSITION INPUT REGISTER
-  // The reservation count is registered too. A forced close then comes a few cycles
-  // later, well inside the 256 positions left before the sequencer would skip the ring write.
+  // The reservation count is registered too, which delays a forced close by one cycle. The
+  // forced close distance of 2,048 leaves room for that and for the worst wait of a page
+  // due together with the others of its slice before the ring would skip the write.
   reg        pos_valid_q;
   reg [3:0]  pos_entry_q;
   reg [15:0] pos_position_q;
@@ -97,7 +98,7 @@ module tpf_page_table (
   // ENTRIES
   reg  [ENTRIES-1:0] valid_q;
   reg  [ENTRIES-1:0] known_q;          // ring position has arrived
-  reg  [ENTRIES-1:0] stale_q;          // position 3,840 or more behind the count
+  reg  [ENTRIES-1:0] stale_q;          // position 2,048 or more behind the count
   wire [33:0]        entry_page     [0:ENTRIES-1];
   wire [15:0]        entry_position [0:ENTRIES-1];
   wire [59:0]        entry_offsets  [0:ENTRIES-1];
