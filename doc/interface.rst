@@ -191,7 +191,7 @@ offsets in first-touch order and the line count (1 to 10).
   line as offset 0 with count 1. The slice sends ``open`` to the sequencer and receives the
   entry's ring position two cycles later.
 * A page that opens with ``obs_miss`` 1 is a trigger candidate and makes a coarse lookup.
-* A page whose position is 3,840 or more behind the reservation count (``pos_count`` minus
+* A page whose position is 2,048 or more behind the reservation count (``pos_count`` minus
   position, modulo 2^16) is closed by force, in a cycle with no eviction. The close is
   decided in one cycle, which frees the entry, and joins the close buffer in the next. It is
   decided only while no forced close of the slice is on its way (decided in the cycle
@@ -200,8 +200,8 @@ offsets in first-touch order and the line count (1 to 10).
   that cycle. The forced close therefore joins an empty buffer and passes straight on. An
   observation that touches the page in the deciding cycle does not hold the close back:
   the close carries the record with the touch applied, and the page's next observation
-  opens it again. This bounds how long a position can stay unwritten (Forced close timing
-  below).
+  opens it again. This bounds how long a position can stay unwritten, and no close is ever
+  skipped at the ring (Forced close timing below).
 
 Closing a page sends its page, position and line count to the sequencer on ``close_``,
 marked as forced or not, and queues a close update for the index and record banks. The ring
@@ -228,31 +228,40 @@ decides no further forced close until it is written.
 Forced close timing
 ~~~~~~~~~~~~~~~~~~~
 
-Positions advance only with opens, one a cycle at most, so the time that a page due for a
-forced close waits is counted in opens. For a page that is the only one of its slice due,
-the links' worst case gives the following.
+The intake sends one training observation a cycle, which opens one page at most, so the
+count advances by one a cycle at most and a bound in cycles bounds the positions too. Take a
+page at position *q* and the cycle *t* in which ``C - q`` reaches 2,048. The bound below
+follows from the links' worst case.
 
-* The page is seen as due two cycles after it is 3,840 behind, since ``pos_count`` and the
-  page's distance are both registered in the slice.
-* From then on, the first cycle in which the slice makes no eviction decides the close. The
-  slice's close buffer then holds at most the eviction's close that leaves in that cycle
-  (the depths above), and no forced close of the slice is on its way.
-* Twelve evictions in a row, with no other observation of the slice between them, close
-  every page that the slice held, the due page among them. At most eleven evictions, each
-  an open, therefore come before the decision.
-* The close reaches the sequencer two cycles after the decision, and the ``C - q`` rule is
-  applied there.
+* The page is seen as due at *t* + 2, since ``pos_count`` and the page's distance are both
+  registered in the slice.
+* A forced close decided in cycle *d* joins the slice's close buffer at *d* + 1, reaches
+  the sequencer at *d* + 2 and is written at *d* + 3 at the earliest. Each cycle that it
+  then waits is taken on its bank by an eviction's close or by another slice's forced
+  close, and the round robin lets three of those go first at most.
+* An eviction's close is written two cycles after its eviction. The closes written in a
+  wait of *w* cycles are therefore of pages of the bank's parity that the four page tables
+  held two cycles before the wait began (48 at most), or that were opened since. Positions
+  alternate in parity, so at most (*w* + 1)/2 of those opens add such a page, rounded down.
+  From *w* <= 48 + (*w* + 1)/2 + 3, a forced close waits 103 cycles at most and is written
+  at most 106 cycles after its decision.
+* After that write, the slice decides its next forced close in its first cycle without an
+  eviction of its own. Its close buffer then holds at most an eviction's close that leaves
+  in that cycle (the depths above). Twelve evictions in a row, with no other observation of
+  the slice between them, close every page that the slice held, the due page among them, so
+  at most eleven come first. Two decisions of one slice are thus at most 118 cycles apart.
+* A page opened after *t* + 2 is due at least 2,048 opens later than the page. The closes
+  that the slice decides ahead of the page are of the eleven other pages that it held at
+  *t* + 2, and of one decided earlier that is still on its way.
 
-Its close therefore reaches the sequencer at most 3,840 + 2 + 11 + 1 + 2 = 3,856 positions
-behind the count, and is written. Pages of one slice that are due together are closed one
-after another, each once the sequencer has written the one before. Each adds its decision,
-its two cycles to the sequencer and its wait in the register, in which every cycle that an
-eviction's close takes from its bank is an open, and the slice's evictions before the next
-decision. While the due pages are all on one bank, only evictions of pages of that bank's
-parity hold it, and the other slices hold at most 36 of those. Once they alternate between
-the banks, evictions of pages of each parity in turn can hold every close's bank, and no
-bound below 4,096 holds: twelve such pages, with the other slices evicting to that pattern,
-bring the last closes to the sequencer more than 4,096 behind, where they are skipped.
+The page's close is then decided at most 107 + 12 + 11 x 118 = 1,417 cycles after *t* and
+written at most 1,523 cycles after *t*, at most 2,048 + 1,523 = 3,571 positions behind the
+count. A due page that is evicted first is written two cycles after its eviction, within
+the same bound, and a page evicted before it is due is written at most 2,049 behind. The bound
+holds for pages due together on one bank or on alternating banks and for piles in several
+slices at once, since each wait counts the evictions of every slice and the forced closes
+of the others. No close reaches the sequencer 4,096 or more behind the count, so none is
+skipped at the ring.
 
 History ring and positions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

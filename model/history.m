@@ -4,8 +4,9 @@
 -- with one page-table entry each, three pages (0 and 2 homed on slice 0, 1 on
 -- slice 1), a ring of four slots with the lap bit at position bit 2, a
 -- reservation count modulo two laps and one walker with a budget of two. The
--- forced-close age keeps one position of margin below the ring size, as 3,840
--- keeps 256 below 4,096.
+-- forced-close age keeps one position of margin below the ring size. The design
+-- keeps 2,048 below 4,096, which covers the worst wait of a pile of forced
+-- closes on the close path.
 
 const
   SLICES: 2;
