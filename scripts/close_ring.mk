@@ -2,19 +2,19 @@
 # The engine from a random two-state start at the grade's clocks, with a monitor on every
 # close from the page table's decision to its ring word, and walks across the closed
 # slots. Each workload runs in its own simulation, one at a time, and the random stress
-# and random piles over several seeds. The bad case puts evictions' closes and forced
+# and random piles over several seeds. The bad cases put evictions' closes and forced
 # closes under one round robin by slice at each ring bank, so that a slice evicting in
-# every cycle loses bank turns, and the monitor must name the eviction that its close
-# buffer drops. The second bad case lets a slice decide a forced close only with its close
-# buffer empty, so that a page kept open by touches in a busy slice is never closed by
-# force in time. The third closes pages by force only 4,060 behind the count, so that the
-# last page of a pile closed one by one while evictions hold its bank reaches the
-# sequencer 4,096 or more behind and is skipped at the ring. pile_mixed, a pile on
-# alternating banks, runs alone (make close-ring-pile_mixed): it skips two forced closes,
-# a listed miss.
+# every cycle loses bank turns and the monitor must name the eviction that its close
+# buffer drops; let a slice decide a forced close only with its close buffer empty, so
+# that a page kept open by touches in a busy slice is not closed by force in time; and
+# close pages by force only 4,060 behind the count, or 3,840 as release 1.7 did, so that
+# piles closed one by one while evictions hold their banks reach the sequencer 4,096 or
+# more behind and are skipped at the ring, and a walk a lap later sends the older word
+# left in a skipped close's slot.
 CLOSE_RING_DIR   := $(CHECKS_DIR)/close_ring
 CLOSE_RING_TB    := scripts/close_ring_tb.sv
-CLOSE_RING_RUNS  ?= stride stride_three stride_array review_case hot_sixth hot_second pile_bank pile_runs
+CLOSE_RING_RUNS  ?= stride stride_three stride_array review_case hot_sixth hot_second pile_bank pile_runs \
+                    pile_mixed pile_walk
 CLOSE_RING_SEEDS ?= 1 2 3
 CLOSE_PILE_SEEDS ?= 1 2 3 4
 CLOSE_RING_CASE  := tests/cases/close_ring_round_robin
@@ -23,6 +23,8 @@ CLOSE_BUSY_CASE  := tests/cases/close_ring_busy_slice
 CLOSE_BUSY_LINE  := ^FAIL close ring bench: cycle [0-9]+: page X [0-9a-f]+ of slice 0 was still open 41[0-9]{2} positions behind the count
 CLOSE_PILE_CASE  := tests/cases/close_ring_pile_late
 CLOSE_PILE_LINE  := ^FAIL close ring: cycle [0-9]+: close skipped at the ring: slice 2 page [0-9a-f]+ position [0-9]+ \(forced, decided at cycle [0-9]+\) reached the sequencer 4[0-9]{3} positions behind
+CLOSE_1V7_CASE   := tests/cases/close_ring_force_3840
+CLOSE_WALK_LINE  := ^FAIL close ring: cycle [0-9]+: the walk from page [0-9a-f]+ at position [0-9]+ sent page [0-9a-f]+ at depth 1 from the slot of position [0-9]+, which is not current
 
 # $(1) work folder, $(2) workload, $(3) seed, $(4) more arguments
 close_ring_run = SIM="$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" SIM_START="$(call sim_random_start,$(3),tpf_top)" \
@@ -33,9 +35,10 @@ close_ring_run = SIM="$(SIM) $(SIM_FLAGS) $(SIM_JOB_FLAGS)" SIM_START="$(call si
 close_ring_logged = mkdir -p $(CLOSE_RING_DIR); $(2) > $(1) 2>&1; status=$$?; \
   grep -E "^(FAIL|ERROR)" $(1) | head -8; grep -E "^(CHECK|PASS)" $(1); exit $$status
 
-.PHONY: close-ring close-ring-case close-ring-busy-case close-ring-pile-case
+.PHONY: close-ring close-ring-case close-ring-busy-case close-ring-pile-case close-ring-mixed-case close-ring-walk-case
 close-ring: $(addprefix close-ring-,$(CLOSE_RING_RUNS)) $(addprefix close-ring-stress-,$(CLOSE_RING_SEEDS)) \
-  $(addprefix close-ring-pile-search-,$(CLOSE_PILE_SEEDS)) close-ring-case close-ring-busy-case close-ring-pile-case
+  $(addprefix close-ring-pile-search-,$(CLOSE_PILE_SEEDS)) close-ring-case close-ring-busy-case close-ring-pile-case \
+  close-ring-mixed-case close-ring-walk-case
 
 close-ring-stress-%:
 	@$(call close_ring_logged,$(CLOSE_RING_DIR)/stress_$*.log,$(call close_ring_run,$(CLOSE_RING_DIR)/stress_$*,stress,$*))
@@ -57,3 +60,11 @@ close-ring-busy-case:
 close-ring-pile-case:
 	@$(call reject,$(call close_ring_run,$(CLOSE_RING_DIR)/pile_case,pile_bank,1,--patch $(CLOSE_PILE_CASE)/tpf_page_table.patch), \
 	  $(CLOSE_PILE_LINE),$(CLOSE_RING_DIR)/pile_case.log)
+
+close-ring-mixed-case:
+	@$(call reject,$(call close_ring_run,$(CLOSE_RING_DIR)/mixed_case,pile_mixed,1,--patch $(CLOSE_1V7_CASE)/tpf_page_table.patch), \
+	  $(CLOSE_PILE_LINE),$(CLOSE_RING_DIR)/mixed_case.log)
+
+close-ring-walk-case:
+	@$(call reject,$(call close_ring_run,$(CLOSE_RING_DIR)/walk_case,pile_walk,1,--patch $(CLOSE_1V7_CASE)/tpf_page_table.patch), \
+	  $(CLOSE_WALK_LINE),$(CLOSE_RING_DIR)/walk_case.log)

@@ -5,13 +5,14 @@
 // order decided and unchanged, and reach the sequencer less than 4,096 positions behind the
 // count. Its ring word {page, position[12], count} must then be written into its slot, the
 // even bank for position[0] = 0 at address position[11:1] and the odd bank otherwise,
-// within WRITE_BOUND cycles of the decision. The bound is the 256 positions that a forced
-// close decided 3,840 behind the count has before the ring would skip it, at one open a
-// cycle. A shadow of the ring, kept from the closes, gives the pages that a walk must send.
-// For forced closes it keeps the worst distance behind the count at the decision, at the
-// sequencer and at the ring write.
+// while the count is at most WRITE_LIMIT past its position. A forced close must be decided
+// at least FORCE_DISTANCE behind the count and wait at most WAIT_LIMIT cycles at the
+// sequencer after the first cycle in which it could be written. A shadow of the ring, kept
+// from the closes, gives the pages that a walk must send.
 module tpf_close_ring_monitor #(
-  parameter int WRITE_BOUND = 256
+  parameter int FORCE_DISTANCE = 2048,
+  parameter int WRITE_LIMIT = 3571,
+  parameter int WAIT_LIMIT = 103
 ) (
   input          clk,
   input          rst_n,
@@ -49,6 +50,7 @@ module tpf_close_ring_monitor #(
   input  [3:0]   fine_valid,
   input  [3:0]   fine_ready,
   input  [135:0] fine_page,
+  input  [7:0]   fine_depth,
 
   // SLICE CLOSE BUFFERS
   input  [15:0]  slice_buffer,          // thermometer code, four bits a slice
@@ -73,43 +75,52 @@ module tpf_close_ring_monitor #(
     longint    handed;
     int        decided_behind;          // count minus position in the deciding cycle
     int        handed_behind;
-    bit        late;                    // reported past the bound
+    longint    written;
+    int        written_behind;
+    int        wait_cycles;             // at the sequencer, past the first cycle it could be written
   } close_t;
 
-  localparam int PRINT_LIMIT = 20;
+  localparam int RING = 4096;
+  localparam int PRINT_LIMIT = 12;      // lines of each kind
 
   longint    cycle = 0;
   bit        armed = 1'b0;
   close_t    in_slice[4][$];            // decided, not yet on the link
   close_t    at_ring[$];                // handed over, not yet written
-  bit [38:0] shadow[4096];
+  bit [38:0] shadow[RING];
+  int        shadow_position[RING];     // position whose close last wrote the slot, -1 before any
   bit [15:0] last_position[bit [33:0]];
 
   // FIGURES
   int        failures = 0;
+  int        printed[3];                // 0 other, 1 bounds, 2 skipped, late or a wrong walk
   int        decided[4];
   int        forced[4];
   int        handed[4];
   int        written[4];
   int        dropped[4];
   int        skipped = 0;
-  longint    worst_latency = 0;
+  int        late = 0;                  // written 4,096 or more behind the count
+  int        over = 0;                  // past one of the bounds
   int        slice_peak[4];
   int        sequencer_peak[4];         // closes handed over and not yet written
   int        waited[4];                 // closes not written in the cycle after they reached the sequencer
-  longint    worst_wait = 0;
+  int        worst_any_written = -1;    // of every close, behind the count at its ring write
   longint    last_event = 0;            // last close decided, trigger or fine lookup
   bit [15:0] count_before = '0;         // count in the cycle before, the deciding cycle of a close on the link
 
   // WORST FORCED CLOSES
   close_t    worst_decided;
+  close_t    earliest_decided;
   close_t    worst_handed;
-  int        worst_written = -1;
+  close_t    worst_written;
+  close_t    worst_waited;
   bit [15:0] forced_behind_of[bit [33:0]];  // page to the distance at its last forced decision
 
   // WALK RECORD
   bit        recording = 1'b0;
   bit [33:0] fine_seen[$];
+  bit [1:0]  fine_seen_depth[$];
   bit [33:0] trig_seen[$];
   int        walks = 0;
   int        walk_pages = 0;
@@ -132,8 +143,12 @@ module tpf_close_ring_monitor #(
   longint    written_at[bit [49:0]];    // {page, position} to the cycle of its ring write
 
   initial begin
-    foreach (shadow[i])
+    foreach (shadow[i]) begin
       shadow[i] = '0;
+      shadow_position[i] = -1;
+    end
+    foreach (printed[k])
+      printed[k] = 0;
     for (int s = 0; s < 4; s++) begin
       decided[s] = 0;
       forced[s] = 0;
@@ -145,12 +160,16 @@ module tpf_close_ring_monitor #(
       waited[s] = 0;
     end
     worst_decided.decided_behind = -1;
+    earliest_decided.decided_behind = -1;
     worst_handed.handed_behind = -1;
+    worst_written.written_behind = -1;
+    worst_waited.wait_cycles = -1;
   end
 
-  function automatic void report(string text);
+  // Each kind of line is limited on its own, so that a run of one kind never hides another
+  function automatic void report(string text, int kind = 0);
     failures++;
-    if (failures <= PRINT_LIMIT)
+    if (printed[kind]++ < PRINT_LIMIT)
       $display("FAIL close ring: cycle %0d: %s", cycle, text);
   endfunction
 
@@ -167,17 +186,35 @@ module tpf_close_ring_monitor #(
   function automatic void ring_write(bit odd, bit [10:0] addr, bit [38:0] data);
     for (int i = 0; i < at_ring.size(); i++) begin
       if (at_ring[i].position[0] == odd && at_ring[i].position[11:1] == addr && word_of(at_ring[i]) == data) begin
-        written[at_ring[i].slice]++;
-        if (cycle - at_ring[i].decided > worst_latency)
-          worst_latency = cycle - at_ring[i].decided;
-        if (cycle - at_ring[i].handed > 1)
-          waited[at_ring[i].slice]++;
-        if (cycle - at_ring[i].handed > worst_wait)
-          worst_wait = cycle - at_ring[i].handed;
-        written_at[{at_ring[i].page, at_ring[i].position}] = cycle;
-        if (at_ring[i].forced && int'(16'(count - at_ring[i].position)) > worst_written)
-          worst_written = int'(16'(count - at_ring[i].position));
+        close_t close = at_ring[i];
         at_ring.delete(i);
+        close.written = cycle;
+        close.written_behind = behind(close.position);
+        close.wait_cycles = int'(cycle - close.handed) - 1;
+        written[close.slice]++;
+        if (close.wait_cycles > 0)
+          waited[close.slice]++;
+        written_at[{close.page, close.position}] = cycle;
+        if (close.written_behind > worst_any_written)
+          worst_any_written = close.written_behind;
+        if (close.forced && close.written_behind > worst_written.written_behind)
+          worst_written = close;
+        if (close.forced && close.wait_cycles > worst_waited.wait_cycles)
+          worst_waited = close;
+        if (close.written_behind >= RING) begin
+          late++;
+          report($sformatf("close written late: %s, written %0d positions behind the count, after its slot passed to position %0d",
+                           named(close), close.written_behind, 16'(close.position + RING)), 2);
+        end else if (close.written_behind > WRITE_LIMIT) begin
+          over++;
+          report($sformatf("%s written %0d positions behind the count, more than %0d", named(close),
+                           close.written_behind, WRITE_LIMIT), 1);
+        end
+        if (close.forced && close.wait_cycles > WAIT_LIMIT) begin
+          over++;
+          report($sformatf("%s waited %0d cycles at the sequencer, more than %0d", named(close), close.wait_cycles,
+                           WAIT_LIMIT), 1);
+        end
         return;
       end
     end
@@ -212,13 +249,14 @@ module tpf_close_ring_monitor #(
     handed[s]++;
     if (close.forced && close.handed_behind > worst_handed.handed_behind)
       worst_handed = close;
-    if (16'(count - position) >= 16'd4096) begin
+    if (close.handed_behind >= RING) begin
       skipped++;
       report($sformatf("close skipped at the ring: %s reached the sequencer %0d positions behind the count",
-                       named(close), 16'(count - position)));
+                       named(close), close.handed_behind), 2);
       return;
     end
     shadow[position[11:0]] = word_of(close);
+    shadow_position[position[11:0]] = int'(position);
     at_ring.push_back(close);
   endfunction
 
@@ -254,7 +292,9 @@ module tpf_close_ring_monitor #(
           close.handed = -1;
           close.decided_behind = int'(16'(count_before - close.position));
           close.handed_behind = -1;
-          close.late = 1'b0;
+          close.written = -1;
+          close.written_behind = -1;
+          close.wait_cycles = -1;
           in_slice[s].push_back(close);
           last_event = cycle;
           last_position[close.page] = close.position;
@@ -264,6 +304,13 @@ module tpf_close_ring_monitor #(
             forced_behind_of[close.page] = 16'(close.decided_behind);
             if (close.decided_behind > worst_decided.decided_behind)
               worst_decided = close;
+            if (earliest_decided.decided_behind < 0 || close.decided_behind < earliest_decided.decided_behind)
+              earliest_decided = close;
+            if (close.decided_behind < FORCE_DISTANCE) begin
+              over++;
+              report($sformatf("%s decided %0d positions behind the count, fewer than %0d", named(close),
+                               close.decided_behind, FORCE_DISTANCE), 1);
+            end
           end
           if (watching && close.page == watched) begin
             watch_open = 1'b0;
@@ -298,19 +345,6 @@ module tpf_close_ring_monitor #(
           watch_first = watch_position;
       end
 
-      // bound
-      for (int s = 0; s < 4; s++)
-        if (in_slice[s].size() > 0 && !in_slice[s][0].late && cycle - in_slice[s][0].decided > WRITE_BOUND) begin
-          in_slice[s][0].late = 1'b1;
-          report($sformatf("%s not handed over within %0d cycles", named(in_slice[s][0]), WRITE_BOUND));
-        end
-      foreach (at_ring[i])
-        if (!at_ring[i].late && cycle - at_ring[i].decided > WRITE_BOUND) begin
-          at_ring[i].late = 1'b1;
-          report($sformatf("%s, handed over at cycle %0d, not written into its ring slot within %0d cycles",
-                           named(at_ring[i]), at_ring[i].handed, WRITE_BOUND));
-        end
-
       // occupancy
       for (int s = 0; s < 4; s++) begin
         int held;
@@ -333,8 +367,10 @@ module tpf_close_ring_monitor #(
         end
         if (fine_valid[s] && fine_ready[s]) begin
           last_event = cycle;
-          if (recording)
+          if (recording) begin
             fine_seen.push_back(fine_page[34*s +: 34]);
+            fine_seen_depth.push_back(fine_depth[2*s +: 2]);
+          end
         end
       end
     end
@@ -426,20 +462,42 @@ module tpf_close_ring_monitor #(
 
   function automatic void begin_walk();
     fine_seen.delete();
+    fine_seen_depth.delete();
     trig_seen.delete();
     recording = 1'b1;
   endfunction
 
+  function automatic bit current(bit [15:0] position);
+    return shadow_position[position[11:0]] == int'(position);
+  endfunction
+
   // Pages that a walk from position start must send, as the ring stands now: the current
-  // words after it, up to the count, 4,096 behind it, or the budget
+  // words after it, up to the count, 4,096 behind it, or the budget. A word is current
+  // only if its close was written for that very position, so a slot whose close was
+  // skipped is not current a lap later even where the ring's lap bit would match.
   function automatic void expected_walk(bit [15:0] start, int budget, ref bit [15:0] positions[$]);
     bit [15:0] position = start + 16'd1;
     positions.delete();
-    while (position != count && 16'(count - position) < 16'd4096 && positions.size() < budget) begin
-      if (shadow[position[11:0]][4] == position[12])
+    while (position != count && 16'(count - position) < 16'(RING) && positions.size() < budget) begin
+      if (current(position))
         positions.push_back(position);
       position++;
     end
+  endfunction
+
+  // A page that the walk should not have sent, named by the slot it came from if a slot
+  // that is not current holds it
+  function automatic void wrong_page(bit [33:0] page, bit [15:0] start, bit [33:0] sent, bit [1:0] depth);
+    for (bit [15:0] position = start + 16'd1; position != count && 16'(position - start) <= 16'd64; position++)
+      if (!current(position) && shadow[position[11:0]][38:5] == sent) begin
+        int older = shadow_position[position[11:0]];
+        report($sformatf("the walk from page %h at position %0d sent page %h at depth %0d from the slot of position %0d, which is not current: it holds %s",
+                         page, start, sent, depth, position,
+                         older < 0 ? "the word written at initialization" : $sformatf("the word of position %0d", older)), 2);
+        return;
+      end
+    report($sformatf("the walk from page %h at position %0d sent page %h at depth %0d, which no slot it crossed holds", page,
+                     start, sent, depth), 2);
   endfunction
 
   // The trigger page's own word must hold it, and the walk must send exactly the pages
@@ -458,7 +516,7 @@ module tpf_close_ring_monitor #(
       return int'(start);
     end
     word = shadow[start[11:0]];
-    if (word[38:5] != page || word[4] != start[12])
+    if (word[38:5] != page || !current(start))
       report($sformatf("page %h at position %0d was never written into its ring slot", page, start));
     expected_walk(start, budget, positions);
     foreach (positions[i]) begin
@@ -472,12 +530,16 @@ module tpf_close_ring_monitor #(
       if (found < 0)
         report($sformatf("the walk from page %h at position %0d did not send page %h (position %0d, %0d lines)", page,
                          start, word[38:5], positions[i], word[3:0]));
-      else
+      else begin
+        if (fine_seen_depth[found] != (i == 0 ? 2'd1 : i == 1 ? 2'd2 : 2'd3))
+          report($sformatf("the walk from page %h at position %0d sent page %h (position %0d) at depth %0d, expected %0d",
+                           page, start, word[38:5], positions[i], fine_seen_depth[found], i < 3 ? i + 1 : 3));
         fine_seen.delete(found);
+        fine_seen_depth.delete(found);
+      end
     end
     foreach (fine_seen[k])
-      report($sformatf("the walk from page %h at position %0d sent page %h, which no slot it crossed holds", page, start,
-                       fine_seen[k]));
+      wrong_page(page, start, fine_seen[k], fine_seen_depth[k]);
     walk_pages += positions.size();
     return positions.size() > 0 ? int'(positions[positions.size() - 1]) : int'(start);
   endfunction
@@ -501,13 +563,21 @@ module tpf_close_ring_monitor #(
              sequencer_peak[2], sequencer_peak[3]);
     if (worst_decided.decided_behind < 0)
       $display("CHECK close ring forced closes: none decided");
-    else
-      $display("CHECK close ring forced closes: worst %0d behind the count at the decision (slice %0d page %h position %0d, cycle %0d), %0d at the sequencer (slice %0d page %h position %0d, cycle %0d), %0d at the ring write, of 4096 at which the ring skips",
-               worst_decided.decided_behind, worst_decided.slice, worst_decided.page, worst_decided.position,
-               worst_decided.decided - 1, worst_handed.handed_behind, worst_handed.slice, worst_handed.page,
-               worst_handed.position, worst_handed.handed, worst_written);
-    $display("CHECK close ring: %0d skipped, worst decision to ring write %0d cycles (bound %0d), worst wait at the sequencer %0d cycles, %0d walks sent %0d pages, %0d failures",
-             skipped, worst_latency, WRITE_BOUND, worst_wait, walks, walk_pages, failures);
+    else begin
+      $display("CHECK close ring forced closes at the decision: from %0d to %0d behind the count (at least %0d), the worst slice %0d page %h position %0d at cycle %0d",
+               earliest_decided.decided_behind, worst_decided.decided_behind, FORCE_DISTANCE, worst_decided.slice,
+               worst_decided.page, worst_decided.position, worst_decided.decided - 1);
+      $display("CHECK close ring forced closes at the sequencer: worst %0d behind the count, slice %0d page %h position %0d at cycle %0d",
+               worst_handed.handed_behind, worst_handed.slice, worst_handed.page, worst_handed.position,
+               worst_handed.handed);
+      if (worst_written.written_behind >= 0)
+        $display("CHECK close ring forced closes at the ring write: worst %0d behind the count (at most %0d), slice %0d page %h position %0d at cycle %0d; worst wait at the sequencer %0d cycles (at most %0d), slice %0d page %h position %0d",
+                 worst_written.written_behind, WRITE_LIMIT, worst_written.slice, worst_written.page,
+                 worst_written.position, worst_written.written, worst_waited.wait_cycles, WAIT_LIMIT,
+                 worst_waited.slice, worst_waited.page, worst_waited.position);
+    end
+    $display("CHECK close ring: %0d skipped, %0d written late, %0d past a bound, every close written at most %0d behind the count (at most %0d), %0d walks sent %0d pages, %0d failures",
+             skipped, late, over, worst_any_written, WRITE_LIMIT, walks, walk_pages, failures);
   endfunction
 
 endmodule
@@ -546,6 +616,7 @@ bind tpf_top tpf_close_ring_monitor u_close_ring (
   .fine_valid     (fine_valid),
   .fine_ready     (fine_ready),
   .fine_page      (fine_page),
+  .fine_depth     (fine_depth),
   .slice_buffer   ({u_slice3.u_close.u_buffer.occupied, u_slice2.u_close.u_buffer.occupied,
                     u_slice1.u_close.u_buffer.occupied, u_slice0.u_close.u_buffer.occupied}),
   .touch_valid    ({u_slice3.u_page_table.obs_valid_q, u_slice2.u_page_table.obs_valid_q,
@@ -570,7 +641,8 @@ bind tpf_top tpf_close_ring_monitor u_close_ring (
 module tpf_close_ring_tb;
 
   localparam int PAGES = 12;
-  localparam int FORCE_BEHIND = 3840;
+  localparam int FORCE_BEHIND = 2048;
+  localparam int WRITE_LIMIT = 3571;
   localparam int BUDGET = 15;
   localparam int SETTLE_LIMIT = 1000;
   localparam int SETTLE_QUIET = 100;
@@ -586,6 +658,7 @@ module tpf_close_ring_tb;
   localparam int HOT_BEHIND = 4156;
   localparam int HOT_NEW_PAGES = 4160;
   localparam int PLAN_LIMIT = 40000;
+  localparam int IDLE_CYCLES = 200;
 
   // CLOCKS AND PORTS
   real         core_period = 1.176;
@@ -599,6 +672,8 @@ module tpf_close_ring_tb;
   logic [39:0] obs_line = '0;
   logic        obs_hit = 1'b0;
   wire         pf_valid;
+  wire  [39:0] pf_line;
+  wire  [1:0]  pf_depth;
   wire         fb_ready;
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -620,9 +695,9 @@ module tpf_close_ring_tb;
     .obs_source    (6'd0),
     .pf_valid      (pf_valid),
     .pf_ready      (1'b1),
-    .pf_line       (),
+    .pf_line       (pf_line),
     .pf_confidence (),
-    .pf_depth      (),
+    .pf_depth      (pf_depth),
     .fb_valid      (1'b0),
     .fb_ready      (fb_ready),
     .fb_line       (40'd0),
@@ -660,6 +735,8 @@ module tpf_close_ring_tb;
   int        expected_forced = 0;
   longint    seed_value = 0;
   bit        planned = 1'b0;              // the stream was laid out with the page table model
+  bit [39:0] prefetched[$];
+  bit [1:0]  prefetched_depth[$];
 
   function automatic void fail(string text);
     errors++;
@@ -717,6 +794,10 @@ module tpf_close_ring_tb;
     end
     if (trained && (!obs_ready || !fb_ready))
       fail($sformatf("obs_ready %b fb_ready %b after initialization", obs_ready, fb_ready));
+    if (pf_valid) begin
+      prefetched.push_back(pf_line);
+      prefetched_depth.push_back(pf_depth);
+    end
     if (obs_valid && obs_ready) begin
       void'(obs_q.pop_front());
       void'(hit_q.pop_front());
@@ -851,8 +932,8 @@ module tpf_close_ring_tb;
 
   // WORKLOAD 2: THE CONTENTION CASE OF THE DESIGN REVIEW (V4)
   // Slice 2's and slice 1's pages at positions of one parity, then slice 3 alone until slice
-  // 2's pages are 3,844 positions old. Slice 1 then evicts its twelve pages in twelve cycles
-  // while slice 2's pages are closed by force, all on one bank.
+  // 2's first page is four positions past the forced close distance. Slice 1 then evicts its
+  // twelve pages in twelve cycles while slice 2's pages are closed by force, all on one bank.
   task automatic review_case();
     bit [33:0] page;
     int        first = -1;
@@ -880,12 +961,13 @@ module tpf_close_ring_tb;
   endtask
 
   // WORKLOAD 3: RANDOM STRESS
-  // Rounds of about 4,000 opens. In each, a random set of slices is idle and the others
-  // evict, at a rate of 70 to 100% of cycles: mostly new pages, some lines of open pages,
-  // and now and then a miss on a closed page, which starts a walk. Early in the round each
-  // idle slice opens 1 to 12 pages. Those, and the pages the slice left open when it last
-  // evicted, go stale late in the round and are closed by force among the evictions, and
-  // the round ends with walks from the idle pages.
+  // Rounds that end 100 to 160 opens past the forced close distance. In each, a random set
+  // of slices is idle and the others evict, at a rate of 70 to 100% of cycles: mostly new
+  // pages, some lines of open pages, and now and then a miss on a closed page, which starts
+  // a walk. Early in the round each idle slice opens 1 to 12 pages. Those, and the pages the
+  // slice left open when it last evicted, go stale late in the round and are closed by
+  // force among the evictions, and the round ends with walks from the idle pages. A longer
+  // round would push the idle pages' index entries out before their walks.
   task automatic stress(int rounds);
     bit [33:0] recent[4][$];
     bit [33:0] closed_pages[$];
@@ -963,8 +1045,8 @@ module tpf_close_ring_tb;
   // WORKLOAD 4: A PAGE KEPT OPEN IN A BUSY SLICE
   // Page X of slice 0, then new pages of slice 0 with X after every spacing - 1 of them,
   // all hits, until X's first position is 4,156 behind the count. Past the eleventh new
-  // page every new page evicts, yet X must be closed by force before the ring would skip
-  // it, and open again at its next touch.
+  // page every new page evicts, yet X must be closed by force from FORCE_BEHIND to
+  // WRITE_LIMIT behind the count, and open again at its next touch.
   task automatic hot_page(int spacing);
     bit [33:0] hot;
     bit [31:0] opened_start;
@@ -1025,12 +1107,12 @@ module tpf_close_ring_tb;
     // first forced close within the window
     if (dut.u_close_ring.watched_forced(0, first_at, first_position, first_distance))
       first_written = dut.u_close_ring.written_cycle(hot, 16'(first_position));
-    if (first_distance < FORCE_BEHIND || first_distance >= SKIP_BEHIND)
+    if (first_distance < FORCE_BEHIND || first_distance > WRITE_LIMIT)
       fail($sformatf("page X %h of slice 0 was still open %0d positions behind the count at its touch in cycle %0d, and %s; expected a forced close from %0d to %0d behind and an open at its next touch",
                      hot, held_most, held_at,
                      first_at >= 0 ? $sformatf("was closed by force at cycle %0d, %0d behind", first_at, first_distance)
                                    : "was never closed by force",
-                     FORCE_BEHIND, SKIP_BEHIND - 1));
+                     FORCE_BEHIND, WRITE_LIMIT));
 
     // every forced close written, and opened again by the next touch
     while (dut.u_close_ring.watched_forced(forced_count, at, position, distance)) begin
@@ -1067,9 +1149,8 @@ module tpf_close_ring_tb;
   // reaches them, one a cycle: LRU ages, opens and their positions, the forced close
   // decision and its three cycles to the sequencer's register, and the ring bank turns,
   // evictions' closes first and forced closes round robin. A pile workload chooses each
-  // observation from this state and queues the whole stream before it starts, so the model
-  // starts from the state after reset. Its forced close distance is the page table's own,
-  // so that a page table that closes late still meets the stream built for it.
+  // observation from this state and queues the whole stream before it starts. The stream
+  // ends with idle cycles in the model, in which pages that are already due still close.
   bit        model_valid[4][PAGES];
   bit [33:0] model_page[4][PAGES];
   int        model_position[4][PAGES];
@@ -1096,7 +1177,7 @@ module tpf_close_ring_tb;
   int        model_worst_decided;         // of every forced close, count minus position
   int        model_worst_handed;
 
-  function automatic void model_reset();
+  function automatic void model_reset(int distance, int base);
     for (int y = 0; y < 4; y++) begin
       for (int e = 0; e < PAGES; e++) begin
         model_valid[y][e] = 1'b0;
@@ -1121,13 +1202,68 @@ module tpf_close_ring_tb;
     end
     planned = 1'b1;
     model_cycle = 0;
-    model_distance = int'(dut.u_slice0.u_page_table.FORCE_DISTANCE);
-    model_base = int'(dut.u_close_ring.count);
+    model_distance = distance;
+    model_base = base;
     model_count = model_base;
     model_count_before = model_base;
     model_opens = 0;
     model_forced = 0;
     model_watch_clear();
+  endfunction
+
+  // DISTANCE OF THE PAGE TABLES
+  // The model's forced close distance is measured on the engine, so that a page table that
+  // closes early or late still meets the stream built for it. A probe page opens alone in
+  // the slice while the other slices open new pages in turn, one a cycle, until the monitor
+  // sees the probe closed by force. The model then takes the distance at which it closes
+  // the probe in the same cycle. The probe's slice is empty again afterwards, with its
+  // entries in the order of reset.
+  task automatic model_start(int slice);
+    int        slices[$];
+    bit [33:0] pages[$];
+    bit [33:0] probe = new_page(slice);
+    int        base = int'(dut.u_close_ring.count);
+    int        seen;
+    int        trial;
+    int        turn = 0;
+    slices.push_back(slice);
+    pages.push_back(probe);
+    push(probe, 6'(rnd()), 1'b1);
+    while (dut.u_close_ring.forced_behind_at(probe) < 0 && pages.size() < PLAN_LIMIT) begin
+      int y = (slice + 1 + turn++ % 3) % 4;
+      slices.push_back(y);
+      pages.push_back(new_page(y));
+      push(pages[pages.size() - 1], 6'(rnd()), 1'b1);
+      tick();
+    end
+    seen = dut.u_close_ring.forced_behind_at(probe);
+    if (seen < 0)
+      fail($sformatf("the probe page %h of slice %0d was not closed by force within %0d opens", probe, slice, PLAN_LIMIT));
+
+    // The page tables see the count a few cycles late, so the probe closes a fixed number
+    // of positions past the distance. A first replay at a shorter distance gives that number.
+    trial = seen - 16;
+    model_replay(trial, base, slices, pages);
+    model_replay(seen - (model_worst_decided - trial), base, slices, pages);
+    if (model_worst_decided != seen || model_forced != 1)
+      fail($sformatf("the model closes the probe page %h %0d behind the count with %0d forced closes, the page tables closed it %0d behind",
+                     probe, model_worst_decided, model_forced, seen));
+    settle();
+    $display("CHECK close ring distance %s: probe page %h of slice %0d closed by force %0d behind the count, so the page tables close at %0d behind",
+             test_name, probe, slice, seen, model_distance);
+  endtask
+
+  function automatic void model_replay(int distance, int base, int slices[$], bit [33:0] pages[$]);
+    model_reset(distance, base);
+    foreach (pages[i])
+      model_step(slices[i], pages[i]);
+    model_idle();
+  endfunction
+
+  // Idle cycles after a stream, enough for every close that is due to reach the ring
+  function automatic void model_idle();
+    for (int i = 0; i < IDLE_CYCLES; i++)
+      model_step(0, '0, 1'b0);
   endfunction
 
   function automatic void model_watch_clear();
@@ -1141,8 +1277,8 @@ module tpf_close_ring_tb;
     return model_base + model_opens;
   endfunction
 
-  // One cycle, with an observation of page in slice
-  function automatic void model_step(int slice, bit [33:0] page);
+  // One cycle, with an observation of page in slice, or none
+  function automatic void model_step(int slice, bit [33:0] page, bit observed = 1'b1);
     int hit = -1;
     int free_entry = -1;
     int victim = -1;
@@ -1163,7 +1299,7 @@ module tpf_close_ring_tb;
       if (model_age[slice][e] == PAGES - 1)
         victim = e;
     end
-    open = hit < 0;
+    open = observed && hit < 0;
     evict = open && free_entry < 0;
     target = hit >= 0 ? hit : free_entry >= 0 ? free_entry : victim;
     if (evict) begin
@@ -1225,7 +1361,9 @@ module tpf_close_ring_tb;
     // ages and entries
     touched_age = model_age[slice][target];
     for (int e = 0; e < PAGES; e++)
-      if (e == target)
+      if (!observed)
+        break;
+      else if (e == target)
         model_age[slice][e] = 0;
       else if (model_age[slice][e] < touched_age)
         model_age[slice][e]++;
@@ -1300,6 +1438,13 @@ module tpf_close_ring_tb;
     return 1'b0;
   endfunction
 
+  function automatic bit model_open(int slice, bit [33:0] page);
+    for (int e = 0; e < PAGES; e++)
+      if (model_valid[slice][e] && model_page[slice][e] == page)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic bit model_full(int slice);
     for (int e = 0; e < PAGES; e++)
       if (!model_valid[slice][e])
@@ -1346,9 +1491,9 @@ module tpf_close_ring_tb;
   endfunction
 
   // Queue one observation, a hit, and step the model with it
-  function automatic void queue_step(int slice, bit [33:0] page);
+  function automatic void queue_step(int slice, bit [33:0] page, int offset = -1);
     model_step(slice, page);
-    push(page, 6'(rnd()), 1'b1);
+    push(page, offset < 0 ? 6'(rnd()) : 6'(offset), 1'b1);
   endfunction
 
   function automatic void queue_new(int slice);
@@ -1457,7 +1602,7 @@ module tpf_close_ring_tb;
     for (int y = 0; y < 4; y++)
       if (y != slice)
         others[count++] = y;
-    model_reset();
+    model_start(slice);
 
     // junk pages, LRU order 10, 11, 9 down to 0
     for (int i = 0; i < PAGES; i++) begin
@@ -1517,6 +1662,7 @@ module tpf_close_ring_tb;
       else
         pile_slot(slice, parity, runs);
     end
+    model_idle();
     settle();
     pile_report($sformatf("at %s positions from %0d", parity ? "odd" : "even", first), slice);
     walk_checks(stale_pages);
@@ -1563,9 +1709,11 @@ module tpf_close_ring_tb;
   endfunction
 
   task automatic pile_search(int rounds);
-    int worst_decided = -1;
-    int worst_handed = -1;
-    model_reset();
+    int worst_decided;
+    int worst_handed;
+    model_start(0);
+    worst_decided = model_worst_decided;
+    worst_handed = model_worst_handed;
     for (int round = 0; round < rounds; round++) begin
       int slice = pick(4);
       int size = 4 + pick(PAGES - 3);
@@ -1636,6 +1784,11 @@ module tpf_close_ring_tb;
       if (model_worst_handed > worst_handed)
         worst_handed = model_worst_handed;
     end
+    model_idle();
+    if (model_worst_decided > worst_decided)
+      worst_decided = model_worst_decided;
+    if (model_worst_handed > worst_handed)
+      worst_handed = model_worst_handed;
     settle();
     if (dut.u_close_ring.worst_forced_decided() != worst_decided || dut.u_close_ring.worst_forced_handed() != worst_handed)
       fail($sformatf("the worst forced close was %0d behind the count at the decision and %0d at the sequencer, the model of the stream gives %0d and %0d",
@@ -1653,8 +1806,34 @@ module tpf_close_ring_tb;
   // observation evicts a page of its bank's parity: from the keeper of that parity when
   // the new page takes the same parity, else from the third slice, which so turns over to
   // the other parity in time for the next close. Other observations go to the keeper of
-  // their own parity and change nothing.
-  task automatic pile_mixed(int slice);
+  // their own parity and change nothing. The model's forced closes start the pattern, so it
+  // meets the pile at whatever distance the page tables close it.
+  //
+  // With walk, the pile's last two closes (entries 9 and 11) get pages a lap later: W at
+  // q + 4,095 and V at q + 4,097 in other slices, which then evict them, and Z at q + 4,096
+  // in the pile's slice, which stays open. W and V go where the pattern would put a new
+  // page, so that they still hold the waiting close's bank. A miss on W with a walk budget
+  // of 1 must skip Z's slot, which is not current, and send V at depth 1. Were q's close
+  // skipped, the slot would still hold an older word whose lap bit matches q + 4,096.
+  int        planted[int];                // W 0, Z 1 or V 2 at a position
+  bit [33:0] walk_page[int];
+  int        walk_slice[int];
+  bit [5:0]  walk_offset[int];
+
+  function automatic bit queue_planted(int pile_slice, int slice);
+    int position = model_next_position();
+    if (!planted.exists(position))
+      return 1'b0;
+    if (planted[position] == 1)
+      slice = pile_slice;
+    walk_page[position] = new_page(slice);
+    walk_slice[position] = slice;
+    walk_offset[position] = 6'(10 + planted[position]);
+    queue_step(slice, walk_page[position], walk_offset[position]);
+    return 1'b1;
+  endfunction
+
+  task automatic pile_mixed(int slice, bit walk);
     int        others[3];
     int        keeper[2];
     int        turning;
@@ -1663,11 +1842,13 @@ module tpf_close_ring_tb;
     bit [33:0] page;
     int        parity;
     int        first;
+    int        last_planted = 0;
+    int        walk_from[$];              // positions of W
     int        count = 0;
     for (int y = 0; y < 4; y++)
       if (y != slice)
         others[count++] = y;
-    model_reset();
+    model_start(slice);
 
     // junk pages, LRU order so that the pile takes entries 10, 11, 1, 0, 3, 2 and so on
     order = '{10, 11, 1, 0, 3, 2, 5, 4, 7, 6, 9, 8};
@@ -1686,6 +1867,17 @@ module tpf_close_ring_tb;
       queue_step(slice, page);
     end
     expected_forced = PAGES;
+
+    // W, Z and V a lap after the last two closes
+    foreach (order[i])
+      if (walk && (order[i] == 9 || order[i] == 11)) begin
+        int q = first + i;
+        walk_from.push_back(q + 4095);
+        for (int k = 0; k < 3; k++)
+          planted[q + 4095 + k] = k;
+        last_planted = q + 4097 > last_planted ? q + 4097 : last_planted;
+      end
+    walk_from.sort();
 
     // keepers and the turning slice
     keeper[parity] = others[0];
@@ -1709,13 +1901,72 @@ module tpf_close_ring_tb;
       for (int y = 0; y < 3; y++)
         if (x < 0 && model_full(others[y]) && !model_evicts_at(others[y], bank))
           x = others[y];
+      if (queue_planted(slice, x >= 0 ? x : others[0]))
+        continue;
       if (x >= 0)
         queue_new(x);
       else
         queue_touch(slice, 0);
     end
+
+    // up to the last of W, Z and V, then twelve new pages in each other slice, which evict
+    // every W and V
+    if (walk) begin
+      while (model_next_position() <= last_planted)
+        if (!queue_planted(slice, others[count % 3]))
+          queue_new(others[count++ % 3]);
+      for (int i = 0; i < 3 * PAGES; i++)
+        queue_new(others[i % 3]);
+    end
+    model_idle();
     settle();
     pile_report($sformatf("at positions %0d to %0d", first, first + PAGES - 1), slice);
+
+    // The budget crosses from the AHB-Lite clock a few cycles after the write ends.
+    if (walk) begin
+      bit [31:0] status;
+      ahb(1'b1, WALK_BUDGET, 32'd1, status);
+      tick(WALK_WAIT);
+    end
+    foreach (walk_from[i])
+      walk_over_open(walk_from[i]);
+  endtask
+
+  // The walk from W at position start over Z's open slot to V, judged at the fine lookup
+  // links against the shadow ring and at the prefetch port
+  task automatic walk_over_open(int start);
+    bit [33:0] trigger = walk_page[start];
+    bit [33:0] open_page = walk_page[start + 1];
+    bit [33:0] next_page = walk_page[start + 2];
+    bit [39:0] next_line = {next_page, walk_offset[start + 2]};
+    bit        sent = 1'b0;
+    if (!model_open(walk_slice[start + 1], open_page))
+      fail($sformatf("page Z %h at position %0d was closed before the walk over its slot", open_page, start + 1));
+    if (model_open(walk_slice[start], trigger) || model_open(walk_slice[start + 2], next_page))
+      fail($sformatf("page W %h or page V %h was still open at the walk", trigger, next_page));
+    if (dut.u_close_ring.position_of(trigger) != start || dut.u_close_ring.position_of(next_page) != start + 2)
+      fail($sformatf("pages W %h and V %h were closed at positions %0d and %0d, expected %0d and %0d", trigger,
+                     next_page, dut.u_close_ring.position_of(trigger), dut.u_close_ring.position_of(next_page), start,
+                     start + 2));
+    prefetched.delete();
+    prefetched_depth.delete();
+    dut.u_close_ring.begin_walk();
+    push(trigger, 6'd63, 1'b0);
+    drain();
+    tick(WALK_WAIT);
+    void'(dut.u_close_ring.end_walk(trigger, 16'(start), 1));
+    foreach (prefetched[i])
+      if (prefetched[i] == next_line && prefetched_depth[i] == 2'd1)
+        sent = 1'b1;
+      else if (prefetched_depth[i] != 2'd0)
+        fail($sformatf("the walk from page W %h at position %0d prefetched line %h at depth %0d, expected only page V's line %h at depth 1",
+                       trigger, start, prefetched[i], prefetched_depth[i], next_line));
+    if (!sent)
+      fail($sformatf("the walk from page W %h at position %0d prefetched no line %h of page V at depth 1", trigger, start,
+                     next_line));
+    $display("CHECK close ring walk %s: from page W %h at position %0d over page Z %h, still open at position %0d, to page V %h: %s",
+             test_name, trigger, start, open_page, start + 1, next_page,
+             sent ? "line of V prefetched at depth 1" : "no line of V at depth 1");
   endtask
 
   task automatic finish();
@@ -1777,7 +2028,8 @@ module tpf_close_ring_tb;
       "pile_bank":    pile(2, 1'b0);
       "pile_runs":    pile(2, 1'b1);
       "pile_search":  pile_search(2);
-      "pile_mixed":   pile_mixed(2);
+      "pile_mixed":   pile_mixed(2, 1'b0);
+      "pile_walk":    pile_mixed(2, 1'b1);
       "stress":       begin watchdog_cycles = 60000; stress(3); end
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
