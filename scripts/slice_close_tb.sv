@@ -2,13 +2,14 @@
 
 // A slice alone, with its links driven as the sequencer and the intake drive them. The
 // sequencer's close link stays not ready while the slice holds the close of an eviction,
-// and a page is then made 3,840 positions old. Its forced close must wait until the held
+// and a page is then made 2,048 positions old. Its forced close must wait until the held
 // close leaves, so an observation of the page in between is an append, and the page's
 // close carries the appended line.
 module tpf_slice_close_tb;
 
   localparam int PAGES = 12;
   localparam bit [15:0] FIRST_POSITION = 16'd4096;
+  localparam bit [15:0] FORCE_DISTANCE = 16'd2048;
 
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b0;
@@ -175,8 +176,8 @@ module tpf_slice_close_tb;
     if (!close_valid || close_page != page_of(1))
       report("the eviction's close is not waiting at the close link");
 
-    // page 0 alone is 3,840 positions behind the count
-    count_jump = FIRST_POSITION + 16'd3840;
+    // page 0 alone is due, page 1 a position short of it
+    count_jump = FIRST_POSITION + FORCE_DISTANCE;
     tick(8);
     opens_before = opens;
     observe(page_of(0), 6'd2);
