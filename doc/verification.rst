@@ -569,8 +569,11 @@ plan's power model:
 - Slice close. A slice alone, its links driven as the sequencer drives them, with
   ``close_forced_ready`` held high (the sequencer's forced close register empty). The close
   link is held not ready while the slice holds the close of an eviction, and a page is then
-  made 3,840 positions old. Its forced close must wait until the held close leaves, so an
-  observation of the page in between appends and the page's close carries three lines.
+  made exactly 2,048 positions old, the forced close distance, with the next page one
+  short of it. Its forced close must wait until the held close leaves, so an observation
+  of the page in between appends and the page's close carries three lines. We ran it
+  once with the distance patched to 2,049: the page was not closed and the run failed,
+  so the stimulus sits at the distance itself.
 
 Mutant 110 needs a set whose way 0 is valid and not recently used while way 1 is invalid.
 In functional mode no input reaches it. The sweep invalidates both ways together and
@@ -625,25 +628,41 @@ the same run of the top at 4933069 gave the same figures and survivors with the 
 Close path under ring bank contention
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface specification never drops a ring write (Page table: the ring write is never
-dropped and no close is skipped at the ring, and Slice links: ``close_`` is held until
-taken). ``make close-ring`` checks that rule at the ring itself. It runs
-``scripts/close_ring_tb.sv``, the engine alone, trained from the first observation, with one
-observation a cycle, from a random two-state start at the grade's clocks. A monitor bound
-into ``tpf_top`` follows every close:
+A page is closed by force once its position is 2,048 behind the reservation count, and the
+interface specification bounds what follows (Page table, Forced close timing). A forced
+close waits at most 103 cycles at the sequencer, and every close, forced or not, is written
+at most 3,571 positions behind the count, so none comes near the 4,096 at which the ring
+skips it. ``make close-ring`` checks these bounds at the ring itself. It runs
+``scripts/close_ring_tb.sv``, the engine alone, trained from the first observation, with
+one observation a cycle, from a random two-state start at the grade's clocks. A monitor
+bound into ``tpf_top`` follows every close:
 
 - each close that a page table decides must leave its slice on the close link, in the
   order decided, with its page, position and line count unchanged;
 - it must reach the sequencer less than 4,096 positions behind the count;
 - its word ``{page, position[12], count}`` must be written at the ring bank's pins into its
-  slot within 256 cycles of the decision, which is the margin that a forced close decided
-  3,840 behind the count has at one open a cycle;
-- a walk from a forced-closed page must send exactly the pages that a shadow of the ring,
-  kept from the closes, gives for the slots after it (``WALK_BUDGET`` 15).
+  slot at most 3,571 positions behind the count, and never 4,096 or more behind, where the
+  slot already belongs to the next lap;
+- a forced close must be decided at least 2,048 behind the count, and wait at most 103
+  cycles at the sequencer after the first cycle in which it could be written;
+- a walk must send exactly the pages that a shadow of the ring, kept from the closes,
+  gives for the slots after its trigger page, at depths 1, 2 and 3 in turn. The shadow
+  counts a word as current only if it was written for that very position, so a slot
+  whose close was skipped is not current a lap later, even where the ring's lap bit
+  matches.
 
 A close lost anywhere fails with its slice, page and position. ``obs_ready`` and ``fb_ready``
-must stay high after initialization. Each run prints the peak occupancy of each slice's
-close buffer and the most closes that each slice had waiting at the sequencer.
+must stay high after initialization. Each run prints the peak occupancy of the close
+buffers and, for forced closes, the distances behind the count at the decision, the worst
+at the sequencer and at the ring write, and the worst wait at the sequencer.
+
+The pile workloads lay out their whole stream in advance with a model of the page tables
+and the close path in the bench, and the distances measured on the engine must equal the
+model's. The model's forced close distance is not read from the RTL but measured first: a
+probe page opens alone in one slice while the other slices open new pages, until the
+monitor sees it closed by force, and the model takes the distance at which it closes the
+probe in the same cycle. The streams so meet a pile when it falls due, at whatever distance
+the page tables use, and the same workload runs on the old distance and the new one.
 
 .. list-table::
    :header-rows: 1
@@ -665,70 +684,147 @@ close buffer and the most closes that each slice had waiting at the sequencer.
    * - ``hot_sixth``
      - review row M1: one page X of slice 0 touched after every five new pages of slice 0,
        one observation a cycle and every one a hit, to 4,160 new pages. X must be closed by
-       force from 3,840 to 4,095 behind the count, its ring word written, opened again at
+       force from 2,048 to 3,571 behind the count, its ring word written, opened again at
        its next touch, and the pages opened counter must rise by the new pages and X's
        reopenings
    * - ``hot_second``
      - as ``hot_sixth``, with X touched after every new page
    * - ``pile_bank``
-     - twelve pages of slice 2 at even positions two apart go stale together and are closed
-       by force one after another, while the other slices evict pages of even positions in
-       every cycle in which one of them waits. A model of the page tables in the bench lays
-       out the stream cycle by cycle, and the measured distances must equal the model's
+     - twelve pages of slice 2 at positions of one parity, two apart, go stale together and
+       are closed by force one after another, while the other slices evict pages of that
+       parity in every cycle in which one of them waits
    * - ``pile_runs``
      - as ``pile_bank``, with slice 2 touching its stale pages and evicting its own newer
        pages in the cycles in which it would decide
+   * - ``pile_mixed``
+     - twelve pages of slice 2 at consecutive positions, so that their forced closes
+       alternate between the banks, while one other slice keeps pages of the pile's parity,
+       one of the other parity and the third turns from one to the other in time for each
+       close
+   * - ``pile_walk``
+     - ``pile_mixed``, then for the pile's last two closes, at positions *q*, pages a lap
+       later: W at *q* + 4,095 and V at *q* + 4,097, both closed before the walk, and Z at
+       *q* + 4,096 in slice 2, still open. A miss on W with ``WALK_BUDGET`` 1 must skip Z's
+       slot, send V at depth 1 and prefetch V's line at depth 1
    * - ``pile_search``
      - piles of 4 to 12 pages of one parity, now and then full piles of that parity in other
        slices, and a random mix of evictions that hold the waiting close's bank, other
        evictions, fills, touches and the pile slice's own evictions; seeds 1 to 4
    * - ``stress``
-     - three rounds of about 4,000 opens, each with a random set of idle slices holding 1 to 12
-       pages while the others evict at 70 to 100% of cycles, with touches and misses that
-       start walks; seeds 1, 2 and 3
+     - three rounds that end 100 to 160 opens past the forced close distance (about 2,200
+       opens), each with a random set of idle slices holding 1 to 12 pages while the others
+       evict at 70 to 100% of cycles, with touches and misses that start walks; seeds 1, 2
+       and 3. Longer rounds push the idle pages' index entries out before their walks
 
-Every run prints the worst distance behind the count of a forced close at its decision, at
-the sequencer and at its ring write. ``pile_mixed`` runs alone (``make
-close-ring-pile_mixed``), in ``make signoff`` under its rows in ``signoff/pending``: twelve
-pages of slice 2 at consecutive positions, so that their forced closes alternate between
-the banks, while one other slice keeps pages of even positions, one of odd positions and
-the third turns from one to the other in time for each close.
+There are five bad cases, each a patch to a copy of the RTL:
 
-There are three bad cases. ``tests/cases/close_ring_round_robin`` puts evictions' closes and
-forced closes under one round robin by slice at each bank; in ``stride`` slice 0 then loses
-bank turns, and the monitor must report its dropped evictions.
-``tests/cases/close_ring_busy_slice`` puts back release 1.6's close room condition (an empty
-buffer), and ``hot_sixth`` must report X still open 4,1xx behind the count.
-``tests/cases/close_ring_pile_late`` closes pages by force only 4,060 behind the count, and
-``pile_bank`` must report a forced close skipped at the ring. One grade takes about 30
-seconds with four jobs.
+- ``tests/cases/close_ring_round_robin`` puts evictions' closes and forced closes under one
+  round robin by slice at each bank. In ``stride`` slice 0 then loses bank turns, and the
+  monitor must report its dropped evictions.
+- ``tests/cases/close_ring_busy_slice`` puts back release 1.6's close room condition (an
+  empty buffer), and ``hot_sixth`` must report X still open 4,1xx behind the count.
+- ``tests/cases/close_ring_pile_late`` closes pages by force only 4,060 behind the count,
+  and ``pile_bank`` must report a forced close skipped at the ring.
+- ``tests/cases/close_ring_force_3840`` puts back release 1.7's distance of 3,840. It is run
+  twice. ``pile_mixed`` must report a forced close skipped at the ring, and ``pile_walk``
+  must report a walk that sends, at depth 1, the word that a skipped close left in Z's
+  slot.
 
-The results were the same at both grades:
+With ``make -j6 close-ring`` and ``make -j6 GRADE=1ghz close-ring`` at 531e049, every run
+passed and every bad case was rejected. Each grade took 18 seconds on a shared machine.
+The figures were the same at both grades:
 
 .. list-table::
    :header-rows: 1
 
-   * - RTL
-     - result
-   * - release 1.7
-     - every run of ``make close-ring`` passes. The worst forced close was decided 3,844 and
-       3,841 behind the count in ``hot_sixth`` and ``hot_second``, 3,949 in ``pile_bank``,
-       3,967 in ``pile_runs`` and at most 3,883 in ``pile_search``, and reached the sequencer
-       two cycles later. ``pile_mixed`` fails: two forced closes reach the sequencer 4,123
-       and 4,136 behind the count and are skipped at the ring
-   * - release 1.6 (801d5d1)
-     - ``hot_sixth`` and ``hot_second`` fail: X is never closed by force during the stream
-       and is still open 4,159 and 4,160 behind the count, and ``pile_runs`` leaves two pages
-       of the pile open. ``pile_mixed`` fails as on release 1.7. The other runs pass
-   * - release 1.5 (3e20c8d)
-     - ``stride`` drops 4 of slice 0's evictions and ``review_case`` one of slice 1's; the
-       slice buffers reach 4 of 4. ``stride_three``, ``stride_array`` and ``stress`` pass, so
-       whether a close is lost depends on the parity of the stale positions
+   * - run
+     - forced closes decided, behind the count
+     - worst at the sequencer
+     - worst at the ring write
+     - worst wait at the sequencer (cycles)
+   * - ``stride``
+     - 2,050 to 2,093
+     - 2,095
+     - 2,097
+     - 1
+   * - ``stride_three``, ``stride_array``
+     - 2,050 to 2,071
+     - 2,073
+     - 2,075
+     - 1
+   * - ``review_case``
+     - 2,050 to 2,068
+     - 2,070
+     - 2,070
+     - 12
+   * - ``hot_sixth``
+     - 2,054
+     - 2,056
+     - 2,056
+     - 0
+   * - ``hot_second``
+     - 2,049
+     - 2,050
+     - 2,050
+     - 0
+   * - ``pile_bank``
+     - 2,048 to 2,157
+     - 2,159
+     - 2,164
+     - 35
+   * - ``pile_runs``
+     - 2,048 to 2,175
+     - 2,177
+     - 2,177
+     - 35
+   * - ``pile_mixed``, ``pile_walk``
+     - 2,050 to 2,367
+     - 2,369
+     - 2,395
+     - 25
+   * - ``pile_search``, seeds 1 to 4
+     - 2,048 to 2,095
+     - 2,097
+     - 2,101
+     - 18
+   * - ``stress``, seeds 1 to 3
+     - 2,048 to 2,091
+     - 2,092
+     - 2,096
+     - 4
+
+The probe page is closed 2,050 behind the count. No close is skipped or written late, and
+no eviction's close is written further behind than the forced closes above. In
+``pile_walk`` both walks skip Z's slot and send V at depth 1, and V's line leaves the
+prefetch port at depth 1. The worst close is written 2,395 behind, well short of the bound
+of 3,571. No workload builds the specification's worst wait at the sequencer (103 cycles)
+for every page of a pile, and the longest wait measured is 35 cycles, so the bound itself is
+not approached.
+
+We also ran ``pile_mixed`` and ``pile_walk`` at both grades on release 1.7's RTL as
+committed (``rtl/tpf_page_table.v`` of b98b10c, the same file as the new one but for the
+distance). Both fail, with the same lines at both grades:
+
+- ``pile_mixed`` closes the pile 3,842 to 4,134 behind the count. Two forced closes reach
+  the sequencer 4,123 and 4,136 behind and are skipped, and one is written 4,119 behind,
+  late.
+- In ``pile_walk``, with W, Z and V placed in the pattern, the pile's last close reaches
+  the sequencer 4,108 behind and is skipped, and the one before is written 4,096 behind,
+  late. The walk over the skipped close's slot sends page 0, the initialization
+  word, at depth 1 instead of V, and V's line is not prefetched. The walk over the late
+  close's slot passes, since that word's lap bit does not match Z's position.
+
+On that RTL the other workloads fail the bound of 3,571 (forced closes decided from 3,840
+behind), and ``review_case`` and ``stress`` also fail because their streams end before
+that RTL's pages fall due. With release 1.7's bench, release 1.6 (801d5d1) left X open in
+``hot_sixth`` and ``hot_second`` 4,159 and 4,160 behind the count, and release 1.5
+(3e20c8d) dropped evictions' closes in ``stride`` and ``review_case``. Those releases were
+not run with this bench.
 
 The walks can only start from pages whose index entries are certain to be there, so they
 cover the slots after the idle pages and not every close. The ring write check covers every
-close. The stride workloads make few closes wait for a bank, and the waits come from
-``review_case`` and ``stress``.
+close. The stride workloads make few closes wait for a bank, and the waits come from the
+pile workloads, ``review_case`` and ``stress``.
 
 Random start states
 -------------------
