@@ -714,7 +714,7 @@ the page tables use, and the same workload runs on the old distance and the new 
      - three rounds that end 100 to 160 opens past the forced close distance (about 2,200
        opens), each with a random set of idle slices holding 1 to 12 pages while the others
        evict at 70 to 100% of cycles, with touches and misses that start walks; seeds 1, 2
-       and 3. Longer rounds push the idle pages' index entries out before their walks
+       and 3
 
 There are five bad cases, each a patch to a copy of the RTL:
 

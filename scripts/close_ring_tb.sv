@@ -966,8 +966,7 @@ module tpf_close_ring_tb;
   // pages, some lines of open pages, and now and then a miss on a closed page, which starts
   // a walk. Early in the round each idle slice opens 1 to 12 pages. Those, and the pages the
   // slice left open when it last evicted, go stale late in the round and are closed by
-  // force among the evictions, and the round ends with walks from the idle pages. A longer
-  // round would push the idle pages' index entries out before their walks.
+  // force among the evictions, and the round ends with walks from the idle pages.
   task automatic stress(int rounds);
     bit [33:0] recent[4][$];
     bit [33:0] closed_pages[$];
