@@ -141,7 +141,7 @@ requests.
        returned stale pages. This happened for a page open over 4,096 opens, a close whose
        write was skipped or dropped, and the 16-bit distance wrapping after 65,536 opens.
      - major
-     - The reservation count goes to every slice (``pos_count``), a page 3,840 positions
+     - The reservation count goes to every slice (``pos_count``), a page 2,048 positions
        behind is closed by force, every close writes the ring even when its index update is
        dropped, and positions below 4,096 are dropped until the count first reaches 8,192.
      - ``+test=ring_wrap``, ``make model``
@@ -517,14 +517,18 @@ requests.
        another, alternately on the two ring banks, each once the sequencer has written the
        one before. The other slices evict pages of each parity in turn, so that every
        close's bank is taken by evictions' closes while it waits, about 28 cycles a close.
-       The last two reach the sequencer 4,123 and 4,136 behind the count and are skipped at
-       the ring, on release 1.6's RTL as on release 1.7's.
+       With a forced close distance of 3,840, the last two reached the sequencer 4,123 and
+       4,136 behind the count and were skipped at the ring. A lap later, while the page at
+       *q* + 4,096 was still open, the older word in the slot read as current and a walk
+       sent its page.
      - major
-     - None yet. Evictions' closes must keep their bank turns, so a bound needs the forced
-       closes of one slice to wait side by side at the sequencer, or a slice that knows which
-       bank is free, and each is a change of the sequencer's storage or of the slice links.
-       The case stays a listed miss.
-     - ``make close-ring-pile_mixed`` (listed miss)
+     - A page is closed by force once it is 2,048 behind the count. Evictions' closes keep
+       their bank turns and the sequencer's storage and the slice links do not change. The
+       specification derives from the links' worst case that every close is written at most
+       3,571 behind the count, for piles on one bank, on alternating banks and in several
+       slices at once (Page table, Forced close timing).
+     - ``make close-ring`` (``pile_mixed``, ``pile_walk``), with the distance of 3,840 as
+       its bad case
    * - W1
      - Sign-off's bench may not reach inside the design and has at most twelve runs, so a
        transfer in flight and a clock gate's activity cannot be judged there.

@@ -149,7 +149,6 @@ grade() {
   step $g walk_budget      make "${make_args[@]}" walk-budget
   step $g replay_streams   make "${make_args[@]}" replay-streams
   step $g close_ring       make "${make_args[@]}" close-ring
-  step $g close_ring_pile_mixed make "${make_args[@]}" close-ring-pile_mixed
   step $g held_write_transfer make "${make_args[@]}" crossing-held-write CROSSING_JOBS=2
   step $g reset_data       make "${make_args[@]}" reset-data
   step $g reset_split      make "${make_args[@]}" reset-split
