@@ -156,19 +156,21 @@ xcheck:
 # alters is named in PORT_CHANGED and must differ from the reference, which the sixth case
 # checks. A run that a mend alters as a whole is compared with the record alone
 # (PORT_UNREFERENCED): in ahb a running walk keeps its budget, in ring_wrap a slice decides
-# a forced close only with its close buffer empty, and in release, and in resets at the
+# a forced close while its close buffer holds an eviction's close that leaves, in ring_wrap
+# and collisions pages are closed by force from 2,048 behind the count, which the bench's
+# model and stimulus follow, and in release, and in resets at the
 # 1 GHz grade, the slave sees the core reset an hclk edge later, which moves the bench's
 # own stimulus. The AHB-Lite slave takes a core's answer at the first hclk edge after rst_core_n
 # falls, so in resets an access that release 1.2 ended with ERROR ends OKAY with its data.
-# Every transcript is also compared with release 1.6's record of the grade (PORT_AGAINST,
+# Every transcript is also compared with release 1.8's record of the grade (PORT_AGAINST,
 # empty to leave it out).
 PORT_REFERENCE    ?= 0d1a8d7
 PORT_ADDED        ?= tpf_slice.close_forced tpf_slice.close_forced_ready
 PORT_LOW_IN_RESET ?= pf_valid:rst_core_n
 PORT_CHANGED      ?= $(if $(filter 1ghz,$(GRADE)),,resets:tpf_top/hclk)
-PORT_UNREFERENCED ?= ahb ring_wrap release $(if $(filter 1ghz,$(GRADE)),resets)
+PORT_UNREFERENCED ?= ahb ring_wrap collisions release $(if $(filter 1ghz,$(GRADE)),resets)
 PORT_JOBS       ?= 6
-PORT_AGAINST    ?= runs/release_1v6_transcripts_$(GRADE).sha1
+PORT_AGAINST    ?= runs/release_1v8_transcripts_$(GRADE).sha1
 PORT_DIR        := $(CHECKS_DIR)/port_transcripts
 PORT_RECORD     ?= $(PORT_DIR)/transcripts.sha1
 PORT_CASE       := tests/cases/port_transcript_data_held
