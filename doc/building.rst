@@ -42,7 +42,7 @@ transcripts against release 1.2's RTL, flat timing of both levels in every mode 
 FF with clock arrival and ``scan_en``, the targets, the feed points, the drop outside the
 top column and the engine's power against release 1.2's. Then the grade's hand-off views
 are written and checked, the L's top LEF against release 1.1's SHA-1 and every view against
-its record (release 1.7's, written from one build of the release by ``make
+its record (release 1.8's, written from one build of the release by ``make
 views-sha1-record VIEWS_BUILD=...``).
 
 The rectangle runs as a third lane. Its top is laid out once the 850 MHz slice's views
@@ -97,5 +97,5 @@ Earlier releases
 Earlier releases build from their own commits, each in a fresh clone with its own
 ``make signoff``: release 1.0 is ede74b4, release 1.1 bb513fb (1.0's top with its ECO,
 ``make eco-top``), release 1.2 176c1b6 (both grades, 1.1's RTL as a patched copy),
-release 1.3 a72a943, release 1.4 9b955f1, release 1.5 963114c and release 1.6 be4a672.
+release 1.3 a72a943, release 1.4 9b955f1, release 1.5 963114c, release 1.6 be4a672 and release 1.7 b98b10c.
 Their records stay in ``runs/``.

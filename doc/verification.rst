@@ -1222,7 +1222,7 @@ The table gives every run that differs from release 1.2, and why.
      - how it is judged
      - cause
    * - ``workload``, ``latency``, ``bist``, ``bist_fault``, ``feedback``,
-       ``contention``, ``loop``, ``collisions``
+       ``contention``, ``loop``
      - equal to release 1.2 and to the record
      - 
    * - ``resets``
@@ -1247,15 +1247,24 @@ The table gives every run that differs from release 1.2, and why.
      - A slice decides a forced close only while the sequencer's forced close register is
        free and its close buffer is empty or holds only an eviction's close that leaves, so
        slice 0's forced closes leave at other edges.
+       Pages are closed by force from 2,048 behind the count, and the bench fills only to
+       2,048 + 8 positions past page K before its walk, so K's walk comes 1,792 opens
+       earlier.
+   * - ``collisions``
+     - the record alone
+     - Pages are closed by force from 2,048 behind the count, so forced closes leave at
+       other edges (first at ``clk_core`` edge 6,383 at 850 MHz). The bench's model follows
+       the new distance, and release 1.2's RTL fails its checks there (27 errors).
 
-Release 1.6's records, ``runs/release_1v6_transcripts_850.sha1`` and
-``runs/release_1v6_transcripts_1ghz.sha1``, are written by ``make port-transcripts-record``
-from the release's RTL and bench, and ``PORT_AGAINST`` names them. Release 1.5's records stay
-for reference. Every slice transcript differs from them, because the slice's added ports are
-recorded, and every top transcript because of ``pf_valid`` at the first edge. Both grades
-pass with every bad case rejected (12 runs each). Release 1.7's RTL gives transcripts equal
-to release 1.6's records in all twelve runs of both grades, so ``PORT_AGAINST`` still names
-them.
+Release 1.8's records, ``runs/release_1v8_transcripts_850.sha1`` and
+``runs/release_1v8_transcripts_1ghz.sha1``, are written by ``make port-transcripts-record``
+from the release's RTL and bench, and ``PORT_AGAINST`` names them. They equal release 1.6's
+records (``runs/release_1v6_transcripts_*.sha1``) in every run but ``ring_wrap`` and
+``collisions``, whose transcripts the forced close distance of 2,048 changes. Release 1.5's
+and 1.6's records stay for reference. Release 1.5's differ from the later ones in every
+slice transcript, because the slice's added ports are recorded, and in every top transcript
+because of ``pf_valid`` at the first edge. ``make port-transcripts`` passed at both grades
+at 84e282d with every bad case rejected (12 runs each).
 
 .. list-table:: Bad cases of release 1.6's rules
    :header-rows: 1

@@ -330,12 +330,12 @@ handoff-check-release: $(HANDOFF_DIR)/tpf_top.lef
 	  ^FAIL handoff release: LEF differs from the recorded SHA-1,$(HANDOFF_RELEASE)/lef_case.log)
 
 # AGAINST THE RECORDED VIEWS
-# Every grade's views must be release 1.7's, whose SHA-1 runs/release_1v7_views_850.sha1,
-# runs/release_1v7_views_1ghz.sha1 and runs/release_1v7_views_rect.sha1 record from one
+# Every grade's views must be release 1.8's, whose SHA-1 runs/release_1v8_views_850.sha1,
+# runs/release_1v8_views_1ghz.sha1 and runs/release_1v8_views_rect.sha1 record from one
 # build of that release. Every build writes its own dates into the GDS and the SPEF, so
 # those are zeroed or left out before hashing. The bad cases are the views with one delay
 # of the slow slice Liberty changed, and a record that cannot be read.
-HANDOFF_VIEWS_SHA1   ?= runs/release_1v7_views_$(if $(filter rect,$(OUTLINE)),rect,$(GRADE)).sha1
+HANDOFF_VIEWS_SHA1   ?= runs/release_1v8_views_$(if $(filter rect,$(OUTLINE)),rect,$(GRADE)).sha1
 HANDOFF_VIEWS_CHECK = $(HANDOFF_CHECK)/views
 HANDOFF_CHANGED     = $(HANDOFF_VIEWS_CHECK)/changed
 
@@ -363,11 +363,11 @@ VIEWS_SOURCE ?= a build by make signoff
 views-sha1-record:
 	@test -d "$(VIEWS_BUILD)" || { echo "views-sha1-record: VIEWS_BUILD names no build folder"; exit 1; }
 	python3 scripts/view_sha1.py $(VIEWS_BUILD)/handoff $(HANDOFF_FILES) \
-	  --record runs/release_1v7_views_850.sha1 --source "handoff/ of $(VIEWS_SOURCE)"
+	  --record runs/release_1v8_views_850.sha1 --source "handoff/ of $(VIEWS_SOURCE)"
 	python3 scripts/view_sha1.py $(VIEWS_BUILD)/1ghz/handoff $(HANDOFF_FILES) \
-	  --record runs/release_1v7_views_1ghz.sha1 --source "1ghz/handoff/ of $(VIEWS_SOURCE)"
+	  --record runs/release_1v8_views_1ghz.sha1 --source "1ghz/handoff/ of $(VIEWS_SOURCE)"
 	python3 scripts/view_sha1.py $(VIEWS_BUILD)/rect/handoff $(HANDOFF_FILES) \
-	  --record runs/release_1v7_views_rect.sha1 --source "rect/handoff/ of $(VIEWS_SOURCE)"
+	  --record runs/release_1v8_views_rect.sha1 --source "rect/handoff/ of $(VIEWS_SOURCE)"
 
 # SLICE OF THE RECTANGLE
 # The rectangular top is built on the 850 MHz grade's slice, so every slice view its
