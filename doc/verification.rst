@@ -597,8 +597,8 @@ The checks have limits, which we note here:
   bench reaches.
 - No run of the bench reaches a slice that holds an eviction's close while its close
   link is not ready and a page of it is stale, one of the states in which mutant 8
-  decides early. Sign-off's ``ring_wrap`` run catches the mutant in release 1.7's draw,
-  in which it also decides with a forced close at the head of the buffer. What the ports
+  decides early. Sign-off's ``ring_wrap`` run catches the mutant in the draws of releases
+  1.7 and 1.8, in which it also decides with a forced close at the head of the buffer. What the ports
   show in the first state depends on the cycle in which the sequencer takes the held
   close, which the specification does not give at the slice link, so that state is
   checked at the slice's pins.
@@ -616,7 +616,7 @@ Patches follow the RTL's lines and are made again when it changes. In slice muta
 close room condition is a free forced close register at the sequencer and a close buffer
 that is empty or holds only an eviction's close that leaves, and the mutant replaces the
 buffer's empty term, ``!buffer_occupied[0]``, with ``1'b1``, which is sign-off's draw of
-release 1.7's RTL. In top mutants 12 and 93 the slices' parameter list carries the
+the RTL of releases 1.7 and 1.8. In top mutants 12 and 93 the slices' parameter list carries the
 mutant's parameter. The slice stimulus drives ``close_forced_ready`` high.
 
 Sign-off judges only from its bench, so its figures still count the mutants that project

@@ -445,3 +445,48 @@ and fix.
      - 0
      -
      - ``release_1v7.rst``
+   * - release 1.8's first layout at adb15a7, the slices and tops signed off for power alone
+     - all
+     - 850 MHz slice 13.51 mW, 1 GHz slice 15.98 mW; from the parts the tops come to 68.95
+       and 81.37 mW, within their goals
+     - +148.7 (850 MHz slice, flow)
+     -
+     - +9.7 (850 MHz slice, flow)
+     - 0
+     -
+     - 3,618.6 (850 MHz slice)
+     - ``release_1v8.rst``
+   * - release 1.8's build at 84e282d, every level signed off in part with --record
+     - all
+     - every check run passes; flat timing, targets and hand-off pass; release 1.8's view
+       records written from this build
+     - +47.7 (850 MHz top)
+     - 0
+     - +6.2 (1 GHz slice)
+     - 0
+     - 0
+     -
+     - ``release_1v8.rst``
+   * - release 1.8, make signoff --release in a fresh clone of 0f8ebaa
+     - all
+     - all five levels SIGNOFF PASS and both L lanes pass; the rectangle's hand-off check
+       stops on a full disk (errno 28 writing its bad case's GDS), so the run is not the
+       release run
+     - +47.7 (850 MHz top)
+     - 0
+     - +6.2 (1 GHz slice)
+     - 0
+     - 0
+     -
+     - ``release_1v8.rst``
+   * - release 1.8, make signoff --release in a fresh clone of 0f8ebaa, made again
+     - all
+     - all five levels SIGNOFF PASS and every own check passes; every hand-off view equals
+       release 1.8's record
+     - +47.7 (850 MHz top)
+     - 0
+     - +6.2 (1 GHz slice)
+     - 0
+     - 0
+     -
+     - ``release_1v8.rst``
